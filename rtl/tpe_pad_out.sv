@@ -1,0 +1,19 @@
+// ============================================================================
+// tpe_pad_out.sv    Output pad wrapper, 30 mA drive
+// ============================================================================
+
+module tpe_pad_out (
+  input  logic core,
+  output wire  pad
+);
+
+  sg13g2_IOPadOut30mA u_cell (
+    .iovdd (),
+    .iovss (),
+    .vdd   (),
+    .vss   (),
+    .pad   (pad),
+    .c2p   (core)
+  );
+
+endmodule

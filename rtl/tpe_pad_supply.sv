@@ -1,0 +1,47 @@
+// ============================================================================
+// tpe_pad_supply.sv    Core and I/O supply pad wrapper
+// ============================================================================
+
+module tpe_pad_supply #(
+  parameter string KIND = "vdd"
+) ();
+
+  // Supply pads have no signal pin, so they are kept by attribute.
+  if (KIND == "vdd") begin : g_vdd
+    (* keep *)
+    sg13g2_IOPadVdd u_cell (
+      .iovdd (),
+      .iovss (),
+      .vdd   (),
+      .vss   ()
+    );
+  end
+  else if (KIND == "vss") begin : g_vss
+    (* keep *)
+    sg13g2_IOPadVss u_cell (
+      .iovdd (),
+      .iovss (),
+      .vdd   (),
+      .vss   ()
+    );
+  end
+  else if (KIND == "iovdd") begin : g_iovdd
+    (* keep *)
+    sg13g2_IOPadIOVdd u_cell (
+      .iovdd (),
+      .iovss (),
+      .vdd   (),
+      .vss   ()
+    );
+  end
+  else begin : g_iovss
+    (* keep *)
+    sg13g2_IOPadIOVss u_cell (
+      .iovdd (),
+      .iovss (),
+      .vdd   (),
+      .vss   ()
+    );
+  end
+
+endmodule
