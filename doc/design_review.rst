@@ -1,0 +1,208 @@
+.. ============================================================================
+.. design_review.rst    Findings against the Blida-TPE plan
+.. ============================================================================
+
+===========================
+Blida-TPE design review
+===========================
+
+1. Findings
+===========
+
+The plan was checked by working concrete cases through it: pin and area
+counts against the floorplan, timing budgets across clock boundaries and
+corners, the clock and power plans, and the hazards of the design itself.
+Every finding below was shown with a failing case and led to a change of the
+plan before design work began. The specification carries the result.
+
+Severity is serious where the chip would lose data, give wrong results or fail
+sign-off, and minor where a figure or a placement of the plan was wrong but
+would have been caught by the flow.
+
+A test or run marked planned does not exist yet. It becomes the named bench
+run or flow run, and the finding stays open until that run passes.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - After ``rst_n`` every site is stopped and its clock gate closed. A
+       pattern load written to the site in that state never reaches the
+       macro, because the pattern memory and the site registers were behind
+       the gate, and the site later runs the power-up contents.
+     - Serious
+     - The pattern memory wrapper and the site registers are clocked ahead of
+       the site's clock gate. The gate covers only the engine counters, the
+       data generator, the delay line and the compare datapath.
+     - Bench run ``load`` (planned): load and configure a site straight after
+       reset, start it and check its vectors.
+   * - 2
+     - The return FIFO read pointer stopped with the gated site clock while
+       its write side stopped two or three cycles later, so every stop and
+       start moved the occupancy. One step too many pairs every returned byte
+       with the next vector's expected byte, a good device fails every strobe
+       and the log fills to T2. A reset of one side alone left any occupancy.
+     - Serious
+     - The return capture, the return FIFO and both its pointers run on
+       ungated clocks, also while the site is stopped. The host calibrates the
+       round trip after every reset that touches a return FIFO.
+     - Bench run ``alignment`` (planned): repeated stops and starts at
+       different ``ret_clk`` phases with a good device, no FAIL record
+       allowed.
+   * - 3
+     - A single handshake register could not keep up with back-to-back
+       two-byte packets on a link that cannot be stalled. A capture read
+       during full-rate writing waited hundreds of cycles for a free bank and
+       blocked every request behind it. Back-to-back reads asked for more
+       outbound bytes than the link can carry.
+     - Serious
+     - Requests cross through an 8-entry asynchronous FIFO sized from the
+       shortest packet. Capture reads are posted beside the banks and
+       complete in the bank's first free cycle or at the stop or halt. One
+       read is outstanding at a time, and a second one is dropped and
+       flagged.
+     - Bench run ``host`` (planned): back-to-back shortest packets, a capture
+       read during full-rate writing followed at once by register writes, and
+       a second read while one is outstanding.
+   * - 4
+     - A soft reset of the pattern domain cleared the drain FIFO write
+       pointer but not the read pointer in the host domain, so the host side
+       saw some 2000 stale entries and the pattern side saw a fill above the
+       drain threshold and halted. A return-domain reset alone left the
+       return FIFO at an apparent occupancy of 11, and a handshake reset on
+       one side replayed its last request.
+     - Serious
+     - A crossing is reset as a unit. A soft reset of one domain also resets
+       the far half of every FIFO and handshake that it shares, through a
+       synchronizer in the far domain.
+     - Bench run ``resets`` (planned): each reset alone in mid-traffic, at
+       its minimum length, in each cycle of a crossing transfer, with an
+       access in the first cycle after the release.
+   * - 5
+     - Scan shift loaded an asserting value into a soft-reset bit or a reset
+       synchronizer stage, which reset a whole domain asynchronously and
+       cleared its chains in the middle of the shift.
+     - Serious
+     - In ``test_mode`` every domain's reset comes straight from ``rst_n``
+       through a mux in the reset wrapper, the soft-reset bits are masked,
+       and ``rst_n`` is held inactive during shift by case analysis.
+     - Scan shift simulation through every chain on the final netlist with
+       alternating and random data (planned).
+   * - 6
+     - With a round trip of 14 cycles, the last strobe of a page fails while
+       the engine already issues the address cycles of the next page. The
+       delay line carried no page address, so neither the page record nor
+       the drain entry could name the failing page.
+     - Serious
+     - A 4-entry page-address queue per site, pushed at each page mark and
+       popped as the mark leaves the delay line. The specification gives the
+       shortest page at the longest round trip, and a faster pattern sets
+       ``PAGE_OVERRUN``.
+     - Bench run ``records`` (planned): failing last strobes before a page
+       change at a round trip of 32, and a pattern that marks pages too fast.
+   * - 7
+     - The forwarded clock pad and the data pads do not cancel. At 10 pF the
+       ``drv_clk`` rise takes 4.11 ns (slow) and 1.83 ns (fast), a DQ
+       disable arc 2.29 ns and 0.97 ns, and data falls are up to 0.6 ns
+       faster than the clock rise. Against the 0 ns minimum output delay the
+       DQ enables miss hold by about 1.5 ns (slow) and 0.7 ns (fast).
+     - Serious
+     - The budget states the residues, 0.6 ns on data and 2.2 ns (slow) or
+       1.0 ns (fast) on each DQ enable. Hold delay on those paths closes
+       them, paid from the setup margin of about 2 ns.
+     - Sign-off timing of every drive and host output at both corners in
+       ``func``, read per port (planned).
+   * - 8
+     - Eight rotated macros block Metal1 to Metal4, so the west records, the
+       drain pushes and the register bus cross the SRAM field through the
+       mid-channel. About 400 nets met about 480 tracks on Metal3 and Metal5 in a 100 um channel
+       before via stacks and placed cells.
+     - Serious
+     - The mid-channel is about 200 um wide, from a track count, and carries
+       a soft placement blockage. Over rotated macros the Metal5 straps lie
+       along chosen supply pins, so the tracks between them stay free.
+     - Global route congestion report and picture of the first placed and
+       routed run (planned).
+   * - 9
+     - The plan counted 53% over the core less the keep-out, while the flow
+       and the sign-off figure divide by the whole core and read 52.1%.
+     - Minor
+     - The plan keeps its rule because the keep-out can hold no cell. The
+       flow sets the core area explicitly, and the floorplan check measures
+       utilization by the same rule.
+     - Floorplan check script in CI (planned).
+   * - 10
+     - The cell estimate was misadded by about 1,300 cells, and a 64-bit
+       queue entry was counted at 130 cells, although the kit has no enable
+       flip-flop and an entry costs about 200.
+     - Minor
+     - The estimate is recounted to about 32,000 cells at ``MERGE_DEPTH`` 6,
+       with about 800 cells for each step of the depth.
+     - Cell count of the first synthesis, which sets ``MERGE_DEPTH``
+       (planned).
+   * - 11
+     - A drain FIFO placed in the strip below the keep-out, rotated and
+       685 um tall, reached about 200 um into the keep-out and was 385 um wide
+       against the keep-out's 300 um.
+     - Minor
+     - The FIFO column stands west of the keep-out, and the host link and
+       bridge take the 300 um strip below it.
+     - Floorplan check script in CI (planned).
+   * - 12
+     - After a capacity halt the host starts a site again without clearing
+       the log. W is already above T2, the reserve has been spent, and the
+       new run overwrites the end of the log.
+     - Serious
+     - The halt is a level, held while W is above T2 or a drain FIFO is
+       above ``DRAIN_T``. Every start is refused while it is set, flags
+       ``START_REFUSED`` and writes no START marker.
+     - Bench run ``capacity`` (planned).
+   * - 13
+     - ``ret_clk`` drifts in phase against ``pat_clk`` during a long run. A
+       read side that follows the empty flag slips by one sample, and the
+       compare pairs each return with the wrong vector.
+     - Serious
+     - The read side waits for half full after reset and then reads every
+       cycle whatever the empty flag says, so the distance between pointers
+       absorbs two cycles of drift either way. A distance outside that range
+       sets ``RET_SLIP``.
+     - Bench run ``alignment`` (planned).
+   * - 14
+     - A site is stopped while ``drv_clk`` keeps running. The drive
+       registers sit in the gated branch and keep the last vector, so the
+       device sees a command or a driven DQ bus of no defined state.
+     - Serious
+     - The drive registers load the idle cycle (CLE 0, ALE 0, DQ released,
+       data 0) from the first cycle after a stop, halt or reset.
+     - Bench run ``idle`` (planned).
+   * - 15
+     - A halt or stop arrives in the middle of a page. The page never closes,
+       so in page-level mode its fail count and its drain entry are lost.
+     - Serious
+     - A page mark belongs to the page's first vector. The stop or halt token
+       closes the open run or page before its marker is written, and these
+       records are counted in the capacity reserve.
+     - Bench run ``capacity`` (planned).
+   * - 16
+     - In scan capture the ``ret_clk`` and ``host_clk`` branches are muxed to
+       ``pat_clk`` but their trees were built for their own clocks, so
+       crossings between the branches can race in capture.
+     - Serious
+     - A timing run of the project in capture mode, with every branch on
+       ``pat_clk``, and hold repair on the crossings it reports.
+     - Capture-mode timing run of the flow (planned).
+   * - 17
+     - Metal fill is inserted on every layer, including Metal1 to Metal5 over
+       the analog keep-out, which must stay empty through Metal5.
+     - Serious
+     - No-fill layers cover the keep-out on Metal1 to Metal5, and a check of
+       the final GDS confirms that the square is empty through Metal5.
+     - Keep-out check of the final GDS (planned).
