@@ -287,7 +287,7 @@ Quantity                               Value
 Drop limit at 1.25 x power             2.0%, 24.0 mV
 Drop limit at 1 x power                1.6%, 19.2 mV
 Rail current at 1 x power (estimate)   92 mA
-Pad-to-cell resistance allowed        0.21 ohm
+Pad-to-cell resistance allowed         0.21 ohm
 =====================================  ===============
 
 The drop is shared out over the grid levels as planned in the following
