@@ -56,9 +56,10 @@ about 8 um2. The core side s then follows from
 
    s = \sqrt{(2{,}184{,}529 + 645{,}000) / 0.53 + 300^2} = 2{,}330\ \mathrm{um}
 
-The core is therefore 2,330 um square (estimate, fixed at the first
-synthesis). Counted over the whole core the same area reads 52.1%, which is
-the figure that the stock flow and the sign-off report would show.
+The core is therefore about 2,330 um square (estimate, fixed at the first
+synthesis), and the flow sets it to 2,328.48 um. Counted over the whole core
+the same area reads 52.1%, which is the figure that the stock flow and the
+sign-off report would show.
 
 2.2 Die
 -------
@@ -72,12 +73,12 @@ Band, from the die edge inwards               Width
 Seal-ring offset                              70 um
 Bond pad (``bondpad_70x70``)                  70 um
 I/O cell                                      180 um
-Core ring and spacing (estimate)              40 um
-Total per edge                                360 um
+Core ring and spacing                         42.88 um
+Total per edge                                362.88 um
 ============================================  ======
 
-The die is therefore 2,330 + 2 x 360 = 3,050 um square (estimate). Between
-the 180 um corner cells each edge leaves 3,050 - 2 x 140 - 2 x 180 = 2,410 um
+The die is therefore 2,328.48 + 2 x 362.88 = 3,054.24 um square. Between the
+180 um corner cells each edge leaves 3,054.24 - 2 x 140 - 2 x 180 = 2,414 um
 for its pads.
 
 3. Pads
@@ -91,10 +92,10 @@ notes.
 Edge   Signals                                          Signal   Core     I/O      Total  Filler
                                                         pads     supply   supply          (um)
 =====  ===============================================  =======  =======  =======  =====  ==========
-West   Sites 0 and 1, ``drv_clk``, ``ret_clk``          22       2        2        26     330
-South  Sites 2 and 3                                    20       4        2        26     330
-East   Host link                                        20       2        2        24     490
-North  ``pat_clk``, ``rst_n``, ``test_mode``,           4        4        2        10     1,610
+West   Sites 0 and 1, ``drv_clk``, ``ret_clk``          22       2        2        26     334
+South  Sites 2 and 3                                    20       4        2        26     334
+East   Host link                                        20       2        2        24     494
+North  ``pat_clk``, ``rst_n``, ``test_mode``,           4        4        2        10     1,614
        ``scan_en``
 =====  ===============================================  =======  =======  =======  =====  ==========
 
@@ -119,16 +120,16 @@ OpenROAD names them.
 Macro                  Orientation  Pins face          Lower-left corner   Size
                                                        (um, estimate)      (um)
 =====================  ===========  =================  ==================  ===========
-Pattern memory 0       R90          West, site 0       (460, 1525)         191 x 784
-Pattern memory 1       R90          West, site 1       (460, 541)          191 x 784
-Pattern memory 2       R0           South, site 2      (241, 310)          784 x 191
-Pattern memory 3       R0           South, site 3      (1225, 310)         784 x 191
-Capture bank 0         R270         East, the spine    (691, 1525)         336 x 784
-Capture bank 1         R90          West, the spine    (1228, 1525)        336 x 784
-Capture bank 2         R270         East, the spine    (691, 541)          336 x 784
-Capture bank 3         R90          West, the spine    (1228, 541)         336 x 784
-Drain FIFO 0           R270         East, host link    (1604, 1525)        385 x 685
-Drain FIFO 1           R270         East, host link    (1604, 640)         385 x 685
+Pattern memory 0       R90          West, site 0       (379, 1504)         191 x 784
+Pattern memory 1       R90          West, site 1       (379, 520)          191 x 784
+Pattern memory 2       R0           South, site 2      (202, 288)          784 x 191
+Pattern memory 3       R0           South, site 3      (1187, 288)         784 x 191
+Capture bank 0         R270         East, the spine    (610, 1504)         336 x 784
+Capture bank 1         R90          West, the spine    (1227, 1504)        336 x 784
+Capture bank 2         R270         East, the spine    (610, 520)          336 x 784
+Capture bank 3         R90          West, the spine    (1227, 520)         336 x 784
+Drain FIFO 0           R270         East, host link    (1603, 1504)        385 x 685
+Drain FIFO 1           R270         East, host link    (1603, 619)         385 x 685
 =====================  ===========  =================  ==================  ===========
 
 4.2 Derivation
@@ -138,25 +139,25 @@ The east-west stack through the bank rows fixes the widths. From west to
 east it holds the west site band, pattern memory 0 or 1 (191.34 um), a
 40 um channel, a bank column (336.46 um), the spine, the other bank column
 (336.46 um), a 40 um channel, the FIFO column (385.37 um), a 40 um channel
-and the 300 um east strip. The fixed parts add up to 1,669.6 um, which
-leaves 660 um for the west site band and the spine together. The spine is
-given 200 um (estimate) for the four merge queues, the crossbar with the bank
-input registers and the capacity controller, so the west site band is
-460 um wide.
+and the 300 um east strip. Without the spine the fixed parts add up to
+1,669.6 um, which leaves 659 um for the west site band and the spine
+together. The spine is given 280 um (estimate) for the four merge queues, the
+crossbar with the bank input registers, the capacity controller and the four
+64-bit bank buses on either side, so the west site band is 379 um wide.
 
 The north-south stack through the bank columns fixes the heights. From south
-to north it holds the south site band, a 20 um halo, pattern memories 2 and 3
-(191.34 um), a 40 um channel, the lower bank row (784.48 um), the
-mid-channel (200 um), the upper bank row (784.48 um) and a 20 um halo. The
-fixed parts add up to 2,040.3 um, which leaves about 290 um for the south
-site band.
+to north it holds the south site band, pattern memories 2 and 3 (191.34 um),
+a 40 um channel, the lower bank row (784.48 um), the mid-channel (200 um),
+the upper bank row (784.48 um) and a 40 um channel at the north edge. The
+fixed parts add up to 2,040.3 um, which leaves 288 um for the south site
+band, whose cells keep the 20 um halo from the pattern memories.
 
 The FIFO column stands west of the keep-out, with the gap between the two
-FIFOs on the mid-channel. FIFO 0 then ends 119 um below the north edge of the
+FIFOs on the mid-channel. FIFO 0 then ends 139 um below the north edge of the
 core, FIFO 1 starts 139 um above pattern memory 3, and the column is 40 um
-from the keep-out. Pattern memories 2 and 3 leave a 200 um gap under the
-spine, derived in section 6, and pattern memory 3 ends 20 um from the east
-strip.
+from the keep-out. Pattern memories 2 and 3 leave a 200 um gap centred under
+the spine, derived in section 6, and pattern memory 3 ends 57 um from the
+east strip.
 
 5. Logic regions
 ================
@@ -170,10 +171,10 @@ because the channels and halos also count as core.
 Region                          Size (um)            Cell area       Local
                                                      (um2, est.)     density
 ==============================  ===================  ==============  ===========
-West band, sites 0 and 1        440 x 1,789          224,000         28%
-South band, sites 2 and 3       2,010 x 290          224,000         38%
-Spine                           200 x 1,769          116,000         33%
-East strip, host link, bridge,  300 x 2,030           82,000         13%
+West band, sites 0 and 1        359 x 1,809          224,000         35%
+South band, sites 2 and 3       2,008 x 288          224,000         39%
+Spine                           280 x 1,769          116,000         23%
+East strip, host link, bridge,  300 x 2,028           82,000         13%
 drain FIFO control
 ==============================  ===================  ==============  ===========
 
@@ -229,8 +230,8 @@ first placed and routed run replaces them.
 7. Analog keep-out
 ==================
 
-The 300 um square at the north-east corner of the core (x and y from 2,030 to
-2,330 um) holds no cell and no shape on Metal1 to Metal5. It carries a hard
+The 300 um square at the north-east corner of the core (x and y from 2,028.5
+to 2,328.5 um) holds no cell and no shape on Metal1 to Metal5. It carries a hard
 placement blockage, routing blockages on Metal1 to Metal5 and no-fill layers
 on the same metals, so that fill also stays out. The core ring on TopMetal1
 and TopMetal2 passes over it. A check of the final GDS confirms that the
@@ -242,7 +243,7 @@ square is empty through Metal5.
 8.1 Structure
 -------------
 
-The core ring runs on TopMetal1 and TopMetal2 in the 40 um band between the
+The core ring runs on TopMetal1 and TopMetal2 in the 43 um band between the
 core and the pads, and it passes over the keep-out. Each of the six VDD and
 six VSS pads joins the ring by its own straps, and these twelve pads are the
 grid's only feeds. The structure by region is given in the following table.
