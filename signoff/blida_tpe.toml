@@ -1,0 +1,85 @@
+# ============================================================================
+# blida_tpe.toml    Sign-off configuration of the Blida-TPE chip
+# ============================================================================
+
+include = "signoff/blida_tpe.limits.toml"
+design  = "design.json"
+
+[vars]
+results = "build/flow/results/ihp-sg13g2/blida_tpe/base"
+
+# ------------------------------------------------------------------ files ---
+[files]
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# ------------------------------------------------------------------ modes ---
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/blida_tpe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/blida_tpe_shift.sdc"]
+
+# ---------------------------------------------------------------- corners ---
+# The kit's corners, with the pad views at their I/O supplies
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ----------------------------------------------------------------- macros ---
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# ------------------------------------------------------------------- scan ---
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["host_txd*"]
+stage  = "layout"
+reason = "the flow swaps in scan flip-flops and stitches eight chains from host_rxd to host_txd after synthesis"
+
+# ----------------------------------------------------------------- timing ---
+# The board's 10 pF lies beyond the output pads' own capacitance limit and
+# within their delay tables, which run to 30 pF.
+[[timing.macro_pin]]
+name   = ["u_pad_drv_clk*/pad", "u_pad_host_tx*/pad", "u_pad_site*/pad"]
+reason = "an output pad drives the 10 pF board load, above the capacitance limit in its Liberty view"
+
+# -------------------------------------------------------------- crossings ---
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*write_gray_q", "*read_gray_q"]
+reason = "Gray-coded FIFO pointers, each crossed by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*entry_q", "*held_q"]
+reason = "FIFO entries and held responses, read only once a synchronized pointer or toggle shows them written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the chip reset, released in each domain by its own synchronizer"
+
+# ------------------------------------------------------------------ power ---
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
