@@ -1,0 +1,706 @@
+.. ============================================================================
+.. specification.rst    Blida-TPE functional and physical specification
+.. ============================================================================
+
+=====================================
+Blida-TPE specification
+=====================================
+
+1. Overview
+===========
+
+Blida-TPE is a four-site NAND flash tester pattern and fail-capture chip in
+IHP SG13G2. Each site runs a microcoded pattern at one vector per pattern clock
+cycle on the 100 MT/s bus of its device, compares what the device returns with
+what the pattern expects, and writes compressed 64-bit fail records into a
+shared capture log of 4096 records. Failing page addresses stream to the host
+over a byte-wide link, which also carries the configuration packets.
+
+The main parameters are listed in the following table.
+
+============================  ===============================================
+Parameter                     Value
+============================  ===============================================
+Pattern clock ``pat_clk``     100 MHz in ``func``, 25 MHz in ``shift``
+Return clock ``ret_clk``      100 MHz, asynchronous to ``pat_clk``
+Host clock ``host_clk``       100 MHz, asynchronous to ``pat_clk``
+Sites                         4
+Pattern memory                512 x 64 per site (RM_IHPSG13_1P_512x64_c2_bm_bist)
+Capture log                   4 banks of 1024 x 64 (RM_IHPSG13_1P_1024x64_c2_bm_bist)
+Drain FIFOs                   2 of 1024 x 32 (RM_IHPSG13_2P_1024x32_c2_bm_bist)
+Merge queue depth             ``MERGE_DEPTH``, default 6, legal 4 to 10
+Round trip                    1 to 32 pattern clock cycles, programmable
+Page-address queue            4 entries per site
+Return FIFO                   8 entries per site
+Host request FIFO             8 entries
+============================  ===============================================
+
+2. Pattern engine
+=================
+
+2.1 Fetch
+---------
+
+The pattern memory is read through a fetch register ``fetch_q`` at the macro's
+output pins, which loads ``A_DOUT`` on every ``pat_clk`` edge with no logic in
+between. The macro's output holds its last read word while no read is made, so
+``fetch_q`` holds too. The engine decodes the current instruction, which is
+``fetch_q`` for the first issue of an instruction and a hold copy ``hold_q``
+for its repeats. A read of the pattern memory is made at the edge that ends the
+last issue of the current instruction, so one instruction is always in flight
+behind the current one.
+
+The next fetch address is the target of the current instruction when its
+change of flow is taken, and otherwise the address after the last one read.
+A change of flow therefore takes effect one instruction late: the instruction
+after a jump, a taken loop end or a set (the delay slot) always issues.
+
+A start loads the fetch address from ``SITE_START_PC`` and reads it. The first
+vector issues two cycles after the start request reaches the engine, carrying
+the start token. Until the stop, the engine issues exactly one vector per cycle,
+including through repeats, jumps and loops.
+
+2.2 Microinstruction
+--------------------
+
+Every microinstruction is 64 bits wide. Bits marked reserved must be written
+as zero and are ignored.
+
+=========  ==========  ====================================================
+Bits       Field       Meaning
+=========  ==========  ====================================================
+63:61      ``flow``    Change of flow, see below
+60:52      ``target``  Jump or loop target address
+51:44      ``repeat``  Extra issues of this vector (0 to 255); issued repeat+1 times
+43         ``cle``     CLE level of the vector
+42         ``ale``     ALE level of the vector
+41         ``drive``   DQ driven with the vector's data byte
+40         ``strobe``  DQ compared with the vector's data byte as expected data
+39         ``mark``    Page mark: the vector starts a page
+38:36      ``source``  Data byte source, see below
+35:33      ``addr_op`` Address counter operation, see below
+32:30      ``gen_op``  Data generator operation, see below
+29:14      ``operand`` 16-bit operand: loop count, load value, immediate byte in 21:14
+13:6       ``mask``    Compare mask, 1 compares the bit
+5:0        reserved
+=========  ==========  ====================================================
+
+The ``flow`` codes are listed below. The change of flow is decided at the last
+issue of the instruction.
+
+====  ========  ============================================================
+Code  Name      Action
+====  ========  ============================================================
+0     NEXT      Fall through
+1     JUMP      Jump to ``target`` after the delay slot
+2     LOOP0     If loop counter 0 is not zero, decrement it and jump to ``target`` after the delay slot; otherwise fall through
+3     LOOP1     As LOOP0 with loop counter 1
+4     SET0      Load loop counter 0 with ``operand``; fall through
+5     SET1      Load loop counter 1 with ``operand``; fall through
+6     NEXT      Same as code 0
+7     END       Issue this vector (with its repeats) as the last one and stop; the delay slot does not issue
+====  ========  ============================================================
+
+A loop body that ends in LOOPk and is preceded by SETk with count N runs N+1
+times. The loop counters are 16 bits wide and are cleared at a start.
+
+The data byte of a vector is chosen by ``source``. The counters and generator
+are read before the vector's own operations apply.
+
+====  ===============================
+Code  Data byte
+====  ===============================
+0     ``operand[7:0]``
+1     data generator
+2     column counter bits 7:0
+3     column counter bits 15:8
+4     row counter bits 7:0
+5     row counter bits 15:8
+6     row counter bits 23:16
+7     inverted data generator
+====  ===============================
+
+The address counters are a 16-bit column counter and a 24-bit row counter.
+``addr_op`` acts at every issue, after the data byte is taken.
+
+====  ==========================================================
+Code  Operation
+====  ==========================================================
+0     None
+1     Column plus one
+2     Row plus one, column to zero
+3     Column to zero
+4     Row and column to zero
+5     Column loaded with ``operand``
+6     Row loaded with ``operand`` (bits 23:16 to zero)
+7     None
+====  ==========================================================
+
+The data generator is an 8-bit register, cleared at a start. ``gen_op`` acts
+at every issue, after the data byte is taken.
+
+====  ==========================================================
+Code  Operation
+====  ==========================================================
+0     Hold
+1     LFSR step: ``g <= {g[6:0], g[7] ^ g[5] ^ g[4] ^ g[3]}``
+2     Invert every bit
+3     Plus one
+4     Load ``operand[7:0]``
+5-7   Hold
+====  ==========================================================
+
+2.3 Drive pins
+--------------
+
+CLE, ALE, the DQ data byte and the DQ output enable are registered in
+flip-flops placed at their pads and change on the ``pat_clk`` edge that issues
+the vector. DQ is driven when ``drive`` is 1. While a site is stopped, and from
+the first cycle after a stop, halt or reset, its drive registers hold the idle
+cycle: CLE 0, ALE 0, DQ released, data 0.
+
+2.4 Strobes and page marks
+--------------------------
+
+A vector with ``strobe`` sends its data byte as the expected byte, with its
+``mask``, into the site's delay line. A vector with ``mark`` also enters the
+delay line with its mark set, and pushes the row counter (before the vector's
+own ``addr_op``) into the site's page-address queue. A page mark belongs to
+the first vector of a page.
+
+3. Return path and compare unit
+===============================
+
+3.1 Return capture and FIFO
+---------------------------
+
+Each site samples its DQ pads on every rising ``ret_clk`` edge and writes the
+sample into an 8-entry FIFO with Gray-coded pointers. The capture registers,
+the FIFO and both its pointers are clocked by ungated clocks, also while the
+site is stopped.
+
+After the return FIFO leaves reset, its read side waits until it sees at least
+4 entries through its synchronizer and then reads one entry on every
+``pat_clk`` cycle, whatever the empty flag says. The read side flags
+``RET_SLIP`` in ``SITE_STATUS`` when the synchronized distance between the
+pointers is 1 or less, or 7 or more. With equal clock frequencies the distance
+stays near 4 for any phase and drift of up to two cycles either way.
+
+3.2 Delay line and round trip
+-----------------------------
+
+The delay line is a 32-stage shift register in the gated site clock. Each
+stage holds ``strobe``, ``mark``, the expected byte, the mask and a 2-bit token
+(0 none, 1 start, 2 stop, 3 halt). A new stage enters on every cycle, idle when
+no vector issues. ``SITE_ROUND_TRIP`` (1 to 32, written as R) selects the tap:
+the stage that entered R cycles earlier meets the return sample read from the
+FIFO in the same cycle. The host finds R by calibration after every reset that
+touches a return FIFO.
+
+3.3 Page-address queue
+----------------------
+
+A 4-entry queue per site holds the row addresses pushed by page marks. When a
+marked stage leaves the delay line, the open page closes and the next address
+leaves the queue and becomes the open page. A push into a full queue is dropped
+and sets ``PAGE_OVERRUN`` in ``SITE_STATUS``. At the longest round trip of 32
+cycles, a page must therefore be at least 8 vectors long. Before the first
+mark of a run no page is open.
+
+3.4 Records
+-----------
+
+Every record is 64 bits. ``kind`` is in bits 63:61 and the site number in
+bits 60:59. Unused bits are zero.
+
+=====  =======  ==================================================================
+kind   Name     Contents
+=====  =======  ==================================================================
+0      RUN      31:0 number of consecutive passing strobes
+1      FAIL     55:48 fail bits ((received XOR expected) AND mask), 47:40 received byte, 39:32 expected byte, 31:0 strobe index minus the previous fail's index
+2      PAGE     55:32 page address, 31:0 failing strobes in the page
+4      START    31:0 zero
+5      STOP     31:0 strobes compared since the start, bit 32 set when the stop came from END
+6      HALT     31:0 strobes compared since the start
+=====  =======  ==================================================================
+
+The strobe index counts strobes compared since the start, from 0; the
+previous fail's index before the first fail is taken as -1. In normal mode a
+passing strobe extends the open run, and a failing strobe writes the open run
+(if its length is not zero) and then its own FAIL record, both in one cycle.
+
+In page-level mode a site writes no RUN or FAIL record. When a page closes
+with at least one failing strobe, it writes a PAGE record. A site enters
+page-level mode when a page closes while its record count is above its
+``SITE_T1``; the page that is closing is closed in the old mode. Page-level mode
+lasts until the log is cleared.
+
+In both modes, a page that closes with at least one failing strobe pushes one
+entry ``{site[1:0], 6'b0, page[23:0]}`` into its drain FIFO.
+
+When the stop or halt token leaves the delay line, the compare unit closes the
+open run (normal mode) or the open page (PAGE record in page-level mode, and
+its drain entry), and then writes the STOP or HALT marker. The START marker is
+written when the start token leaves the delay line, before any record of that
+run.
+
+3.5 Compare pipeline
+--------------------
+
+The FIFO read data and the delay line tap are registered in stage C1. Stage
+C2 registers the compare result. Stage C3 registers up to two records into the
+merge queue. A strobe whose tap leaves the delay line at edge e therefore has
+its records in the merge queue at edge e+2.
+
+4. Merge queues, crossbar and capture log
+=========================================
+
+4.1 Merge queue
+---------------
+
+Each site's queue holds ``MERGE_DEPTH`` records, accepts up to two per cycle
+(first then second in log order) and offers its head to the allocator. A push
+that does not fit is dropped and sets ``QUEUE_OVERFLOW``; the capacity reserve
+guarantees it never happens. The queue registers its request flag, which is
+its occupancy after the cycle's push and pop being non-zero.
+
+4.2 Allocation and the interleaved log
+--------------------------------------
+
+The four banks form one log of 4096 records. The global write count W places
+record n in bank n mod 4 at address n div 4. In each cycle the allocator orders
+the requesting queues by a rotating priority, starting at queue ``rotate``,
+and gives them the slots W, W+1 and onward, one slot per requesting queue.
+Every requesting queue is served in the same cycle, while W plus the number of
+requests is at most 4096. ``rotate`` moves on by one in every cycle in which at
+least one record is written. The granted records are muxed into registers in
+front of each bank, which write their macro at the next edge. W and the
+granting queue's record count increase in the cycle of the grant.
+
+A request that would take W past 4096 is not granted, and sets
+``LOG_FULL``; the capacity reserve guarantees it never happens.
+
+4.3 Host reads of the log
+-------------------------
+
+A host read of record n is posted into a pending register beside the banks.
+It has the lowest priority and completes in the first cycle in which bank
+n mod 4 takes no record. Its data reaches the configuration bridge two cycles
+later. A record not yet written reads as zero only if its bank location was
+never written since power-up; the log is not cleared in memory.
+
+5. Capacity controller
+======================
+
+``halt`` is a level: it is 1 while W is above ``T2`` or either drain FIFO's
+write-side fill is above ``DRAIN_T``. While ``halt`` is 1 every running site
+stops within 5 cycles and writes a HALT marker, and every start is refused and
+sets ``START_REFUSED`` in ``STATUS``. The halt is registered in the capacity
+controller and once more beside each engine: if W first exceeds T2 at edge e,
+the engines see the halt at edge e+3, and the last vector issues at edge e+3.
+
+The reserve above T2 and the largest legal T2 are derived in section 9. A
+write of ``T2`` or ``DRAIN_T`` above its largest legal value leaves the
+register unchanged and sets ``LIMIT_REFUSED`` in ``STATUS``.
+
+6. Drain FIFOs
+==============
+
+Sites 0 and 1 push into drain FIFO 0, sites 2 and 3 into drain FIFO 1. Each
+compare unit has a one-entry push register. When both sites of a FIFO hold an
+entry in the same cycle, the lower-numbered site is written first and the
+other in the next cycle. Port A of the two-port macro writes on ``pat_clk``;
+port B reads on ``host_clk``. The pointers are 11-bit Gray codes crossed by
+two-stage synchronizers. The write side's fill (write pointer minus the
+synchronized read pointer) feeds the capacity controller.
+
+7. Host link
+============
+
+7.1 Signals
+-----------
+
+Inbound bytes on ``host_rxd`` are valid on rising ``host_clk`` edges where
+``host_rx_valid`` is 1. Outbound bytes on ``host_txd`` are valid where
+``host_tx_valid`` is 1, launched on ``host_clk`` and sent with
+``host_tx_clk``, a forwarded copy of ``host_clk``. The host must accept every
+outbound byte. ``HOST_CONTROL.drain_pause`` holds back drain frames and is the
+only flow control.
+
+7.2 Inbound packets
+-------------------
+
+Multi-byte fields are sent most significant byte first.
+
+=====  ========  ======  ========================================================
+Code   Name      Bytes   Fields after the code
+=====  ========  ======  ========================================================
+0x01   WRITE     7       address (2), data (4)
+0x02   READ      3       address (2)
+0x03   LOAD      11      {site[1:0], 5'b0, word[8]}, word[7:0], data (8)
+0x04   START     2       site mask in bits 3:0
+0x05   STOP      2       site mask in bits 3:0
+0x06   CLEAR     2       bit 4 clears the capture log, bits 3:0 clear those sites' flags
+=====  ========  ======  ========================================================
+
+Any other code byte is dropped alone and sets ``BAD_CODE`` in ``HOST_STATUS``.
+The shortest packet is 2 bytes. WRITE, READ and LOAD address the register
+map of section 8; LOAD writes pattern memory word ``word`` of ``site``.
+START, STOP and CLEAR become writes to the command registers.
+
+7.3 Outbound frames
+-------------------
+
+=====  =============  ======  ===================================================
+Code   Name           Bytes   Fields after the code
+=====  =============  ======  ===================================================
+0x82   READ_DATA      11      address (2), data (8)
+0xD0   DRAIN0         5       drain FIFO 0 entry (4)
+0xD1   DRAIN1         5       drain FIFO 1 entry (4)
+=====  =============  ======  ===================================================
+
+Frames are sent whole, back to back at one byte per cycle. At a frame
+boundary a waiting READ_DATA goes first, then the drain FIFOs in turn.
+A READ that arrives while one is outstanding is dropped and sets
+``READ_DROPPED`` in ``HOST_STATUS``. A read is outstanding from its last
+inbound byte to the last byte of its READ_DATA frame.
+
+7.4 Request crossing
+--------------------
+
+Each decoded packet becomes one request ``{op[2:0], addr[15:0], data[63:0]}``
+in an 8-entry asynchronous FIFO into ``pat_clk``. The pattern side takes one
+request per cycle and never stalls. Responses return as held data
+``{addr[15:0], data[63:0]}`` with a toggle request into ``host_clk`` and a
+toggle acknowledge back.
+
+8. Register map
+===============
+
+Addresses are 16-bit word addresses. Registers are 32 bits; pattern memory
+and log words are 64 bits. Reads of unused addresses return zero.
+
+=============  ==================  ====  ===================================================
+Address        Name                Type  Contents
+=============  ==================  ====  ===================================================
+0x0000         ID                  RO    0x54504531
+0x0001         STATUS              RO    bit 0 halt, 1 LOG_FULL, 2 QUEUE_OVERFLOW, 3 START_REFUSED, 4 LIMIT_REFUSED, 5 CLEAR_REFUSED, 11:8 site running, 15:12 site busy
+0x0002         WRITE_COUNT         RO    W, 13 bits
+0x0003         T2                  RW    12 bits, reset value T2 max
+0x0004         DRAIN_T             RW    11 bits, reset value DRAIN_T max
+0x0005         DRAIN_FILL          RO    15:0 FIFO 0 fill, 31:16 FIFO 1 fill
+0x0010         CMD_START           WO    site mask 3:0
+0x0011         CMD_STOP            WO    site mask 3:0
+0x0012         CMD_CLEAR           WO    bit 4 clear log, 3:0 clear site flags
+0x0100+16n     SITE_START_PC       RW    9 bits
+0x0101+16n     SITE_ROUND_TRIP     RW    6 bits, 1 to 32, reset value 1
+0x0102+16n     SITE_T1             RW    12 bits, reset value 4095
+0x0103+16n     SITE_RECORDS        RO    records of site n written since the last clear
+0x0104+16n     SITE_STATUS         RO    bit 0 running, 1 busy, 2 page mode, 3 RET_SLIP, 4 PAGE_OVERRUN, 5 LOAD_REFUSED; flags 3 to 5 clear by CMD_CLEAR
+0x2000+512n+a  PATTERN word a      RW    64 bits, site n; written and read only while the site is stopped and not busy
+0x4000         HOST_CONTROL        RW    bit 0 hold pattern domain in reset, 1 hold return domain in reset, 2 drain pause
+0x4001         HOST_STATUS         RO    bit 0 READ_DROPPED, 1 BAD_CODE, 2 REQUEST_DROPPED; cleared by a write of ones
+0x8000+n       LOG record n        RO    64 bits, n from 0 to 4095
+=============  ==================  ====  ===================================================
+
+0x4000 to 0x40FF are held in the host domain and answered there. Every other
+address crosses into the pattern domain.
+
+9. Capacity reserve
+===================
+
+9.1 Timing of the halt
+----------------------
+
+The reserve above ``T2`` must hold every record that can still be written
+once W has passed ``T2``, and the reserve above ``DRAIN_T`` every drain entry
+that can still be written once a drain FIFO's fill has passed ``DRAIN_T``.
+Both follow from the edges at which a vector and its records move through the
+pipeline. The edges are counted in ``pat_clk`` cycles and listed in the
+following table, for a vector issued at edge i with a round trip R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Event
+     - Edge
+   * - Vector issued, its stage enters the delay line
+     - i
+   * - Stage taken into C1 with the return sample
+     - i + R
+   * - Stage in C2
+     - i + R + 1
+   * - Its records enter the merge queue, and its drain entry enters the
+       site's push register
+     - i + R + 2
+   * - Earliest grant of a record, and earliest FIFO write of the drain entry
+     - i + R + 3
+
+If W first exceeds ``T2`` at edge e, the capacity controller registers the
+halt at edge e+1 and each engine at edge e+2. The last vector issues at edge
+e+3, and the halt token enters the delay line at edge e+4 on an idle stage.
+The drain FIFO's fill is a register of the write side, so a fill that first
+exceeds ``DRAIN_T`` at edge f gives the same sequence, with the last vector at
+f+3 and the token at f+4.
+
+9.2 Records per stage
+---------------------
+
+A stage in C2 produces at most two records, as listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 48 14
+
+   * - Stage
+     - Records
+     - Largest
+   * - First vector of a run, with the start token
+     - START, and FAIL if its strobe fails
+     - 2
+   * - Failing strobe, normal mode
+     - RUN if a run is open, then FAIL
+     - 2
+   * - Passing strobe, normal mode
+     - None, the open run grows
+     - 0
+   * - Page mark that switches to page-level mode
+     - RUN if a run is open
+     - 1
+   * - Page mark, page-level mode
+     - PAGE if the closing page has a failing strobe
+     - 1
+   * - Stop or halt token
+     - RUN or PAGE of the open run or page, then STOP or HALT
+     - 2
+
+A RUN record needs a passing strobe after the previous fail, and a PAGE
+record needs a failing strobe in its own page. Over any k consecutive stages
+of one run a site therefore writes at most k + 2 records, where the 2 cover
+the open run or page carried into the stages (or the START marker) and the
+final marker. The largest merge queue occupancy is 2 records, because the
+allocator serves every requesting queue in every cycle while W stays below
+4096 and a stage that pushes two records follows a stage that pushes none.
+``MERGE_DEPTH`` (4 to 10) therefore never limits the reserve, and
+``QUEUE_OVERFLOW`` cannot set while ``T2`` is legal.
+
+9.3 Reserve per site and T2_MAX
+-------------------------------
+
+Let edge t0 begin the last stretch of cycles before edge e in which the
+site's queue was never empty. The queue is granted one record at every edge
+from t0+1 to e-1, so the records still to be granted at edge e and later are
+the records pushed from edge t0 on, less e-1-t0 grants. The pushes from t0
+on come from the stages of vectors issued from t0-R-2 to e+3 and from the
+token stage, which is e-t0+R+6 vector stages and the token. By section 9.2
+they hold at most e-t0+R+8 records. Less the e-1-t0 grants, at most R+9
+records per site are granted at edge e or later, which is 41 at the largest
+round trip of 32.
+
+The bound is reached. A site whose open run is closed by a failing strobe
+pushes RUN and FAIL into an empty queue at edge e-1, fails every strobe of
+the 38 vectors whose records arrive from edge e on, and ends with its HALT
+marker. That is 2 + 38 + 1 = 41 records. All four sites can do this in the
+same cycles, and their four grants at edge e are the ones that take W from
+``T2`` to ``T2`` + 4.
+
+The reserve and the largest legal ``T2`` follow in the following table.
+
+==========================================  ==========================
+Quantity                                    Value
+==========================================  ==========================
+Records after W passes T2, per site         R + 9, at most 41
+Records after W passes T2, four sites       164
+Capture log                                 4096 records
+``T2_MAX``                                  4096 - 164 = 3932
+==========================================  ==========================
+
+W before edge e is at most ``T2``, so W never exceeds ``T2`` + 164, which is
+4096 at ``T2_MAX``. ``LOG_FULL`` cannot set while ``T2`` is at most 3932.
+A write of 3933 or more is refused.
+
+9.4 Drain reserve and DRAIN_T_MAX
+---------------------------------
+
+A drain FIFO holds 1024 entries, and a push is refused while its fill is
+1024. The write port takes one entry per cycle from the push registers of its
+two sites, the lower-numbered site first. A site pushes at most one drain
+entry per stage, at a page mark that closes a failing page or at its token.
+
+The fill rises by at most one per edge, so at edge f it is ``DRAIN_T`` + 1.
+The entries written after edge f are those in the two push registers and
+those of pages that close at stages arriving from edge f+1 on, which are the
+stages of vectors issued from f-R-1 to f+3 and the token stage. With pages
+of at least ceil(R/4) vectors (section 11) a site closes at most
+ceil((R+5)/ceil(R/4)) pages there, plus the page open at the token. The write
+port also writes at most one entry per edge, from f+1 until two edges after
+the last token stage arrives at f+R+6. The number of writes after edge f is
+the smaller of the two bounds for two sites, which is listed in the
+following table for the round trips that give the most.
+
+====  ==================  ===========================  ======================  ======
+R     Shortest page       Entries from two sites       Write-port bound        Writes
+====  ==================  ===========================  ======================  ======
+4     1                   2 x (1 + 9 + 1) = 22         R + 8 = 12              12
+8     2                   2 x (1 + 7 + 1) = 18         R + 8 = 16              16
+12    3                   2 x (1 + 6 + 1) = 16         R + 8 = 20              16
+16    4                   2 x (1 + 6 + 1) = 16         R + 8 = 24              16
+32    8                   2 x (1 + 5 + 1) = 14         R + 8 = 40              14
+====  ==================  ===========================  ======================  ======
+
+The most is 16 writes, reached at R = 8 with both sites closing a failing
+2-vector page every other cycle, and no round trip gives more. The reserve
+and the largest legal ``DRAIN_T`` follow in the following table.
+
+==========================================  ==========================
+Quantity                                    Value
+==========================================  ==========================
+Fill at edge f                              ``DRAIN_T`` + 1
+Writes after edge f, per FIFO               at most 16
+Drain FIFO                                  1024 entries
+``DRAIN_T_MAX``                             1024 - 1 - 16 = 1007
+==========================================  ==========================
+
+The fill then never exceeds 1024, and no push is refused for a full FIFO
+while ``DRAIN_T`` is at most 1007. A write of 1008 or more is refused. The
+reserve holds only for patterns whose pages respect section 11. A pattern
+that sets ``PAGE_OVERRUN`` can close a page in every stage, and its drain
+FIFO can then take up to R + 8 = 40 entries after edge f.
+
+10. Clocks, resets and modes
+============================
+
+10.1 Resets
+-----------
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer in each domain. ``HOST_CONTROL`` bits 0 and 1 hold the pattern and
+return domains in reset. A crossing is reset as a unit: a reset of the pattern
+domain also resets the host halves of the request FIFO, the response handshake
+and the drain FIFOs, and the pattern side of the return FIFOs' far half, through
+a synchronizer in the far domain. While the pattern domain is in reset, the
+host link drops inbound packets other than those to 0x4000 to 0x40FF, and
+sets ``REQUEST_DROPPED``. In ``test_mode`` every domain's reset comes straight
+from ``rst_n`` and the soft-reset bits are masked.
+
+The minimum length of ``rst_n`` and of a soft reset is 8 cycles of the slowest
+clock it clears.
+
+10.2 Clock gating
+-----------------
+
+Each site has a clock gate with a test enable on its ``pat_clk`` branch. It is
+open while the site runs and until its stop or halt token has been processed.
+It covers the engine's counters and data generator, the delay line and the
+compare datapath, and not the pattern memory wrapper, the site registers or the
+return path.
+
+11. Shortest page
+=================
+
+A page mark pushes its row address into the page-address queue at the edge
+that issues its vector, and the address leaves the queue at edge i + R, when
+the marked stage is taken into C1. A push and a pop at the same edge both
+take effect, so the queue holds the marks of R consecutive edges. The queue
+has 4 entries, so a pattern must issue at most 4 marks in any R consecutive
+vectors, which holds for every page of at least ceil(R/4) vectors. The
+shortest page at each round trip is listed in the following table.
+
+=================  ===================
+Round trip R       Shortest page
+=================  ===================
+1 to 4             1 vector
+5 to 8             2 vectors
+9 to 12            3 vectors
+4n-3 to 4n         n vectors
+29 to 32           8 vectors
+=================  ===================
+
+The last page of a run may be shorter, because the stop or halt token closes
+it without a mark.
+
+12. Request FIFO depth
+======================
+
+The inbound link cannot be stalled, so the request FIFO must never be full
+when a packet is accepted. A packet becomes a request in the host cycle after
+its last byte, and the shortest packet is 2 bytes, so at most one request is
+written in every 2 ``host_clk`` cycles. An entry blocks its slot for the
+writer from its write until the writer sees the read pointer move past it.
+The path of that round trip is listed in the following table, at its worst
+phase and with one extra cycle wherever a synchronizer's first stage goes
+metastable.
+
+===================================================================  ========
+Step                                                                 Cycles
+===================================================================  ========
+Write pointer to the first ``pat_clk`` edge, worst phase             1
+Two-stage synchronizer into ``pat_clk``, with a metastable stage      3
+Request taken, read pointer advances                                 1
+Read pointer to the first ``host_clk`` edge, worst phase             1
+Two-stage synchronizer into ``host_clk``, with a metastable stage     3
+Total                                                                9
+===================================================================  ========
+
+With both clocks at 100 MHz an entry therefore blocks its slot for at most
+9 host cycles, and the writer sees at most ceil(9/2) = 5 entries in use.
+The 8-entry FIFO keeps 3 entries of margin, which also covers a
+``pat_clk`` up to 60% slower than ``host_clk`` before a back-to-back stream
+of 2-byte packets could fill it.
+
+13. Reset lengths and release
+=============================
+
+13.1 Minimum length
+-------------------
+
+Every flip-flop is reset asynchronously, and every reset reaches its domain
+through a synchronizer that is cleared at once and released two edges of its
+own clock after the request ends. The far half of a crossing is released by
+a second synchronizer that starts only when the near half is out of reset:
+the host halves follow the pattern domain, and the return FIFO write halves
+follow their read halves. A reset of any length therefore clears a domain
+and its crossings completely and releases them in order. The only registers
+without a reset are the input registers of the capture bank wrappers, whose
+enables are held low by the reset crossbar and clear at the first
+``pat_clk`` edge in reset.
+
+The minimum length of section 10.1, 8 cycles of the slowest clock that the
+reset clears, is 80 ns with every clock at 100 MHz. It covers the one
+``pat_clk`` edge above with a margin for the clocks' phases. In
+``test_mode`` the resets come straight from ``rst_n``, which must then be
+held for at least one ``pat_clk`` cycle.
+
+13.2 Release
+------------
+
+After a reset ends, each port accepts transfers again after the times listed
+in the following table. The times hold at the worst phase of each clock, with
+one metastable synchronizer stage on each step, and are counted in cycles of
+10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Reset ended by
+     - Port or unit
+     - Ready after
+   * - ``rst_n`` rising
+     - Host link, packets to 0x4000 to 0x40FF
+     - 3 ``host_clk`` cycles
+   * - ``rst_n`` rising
+     - Packets into the pattern domain
+     - The last byte at least 8 ``host_clk`` cycles after ``rst_n`` rises
+   * - Write clearing ``HOST_CONTROL`` bit 0
+     - Packets into the pattern domain
+     - The last byte at least 9 ``host_clk`` cycles after the last byte of
+       that WRITE
+   * - ``rst_n``, or bit 0 or bit 1 of ``HOST_CONTROL`` cleared
+     - Return FIFO reading
+     - About 15 cycles. Calibrate the round trip before the next run.
+
+A packet into the pattern domain that arrives earlier is dropped and sets
+``REQUEST_DROPPED``.
