@@ -209,8 +209,8 @@ for from the setup margin.
 =====================================  ===========  ===========
 Output path                            Slow corner  Fast corner
 =====================================  ===========  ===========
-CLE, ALE, DQ data, ``host_txd``,       0.6 ns       0.6 ns
-``host_tx_valid``
+CLE, ALE, DQ data                      0.6 ns       0.6 ns
+``host_txd``, ``host_tx_valid``        0.6 ns       0.6 ns
 DQ output enable                       2.2 ns       1.0 ns
 =====================================  ===========  ===========
 

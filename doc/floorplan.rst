@@ -174,9 +174,11 @@ Region                          Size (um)            Cell area       Local
 West band, sites 0 and 1        359 x 1,809          224,000         35%
 South band, sites 2 and 3       2,008 x 288          224,000         39%
 Spine                           280 x 1,769          116,000         23%
-East strip, host link, bridge,  300 x 2,028           82,000         13%
-drain FIFO control
+East strip                      300 x 2,028           82,000         13%
 ==============================  ===================  ==============  ===========
+
+The east strip holds the host link, the configuration bridge and the control
+logic of the drain FIFOs.
 
 The site logic lies between its pads and its pattern memory. The drive and
 return capture flip-flops are placed at their pads. The merge queues, the

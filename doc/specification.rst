@@ -482,16 +482,17 @@ of one run a site therefore writes at most k + 2 records, where the 2 cover
 the open run or page carried into the stages (or the START marker) and the
 final marker. The largest merge queue occupancy is 2 records, because the
 allocator serves every requesting queue in every cycle while W stays below
-4096 and a stage that pushes two records follows a stage that pushes none.
+4096. In normal mode a stage that pushes two records follows one that pushes
+none, and in page-level mode only the token stage pushes two.
 ``MERGE_DEPTH`` (4 to 10) therefore never limits the reserve, and
 ``QUEUE_OVERFLOW`` cannot set while ``T2`` is legal.
 
 9.3 Reserve per site and T2_MAX
 -------------------------------
 
-Let edge t0 begin the last stretch of cycles before edge e in which the
-site's queue was never empty. The queue is granted one record at every edge
-from t0+1 to e-1, so the records still to be granted at edge e and later are
+Let t0 be the edge before e at which the site's queue last turned from empty
+to not empty, so that it holds records after every edge from t0 to e-1. The
+queue is granted one record at every edge from t0+1 to e-1, so the records still to be granted at edge e and later are
 the records pushed from edge t0 on, less e-1-t0 grants. The pushes from t0
 on come from the stages of vectors issued from t0-R-2 to e+3 and from the
 token stage, which is e-t0+R+6 vector stages and the token. By section 9.2
@@ -541,7 +542,7 @@ the smaller of the two bounds for two sites, which is listed in the
 following table for the round trips that give the most.
 
 ====  ==================  ===========================  ======================  ======
-R     Shortest page       Entries from two sites       Write-port bound        Writes
+R     Shortest page       Entries from two sites       Write-port bound        Bound
 ====  ==================  ===========================  ======================  ======
 4     1                   2 x (1 + 9 + 1) = 22         R + 8 = 12              12
 8     2                   2 x (1 + 7 + 1) = 18         R + 8 = 16              16
@@ -550,8 +551,8 @@ R     Shortest page       Entries from two sites       Write-port bound        W
 32    8                   2 x (1 + 5 + 1) = 14         R + 8 = 40              14
 ====  ==================  ===========================  ======================  ======
 
-The most is 16 writes, reached at R = 8 with both sites closing a failing
-2-vector page every other cycle, and no round trip gives more. The reserve
+No round trip allows more than 16 writes, and R = 8 reaches 16 with both
+sites closing a failing 2-vector page every other cycle. The reserve
 and the largest legal ``DRAIN_T`` follow in the following table.
 
 ==========================================  ==========================
@@ -645,10 +646,11 @@ Total                                                                9
 ===================================================================  ========
 
 With both clocks at 100 MHz an entry therefore blocks its slot for at most
-9 host cycles, and the writer sees at most ceil(9/2) = 5 entries in use.
-The 8-entry FIFO keeps 3 entries of margin, which also covers a
-``pat_clk`` up to 60% slower than ``host_clk`` before a back-to-back stream
-of 2-byte packets could fill it.
+9 host cycles, and a writer that pushes every other cycle sees at most 5
+entries in use, its own included. The 8 entries leave a margin of 3. Even
+with ``pat_clk`` at half the frequency of ``host_clk`` the round trip grows
+only to 14 host cycles and 7 entries, and the pattern side still takes the
+requests as fast as they come.
 
 13. Reset lengths and release
 =============================
@@ -669,9 +671,8 @@ enables are held low by the reset crossbar and clear at the first
 
 The minimum length of section 10.1, 8 cycles of the slowest clock that the
 reset clears, is 80 ns with every clock at 100 MHz. It covers the one
-``pat_clk`` edge above with a margin for the clocks' phases. In
-``test_mode`` the resets come straight from ``rst_n``, which must then be
-held for at least one ``pat_clk`` cycle.
+``pat_clk`` edge above with a margin for the clocks' phases. The same
+minimum applies to ``rst_n`` in ``test_mode``.
 
 13.2 Release
 ------------
@@ -693,14 +694,15 @@ one metastable synchronizer stage on each step, and are counted in cycles of
      - 3 ``host_clk`` cycles
    * - ``rst_n`` rising
      - Packets into the pattern domain
-     - The last byte at least 8 ``host_clk`` cycles after ``rst_n`` rises
-   * - Write clearing ``HOST_CONTROL`` bit 0
+     - The last byte at least 7 ``host_clk`` cycles after ``rst_n`` rises
+   * - WRITE clearing ``HOST_CONTROL`` bit 0
      - Packets into the pattern domain
-     - The last byte at least 9 ``host_clk`` cycles after the last byte of
+     - The last byte at least 8 ``host_clk`` cycles after the last byte of
        that WRITE
-   * - ``rst_n``, or bit 0 or bit 1 of ``HOST_CONTROL`` cleared
+   * - ``rst_n``, or a WRITE clearing ``HOST_CONTROL`` bit 0 or 1
      - Return FIFO reading
-     - About 15 cycles. Calibrate the round trip before the next run.
+     - At most 14 cycles. The round trip must be calibrated before the next
+       run.
 
 A packet into the pattern domain that arrives earlier is dropped and sets
 ``REQUEST_DROPPED``.
