@@ -55,10 +55,19 @@ change of flow is taken, and otherwise the address after the last one read.
 A change of flow therefore takes effect one instruction late: the instruction
 after a jump, a taken loop end or a set (the delay slot) always issues.
 
-A start loads the fetch address from ``SITE_START_PC`` and reads it. The first
-vector issues two cycles after the start request reaches the engine, carrying
-the start token. Until the stop, the engine issues exactly one vector per cycle,
-including through repeats, jumps and loops.
+A start reads the word at ``SITE_START_PC`` at the edge s at which the site
+samples the start, reads the next word at s+1, and clears the loop counters,
+the address counters, the data generator and what is left of the previous run
+in the delay line, C1 and the page-address queue. The first vector issues at
+edge s+2 and carries the start token. Until the stop, the engine issues exactly
+one vector per cycle, including through repeats, jumps and loops.
+
+A stop is registered once in the site. If it is sampled at edge a, the last
+vector issues at a+1 and the stop token enters the delay line at a+2. A stop
+or halt that arrives in the first two cycles after a start lets no vector issue,
+and the log then holds a START marker followed by a STOP or HALT marker with a
+count of zero. An END and a halt at the same edge give a HALT marker; an END and
+a stop give a STOP marker with bit 32 set.
 
 2.2 Microinstruction
 --------------------
@@ -157,7 +166,8 @@ CLE, ALE, the DQ data byte and the DQ output enable are registered in
 flip-flops placed at their pads and change on the ``pat_clk`` edge that issues
 the vector. DQ is driven when ``drive`` is 1. While a site is stopped, and from
 the first cycle after a stop, halt or reset, its drive registers hold the idle
-cycle: CLE 0, ALE 0, DQ released, data 0.
+cycle: CLE 0, ALE 0, DQ released, data 0. The DQ data register is 0 whenever
+DQ is released, also within a run.
 
 2.4 Strobes and page marks
 --------------------------
@@ -180,11 +190,12 @@ the FIFO and both its pointers are clocked by ungated clocks, also while the
 site is stopped.
 
 After the return FIFO leaves reset, its read side waits until it sees at least
-4 entries through its synchronizer and then reads one entry on every
-``pat_clk`` cycle, whatever the empty flag says. The read side flags
-``RET_SLIP`` in ``SITE_STATUS`` when the synchronized distance between the
-pointers is 1 or less, or 7 or more. With equal clock frequencies the distance
-stays near 4 for any phase and drift of up to two cycles either way.
+2 entries through its synchronizer and then reads one entry on every
+``pat_clk`` cycle, whatever the empty flag says. Because the synchronizer hides
+about two more entries, the real fill settles near 4 of 8, and a drift of up
+to two cycles either way keeps every read on a written entry. Once reading has
+started, the read side sets ``RET_SLIP`` in ``SITE_STATUS`` when the
+synchronized distance between the pointers is 0 or negative, or 5 or more.
 
 3.2 Delay line and round trip
 -----------------------------
@@ -205,7 +216,8 @@ marked stage leaves the delay line, the open page closes and the next address
 leaves the queue and becomes the open page. A push into a full queue is dropped
 and sets ``PAGE_OVERRUN`` in ``SITE_STATUS``. At the longest round trip of 32
 cycles, a page must therefore be at least 8 vectors long. Before the first
-mark of a run no page is open.
+mark of a run no page is open, and a mark that finds the queue empty after an
+overrun opens no page.
 
 3.4 Records
 -----------
@@ -231,12 +243,16 @@ passing strobe extends the open run, and a failing strobe writes the open run
 
 In page-level mode a site writes no RUN or FAIL record. When a page closes
 with at least one failing strobe, it writes a PAGE record. A site enters
-page-level mode when a page closes while its record count is above its
-``SITE_T1``; the page that is closing is closed in the old mode. Page-level mode
-lasts until the log is cleared.
+page-level mode when a page closes while its record count, as registered one
+cycle earlier, is above its ``SITE_T1``. The open run is then written as a RUN
+record, and the marked stage's own strobe already counts in page-level mode.
+Page-level mode lasts until the log is cleared.
 
 In both modes, a page that closes with at least one failing strobe pushes one
-entry ``{site[1:0], 6'b0, page[23:0]}`` into its drain FIFO.
+entry ``{site[1:0], 6'b0, page[23:0]}`` into its drain FIFO, through a
+one-entry push register in the compare unit. With pages of at least 8 vectors
+the register is always free again in time; an entry that finds it full is
+dropped.
 
 When the stop or halt token leaves the delay line, the compare unit closes the
 open run (normal mode) or the open page (PAGE record in page-level mode, and
@@ -393,11 +409,11 @@ Address        Name                Type  Contents
 0x0011         CMD_STOP            WO    site mask 3:0
 0x0012         CMD_CLEAR           WO    bit 4 clear log, 3:0 clear site flags
 0x0100+16n     SITE_START_PC       RW    9 bits
-0x0101+16n     SITE_ROUND_TRIP     RW    6 bits, 1 to 32, reset value 1
+0x0101+16n     SITE_ROUND_TRIP     RW    6 bits, 1 to 32, reset value 1; other values are ignored
 0x0102+16n     SITE_T1             RW    12 bits, reset value 4095
 0x0103+16n     SITE_RECORDS        RO    records of site n written since the last clear
-0x0104+16n     SITE_STATUS         RO    bit 0 running, 1 busy, 2 page mode, 3 RET_SLIP, 4 PAGE_OVERRUN, 5 LOAD_REFUSED; flags 3 to 5 clear by CMD_CLEAR
-0x2000+512n+a  PATTERN word a      RW    64 bits, site n; written and read only while the site is stopped and not busy
+0x0104+16n     SITE_STATUS         RO    bit 0 running, 1 busy, 2 page mode, 3 RET_SLIP, 4 PAGE_OVERRUN, 5 LOAD_REFUSED, 6 START_IGNORED; flags 3 to 6 clear by CMD_CLEAR
+0x2000+512n+a  PATTERN word a      RW    64 bits, site n; written and read only while the site is stopped and not busy, and not in the cycle of its start
 0x4000         HOST_CONTROL        RW    bit 0 hold pattern domain in reset, 1 hold return domain in reset, 2 drain pause
 0x4001         HOST_STATUS         RO    bit 0 READ_DROPPED, 1 BAD_CODE, 2 REQUEST_DROPPED; cleared by a write of ones
 0x8000+n       LOG record n        RO    64 bits, n from 0 to 4095
@@ -492,10 +508,11 @@ none, and in page-level mode only the token stage pushes two.
 
 Let t0 be the edge before e at which the site's queue last turned from empty
 to not empty, so that it holds records after every edge from t0 to e-1. The
-queue is granted one record at every edge from t0+1 to e-1, so the records still to be granted at edge e and later are
-the records pushed from edge t0 on, less e-1-t0 grants. The pushes from t0
-on come from the stages of vectors issued from t0-R-2 to e+3 and from the
-token stage, which is e-t0+R+6 vector stages and the token. By section 9.2
+queue is granted one record at every edge from t0+1 to e-1, so the records
+still to be granted at edge e and later are the records pushed from edge t0
+on, less e-1-t0 grants. The pushes from t0 on come from the stages of
+vectors issued from t0-R-2 to e+3 and from the token stage, which is
+e-t0+R+6 vector stages and the token. By section 9.2
 they hold at most e-t0+R+8 records. Less the e-1-t0 grants, at most R+9
 records per site are granted at edge e or later, which is 41 at the largest
 round trip of 32.
@@ -658,16 +675,19 @@ requests as fast as they come.
 13.1 Minimum length
 -------------------
 
-Every flip-flop is reset asynchronously, and every reset reaches its domain
-through a synchronizer that is cleared at once and released two edges of its
-own clock after the request ends. The far half of a crossing is released by
-a second synchronizer that starts only when the near half is out of reset:
-the host halves follow the pattern domain, and the return FIFO write halves
-follow their read halves. A reset of any length therefore clears a domain
-and its crossings completely and releases them in order. The only registers
-without a reset are the input registers of the capture bank wrappers, whose
-enables are held low by the reset crossbar and clear at the first
-``pat_clk`` edge in reset.
+Every control flip-flop is reset asynchronously, and every reset reaches its
+domain through a synchronizer that is cleared at once and released two edges
+of its own clock after the request ends. The far half of a crossing is
+released by a second synchronizer, which starts only when the near half is
+out of reset. The host halves therefore follow the pattern domain, and the
+write halves of the return FIFOs follow their read halves. A reset of any
+length therefore clears a domain
+and its crossings completely and releases them in order. The data registers
+without a reset (the read data of the banks and the head of each drain FIFO)
+are qualified by flip-flops that have one. The write and read enables
+registered in front of each capture bank have no reset either. The crossbar
+holds them low in reset, so they clear at the first ``pat_clk`` edge in
+reset.
 
 The minimum length of section 10.1, 8 cycles of the slowest clock that the
 reset clears, is 80 ns with every clock at 100 MHz. It covers the one
