@@ -62,6 +62,8 @@ in the delay line, C1 and the page-address queue. The first vector issues at
 edge s+2 and carries the start token. Until the stop, the engine issues exactly
 one vector per cycle, including through repeats, jumps and loops.
 
+A start while the site runs or is busy is ignored and sets ``START_IGNORED``.
+
 A stop is registered once in the site. If it is sampled at edge a, the last
 vector issues at a+1 and the stop token enters the delay line at a+2. A stop
 or halt that arrives in the first two cycles after a start lets no vector issue,

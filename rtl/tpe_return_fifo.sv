@@ -65,10 +65,12 @@ module tpe_return_fifo (
   // ------------------------------------------------------------------------
   // Read side, pat_clk
   // ------------------------------------------------------------------------
-  // Reading starts in the cycle that first sees four entries and then never
+  // Reading starts in the cycle that first sees two entries and then never
   // pauses, so the return samples keep a fixed distance to the delay line.
+  // The synchronizer hides about two more, so the real fill settles near
+  // four of eight and a drift of two cycles either way stays inside.
   assign distance = write_seen - read_q;
-  assign advance  = reading_q | (distance >= 4'd4);
+  assign advance  = reading_q | (distance >= 4'd2);
 
   always_ff @(posedge pat_clk or negedge ret_rd_rst_n) begin
     if (!ret_rd_rst_n) begin
@@ -81,7 +83,7 @@ module tpe_return_fifo (
         read_q <= read_q + 4'd1;
       end
       reading_q <= advance;
-      slip_q    <= reading_q & ((distance <= 4'd1) | (distance >= 4'd7));
+      slip_q    <= reading_q & ((distance == 4'd0) | (distance >= 4'd5));
     end
   end
 
