@@ -193,17 +193,17 @@ it (specification, section 2.3).
 
 A vector with ``strobe`` set compares the byte returned by the device with
 its data byte under its ``mask``. The returned byte is sampled on every
-``ret_clk`` edge and passed through an 8-entry return FIFO. After the FIFO
-leaves reset, its read side waits until it holds at least 4 entries and then
+``ret_clk`` edge and passed through an 8-entry return FIFO, whose read side
+starts after a reset as given in the specification, section 3.1, and then
 reads one entry on every ``pat_clk`` cycle. The strobe of a vector issued R
 cycles earlier meets the entry read in the current cycle, where R is
 ``SITE_ROUND_TRIP`` (1 to 32).
 
 R is found by calibration after every reset that touches a return FIFO,
 which is ``rst_n``, the pattern-domain soft reset and the return-domain soft
-reset. ``RET_SLIP`` in ``SITE_STATUS`` is set when the synchronized distance
-between the FIFO pointers is 1 or less, or 7 or more, after which the
-calibration must be repeated.
+reset. ``RET_SLIP`` in ``SITE_STATUS`` is set when the distance between the
+FIFO pointers has left its safe range (specification, section 3.1), after
+which the calibration must be repeated.
 
 3.3 Pages
 ---------
@@ -365,7 +365,7 @@ table.
    * - Flags
      - Register
      - Cleared by
-   * - ``RET_SLIP``, ``PAGE_OVERRUN``, ``LOAD_REFUSED``
+   * - ``RET_SLIP``, ``PAGE_OVERRUN``, ``LOAD_REFUSED``, ``START_IGNORED``
      - SITE_STATUS
      - CMD_CLEAR with the site's bit set
    * - ``READ_DROPPED``, ``BAD_CODE``, ``REQUEST_DROPPED``
@@ -471,8 +471,7 @@ says so.
        the next cycle, so the FIFO holds them in that order.
    * - A site closes a failing page while its own push register still holds
        its previous entry
-     - **Open**: the specification does not say whether the new entry waits,
-       is dropped, or is flagged.
+     - The new entry is dropped, and no flag is set.
    * - Records of several sites in one cycle
      - Every requesting queue is served in the same cycle. The order of the
        sites in the log follows the rotating priority and is free for the
@@ -486,7 +485,8 @@ says so.
      - The location's previous contents are returned.
        **Open**: the specification says that a location never written since
        power-up reads as zero, which an SRAM does not guarantee.
-   * - A pattern load or pattern read to a site that is running or busy
+   * - A pattern load or pattern read to a site that is running or busy,
+       or in the cycle of its start
      - The write is refused and leaves the memory unchanged, and
        ``LOAD_REFUSED`` is set. **Open**: the data returned by a refused
        READ and whether a refused READ sets ``LOAD_REFUSED``.
@@ -502,7 +502,7 @@ says so.
      - **Open**: the specification does not say when a new R takes effect
        in a run, nor what the strobes around the change compare with.
    * - A write of ``SITE_ROUND_TRIP`` outside 1 to 32
-     - **Open**: not defined by the specification.
+     - Ignored, the register keeps its value.
    * - A write of ``T2`` or ``DRAIN_T`` while the sites run
      - A legal value takes effect at once. A value below the current W or
        fill raises the halt. A value above the largest legal one is refused
@@ -512,8 +512,8 @@ says so.
        boundary.
    * - A START of a site that is running, or busy with its stop or halt
        token
-     - **Open**: the specification does not say whether the start is
-       ignored, queued or flagged.
+     - Ignored, and ``START_IGNORED`` is set. The run in progress is not
+       affected.
    * - A START while the halt is set, including a start after a capacity
        halt without a clear of the log
      - Refused, ``START_REFUSED`` is set, and no marker is written.
@@ -523,9 +523,9 @@ says so.
        busy until its marker has been written.
    * - A STOP of a site that is stopped
      - **Open**: not defined by the specification.
-   * - A STOP or halt before the first vector of a run has issued
-     - **Open**: the specification does not say whether the START and STOP
-       or HALT markers are still written.
+   * - A STOP or halt in the first two cycles after a start
+     - No vector issues. The log holds a START marker followed by a STOP or
+       HALT marker with a count of zero.
    * - CMD_CLEAR bit 4 (clear the log) while records are in flight
      - **Open**: the specification lists ``CLEAR_REFUSED`` but does not state
        when a clear is refused.
@@ -535,12 +535,13 @@ says so.
      - A site that is still running when the halt reaches its engine writes
        a HALT marker, even if its stop arrives in the same cycle. A site
        whose stop reached its engine earlier writes its STOP marker. Every
-       run writes exactly one of the two. An END reached in the cycle of the
-       halt also gives a HALT marker.
+       run writes exactly one of the two. An END and a halt at the same edge
+       give a HALT marker, and an END and a stop a STOP marker with bit 32
+       set.
    * - A page mark dropped with ``PAGE_OVERRUN``
-     - **Open**: the specification does not say which address the pages
-       that close after the dropped mark carry in their PAGE records and
-       drain entries.
+     - A mark that later finds the queue empty opens no page. **Open**: the
+       specification does not say which address the pages after the dropped
+       mark carry while the queue is not empty.
    * - A START that reaches the pattern domain in the first cycles after a
        CMD_CLEAR of the log, or after a write that raises ``T2``
      - **Open**: the specification does not give the delay from W falling

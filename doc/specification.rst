@@ -514,8 +514,8 @@ queue is granted one record at every edge from t0+1 to e-1, so the records
 still to be granted at edge e and later are the records pushed from edge t0
 on, less e-1-t0 grants. The pushes from t0 on come from the stages of
 vectors issued from t0-R-2 to e+3 and from the token stage, which is
-e-t0+R+6 vector stages and the token. By section 9.2
-they hold at most e-t0+R+8 records. Less the e-1-t0 grants, at most R+9
+e-t0+R+6 vector stages and the token. By section 9.2 they hold at most
+e-t0+R+8 records. Less the e-1-t0 grants, at most R+9
 records per site are granted at edge e or later, which is 41 at the largest
 round trip of 32.
 
@@ -683,8 +683,8 @@ of its own clock after the request ends. The far half of a crossing is
 released by a second synchronizer, which starts only when the near half is
 out of reset. The host halves therefore follow the pattern domain, and the
 write halves of the return FIFOs follow their read halves. A reset of any
-length therefore clears a domain
-and its crossings completely and releases them in order. The data registers
+length therefore clears a domain and its crossings completely and releases
+them in order. The data registers
 without a reset (the read data of the banks and the head of each drain FIFO)
 are qualified by flip-flops that have one. The write and read enables
 registered in front of each capture bank have no reset either. The crossbar
@@ -723,8 +723,8 @@ one metastable synchronizer stage on each step, and are counted in cycles of
        that WRITE
    * - ``rst_n``, or a WRITE clearing ``HOST_CONTROL`` bit 0 or 1
      - Return FIFO reading
-     - At most 14 cycles. The round trip must be calibrated before the next
-       run.
+     - At most 13 cycles, after which the reads follow every cycle. The
+       round trip must be calibrated before the next run.
 
 A packet into the pattern domain that arrives earlier is dropped and sets
 ``REQUEST_DROPPED``.
