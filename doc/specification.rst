@@ -624,9 +624,11 @@ A page mark pushes its row address into the page-address queue at the edge
 that issues its vector, and the address leaves the queue at edge i + R, when
 the marked stage is taken into C1. A push and a pop at the same edge both
 take effect, so the queue holds the marks of R consecutive edges. The queue
-has 4 entries, so a pattern must issue at most 4 marks in any R consecutive
-vectors, which holds for every page of at least ceil(R/4) vectors. The
-shortest page at each round trip is listed in the following table.
+has 4 entries and overruns only when more than 4 marks fall within R
+consecutive vectors. The rule for patterns is that every page is at least
+ceil(R/4) vectors long, which keeps within the queue at any R and is the
+rule that the drain reserve of section 9.4 assumes. The shortest page at
+each round trip is listed in the following table.
 
 =================  ===================
 Round trip R       Shortest page
