@@ -77,24 +77,24 @@ a stop give a STOP marker with bit 32 set.
 Every microinstruction is 64 bits wide. Bits marked reserved must be written
 as zero and are ignored.
 
-=========  ==========  ====================================================
-Bits       Field       Meaning
-=========  ==========  ====================================================
-63:61      ``flow``    Change of flow, see below
-60:52      ``target``  Jump or loop target address
-51:44      ``repeat``  Extra issues of this vector (0 to 255); issued repeat+1 times
-43         ``cle``     CLE level of the vector
-42         ``ale``     ALE level of the vector
-41         ``drive``   DQ driven with the vector's data byte
-40         ``strobe``  DQ compared with the vector's data byte as expected data
-39         ``mark``    Page mark: the vector starts a page
-38:36      ``source``  Data byte source, see below
-35:33      ``addr_op`` Address counter operation, see below
-32:30      ``gen_op``  Data generator operation, see below
-29:14      ``operand`` 16-bit operand: loop count, load value, immediate byte in 21:14
-13:6       ``mask``    Compare mask, 1 compares the bit
+=========  ===========  ====================================================
+Bits       Field        Meaning
+=========  ===========  ====================================================
+63:61      ``flow``     Change of flow, see below
+60:52      ``target``   Jump or loop target address
+51:44      ``repeat``   Extra issues of this vector (0 to 255); issued repeat+1 times
+43         ``cle``      CLE level of the vector
+42         ``ale``      ALE level of the vector
+41         ``drive``    DQ driven with the vector's data byte
+40         ``strobe``   DQ compared with the vector's data byte as expected data
+39         ``mark``     Page mark: the vector starts a page
+38:36      ``source``   Data byte source, see below
+35:33      ``addr_op``  Address counter operation, see below
+32:30      ``gen_op``   Data generator operation, see below
+29:14      ``operand``  16-bit operand: loop count, load value, immediate byte in 21:14
+13:6       ``mask``     Compare mask, 1 compares the bit
 5:0        reserved
-=========  ==========  ====================================================
+=========  ===========  ====================================================
 
 The ``flow`` codes are listed below. The change of flow is decided at the last
 issue of the instruction.
