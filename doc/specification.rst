@@ -301,11 +301,8 @@ A request that would take W past 4096 is not granted, and sets
 4.3 Host reads of the log
 -------------------------
 
-A host read of record n is posted into a pending register beside the banks.
-It has the lowest priority and completes in the first cycle in which bank
-n mod 4 takes no record. Its data reaches the configuration bridge two cycles
-later. A record not yet written reads as zero only if its bank location was
-never written since power-up; the log is not cleared in memory.
+The log is not cleared in memory, so a record that has not been written since
+the last log clear reads as whatever its location held before.
 
 5. Capacity controller
 ======================
@@ -315,11 +312,23 @@ write-side fill is above ``DRAIN_T``. While ``halt`` is 1 every running site
 stops within 5 cycles and writes a HALT marker, and every start is refused and
 sets ``START_REFUSED`` in ``STATUS``. The halt is registered in the capacity
 controller and once more beside each engine: if W first exceeds T2 at edge e,
-the engines see the halt at edge e+3, and the last vector issues at edge e+3.
+the site registers it at edge e+2, and the last vector issues at edge e+3.
+The halt falls two cycles after its cause is gone (a log clear, a raised
+threshold or a drained FIFO), so the host reads ``STATUS`` bit 0 before it
+starts sites again.
 
 The reserve above T2 and the largest legal T2 are derived in section 9. A
 write of ``T2`` or ``DRAIN_T`` above its largest legal value leaves the
 register unchanged and sets ``LIMIT_REFUSED`` in ``STATUS``.
+
+A log clear (``CMD_CLEAR`` bit 4) is carried out only while no site runs or is
+busy and every merge queue is empty. Otherwise it is refused and sets
+``CLEAR_REFUSED``. A log clear that is carried out sets W and every site's
+record count to zero, leaves page-level mode, and clears the ``STATUS`` flags
+1 to 5. Site flags are cleared by ``CMD_CLEAR`` bits 3:0. A flag event in the
+same cycle as its clear is kept. A stop of a stopped site is ignored.
+``SITE_ROUND_TRIP`` moves the tap at once, so it is written while the site is
+stopped. A refused pattern read returns zero and sets ``LOAD_REFUSED``.
 
 6. Drain FIFOs
 ==============
