@@ -301,6 +301,9 @@ A request that would take W past 4096 is not granted, and sets
 4.3 Host reads of the log
 -------------------------
 
+A host read of record n is posted into a pending register beside the banks.
+It has the lowest priority and completes in the first cycle in which bank
+n mod 4 takes no record, and its data then returns to the configuration bridge.
 The log is not cleared in memory, so a record that has not been written since
 the last log clear reads as whatever its location held before.
 
