@@ -252,9 +252,11 @@ Page-level mode lasts until the log is cleared.
 
 In both modes, a page that closes with at least one failing strobe pushes one
 entry ``{site[1:0], 6'b0, page[23:0]}`` into its drain FIFO, through a
-one-entry push register in the compare unit. With pages of at least 8 vectors
-the register is always free again in time; an entry that finds it full is
-dropped.
+two-entry push buffer in the compare unit. The buffer covers the two pages
+that can close in consecutive cycles at a stop (a mark on the last vector, then
+the token) while the other site of the FIFO has priority. An entry that finds
+the buffer full is dropped and sets ``DRAIN_DROPPED`` in ``SITE_STATUS``; with
+pages of at least 8 vectors this cannot happen.
 
 When the stop or halt token leaves the delay line, the compare unit closes the
 open run (normal mode) or the open page (PAGE record in page-level mode, and
@@ -337,7 +339,7 @@ stopped. A refused pattern read returns zero and sets ``LOAD_REFUSED``.
 ==============
 
 Sites 0 and 1 push into drain FIFO 0, sites 2 and 3 into drain FIFO 1. Each
-compare unit has a one-entry push register. When both sites of a FIFO hold an
+compare unit has a two-entry push buffer. When both sites of a FIFO hold an
 entry in the same cycle, the lower-numbered site is written first and the
 other in the next cycle. Port A of the two-port macro writes on ``pat_clk``;
 port B reads on ``host_clk``. The pointers are 11-bit Gray codes crossed by
@@ -426,7 +428,7 @@ Address        Name                Type  Contents
 0x0101+16n     SITE_ROUND_TRIP     RW    6 bits, 1 to 32, reset value 1; other values are ignored
 0x0102+16n     SITE_T1             RW    12 bits, reset value 4095
 0x0103+16n     SITE_RECORDS        RO    records of site n written since the last clear
-0x0104+16n     SITE_STATUS         RO    bit 0 running, 1 busy, 2 page mode, 3 RET_SLIP, 4 PAGE_OVERRUN, 5 LOAD_REFUSED, 6 START_IGNORED; flags 3 to 6 clear by CMD_CLEAR
+0x0104+16n     SITE_STATUS         RO    bit 0 running, 1 busy, 2 page mode, 3 RET_SLIP, 4 PAGE_OVERRUN, 5 LOAD_REFUSED, 6 START_IGNORED, 7 DRAIN_DROPPED; flags 3 to 7 clear by CMD_CLEAR
 0x2000+512n+a  PATTERN word a      RW    64 bits, site n; written and read only while the site is stopped and not busy, and not in the cycle of its start
 0x4000         HOST_CONTROL        RW    bit 0 hold pattern domain in reset, 1 hold return domain in reset, 2 drain pause
 0x4001         HOST_STATUS         RO    bit 0 READ_DROPPED, 1 BAD_CODE, 2 REQUEST_DROPPED; cleared by a write of ones
