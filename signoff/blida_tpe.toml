@@ -65,7 +65,12 @@ reason = "an output pad drives the 10 pF board load, above the capacitance limit
 [[crossing]]
 scheme = "synchroniser"
 from   = ["*write_gray_q", "*read_gray_q"]
-reason = "Gray-coded FIFO pointers, each crossed by a two-stage synchronizer"
+reason = "Gray-coded FIFO pointers, each bit crossed by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*u_response_crossing*request_q", "*u_response_crossing*acknowledge_q"]
+reason = "request and acknowledge toggles of the response handshake"
 
 [[crossing]]
 scheme = "qualified"
@@ -74,9 +79,20 @@ reason = "FIFO entries and held responses, read only once a synchronized pointer
 
 [[crossing]]
 scheme = "reset"
+from   = ["*u_receiver*control_q", "*u_pat_sync*stage2_q", "*u_ret_read_sync*stage2_q"]
+reason = "the soft resets and a domain's own reset assert the far domain's reset synchronizers, which release two edges later"
+
+[[crossing]]
+scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "the chip reset, released in each domain by its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["*u_engine*dq_out_q", "*u_engine*dq_oe_q"]
+to     = ["*u_capture*sample_q"]
+reason = "a site's own drive returns through its DQ pads into the return capture, which samples DQ on every ret_clk edge and passes it on through the return FIFO"
 
 # ------------------------------------------------------------------ power ---
 [power]
