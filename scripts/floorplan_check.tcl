@@ -8,19 +8,8 @@
 
 source [file join [file dirname [info script]] floorplan_lib.tcl]
 
-set failures 0
-
-proc judge {target ok figure} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s  %-26s %s" [expr {$ok ? "PASS" : "FAIL"}] $target $figure]
-}
-
-proc some {names {most 6}} {
-    set shown [join [lrange $names 0 [expr {$most - 1}]] ", "]
-    if {[llength $names] > $most} { append shown " and [expr {[llength $names] - $most}] more" }
-    return $shown
-}
+set check_name floorplan
+source [file join [file dirname [info script]] verdict.tcl]
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -400,5 +389,4 @@ if {[llength $loose] == [llength $scan]} {
 # ============================================================================
 # Verdict
 # ============================================================================
-puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures targets missed)" : "FLOORPLAN CHECK PASS"}]
-exit [expr {$failures ? 1 : 0}]
+verdict

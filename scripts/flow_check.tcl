@@ -7,19 +7,8 @@
 # macro off the grid, outside the core or on another, and a supply pin on no
 # net or a grid that check_power_grid rejects.
 
-set failures 0
-
-proc judge {target ok figure} {
-    global failures
-    if {!$ok} { incr failures }
-    puts [format "%-4s  %-30s %s" [expr {$ok ? "PASS" : "FAIL"}] $target $figure]
-}
-
-proc some {names {most 6}} {
-    set shown [join [lrange $names 0 [expr {$most - 1}]] ", "]
-    if {[llength $names] > $most} { append shown " and [expr {[llength $names] - $most}] more" }
-    return $shown
-}
+set check_name flow
+source [file join [file dirname [info script]] verdict.tcl]
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -114,5 +103,4 @@ foreach net {VDD VSS} {
     judge grid_$net $ok [expr {$ok ? "check_power_grid passed" : $message}]
 }
 
-puts [expr {$failures ? "FLOW CHECK FAIL ($failures targets missed)" : "FLOW CHECK PASS"}]
-exit [expr {$failures ? 1 : 0}]
+verdict

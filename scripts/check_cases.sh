@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_cases.sh    Runs each own check on its faulty input
+# ============================================================================
+# Usage: ODB=<placed database> bash scripts/check_cases.sh
+# Every target named for a case must fail on the faulty input. A target that
+# also fails on the clean database is marked, since the fault then shows
+# nothing new there.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+
+# Every case is judged bare, whatever signoff/pending holds open
+export PENDING=/dev/null
+out=build/ci/cases
+mkdir -p "$out"
+missed=0
+
+# Runs a check on clean and faulty inputs and compares the named targets
+expect() {
+    local name=$1 targets=$2 clean=$3 faulty=$4
+    echo "--- case $name"
+    if [[ -n $clean ]]; then eval "$clean" >"$out/$name.clean.log" 2>&1; fi
+    eval "$faulty" >"$out/$name.faulty.log" 2>&1
+    local status=$?
+    if ((status == 0)); then
+        echo "case $name: the check passed on its faulty input"
+        missed=$((missed + 1))
+    fi
+    for target in $targets; do
+        if grep -Eq "^FAIL +$target( |$)" "$out/$name.faulty.log"; then
+            local note=""
+            if [[ -n $clean ]] && grep -Eq "^FAIL +$target( |$)" "$out/$name.clean.log"; then
+                note=" (also fails on the clean input)"
+            fi
+            echo "case $name: $target fails as it must$note"
+        else
+            echo "case $name: $target does not fail"
+            missed=$((missed + 1))
+        fi
+    done
+}
+
+# ----------------------------------------------------------------------------
+# Flow check: an unmatched name and outputs without a budget
+# ----------------------------------------------------------------------------
+expect flow "sdc_matches unconstrained_output_delay" \
+    "ODB=$ODB openroad -no_init -exit scripts/flow_check.tcl" \
+    "ODB=$ODB SDC=tests/cases/flow_unmatched.sdc openroad -no_init -exit scripts/flow_check.tcl"
+
+# ----------------------------------------------------------------------------
+# Floorplan check: planted faults and routing above Metal5
+# ----------------------------------------------------------------------------
+ODB=$ODB OUT=$out/floorplan_faults.odb openroad -no_init -exit tests/cases/floorplan_faults.tcl >"$out/plant.log" 2>&1 ||
+    { echo "case floorplan: the faults could not be planted (see $out/plant.log)"; missed=$((missed + 1)); }
+expect floorplan "utilization keep_out_cells pin_sides pat_clk_centred macro_orientation routing_layers scan_chains" \
+    "ODB=$ODB openroad -no_init -exit scripts/floorplan_check.tcl" \
+    "ODB=$out/floorplan_faults.odb FLOORPLAN_ODB=$out/floorplan_faults.odb CONFIG=tests/cases/config_layers.mk openroad -no_init -exit scripts/floorplan_check.tcl"
+
+# ----------------------------------------------------------------------------
+# Scaled IR drop: a rail over 2% at 1.25 times the power
+# ----------------------------------------------------------------------------
+expect ir "VDD" "" "tclsh scripts/ir_scaled.tcl tests/cases/ir_over_report.json"
+
+if ((missed)); then
+    echo "CASES FAIL ($missed misses)"
+    exit 1
+fi
+echo "CASES PASS"
