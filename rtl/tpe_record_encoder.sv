@@ -1,5 +1,5 @@
 // ============================================================================
-// tpe_record_encoder.sv    Record stage C3, page mode and drain push
+// tpe_record_encoder.sv    Record stage C3, page mode and drain push buffer
 // ============================================================================
 
 module tpe_record_encoder
@@ -30,6 +30,7 @@ module tpe_record_encoder
   output logic        drain_valid,
   output logic [31:0] drain_entry,
   input  logic        drain_ready,
+  output logic        drain_dropped,
   output logic        page_mode,
   output logic        marker_done
 );
@@ -48,8 +49,11 @@ module tpe_record_encoder
   // Ungated state
   logic        over_threshold_q;
   logic        page_mode_q;
-  logic        drain_valid_q;
-  logic [31:0] drain_entry_q;
+  logic [1:0]  drain_count_q;
+  logic        drain_write_q;
+  logic        drain_read_q;
+  logic [23:0] drain_page0_q;
+  logic [23:0] drain_page1_q;
 
   logic        start_token;
   logic        marker;
@@ -71,6 +75,7 @@ module tpe_record_encoder
   logic [63:0] fail_word;
   logic [63:0] page_word;
   logic [63:0] marker_word;
+  logic        drain_accept;
 
   // ------------------------------------------------------------------------
   // Events of the stage in C2
@@ -188,26 +193,48 @@ module tpe_record_encoder
   end
 
   // ------------------------------------------------------------------------
-  // Drain push register
+  // Drain push buffer
   // ------------------------------------------------------------------------
-  // A failing page that finds the register still full is dropped. Only a
-  // full drain FIFO can hold the entry that long, and that halts the site.
+  // Two entries cover a mark on the last vector and the token closing pages
+  // in consecutive cycles while the other site of the FIFO has priority. A
+  // pop frees its entry in time for a push at the same edge.
+  assign drain_accept  = closing_failing & (!drain_count_q[1] | drain_ready);
+  assign drain_dropped = closing_failing & drain_count_q[1] & !drain_ready;
+
   always_ff @(posedge pat_clk or negedge pat_rst_n) begin
     if (!pat_rst_n) begin
-      drain_valid_q <= 1'b0;
-      drain_entry_q <= '0;
+      drain_count_q <= '0;
+      drain_write_q <= 1'b0;
+      drain_read_q  <= 1'b0;
     end
-    else if (closing_failing & (!drain_valid_q | drain_ready)) begin
-      drain_valid_q <= 1'b1;
-      drain_entry_q <= {SITE_BITS, 6'd0, open_page_q};
-    end
-    else if (drain_ready) begin
-      drain_valid_q <= 1'b0;
+    else begin
+      drain_count_q <= drain_count_q + 2'(drain_accept) - 2'(drain_ready);
+      if (drain_accept) begin
+        drain_write_q <= !drain_write_q;
+      end
+      if (drain_ready) begin
+        drain_read_q <= !drain_read_q;
+      end
     end
   end
 
-  assign drain_valid = drain_valid_q;
-  assign drain_entry = drain_entry_q;
+  always_ff @(posedge pat_clk or negedge pat_rst_n) begin
+    if (!pat_rst_n) begin
+      drain_page0_q <= '0;
+      drain_page1_q <= '0;
+    end
+    else if (drain_accept) begin
+      if (drain_write_q) begin
+        drain_page1_q <= open_page_q;
+      end
+      else begin
+        drain_page0_q <= open_page_q;
+      end
+    end
+  end
+
+  assign drain_valid = drain_count_q != 2'd0;
+  assign drain_entry = {SITE_BITS, 6'd0, drain_read_q ? drain_page1_q : drain_page0_q};
   assign page_mode   = page_mode_q;
   assign marker_done = marker;
 

@@ -91,6 +91,7 @@ module tpe_site #(
   logic [23:0] c2_page;
   logic        page_mode;
   logic        marker_done;
+  logic        drain_dropped;
 
   // ------------------------------------------------------------------------
   // Site clock gate
@@ -130,6 +131,7 @@ module tpe_site #(
     .slip          (slip),
     .overrun       (overrun),
     .start_ignored (start_ignored),
+    .drain_dropped (drain_dropped),
     .flags_clear   (flags_clear)
   );
 
@@ -283,6 +285,7 @@ module tpe_site #(
     .drain_valid   (drain_valid),
     .drain_entry   (drain_entry),
     .drain_ready   (drain_ready),
+    .drain_dropped (drain_dropped),
     .page_mode     (page_mode),
     .marker_done   (marker_done)
   );

@@ -27,6 +27,7 @@ module tpe_site_registers #(
   input  logic        slip,
   input  logic        overrun,
   input  logic        start_ignored,
+  input  logic        drain_dropped,
   input  logic        flags_clear
 );
 
@@ -46,6 +47,7 @@ module tpe_site_registers #(
   logic        overrun_flag_q;
   logic        refused_flag_q;
   logic        ignored_flag_q;
+  logic        dropped_flag_q;
 
   logic        read_q;
   logic [3:0]  offset_q;
@@ -58,7 +60,7 @@ module tpe_site_registers #(
   logic        refused;
   logic        round_trip_legal;
   logic [5:0]  round_trip;
-  logic [6:0]  status;
+  logic [7:0]  status;
   logic [63:0] value;
 
   // ------------------------------------------------------------------------
@@ -110,12 +112,14 @@ module tpe_site_registers #(
       overrun_flag_q <= 1'b0;
       refused_flag_q <= 1'b0;
       ignored_flag_q <= 1'b0;
+      dropped_flag_q <= 1'b0;
     end
     else begin
       slip_flag_q    <= slip | (slip_flag_q & !flags_clear);
       overrun_flag_q <= overrun | (overrun_flag_q & !flags_clear);
       refused_flag_q <= refused | (refused_flag_q & !flags_clear);
       ignored_flag_q <= start_ignored | (ignored_flag_q & !flags_clear);
+      dropped_flag_q <= drain_dropped | (dropped_flag_q & !flags_clear);
     end
   end
 
@@ -125,7 +129,7 @@ module tpe_site_registers #(
   // Register data leaves from rdata_q. Pattern words leave from the fetch
   // register, which holds the word read at the edge after the request.
   assign round_trip = 6'(tap_q) + 6'd1;
-  assign status     = {ignored_flag_q, refused_flag_q, overrun_flag_q, slip_flag_q, page_mode, busy, running};
+  assign status     = {dropped_flag_q, ignored_flag_q, refused_flag_q, overrun_flag_q, slip_flag_q, page_mode, busy, running};
 
   always_comb begin
     value = '0;
