@@ -63,6 +63,14 @@ expect floorplan "utilization keep_out_cells pin_sides pat_clk_centred macro_ori
 # ----------------------------------------------------------------------------
 expect ir "VDD" "" "tclsh scripts/ir_scaled.tcl tests/cases/ir_over_report.json"
 
+# ----------------------------------------------------------------------------
+# Reset simulation: the same netlist without a reset pulse
+# ----------------------------------------------------------------------------
+netlist=${NETLIST:-$(dirname "$ODB")/1_2_yosys.v}
+expect reset_sim "outputs" \
+    "tclsh scripts/reset_sim.tcl $netlist" \
+    "tclsh scripts/reset_sim.tcl $netlist +reset_cycles=0"
+
 if ((missed)); then
     echo "CASES FAIL ($missed misses)"
     exit 1

@@ -52,6 +52,7 @@ step flow make place
 step flow_check env ODB=$placed openroad -no_init -exit scripts/flow_check.tcl
 step early signoff run signoff/blida_tpe.toml --early $placed --out build/signoff/ci_early
 step floorplan env ODB=$placed openroad -no_init -exit scripts/floorplan_check.tcl
+step reset_sim tclsh scripts/reset_sim.tcl $results/1_2_yosys.v
 
 # ----------------------------------------------------------------------------
 # Own checks on their faulty inputs
