@@ -464,7 +464,7 @@ following table, for a vector issued at edge i with a round trip R.
    * - Stage in C2
      - i + R + 1
    * - Its records enter the merge queue, and its drain entry enters the
-       site's push register
+       site's push buffer
      - i + R + 2
    * - Earliest grant of a record, and earliest FIFO write of the drain entry
      - i + R + 3
@@ -559,49 +559,72 @@ A write of 3933 or more is refused.
 ---------------------------------
 
 A drain FIFO holds 1024 entries, and a push is refused while its fill is
-1024. The write port takes one entry per cycle from the push registers of its
+1024. The write port takes one entry per cycle from the push buffers of its
 two sites, the lower-numbered site first. A site pushes at most one drain
 entry per stage, at a page mark that closes a failing page or at its token.
+The two sites of a FIFO can run at different round trips, R0 for the
+lower-numbered site and R1 for the other.
 
-The fill rises by at most one per edge, so at edge f it is ``DRAIN_T`` + 1.
-The entries written after edge f are those in the two push registers and
-those of pages that close at stages arriving from edge f+1 on, which are the
-stages of vectors issued from f-R-1 to f+3 and the token stage. With pages
-of at least ceil(R/4) vectors (section 11) a site closes at most
-ceil((R+5)/ceil(R/4)) pages there, plus the page open at the token. The write
-port also writes at most one entry per edge, from f+1 until two edges after
-the last token stage arrives at f+R+6. The number of writes after edge f is
-the smaller of the two bounds for two sites, which is listed in the
-following table for the round trips that give the most.
+The fill rises by at most one per edge and ``DRAIN_T`` never exceeds
+``DRAIN_T_MAX``, so at edge f the fill is at most ``DRAIN_T_MAX`` + 1. This
+also holds when the host lowers ``DRAIN_T`` below the fill. The entries
+written after edge f are those held in the push buffers at edge f and those
+of pages that close at stages arriving from edge f+1 on.
 
-====  ==================  ===========================  ======================  ======
-R     Shortest page       Entries from two sites       Write-port bound        Bound
-====  ==================  ===========================  ======================  ======
-4     1                   2 x (1 + 9 + 1) = 22         R + 8 = 12              12
-8     2                   2 x (1 + 7 + 1) = 18         R + 8 = 16              16
-12    3                   2 x (1 + 6 + 1) = 16         R + 8 = 20              16
-16    4                   2 x (1 + 6 + 1) = 16         R + 8 = 24              16
-32    8                   2 x (1 + 5 + 1) = 14         R + 8 = 40              14
-====  ==================  ===========================  ======================  ======
+The lower-numbered site is written in every cycle in which its buffer holds
+an entry, and it receives at most one entry per edge, so its buffer never
+holds more than one entry while the FIFO is not full. The two buffers
+therefore hold at most 1 + 2 = 3 entries at edge f. The stages that arrive
+from edge f+1 on are those of vectors issued from f-R-1 to f+3 and the token
+stage. With pages of at least ceil(R/4) vectors (section 11), a site closes
+at most ceil((R+5)/ceil(R/4)) pages at the R+5 vector stages, and one more
+at its token. The entries that reach one site's buffer after edge f are
+listed in the following table.
 
-No round trip allows more than 16 writes, and R = 8 reaches 16 with both
-sites closing a failing 2-vector page every other cycle. The reserve
-and the largest legal ``DRAIN_T`` follow in the following table.
+==========  ===============  =================  ==================
+R           Shortest page    Pages closed       Entries after f
+==========  ===============  =================  ==================
+1           1                6                  7
+2           1                7                  8
+3           1                8                  9
+4           1                9                  10
+5           2                5                  6
+6, 7        2                6                  7
+8           2                7                  8
+9, 10       3                5                  6
+11, 12      3                6                  7
+13 to 15    4                5                  6
+16          4                6                  7
+17 to 32    5 to 8           5                  6
+==========  ===============  =================  ==================
+
+The write port writes at most one entry per edge. The later token stage
+reaches its buffer at edge f + max(R0, R1) + 6, when the buffers hold at
+most 3 entries, so the last write is at edge f + max(R0, R1) + 9 at the
+latest. The writes after edge f are therefore at most the smaller of
+3 plus the two sites' entries from the table and max(R0, R1) + 9. The
+largest value is 20, for one site at R = 4 and the other at R = 11, 12 or
+16, where 3 + 10 + 7 = 20 and the port allows 20, 21 or 25. Two sites whose
+entries add to more than 17 both run at R = 8 or less, where the port
+allows at most 17. The bound is not reached exactly, because while the
+lower-numbered site is written in every cycle the other site keeps only two
+entries. The reserve and the largest legal ``DRAIN_T`` follow in the
+following table.
 
 ==========================================  ==========================
 Quantity                                    Value
 ==========================================  ==========================
-Fill at edge f                              ``DRAIN_T`` + 1
-Writes after edge f, per FIFO               at most 16
+Fill at edge f                              at most ``DRAIN_T_MAX`` + 1
+Writes after edge f, per FIFO               at most 20
 Drain FIFO                                  1024 entries
-``DRAIN_T_MAX``                             1024 - 1 - 16 = 1007
+``DRAIN_T_MAX``                             1024 - 1 - 20 = 1003
 ==========================================  ==========================
 
 The fill then never exceeds 1024, and no push is refused for a full FIFO
-while ``DRAIN_T`` is at most 1007. A write of 1008 or more is refused. The
+while ``DRAIN_T`` is at most 1003. A write of 1004 or more is refused. The
 reserve holds only for patterns whose pages respect section 11. A pattern
 that sets ``PAGE_OVERRUN`` can close a page in every stage, and its drain
-FIFO can then take up to R + 8 = 40 entries after edge f.
+FIFO can then take up to max(R0, R1) + 9 = 41 entries after edge f.
 
 10. Clocks, resets and modes
 ============================
