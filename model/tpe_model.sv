@@ -1,0 +1,648 @@
+// ============================================================================
+// tpe_model.sv    Blida-TPE reference model for the testbench scoreboard
+// ============================================================================
+
+package tpe_model_pkg;
+
+  // -------------------------------------------------------------- constants
+  localparam int SITES       = 4;
+  localparam int LOG_RECORDS = 4096;
+
+  localparam bit [2:0] KIND_RUN   = 3'd0;
+  localparam bit [2:0] KIND_FAIL  = 3'd1;
+  localparam bit [2:0] KIND_PAGE  = 3'd2;
+  localparam bit [2:0] KIND_START = 3'd4;
+  localparam bit [2:0] KIND_STOP  = 3'd5;
+  localparam bit [2:0] KIND_HALT  = 3'd6;
+
+  localparam bit [1:0] TOKEN_NONE  = 2'd0;
+  localparam bit [1:0] TOKEN_START = 2'd1;
+  localparam bit [1:0] TOKEN_STOP  = 2'd2;
+  localparam bit [1:0] TOKEN_HALT  = 2'd3;
+
+  localparam bit [2:0] FLOW_NEXT  = 3'd0;
+  localparam bit [2:0] FLOW_JUMP  = 3'd1;
+  localparam bit [2:0] FLOW_LOOP0 = 3'd2;
+  localparam bit [2:0] FLOW_LOOP1 = 3'd3;
+  localparam bit [2:0] FLOW_SET0  = 3'd4;
+  localparam bit [2:0] FLOW_SET1  = 3'd5;
+  localparam bit [2:0] FLOW_NEXT6 = 3'd6;
+  localparam bit [2:0] FLOW_END   = 3'd7;
+
+  // ---------------------------------------------------------------- vector
+  typedef struct packed {
+    bit        cle;
+    bit        ale;
+    bit        drive;
+    bit        strobe;
+    bit        mark;
+    bit [7:0]  data;
+    bit [7:0]  mask;
+    bit [23:0] row;
+    bit        last;
+  } vector_t;
+
+  // ------------------------------------------------------------ assembler
+  function automatic bit [63:0] instruction(
+      bit [2:0] flow = FLOW_NEXT, bit [8:0] target = 0, bit [7:0] repeats = 0,
+      bit cle = 0, bit ale = 0, bit drive = 0, bit strobe = 0, bit mark = 0,
+      bit [2:0] source = 0, bit [2:0] addr_op = 0, bit [2:0] gen_op = 0,
+      bit [15:0] operand = 0, bit [7:0] mask = 8'hFF);
+    /*verilator no_inline_task*/
+    return {flow, target, repeats, cle, ale, drive, strobe, mark,
+            source, addr_op, gen_op, operand, mask, 6'b0};
+  endfunction
+
+  function automatic bit [63:0] make_record(bit [2:0] kind, bit [1:0] site,
+                                            bit [58:0] body);
+    /*verilator no_inline_task*/
+    return {kind, site, body};
+  endfunction
+
+  // ============================================================================
+  // Pattern engine
+  // ============================================================================
+  class tpe_engine;
+    bit [63:0] memory [512];
+    bit [8:0]  current;
+    bit [8:0]  in_flight;
+    int        issue_count;
+    bit [15:0] loop0;
+    bit [15:0] loop1;
+    bit [15:0] column;
+    bit [23:0] row;
+    bit [7:0]  generator;
+    bit        running;
+
+    function void start(bit [8:0] pc);
+      current     = pc;
+      in_flight   = pc + 9'd1;
+      issue_count = 0;
+      loop0       = 0;
+      loop1       = 0;
+      generator   = 0;
+      running     = 1;
+    endfunction
+
+    // next vector without changing state
+    function vector_t peek();
+      tpe_engine copy;
+      copy = new();
+      copy.memory      = memory;
+      copy.current     = current;
+      copy.in_flight   = in_flight;
+      copy.issue_count = issue_count;
+      copy.loop0       = loop0;
+      copy.loop1       = loop1;
+      copy.column      = column;
+      copy.row         = row;
+      copy.generator   = generator;
+      copy.running     = running;
+      return copy.step();
+    endfunction
+
+    function vector_t step();
+      vector_t   v;
+      bit [63:0] word;
+      bit [2:0]  flow;
+      bit [8:0]  target;
+      bit [7:0]  repeats;
+      bit [2:0]  source;
+      bit [2:0]  addr_op;
+      bit [2:0]  gen_op;
+      bit [15:0] operand;
+      bit        taken;
+
+      word    = memory[current];
+      flow    = word[63:61];
+      target  = word[60:52];
+      repeats = word[51:44];
+      source  = word[38:36];
+      addr_op = word[35:33];
+      gen_op  = word[32:30];
+      operand = word[29:14];
+
+      v        = '0;
+      v.cle    = word[43];
+      v.ale    = word[42];
+      v.drive  = word[41];
+      v.strobe = word[40];
+      v.mark   = word[39];
+      v.mask   = word[13:6];
+      v.row    = row;
+      case (source)
+        3'd0: v.data = operand[7:0];
+        3'd1: v.data = generator;
+        3'd2: v.data = column[7:0];
+        3'd3: v.data = column[15:8];
+        3'd4: v.data = row[7:0];
+        3'd5: v.data = row[15:8];
+        3'd6: v.data = row[23:16];
+        3'd7: v.data = ~generator;
+      endcase
+
+      // counters after the data byte
+      case (addr_op)
+        3'd1: column = column + 16'd1;
+        3'd2: begin
+          row    = row + 24'd1;
+          column = 0;
+        end
+        3'd3: column = 0;
+        3'd4: begin
+          row    = 0;
+          column = 0;
+        end
+        3'd5: column = operand;
+        3'd6: row = {8'd0, operand};
+        default: ;
+      endcase
+      case (gen_op)
+        3'd1: generator = {generator[6:0], generator[7] ^ generator[5] ^ generator[4] ^ generator[3]};
+        3'd2: generator = ~generator;
+        3'd3: generator = generator + 8'd1;
+        3'd4: generator = operand[7:0];
+        default: ;
+      endcase
+
+      // change of flow at the last issue
+      if (issue_count < int'(repeats)) begin
+        issue_count++;
+        return v;
+      end
+      issue_count = 0;
+      taken = 0;
+      case (flow)
+        FLOW_JUMP:  taken = 1;
+        FLOW_LOOP0: if (loop0 != 0) begin
+          loop0 = loop0 - 16'd1;
+          taken = 1;
+        end
+        FLOW_LOOP1: if (loop1 != 0) begin
+          loop1 = loop1 - 16'd1;
+          taken = 1;
+        end
+        FLOW_SET0: loop0 = operand;
+        FLOW_SET1: loop1 = operand;
+        default: ;
+      endcase
+      if (flow == FLOW_END) begin
+        v.last  = 1;
+        running = 0;
+        return v;
+      end
+      begin
+        bit [8:0] next_fetch;
+        next_fetch = taken ? target : in_flight + 9'd1;
+        current    = in_flight;
+        in_flight  = next_fetch;
+      end
+      return v;
+    endfunction
+  endclass
+
+  // ============================================================================
+  // Compare units, merge queues, allocator, log and drain FIFOs
+  // ============================================================================
+  typedef struct {
+    int        tap_edge;
+    bit        strobe;
+    bit        mark;
+    bit [7:0]  expected;
+    bit [7:0]  mask;
+    bit [7:0]  received;
+    bit [1:0]  token;
+    bit        from_end;
+  } stage_t;
+
+  typedef struct {
+    int        ready_edge;
+    bit [63:0] record;
+  } pending_record_t;
+
+  typedef struct {
+    int        ready_edge;
+    int        site;
+    bit [31:0] entry;
+  } pending_drain_t;
+
+  // one cycle of grants: the log slots base..base+count-1 in rotate order
+  typedef struct {
+    int        edge_index;
+    int        base;
+    int        epoch;
+    int        relative_rotate;
+    bit [3:0]  sites;
+    bit [63:0] records [4];
+  } grant_group_t;
+
+  class tpe_chip_model;
+    // configuration
+    int        round_trip   [SITES];
+    int        site_t1      [SITES];
+    int        t2;
+    int        drain_t;
+    int        merge_depth;
+
+    // compare state
+    stage_t    stages       [SITES][$];
+    int        mark_edges   [SITES][$];
+    bit [23:0] page_queue   [SITES][$];
+    bit        page_open    [SITES];
+    bit [23:0] page_address [SITES];
+    int        page_fails   [SITES];
+    bit        page_mode    [SITES];
+    int        open_run     [SITES];
+    longint    strobe_count [SITES];
+    longint    previous_fail[SITES];
+    bit        page_overrun [SITES];
+    int        ambiguous_mode_edge [SITES];
+
+    // merge queues and allocator
+    pending_record_t c3      [SITES][$];
+    bit [63:0] merge_queue   [SITES][$];
+    bit        queue_overflow;
+    int        write_count;
+    int        site_records  [SITES];
+    int        relative_rotate;
+    int        epoch;
+    bit        log_full;
+    int        edge_now;
+    int        last_grant_edge;
+
+    // log contents: group of each slot; old contents survive a clear
+    grant_group_t groups [$];
+    int        slot_group    [LOG_RECORDS];
+    bit [3:0]  epoch_candidates [int];
+
+    // drain; variant 1 also closes the open page at a stop in normal mode
+    pending_drain_t drain_pending [2][2][$];
+    bit [31:0] drain_fifo     [2][2][$];
+    int        drain_written  [2][2];
+    int        drain_popped   [2];
+    bit [1:0]  drain_variants;
+
+    // halt
+    int        halt_edge;
+    int        drain_halt_edge;
+
+    int        record_total   [SITES];
+    bit [63:0] site_stream    [SITES][$];
+    bit [31:0] drain_stream   [2][2][$];
+    bit        debug;
+    int        errors;
+
+    function new();
+      merge_depth = 6;
+      t2          = 4095;
+      drain_t     = 2047;
+      for (int s = 0; s < SITES; s++) begin
+        round_trip[s] = 1;
+        site_t1[s]    = 4095;
+      end
+      foreach (slot_group[n]) slot_group[n] = -1;
+      drain_variants = 2'b11;
+      epoch = 0;
+      epoch_candidates[0] = 4'b1111;
+      reset_pattern_domain();
+    endfunction
+
+    // pattern domain reset: everything but the log memory
+    function void reset_pattern_domain();
+      for (int s = 0; s < SITES; s++) begin
+        stages[s].delete();
+        mark_edges[s].delete();
+        page_queue[s].delete();
+        c3[s].delete();
+        merge_queue[s].delete();
+        page_open[s]     = 0;
+        page_fails[s]    = 0;
+        page_mode[s]     = 0;
+        open_run[s]      = 0;
+        strobe_count[s]  = 0;
+        previous_fail[s] = -1;
+        page_overrun[s]  = 0;
+        site_records[s]  = 0;
+        round_trip[s]    = 1;
+        site_t1[s]       = 4095;
+        ambiguous_mode_edge[s] = -1;
+      end
+      for (int f = 0; f < 2; f++) begin
+        for (int v = 0; v < 2; v++) begin
+          drain_pending[v][f].delete();
+          drain_fifo[v][f].delete();
+          drain_written[v][f] = 0;
+        end
+        drain_popped[f] = 0;
+      end
+      write_count     = 0;
+      queue_overflow  = 0;
+      log_full        = 0;
+      halt_edge       = -1;
+      drain_halt_edge = -1;
+      last_grant_edge = -1;
+      new_epoch();
+    endfunction
+
+    function void new_epoch();
+      epoch++;
+      relative_rotate = 0;
+      epoch_candidates[epoch] = 4'b1111;
+    endfunction
+
+    function void clear_log();
+      write_count = 0;
+      halt_edge   = -1;
+      for (int s = 0; s < SITES; s++) begin
+        site_records[s] = 0;
+        page_mode[s]    = 0;
+      end
+      new_epoch();
+    endfunction
+
+    // ------------------------------------------------------------ inputs
+    // A vector (or the token stage after the last one) enters the delay line
+    function void issue(int site, int edge_index, vector_t v, bit [7:0] received,
+                        bit [1:0] token);
+      stage_t st;
+      st.tap_edge = edge_index + round_trip[site];
+      st.strobe   = v.strobe;
+      st.mark     = v.mark;
+      st.expected = v.data;
+      st.mask     = v.mask;
+      st.received = received;
+      st.token    = token;
+      st.from_end = 0;
+      stages[site].push_back(st);
+      if (v.mark) begin
+        int held;
+        held = 0;
+        foreach (mark_edges[site][i])
+          if (mark_edges[site][i] + round_trip[site] > edge_index) held++;
+        if (held >= 4) page_overrun[site] = 1;
+        else begin
+          page_queue[site].push_back(v.row);
+          mark_edges[site].push_back(edge_index);
+        end
+      end
+    endfunction
+
+    function void end_token(int site, int edge_index, bit [1:0] token, bit from_end);
+      stage_t st;
+      st          = '{default: 0};
+      st.tap_edge = edge_index + round_trip[site];
+      st.token    = token;
+      st.from_end = from_end;
+      stages[site].push_back(st);
+    endfunction
+
+    function bit busy(int site);
+      return stages[site].size() != 0 || c3[site].size() != 0 ||
+             merge_queue[site].size() != 0;
+    endfunction
+
+    function bit quiet();
+      for (int s = 0; s < SITES; s++)
+        if (busy(s)) return 0;
+      for (int v = 0; v < 2; v++)
+        for (int f = 0; f < 2; f++)
+          if (drain_pending[v][f].size() != 0) return 0;
+      return 1;
+    endfunction
+
+    function void emit(int site, int edge_index, bit [63:0] record);
+      pending_record_t p;
+      p.ready_edge = edge_index + 2;
+      p.record     = record;
+      c3[site].push_back(p);
+      site_stream[site].push_back(record);
+      record_total[site]++;
+      if (debug) $display("model edge %0d site %0d record %016h", edge_index, site, record);
+    endfunction
+
+    function void emit_drain(int site, int edge_index, bit [23:0] page, bit at_stop = 0);
+      pending_drain_t d;
+      d.ready_edge = edge_index + 2;
+      d.site       = site;
+      d.entry      = {site[1:0], 6'b0, page};
+      if (debug) $display("model edge %0d site %0d drain %08h%s", edge_index, site, d.entry,
+                          at_stop ? " (stop, normal mode)" : "");
+      for (int v = 0; v < 2; v++)
+        if (v == 1 || !at_stop) begin
+          drain_pending[v][site / 2].push_back(d);
+        end
+    endfunction
+
+    // ------------------------------------------------------------ compare
+    function void compare(int site, stage_t st, int edge_index);
+      bit [1:0] s2;
+      s2 = site[1:0];
+      if (st.token == TOKEN_START) begin
+        open_run[site]      = 0;
+        strobe_count[site]  = 0;
+        previous_fail[site] = -1;
+        page_open[site]     = 0;
+        page_fails[site]    = 0;
+        emit(site, edge_index, make_record(KIND_START, s2, 59'd0));
+      end
+
+      if (st.mark) begin
+        close_page(site, edge_index);
+        if (site_records[site] > site_t1[site]) page_mode[site] = 1;
+        if (page_queue[site].size() != 0) begin
+          page_open[site]    = 1;
+          page_address[site] = page_queue[site].pop_front();
+          void'(mark_edges[site].pop_front());
+        end else
+          page_open[site] = 0;
+        page_fails[site] = 0;
+      end
+
+      if (st.strobe) begin
+        bit [7:0] bits;
+        longint   index;
+        bits  = (st.received ^ st.expected) & st.mask;
+        index = strobe_count[site];
+        strobe_count[site]++;
+        if (bits != 0) begin
+          if (page_open[site]) page_fails[site]++;
+          if (!page_mode[site]) begin
+            if (open_run[site] != 0)
+              emit(site, edge_index, make_record(KIND_RUN, s2, {27'd0, open_run[site][31:0]}));
+            emit(site, edge_index, make_record(KIND_FAIL, s2,
+                 {3'd0, bits, st.received, st.expected, 32'(index - previous_fail[site])}));
+          end
+          previous_fail[site] = index;
+          open_run[site]      = 0;
+        end else
+          open_run[site]++;
+      end
+
+      if (st.token == TOKEN_STOP || st.token == TOKEN_HALT) begin
+        if (page_mode[site]) close_page(site, edge_index);
+        else begin
+          if (open_run[site] != 0)
+            emit(site, edge_index, make_record(KIND_RUN, s2, {27'd0, open_run[site][31:0]}));
+          if (page_open[site] && page_fails[site] != 0) emit_drain(site, edge_index, page_address[site], 1);
+        end
+        open_run[site]  = 0;
+        page_open[site] = 0;
+        if (st.token == TOKEN_STOP)
+          emit(site, edge_index, make_record(KIND_STOP, s2,
+               {26'd0, st.from_end, strobe_count[site][31:0]}));
+        else
+          emit(site, edge_index, make_record(KIND_HALT, s2,
+               {27'd0, strobe_count[site][31:0]}));
+      end
+    endfunction
+
+    function void close_page(int site, int edge_index);
+      if (page_open[site] && page_fails[site] != 0) begin
+        if (page_mode[site])
+          emit(site, edge_index, make_record(KIND_PAGE, site[1:0],
+               {3'd0, page_address[site], page_fails[site][31:0]}));
+        emit_drain(site, edge_index, page_address[site]);
+      end
+    endfunction
+
+    // ------------------------------------------------------------- clock
+    // Call once per pat_clk edge, after every issue() of that edge
+    function void tick(int edge_index);
+      bit [3:0] requesting;
+      int       count;
+      edge_now = edge_index;
+
+      // allocation from the request flags of the previous edge
+      requesting = 0;
+      for (int s = 0; s < SITES; s++)
+        if (merge_queue[s].size() != 0) requesting[s] = 1;
+      if (requesting != 0) begin
+        grant_group_t g;
+        count = $countones(requesting);
+        if (write_count + count > LOG_RECORDS) log_full = 1;
+        g.edge_index      = edge_index;
+        g.base            = write_count;
+        g.epoch           = epoch;
+        g.relative_rotate = relative_rotate;
+        g.sites           = requesting;
+        for (int s = 0; s < SITES; s++) begin
+          g.records[s] = 0;
+          if (requesting[s]) begin
+            g.records[s] = merge_queue[s].pop_front();
+            site_records[s]++;
+          end
+        end
+        groups.push_back(g);
+        for (int i = 0; i < count; i++)
+          if (write_count + i < LOG_RECORDS) slot_group[write_count + i] = groups.size() - 1;
+        write_count     = write_count + count;
+        relative_rotate = (relative_rotate + 1) % 4;
+        last_grant_edge = edge_index;
+      end
+
+      // compare stages whose tap leaves at this edge
+      for (int s = 0; s < SITES; s++)
+        while (stages[s].size() != 0 && stages[s][0].tap_edge <= edge_index) begin
+          stage_t st;
+          st = stages[s].pop_front();
+          compare(s, st, edge_index);
+        end
+
+      // C3 into the merge queues
+      for (int s = 0; s < SITES; s++)
+        while (c3[s].size() != 0 && c3[s][0].ready_edge <= edge_index) begin
+          pending_record_t p;
+          p = c3[s].pop_front();
+          merge_queue[s].push_back(p.record);
+          if (merge_queue[s].size() > merge_depth) queue_overflow = 1;
+        end
+
+      // drain push registers, lower site first
+      for (int v = 0; v < 2; v++)
+        for (int f = 0; f < 2; f++) begin
+          int pick;
+          pick = -1;
+          foreach (drain_pending[v][f][i])
+            if (drain_pending[v][f][i].ready_edge < edge_index)
+              if (pick < 0 || drain_pending[v][f][i].site < drain_pending[v][f][pick].site) pick = i;
+          if (pick >= 0) begin
+            drain_fifo[v][f].push_back(drain_pending[v][f][pick].entry);
+            drain_stream[v][f].push_back(drain_pending[v][f][pick].entry);
+            drain_pending[v][f].delete(pick);
+            drain_written[v][f]++;
+          end
+        end
+
+      if (halt_edge < 0 && write_count > t2) halt_edge = edge_index;
+      for (int f = 0; f < 2; f++)
+        if (drain_halt_edge < 0 && drain_variants != 0 &&
+            drain_written[drain_variants[0] ? 0 : 1][f] - drain_popped[f] > drain_t)
+          drain_halt_edge = edge_index;
+    endfunction
+
+    // ------------------------------------------------------------ log view
+    // Expected content of a slot under a rotate start value, or 'x' if unknown
+    function bit slot_known(int n);
+      return slot_group[n] >= 0;
+    endfunction
+
+    function bit [63:0] slot_value(int n, int rotate_start);
+      grant_group_t g;
+      int           position;
+      int           first;
+      g        = groups[slot_group[n]];
+      position = n - g.base;
+      first    = (rotate_start + g.relative_rotate) % 4;
+      for (int k = 0; k < 4; k++) begin
+        int s;
+        s = (first + k) % 4;
+        if (g.sites[s]) begin
+          if (position == 0) return g.records[s];
+          position--;
+        end
+      end
+      return 64'hDEAD_DEAD_DEAD_DEAD;
+    endfunction
+
+    // Narrow the rotate start values of the slot's epoch; 0 when none fits
+    function bit check_slot(int n, bit [63:0] seen);
+      int       e;
+      bit [3:0] fits;
+      e    = groups[slot_group[n]].epoch;
+      fits = 0;
+      for (int r = 0; r < 4; r++)
+        if (epoch_candidates[e][r] && slot_value(n, r) == seen) fits[r] = 1;
+      if (fits == 0) return 0;
+      epoch_candidates[e] = fits;
+      return 1;
+    endfunction
+
+    function bit [63:0] slot_expected(int n);
+      int e;
+      e = groups[slot_group[n]].epoch;
+      for (int r = 0; r < 4; r++)
+        if (epoch_candidates[e][r]) return slot_value(n, r);
+      return 0;
+    endfunction
+
+    function void drain_pop(int fifo_index);
+      drain_popped[fifo_index]++;
+    endfunction
+
+    // the variant of the drain streams still matching what the host saw
+    function int drain_variant();
+      return drain_variants[0] ? 0 : 1;
+    endfunction
+
+    function int drain_fill(int fifo_index);
+      return drain_written[drain_variant()][fifo_index] - drain_popped[fifo_index];
+    endfunction
+
+    function void forget_drain();
+      for (int v = 0; v < 2; v++)
+        for (int f = 0; f < 2; f++) drain_stream[v][f].delete();
+      drain_variants = 2'b11;
+    endfunction
+  endclass
+
+endpackage

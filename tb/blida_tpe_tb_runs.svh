@@ -1,0 +1,977 @@
+// ============================================================================
+// blida_tpe_tb_runs.svh    Runs of the Blida-TPE chip testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Shared steps
+  // ==========================================================================
+  task automatic load_all(bit [3:0] mask, bit [63:0] words [$], int base = 0);
+    for (int s = 0; s < SITES; s++)
+      if (mask[s]) begin
+        foreach (words[i]) load_word(s, base + i, words[i]);
+        set_start_pc(s, base);
+      end
+    wait_sent();
+  endtask
+
+  task automatic wait_running(bit [3:0] mask, int limit = 400);
+    int waited;
+    waited = 0;
+    forever begin
+      bit all;
+      all = 1;
+      for (int s = 0; s < SITES; s++)
+        if (mask[s] && site_state[s] == SITE_ARMED) all = 0;
+      if (all || waited > limit) break;
+      @(posedge pat_clk);
+      waited++;
+    end
+  endtask
+
+  // pattern domain reset seen from the bench: no markers, model restarts
+  task automatic forget_pattern_domain();
+    model_on = 0;
+    for (int s = 0; s < SITES; s++) begin
+      site_state[s]     = SITE_IDLE;
+      stop_requested[s] = 0;
+      halt_expected[s]  = 0;
+      round_trip[s]     = 1;
+      start_pc[s]       = 0;
+    end
+    model.reset_pattern_domain();
+    model.t2      = t2_max;
+    model.drain_t = drain_t_max;
+    model.forget_drain();
+    drain_seen[0] = 0;
+    drain_seen[1] = 0;
+  endtask
+
+  task automatic check_host_status(bit [2:0] want, string what);
+    bit [63:0] value;
+    read_reg(A_HOST_STATUS, value);
+    if (value[2:0] != want) fail($sformatf("HOST_STATUS %03b, expected %03b %s", value[2:0], want, what));
+    if (value[2:0] != 0) write_reg(A_HOST_STATUS, 32'h7);
+  endtask
+
+  // ==========================================================================
+  // 1. workload: the power virus
+  // ==========================================================================
+  task automatic run_workload();
+    bit [63:0] words [$];
+    bit [63:0] w_start;
+    bit [63:0] w_end;
+    int        h_start;
+    int        h_end;
+    real       vectors_per_cycle;
+    real       writes_per_cycle;
+    int        cycles;
+
+    calibrate(4'hF);
+    workload_program(words, 20);
+    load_all(4'hF, words);
+    for (int s = 0; s < SITES; s++) device_mode[s] = DEVICE_INVERT;
+    clear(1, 4'hF);
+
+    // window set ahead in pattern edges, measured by two reads of W
+    start_sites(4'hF);
+    wait_running(4'hF);
+    window_first_edge = pat_edge + round_trip[0] + 40;
+    window_last_edge  = window_first_edge + 600;
+    while (pat_edge < window_first_edge - 3) @(posedge pat_clk);
+    read_reg(A_WRITE_COUNT, w_start);
+    h_start = rx_last_edge;
+    while (pat_edge < window_last_edge - 3) @(posedge pat_clk);
+    read_reg(A_WRITE_COUNT, w_end);
+    h_end = rx_last_edge;
+
+    cycles = h_end - h_start;
+    writes_per_cycle = real'(int'(w_end[12:0]) - int'(w_start[12:0])) / real'(cycles);
+    vectors_per_cycle = 4.0;
+    for (int s = 0; s < SITES; s++) begin
+      real v;
+      v = real'(window_vectors[s]) / real'(window_last_edge - window_first_edge);
+      if (v < vectors_per_cycle) vectors_per_cycle = v;
+    end
+    $display("FIGURE vectors_per_site_cycle %0.4f", vectors_per_cycle);
+    $display("FIGURE bank_writes_per_cycle %0.4f", writes_per_cycle);
+    $display("FIGURE window_start_ns %0.1f", period_ns / 2.0 + window_first_edge * period_ns);
+    $display("FIGURE window_end_ns %0.1f", period_ns / 2.0 + window_last_edge * period_ns);
+    note($sformatf("W %0d to %0d over %0d host cycles", w_start[12:0], w_end[12:0], cycles));
+    if (vectors_per_cycle < 1.0) fail("fewer than one vector per site cycle");
+    if (writes_per_cycle < 4.0) fail("fewer than four bank writes per cycle");
+    if (int'(w_end[12:0]) > t2_max) fail("window reached T2");
+
+    // run on into the halt at T2
+    for (int s = 0; s < SITES; s++) halt_expected[s] = 1;
+    wait_idle(4'hF);
+    wait_quiet();
+    check_drain_done();
+    if (halt_edge_seen < 0) fail("no halt at T2");
+    if (model.write_count > LOG_RECORDS) fail($sformatf("W %0d past the log", model.write_count));
+    check_status(0, model.queue_overflow);
+    check_counts();
+    check_log_sample(12, 24, 331);
+  endtask
+
+  // ==========================================================================
+  // 2. patterns: flow, sources, address and generator operations
+  // ==========================================================================
+  task automatic run_patterns();
+    bit [63:0] operations [$];
+    bit [63:0] flow [$];
+    bit [63:0] loops [$];
+
+    operations = '{
+      instruction(.cle(1), .drive(1), .source(0), .operand(16'h003C), .addr_op(4), .gen_op(4)),
+      instruction(.ale(1), .drive(1), .source(1), .gen_op(1), .addr_op(1), .repeats(3)),
+      instruction(.drive(1), .source(2), .addr_op(5), .operand(16'h1234), .gen_op(2)),
+      instruction(.drive(1), .source(3), .addr_op(6), .operand(16'hABCD), .gen_op(3)),
+      instruction(.drive(1), .source(4), .addr_op(2), .gen_op(0)),
+      instruction(.drive(1), .source(5), .addr_op(3), .gen_op(5)),
+      instruction(.drive(1), .source(6), .addr_op(7), .gen_op(6)),
+      instruction(.drive(1), .source(7), .addr_op(0), .gen_op(7)),
+      instruction(.cle(1), .drive(1), .source(2), .addr_op(1), .repeats(2)),
+      instruction(.drive(1), .source(4), .addr_op(6), .operand(16'hFFFF)),
+      instruction(.ale(1), .drive(1), .source(6), .addr_op(2)),
+      instruction(.drive(1), .source(6), .gen_op(1)),
+      instruction(.drive(1), .source(1), .gen_op(1), .repeats(5)),
+      instruction(.drive(1), .source(5), .addr_op(1)),
+      instruction(.drive(1), .source(2)),
+      instruction(.drive(1), .source(3), .addr_op(5), .operand(16'hFFFF)),
+      instruction(.drive(1), .source(2), .addr_op(1)),
+      instruction(.drive(1), .source(3)),
+      instruction(.flow(FLOW_END), .cle(1), .ale(1), .drive(1), .source(7), .repeats(1)),
+      instruction(.cle(1), .drive(1), .operand(16'h00EE))
+    };
+
+    flow = '{
+      instruction(.flow(FLOW_SET1), .cle(1), .drive(1), .operand(16'd2)),
+      instruction(.flow(FLOW_SET0), .drive(1), .operand(16'd1)),
+      instruction(.ale(1), .drive(1), .source(1), .gen_op(3)),
+      instruction(.flow(FLOW_LOOP0), .target(3), .drive(1), .source(1), .gen_op(3), .repeats(1)),
+      instruction(.drive(1), .source(1), .gen_op(3)),
+      instruction(.flow(FLOW_SET0), .drive(1), .operand(16'd1)),
+      instruction(.flow(FLOW_LOOP1), .target(2), .cle(1), .drive(1), .source(1), .gen_op(3)),
+      instruction(.drive(1), .operand(16'h0088)),
+      instruction(.flow(FLOW_JUMP), .target(12), .drive(1), .operand(16'h0099)),
+      instruction(.drive(1), .operand(16'h00A9)),
+      instruction(.drive(1), .operand(16'h00EE)),
+      instruction(.drive(1), .operand(16'h00EF)),
+      instruction(.flow(FLOW_NEXT6), .drive(1), .operand(16'h0012)),
+      instruction(.flow(FLOW_JUMP), .target(20), .drive(1), .operand(16'h0013)),
+      instruction(.flow(FLOW_JUMP), .target(30), .ale(1), .drive(1), .operand(16'h0014)),
+      instruction(.drive(1), .operand(16'h0015)),
+      instruction(.drive(1), .operand(16'h0016)),
+      instruction(.drive(1), .operand(16'h0017)),
+      instruction(.drive(1), .operand(16'h0018)),
+      instruction(.drive(1), .operand(16'h0019)),
+      instruction(.cle(1), .drive(1), .operand(16'h0020)),
+      instruction(.drive(1), .operand(16'h0021)),
+      instruction(.drive(1), .operand(16'h0022)),
+      instruction(.drive(1), .operand(16'h0023)),
+      instruction(.drive(1), .operand(16'h0024)),
+      instruction(.drive(1), .operand(16'h0025)),
+      instruction(.drive(1), .operand(16'h0026)),
+      instruction(.drive(1), .operand(16'h0027)),
+      instruction(.drive(1), .operand(16'h0028)),
+      instruction(.drive(1), .operand(16'h0029)),
+      instruction(.flow(FLOW_END), .cle(1), .drive(1), .operand(16'h0030), .repeats(2)),
+      instruction(.drive(1), .operand(16'h0031))
+    };
+
+    loops = '{
+      instruction(.cle(1), .drive(1), .operand(16'h005A), .addr_op(4), .gen_op(4)),
+      instruction(.flow(FLOW_LOOP0), .target(0), .drive(1), .source(7)),
+      instruction(.drive(1), .source(1), .gen_op(1), .repeats(255)),
+      instruction(.flow(FLOW_SET0), .drive(1), .operand(16'd0)),
+      instruction(.flow(FLOW_LOOP0), .target(4), .drive(1), .source(1), .gen_op(3)),
+      instruction(.flow(FLOW_SET1), .drive(1), .operand(16'd3)),
+      instruction(.flow(FLOW_LOOP1), .target(6), .ale(1), .drive(1), .source(2), .addr_op(1)),
+      instruction(.drive(1), .source(2), .addr_op(1), .gen_op(2)),
+      instruction(.drive(1), .source(7), .repeats(4)),
+      instruction(.flow(FLOW_END), .cle(1))
+    };
+
+    load_all(4'b0001, operations, 0);
+    load_all(4'b0010, flow, 0);
+    load_all(4'b0100, loops, 0);
+    load_all(4'b1000, operations, 100);
+    clear(1, 4'hF);
+    start_sites(4'hF);
+    wait_idle(4'hF);
+    wait_quiet();
+    if (contention != 0) fail($sformatf("%0d cycles of bus contention", contention));
+    if (vectors_issued[0] != 30 || vectors_issued[3] != 30)
+      fail($sformatf("operations program issued %0d and %0d vectors", vectors_issued[0], vectors_issued[3]));
+    check_counts();
+    check_log_all();
+    check_status();
+
+    // a second pass from another start address
+    load_all(4'b0001, flow, 200);
+    start_sites(4'b0001);
+    wait_idle(4'b0001);
+    wait_quiet();
+    check_log_all();
+  endtask
+
+  // ==========================================================================
+  // 3. alignment: round trip limits, drift, stop and restart
+  // ==========================================================================
+  task automatic stop_start_cycles(int count);
+    for (int i = 0; i < count; i++) begin
+      start_sites(4'hF);
+      wait_running(4'hF);
+      wait_pat(40 + $urandom % 150);
+      stop_sites(4'hF);
+      wait_idle(4'hF);
+      wait_pat(5 + $urandom % 37);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic run_alignment();
+    bit [63:0] words [$];
+
+    // shortest round trip
+    device_delay = 1;
+    calibrate(4'hF, 1);
+    ret_phase_low  = 7.0;
+    ret_phase_high = 43.0;
+    ret_drift      = 0.07;
+    workload_program(words, 20);
+    load_all(4'hF, words);
+    clear(1, 4'hF);
+    stop_start_cycles(5);
+    check_counts();
+    check_log_sample(12, 12, 1);
+    for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
+
+    // longest round trip, drifting the other way
+    ret_drift = -0.07;
+    set_round_trip_target(32);
+    calibrate(4'hF, 1);
+    if (round_trip[0] != 32) fail($sformatf("longest round trip calibrates to %0d", round_trip[0]));
+    load_all(4'hF, words);
+    clear(1, 4'hF);
+    stop_start_cycles(4);
+    check_counts();
+    check_log_sample(12, 12, 1);
+    for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
+    check_status();
+  endtask
+
+  // ==========================================================================
+  // 4. records: every kind, page-level mode, closing at stop and halt
+  // ==========================================================================
+  function automatic void paged_program(ref bit [63:0] words [$]);
+    words = '{
+      instruction(.flow(FLOW_SET0), .cle(1), .addr_op(4), .gen_op(4), .operand(16'hFF10)),
+      instruction(.cle(1), .mark(1), .addr_op(2)),
+      instruction(.cle(1), .strobe(1), .source(1), .gen_op(3), .repeats(3)),
+      instruction(.cle(1), .strobe(1), .source(1), .gen_op(1), .repeats(3), .mask(8'hF0)),
+      instruction(.flow(FLOW_LOOP0), .target(1), .cle(1), .ale(1), .repeats(1)),
+      instruction(.cle(1), .ale(1)),
+      instruction(.flow(FLOW_END), .cle(1))
+    };
+  endfunction
+
+  task automatic run_records();
+    bit [63:0] words [$];
+    calibrate(4'hF);
+    paged_program(words);
+    load_all(4'hF, words);
+    for (int s = 0; s < SITES; s++) begin
+      device_mode[s]  = DEVICE_RANDOM;
+      device_param[s] = 35;
+    end
+    set_t1(0, 24);
+    set_t1(1, 0);
+    clear(1, 4'hF);
+
+    // stop in mid-page
+    start_sites(4'hF);
+    wait_running(4'hF);
+    wait_pat(150 + $urandom % 7);
+    stop_sites(4'hF);
+    wait_quiet();
+    check_drain_done();
+    check_counts();
+    check_log_all();
+    if (!model.page_mode[0] || !model.page_mode[1] || model.page_mode[2])
+      fail($sformatf("bench: page modes %0d %0d %0d", model.page_mode[0], model.page_mode[1], model.page_mode[2]));
+    for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
+
+    // halt in mid-page at a low T2
+    clear(1, 4'hF);
+    set_t2(60);
+    wait_sent();
+    start_sites(4'hF);
+    wait_idle(4'hF);
+    wait_quiet();
+    if (halt_edge_seen < 0) fail("no halt at T2 60");
+    check_drain_done();
+    check_counts();
+    check_log_all();
+    check_status();
+    set_t2(t2_max);
+    wait_sent();
+    clear(1, 4'hF);
+    check_status();
+  endtask
+
+  // ==========================================================================
+  // 5. allocator: request combinations, rotation, reads under load
+  // ==========================================================================
+  task automatic run_allocator();
+    bit [63:0] words [$];
+    bit [79:0] response;
+    int        stop_edge;
+    int        waited;
+    bit [63:0] value;
+
+    calibrate(4'hF);
+
+    // site s fails strobe n when bit s of n is set
+    words = '{
+      instruction(.cle(1), .gen_op(4), .operand(16'h0040)),
+      instruction(.cle(1), .strobe(1), .source(1), .gen_op(3), .repeats(31)),
+      instruction(.flow(FLOW_END), .cle(1))
+    };
+    load_all(4'hF, words);
+    for (int s = 0; s < SITES; s++) device_mode[s] = DEVICE_BITS;
+    clear(1, 4'hF);
+    start_sites(4'hF);
+    wait_idle(4'hF);
+    wait_quiet();
+    for (int s = 1; s < SITES; s++)
+      if (first_vector_edge[s] != first_vector_edge[0])
+        note($sformatf("site %0d started at edge %0d, site 0 at %0d", s, first_vector_edge[s], first_vector_edge[0]));
+    check_counts();
+    check_log_all();
+
+    // staggered starts give other combinations
+    clear(1, 4'hF);
+    arm(4'b0001);
+    queue_start(4'b0001);
+    queue_gap(3);
+    arm(4'b0110);
+    queue_start(4'b0110);
+    queue_gap(5);
+    arm(4'b1000);
+    queue_start(4'b1000);
+    wait_sent();
+    wait_idle(4'hF);
+    wait_quiet();
+    check_counts();
+    check_log_all();
+
+    // a log read under full traffic waits for the stop; writes pass it
+    workload_program(words, 20);
+    load_all(4'hF, words);
+    for (int s = 0; s < SITES; s++) device_mode[s] = DEVICE_INVERT;
+    clear(1, 4'hF);
+    start_sites(4'hF);
+    wait_running(4'hF);
+    wait_pat(120);
+    read_outstanding = 1;
+    queue_read(16'h8000 + 16'd9);
+    queue_write(site_reg(0, R_T1), 32'd100);
+    queue_write(site_reg(1, R_START_PC), 32'd7);
+    queue_write(A_DRAIN_T, 32'd900);
+    for (int s = 0; s < SITES; s++) stop_requested[s] = 1;
+    queue_stop(4'hF);
+    wait_sent();
+    waited = 0;
+    while (responses.size() == 0 && waited < 3000) begin
+      @(posedge host_clk);
+      waited++;
+    end
+    stop_edge = last_vector_edge[0];
+    if (responses.size() == 0) begin
+      fail("log read under traffic never answered");
+      read_outstanding = 0;
+    end else begin
+      response = responses.pop_front();
+      if (site_state[0] == SITE_RUNNING)
+        fail("log read under full traffic answered before the stop");
+      if (response[79:64] != 16'h8009) fail($sformatf("READ_DATA address %04h", response[79:64]));
+      if (!model.check_slot(9, response[63:0]))
+        fail($sformatf("log 9 under traffic reads %016h, expected %016h", response[63:0], model.slot_expected(9)));
+    end
+    model.site_t1[0] = 100;
+    model.drain_t    = 900;
+    start_pc[1]      = 7;
+    wait_quiet();
+    check_drain_done();
+    expect_reg(site_reg(0, R_T1), 100, 64'hFFF, "SITE_T1 0");
+    expect_reg(site_reg(1, R_START_PC), 7, 64'h1FF, "SITE_START_PC 1");
+    expect_reg(A_DRAIN_T, 900, 64'h7FF, "DRAIN_T");
+    check_counts();
+    check_log_sample(16, 16, 97);
+    check_host_status(0, "after the posted read");
+  endtask
+
+  // ==========================================================================
+  // 6. capacity: halt at T2 with the longest round trip
+  // ==========================================================================
+  task automatic run_capacity();
+    bit [63:0] words [$];
+    bit [63:0] value;
+    int        w_halted;
+
+    calibrate(4'hF);
+    set_round_trip_target(32);
+    calibrate(4'hF);
+    workload_program(words, 20);
+    load_all(4'hF, words);
+    for (int s = 0; s < SITES; s++) device_mode[s] = DEVICE_INVERT;
+    clear(1, 4'hF);
+    start_sites(4'hF);
+    wait_idle(4'hF);
+    wait_quiet();
+    check_drain_done();
+    if (halt_edge_seen < 0) fail("no halt at T2");
+    if (model.write_count > LOG_RECORDS) fail($sformatf("model: W %0d past the log", model.write_count));
+    if (model.queue_overflow) note("model: merge queue above its depth");
+    check_status();
+    check_counts();
+    check_log_sample(8, 40, 409);
+    w_halted = model.write_count;
+
+    // start refused while halted, no marker
+    arm(4'hF);
+    queue_start(4'hF);
+    wait_sent();
+    wait_pat(150);
+    for (int s = 0; s < SITES; s++) begin
+      if (site_state[s] != SITE_ARMED) fail($sformatf("site %0d started while halted", s));
+      site_state[s] = SITE_IDLE;
+    end
+    expect_reg(A_STATUS, 64'h9, 64'h9, "halt and START_REFUSED");
+    expect_reg(A_WRITE_COUNT, w_halted, 64'h1FFF, "WRITE_COUNT after a refused start");
+
+    // limits above their largest value are refused
+    queue_write(A_T2, t2_max + 1);
+    wait_sent();
+    expect_reg(A_T2, t2_max, 64'hFFF, "T2 after a write above its maximum");
+    expect_reg(A_STATUS, 64'h10, 64'h10, "LIMIT_REFUSED after T2");
+    queue_write(A_DRAIN_T, drain_t_max + 1);
+    wait_sent();
+    expect_reg(A_DRAIN_T, drain_t_max, 64'h7FF, "DRAIN_T after a write above its maximum");
+    set_t2(t2_max);
+    set_drain_t(drain_t_max);
+    wait_sent();
+    expect_reg(A_T2, t2_max, 64'hFFF, "T2 at its maximum");
+    expect_reg(A_DRAIN_T, drain_t_max, 64'h7FF, "DRAIN_T at its maximum");
+
+    // after a clear a start is accepted again
+    clear(1, 4'hF);
+    calibrate(4'hF);
+    check_status();
+  endtask
+
+  // ==========================================================================
+  // 7. drain: pairs in one cycle, pause, threshold halt
+  // ==========================================================================
+  task automatic run_drain();
+    bit [63:0] words [$];
+    bit [63:0] value;
+    int        seen_before [2];
+
+    calibrate(4'hF);
+    words = '{
+      instruction(.flow(FLOW_SET0), .cle(1), .addr_op(6), .operand(16'h0300)),
+      instruction(.cle(1), .mark(1), .addr_op(2)),
+      instruction(.flow(FLOW_LOOP0), .target(1), .cle(1), .strobe(1), .source(4), .repeats(5)),
+      instruction(.cle(1), .strobe(1), .source(5)),
+      instruction(.flow(FLOW_END), .cle(1))
+    };
+    load_all(4'hF, words);
+    for (int s = 0; s < SITES; s++) device_mode[s] = DEVICE_INVERT;
+    for (int s = 0; s < SITES; s++) set_t1(s, 0);
+    clear(1, 4'hF);
+
+    // pairs close their pages in the same cycle
+    start_sites(4'hF);
+    wait_running(4'hF);
+    wait_pat(200);
+    stop_sites(4'hF);
+    wait_quiet();
+    check_drain_done();
+    check_counts();
+    check_log_sample(16, 16, 23);
+
+    // paused drain fills to DRAIN_T and halts
+    write_reg(A_HOST_CONTROL, 32'h4);
+    clear(1, 4'hF);
+    set_drain_t(10);
+    wait_sent();
+    seen_before[0] = drain_seen[0];
+    seen_before[1] = drain_seen[1];
+    start_sites(4'hF);
+    wait_idle(4'hF);
+    wait_quiet();
+    if (model.drain_halt_edge < 0) fail("bench: drain threshold not reached");
+    for (int s = 0; s < SITES; s++) if (!stop_was_halt[s]) fail($sformatf("site %0d did not halt", s));
+    if (drain_seen[0] != seen_before[0] || drain_seen[1] != seen_before[1])
+      fail("drain frames sent while paused");
+    read_reg(A_DRAIN_FILL, value);
+    if (value[15:0] != model.drain_fill(0) || value[31:16] != model.drain_fill(1))
+      fail($sformatf("DRAIN_FILL %08h, expected %0d and %0d", value[31:0],
+                     model.drain_fill(0), model.drain_fill(1)));
+    expect_reg(A_STATUS, 64'h1, 64'h1, "halt from the drain threshold");
+    check_counts();
+    check_log_sample(8, 16, 1);
+
+    // resume, empty, and the halt goes away
+    write_reg(A_HOST_CONTROL, 32'h0);
+    check_drain_done();
+    wait_host(40);
+    expect_reg(A_DRAIN_FILL, 0, 64'hFFFF_FFFF, "DRAIN_FILL after the drain");
+    expect_reg(A_STATUS, 64'h0, 64'h1, "no halt after the drain");
+    set_drain_t(drain_t_max);
+    wait_sent();
+  endtask
+
+  // ==========================================================================
+  // 8. host: shortest packets back to back, reads, dropped read, bad code
+  // ==========================================================================
+  task automatic run_host();
+    bit [63:0] words [$];
+    bit [63:0] value;
+    int        frames_before;
+
+    expect_reg(A_ID, 64'h5450_4531, '1, "ID");
+    expect_reg(16'h0006, 0, '1, "unused 0006");
+    expect_reg(16'h00FF, 0, '1, "unused 00FF");
+    expect_reg(16'h40FF, 0, '1, "unused 40FF");
+    expect_reg(A_HOST_CONTROL, 0, '1, "HOST_CONTROL");
+    write_reg(A_HOST_CONTROL, 32'h4);
+    expect_reg(A_HOST_CONTROL, 4, '1, "HOST_CONTROL after a write");
+    write_reg(A_HOST_CONTROL, 32'h0);
+
+    calibrate(4'hF);
+    workload_program(words, 20);
+    load_all(4'hF, words);
+    for (int s = 0; s < SITES; s++) begin
+      device_mode[s]  = DEVICE_RANDOM;
+      device_param[s] = 10;
+    end
+    clear(1, 4'hF);
+
+    // two-byte packets back to back through the request FIFO
+    for (int i = 0; i < 12; i++) rx_queue.command(8'h06, 8'h0F);
+    arm(4'hF);
+    queue_start(4'b0001);
+    queue_start(4'b0010);
+    queue_start(4'b0100);
+    queue_start(4'b1000);
+    for (int i = 0; i < 24; i++) rx_queue.command(8'h06, 8'h00);
+    wait_sent();
+    wait_running(4'hF);
+    wait_pat(60);
+    for (int s = 0; s < SITES; s++) stop_requested[s] = 1;
+    queue_stop(4'b1000);
+    queue_stop(4'b0100);
+    queue_stop(4'b0010);
+    queue_stop(4'b0001);
+    wait_sent();
+    wait_quiet();
+    check_drain_done();
+    check_counts();
+    check_log_sample(16, 16, 13);
+    check_host_status(0, "after back-to-back short packets");
+
+    // a second read while one is outstanding is dropped
+    frames_before = frames_seen;
+    read_outstanding = 1;
+    queue_read(A_ID);
+    queue_read(A_T2);
+    wait_sent();
+    wait_host(300);
+    if (responses.size() != 1) fail($sformatf("%0d answers to two overlapping reads", responses.size()));
+    else begin
+      bit [79:0] r;
+      r = responses.pop_front();
+      if (r[79:64] != A_ID || r[31:0] != 32'h5450_4531) fail($sformatf("overlapping reads answered %020h", r));
+    end
+    read_outstanding = 0;
+    check_host_status(3'b001, "after an overlapping read");
+    check_host_status(3'b000, "after clearing READ_DROPPED");
+
+    // a read right after the previous frame ends
+    for (int i = 0; i < 6; i++) expect_reg(A_T2, t2_max, 64'hFFF, "T2 back to back");
+
+    // bad codes are dropped alone
+    rx_queue.put(8'h7F);
+    queue_read(A_ID);
+    read_outstanding = 1;
+    wait_sent();
+    wait_host(200);
+    if (responses.size() != 1) fail("read after a bad code not answered");
+    else void'(responses.pop_front());
+    read_outstanding = 0;
+    check_host_status(3'b010, "after a bad code");
+    rx_queue.put(8'h00);
+    rx_queue.put(8'hFF);
+    wait_sent();
+    check_host_status(3'b010, "after two more bad codes");
+    check_status();
+  endtask
+
+  // ==========================================================================
+  // 9. resets: each alone and together, mid-traffic and mid-crossing
+  // ==========================================================================
+  task automatic pulse_rst_n(real low_ns);
+    rst_n = 0;
+    forget_pattern_domain();
+    read_outstanding = 0;
+    responses.delete();
+    rx_queue.flush();
+    #(low_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic soft_reset(bit [1:0] domains, int gap = 1);
+    queue_write(A_HOST_CONTROL, {30'd0, domains});
+    queue_gap(gap);
+    queue_write(A_HOST_CONTROL, 32'h0);
+  endtask
+
+  // a write straight after a reset is either taken or dropped and flagged
+  task automatic check_access_after_reset(int s, int value, string what);
+    bit [63:0] status;
+    bit [63:0] t1;
+    read_reg(A_HOST_STATUS, status);
+    read_reg(site_reg(s, R_T1), t1);
+    if (status[2]) begin
+      if (t1[11:0] != 4095) fail($sformatf("%s: write dropped but SITE_T1 %0d", what, t1[11:0]));
+      note($sformatf("%s: first write dropped and flagged", what));
+      write_reg(A_HOST_STATUS, 32'h7);
+    end else if (t1[11:0] != value)
+      fail($sformatf("%s: write neither taken nor flagged, SITE_T1 %0d", what, t1[11:0]));
+    queue_write(site_reg(s, R_T1), 4095);
+    wait_sent();
+  endtask
+
+  task automatic check_clean_after_reset(string what);
+    bit [63:0] value;
+    expect_reg(A_WRITE_COUNT, 0, 64'h1FFF, {what, ": WRITE_COUNT"});
+    expect_reg(A_DRAIN_FILL, 0, 64'hFFFF_FFFF, {what, ": DRAIN_FILL"});
+    read_reg(A_STATUS, value);
+    if (value[15:0] != 0) fail($sformatf("%s: STATUS %04h", what, value[15:0]));
+    expect_reg(A_T2, t2_max, 64'hFFF, {what, ": T2"});
+  endtask
+
+  task automatic traffic(bit [3:0] mask);
+    bit [63:0] words [$];
+    workload_program(words, 20);
+    load_all(mask, words);
+    for (int s = 0; s < SITES; s++) begin
+      device_mode[s]  = DEVICE_RANDOM;
+      device_param[s] = 20;
+    end
+    clear(1, 4'hF);
+    start_sites(mask);
+    wait_running(mask);
+  endtask
+
+  task automatic run_resets();
+    bit [63:0] value;
+    int        frames_before;
+
+    // random start state, then rst_n at its minimum length
+    calibrate(4'hF);
+    traffic(4'($urandom | 1));
+    wait_pat(50 + $urandom % 200);
+    for (int s = 0; s < SITES; s++) stop_requested[s] = 1;
+    @(posedge host_clk);
+    #($urandom % 10);
+    pulse_rst_n(8 * period_ns);
+    @(posedge host_clk);
+    queue_read(A_HOST_STATUS);
+    queue_write(site_reg(0, R_T1), 55);
+    read_outstanding = 1;
+    wait_sent();
+    wait_host(100);
+    if (responses.size() != 1) fail("read in the first cycle after rst_n not answered");
+    responses.delete();
+    read_outstanding = 0;
+    check_access_after_reset(0, 55, "rst_n");
+    check_clean_after_reset("rst_n");
+    model_on = 1;
+    calibrate(4'hF);
+
+    // pattern domain alone, mid-traffic, minimum length
+    traffic(4'hF);
+    wait_pat(100 + $urandom % 100);
+    for (int s = 0; s < SITES; s++) stop_requested[s] = 1;
+    soft_reset(2'b01);
+    queue_write(site_reg(1, R_T1), 66);
+    wait_sent();
+    forget_pattern_domain();
+    wait_host(20);
+    check_access_after_reset(1, 66, "pattern soft reset");
+    check_clean_after_reset("pattern soft reset");
+    model_on = 1;
+    calibrate(4'hF);
+
+    // return domain alone, mid-traffic: records are not predicted until
+    // the sites stop and the round trip is calibrated again
+    traffic(4'hF);
+    wait_pat(100 + $urandom % 100);
+    model_on = 0;
+    soft_reset(2'b10);
+    queue_write(site_reg(2, R_T1), 77);
+    wait_sent();
+    wait_pat(40);
+    stop_sites(4'hF);
+    wait_idle(4'hF);
+    wait_pat(80);
+    drain_check = 0;
+    wait_host(200);
+    drain_check = 1;
+    model.forget_drain();
+    drain_seen[0] = 0;
+    drain_seen[1] = 0;
+    model.reset_pattern_domain();
+    model.t2      = t2_max;
+    model.drain_t = drain_t_max;
+    model_on = 1;
+    check_access_after_reset(2, 77, "return soft reset");
+    for (int s = 0; s < SITES; s++) set_round_trip(s, round_trip[s]);
+    clear(1, 4'hF);
+    calibrate(4'hF);
+    clear(0, 4'hF);
+    for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
+
+    // both soft resets together, then rst_n while they are held
+    traffic(4'hF);
+    wait_pat(80);
+    for (int s = 0; s < SITES; s++) stop_requested[s] = 1;
+    soft_reset(2'b11);
+    wait_sent();
+    forget_pattern_domain();
+    wait_host(20);
+    check_clean_after_reset("both soft resets");
+    write_reg(A_HOST_CONTROL, 32'h3);
+    pulse_rst_n(8 * period_ns);
+    wait_host(4);
+    expect_reg(A_HOST_CONTROL, 0, '1, "HOST_CONTROL after rst_n");
+    check_clean_after_reset("rst_n over soft resets");
+    model_on = 1;
+
+    // a pattern reset in each cycle of a read crossing
+    for (int gap = 0; gap < 14; gap++) begin
+      frames_before = frames_seen;
+      read_outstanding = 1;
+      queue_read(A_ID);
+      queue_gap(gap);
+      soft_reset(2'b01);
+      wait_sent();
+      wait_host(120);
+      if (responses.size() > 1) fail($sformatf("gap %0d: %0d answers to one read", gap, responses.size()));
+      if (responses.size() == 1) begin
+        bit [79:0] r;
+        r = responses.pop_front();
+        if (r[31:0] != 32'h5450_4531) fail($sformatf("gap %0d: read answered %020h", gap, r));
+      end
+      read_outstanding = 0;
+      forget_pattern_domain();
+      model_on = 1;
+      read_reg(A_ID, value, 0);
+      if (value[31:0] != 32'h5450_4531)
+        fail($sformatf("gap %0d: no read possible after a pattern reset during a read", gap));
+      read_reg(A_HOST_STATUS, value);
+      if (value[0]) fail($sformatf("gap %0d: READ_DROPPED after a pattern reset", gap));
+      write_reg(A_HOST_STATUS, 32'h7);
+    end
+
+    // rst_n in each cycle of a read crossing
+    for (int offset = 0; offset < 16; offset++) begin
+      read_outstanding = 1;
+      queue_read(A_ID);
+      wait_sent();
+      wait_host(offset);
+      pulse_rst_n(8 * period_ns);
+      wait_host(3);
+      read_reg(A_ID, value, 0);
+      if (value[31:0] != 32'h5450_4531) fail($sformatf("offset %0d: no read after rst_n", offset));
+      check_host_status(0, $sformatf("offset %0d after rst_n", offset));
+    end
+    model_on = 1;
+
+    // traffic after everything
+    calibrate(4'hF);
+    traffic(4'hF);
+    wait_pat(120);
+    stop_sites(4'hF);
+    wait_quiet();
+    check_drain_done();
+    check_counts();
+    check_log_sample(8, 8, 37);
+  endtask
+
+  // ==========================================================================
+  // 10. load: straight after reset, and refused while running
+  // ==========================================================================
+  task automatic run_load();
+    bit [63:0] program_words [$];
+    bit [63:0] words [$];
+    bit [63:0] value;
+
+    program_words = '{
+      instruction(.cle(1), .drive(1), .source(0), .operand(16'h00C3), .addr_op(4), .gen_op(4)),
+      instruction(.ale(1), .drive(1), .source(1), .gen_op(1), .repeats(6)),
+      instruction(.flow(FLOW_SET0), .drive(1), .operand(16'd2)),
+      instruction(.flow(FLOW_LOOP0), .target(6), .cle(1), .drive(1), .source(7), .gen_op(3), .repeats(2)),
+      instruction(.ale(1), .drive(1), .source(2), .addr_op(1)),
+      instruction(.flow(FLOW_END), .cle(1), .drive(1), .operand(16'h0077))
+    };
+
+    // fresh reset, then load and configure at once
+    pulse_rst_n(8 * period_ns);
+    model_on = 1;
+    wait_host(8);
+    load_all(4'b0100, program_words, 3);
+    queue_write(site_reg(2, R_ROUND_TRIP), 9);
+    round_trip[2] = 9;
+    model.round_trip[2] = 9;
+    wait_sent();
+    check_host_status(0, "after loads straight after reset");
+    expect_reg(site_reg(2, R_START_PC), 3, 64'h1FF, "SITE_START_PC 2");
+    expect_reg(site_reg(2, R_ROUND_TRIP), 9, 64'h3F, "SITE_ROUND_TRIP 2");
+    foreach (program_words[i])
+      expect_reg(16'h2000 + 16'd1024 + 16'(3 + i), program_words[i], '1, $sformatf("pattern word %0d", 3 + i));
+    start_sites(4'b0100);
+    wait_idle(4'b0100);
+    wait_quiet();
+    if (vectors_issued[2] != 1 + 7 + 1 + 12 + 1) fail($sformatf("site 2 issued %0d vectors", vectors_issued[2]));
+    check_log_all();
+
+    // reset values of the other sites
+    for (int s = 0; s < SITES; s++) begin
+      if (s == 2) continue;
+      expect_reg(site_reg(s, R_ROUND_TRIP), 1, 64'h3F, "SITE_ROUND_TRIP reset value");
+      expect_reg(site_reg(s, R_T1), 4095, 64'hFFF, "SITE_T1 reset value");
+      expect_reg(site_reg(s, R_START_PC), 0, 64'h1FF, "SITE_START_PC reset value");
+      expect_reg(site_reg(s, R_STATUS), 0, 64'h3F, "SITE_STATUS reset value");
+    end
+    expect_reg(A_HOST_STATUS, 0, 64'h7, "HOST_STATUS reset value");
+
+    // a load to a running site is refused and leaves the word
+    workload_program(words, 20);
+    load_all(4'b0001, words);
+    device_mode[0] = DEVICE_GOOD;
+    calibrate(4'b0001);
+    load_all(4'b0001, words);
+    clear(1, 4'hF);
+    start_sites(4'b0001);
+    wait_running(4'b0001);
+    wait_pat(30);
+    queue_load(0, 2, 64'hFFFF_FFFF_FFFF_FFC0);
+    wait_sent();
+    wait_pat(60);
+    read_reg(site_reg(0, R_STATUS), value);
+    if (!value[5]) fail("load to a running site not flagged");
+    if (!value[0]) fail("site 0 not running");
+    stop_sites(4'b0001);
+    wait_quiet();
+    expect_reg(16'h2000 + 16'd2, words[2], '1, "pattern word after a refused load");
+    check_log_all();
+    clear(0, 4'b0001);
+    expect_reg(site_reg(0, R_STATUS), 0, 64'h38, "flags after CMD_CLEAR");
+  endtask
+
+  // ==========================================================================
+  // 11. idle pins and pages at the longest round trip
+  // ==========================================================================
+  task automatic run_pages();
+    bit [63:0] pages [$];
+    bit [63:0] fast [$];
+    bit [63:0] driving [$];
+    bit [63:0] value;
+
+    calibrate(4'hF);
+    set_round_trip_target(32);
+    calibrate(4'hF);
+
+    // 8-vector pages whose last strobe fails just before the next mark
+    pages = '{
+      instruction(.cle(1), .addr_op(6), .operand(16'h0080)),
+      instruction(.flow(FLOW_SET0), .cle(1), .operand(16'h0FFF)),
+      instruction(.cle(1), .ale(1), .mark(1), .addr_op(2)),
+      instruction(.cle(1), .strobe(1), .source(4), .gen_op(3), .repeats(4)),
+      instruction(.flow(FLOW_LOOP0), .target(2), .cle(1), .strobe(1), .source(1), .gen_op(3)),
+      instruction(.cle(1), .strobe(1), .source(1), .gen_op(3)),
+      instruction(.flow(FLOW_END), .cle(1))
+    };
+    driving = '{
+      instruction(.flow(FLOW_SET0), .cle(1), .ale(1), .drive(1), .operand(16'hFF00)),
+      instruction(.flow(FLOW_LOOP0), .target(0), .cle(1), .ale(1), .drive(1), .operand(16'h0000)),
+      instruction(.cle(1), .drive(1), .operand(16'h0000))
+    };
+    load_all(4'b0111, pages);
+    load_all(4'b1000, driving);
+    for (int s = 0; s < 3; s++) begin
+      device_mode[s]  = DEVICE_PAGE_END;
+      device_param[s] = 7;
+    end
+    device_mode[3] = DEVICE_GOOD;
+    set_t1(2, 0);
+    clear(1, 4'hF);
+    start_sites(4'hF);
+    wait_running(4'hF);
+    wait_pat(130);
+    stop_sites(4'hF);
+    wait_quiet();
+    check_drain_done();
+    check_counts();
+    check_log_all();
+    for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
+
+    // halted while driving: pins idle from the next cycle
+    set_t2(12);
+    wait_sent();
+    clear(1, 4'hF);
+    start_sites(4'hF);
+    wait_idle(4'hF);
+    wait_quiet();
+    check_drain_done();
+    check_counts();
+    check_log_all();
+    set_t2(t2_max);
+    wait_sent();
+    clear(1, 4'hF);
+
+    // pages of 6 vectors overrun the page-address queue
+    fast = '{
+      instruction(.flow(FLOW_SET0), .cle(1), .operand(16'h0FFF)),
+      instruction(.cle(1), .ale(1), .mark(1), .addr_op(2)),
+      instruction(.flow(FLOW_LOOP0), .target(1), .cle(1), .strobe(1), .source(4), .repeats(2)),
+      instruction(.cle(1), .strobe(1), .source(1)),
+      instruction(.flow(FLOW_END), .cle(1))
+    };
+    load_all(4'b0001, fast);
+    device_mode[0] = DEVICE_GOOD;
+    model_on = 0;
+    drain_check = 0;
+    start_sites(4'b0001);
+    wait_running(4'b0001);
+    wait_pat(80);
+    stop_sites(4'b0001);
+    wait_idle(4'b0001);
+    wait_pat(80);
+    check_site_flags(0, 0, 1, 0);
+    clear(0, 4'b0001);
+    check_site_flags(0, 0, 0, 0);
+    model.reset_pattern_domain();
+    model.t2      = t2_max;
+    model.drain_t = drain_t_max;
+    for (int s = 0; s < SITES; s++) model.round_trip[s] = round_trip[s];
+    model_on = 1;
+    wait_host(100);
+    drain_check = 1;
+    clear(1, 4'hF);
+  endtask
