@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk    OpenROAD flow settings for the blida_tpe chip
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR     := $(PROJECT_ROOT)/flow
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME     = blida_tpe
+export DESIGN_NICKNAME = blida_tpe
+export PLATFORM        = ihp-sg13g2
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/tpe_pkg.sv \
+                        $(filter-out %/tpe_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES += $(WORK_HOME)/pad_cells.v
+
+# The flow reads one SDC. Scan ports are left free in it, so that the shift
+# paths also get hold repair; the mode SDCs are for sign-off.
+export SDC_FILE ?= $(firstword $(wildcard $(FLOW_DIR)/sdc/blida_tpe_flow.sdc \
+                                          $(FLOW_DIR)/sdc/blida_tpe_func.sdc) \
+                               $(WORK_HOME)/private.sdc)
+
+# ----------------------------------------------------------------------------
+# Macros and pads
+# ----------------------------------------------------------------------------
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+        RM_IHPSG13_1P_1024x64_c2_bm_bist \
+        RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      += $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       += $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+export CORNERS = slow fast
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Input pads must never be picked as buffers.
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+export ABC_AREA                = 1
+export ABC_CLOCK_PERIOD_IN_PS  = 10000
+export REMOVE_ABC_BUFFERS      = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core side from 53% utilization over the core less the keep-out, and a
+# 360 um pad ring allowance on each side (derived in the run records).
+CORE_SIDE   ?= 2372.64
+CORE_OFFSET  = 362.88
+DIE_SIDE     = $(shell echo "$(CORE_SIDE) + 2 * $(CORE_OFFSET)" | bc)
+
+export DIE_AREA  = 0 0 $(DIE_SIDE) $(DIE_SIDE)
+export CORE_AREA = $(CORE_OFFSET) $(CORE_OFFSET) \
+                   $(shell echo "$(CORE_OFFSET) + $(CORE_SIDE)" | bc) \
+                   $(shell echo "$(CORE_OFFSET) + $(CORE_SIDE)" | bc)
+
+export KEEPOUT_SIZE  = 300
+export MACRO_CHANNEL = 40
+export MID_CHANNEL   = 200
+export SPINE_WIDTH   = 320
+
+export FOOTPRINT_TCL      = $(FLOW_DIR)/pad_ring.tcl
+export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_HALO         = 20
+export MACRO_PLACE_HALO   = $(MACRO_HALO) $(MACRO_HALO)
+export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/pad_straps.tcl
+export DONT_BUFFER_PORTS  = 1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Timing-driven placement is off, since the scan swap runs on IHP only
+# before the grid and the timing-driven placer would undo its buffering.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
+
+export HOLD_SLACK_MARGIN  = 0.05
+export SETUP_SLACK_MARGIN = 0.0
