@@ -99,7 +99,12 @@ judge supply_pins [expr {![llength $loose]}] "[llength $loose] supply pins on no
 
 foreach net {VDD VSS} {
     set ok [expr {[$block findNet $net] ne "NULL"}]
-    if {$ok} { set ok [expr {![catch {check_power_grid -net $net} message]}] } else { set message "no net $net" }
+    if {$ok} {
+        set ok [expr {![catch {check_power_grid -net $net} message] && $message == 1}]
+        if {!$ok && $message == 0} { set message "check_power_grid found unconnected shapes or instances" }
+    } else {
+        set message "no net $net"
+    }
     judge grid_$net $ok [expr {$ok ? "check_power_grid passed" : $message}]
 }
 

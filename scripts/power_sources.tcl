@@ -4,7 +4,7 @@
 # Usage: ODB=<database with the grid> openroad -no_init -exit scripts/power_sources.tcl
 # Prints the power.sources lines of the sign-off configuration: for each core
 # VDD and VSS pad, the point where the net's own straps meet the pad's supply
-# pin, on the highest layer where they meet.
+# pin, on the same layer or through one via, taking the highest strap.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -28,11 +28,11 @@ foreach {kind pin} {Vdd vdd Vss vss} {
             continue
         }
 
-        # Pin shapes of the pad in die coordinates, by layer
+        # Pin shapes of the pad in die coordinates, by routing level
         set shapes {}
         foreach geometry [$iterm getGeometries] {
             lassign $geometry layer rect
-            dict lappend shapes [$layer getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            dict lappend shapes [$layer getRoutingLevel] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
         }
 
         # Where the net's straps overlap those shapes, highest layer first
@@ -41,16 +41,19 @@ foreach {kind pin} {Vdd vdd Vss vss} {
             foreach wire [$swire getWires] {
                 if {[$wire isVia]} continue
                 set layer [$wire getTechLayer]
-                set name [$layer getName]
-                if {![dict exists $shapes $name]} continue
-                foreach shape [dict get $shapes $name] {
+                set name  [$layer getName]
+                set level [$layer getRoutingLevel]
+                set near {}
+                foreach step {-1 0 1} {
+                    if {[dict exists $shapes [expr {$level + $step}]]} { lappend near {*}[dict get $shapes [expr {$level + $step}]] }
+                }
+                foreach shape $near {
                     lassign $shape x0 y0 x1 y1
                     set ox0 [expr {max($x0, [$wire xMin])}]
                     set oy0 [expr {max($y0, [$wire yMin])}]
                     set ox1 [expr {min($x1, [$wire xMax])}]
                     set oy1 [expr {min($y1, [$wire yMax])}]
                     if {$ox0 >= $ox1 || $oy0 >= $oy1} continue
-                    set level [$layer getRoutingLevel]
                     set area [expr {double($ox1 - $ox0) * ($oy1 - $oy0)}]
                     if {$best eq "" || $level > [lindex $best 0] || ($level == [lindex $best 0] && $area > [lindex $best 1])} {
                         set best [list $level $area $name {*}[centre $ox0 $oy0 $ox1 $oy1]]

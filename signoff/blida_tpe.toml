@@ -99,3 +99,22 @@ reason = "a site's own drive returns through its DQ pads into the return capture
 workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
+
+# Feed points where each core supply pad's straps meet its pin, written by
+# scripts/power_sources.tcl from the flow's floorplan database
+sources.VDD = [
+    ["TopMetal2", 2809.000, 2560.000],
+    ["TopMetal2", 994.000, 2809.000],
+    ["TopMetal2", 1794.000, 2809.000],
+    ["TopMetal2", 747.000, 289.000],
+    ["TopMetal2", 2257.000, 289.000],
+    ["TopMetal2", 289.000, 1596.000],
+]
+sources.VSS = [
+    ["TopMetal2", 2789.000, 2644.000],
+    ["TopMetal1", 1163.000, 2789.000],
+    ["TopMetal1", 1942.000, 2789.000],
+    ["TopMetal1", 842.000, 309.000],
+    ["TopMetal1", 2351.000, 309.000],
+    ["TopMetal2", 309.000, 1703.000],
+]
