@@ -80,6 +80,8 @@ package tpe_model_pkg;
       issue_count = 0;
       loop0       = 0;
       loop1       = 0;
+      column      = 0;
+      row         = 0;
       generator   = 0;
       running     = 1;
     endfunction
@@ -285,6 +287,7 @@ package tpe_model_pkg;
     // halt
     int        halt_edge;
     int        drain_halt_edge;
+    int        drain_halt_late;
 
     int        record_total   [SITES];
     bit [63:0] site_stream    [SITES][$];
@@ -301,7 +304,7 @@ package tpe_model_pkg;
         site_t1[s]    = 4095;
       end
       foreach (slot_group[n]) slot_group[n] = -1;
-      drain_variants = 2'b11;
+      drain_variants = 2'b10;
       epoch = 0;
       epoch_candidates[0] = 4'b1111;
       reset_pattern_domain();
@@ -340,6 +343,7 @@ package tpe_model_pkg;
       log_full        = 0;
       halt_edge       = -1;
       drain_halt_edge = -1;
+      drain_halt_late = -1;
       last_grant_edge = -1;
       new_epoch();
     endfunction
@@ -446,9 +450,15 @@ package tpe_model_pkg;
         emit(site, edge_index, make_record(KIND_START, s2, 59'd0));
       end
 
+      // the switch is decided in C2 with the count registered at this edge
       if (st.mark) begin
         close_page(site, edge_index);
-        if (site_records[site] > site_t1[site]) page_mode[site] = 1;
+        if (!page_mode[site] && site_records[site] > site_t1[site]) begin
+          if (open_run[site] != 0)
+            emit(site, edge_index, make_record(KIND_RUN, s2, {27'd0, open_run[site][31:0]}));
+          open_run[site]  = 0;
+          page_mode[site] = 1;
+        end
         if (page_queue[site].size() != 0) begin
           page_open[site]    = 1;
           page_address[site] = page_queue[site].pop_front();
@@ -574,10 +584,10 @@ package tpe_model_pkg;
         end
 
       if (halt_edge < 0 && write_count > t2) halt_edge = edge_index;
-      for (int f = 0; f < 2; f++)
-        if (drain_halt_edge < 0 && drain_variants != 0 &&
-            drain_written[drain_variants[0] ? 0 : 1][f] - drain_popped[f] > drain_t)
-          drain_halt_edge = edge_index;
+      for (int f = 0; f < 2; f++) begin
+        if (drain_halt_edge < 0 && drain_fill(f) > drain_t) drain_halt_edge = edge_index;
+        if (drain_halt_late < 0 && drain_fill(f) - 1 > drain_t) drain_halt_late = edge_index;
+      end
     endfunction
 
     // ------------------------------------------------------------ log view
@@ -641,7 +651,7 @@ package tpe_model_pkg;
     function void forget_drain();
       for (int v = 0; v < 2; v++)
         for (int f = 0; f < 2; f++) drain_stream[v][f].delete();
-      drain_variants = 2'b11;
+      drain_variants = 2'b10;
     endfunction
   endclass
 

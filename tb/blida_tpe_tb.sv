@@ -192,6 +192,7 @@ module blida_tpe_tb;
   int pat_edge;
   int ret_edge;
   int host_edge;
+  int rst_rise_edge;
   initial begin
     pat_edge  = -1;
     ret_edge  = -1;
@@ -210,6 +211,7 @@ module blida_tpe_tb;
   device_mode_t device_mode   [SITES];
   int           device_param  [SITES];
   int           device_delay;
+  int           device_page_fail [SITES];
   bit [8:0]     return_table  [SITES][1024];
   int           device_strobe [SITES];
 
@@ -229,6 +231,7 @@ module blida_tpe_tb;
   end
 
   function automatic bit [7:0] device_error(int s, vector_t v, int n);
+    if (device_page_fail[s] > 0 && n % device_page_fail[s] == device_page_fail[s] - 1) return 8'hF0;
     case (device_mode[s])
       DEVICE_INVERT: return 8'hFF;
       DEVICE_BITS:   return ((n >> s) & 1) != 0 ? 8'h81 : 8'h00;
@@ -265,6 +268,8 @@ module blida_tpe_tb;
   int          window_last_edge;
   bit          model_on;
   bit          check_halt_edge;
+  bit          drain_paused;
+  bit          expect_reset;
   int          halt_edge_seen;
   int          contention;
   int          stop_count     [SITES];
@@ -322,6 +327,10 @@ module blida_tpe_tb;
 
   task automatic site_stopped(int s, int k);
     bit [1:0] token;
+    if (expect_reset) begin
+      site_state[s] = SITE_IDLE;
+      return;
+    end
     token = TOKEN_STOP;
     if (halt_expected[s] || (model_on && (model.halt_edge >= 0 || model.drain_halt_edge >= 0)))
       token = TOKEN_HALT;
@@ -333,6 +342,11 @@ module blida_tpe_tb;
                        s, last_vector_edge[s], model.halt_edge));
       halt_edge_seen = model.halt_edge;
     end
+    if (token == TOKEN_HALT && model_on && model.halt_edge < 0 && model.drain_halt_edge >= 0 && drain_paused)
+      if (last_vector_edge[s] < model.drain_halt_edge + 3 ||
+          (model.drain_halt_late >= 0 && last_vector_edge[s] > model.drain_halt_late + 3))
+        fail($sformatf("site %0d last vector at edge %0d, drain fill passes DRAIN_T at edge %0d (%0d with a held head)",
+                       s, last_vector_edge[s], model.drain_halt_edge, model.drain_halt_late));
     if (model_on) model.end_token(s, k, token, 0);
     stop_was_halt[s] = token == TOKEN_HALT;
     stop_count[s]++;
@@ -439,6 +453,12 @@ module blida_tpe_tb;
 
   task automatic queue_gap(int cycles);
     rx_queue.gap(cycles);
+  endtask
+
+  // queue from here so that the next byte is sampled at host edge h
+  task automatic wait_host_edge_before(int h);
+    while (host_edge < h - 1) @(posedge host_clk);
+    #(1.0);
   endtask
 
   task automatic wait_sent();
@@ -778,7 +798,7 @@ module blida_tpe_tb;
       fail($sformatf("drain sent %0d and %0d entries, expected %0d and %0d (or %0d and %0d)",
                      drain_seen[0], drain_seen[1], model.drain_stream[0][0].size(), model.drain_stream[0][1].size(),
                      model.drain_stream[1][0].size(), model.drain_stream[1][1].size()));
-      model.drain_variants = 2'b11;
+      model.drain_variants = 2'b10;
     end
     v = model.drain_variant();
     if (debug) $display("%0t drain done, variants %b", $time, model.drain_variants);
@@ -1088,6 +1108,7 @@ module blida_tpe_tb;
       engine[s]         = new();
       device_mode[s]    = DEVICE_GOOD;
       device_param[s]   = 0;
+      device_page_fail[s] = 0;
       device_enable[s]  = 0;
       device_byte[s]    = 0;
       stop_count[s]     = 0;
@@ -1099,6 +1120,8 @@ module blida_tpe_tb;
     device_delay      = 4;
     model_on          = 1;
     check_halt_edge   = 1;
+    drain_paused      = 0;
+    expect_reset      = 0;
     drain_check       = 1;
     halt_edge_seen    = -1;
     host_phase        = 3.3;

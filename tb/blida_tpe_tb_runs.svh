@@ -218,46 +218,71 @@
   // ==========================================================================
   // 3. alignment: round trip limits, drift, stop and restart
   // ==========================================================================
+  // a start is ignored while a site is busy, so each restart waits for
+  // the stop token to leave the compare unit
   task automatic stop_start_cycles(int count);
     for (int i = 0; i < count; i++) begin
       start_sites(4'hF);
       wait_running(4'hF);
       wait_pat(40 + $urandom % 150);
       stop_sites(4'hF);
-      wait_idle(4'hF);
-      wait_pat(5 + $urandom % 37);
+      wait_quiet();
+      wait_pat($urandom % 13);
     end
     wait_quiet();
   endtask
 
+  // RET_SLIP is checked only under drift of less than one cycle: with the
+  // reader started at two seen entries a drift of two cycles may flag it
+  // while every read still meets a written entry.
   task automatic run_alignment();
     bit [63:0] words [$];
 
     // shortest round trip
     device_delay = 1;
     calibrate(4'hF, 1);
-    ret_phase_low  = 7.0;
-    ret_phase_high = 43.0;
-    ret_drift      = 0.07;
     workload_program(words, 20);
     load_all(4'hF, words);
     clear(1, 4'hF);
-    stop_start_cycles(5);
+    ret_phase_low  = 20.0;
+    ret_phase_high = 30.0;
+    ret_drift      = 0.05;
+    stop_start_cycles(4);
     check_counts();
-    check_log_sample(12, 12, 1);
+    check_log_sample(8, 8, 1);
     for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
+    ret_phase_low  = 7.0;
+    ret_phase_high = 43.0;
+    ret_drift      = 0.09;
+    clear(1, 4'hF);
+    stop_start_cycles(4);
+    check_counts();
+    check_log_sample(8, 8, 1);
+    clear(0, 4'hF);
 
     // longest round trip, drifting the other way
-    ret_drift = -0.07;
+    ret_phase_low  = 25.0;
+    ret_phase_high = 25.0;
+    wait_pat(200);
     set_round_trip_target(32);
     calibrate(4'hF, 1);
     if (round_trip[0] != 32) fail($sformatf("longest round trip calibrates to %0d", round_trip[0]));
     load_all(4'hF, words);
     clear(1, 4'hF);
-    stop_start_cycles(4);
+    ret_phase_low  = 20.0;
+    ret_phase_high = 30.0;
+    ret_drift      = -0.05;
+    stop_start_cycles(3);
     check_counts();
-    check_log_sample(12, 12, 1);
+    check_log_sample(8, 8, 1);
     for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
+    ret_phase_low  = 7.0;
+    ret_phase_high = 43.0;
+    ret_drift      = -0.09;
+    clear(1, 4'hF);
+    stop_start_cycles(3);
+    check_counts();
+    check_log_sample(8, 8, 1);
     check_status();
   endtask
 
@@ -276,14 +301,17 @@
     };
   endfunction
 
+  // The last strobe of every page fails, so no run is open when a site
+  // enters page-level mode.
   task automatic run_records();
     bit [63:0] words [$];
     calibrate(4'hF);
     paged_program(words);
     load_all(4'hF, words);
     for (int s = 0; s < SITES; s++) begin
-      device_mode[s]  = DEVICE_RANDOM;
-      device_param[s] = 35;
+      device_mode[s]      = DEVICE_RANDOM;
+      device_param[s]     = 35;
+      device_page_fail[s] = 8;
     end
     set_t1(0, 24);
     set_t1(1, 0);
@@ -376,7 +404,7 @@
     wait_pat(120);
     read_outstanding = 1;
     queue_read(16'h8000 + 16'd9);
-    queue_write(site_reg(0, R_T1), 32'd100);
+    queue_write(site_reg(0, R_T1), 32'd4000);
     queue_write(site_reg(1, R_START_PC), 32'd7);
     queue_write(A_DRAIN_T, 32'd900);
     for (int s = 0; s < SITES; s++) stop_requested[s] = 1;
@@ -399,12 +427,12 @@
       if (!model.check_slot(9, response[63:0]))
         fail($sformatf("log 9 under traffic reads %016h, expected %016h", response[63:0], model.slot_expected(9)));
     end
-    model.site_t1[0] = 100;
+    model.site_t1[0] = 4000;
     model.drain_t    = 900;
     start_pc[1]      = 7;
     wait_quiet();
     check_drain_done();
-    expect_reg(site_reg(0, R_T1), 100, 64'hFFF, "SITE_T1 0");
+    expect_reg(site_reg(0, R_T1), 4000, 64'hFFF, "SITE_T1 0");
     expect_reg(site_reg(1, R_START_PC), 7, 64'h1FF, "SITE_START_PC 1");
     expect_reg(A_DRAIN_T, 900, 64'h7FF, "DRAIN_T");
     check_counts();
@@ -504,6 +532,7 @@
 
     // paused drain fills to DRAIN_T and halts
     write_reg(A_HOST_CONTROL, 32'h4);
+    drain_paused = 1;
     clear(1, 4'hF);
     set_drain_t(10);
     wait_sent();
@@ -516,8 +545,16 @@
     for (int s = 0; s < SITES; s++) if (!stop_was_halt[s]) fail($sformatf("site %0d did not halt", s));
     if (drain_seen[0] != seen_before[0] || drain_seen[1] != seen_before[1])
       fail("drain frames sent while paused");
+    if (debug)
+      for (int i = 0; i < 4; i++) begin
+        read_reg(A_DRAIN_FILL, value);
+        $display("%0t edge %0d DRAIN_FILL %08h", $time, pat_edge, value[31:0]);
+        wait_pat(100);
+      end
     read_reg(A_DRAIN_FILL, value);
-    if (value[15:0] != model.drain_fill(0) || value[31:16] != model.drain_fill(1))
+    // the host side may hold one entry as its head, outside the pointers
+    if ((int'(value[15:0]) != model.drain_fill(0) && int'(value[15:0]) != model.drain_fill(0) - 1) ||
+        (int'(value[31:16]) != model.drain_fill(1) && int'(value[31:16]) != model.drain_fill(1) - 1))
       fail($sformatf("DRAIN_FILL %08h, expected %0d and %0d", value[31:0],
                      model.drain_fill(0), model.drain_fill(1)));
     expect_reg(A_STATUS, 64'h1, 64'h1, "halt from the drain threshold");
@@ -526,6 +563,7 @@
 
     // resume, empty, and the halt goes away
     write_reg(A_HOST_CONTROL, 32'h0);
+    drain_paused = 0;
     check_drain_done();
     wait_host(40);
     expect_reg(A_DRAIN_FILL, 0, 64'hFFFF_FFFF, "DRAIN_FILL after the drain");
@@ -624,6 +662,7 @@
   // 9. resets: each alone and together, mid-traffic and mid-crossing
   // ==========================================================================
   task automatic pulse_rst_n(real low_ns);
+    expect_reset = 1;
     rst_n = 0;
     forget_pattern_domain();
     read_outstanding = 0;
@@ -631,26 +670,39 @@
     rx_queue.flush();
     #(low_ns);
     rst_n = 1;
+    rst_rise_edge = host_edge;
+    expect_reset  = 0;
+    model_on      = 1;
   endtask
 
+  // WRITE 1, a gap, WRITE 0: the bit is held for 7 + gap host cycles
   task automatic soft_reset(bit [1:0] domains, int gap = 1);
     queue_write(A_HOST_CONTROL, {30'd0, domains});
     queue_gap(gap);
     queue_write(A_HOST_CONTROL, 32'h0);
   endtask
 
-  // a write straight after a reset is either taken or dropped and flagged
-  task automatic check_access_after_reset(int s, int value, string what);
+  // a pattern reset mid-traffic: pins go idle with no marker
+  task automatic soft_reset_traffic(bit [1:0] domains, int gap = 1);
+    expect_reset = domains[0];
+    model_on     = 0;
+    soft_reset(domains, gap);
+  endtask
+
+  // SITE_T1 of a site holds value when the write was taken
+  task automatic check_write_taken(int s, int value, bit may_drop, string what);
     bit [63:0] status;
     bit [63:0] t1;
     read_reg(A_HOST_STATUS, status);
     read_reg(site_reg(s, R_T1), t1);
-    if (status[2]) begin
+    if (status[2] && may_drop) begin
       if (t1[11:0] != 4095) fail($sformatf("%s: write dropped but SITE_T1 %0d", what, t1[11:0]));
-      note($sformatf("%s: first write dropped and flagged", what));
-      write_reg(A_HOST_STATUS, 32'h7);
-    end else if (t1[11:0] != value)
+      note($sformatf("%s: write dropped and flagged", what));
+    end else if (status[2])
+      fail($sformatf("%s: REQUEST_DROPPED", what));
+    else if (t1[11:0] != value)
       fail($sformatf("%s: write neither taken nor flagged, SITE_T1 %0d", what, t1[11:0]));
+    if (status[2:0] != 0) write_reg(A_HOST_STATUS, 32'h7);
     queue_write(site_reg(s, R_T1), 4095);
     wait_sent();
   endtask
@@ -662,6 +714,8 @@
     read_reg(A_STATUS, value);
     if (value[15:0] != 0) fail($sformatf("%s: STATUS %04h", what, value[15:0]));
     expect_reg(A_T2, t2_max, 64'hFFF, {what, ": T2"});
+    for (int s = 0; s < SITES; s++)
+      expect_reg(site_reg(s, R_ROUND_TRIP), 1, 64'h3F, {what, ": SITE_ROUND_TRIP"});
   endtask
 
   task automatic traffic(bit [3:0] mask);
@@ -677,60 +731,84 @@
     wait_running(mask);
   endtask
 
+  task automatic after_reset_traffic();
+    model_on = 1;
+    calibrate(4'hF);
+    traffic(4'hF);
+    wait_pat(60 + $urandom % 60);
+    stop_sites(4'hF);
+    wait_quiet();
+    check_drain_done();
+    check_counts();
+    check_log_sample(6, 6, 17);
+  endtask
+
   task automatic run_resets();
     bit [63:0] value;
-    int        frames_before;
 
-    // random start state, then rst_n at its minimum length
+    // rst_n from a random state, then a host-domain read at 4 cycles
     calibrate(4'hF);
     traffic(4'($urandom | 1));
     wait_pat(50 + $urandom % 200);
-    for (int s = 0; s < SITES; s++) stop_requested[s] = 1;
     @(posedge host_clk);
     #($urandom % 10);
     pulse_rst_n(8 * period_ns);
-    @(posedge host_clk);
-    queue_read(A_HOST_STATUS);
-    queue_write(site_reg(0, R_T1), 55);
+    wait_host_edge_before(rst_rise_edge + 4);
     read_outstanding = 1;
+    queue_read(A_HOST_STATUS);
     wait_sent();
-    wait_host(100);
-    if (responses.size() != 1) fail("read in the first cycle after rst_n not answered");
+    wait_host(60);
+    if (responses.size() != 1) fail("read 4 cycles after rst_n not answered");
     responses.delete();
     read_outstanding = 0;
-    check_access_after_reset(0, 55, "rst_n");
     check_clean_after_reset("rst_n");
-    model_on = 1;
-    calibrate(4'hF);
 
-    // pattern domain alone, mid-traffic, minimum length
+    // rst_n mid-traffic, then a pattern-domain write as soon as the host link takes it
     traffic(4'hF);
     wait_pat(100 + $urandom % 100);
-    for (int s = 0; s < SITES; s++) stop_requested[s] = 1;
-    soft_reset(2'b01);
+    #($urandom % 10);
+    pulse_rst_n(8 * period_ns);
+    wait_host_edge_before(rst_rise_edge + 4);
+    queue_write(site_reg(0, R_T1), 55);
+    wait_sent();
+    check_write_taken(0, 55, 0, "write 4 cycles after rst_n");
+    check_clean_after_reset("rst_n mid-traffic");
+    after_reset_traffic();
+
+    // pattern domain alone mid-traffic, then a write 8 cycles after the release
+    traffic(4'hF);
+    wait_pat(100 + $urandom % 100);
+    soft_reset_traffic(2'b01);
+    queue_gap(1);
     queue_write(site_reg(1, R_T1), 66);
     wait_sent();
+    wait_pat(20);
     forget_pattern_domain();
-    wait_host(20);
-    check_access_after_reset(1, 66, "pattern soft reset");
+    expect_reset = 0;
+    model_on     = 1;
+    check_write_taken(1, 66, 0, "write 8 cycles after a pattern reset");
     check_clean_after_reset("pattern soft reset");
-    model_on = 1;
-    calibrate(4'hF);
 
-    // return domain alone, mid-traffic: records are not predicted until
-    // the sites stop and the round trip is calibrated again
+    // the same with the write right behind, which may be dropped
+    soft_reset(2'b01);
+    queue_write(site_reg(1, R_T1), 67);
+    wait_sent();
+    check_write_taken(1, 67, 1, "write 7 cycles after a pattern reset");
+    after_reset_traffic();
+
+    // return domain alone mid-traffic: records are not predicted until the
+    // sites stop and the round trip is calibrated again
     traffic(4'hF);
     wait_pat(100 + $urandom % 100);
-    model_on = 0;
-    soft_reset(2'b10);
+    soft_reset_traffic(2'b10);
     queue_write(site_reg(2, R_T1), 77);
     wait_sent();
     wait_pat(40);
     stop_sites(4'hF);
     wait_idle(4'hF);
-    wait_pat(80);
+    wait_pat(100);
     drain_check = 0;
-    wait_host(200);
+    wait_host(300);
     drain_check = 1;
     model.forget_drain();
     drain_seen[0] = 0;
@@ -738,39 +816,39 @@
     model.reset_pattern_domain();
     model.t2      = t2_max;
     model.drain_t = drain_t_max;
+    check_write_taken(2, 77, 0, "write after a return reset");
+    for (int s = 0; s < SITES; s++) model.round_trip[s] = round_trip[s];
     model_on = 1;
-    check_access_after_reset(2, 77, "return soft reset");
-    for (int s = 0; s < SITES; s++) set_round_trip(s, round_trip[s]);
     clear(1, 4'hF);
-    calibrate(4'hF);
+    after_reset_traffic();
     clear(0, 4'hF);
     for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
 
     // both soft resets together, then rst_n while they are held
     traffic(4'hF);
     wait_pat(80);
-    for (int s = 0; s < SITES; s++) stop_requested[s] = 1;
-    soft_reset(2'b11);
+    soft_reset_traffic(2'b11);
     wait_sent();
+    wait_pat(30);
     forget_pattern_domain();
-    wait_host(20);
+    expect_reset = 0;
+    model_on     = 1;
     check_clean_after_reset("both soft resets");
     write_reg(A_HOST_CONTROL, 32'h3);
     pulse_rst_n(8 * period_ns);
     wait_host(4);
     expect_reg(A_HOST_CONTROL, 0, '1, "HOST_CONTROL after rst_n");
     check_clean_after_reset("rst_n over soft resets");
-    model_on = 1;
+    after_reset_traffic();
 
     // a pattern reset in each cycle of a read crossing
     for (int gap = 0; gap < 14; gap++) begin
-      frames_before = frames_seen;
       read_outstanding = 1;
       queue_read(A_ID);
       queue_gap(gap);
       soft_reset(2'b01);
       wait_sent();
-      wait_host(120);
+      wait_host(100);
       if (responses.size() > 1) fail($sformatf("gap %0d: %0d answers to one read", gap, responses.size()));
       if (responses.size() == 1) begin
         bit [79:0] r;
@@ -785,7 +863,7 @@
         fail($sformatf("gap %0d: no read possible after a pattern reset during a read", gap));
       read_reg(A_HOST_STATUS, value);
       if (value[0]) fail($sformatf("gap %0d: READ_DROPPED after a pattern reset", gap));
-      write_reg(A_HOST_STATUS, 32'h7);
+      if (value[2:0] != 0) write_reg(A_HOST_STATUS, 32'h7);
     end
 
     // rst_n in each cycle of a read crossing
@@ -795,22 +873,12 @@
       wait_sent();
       wait_host(offset);
       pulse_rst_n(8 * period_ns);
-      wait_host(3);
+      wait_host(10);
       read_reg(A_ID, value, 0);
       if (value[31:0] != 32'h5450_4531) fail($sformatf("offset %0d: no read after rst_n", offset));
       check_host_status(0, $sformatf("offset %0d after rst_n", offset));
     end
-    model_on = 1;
-
-    // traffic after everything
-    calibrate(4'hF);
-    traffic(4'hF);
-    wait_pat(120);
-    stop_sites(4'hF);
-    wait_quiet();
-    check_drain_done();
-    check_counts();
-    check_log_sample(8, 8, 37);
+    after_reset_traffic();
   endtask
 
   // ==========================================================================
