@@ -686,7 +686,18 @@
   task automatic soft_reset_traffic(bit [1:0] domains, int gap = 1);
     expect_reset = domains[0];
     model_on     = 0;
+    drain_check  = 0;
     soft_reset(domains, gap);
+  endtask
+
+  // frames already in the link finish before a fresh drain stream starts
+  task automatic settle_after_reset();
+    drain_check = 0;
+    wait_host(100);
+    model.forget_drain();
+    drain_seen[0] = 0;
+    drain_seen[1] = 0;
+    drain_check   = 1;
   endtask
 
   // SITE_T1 of a site holds value when the write was taken
@@ -752,6 +763,7 @@
     wait_pat(50 + $urandom % 200);
     @(posedge host_clk);
     #($urandom % 10);
+    drain_check = 0;
     pulse_rst_n(8 * period_ns);
     wait_host_edge_before(rst_rise_edge + 4);
     read_outstanding = 1;
@@ -761,16 +773,19 @@
     if (responses.size() != 1) fail("read 4 cycles after rst_n not answered");
     responses.delete();
     read_outstanding = 0;
+    settle_after_reset();
     check_clean_after_reset("rst_n");
 
     // rst_n mid-traffic, then a pattern-domain write as soon as the host link takes it
     traffic(4'hF);
     wait_pat(100 + $urandom % 100);
     #($urandom % 10);
+    drain_check = 0;
     pulse_rst_n(8 * period_ns);
     wait_host_edge_before(rst_rise_edge + 4);
     queue_write(site_reg(0, R_T1), 55);
     wait_sent();
+    settle_after_reset();
     check_write_taken(0, 55, 0, "write 4 cycles after rst_n");
     check_clean_after_reset("rst_n mid-traffic");
     after_reset_traffic();
@@ -786,6 +801,7 @@
     forget_pattern_domain();
     expect_reset = 0;
     model_on     = 1;
+    settle_after_reset();
     check_write_taken(1, 66, 0, "write 8 cycles after a pattern reset");
     check_clean_after_reset("pattern soft reset");
 
@@ -833,9 +849,11 @@
     forget_pattern_domain();
     expect_reset = 0;
     model_on     = 1;
+    settle_after_reset();
     check_clean_after_reset("both soft resets");
     write_reg(A_HOST_CONTROL, 32'h3);
     pulse_rst_n(8 * period_ns);
+    settle_after_reset();
     wait_host(4);
     expect_reg(A_HOST_CONTROL, 0, '1, "HOST_CONTROL after rst_n");
     check_clean_after_reset("rst_n over soft resets");
