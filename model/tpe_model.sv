@@ -391,6 +391,12 @@ package tpe_model_pkg;
       end
     endfunction
 
+    // a stop sampled in the first two cycles after a start lets no vector issue
+    function void empty_run(int site, int edge_index);
+      emit(site, edge_index, make_record(KIND_START, site[1:0], 59'd0));
+      emit(site, edge_index, make_record(KIND_STOP, site[1:0], 59'd0));
+    endfunction
+
     function void end_token(int site, int edge_index, bit [1:0] token, bit from_end);
       stage_t st;
       st          = '{default: 0};

@@ -138,11 +138,11 @@ module blida_tpe_tb;
   // ret_clk keeps the edge count of pat_clk and moves its phase slowly
   // between ret_phase_low and ret_phase_high, as a return path whose delay
   // drifts with temperature.
-  real ret_phase;
-  real ret_drift;
-  real ret_phase_low;
-  real ret_phase_high;
-  real host_phase;
+  real ret_phase      = 25.0;
+  real ret_drift      = 0.0;
+  real ret_phase_low  = 25.0;
+  real ret_phase_high = 25.0;
+  real host_phase     = 3.3;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
@@ -155,6 +155,7 @@ module blida_tpe_tb;
 
   initial begin
     host_clk = 0;
+    #(0.001);
     #(host_phase);
     forever begin
       #(period_ns / 2.0);
@@ -166,7 +167,7 @@ module blida_tpe_tb;
     real start_time;
     longint j;
     ret_clk = 0;
-    #(0.001);
+    #(0.002);
     start_time = period_ns / 2.0;
     j = 0;
     forever begin
@@ -1124,11 +1125,22 @@ module blida_tpe_tb;
     expect_reset      = 0;
     drain_check       = 1;
     halt_edge_seen    = -1;
-    host_phase        = 3.3;
-    ret_phase         = 25.0;
-    ret_phase_low     = 25.0;
-    ret_phase_high    = 25.0;
-    ret_drift         = 0.0;
+    read_outstanding  = 0;
+    frames_seen       = 0;
+    frame_length      = 0;
+    drain_seen[0]     = 0;
+    drain_seen[1]     = 0;
+    contention        = 0;
+    rx_last_edge      = 0;
+    rst_rise_edge     = 0;
+    for (int s = 0; s < SITES; s++) begin
+      first_vector[s]      = 0;
+      last_vector_edge[s]  = 0;
+      first_vector_edge[s] = 0;
+      device_strobe[s]     = 0;
+      stop_was_halt[s]     = 0;
+      armed_edge[s]        = 0;
+    end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     debug = $test$plusargs("debug");

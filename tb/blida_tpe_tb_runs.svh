@@ -621,6 +621,27 @@
     check_log_sample(16, 16, 13);
     check_host_status(0, "after back-to-back short packets");
 
+    // a stop right behind a start; with no vector the log holds START, STOP 0
+    arm(4'b0001);
+    stop_requested[0] = 1;
+    queue_start(4'b0001);
+    queue_stop(4'b0001);
+    wait_sent();
+    wait_pat(60);
+    if (site_state[0] == SITE_ARMED) begin
+      site_state[0] = SITE_IDLE;
+      model.empty_run(0, pat_edge);
+      note("a stop right behind a start let no vector issue");
+    end
+    wait_quiet();
+
+    // a stop of a stopped site is ignored
+    queue_stop(4'b0110);
+    wait_sent();
+    wait_pat(60);
+    check_counts();
+    check_log_range(model.write_count - 4, model.write_count - 1);
+
     // a second read while one is outstanding is dropped
     frames_before = frames_seen;
     read_outstanding = 1;
@@ -956,18 +977,36 @@
     start_sites(4'b0001);
     wait_running(4'b0001);
     wait_pat(30);
+    expect_reg(16'h2000 + 16'd2, 0, '1, "pattern word read while running");
+    read_reg(site_reg(0, R_STATUS), value);
+    if (!value[5]) fail("pattern read of a running site not flagged");
+    clear(0, 4'b0001);
     queue_load(0, 2, 64'hFFFF_FFFF_FFFF_FFC0);
+    rx_queue.command(8'h04, 8'h01);
+    rx_queue.command(8'h06, 8'h10);
     wait_sent();
     wait_pat(60);
     read_reg(site_reg(0, R_STATUS), value);
     if (!value[5]) fail("load to a running site not flagged");
+    if (!value[6]) fail("start of a running site not flagged START_IGNORED");
     if (!value[0]) fail("site 0 not running");
+    expect_reg(A_STATUS, 64'h20, 64'h20, "CLEAR_REFUSED while running");
     stop_sites(4'b0001);
     wait_quiet();
     expect_reg(16'h2000 + 16'd2, words[2], '1, "pattern word after a refused load");
+    check_counts();
     check_log_all();
     clear(0, 4'b0001);
-    expect_reg(site_reg(0, R_STATUS), 0, 64'h38, "flags after CMD_CLEAR");
+    expect_reg(site_reg(0, R_STATUS), 0, 64'hF8, "site flags after CMD_CLEAR");
+    clear(1, 4'b0000);
+    expect_reg(A_STATUS, 0, 64'h3E, "STATUS flags after a log clear");
+
+    // round trips outside 1 to 32 are ignored
+    queue_write(site_reg(1, R_ROUND_TRIP), 0);
+    queue_write(site_reg(2, R_ROUND_TRIP), 33);
+    wait_sent();
+    expect_reg(site_reg(1, R_ROUND_TRIP), 1, 64'h3F, "SITE_ROUND_TRIP after a write of 0");
+    expect_reg(site_reg(2, R_ROUND_TRIP), 9, 64'h3F, "SITE_ROUND_TRIP after a write of 33");
   endtask
 
   // ==========================================================================
@@ -1039,25 +1078,21 @@
       instruction(.cle(1), .strobe(1), .source(1)),
       instruction(.flow(FLOW_END), .cle(1))
     };
+    // after an overrun a mark that finds the queue empty opens no page
     load_all(4'b0001, fast);
-    device_mode[0] = DEVICE_GOOD;
-    model_on = 0;
-    drain_check = 0;
+    device_mode[0]  = DEVICE_PAGE_END;
+    device_param[0] = 4;
     start_sites(4'b0001);
     wait_running(4'b0001);
     wait_pat(80);
     stop_sites(4'b0001);
-    wait_idle(4'b0001);
-    wait_pat(80);
+    wait_quiet();
+    if (!model.page_overrun[0]) fail("bench: no overrun in the model");
     check_site_flags(0, 0, 1, 0);
+    check_drain_done();
+    check_counts();
+    check_log_all();
     clear(0, 4'b0001);
     check_site_flags(0, 0, 0, 0);
-    model.reset_pattern_domain();
-    model.t2      = t2_max;
-    model.drain_t = drain_t_max;
-    for (int s = 0; s < SITES; s++) model.round_trip[s] = round_trip[s];
-    model_on = 1;
-    wait_host(100);
-    drain_check = 1;
     clear(1, 4'hF);
   endtask
