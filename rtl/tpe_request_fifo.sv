@@ -17,17 +17,20 @@ module tpe_request_fifo #(
   output logic [WIDTH-1:0] head
 );
 
-  // ------------------------------------------------------------------------
-  // Write side (host_clk)
-  // ------------------------------------------------------------------------
   logic [WIDTH-1:0] entry_q [8];
   logic [3:0]       write_binary_q;
   logic [3:0]       write_gray_q;
   logic [3:0]       read_gray_host;
   logic [3:0]       write_binary_next;
-  logic             ready_q;
   logic             write;
+  logic [3:0]       read_binary_q;
+  logic [3:0]       read_gray_q;
+  logic [3:0]       write_gray_pat;
+  logic [3:0]       read_binary_next;
 
+  // ------------------------------------------------------------------------
+  // Write side (host_clk)
+  // ------------------------------------------------------------------------
   tpe_sync #(
     .WIDTH (4)
   ) u_read_pointer_sync (
@@ -37,23 +40,18 @@ module tpe_request_fifo #(
     .q     (read_gray_host)
   );
 
-  // Held full through reset and for one cycle after it
-  assign full              = ~ready_q | (write_gray_q == {~read_gray_host[3:2], read_gray_host[1:0]});
+  assign full              = (write_gray_q == {~read_gray_host[3:2], read_gray_host[1:0]});
   assign write             = push & ~full;
   assign write_binary_next = write_binary_q + 4'd1;
 
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
-      ready_q        <= 1'b0;
       write_binary_q <= 4'd0;
       write_gray_q   <= 4'd0;
     end
-    else begin
-      ready_q <= 1'b1;
-      if (write) begin
-        write_binary_q <= write_binary_next;
-        write_gray_q   <= write_binary_next ^ (write_binary_next >> 1);
-      end
+    else if (write) begin
+      write_binary_q <= write_binary_next;
+      write_gray_q   <= write_binary_next ^ (write_binary_next >> 1);
     end
   end
 
@@ -71,11 +69,6 @@ module tpe_request_fifo #(
   // ------------------------------------------------------------------------
   // Read side (pat_clk)
   // ------------------------------------------------------------------------
-  logic [3:0] read_binary_q;
-  logic [3:0] read_gray_q;
-  logic [3:0] write_gray_pat;
-  logic [3:0] read_binary_next;
-
   tpe_sync #(
     .WIDTH (4)
   ) u_write_pointer_sync (
