@@ -746,7 +746,7 @@ module blida_tpe_tb;
     check_log_range_body(0, model.write_count - 1);
   endtask
 
-  // first, last and a spread in between
+  // head, tail and a spread between
   task automatic check_log_sample_body(int head, int tail, int spread);
     int w;
     w = model.write_count;
@@ -894,55 +894,81 @@ module blida_tpe_tb;
     wait_sent();
   endtask
 
-  // One trial at a guessed round trip gives the offset from the first FAIL
-  // records (received minus expected), then the guess is confirmed.
+  // The last result at the same device delay is tried first; otherwise one
+  // trial at a round trip of 32 gives the offset from the first FAIL records
+  // (received minus expected), and the estimate is then confirmed.
+  int calibrated       [SITES];
+  int calibrated_delay = -1;
+
   task automatic calibrate_body(bit [3:0] mask, bit sweep = 0);
     int        estimate [SITES];
     bit [3:0]  known;
     bit [63:0] record;
     bit [63:0] count;
+    bit        confirmed;
     load_calibration(mask);
-    clear_body(1, mask);
-    for (int s = 0; s < SITES; s++) begin
-      device_mode[s] = DEVICE_GOOD;
-      if (mask[s]) set_round_trip(s, 32);
-    end
-    model_on = 0;
-    start_sites(mask);
-    wait_idle_body(mask);
-    wait_pat(80);
-    known = ~mask;
-    for (int s = 0; s < SITES; s++) estimate[s] = 32;
-    for (int n = 0; n < 64 && known != 4'hF; n++) begin
-      int s;
-      read_reg_body(16'h8000 + 16'(n), record);
-      s = record[60:59];
-      if (record[63:61] == KIND_FAIL && !known[s] && record[47:40] != 8'hFF) begin
-        estimate[s] = 32 - int'($signed(record[47:40] - record[39:32]));
-        known[s] = 1;
+    for (int s = 0; s < SITES; s++) device_mode[s] = DEVICE_GOOD;
+    confirmed = 0;
+
+    // previous result
+    if (calibrated_delay == device_delay && !sweep) begin
+      clear_body(1, mask);
+      for (int s = 0; s < SITES; s++) begin
+        estimate[s] = calibrated[s];
+        if (mask[s]) set_round_trip(s, estimate[s]);
       end
-      if (record[63:61] == KIND_STOP && !known[s]) known[s] = 1;
+      wait_sent();
+      start_sites(mask);
+      wait_idle_body(mask);
+      wait_quiet_body();
+      read_reg_body(A_WRITE_COUNT, count);
+      confirmed = count[12:0] == 3 * $countones(mask);
     end
-    model_on = 1;
-    clear_body(1, mask);
-    for (int s = 0; s < SITES; s++)
-      if (mask[s]) begin
-        if (estimate[s] < 1 || estimate[s] > 32) begin
-          fail($sformatf("site %0d round trip estimate %0d out of range", s, estimate[s]));
-          estimate[s] = 16;
+
+    // estimate from one trial
+    if (!confirmed) begin
+      clear_body(1, mask);
+      for (int s = 0; s < SITES; s++)
+        if (mask[s]) set_round_trip(s, 32);
+      model_on = 0;
+      start_sites(mask);
+      wait_idle_body(mask);
+      wait_pat(80);
+      known = ~mask;
+      for (int s = 0; s < SITES; s++) estimate[s] = 32;
+      for (int n = 0; n < 64 && known != 4'hF; n++) begin
+        int s;
+        read_reg_body(16'h8000 + 16'(n), record);
+        s = record[60:59];
+        if (record[63:61] == KIND_FAIL && !known[s] && record[47:40] != 8'hFF) begin
+          estimate[s] = 32 - int'($signed(record[47:40] - record[39:32]));
+          known[s] = 1;
         end
-        set_round_trip(s, estimate[s]);
+        if (record[63:61] == KIND_STOP && !known[s]) known[s] = 1;
       end
-    wait_sent();
-    start_sites(mask);
-    wait_idle_body(mask);
-    wait_quiet_body();
-    read_reg_body(A_WRITE_COUNT, count);
-    if (count[12:0] != 3 * $countones(mask)) begin
-      fail($sformatf("calibration at round trips %0d %0d %0d %0d leaves %0d records",
-                     estimate[0], estimate[1], estimate[2], estimate[3], count[12:0]));
-      check_log_all_body();
+      model_on = 1;
+      clear_body(1, mask);
+      for (int s = 0; s < SITES; s++)
+        if (mask[s]) begin
+          if (estimate[s] < 1 || estimate[s] > 32) begin
+            fail($sformatf("site %0d round trip estimate %0d out of range", s, estimate[s]));
+            estimate[s] = 16;
+          end
+          set_round_trip(s, estimate[s]);
+        end
+      wait_sent();
+      start_sites(mask);
+      wait_idle_body(mask);
+      wait_quiet_body();
+      read_reg_body(A_WRITE_COUNT, count);
+      if (count[12:0] != 3 * $countones(mask)) begin
+        fail($sformatf("calibration at round trips %0d %0d %0d %0d leaves %0d records",
+                       estimate[0], estimate[1], estimate[2], estimate[3], count[12:0]));
+        check_log_range_body(0, model.write_count - 1);
+      end
     end
+    for (int s = 0; s < SITES; s++) if (mask[s]) calibrated[s] = estimate[s];
+    calibrated_delay = device_delay;
     note($sformatf("round trips %0d %0d %0d %0d at device delay %0d", estimate[0], estimate[1],
                    estimate[2], estimate[3], device_delay));
     if (sweep) begin

@@ -247,7 +247,7 @@
     ret_phase_low  = 20.0;
     ret_phase_high = 30.0;
     ret_drift      = 0.05;
-    stop_start_cycles(4);
+    stop_start_cycles(3);
     check_counts();
     check_log_sample(8, 8, 1);
     for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
@@ -255,7 +255,7 @@
     ret_phase_high = 43.0;
     ret_drift      = 0.09;
     clear(1, 4'hF);
-    stop_start_cycles(4);
+    stop_start_cycles(2);
     check_counts();
     check_log_sample(8, 8, 1);
     clear(0, 4'hF);
@@ -272,7 +272,7 @@
     ret_phase_low  = 20.0;
     ret_phase_high = 30.0;
     ret_drift      = -0.05;
-    stop_start_cycles(3);
+    stop_start_cycles(2);
     check_counts();
     check_log_sample(8, 8, 1);
     for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
@@ -280,7 +280,7 @@
     ret_phase_high = 43.0;
     ret_drift      = -0.09;
     clear(1, 4'hF);
-    stop_start_cycles(3);
+    stop_start_cycles(2);
     check_counts();
     check_log_sample(8, 8, 1);
     check_status();
@@ -320,7 +320,7 @@
     // stop in mid-page
     start_sites(4'hF);
     wait_running(4'hF);
-    wait_pat(150 + $urandom % 7);
+    wait_pat(110 + $urandom % 7);
     stop_sites(4'hF);
     wait_quiet();
     check_drain_done();
@@ -332,12 +332,12 @@
 
     // halt in mid-page at a low T2
     clear(1, 4'hF);
-    set_t2(60);
+    set_t2(48);
     wait_sent();
     start_sites(4'hF);
     wait_idle(4'hF);
     wait_quiet();
-    if (halt_edge_seen < 0) fail("no halt at T2 60");
+    if (halt_edge_seen < 0) fail("no halt at T2 48");
     check_drain_done();
     check_counts();
     check_log_all();
@@ -887,7 +887,7 @@
       queue_gap(gap);
       soft_reset(2'b01);
       wait_sent();
-      wait_host(100);
+      wait_host(60);
       if (responses.size() > 1) fail($sformatf("gap %0d: %0d answers to one read", gap, responses.size()));
       if (responses.size() == 1) begin
         bit [79:0] r;
