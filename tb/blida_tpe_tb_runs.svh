@@ -207,6 +207,32 @@
     check_log_all();
     check_status();
 
+    // loop counts of 2^b + 3 run far longer than the window, so a lost bit
+    // of a decrement ends the loop early; a stop ends the rest
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int s = 0; s < SITES; s++) begin
+        int        b;
+        bit [2:0]  set_flow;
+        bit [2:0]  loop_flow;
+        b         = 8 + 4 * phase + s;
+        set_flow  = (s % 2 == 0) ? FLOW_SET0 : FLOW_SET1;
+        loop_flow = (s % 2 == 0) ? FLOW_LOOP0 : FLOW_LOOP1;
+        loops = '{
+          instruction(.flow(set_flow), .cle(1), .drive(1), .operand(16'((1 << b) + 3))),
+          instruction(.flow(loop_flow), .target(301), .cle(1), .drive(1), .source(1), .gen_op(3)),
+          instruction(.ale(1), .drive(1), .source(7)),
+          instruction(.flow(FLOW_END), .cle(1), .ale(1))
+        };
+        load_all(4'(1 << s), loops, 300);
+      end
+      start_sites(4'hF);
+      wait_running(4'hF);
+      wait_pat(40);
+      stop_sites(4'hF);
+      wait_quiet();
+    end
+    check_counts();
+
     // a second pass from another start address
     load_all(4'b0001, flow, 200);
     start_sites(4'b0001);
@@ -258,6 +284,20 @@
     stop_start_cycles(2);
     check_counts();
     check_log_sample(8, 8, 1);
+    clear(0, 4'hF);
+
+    // one run of over 1024 strobes, so RUN and STOP counts pass bit 10
+    ret_phase_low  = 22.0;
+    ret_phase_high = 28.0;
+    ret_drift      = 0.02;
+    clear(1, 4'hF);
+    start_sites(4'hF);
+    wait_running(4'hF);
+    wait_pat(1110);
+    stop_sites(4'hF);
+    wait_quiet();
+    check_counts();
+    check_log_all();
     clear(0, 4'hF);
 
     // longest round trip, drifting the other way
@@ -509,7 +549,7 @@
 
     calibrate(4'hF);
     words = '{
-      instruction(.flow(FLOW_SET0), .cle(1), .addr_op(6), .operand(16'h0300)),
+      instruction(.flow(FLOW_SET0), .cle(1), .addr_op(6), .operand(16'h5AFC)),
       instruction(.cle(1), .mark(1), .addr_op(2)),
       instruction(.flow(FLOW_LOOP0), .target(1), .cle(1), .strobe(1), .source(4), .repeats(5)),
       instruction(.cle(1), .strobe(1), .source(5)),
@@ -530,7 +570,9 @@
     check_counts();
     check_log_sample(16, 16, 23);
 
-    // paused drain fills to DRAIN_T and halts
+    // paused drain fills to DRAIN_T and halts, pages crossing 0x10000
+    words[0] = instruction(.flow(FLOW_SET0), .cle(1), .addr_op(6), .operand(16'hFFFC));
+    load_all(4'hF, words);
     write_reg(A_HOST_CONTROL, 32'h4);
     drain_paused = 1;
     clear(1, 4'hF);
@@ -905,16 +947,17 @@
       if (value[2:0] != 0) write_reg(A_HOST_STATUS, 32'h7);
     end
 
-    // rst_n in each cycle of a read crossing
-    for (int offset = 0; offset < 16; offset++) begin
+    // rst_n in each cycle of a read crossing and its answer frame; a stale
+    // answer after the reset shows as a frame with no read outstanding
+    for (int offset = 0; offset < 30; offset++) begin
       read_outstanding = 1;
       queue_read(A_ID);
       wait_sent();
       wait_host(offset);
       pulse_rst_n(8 * period_ns);
-      wait_host(10);
-      read_reg(A_ID, value, 0);
-      if (value[31:0] != 32'h5450_4531) fail($sformatf("offset %0d: no read after rst_n", offset));
+      wait_host(24);
+      read_reg(A_T2, value, 0);
+      if (value[11:0] != t2_max) fail($sformatf("offset %0d: no read after rst_n", offset));
       check_host_status(0, $sformatf("offset %0d after rst_n", offset));
     end
     after_reset_traffic();
@@ -956,6 +999,17 @@
     wait_quiet();
     if (vectors_issued[2] != 1 + 7 + 1 + 12 + 1) fail($sformatf("site 2 issued %0d vectors", vectors_issued[2]));
     check_log_all();
+
+    // every data bit of every site's pattern memory, read back
+    for (int s = 0; s < SITES; s++) begin
+      load_word(s, 510, 64'hA5A5_5A5A_F0F0_0F00 ^ (64'h1 << (s + 6)));
+      load_word(s, 511, 64'h5A5A_A5A5_0F0F_F0C0);
+    end
+    wait_sent();
+    for (int s = 0; s < SITES; s++) begin
+      expect_reg(16'h2000 + 16'(512 * s + 510), image[s][510], '1, $sformatf("site %0d word 510", s));
+      expect_reg(16'h2000 + 16'(512 * s + 511), image[s][511], '1, $sformatf("site %0d word 511", s));
+    end
 
     // reset values of the other sites
     for (int s = 0; s < SITES; s++) begin
@@ -1079,20 +1133,23 @@
       instruction(.flow(FLOW_END), .cle(1))
     };
     // after an overrun a mark that finds the queue empty opens no page
-    load_all(4'b0001, fast);
-    device_mode[0]  = DEVICE_PAGE_END;
-    device_param[0] = 4;
-    start_sites(4'b0001);
-    wait_running(4'b0001);
-    wait_pat(80);
-    stop_sites(4'b0001);
+    load_all(4'hF, fast);
+    for (int s = 0; s < SITES; s++) begin
+      device_mode[s]  = DEVICE_PAGE_END;
+      device_param[s] = 4;
+    end
+    clear(1, 4'hF);
+    start_sites(4'hF);
+    wait_running(4'hF);
+    wait_pat(70);
+    stop_sites(4'hF);
     wait_quiet();
     if (!model.page_overrun[0]) fail("bench: no overrun in the model");
-    check_site_flags(0, 0, 1, 0);
     check_drain_done();
     check_counts();
     check_log_all();
-    clear(0, 4'b0001);
-    check_site_flags(0, 0, 0, 0);
+    for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 1, 0);
+    clear(0, 4'hF);
+    for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
     clear(1, 4'hF);
   endtask
