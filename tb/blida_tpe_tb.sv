@@ -432,6 +432,9 @@ module blida_tpe_tb;
   bit        drain_check;
   int        frames_seen;
   bit        frame_expected_open;
+  int        chain_gap;
+  bit        chain_armed;
+  int        chain_reads;
 
   initial begin
     host_rxd      = 0;
@@ -445,6 +448,7 @@ module blida_tpe_tb;
       b = rx_queue.pop();
       host_rxd      = b[7:0];
       host_rx_valid = b[8];
+      if (debug && b[8]) $display("%0t host edge %0d rx byte %02h", $time, host_edge, b[7:0]);
       if (rx_queue.size() == 0) rx_last_edge = host_edge + 1;
     end else begin
       host_rx_valid = 0;
@@ -474,6 +478,14 @@ module blida_tpe_tb;
       frame.delete();
     end else if (host_tx_valid) begin
       frame.push_back(host_txd);
+      // first byte at edge h: the next READ's bytes land at h + chain_gap + 2 on
+      if (frame.size() == 1 && host_txd == 8'h82 && chain_armed) begin
+        if (debug) $display("%0t host edge %0d chained read after a frame start", $time, host_edge);
+        chain_armed = 0;
+        rx_queue.gap(chain_gap);
+        rx_queue.read(A_T2);
+        chain_reads++;
+      end
       if (frame.size() == 1) begin
         case (host_txd)
           8'h82: frame_length = 11;
@@ -489,8 +501,11 @@ module blida_tpe_tb;
         if (frame[0] == 8'h82) begin
           bit [79:0] r;
           for (int i = 1; i < 11; i++) r = {r[71:0], frame[i]};
-          if (!read_outstanding) fail($sformatf("READ_DATA frame %020h with no read outstanding", r));
+          if (!read_outstanding && chain_reads == 0)
+            fail($sformatf("READ_DATA frame %020h with no read outstanding", r));
+          if (!read_outstanding && chain_reads != 0) chain_reads--;
           responses.push_back(r);
+          if (debug) $display("%0t host edge %0d READ_DATA %020h", $time, host_edge, r);
           read_outstanding = 0;
         end else begin
           int        f;
@@ -1152,6 +1167,9 @@ module blida_tpe_tb;
     drain_check       = 1;
     halt_edge_seen    = -1;
     read_outstanding  = 0;
+    chain_armed       = 0;
+    chain_gap         = 0;
+    chain_reads       = 0;
     frames_seen       = 0;
     frame_length      = 0;
     drain_seen[0]     = 0;

@@ -442,6 +442,7 @@
     start_sites(4'hF);
     wait_running(4'hF);
     wait_pat(120);
+    expect_reg(A_STATUS, 64'hFF00, 64'hFF00, "running and busy bits of four running sites");
     read_outstanding = 1;
     queue_read(16'h8000 + 16'd9);
     queue_write(site_reg(0, R_T1), 32'd4000);
@@ -700,6 +701,39 @@
     read_outstanding = 0;
     check_host_status(3'b001, "after an overlapping read");
     check_host_status(3'b000, "after clearing READ_DROPPED");
+
+    // A READ_DATA frame's first byte is launched at edge h and its last at
+    // h+10. The next READ ends at h + gap + 4: at h+12 the frame is over and
+    // it is taken, at h+10 the first read is still outstanding and it is
+    // dropped. The edge h+11 is left out, as the frame's end is not stated
+    // to the edge.
+    for (int gap = 8; gap >= 6; gap -= 2) begin
+      chain_gap   = gap;
+      chain_armed = 1;
+      read_outstanding = 1;
+      queue_read(A_ID);
+      wait_sent();
+      wait_host(120);
+      if (chain_armed) fail("no READ_DATA frame for the chained read");
+      if (gap == 8) begin
+        if (responses.size() != 2) fail($sformatf("READ 2 cycles after a frame: %0d answers", responses.size()));
+        else begin
+          void'(responses.pop_front());
+          if (responses.pop_front() != {A_T2, 52'd0, 12'(t2_max)})
+            fail("READ 2 cycles after a frame answered wrongly");
+        end
+        responses.delete();
+        read_outstanding = 0;
+        chain_reads      = 0;
+        check_host_status(3'b000, "after a READ 2 cycles after a frame");
+      end else begin
+        if (responses.size() != 1) fail($sformatf("READ ending with a frame: %0d answers", responses.size()));
+        responses.delete();
+        read_outstanding = 0;
+        chain_reads      = 0;
+        check_host_status(3'b001, "after a READ ending with the previous frame");
+      end
+    end
 
     // a read right after the previous frame ends
     for (int i = 0; i < 6; i++) expect_reg(A_T2, t2_max, 64'hFFF, "T2 back to back");
