@@ -249,8 +249,9 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
         set b [[lindex $macros $j] getBBox]
         set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
         set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
-        if {max($gap_x, $gap_y) < $channel} {
-            lappend close "[[lindex $macros $i] getName] - [[lindex $macros $j] getName]"
+        set gap [expr {max($gap_x, $gap_y)}]
+        if {$gap < $channel} {
+            lappend close [format "%s - %s (%.2f um)" [[lindex $macros $i] getName] [[lindex $macros $j] getName] [microns $block $gap]]
         }
     }
 }
