@@ -64,8 +64,8 @@ reason = "an output pad drives the 10 pF board load, above the capacitance limit
 # -------------------------------------------------------------- crossings ---
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*write_gray_q", "*read_gray_q"]
-reason = "Gray-coded FIFO pointers, each bit crossed by a two-stage synchronizer"
+from   = ["*write_gray_q", "*read_gray_q", "*binary_q[3]"]
+reason = "Gray-coded FIFO pointers, each bit crossed by a two-stage synchronizer; synthesis keeps a pointer's top Gray bit in its binary register"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -74,7 +74,7 @@ reason = "request and acknowledge toggles of the response handshake"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*entry_q", "*held_q"]
+from   = ["*entry_q", "*u_response_crossing*"]
 reason = "FIFO entries and held responses, read only once a synchronized pointer or toggle shows them written"
 
 [[crossing]]
@@ -90,8 +90,8 @@ reason = "the chip reset, released in each domain by its own synchronizer"
 
 [[crossing]]
 scheme = "other"
-from   = ["*u_engine*dq_out_q", "*u_engine*dq_oe_q"]
-to     = ["*u_capture*sample_q"]
+from   = ["*u_engine*dq_out*", "*u_engine*dq_oe*"]
+to     = ["*u_capture*sample*"]
 reason = "a site's own drive returns through its DQ pads into the return capture, which samples DQ on every ret_clk edge and passes it on through the return FIFO"
 
 # ------------------------------------------------------------------ power ---
