@@ -207,30 +207,32 @@
     check_log_all();
     check_status();
 
-    // loop counts of 2^b + 3 run far longer than the window, so a lost bit
-    // of a decrement ends the loop early; a stop ends the rest
-    for (int phase = 0; phase < 2; phase++) begin
+    // Loop counts of 2^b + 3 run far longer than the window, so a lost bit
+    // of a decrement ends a loop early. The body 2, 2, 3, 4 decrements both
+    // counters once per pass; a stop ends each phase.
+    loops = '{
+      instruction(.flow(FLOW_SET0), .cle(1), .drive(1)),
+      instruction(.flow(FLOW_SET1), .cle(1), .drive(1)),
+      instruction(.ale(1), .drive(1), .source(1), .gen_op(3)),
+      instruction(.flow(FLOW_LOOP0), .target(302), .cle(1), .drive(1), .source(7)),
+      instruction(.flow(FLOW_LOOP1), .target(302), .cle(1), .ale(1), .drive(1), .source(1)),
+      instruction(.flow(FLOW_END), .cle(1), .ale(1))
+    };
+    load_all(4'hF, loops, 300);
+    for (int b = 0; b < 16; b++) begin
       for (int s = 0; s < SITES; s++) begin
-        int        b;
-        bit [2:0]  set_flow;
-        bit [2:0]  loop_flow;
-        b         = 8 + 4 * phase + s;
-        set_flow  = (s % 2 == 0) ? FLOW_SET0 : FLOW_SET1;
-        loop_flow = (s % 2 == 0) ? FLOW_LOOP0 : FLOW_LOOP1;
-        loops = '{
-          instruction(.flow(set_flow), .cle(1), .drive(1), .operand(16'((1 << b) + 3))),
-          instruction(.flow(loop_flow), .target(301), .cle(1), .drive(1), .source(1), .gen_op(3)),
-          instruction(.ale(1), .drive(1), .source(7)),
-          instruction(.flow(FLOW_END), .cle(1), .ale(1))
-        };
-        load_all(4'(1 << s), loops, 300);
+        load_word(s, 300, instruction(.flow(FLOW_SET0), .cle(1), .drive(1), .operand(16'((1 << b) + 3))));
+        load_word(s, 301, instruction(.flow(FLOW_SET1), .cle(1), .drive(1),
+                                      .operand(16'((1 << ((b + 8) % 16)) + 3))));
       end
+      wait_sent();
       start_sites(4'hF);
       wait_running(4'hF);
-      wait_pat(40);
+      wait_pat(24);
       stop_sites(4'hF);
-      wait_quiet();
+      wait_idle(4'hF);
     end
+    wait_quiet();
     check_counts();
 
     // a second pass from another start address
@@ -994,6 +996,37 @@
       if (value[11:0] != t2_max) fail($sformatf("offset %0d: no read after rst_n", offset));
       check_host_status(0, $sformatf("offset %0d after rst_n", offset));
     end
+
+    // the same while drain frames hold the answer back; the pattern memory
+    // keeps the workload across rst_n
+    traffic(4'hF);
+    stop_sites(4'hF);
+    wait_quiet();
+    for (int s = 0; s < SITES; s++) device_mode[s] = DEVICE_INVERT;
+    for (int offset = 0; offset < 16; offset++) begin
+      model_on    = 0;
+      drain_check = 0;
+      for (int s = 0; s < SITES; s++) site_state[s] = SITE_BROKEN;
+      queue_start(4'hF);
+      wait_sent();
+      wait_pat(60);
+      read_outstanding = 1;
+      queue_read(A_ID);
+      wait_sent();
+      wait_host(offset);
+      pulse_rst_n(8 * period_ns);
+      wait_host(40);
+      if (frame.size() != 0 || responses.size() != 0)
+        fail($sformatf("drain offset %0d: frame after rst_n", offset));
+      responses.delete();
+      read_reg(A_T2, value, 0);
+      if (value[11:0] != t2_max) fail($sformatf("drain offset %0d: no read after rst_n", offset));
+      check_host_status(0, $sformatf("drain offset %0d after rst_n", offset));
+    end
+    drain_check = 1;
+    model.forget_drain();
+    drain_seen[0] = 0;
+    drain_seen[1] = 0;
     after_reset_traffic();
   endtask
 
