@@ -3,9 +3,6 @@
 # check_cases.sh    Runs each own check on its faulty input
 # ============================================================================
 # Usage: ODB=<placed database> bash scripts/check_cases.sh
-# Every target named for a case must fail on the faulty input. A target that
-# also fails on the clean database is marked, since the fault then shows
-# nothing new there.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,7 +14,8 @@ out=build/ci/cases
 mkdir -p "$out"
 missed=0
 
-# Runs a check on clean and faulty inputs and compares the named targets
+# Every target named for a case must fail on the faulty input. One that also
+# fails on the clean input is marked, since the fault then shows nothing new.
 expect() {
     local name=$1 targets=$2 clean=$3 faulty=$4
     echo "--- case $name"

@@ -3,8 +3,6 @@
 # ============================================================================
 # Usage: ODB=<placed database> [FLOORPLAN_ODB=<floorplan database>]
 #        [CONFIG=flow/config.mk] openroad -no_init -exit scripts/floorplan_check.tcl
-# Starting utilization is read from FLOORPLAN_ODB, by default the flow's
-# 2_1_floorplan.odb beside ODB, since repair buffers come after it.
 
 source [file join [file dirname [info script]] floorplan_lib.tcl]
 
@@ -19,6 +17,8 @@ set dbu   [$block getDefUnits]
 # ============================================================================
 # Utilization
 # ============================================================================
+# Starting utilization is read from the flow's 2_1_floorplan.odb beside the
+# placed database, since repair buffers come after it.
 set floorplan [file join [file dirname $::env(ODB)] 2_1_floorplan.odb]
 if {[info exists ::env(FLOORPLAN_ODB)]} { set floorplan $::env(FLOORPLAN_ODB) }
 if {![file exists $floorplan]} { set floorplan $::env(ODB) }

@@ -3,9 +3,6 @@
 # ============================================================================
 # Usage: ODB=<placed database> [SDC=flow/sdc/blida_tpe_flow.sdc]
 #        openroad -no_init -exit scripts/flow_check.tcl
-# Fails on an unconstrained endpoint, a constraint that matches nothing, a
-# macro off the grid, outside the core or on another, and a supply pin on no
-# net or a grid that check_power_grid rejects.
 
 set check_name flow
 source [file join [file dirname [info script]] verdict.tcl]

@@ -3,8 +3,6 @@
 # ir_scaled.tcl    Static IR drop scaled to 1.25 times power-virus power
 # ============================================================================
 # Usage: tclsh scripts/ir_scaled.tcl [build/signoff/blida_tpe/report.json]
-# Static drop is linear in current, so the drop that sign-off measures on each
-# rail at the power-virus power is scaled by 1.25 and held to 2% of the supply.
 
 package require json
 
@@ -14,6 +12,8 @@ source [file join [file dirname [info script]] verdict.tcl]
 set report build/signoff/blida_tpe/report.json
 if {$argc > 0} { set report [lindex $argv 0] }
 
+# Static drop is linear in current, so the drop that sign-off measures on each
+# rail at the power-virus power is scaled to 1.25 times that power.
 set scale 1.25
 set limit 2.0
 

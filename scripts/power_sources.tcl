@@ -2,9 +2,6 @@
 # power_sources.tcl    Core supply feed points at the supply pads
 # ============================================================================
 # Usage: ODB=<database with the grid> openroad -no_init -exit scripts/power_sources.tcl
-# Prints the power.sources lines of the sign-off configuration: for each core
-# VDD and VSS pad, the point where the net's own straps meet the pad's supply
-# pin, on the same layer or through one via, taking the highest strap.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -35,7 +32,8 @@ foreach {kind pin} {Vdd vdd Vss vss} {
             dict lappend shapes [$layer getRoutingLevel] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
         }
 
-        # Where the net's straps overlap those shapes, highest layer first
+        # Where the net's straps meet those shapes, on the same layer or
+        # through one via, highest strap first
         set best ""
         foreach swire [$net getSWires] {
             foreach wire [$swire getWires] {

@@ -3,8 +3,6 @@
 # reset_sim.tcl    Four-state reset simulation of the synthesized netlist
 # ============================================================================
 # Usage: tclsh scripts/reset_sim.tcl [netlist] [plusarg ...]
-# Icarus starts every register unknown. After rst_n no output may be unknown
-# in any of 64 pattern clock cycles.
 
 set check_name reset_sim
 source [file join [file dirname [info script]] verdict.tcl]

@@ -1,9 +1,6 @@
 # ============================================================================
 # verdict.tcl    Target verdicts of the own checks, with their open rows
 # ============================================================================
-# A check sets check_name first. A target that fails while signoff/pending
-# (or PENDING) lists CHECK_NAME/TARGET is open, and a listed target that
-# passes fails, so that its row is removed.
 
 set failures 0
 set opened   0
@@ -25,6 +22,9 @@ proc pending_rows {} {
 }
 set open_rows [pending_rows]
 
+# A target that fails while signoff/pending (or PENDING) lists it as
+# CHECK_NAME/TARGET is open. A listed target that passes fails, so that its
+# row is removed.
 proc judge {target ok figure} {
     global failures opened open_rows check_name
     set key $check_name/$target
