@@ -13,10 +13,6 @@ module tpe_pad_in (
   assign pad_net = pad;
 
   sg13g2_IOPadIn u_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad_net),
     .p2c   (core)
   );

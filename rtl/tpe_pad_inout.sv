@@ -10,10 +10,6 @@ module tpe_pad_inout (
 );
 
   sg13g2_IOPadInOut30mA u_cell (
-    .iovdd  (),
-    .iovss  (),
-    .vdd    (),
-    .vss    (),
     .pad    (pad),
     .c2p    (core_out),
     .c2p_en (core_oe),

@@ -8,10 +8,6 @@ module tpe_pad_out (
 );
 
   sg13g2_IOPadOut30mA u_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .c2p   (core)
   );

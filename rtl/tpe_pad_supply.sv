@@ -9,39 +9,19 @@ module tpe_pad_supply #(
   // Supply pads have no signal pin, so they are kept by attribute.
   if (KIND == "vdd") begin : g_vdd
     (* keep *)
-    sg13g2_IOPadVdd u_cell (
-      .iovdd (),
-      .iovss (),
-      .vdd   (),
-      .vss   ()
-    );
+    sg13g2_IOPadVdd u_cell ();
   end
   else if (KIND == "vss") begin : g_vss
     (* keep *)
-    sg13g2_IOPadVss u_cell (
-      .iovdd (),
-      .iovss (),
-      .vdd   (),
-      .vss   ()
-    );
+    sg13g2_IOPadVss u_cell ();
   end
   else if (KIND == "iovdd") begin : g_iovdd
     (* keep *)
-    sg13g2_IOPadIOVdd u_cell (
-      .iovdd (),
-      .iovss (),
-      .vdd   (),
-      .vss   ()
-    );
+    sg13g2_IOPadIOVdd u_cell ();
   end
   else begin : g_iovss
     (* keep *)
-    sg13g2_IOPadIOVss u_cell (
-      .iovdd (),
-      .iovss (),
-      .vdd   (),
-      .vss   ()
-    );
+    sg13g2_IOPadIOVss u_cell ();
   end
 
 endmodule
