@@ -89,6 +89,10 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 
+# The placement improver assigns the pad ring's fixed cells to the core's
+# row segments and stops with a crash; legalization alone is clean.
+export ENABLE_DPO = 0
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

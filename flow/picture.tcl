@@ -19,11 +19,12 @@ proc put_box {out kind box} {
 
 # Cells are coloured by the unit that holds them.
 proc unit_of {name} {
+  set name [string map {\\ {}} $name]
   foreach {pattern unit} {
-    {g_site.?\[0\].?\.u_site}  site0
-    {g_site.?\[1\].?\.u_site}  site1
-    {g_site.?\[2\].?\.u_site}  site2
-    {g_site.?\[3\].?\.u_site}  site3
+    {g_site\[0\]\.u_site}  site0
+    {g_site\[1\]\.u_site}  site1
+    {g_site\[2\]\.u_site}  site2
+    {g_site\[3\]\.u_site}  site3
     {u_merge_queue}            spine
     {u_crossbar}               spine
     {u_capacity}               spine
