@@ -1,0 +1,145 @@
+# ============================================================================
+# post_cts.tcl    Branch balance and timing repair on the built tree
+# ============================================================================
+
+# The flow sources this file inside a procedure once the tree is built and
+# placed. SDC_FILE is no longer set at this stage, so the flow's SDC is found
+# beside this file unless POST_CTS_SDC names another.
+
+# ----------------------------------------------------------------------------
+# Constraints on the propagated tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+if {[info exists ::env(POST_CTS_SDC)]} {
+  set sdc_file $::env(POST_CTS_SDC)
+} else {
+  set sdc_file [file join [file dirname [file normalize [info script]]] sdc blida_tpe_flow.sdc]
+}
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+# The tree builder balances each leaf net on its own, so the bands, gates and
+# memory taps end at different delays. Every sink belongs to the group of the
+# first hand-built cell above it (a cell named clk_* by the clock script, or
+# a clock gate). Register groups of a clock are delayed, one buffer a round
+# ahead of their first cell, up to the latest group's mean arrival; memory
+# groups of pat_clk up to the earliest register, at the early end.
+proc clock_group {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match clk_* [$driver getName]] || [string match sg13g2_*lgcp* $master]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+proc group_arrivals {clock} {
+  set groups [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_name [get_property $pin clocks]] ne $clock} continue
+    set group [clock_group $pin]
+    if {$group eq ""} continue
+    set kind [expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? "memory" : "register"}]
+    dict lappend groups [list $kind $group] [get_property $pin arrival_max_rise]
+  }
+  return $groups
+}
+
+proc delay_group {root index} {
+  set block [ord::get_db_block]
+  set input [expr {[$root findITerm A] ne "NULL" ? [$root findITerm A] : [$root findITerm CLK]}]
+  set from  [$input getNet]
+  set name  clk_balance_$index
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set net   [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $inst setLocation {*}[$root getLocation]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $from
+  $input disconnect
+  $input connect $net
+  [$inst findITerm X] connect $net
+}
+
+# Targets are fixed in the first round, so that no overshoot ratchets them
+# up. A round adds as many buffers as the gap holds at 0.12 ns each, which
+# is above one buffer's delay, and single buffers once the gap is small.
+set tolerance 0.05
+set added 0
+set targets [dict create]
+for {set round 1} {$round <= 16} {incr round} {
+  set early_groups [dict create]
+  foreach clock {pat_clk ret_clk host_clk} {
+    set groups [group_arrivals $clock]
+    set latest   -1e9
+    set earliest 1e9
+    dict for {key arrivals} $groups {
+      if {[lindex $key 0] ne "register"} continue
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set latest   [expr {max($latest, $mean)}]
+      set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$arrivals])}]
+    }
+    if {![dict exists $targets $clock]} {
+      dict set targets $clock $latest
+    }
+    dict for {key arrivals} $groups {
+      lassign $key kind root
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if {$kind eq "register"} {
+        set gap [expr {[dict get $targets $clock] - $mean}]
+      } elseif {$clock eq "pat_clk"} {
+        set gap [expr {$earliest - $mean}]
+      } else {
+        continue
+      }
+      if {$gap > $tolerance} {
+        dict set early_groups $root [expr {max(1, int($gap / 0.12))}]
+      }
+    }
+  }
+  if {[dict size $early_groups] == 0} break
+  dict for {root count} $early_groups {
+    for {set i 0} {$i < $count} {incr i} {
+      delay_group $root [incr added]
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+utl::info FLW 970 "Branch balance added $added buffers in [expr {$round - 1}] rounds"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+repair_timing_helper
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
