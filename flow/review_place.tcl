@@ -50,10 +50,13 @@ puts $summary [format "utilization %.1f%% of the core less the keep-out (%.1f%% 
   [expr {100 * ($cell_area + $macro_area) / $free_area}] \
   [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
+close $summary
+
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
+# A few rip-up rounds are enough to locate the hot spots; with 30 rounds the
+# first run had not finished after 30 minutes.
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $out/congestion.rpt
-close $summary

@@ -100,5 +100,14 @@ The mid-channel holds only buffers, as its soft blockage intends.
 Not checked
 -----------
 
-Global routing congestion of this run was still running when this record was
-written. Scan, the clock tree and routing have not run.
+The global route for the congestion map (``make review``, 30 rip-up rounds)
+was stopped after 30 minutes without a result, so the only congestion figure
+of this run is the placer's own estimate at the end of global placement::
+
+   [INFO GPL-0042] Number of overflowed tiles: 32403 (17.52%)
+   [INFO GPL-1012] Total routability artificial inflation: 81156.75 (+9.70%)
+
+The review now runs five rounds. Scan, the clock tree and routing have not
+run. The next run should widen the spine, which the picture shows overfull,
+at the cost of the west band, which is half empty, and take ``MERGE_DEPTH``
+4 once the RTL sets it.

@@ -2,4 +2,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 synth_md6,synth,,,,,,751521,44647 cells without ABC buffers (47845 with); MERGE_DEPTH 6
 synth_md4,synth,,,,,,710398,42138 cells without ABC buffers (45119 with); MERGE_DEPTH 4 trial
 place_1,detail place (failed),,,,,,,improve_placement crashed (bad optional access)
-place_2,detail place,-4.18,-3385.7,-0.60,,,3023451,ideal clocks; 55035 cells incl. 7313 repair buffers; area is cells plus macros; IR 0.44% VDD at 110 mW
+place_2,detail place,-4.18,-3385.7,-0.60,17.5% tiles (placer estimate),,3023451,ideal clocks; 55035 cells incl. 7313 repair buffers; area is cells plus macros; IR 0.44% VDD at 110 mW
