@@ -83,8 +83,7 @@ export DONT_BUFFER_PORTS  = 1
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# Timing-driven placement is off, since the scan swap runs on IHP only
-# before the grid and the timing-driven placer would undo its buffering.
+# Timing-driven placement stays off for the scan flow.
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
