@@ -472,6 +472,9 @@ module blida_tpe_tb;
     #(3.0);
   endtask
 
+  // a reset of any length cuts the frame in flight
+  always @(negedge rst_n) frame.delete();
+
   // outbound frames, read mid-cycle on the forwarded clock
   always @(negedge host_tx_clk) begin
     if (!rst_n) begin

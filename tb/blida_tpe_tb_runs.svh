@@ -540,6 +540,40 @@
     clear(1, 4'hF);
     calibrate(4'hF);
     check_status();
+
+    // A log clear right behind a stop lands while the STOP marker moves
+    // through the compare unit and the merge queue. It is refused, or carried
+    // out with nothing left to write; no record may follow it.
+    workload_program(words, 20);
+    load_all(4'b0001, words);
+    device_mode[0] = DEVICE_GOOD;
+    for (int gap = round_trip[0]; gap <= round_trip[0] + 8; gap++) begin
+      bit [63:0] status;
+      bit [63:0] count;
+      clear(1, 4'hF);
+      start_sites(4'b0001);
+      wait_running(4'b0001);
+      wait_pat(20);
+      stop_requested[0] = 1;
+      queue_stop(4'b0001);
+      queue_gap(gap);
+      rx_queue.command(8'h06, 8'h10);
+      wait_sent();
+      wait_quiet();
+      read_reg(A_STATUS, status);
+      read_reg(A_WRITE_COUNT, count);
+      if (debug) $display("%0t clear %0d cycles behind a stop: %s", $time, gap, status[5] ? "refused" : "carried out");
+      if (status[5]) begin
+        if (count[12:0] != model.write_count)
+          fail($sformatf("gap %0d: clear refused, W %0d, expected %0d", gap, count[12:0], model.write_count));
+      end else begin
+        if (count[12:0] != 0)
+          fail($sformatf("gap %0d: clear carried out with W %0d after it", gap, count[12:0]));
+        model.clear_log();
+      end
+    end
+    clear(1, 4'hF);
+    check_status();
   endtask
 
   // ==========================================================================
@@ -997,24 +1031,31 @@
       check_host_status(0, $sformatf("offset %0d after rst_n", offset));
     end
 
-    // the same while drain frames hold the answer back; the pattern memory
-    // keeps the workload across rst_n
+    // rst_n while a READ_DATA answer waits behind a drain frame: a backlog
+    // built under drain_pause keeps frames back to back, and a host-domain
+    // read is answered at once; the pattern memory keeps the workload. Odd
+    // offsets use a pulse of 3 ns between two host_clk edges, as a reset
+    // of any length must clear the domain.
     traffic(4'hF);
     stop_sites(4'hF);
     wait_quiet();
     for (int s = 0; s < SITES; s++) device_mode[s] = DEVICE_INVERT;
-    for (int offset = 0; offset < 16; offset++) begin
+    for (int offset = 0; offset < 12; offset++) begin
       model_on    = 0;
       drain_check = 0;
       for (int s = 0; s < SITES; s++) site_state[s] = SITE_BROKEN;
+      queue_write(A_HOST_CONTROL, 32'h4);
       queue_start(4'hF);
       wait_sent();
-      wait_pat(60);
+      wait_pat(110);
+      queue_write(A_HOST_CONTROL, 32'h0);
+      queue_gap(6 + offset % 5);
       read_outstanding = 1;
-      queue_read(A_ID);
+      queue_read(A_HOST_CONTROL);
       wait_sent();
-      wait_host(offset);
-      pulse_rst_n(8 * period_ns);
+      wait_host(offset / 2);
+      #(1.0);
+      pulse_rst_n(offset % 2 == 1 ? 3.0 : 8 * period_ns);
       wait_host(40);
       if (frame.size() != 0 || responses.size() != 0)
         fail($sformatf("drain offset %0d: frame after rst_n", offset));
