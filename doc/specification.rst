@@ -684,9 +684,11 @@ it without a mark.
 ======================
 
 The inbound link cannot be stalled, so the request FIFO must never be full
-when a packet is accepted. A packet becomes a request in the host cycle after
-its last byte, and the shortest packet is 2 bytes, so at most one request is
-written in every 2 ``host_clk`` cycles. An entry blocks its slot for the
+when a packet is accepted. A packet is accepted in the host cycle after its
+last byte and written into the FIFO from a register in the cycle after that.
+The shortest packet is 2 bytes, so at most one request is written in every 2
+``host_clk`` cycles, and each write shows in the full flag before the next
+packet is accepted. An entry blocks its slot for the
 writer from its write until the writer sees the read pointer move past it.
 The path of that round trip is listed in the following table, at its worst
 phase and with one extra cycle wherever a synchronizer's first stage goes

@@ -135,17 +135,18 @@ module tpe_host_receiver (
   logic read_dropped;
   logic pattern_blocked;
   logic request_dropped;
+  logic accept;
+  logic local_read;
   logic local_write;
 
-  assign outstanding     = read_wait_q | read_busy;
+  assign outstanding     = read_wait_q | read_busy | local_read_valid;
   assign read_dropped    = packet_done_q & is_read & outstanding;
   assign pattern_blocked = soft_pat_reset | pat_in_reset | req_full;
   assign request_dropped = packet_done_q & ~local_access & ~read_dropped & pattern_blocked;
 
-  assign req_push         = packet_done_q & ~local_access & ~read_dropped & ~pattern_blocked;
-  assign req_data         = {is_read ? OP_READ : OP_WRITE, address, data};
-  assign local_write      = packet_done_q & local_access & is_write;
-  assign local_read_valid = packet_done_q & local_access & is_read & ~outstanding;
+  assign accept      = packet_done_q & ~local_access & ~read_dropped & ~pattern_blocked;
+  assign local_write = packet_done_q & local_access & is_write;
+  assign local_read  = packet_done_q & local_access & is_read & ~outstanding;
 
   // A read into the pattern domain waits for its response. A reset of that
   // domain clears the crossing, so the wait ends there without a frame.
@@ -153,7 +154,7 @@ module tpe_host_receiver (
     if (!host_rst_n) begin
       read_wait_q <= 1'b0;
     end
-    else if (req_push & is_read) begin
+    else if (accept & is_read) begin
       read_wait_q <= 1'b1;
     end
     else if (resp_valid | soft_pat_reset | pat_in_reset) begin
@@ -189,14 +190,47 @@ module tpe_host_receiver (
   assign soft_ret_reset = control_q[1];
   assign drain_pause    = control_q[2];
 
+  // ------------------------------------------------------------------------
+  // Request register
+  // ------------------------------------------------------------------------
+  // Accepted packets leave through a register, so that the decode stays
+  // apart from the request FIFO entries and the transmitter's frame body. A
+  // host-domain read carries its register value in the low data bits.
+  logic [2:0]  local_value;
+  logic [63:0] payload;
+
   always_comb begin
-    local_read_data = {address, 64'd0};
     if (address[7:0] == ADDR_HOST_CONTROL[7:0]) begin
-      local_read_data[2:0] = control_q;
+      local_value = control_q;
     end
     else if (address[7:0] == ADDR_HOST_STATUS[7:0]) begin
-      local_read_data[2:0] = status_q;
+      local_value = status_q;
+    end
+    else begin
+      local_value = 3'b000;
     end
   end
+
+  always_comb begin
+    payload = data;
+    if (local_access & is_read) begin
+      payload[2:0] = local_value;
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      req_push         <= 1'b0;
+      local_read_valid <= 1'b0;
+      req_data         <= '0;
+    end
+    else begin
+      req_push         <= accept;
+      local_read_valid <= local_read;
+      req_data         <= {is_read ? OP_READ : OP_WRITE, address, payload};
+    end
+  end
+
+  assign local_read_data = req_data[79:0];
 
 endmodule

@@ -62,26 +62,51 @@ module tpe_host_transmitter (
   // ------------------------------------------------------------------------
   // Frame bodies
   // ------------------------------------------------------------------------
+  // Each body shifts in the cycles in which its frame sends a body byte.
+  // The shift enables are registered a cycle ahead, so the wide bodies see
+  // only flip-flops on their enables.
   logic [79:0] read_body_q;
   logic [31:0] drain_body_q;
+  logic        read_shift_q;
+  logic        drain_shift_q;
+  logic        body_left;
+
+  assign body_left = (remaining_q > 4'd1);
+
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      read_shift_q  <= 1'b0;
+      drain_shift_q <= 1'b0;
+    end
+    else begin
+      read_shift_q  <= start_read | (read_frame_q & body_left);
+      drain_shift_q <= start_drain | (~read_frame_q & body_left);
+    end
+  end
 
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       read_ready_q <= 1'b0;
-      read_body_q  <= '0;
     end
-    else if (resp_valid) begin
+    else if (resp_valid | local_read_valid) begin
       read_ready_q <= 1'b1;
-      read_body_q  <= resp_data;
-    end
-    else if (local_read_valid) begin
-      read_ready_q <= 1'b1;
-      read_body_q  <= local_read_data;
     end
     else if (start_read) begin
       read_ready_q <= 1'b0;
     end
-    else if (read_frame_q & ~boundary) begin
+  end
+
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      read_body_q <= '0;
+    end
+    else if (resp_valid) begin
+      read_body_q <= resp_data;
+    end
+    else if (local_read_valid) begin
+      read_body_q <= local_read_data;
+    end
+    else if (read_shift_q) begin
       read_body_q <= {read_body_q[71:0], 8'd0};
     end
   end
@@ -93,7 +118,7 @@ module tpe_host_transmitter (
     else if (start_drain) begin
       drain_body_q <= drain_entry[drain_fifo];
     end
-    else if (~read_frame_q & ~boundary) begin
+    else if (drain_shift_q) begin
       drain_body_q <= {drain_body_q[23:0], 8'd0};
     end
   end
