@@ -392,9 +392,9 @@ package tpe_model_pkg;
     endfunction
 
     // a stop sampled in the first two cycles after a start lets no vector issue
-    function void empty_run(int site, int edge_index);
+    function void empty_run(int site, int edge_index, bit halted = 0);
       emit(site, edge_index, make_record(KIND_START, site[1:0], 59'd0));
-      emit(site, edge_index, make_record(KIND_STOP, site[1:0], 59'd0));
+      emit(site, edge_index, make_record(halted ? KIND_HALT : KIND_STOP, site[1:0], 59'd0));
     endfunction
 
     function void end_token(int site, int edge_index, bit [1:0] token, bit from_end);

@@ -574,6 +574,59 @@
     end
     clear(1, 4'hF);
     check_status();
+
+    // A start that meets a rising halt is refused, lets no vector issue and
+    // leaves START and HALT 0, or runs until the halt. Site 1's start is
+    // swept over the cycles in which site 0 takes W past T2 = 40.
+    load_all(4'b0011, words);
+    device_mode[0] = DEVICE_INVERT;
+    device_mode[1] = DEVICE_INVERT;
+    for (int delay = round_trip[0] + 31; delay < round_trip[0] + 39; delay++) begin
+      bit [63:0] status;
+      bit [63:0] record;
+      int        outcome;
+      clear(1, 4'hF);
+      set_t2(40);
+      wait_sent();
+      start_sites(4'b0001);
+      wait_running(4'b0001);
+      while (pat_edge < first_vector_edge[0] + delay) @(posedge pat_clk);
+      arm(4'b0010);
+      halt_expected[1] = 1;
+      queue_start(4'b0010);
+      wait_sent();
+      wait_pat(60);
+      wait_idle(4'b0001);
+      outcome = 2;
+      if (site_state[1] == SITE_ARMED) begin
+        site_state[1] = SITE_IDLE;
+        read_reg(A_STATUS, status);
+        outcome = status[3] ? 0 : 1;
+        if (outcome == 1) model.empty_run(1, pat_edge, 1);
+      end
+      wait_quiet();
+      if (debug) $display("%0t start %0d cycles into site 0: %s", $time, delay,
+                          outcome == 0 ? "refused" : outcome == 1 ? "no vector" : "ran");
+      check_counts();
+      if (outcome == 1) begin
+        int seen;
+        seen = 0;
+        for (int n = model.write_count - 8; n < model.write_count; n++) begin
+          read_reg(16'h8000 + 16'(n), record);
+          if (record[60:59] == 1) begin
+            if (seen == 0 && record != {KIND_START, 2'd1, 59'd0}) fail($sformatf("log %0d: %016h, expected START of site 1", n, record));
+            if (seen == 1 && record != {KIND_HALT, 2'd1, 59'd0}) fail($sformatf("log %0d: %016h, expected HALT 0 of site 1", n, record));
+            seen++;
+          end
+        end
+        if (seen != 2) fail($sformatf("%0d records of site 1 after a start into a halt", seen));
+      end else if (outcome == 2)
+        check_log_range(model.write_count - 12, model.write_count - 1);
+    end
+    set_t2(t2_max);
+    wait_sent();
+    clear(1, 4'hF);
+    check_status();
   endtask
 
   // ==========================================================================
