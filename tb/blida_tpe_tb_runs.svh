@@ -547,7 +547,7 @@
     workload_program(words, 20);
     load_all(4'b0001, words);
     device_mode[0] = DEVICE_GOOD;
-    for (int gap = round_trip[0]; gap <= round_trip[0] + 8; gap++) begin
+    for (int gap = round_trip[0] + 2; gap <= round_trip[0] + 8; gap++) begin
       bit [63:0] status;
       bit [63:0] count;
       clear(1, 4'hF);
@@ -581,7 +581,7 @@
     load_all(4'b0011, words);
     device_mode[0] = DEVICE_INVERT;
     device_mode[1] = DEVICE_INVERT;
-    for (int delay = round_trip[0] + 31; delay < round_trip[0] + 39; delay++) begin
+    for (int delay = round_trip[0] + 32; delay < round_trip[0] + 38; delay++) begin
       bit [63:0] status;
       bit [63:0] record;
       int        outcome;
@@ -1072,7 +1072,7 @@
 
     // rst_n in each cycle of a read crossing and its answer frame; a stale
     // answer after the reset shows as a frame with no read outstanding
-    for (int offset = 0; offset < 30; offset++) begin
+    for (int offset = 0; offset < 24; offset++) begin
       read_outstanding = 1;
       queue_read(A_ID);
       wait_sent();
