@@ -460,6 +460,8 @@ package tpe_model_pkg;
       if (st.mark) begin
         close_page(site, edge_index);
         if (!page_mode[site] && site_records[site] > site_t1[site]) begin
+          if (debug) $display("model edge %0d site %0d enters page-level mode with a run of %0d",
+                              edge_index, site, open_run[site]);
           if (open_run[site] != 0)
             emit(site, edge_index, make_record(KIND_RUN, s2, {27'd0, open_run[site][31:0]}));
           open_run[site]  = 0;

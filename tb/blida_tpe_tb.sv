@@ -178,15 +178,10 @@ module blida_tpe_tb;
       #(period_ns / 2.0);
       ret_clk = 0;
       j++;
+      // turn at a bound, never jump: a new range is reached by drifting
       ret_phase = ret_phase + ret_drift;
-      if (ret_phase > ret_phase_high) begin
-        ret_phase = ret_phase_high;
-        ret_drift = -ret_drift;
-      end
-      if (ret_phase < ret_phase_low) begin
-        ret_phase = ret_phase_low;
-        ret_drift = -ret_drift;
-      end
+      if (ret_phase > ret_phase_high && ret_drift > 0.0) ret_drift = -ret_drift;
+      if (ret_phase < ret_phase_low && ret_drift < 0.0) ret_drift = -ret_drift;
     end
   end
 

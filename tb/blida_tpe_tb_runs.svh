@@ -263,6 +263,14 @@
   // RET_SLIP is checked only under drift of less than one cycle: with the
   // reader started at two seen entries a drift of two cycles may flag it
   // while every read still meets a written entry.
+  task automatic drift_within(real low, real high, real rate);
+    ret_phase_low  = low;
+    ret_phase_high = high;
+    if (ret_drift == 0.0) ret_drift = rate;
+    while (ret_phase > high + 0.5 || ret_phase < low - 0.5) @(posedge pat_clk);
+    ret_drift = ret_drift > 0.0 ? rate : -rate;
+  endtask
+
   task automatic run_alignment();
     bit [63:0] words [$];
 
@@ -272,16 +280,12 @@
     workload_program(words, 20);
     load_all(4'hF, words);
     clear(1, 4'hF);
-    ret_phase_low  = 20.0;
-    ret_phase_high = 30.0;
-    ret_drift      = 0.05;
+    drift_within(20.0, 30.0, 0.05);
     stop_start_cycles(3);
     check_counts();
     check_log_sample(8, 8, 1);
     for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
-    ret_phase_low  = 7.0;
-    ret_phase_high = 43.0;
-    ret_drift      = 0.09;
+    drift_within(7.0, 43.0, 0.09);
     clear(1, 4'hF);
     stop_start_cycles(2);
     check_counts();
@@ -289,9 +293,8 @@
     clear(0, 4'hF);
 
     // one run of over 1024 strobes, so RUN and STOP counts pass bit 10
-    ret_phase_low  = 22.0;
-    ret_phase_high = 28.0;
-    ret_drift      = 0.02;
+    drift_within(22.0, 28.0, 0.05);
+    ret_drift = ret_drift > 0.0 ? 0.02 : -0.02;
     clear(1, 4'hF);
     start_sites(4'hF);
     wait_running(4'hF);
@@ -302,25 +305,19 @@
     check_log_all();
     clear(0, 4'hF);
 
-    // longest round trip, drifting the other way
-    ret_phase_low  = 25.0;
-    ret_phase_high = 25.0;
-    wait_pat(200);
+    // longest round trip
+    drift_within(24.0, 26.0, 0.09);
     set_round_trip_target(32);
     calibrate(4'hF, 1);
     if (round_trip[0] != 32) fail($sformatf("longest round trip calibrates to %0d", round_trip[0]));
     load_all(4'hF, words);
     clear(1, 4'hF);
-    ret_phase_low  = 20.0;
-    ret_phase_high = 30.0;
-    ret_drift      = -0.05;
+    drift_within(20.0, 30.0, 0.05);
     stop_start_cycles(2);
     check_counts();
     check_log_sample(8, 8, 1);
     for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
-    ret_phase_low  = 7.0;
-    ret_phase_high = 43.0;
-    ret_drift      = -0.09;
+    drift_within(7.0, 43.0, 0.09);
     clear(1, 4'hF);
     stop_start_cycles(2);
     check_counts();
@@ -343,17 +340,16 @@
     };
   endfunction
 
-  // The last strobe of every page fails, so no run is open when a site
-  // enters page-level mode.
+  // Random fails leave a run open at some page closes, including the one
+  // that switches a site to page-level mode.
   task automatic run_records();
     bit [63:0] words [$];
     calibrate(4'hF);
     paged_program(words);
     load_all(4'hF, words);
     for (int s = 0; s < SITES; s++) begin
-      device_mode[s]      = DEVICE_RANDOM;
-      device_param[s]     = 35;
-      device_page_fail[s] = 8;
+      device_mode[s]  = DEVICE_RANDOM;
+      device_param[s] = 35;
     end
     set_t1(0, 24);
     set_t1(1, 0);
