@@ -69,7 +69,7 @@ proc clear_of_macros {x y} {
   return [list $x $y]
 }
 
-# On the cell grid; the flow legalizes after the tree is built.
+# On the cell grid. The flow legalizes once the tree is built.
 proc place_at {inst x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [in_core $x $y] x y
@@ -78,7 +78,7 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# New buffer at (x, y) fed from from_net; the loads move to its output net,
+# New buffer at (x, y) fed from from_net. The loads move to its output net,
 # which is returned.
 proc add_buffer {name cell x y from_net loads} {
   set block  [ord::get_db_block]
@@ -221,7 +221,7 @@ foreach bank $banks {
 }
 
 # The spine is the gap between the bank columns and the mid-channel the gap
-# between the bank rows; the trunk ends where they cross.
+# between the bank rows. The trunk ends where they cross.
 set spine_west    $bank_west
 set spine_east    $bank_east
 set channel_south $bank_south
@@ -259,8 +259,9 @@ lassign [iterm_xy [pad_iterm pat_clk p2c]] pad_x pad_y
 # Sinks by band
 # ----------------------------------------------------------------------------
 # A clock gate whose registers lie in more than one band is copied, one gate
-# for each band, so that no gated tree crosses the macro columns. Each gate
-# stands at the centre of its own registers, where its tree starts.
+# for each band, so that no gated tree crosses the macro columns. A copy
+# shares the enable and test enable of its original. Each gate stands at the
+# centre of its own registers, where its tree starts.
 set band_flops  [dict create west {} south {} east {} spine {}]
 set band_macros [dict create west {} south {} east {} spine {}]
 set band_gates  [dict create west {} south {} east {} spine {}]
@@ -299,11 +300,16 @@ foreach iterm [dict get $pat_loads gate] {
   }
 }
 
-# Entry of each band: the centre of its registers; the spine's is the cross.
+# A band is entered at the centre of its registers, and the spine at the
+# centre of the cross.
 set entry [dict create spine [list $cross_x $cross_y]]
 foreach band {west south east} {
   set sinks [concat [dict get $band_flops $band] [dict get $band_gates $band]]
-  dict set entry $band [in_core {*}[centroid $sinks]]
+  if {[llength $sinks] == 0} {
+    dict set entry $band [list $cross_x $cross_y]
+  } else {
+    dict set entry $band [in_core {*}[centroid $sinks]]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -320,7 +326,7 @@ set centre_net [lindex $trunk_nets 0]
 # West and east run along the mid-channel first, south down the spine. Every
 # branch gets the stage count of the longest, so that each band sees the same
 # number of cells from the pad. The last stage drives the band's ungated
-# registers; the net before it feeds the band's clock gates, its memory taps
+# registers. The net before it feeds the band's clock gates, its memory taps
 # and the forwarded clock, so that a gate stands level with that last stage.
 set branch_stages 1
 dict for {band point} $entry {
@@ -385,26 +391,47 @@ set drv_net [lindex [add_chain clk_drv $branch_cell $step 1 $drv_order \
 # ret_clk
 # ============================================================================
 # The return clock's test mux stands beside its pad in the south-west
-# corner. Two branches leave it, one up the west edge and one along the
-# south edge, each taking the return registers nearer its own edge.
+# corner. A chain runs from it up the west edge and another along the south
+# edge, and each takes the return registers nearer its own edge. Every
+# 400 um stretch of an edge gets a leaf net of its own off the chain, so that
+# no leaf tree spans a whole edge.
 set ret_pin [pad_iterm ret_clk p2c]
 set ret_mux [lindex [dict get [split_loads [$ret_pin getNet]] mux] 0]
 set ret_net [[[$ret_mux getInst] findITerm X] getNet]
 lassign [in_core {*}[iterm_xy $ret_pin]] ret_x ret_y
 place_at [$ret_mux getInst] $ret_x $ret_y
 
-set core [$block getCoreArea]
-set edge_loads [dict create west {} south {}]
+set core    [$block getCoreArea]
+set edge_x  [expr {[um [$core xMin]] + 20}]
+set edge_y  [expr {[um [$core yMin]] + 20}]
+set stretch 400
+set stretches [dict create]
 foreach iterm [$ret_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   lassign [iterm_xy $iterm] x y
-  set edge [expr {$x - [um [$core xMin]] < $y - [um [$core yMin]] ? "west" : "south"}]
-  dict lappend edge_loads $edge $iterm
+  if {$x - $edge_x < $y - $edge_y} {
+    dict lappend stretches [list west [expr {int(($y - $edge_y) / $stretch)}]] $iterm
+  } else {
+    dict lappend stretches [list south [expr {int(($x - $edge_x) / $stretch)}]] $iterm
+  }
 }
-dict for {edge loads} $edge_loads {
-  if {[llength $loads] == 0} continue
-  set net [add_buffer clk_ret_$edge $branch_cell $ret_x $ret_y $ret_net $loads]
-  lappend tree_nets [$net getName]
+foreach edge {west south} {
+  set chain_net $ret_net
+  foreach key [lsort -integer -index 1 [lsearch -all -inline -index 0 [dict keys $stretches] $edge]] {
+    set index [lindex $key 1]
+    set loads [dict get $stretches $key]
+    lassign [centroid $loads] x y
+    if {$edge eq "west"} {
+      set chain_x $edge_x
+      set chain_y $y
+    } else {
+      set chain_x $x
+      set chain_y $edge_y
+    }
+    set chain_net [add_buffer clk_ret_${edge}_chain_$index $branch_cell $chain_x $chain_y $chain_net {}]
+    set net [add_buffer clk_ret_${edge}_$index $tap_cell {*}[clear_of_macros $x $y] $chain_net $loads]
+    lappend tree_nets [$net getName]
+  }
 }
 
 # ============================================================================
@@ -448,12 +475,13 @@ foreach {mux feed} [list $ret_mux $drv_net $host_mux [dict get $branch_feed east
 # Tree builder
 # ============================================================================
 # The leaf nets go to the tree builder, after any flags from the command
-# line. The IHP cells allow a fanout of 8, also on clocks.
+# line. The kit allows a fanout of 8, also on clocks, and buffers 250 um
+# apart keep a band's tree to about six levels (100 um gave ten or more).
 if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} {
   set flags $::env(CTS_ARGS)
 } else {
   set flags [list -sink_clustering_enable -sink_clustering_size 8 \
-               -distance_between_buffers 100 -repair_clock_nets]
+               -distance_between_buffers 250 -repair_clock_nets -apply_ndr none]
 }
 set ::env(CTS_ARGS) [concat $flags [list -clk_nets [join $tree_nets " "]]]
 global_connect

@@ -19,14 +19,23 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Long clock wires
+# ----------------------------------------------------------------------------
+# The tree builder leaves some sinks and leaf buffers up to 700 um from their
+# driver across the macros, with clock-pin slews up to 0.46 ns at the fast
+# corner. Such wires are buffered before the branches are balanced.
+repair_clock_nets -max_wire_length 400
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 # The tree builder balances each leaf net on its own, so the bands, gates and
 # memory taps end at different delays. Every sink belongs to the group of the
 # first hand-built cell above it (a cell named clk_* by the clock script, or
-# a clock gate). Register groups of a clock are delayed, one buffer a round
-# ahead of their first cell, up to the latest group's mean arrival; memory
-# groups of pat_clk up to the earliest register, at the early end.
+# a clock gate). Register groups of a clock are delayed by buffers ahead of
+# their first cell up to the latest group's mean arrival. Memory pins of
+# pat_clk are delayed up to the earliest register, at the early end.
 proc clock_group {pin} {
   set net [[sta::sta_to_db_pin $pin] getNet]
   while {1} {
@@ -125,6 +134,82 @@ for {set round 1} {$round <= 16} {incr round} {
   estimate_parasitics -placement
 }
 utl::info FLW 970 "Branch balance added $added buffers in [expr {$round - 1}] rounds"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Drive output hold
+# ----------------------------------------------------------------------------
+# The forwarded drv_clk rises at its pad later than a site pad's data falls
+# (0.6 ns) or its driver turns off (2.2 ns slow, 1.0 ns fast), and its lead
+# covers only part of that. Timing repair can't see it, because with both
+# corners loaded it mixes the forwarded clock's latencies. So each drive
+# register gets a chain of delay cells at its output instead, sized from
+# single-corner timing: two cells for data, four for a DQ enable.
+set delay_cell   sg13g2_dlygate4sd3_1
+set delay_stages [dict create c2p 2 c2p_en 4]
+
+proc drive_register {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set drive_registers [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match site* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set pad [$iterm getInst]
+    foreach pin {c2p c2p_en} {
+      set input [$pad findITerm $pin]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+      set register [drive_register $input]
+      if {$register ne ""} {
+        dict set drive_registers [$register getName] [list $register [dict get $delay_stages $pin]]
+      }
+    }
+  }
+}
+
+set index 0
+dict for {name entry} $drive_registers {
+  lassign $entry register stages
+  set output [$register findITerm Q]
+  set net [$output getNet]
+  $output disconnect
+  set from [odb::dbNet_create [ord::get_db_block] drive_delay_[incr index]]
+  $output connect $from
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set cell [odb::dbInst_create [ord::get_db_block] \
+                [[ord::get_db] findMaster $delay_cell] drive_delay_${index}_$stage]
+    $cell setLocation {*}[$register getLocation]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $from
+    if {$stage < $stages} {
+      set from [odb::dbNet_create [ord::get_db_block] drive_delay_${index}_$stage]
+    } else {
+      set from $net
+    }
+    [$cell findITerm X] connect $from
+    set_dont_touch [get_cells [$cell getName]]
+  }
+}
+utl::info FLW 971 "Delay chains on [dict size $drive_registers] drive registers"
+global_connect
 detailed_placement
 estimate_parasitics -placement
 

@@ -3,3 +3,4 @@ synth_md6,synth,,,,,,751521,44647 cells without ABC buffers (47845 with); MERGE_
 synth_md4,synth,,,,,,710398,42138 cells without ABC buffers (45119 with); MERGE_DEPTH 4 trial
 place_1,detail place (failed),,,,,,,improve_placement crashed (bad optional access)
 place_2,detail place,-4.18,-3385.7,-0.60,17.5% tiles (placer estimate),,3023451,ideal clocks; 55035 cells incl. 7313 repair buffers; area is cells plus macros; IR 0.44% VDD at 110 mW
+cts_1,cts,-0.54,-13.61,0.05,,,3134055,hand-built pat_clk trunk and branches; slow corner setup and worst of slow and fast hold; placement parasitics; pat_clk 2.93 ns insertion and 0.65 ns skew (slow); capture-mode hold -1.64 ns pat to host

@@ -56,6 +56,12 @@ proc branch_of {iterm} {
   return pat
 }
 
+proc failing_ends {kind from to margin} {
+  set paths [find_timing_paths -path_delay $kind -from $from -to $to \
+               -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+  return [llength $paths]
+}
+
 proc worst_path {kind from to} {
   set paths [find_timing_paths -path_delay $kind -from $from -to $to \
                -group_path_count 1 -endpoint_path_count 1]
@@ -143,8 +149,11 @@ proc measure {corner} {
       if {$slack eq ""} {
         lappend rows [list $key INFO "no path"]
       } else {
-        lappend rows [list $key [expr {$slack >= $margin ? "PASS" : "FAIL"}] \
-                        [format "%+.3f ns  %s -> %s" $slack $start $end]]
+        set text [format "%+.3f ns  %s -> %s" $slack $start $end]
+        if {$slack < $margin} {
+          set text "[failing_ends $kind $sources $ends $margin] endpoints, worst $text"
+        }
+        lappend rows [list $key [expr {$slack >= $margin ? "PASS" : "FAIL"}] $text]
       }
     }
   }
@@ -175,8 +184,8 @@ proc measure {corner} {
   # --------------------------------------------------------------------------
   # Whole design
   # --------------------------------------------------------------------------
-  set hold  [sta::worst_slack_cmd min]
-  set setup [sta::worst_slack_cmd max]
+  set hold  [worst_slack -min]
+  set setup [worst_slack -max]
   lappend rows [list hold_all_$corner [expr {$hold >= $hold_margin ? "PASS" : "FAIL"}] \
                   [format "worst hold slack %+.3f ns in capture mode" $hold]]
   lappend rows [list setup_all_$corner [expr {$setup >= $setup_margin ? "PASS" : "FAIL"}] \

@@ -87,6 +87,7 @@ proc measure {corner mode sdc} {
     set earliest 1e9
     set latest  -1e9
     set memory_latest -1e9
+    set sink_slew 0.0
     foreach pin [all_registers -clock pat_clk -clock_pins] {
       if {[lsearch -exact [get_name [get_property $pin clocks]] pat_clk] < 0} continue
       if {![get_property $pin is_register_clock]} continue
@@ -94,6 +95,7 @@ proc measure {corner mode sdc} {
       set late  [get_property $pin arrival_max_rise]
       set earliest [expr {min($earliest, $early)}]
       set latest   [expr {max($latest, $late)}]
+      set sink_slew [expr {max($sink_slew, [get_property $pin slew_max_rise])}]
       incr sinks
       if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
         incr memories
@@ -110,8 +112,8 @@ proc measure {corner mode sdc} {
                     [format "pat_clk skew %.3f ns over %d sinks with %d memory pins, limit %.2f" \
                        $skew $sinks $memories $max_skew]]
     lappend rows [list arrival_$corner INFO \
-                    [format "earliest sink %.3f ns, latest memory pin %.3f ns, %s parasitics" \
-                       $earliest $memory_latest $parasitics]]
+                    [format "earliest sink %.3f ns, latest memory pin %.3f ns, sink slew %.3f ns, %s parasitics" \
+                       $earliest $memory_latest $sink_slew $parasitics]]
   }
 
   # --------------------------------------------------------------------------
@@ -121,25 +123,37 @@ proc measure {corner mode sdc} {
   # and the clock pins that end it.
   if {$::clock_slew_limit ne ""} {
     set seen [dict create]
-    set nets {}
-    foreach port [get_ports -quiet [get_property [get_clocks *] sources]] {
-      set bterm [[ord::get_db_block] findBTerm [get_name $port]]
-      if {$bterm ne "NULL"} {
-        lappend nets [$bterm getNet]
-      }
+    set queue {}
+    foreach clock [get_clocks *] {
+      lappend queue {*}[get_property $clock sources]
     }
     set worst 0.0
     set worst_pin ""
     set over 0
     set count 0
-    while {[llength $nets] > 0} {
-      set nets [lassign $nets net]
-      foreach iterm [$net getITerms] {
-        set pin [sta::db_to_sta_iterm $iterm]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue item]
+      # A port's net carries the port's name.
+      if {[get_full_name $item] eq [get_name $item] && [llength [get_ports -quiet [get_name $item]]]} {
+        set net [get_nets -quiet [get_name $item]]
+      } else {
+        set net [get_nets -quiet -of_objects $item]
+      }
+      if {[llength $net] == 0 || $net eq "NULL"} continue
+      set outside [llength [get_ports -quiet [get_full_name $net]]]
+      foreach pin [get_pins -quiet -of_objects $net] {
         set name [get_full_name $pin]
         if {[dict exists $seen $name]} continue
         dict set seen $name 1
         if {[llength [get_property $pin clocks]] == 0} continue
+
+        # The board drives and loads a pad's outside pin, so it is passed.
+        if {$outside} {
+          if {[get_property $pin direction] eq "input"} {
+            lappend queue {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction==output"]
+          }
+          continue
+        }
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         incr count
         if {$slew > $worst} {
@@ -149,12 +163,8 @@ proc measure {corner mode sdc} {
         if {$slew > $::clock_slew_limit} {
           incr over
         }
-        if {[$iterm isInputSignal] && ![get_property $pin is_register_clock]} {
-          foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend nets [$output getNet]
-            }
-          }
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_register_clock]} {
+          lappend queue {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction==output"]
         }
       }
     }
