@@ -2,11 +2,9 @@
 # capture_timing.tcl    Scan capture timing between the clock branches
 # ============================================================================
 
-# openroad -no_init -exit scripts/capture_timing.tcl, with ODB set to the
-# database. Optional: CORNERS (slow fast), SPEF_DIR holding CORNER.spef,
-# HOLD_MARGIN (0 ns) and SETUP_MARGIN (0 ns). Without CORNER the script
-# runs itself once for each corner and prints one table. It exits with 1
-# on a hold or setup miss, or when a corner can't be timed.
+# Usage: ODB=<database> openroad -no_init -exit scripts/capture_timing.tcl
+# Optional: CORNERS, SPEF_DIR (CORNER.spef), HOLD_MARGIN and SETUP_MARGIN
+# (0 ns). Each corner is timed in a session of its own.
 
 set script [file normalize [info script]]
 

@@ -2,13 +2,12 @@
 # clock_tree_report.tcl    pat_clk insertion, skew and clock slew by corner
 # ============================================================================
 
-# openroad -no_init -exit scripts/clock_tree_report.tcl, with ODB set to the
-# database. Optional: CORNERS (slow fast), SPEF_DIR holding CORNER.spef,
-# FUNC_SDC and SHIFT_SDC, MAX_INSERTION (3.5 ns) and MAX_SKEW (0.8 ns).
-# Without CORNER and MODE the script runs itself once for each corner and
-# mode, since a session with more than one corner mixes generated clocks,
-# and prints one table. It exits with 1 when a limit is missed or a
-# measurement can't be made.
+# Usage: ODB=<database> openroad -no_init -exit scripts/clock_tree_report.tcl
+# Optional: CORNERS, SPEF_DIR (CORNER.spef), FUNC_SDC, SHIFT_SDC,
+# MAX_INSERTION (3.5 ns), MAX_SKEW (0.8 ns).
+
+# Each corner and mode is timed in a session of its own, because a session
+# with more than one corner mixes the forwarded clocks' latencies.
 
 set script [file normalize [info script]]
 set root   [file dirname [file dirname $script]]
