@@ -19,7 +19,8 @@ HEATMAP ?=
 PAD_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
-.PHONY: synth floorplan place cts route final gds review ir picture clean-flow
+.PHONY: synth floorplan place cts route final gds seal review ir picture \
+        ci check-cases signoff clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -48,6 +49,17 @@ $(PAD_CELLS): flow/pad_cells.tcl $(PAD_MODEL)
 
 gds: final
 
+# Seal ring, keep-out marks and fill on the final GDS
+SEALED = $(RESULTS)/6_sealed.gds
+
+seal:
+	die="$$($(ORFS) -s print-DIE_AREA | sed 's/^[^:]*: *//')"; \
+	core="$$($(ORFS) -s print-CORE_AREA | sed 's/^[^:]*: *//')"; \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r flow/seal_fill.py \
+	  -rd input_gds=$(RESULTS)/6_final.gds -rd output_gds=$(SEALED) \
+	  -rd die="$$die" -rd core="$$core" -rd keepout=300 -rd threads=4
+
 # ----------------------------------------------------------------------------
 # Reviews
 # ----------------------------------------------------------------------------
@@ -55,18 +67,63 @@ gds: final
 review: $(PAD_CELLS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/review_place.tcl RUN_LOG_NAME_STEM=review_place
 
-# Static IR drop of the placed grid and a picture of the placed layout
+# Static IR drop of a placed grid (the placed database unless ODB is given)
+# and its map; HEAT_MV gives maps of several runs one full scale.
+ODB     ?= $(RESULTS)/3_place.odb
+PICTURE ?= place
+
 ir:
 	mkdir -p $(REVIEW)
-	ODB=$(RESULTS)/3_place.odb OUT=$(REVIEW)/ir openroad -no_init -exit flow/ir.tcl \
-	  > $(REVIEW)/ir.log 2>&1
+	ODB=$(ODB) OUT=$(REVIEW)/ir $(if $(HEAT_MV),HEAT_MV=$(HEAT_MV)) \
+	  openroad -no_init -exit flow/ir.tcl > $(REVIEW)/ir.log 2>&1
+	$(MAKE) picture ODB=$(ODB) HEATMAP=$(REVIEW)/ir/VDD.heat PICTURE=ir_vdd
 
 picture:
 	mkdir -p $(REVIEW)
-	ODB=$(RESULTS)/3_place.odb BOXES=$(REVIEW)/place.boxes HEATMAP=$(HEATMAP) \
+	ODB=$(ODB) BOXES=$(REVIEW)/$(PICTURE).boxes HEATMAP=$(HEATMAP) \
 	  openroad -no_init -exit flow/picture.tcl > $(REVIEW)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture.py \
-	  -rd boxes=$(REVIEW)/place.boxes -rd png=$(REVIEW)/place.png -rd width=1000
+	  -rd boxes=$(REVIEW)/$(PICTURE).boxes -rd png=$(REVIEW)/$(PICTURE).png -rd width=800
+
+# ----------------------------------------------------------------------------
+# Landing checks and sign-off
+# ----------------------------------------------------------------------------
+ci:
+	bash scripts/ci_checks.sh
+
+check-cases: place
+	ODB=$(RESULTS)/3_place.odb bash scripts/check_cases.sh
+
+# The clock scripts read the sign-off parasitics as CORNER.spef.
+SIGNOFF_OUT = build/signoff/blida_tpe
+SPEF_DIR    = $(WORK_HOME)/signoff_spef
+SCAN_CHECKS = $(wildcard scripts/scan_*.tcl)
+
+# Rebuilds the chip from its sources, then runs every check and reports
+# all that failed, not only the first.
+signoff: $(PAD_CELLS)
+	$(ORFS) clean_all
+	$(ORFS) finish
+	$(if $(wildcard flow/seal_fill.py),$(MAKE) seal)
+	mkdir -p $(SPEF_DIR)
+	@failed=""; \
+	signoff run signoff/blida_tpe.toml || failed="$$failed signoff"; \
+	ln -sf $(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SPEF_DIR)/slow.spef; \
+	ln -sf $(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(SPEF_DIR)/fast.spef; \
+	tclsh scripts/ir_scaled.tcl $(SIGNOFF_OUT)/report.json || failed="$$failed ir_scaled"; \
+	ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/floorplan_check.tcl \
+	  || failed="$$failed floorplan"; \
+	tclsh scripts/reset_sim.tcl $(RESULTS)/1_2_yosys.v || failed="$$failed reset_sim"; \
+	ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(SPEF_DIR) openroad -no_init -exit \
+	  scripts/clock_tree_report.tcl || failed="$$failed clock_tree"; \
+	ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(SPEF_DIR) openroad -no_init -exit \
+	  scripts/capture_timing.tcl || failed="$$failed capture_timing"; \
+	for check in $(SCAN_CHECKS); do \
+	  ODB=$(RESULTS)/6_final.odb NETLIST=$(RESULTS)/6_final.v openroad -no_init -exit $$check \
+	    || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 # ----------------------------------------------------------------------------
 # Housekeeping

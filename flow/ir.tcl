@@ -109,7 +109,8 @@ foreach {net_name master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
 # Drop map
 # ----------------------------------------------------------------------------
 # Tiles of 40 um hold the worst drop of the pins in them, as a fraction of
-# the worst drop on the net, for picture.tcl.
+# the worst drop on the net, for picture.tcl. HEAT_MV sets a common full
+# scale instead, so that maps before and after a grid change compare.
 set tile 40.0
 foreach net_name {VDD VSS} {
   set reference [expr {$net_name eq "VDD" ? $supply_v : 0.0}]
@@ -128,11 +129,12 @@ foreach net_name {VDD VSS} {
   }
   close $csv
 
+  set full_scale [expr {[info exists ::env(HEAT_MV)] ? $::env(HEAT_MV) * 1e-3 : $worst}]
   set heat [open $out/$net_name.heat w]
   dict for {key drop} $tiles {
     lassign $key column row
     puts $heat [format "%.1f %.1f %.1f %.1f %.3f" [expr {$column * $tile}] [expr {$row * $tile}] \
-      [expr {($column + 1) * $tile}] [expr {($row + 1) * $tile}] [expr {$drop / $worst}]]
+      [expr {($column + 1) * $tile}] [expr {($row + 1) * $tile}] [expr {$drop / $full_scale}]]
   }
   close $heat
   utl::info FLW 943 [format "%s worst static drop %.2f mV (%.2f%% of %.1f V)" \

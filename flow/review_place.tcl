@@ -58,5 +58,33 @@ close $summary
 # A few rip-up rounds are enough to locate the hot spots; with 30 rounds the
 # first run had not finished after 30 minutes.
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_iterations 5 \
+global_route -allow_congestion -congestion_iterations 5 -verbose \
   -congestion_report_file $out/congestion.rpt
+
+# Overflow summed over 50 um tiles, as a fraction of the worst tile, for
+# picture.tcl
+set tile 50.0
+set overflow [dict create]
+set stream [open $out/congestion.rpt]
+set amount 0
+while {[gets $stream line] >= 0} {
+  if {[regexp {overflow:(\d+)} $line -> amount]} {
+    continue
+  }
+  if {[regexp {bbox = \(([\d.]+), ([\d.]+)\)} $line -> x y]} {
+    dict incr overflow [list [expr {int($x / $tile)}] [expr {int($y / $tile)}]] $amount
+  }
+}
+close $stream
+
+set worst 1
+dict for {key amount} $overflow {
+  set worst [expr {max($worst, $amount)}]
+}
+set heat [open $out/congestion.heat w]
+dict for {key amount} $overflow {
+  lassign $key column row
+  puts $heat [format "%.1f %.1f %.1f %.1f %.3f" [expr {$column * $tile}] [expr {$row * $tile}] \
+    [expr {($column + 1) * $tile}] [expr {($row + 1) * $tile}] [expr {double($amount) / $worst}]]
+}
+close $heat
