@@ -48,7 +48,7 @@ module tpe_pattern_engine
   logic        fresh_q;
   logic [1:0]  token_kind_q;
   logic        end_q;
-  logic [8:0]  pc_q;
+  logic [8:0]  pc_next_q;
   logic        cle_q;
   logic        ale_q;
   logic        dq_oe_q;
@@ -57,9 +57,13 @@ module tpe_pattern_engine
   // Gated datapath
   logic [57:0] hold_q;
   logic        first_q;
+  logic        decode_hold_q;
   logic [7:0]  repeat_q;
+  logic        hold_last_q;
   logic [15:0] loop0_q;
   logic [15:0] loop1_q;
+  logic        loop0_nonzero_q;
+  logic        loop1_nonzero_q;
   logic [15:0] column_q;
   logic [23:0] row_q;
   logic [7:0]  generator_q;
@@ -70,6 +74,8 @@ module tpe_pattern_engine
   logic        start_accept;
   logic        stop_request;
   logic [57:0] current;
+  logic        fetch_last;
+  logic [7:0]  repeat_base;
   logic [2:0]  flow;
   logic [8:0]  target;
   logic [7:0]  repeat_count;
@@ -88,6 +94,7 @@ module tpe_pattern_engine
   logic        finish;
   logic        stopping;
   logic [8:0]  pc_step;
+  logic [8:0]  read_next;
   logic [7:0]  data;
 
   // ------------------------------------------------------------------------
@@ -106,10 +113,13 @@ module tpe_pattern_engine
   // ------------------------------------------------------------------------
   // The fetch register already holds the next word during repeats, so
   // repeats decode from the hold copy. Bits 5:0 are reserved and not kept.
+  // The fields that steer the next fetch select on decode_hold_q, the
+  // complement of first_q, so that their path does not wait for the buffer
+  // tree of the wide mux.
   assign current = first_q ? fetch[63:6] : hold_q;
 
-  assign flow          = current[57:55];
-  assign target        = current[54:46];
+  assign flow          = decode_hold_q ? hold_q[57:55] : fetch[63:61];
+  assign target        = decode_hold_q ? hold_q[54:46] : fetch[60:52];
   assign repeat_count  = current[45:38];
   assign vector_cle    = current[37];
   assign vector_ale    = current[36];
@@ -125,13 +135,15 @@ module tpe_pattern_engine
   // ------------------------------------------------------------------------
   // Change of flow
   // ------------------------------------------------------------------------
-  assign last = first_q ? (repeat_count == 8'd0) : (repeat_q == 8'd0);
+  // The last issue of a repeat is known one cycle ahead from the count.
+  assign fetch_last = fetch[51:44] == 8'd0;
+  assign last       = decode_hold_q ? hold_last_q : fetch_last;
 
   always_comb begin
     case (flow)
       FLOW_JUMP:  taken = 1'b1;
-      FLOW_LOOP0: taken = loop0_q != 16'd0;
-      FLOW_LOOP1: taken = loop1_q != 16'd0;
+      FLOW_LOOP0: taken = loop0_nonzero_q;
+      FLOW_LOOP1: taken = loop1_nonzero_q;
       default:    taken = 1'b0;
     endcase
   end
@@ -143,9 +155,12 @@ module tpe_pattern_engine
   // Fetch
   // ------------------------------------------------------------------------
   // A start reads the first word at once and priming reads the second, so
-  // one word is always in flight behind the current instruction.
-  assign pc_step = pc_q + 9'd1;
-  assign read    = start_accept | prime | (issue & last);
+  // one word is always in flight behind the current instruction. The
+  // address after the last read is registered, which keeps the carry chain
+  // off the macro pins.
+  assign pc_step   = pc_next_q;
+  assign read      = start_accept | prime | (issue & last);
+  assign read_next = read_addr + 9'd1;
 
   always_comb begin
     if (idle) begin
@@ -187,7 +202,7 @@ module tpe_pattern_engine
       fresh_q      <= 1'b0;
       token_kind_q <= TOKEN_STOP;
       end_q        <= 1'b0;
-      pc_q         <= '0;
+      pc_next_q    <= '0;
     end
     else begin
       stop_q <= stop;
@@ -229,7 +244,7 @@ module tpe_pattern_engine
       end
 
       if (read) begin
-        pc_q <= read_addr;
+        pc_next_q <= read_next;
       end
     end
   end
@@ -255,44 +270,61 @@ module tpe_pattern_engine
   // ------------------------------------------------------------------------
   // Sequencer datapath
   // ------------------------------------------------------------------------
+  assign repeat_base = first_q ? repeat_count : repeat_q;
+
   always_ff @(posedge site_clk or negedge pat_rst_n) begin
     if (!pat_rst_n) begin
-      hold_q   <= '0;
-      first_q  <= 1'b0;
-      repeat_q <= '0;
-      loop0_q  <= '0;
-      loop1_q  <= '0;
+      hold_q          <= '0;
+      first_q         <= 1'b0;
+      decode_hold_q   <= 1'b1;
+      repeat_q        <= '0;
+      hold_last_q     <= 1'b1;
+      loop0_q         <= '0;
+      loop1_q         <= '0;
+      loop0_nonzero_q <= 1'b0;
+      loop1_nonzero_q <= 1'b0;
     end
     else begin
       hold_q <= current;
 
       if (prime) begin
-        first_q <= 1'b1;
+        first_q       <= 1'b1;
+        decode_hold_q <= 1'b0;
       end
       else if (issue) begin
-        first_q <= last;
+        first_q       <= last;
+        decode_hold_q <= !last;
       end
 
       if (issue) begin
-        repeat_q <= (first_q ? repeat_count : repeat_q) - 8'd1;
+        repeat_q    <= repeat_base - 8'd1;
+        hold_last_q <= repeat_base == 8'd1;
       end
 
+      // Each count carries a flag of being non-zero, so that a loop end
+      // decides without comparing 16 bits.
       if (prime) begin
-        loop0_q <= '0;
-        loop1_q <= '0;
+        loop0_q         <= '0;
+        loop1_q         <= '0;
+        loop0_nonzero_q <= 1'b0;
+        loop1_nonzero_q <= 1'b0;
       end
       else if (issue & last) begin
         if (flow == FLOW_SET0) begin
-          loop0_q <= operand;
+          loop0_q         <= operand;
+          loop0_nonzero_q <= operand != 16'd0;
         end
         else if (flow == FLOW_LOOP0 && taken) begin
-          loop0_q <= loop0_q - 16'd1;
+          loop0_q         <= loop0_q - 16'd1;
+          loop0_nonzero_q <= loop0_q != 16'd1;
         end
         if (flow == FLOW_SET1) begin
-          loop1_q <= operand;
+          loop1_q         <= operand;
+          loop1_nonzero_q <= operand != 16'd0;
         end
         else if (flow == FLOW_LOOP1 && taken) begin
-          loop1_q <= loop1_q - 16'd1;
+          loop1_q         <= loop1_q - 16'd1;
+          loop1_nonzero_q <= loop1_q != 16'd1;
         end
       end
     end
@@ -352,7 +384,8 @@ module tpe_pattern_engine
   // Delay line entry and page push
   // ------------------------------------------------------------------------
   // An abort during priming still sends the start token, on an idle stage,
-  // so that every run logs a START marker ahead of its STOP or HALT.
+  // so that every run logs a START marker ahead of its STOP or HALT. Priming
+  // issues nothing, so only a stop or halt can end it.
   assign entry_strobe   = issue & vector_strobe;
   assign entry_mark     = issue & vector_mark;
   assign entry_expected = data;
@@ -362,7 +395,7 @@ module tpe_pattern_engine
     if (issue) begin
       entry_token = fresh_q ? TOKEN_START : TOKEN_NONE;
     end
-    else if (prime & stopping) begin
+    else if (prime & stop_request) begin
       entry_token = TOKEN_START;
     end
     else if (phase_q == PHASE_TOKEN) begin

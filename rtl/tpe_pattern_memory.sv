@@ -24,11 +24,13 @@ module tpe_pattern_memory (
   // ------------------------------------------------------------------------
   // Port sharing
   // ------------------------------------------------------------------------
-  // The host is refused while the site runs, so the two never meet here.
+  // The host is refused while the site runs and in the cycle of a start, so
+  // the two never meet here. The address selects on the host side, which
+  // settles long before the engine's read enable.
   assign enable = engine_read | host_access;
   assign write  = host_access & host_write;
   assign read   = engine_read | (host_access & !host_write);
-  assign addr   = engine_read ? engine_addr : host_addr;
+  assign addr   = host_access ? host_addr : engine_addr;
 
   tpe_sram_512x64 u_sram (
     .clk    (pat_clk),
