@@ -19,8 +19,9 @@ Severity is serious where the chip would lose data, give wrong results or fail
 sign-off, and minor where a figure or a placement of the plan was wrong but
 would have been caught by the flow.
 
-A test or run marked planned does not exist yet. It becomes the named bench
-run or flow run, and the finding stays open until that run passes.
+A test or run marked planned does not exist yet, and a finding stays open
+until its run passes. The bench results are those of the sign-off bench check
+on the current RTL.
 
 The findings are listed in the following table.
 
@@ -42,7 +43,7 @@ The findings are listed in the following table.
      - The pattern memory wrapper and the site registers are clocked ahead of
        the site's clock gate. The gate covers only the engine counters, the
        data generator, the delay line and the compare datapath.
-     - Bench run ``load`` (planned): load and configure a site straight after
+     - Bench run ``load``, passing: load and configure a site straight after
        reset, start it and check its vectors.
    * - 2
      - The return FIFO read pointer stopped with the gated site clock while
@@ -54,7 +55,7 @@ The findings are listed in the following table.
      - The return capture, the return FIFO and both its pointers run on
        ungated clocks, also while the site is stopped. The host calibrates the
        round trip after every reset that touches a return FIFO.
-     - Bench run ``alignment`` (planned): repeated stops and starts at
+     - Bench run ``alignment``, passing: repeated stops and starts at
        different ``ret_clk`` phases with a good device, no FAIL record
        allowed.
    * - 3
@@ -69,9 +70,9 @@ The findings are listed in the following table.
        complete in the bank's first free cycle or at the stop or halt. One
        read is outstanding at a time, and a second one is dropped and
        flagged.
-     - Bench run ``host`` (planned): back-to-back shortest packets, a capture
-       read during full-rate writing followed at once by register writes, and
-       a second read while one is outstanding.
+     - Bench runs ``host`` and ``allocator``, passing: back-to-back shortest
+       packets, a capture read during full-rate writing followed at once by
+       register writes, and a second read while one is outstanding.
    * - 4
      - A soft reset of the pattern domain cleared the drain FIFO write
        pointer but not the read pointer in the host domain, so the host side
@@ -83,7 +84,7 @@ The findings are listed in the following table.
      - A crossing is reset as a unit. A soft reset of one domain also resets
        the far half of every FIFO and handshake that it shares, through a
        synchronizer in the far domain.
-     - Bench run ``resets`` (planned): each reset alone in mid-traffic, at
+     - Bench run ``resets``, passing: each reset alone in mid-traffic, at
        its minimum length, in each cycle of a crossing transfer, with an
        access in the first cycle after the release.
    * - 5
@@ -106,7 +107,7 @@ The findings are listed in the following table.
        popped as the mark leaves the delay line. The specification gives the
        shortest page at the longest round trip, and a faster pattern sets
        ``PAGE_OVERRUN``.
-     - Bench run ``records`` (planned): failing last strobes before a page
+     - Bench run ``pages``, passing: failing last strobes before a page
        change at a round trip of 32, and a pattern that marks pages too fast.
    * - 7
      - The forwarded clock pad and the data pads do not cancel. At 10 pF the
@@ -118,8 +119,9 @@ The findings are listed in the following table.
      - The budget states the residues, 0.6 ns on data and 2.2 ns (slow) or
        1.0 ns (fast) on each DQ enable. Hold delay on those paths closes
        them, paid from the setup margin of about 2 ns.
-     - Sign-off timing of every drive and host output at both corners in
-       ``func``, read per port (planned).
+     - Per-port output hold after the clock tree at both corners, met with
+       placement parasitics (clock tree run record). Sign-off timing on the
+       routed design is still to run.
    * - 8
      - Eight rotated macros block Metal1 to Metal4, so the west records, the
        drain pushes and the register bus cross the SRAM field through the
@@ -138,7 +140,7 @@ The findings are listed in the following table.
      - The plan keeps its rule because the keep-out can hold no cell. The
        flow sets the core area explicitly, and the floorplan check measures
        utilization by the same rule.
-     - Floorplan check script in CI (planned).
+     - Floorplan check script in CI: 53.45% on the first placed run.
    * - 10
      - The cell estimate was misadded by about 1,300 cells, and a 64-bit
        queue entry was counted at 130 cells, although the kit has no enable
@@ -146,8 +148,9 @@ The findings are listed in the following table.
      - Minor
      - The estimate is recounted to about 32,000 cells at ``MERGE_DEPTH`` 6,
        with about 800 cells for each step of the depth.
-     - Cell count of the first synthesis, which sets ``MERGE_DEPTH``
-       (planned).
+     - The first synthesis counted 44,647 cells at depth 6 and 42,138 at
+       depth 4, about 1,250 cells a step, so ``MERGE_DEPTH`` is 4, the
+       accepted value nearest the plan (merge depth run record).
    * - 11
      - A drain FIFO placed in the strip below the keep-out, rotated and
        685 um tall, reached about 200 um into the keep-out and was 385 um wide
@@ -155,7 +158,8 @@ The findings are listed in the following table.
      - Minor
      - The FIFO column stands west of the keep-out, and the host link and
        bridge take the 300 um strip below it.
-     - Floorplan check script in CI (planned).
+     - Floorplan check script in CI: the first placed run showed a 39.86 um
+       channel beside the drain FIFOs, which is being widened.
    * - 12
      - After a capacity halt the host starts a site again without clearing
        the log. W is already above T2, the reserve has been spent, and the
@@ -164,7 +168,7 @@ The findings are listed in the following table.
      - The halt is a level, held while W is above T2 or a drain FIFO is
        above ``DRAIN_T``. Every start is refused while it is set, flags
        ``START_REFUSED`` and writes no START marker.
-     - Bench run ``capacity`` (planned).
+     - Bench run ``capacity``, passing.
    * - 13
      - ``ret_clk`` drifts in phase against ``pat_clk`` during a long run. A
        read side that follows the empty flag slips by one sample, and the
@@ -174,7 +178,7 @@ The findings are listed in the following table.
        cycle whatever the empty flag says, so the distance between pointers
        absorbs two cycles of drift either way. A distance outside that range
        sets ``RET_SLIP``.
-     - Bench run ``alignment`` (planned).
+     - Bench run ``alignment``, passing, with ``ret_clk`` drifting both ways.
    * - 14
      - A site is stopped while ``drv_clk`` keeps running. The drive
        registers sit in the gated branch and keep the last vector, so the
@@ -182,7 +186,8 @@ The findings are listed in the following table.
      - Serious
      - The drive registers load the idle cycle (CLE 0, ALE 0, DQ released,
        data 0) from the first cycle after a stop, halt or reset.
-     - Bench run ``idle`` (planned).
+     - Every bench run checks the drive pins in every cycle, stopped and
+       halted sites included; all pass.
    * - 15
      - A halt or stop arrives in the middle of a page. The page never closes,
        so in page-level mode its fail count and its drain entry are lost.
@@ -190,7 +195,7 @@ The findings are listed in the following table.
      - A page mark belongs to the page's first vector. The stop or halt token
        closes the open run or page before its marker is written, and these
        records are counted in the capacity reserve.
-     - Bench run ``capacity`` (planned).
+     - Bench runs ``records`` and ``capacity``, passing.
    * - 16
      - In scan capture the ``ret_clk`` and ``host_clk`` branches are muxed to
        ``pat_clk`` but their trees were built for their own clocks, so
@@ -198,11 +203,13 @@ The findings are listed in the following table.
      - Serious
      - A timing run of the project in capture mode, with every branch on
        ``pat_clk``, and hold repair on the crossings it reports.
-     - Capture-mode timing run of the flow (planned).
+     - Capture-mode timing script on the clock tree database: open, 106
+       paths into the host branch miss hold by up to 1.64 ns (slow).
    * - 17
      - Metal fill is inserted on every layer, including Metal1 to Metal5 over
        the analog keep-out, which must stay empty through Metal5.
      - Serious
      - No-fill layers cover the keep-out on Metal1 to Metal5, and a check of
        the final GDS confirms that the square is empty through Metal5.
-     - Keep-out check of the final GDS (planned).
+     - Keep-out check of the GDS, written and shown failing on a bad input;
+       its run on the final GDS is still to come.
