@@ -274,10 +274,10 @@ sets ``LIMIT_REFUSED`` in ``STATUS``.
      - Page-level mode for the site from the first page that closes while its
        record count is above T1
    * - ``T2``
-     - ``T2_MAX`` = 3932
+     - ``T2_MAX`` = 3928
      - Halt while W is above ``T2``
    * - ``DRAIN_T``
-     - ``DRAIN_T_MAX`` = 1007
+     - ``DRAIN_T_MAX`` = 1003
      - Halt while the write-side fill of either drain FIFO is above
        ``DRAIN_T``
 

@@ -55,7 +55,7 @@ package tpe_pkg;
 
   // ------------------------------------------------------ capacity limits ---
   // Largest legal thresholds, from the reserve derivation in the specification
-  localparam logic [11:0] T2_MAX      = 12'd3932;
+  localparam logic [11:0] T2_MAX      = 12'd3928;
   localparam logic [10:0] DRAIN_T_MAX = 11'd1003;
 
 endpackage

@@ -92,6 +92,11 @@ module tpe_site #(
   logic        page_mode;
   logic        marker_done;
   logic        drain_dropped;
+  logic        engine_busy;
+  logic        record0_valid;
+  logic        record1_valid;
+  logic [63:0] record0;
+  logic [63:0] record1;
 
   // ------------------------------------------------------------------------
   // Site clock gate
@@ -175,7 +180,7 @@ module tpe_site #(
     .page_row       (page_row),
     .marker_done    (marker_done),
     .running        (running),
-    .busy           (busy),
+    .busy           (engine_busy),
     .start_ignored  (start_ignored),
     .end_reached    (end_reached),
     .clock_enable   (clock_enable)
@@ -278,10 +283,10 @@ module tpe_site #(
     .records       (records),
     .threshold     (threshold),
     .log_clear     (log_clear),
-    .rec0_valid    (rec0_valid),
-    .rec1_valid    (rec1_valid),
-    .rec0          (rec0),
-    .rec1          (rec1),
+    .rec0_valid    (record0_valid),
+    .rec1_valid    (record1_valid),
+    .rec0          (record0),
+    .rec1          (record1),
     .drain_valid   (drain_valid),
     .drain_entry   (drain_entry),
     .drain_ready   (drain_ready),
@@ -289,5 +294,28 @@ module tpe_site #(
     .page_mode     (page_mode),
     .marker_done   (marker_done)
   );
+
+  // ------------------------------------------------------------------------
+  // Record output register (C3)
+  // ------------------------------------------------------------------------
+  // The queues sit in the spine, up to a millimetre away, so the records leave
+  // the site from registers. The site stays busy while a record waits here,
+  // so that a log clear cannot pass the last marker.
+  always_ff @(posedge pat_clk or negedge pat_rst_n) begin
+    if (!pat_rst_n) begin
+      rec0_valid <= 1'b0;
+      rec1_valid <= 1'b0;
+      rec0       <= '0;
+      rec1       <= '0;
+    end
+    else begin
+      rec0_valid <= record0_valid;
+      rec1_valid <= record1_valid;
+      rec0       <= record0;
+      rec1       <= record1;
+    end
+  end
+
+  assign busy = engine_busy | rec0_valid;
 
 endmodule
