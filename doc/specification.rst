@@ -28,7 +28,7 @@ Sites                         4
 Pattern memory                512 x 64 per site (RM_IHPSG13_1P_512x64_c2_bm_bist)
 Capture log                   4 banks of 1024 x 64 (RM_IHPSG13_1P_1024x64_c2_bm_bist)
 Drain FIFOs                   2 of 1024 x 32 (RM_IHPSG13_2P_1024x32_c2_bm_bist)
-Merge queue depth             ``MERGE_DEPTH``, default 6, legal 4 to 10
+Merge queue depth             ``MERGE_DEPTH``, 4, chosen at trial synthesis from 4 to 10
 Round trip                    1 to 32 pattern clock cycles, programmable
 Page-address queue            4 entries per site
 Return FIFO                   8 entries per site
@@ -198,6 +198,13 @@ about two more entries, the real fill settles near 4 of 8, and a drift of up
 to two cycles either way keeps every read on a written entry. Once reading has
 started, the read side sets ``RET_SLIP`` in ``SITE_STATUS`` when the
 synchronized distance between the pointers is 0 or negative, or 5 or more.
+The flag is an early warning: it can set after a drift of one cycle, while
+every read is still correct, and the host then recalibrates.
+
+The round trip R counts the device's delay and the FIFO's own latency, which
+is about 8 ``pat_clk`` cycles. With a device at the pins, the shortest round
+trip that calibration finds is therefore about 9, and R = 1 to 8 serve only
+for tests without a device.
 
 3.2 Delay line and round trip
 -----------------------------
@@ -258,9 +265,11 @@ the token) while the other site of the FIFO has priority. An entry that finds
 the buffer full is dropped and sets ``DRAIN_DROPPED`` in ``SITE_STATUS``; with
 pages of at least 8 vectors this cannot happen.
 
-When the stop or halt token leaves the delay line, the compare unit closes the
-open run (normal mode) or the open page (PAGE record in page-level mode, and
-its drain entry), and then writes the STOP or HALT marker. The START marker is
+When the stop or halt token leaves the delay line, the compare unit writes
+the open run as a RUN record in normal mode, closes the open page in both
+modes (a PAGE record in page-level mode, and a drain entry if the page has a
+failing strobe), and then writes the STOP or HALT marker. The first mark of a
+run closes no page, so it never switches the mode. The START marker is
 written when the start token leaves the delay line, before any record of that
 run.
 
@@ -268,9 +277,12 @@ run.
 --------------------
 
 The FIFO read data and the delay line tap are registered in stage C1. Stage
-C2 registers the compare result. Stage C3 registers up to two records into the
-merge queue. A strobe whose tap leaves the delay line at edge e therefore has
-its records in the merge queue at edge e+2.
+C2 registers the compare result. Stage C3 is the site's record output
+register, which holds up to two records, and the merge queue stores them at
+the next edge. A strobe whose tap leaves the delay line at edge e therefore has
+its records in C3 at edge e+2 and in the merge queue at edge e+3, and its drain
+entry in the push buffer at edge e+2. A site counts as busy while C3 holds a
+record.
 
 4. Merge queues, crossbar and capture log
 =========================================
@@ -293,7 +305,8 @@ the requesting queues by a rotating priority, starting at queue ``rotate``,
 and gives them the slots W, W+1 and onward, one slot per requesting queue.
 Every requesting queue is served in the same cycle, while W plus the number of
 requests is at most 4096. ``rotate`` moves on by one in every cycle in which at
-least one record is written. The granted records are muxed into registers in
+least one record is written, and is zero after a reset and after a log clear.
+The granted records are muxed into registers in
 front of each bank, which write their macro at the next edge. W and the
 granting queue's record count increase in the cycle of the grant.
 
@@ -344,7 +357,9 @@ entry in the same cycle, the lower-numbered site is written first and the
 other in the next cycle. Port A of the two-port macro writes on ``pat_clk``;
 port B reads on ``host_clk``. The pointers are 11-bit Gray codes crossed by
 two-stage synchronizers. The write side's fill (write pointer minus the
-synchronized read pointer) feeds the capacity controller.
+synchronized read pointer) feeds the capacity controller and ``DRAIN_FILL``.
+The host side holds the next entry in a head register ahead of its frame, and
+that entry no longer counts in the fill.
 
 7. Host link
 ============
@@ -395,7 +410,11 @@ Frames are sent whole, back to back at one byte per cycle. At a frame
 boundary a waiting READ_DATA goes first, then the drain FIFOs in turn.
 A READ that arrives while one is outstanding is dropped and sets
 ``READ_DROPPED`` in ``HOST_STATUS``. A read is outstanding from its last
-inbound byte to the last byte of its READ_DATA frame.
+inbound byte to the last byte of its READ_DATA frame: a READ whose last byte
+arrives in the host cycle after that frame's last byte is still dropped, and
+one whose last byte arrives two or more cycles after it is taken. A read whose
+answer is lost to a reset of the pattern domain stops being outstanding and
+sends no frame.
 
 7.4 Request crossing
 --------------------
@@ -463,11 +482,14 @@ following table, for a vector issued at edge i with a round trip R.
      - i + R
    * - Stage in C2
      - i + R + 1
-   * - Its records enter the merge queue, and its drain entry enters the
-       site's push buffer
+   * - Its records enter C3, and its drain entry enters the site's push
+       buffer
      - i + R + 2
-   * - Earliest grant of a record, and earliest FIFO write of the drain entry
+   * - Its records enter the merge queue, and earliest FIFO write of the
+       drain entry
      - i + R + 3
+   * - Earliest grant of a record
+     - i + R + 4
 
 If W first exceeds ``T2`` at edge e, the capacity controller registers the
 halt at edge e+1 and each engine at edge e+2. The last vector issues at edge
@@ -527,16 +549,16 @@ to not empty, so that it holds records after every edge from t0 to e-1. The
 queue is granted one record at every edge from t0+1 to e-1, so the records
 still to be granted at edge e and later are the records pushed from edge t0
 on, less e-1-t0 grants. The pushes from t0 on come from the stages of
-vectors issued from t0-R-2 to e+3 and from the token stage, which is
-e-t0+R+6 vector stages and the token. By section 9.2 they hold at most
-e-t0+R+8 records. Less the e-1-t0 grants, at most R+9
-records per site are granted at edge e or later, which is 41 at the largest
+vectors issued from t0-R-3 to e+3 and from the token stage, which is
+e-t0+R+7 vector stages and the token. By section 9.2 they hold at most
+e-t0+R+9 records. Less the e-1-t0 grants, at most R+10
+records per site are granted at edge e or later, which is 42 at the largest
 round trip of 32.
 
 The bound is reached. A site whose open run is closed by a failing strobe
 pushes RUN and FAIL into an empty queue at edge e-1, fails every strobe of
-the 38 vectors whose records arrive from edge e on, and ends with its HALT
-marker. That is 2 + 38 + 1 = 41 records. All four sites can do this in the
+the 39 vectors whose records arrive from edge e on, and ends with its HALT
+marker. That is 2 + 39 + 1 = 42 records. All four sites can do this in the
 same cycles, and their four grants at edge e are the ones that take W from
 ``T2`` to ``T2`` + 4.
 
@@ -545,15 +567,15 @@ The reserve and the largest legal ``T2`` follow in the following table.
 ==========================================  ==========================
 Quantity                                    Value
 ==========================================  ==========================
-Records after W passes T2, per site         R + 9, at most 41
-Records after W passes T2, four sites       164
+Records after W passes T2, per site         R + 10, at most 42
+Records after W passes T2, four sites       168
 Capture log                                 4096 records
-``T2_MAX``                                  4096 - 164 = 3932
+``T2_MAX``                                  4096 - 168 = 3928
 ==========================================  ==========================
 
-W before edge e is at most ``T2``, so W never exceeds ``T2`` + 164, which is
-4096 at ``T2_MAX``. ``LOG_FULL`` cannot set while ``T2`` is at most 3932.
-A write of 3933 or more is refused.
+W before edge e is at most ``T2``, so W never exceeds ``T2`` + 168, which is
+4096 at ``T2_MAX``. ``LOG_FULL`` cannot set while ``T2`` is at most 3928.
+A write of 3929 or more is refused.
 
 9.4 Drain reserve and DRAIN_T_MAX
 ---------------------------------
@@ -726,16 +748,16 @@ out of reset. The host halves therefore follow the pattern domain, and the
 write halves of the return FIFOs follow their read halves. A reset of any
 length therefore clears a domain and its crossings completely and releases
 them in order. The data registers
-without a reset (the read data of the banks and the head of each drain FIFO)
-are qualified by flip-flops that have one. The write and read enables
-registered in front of each capture bank have no reset either. The crossbar
-holds them low in reset, so they clear at the first ``pat_clk`` edge in
-reset.
+without a reset (the write data in front of each capture bank, the read data
+of the banks and the head of each drain FIFO) are qualified by flip-flops
+that have one. The write and read enables and the address registered in
+front of each capture bank are reset with the pattern domain, so no bank is
+written or read in reset or during scan shift.
 
 The minimum length of section 10.1, 8 cycles of the slowest clock that the
-reset clears, is 80 ns with every clock at 100 MHz. It covers the one
-``pat_clk`` edge above with a margin for the clocks' phases. The same
-minimum applies to ``rst_n`` in ``test_mode``.
+reset clears, is 80 ns with every clock at 100 MHz. Every flip-flop that a
+reset must clear is reset asynchronously, so the minimum needs no clock edge
+and is a margin. The same minimum applies to ``rst_n`` in ``test_mode``.
 
 13.2 Release
 ------------
