@@ -18,24 +18,26 @@ module tpe_merge_queue #(
   output logic        overflow
 );
 
-  localparam int CW = $clog2(DEPTH + 1);
-
   logic [DEPTH-1:0][63:0] entry_q;
   logic [DEPTH-1:0]       write_q;
   logic [DEPTH-1:0]       read_q;
-  logic [CW-1:0]          count_q;
-  logic                   request_q;
+  logic [DEPTH:1]         fill_q;
+  logic                   odd_q;
   logic                   overflow_q;
 
-  logic [CW-1:0]          kept;
+  logic                   room0;
+  logic                   room1;
   logic                   push0;
   logic                   push1;
-  logic [CW-1:0]          count_next;
+  logic                   plus2;
+  logic                   plus1;
+  logic                   minus1;
+  logic [DEPTH+1:0]       fill;
+  logic [DEPTH:1]         fill_next;
   logic [DEPTH-1:0]       second;
   logic [DEPTH-1:0]       third;
   logic [DEPTH-1:0]       write_next;
-  logic [DEPTH-1:0]       read_next;
-  logic                   write_odd;
+  logic                   odd_next;
   logic [63:0]            lane_even;
   logic [63:0]            lane_odd;
   logic [63:0]            first_entry_data;
@@ -44,10 +46,32 @@ module tpe_merge_queue #(
   // ------------------------------------------------------------------------
   // Occupancy
   // ------------------------------------------------------------------------
-  assign kept       = count_q - CW'(grant);
-  assign push0      = rec0_valid & (kept < CW'(DEPTH));
-  assign push1      = rec1_valid & (kept < CW'(DEPTH - 1));
-  assign count_next = kept + CW'(push0) + CW'(push1);
+  // fill_q is a thermometer, bit k set while k or more entries are held. A
+  // grant frees its entry for a push in the same cycle, so grant enters each
+  // decision at the last gate only.
+  assign fill = {1'b0, fill_q, 1'b1};
+  assign room0 = ~fill_q[DEPTH] | grant;
+  assign room1 = ~fill_q[DEPTH-1] | (grant & ~fill_q[DEPTH]);
+  assign push0 = rec0_valid & room0;
+  assign push1 = rec1_valid & room1;
+
+  assign plus2  = push1 & ~grant;
+  assign plus1  = (push0 & ~push1 & ~grant) | (push1 & grant);
+  assign minus1 = grant & ~push0;
+
+  always_comb begin
+    for (int k = 1; k <= DEPTH; k++) begin
+      if (plus2) begin
+        fill_next[k] = (k == 1) ? 1'b1 : fill[k-2];
+      end else if (plus1) begin
+        fill_next[k] = fill[k-1];
+      end else if (minus1) begin
+        fill_next[k] = fill[k+1];
+      end else begin
+        fill_next[k] = fill[k];
+      end
+    end
+  end
 
   // ------------------------------------------------------------------------
   // One-hot pointers
@@ -55,7 +79,13 @@ module tpe_merge_queue #(
   assign second     = {write_q[DEPTH-2:0], write_q[DEPTH-1]};
   assign third      = {second[DEPTH-2:0], second[DEPTH-1]};
   assign write_next = push1 ? third : push0 ? second : write_q;
-  assign read_next  = grant ? {read_q[DEPTH-2:0], read_q[DEPTH-1]} : read_q;
+
+  always_comb begin
+    odd_next = 1'b0;
+    for (int i = 1; i < DEPTH; i += 2) begin
+      odd_next = odd_next | write_next[i];
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Entry inputs
@@ -63,15 +93,8 @@ module tpe_merge_queue #(
   // rec0 and rec1 land in neighbouring entries of opposite parity, so two
   // shared lanes serve every entry. With an odd depth entry 0 follows an
   // even entry, so it gets its own choice.
-  always_comb begin
-    write_odd = 1'b0;
-    for (int i = 1; i < DEPTH; i += 2) begin
-      write_odd = write_odd | write_q[i];
-    end
-  end
-
-  assign lane_even        = write_odd ? rec1 : rec0;
-  assign lane_odd         = write_odd ? rec0 : rec1;
+  assign lane_even        = odd_q ? rec1 : rec0;
+  assign lane_odd         = odd_q ? rec0 : rec1;
   assign first_entry_data = (DEPTH % 2 == 1) ? (write_q[DEPTH-1] ? rec1 : rec0) : lane_even;
 
   always_comb begin
@@ -108,15 +131,17 @@ module tpe_merge_queue #(
     if (!pat_rst_n) begin
       write_q    <= DEPTH'(1);
       read_q     <= DEPTH'(1);
-      count_q    <= '0;
-      request_q  <= 1'b0;
+      fill_q     <= '0;
+      odd_q      <= 1'b0;
       overflow_q <= 1'b0;
     end else begin
       write_q    <= write_next;
-      read_q     <= read_next;
-      count_q    <= count_next;
-      request_q  <= count_next != '0;
-      overflow_q <= (rec0_valid & !push0) | (rec1_valid & !push1);
+      fill_q     <= fill_next;
+      odd_q      <= odd_next;
+      overflow_q <= (rec0_valid & ~push0) | (rec1_valid & ~push1);
+      if (grant) begin
+        read_q <= {read_q[DEPTH-2:0], read_q[DEPTH-1]};
+      end
     end
   end
 
@@ -130,8 +155,8 @@ module tpe_merge_queue #(
     end
   end
 
-  assign request  = request_q;
-  assign empty    = !request_q;
+  assign request  = fill_q[1];
+  assign empty    = !fill_q[1];
   assign overflow = overflow_q;
 
 endmodule
