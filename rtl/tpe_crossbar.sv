@@ -35,64 +35,74 @@ module tpe_crossbar (
   logic [READ_LATENCY-1:0]      return_valid_q;
   logic [READ_LATENCY-1:0][1:0] return_bank_q;
 
+  // Allocation state, derived from W a cycle ahead
+  logic [3:0]                   room_q;
+  logic [3:0]                   open_q;
+  logic [3:0][1:0]              offset_q;
+  logic [3:0]                   behind_q;
+
   logic [3:0][1:0]              rank;
-  logic [3:0][1:0]              target;
-  logic [3:0]                   bank_open;
-  logic [3:0][1:0]              source;
-  logic [3:0][3:0]              claim;
+  logic [3:0][3:0]              select;
+  logic [3:0]                   requesters;
+  logic [3:0]                   slots;
+  logic [2:0]                   granted;
+  logic [2:0]                   slot_sum;
+  logic                         carry;
+  logic [10:0]                  upper_next;
+  logic [12:0]                  count_next;
+  logic                         last_row;
+  logic                         second_last_row;
+  logic                         full_next;
+  logic                         top_next;
+  logic [1:0]                   slot_next;
+  logic [3:0][12:0]             records_next;
   logic [9:0]                   row;
   logic [9:0]                   next_row;
-  logic [2:0]                   granted;
   logic                         issue;
 
   // ------------------------------------------------------------------------
   // Allocation
   // ------------------------------------------------------------------------
   // Requesters take slots W, W+1 and onward in rotating order from queue
-  // rotate_q. Slot W+k lands in bank (W+k) mod 4, so each queue's bank
-  // follows from its rank among the requesters.
+  // rotate_q, and slot W+k lands in bank (W+k) mod 4. Bank b therefore takes
+  // the requester whose rank equals offset_q[b], and a requester of rank k is
+  // granted while room_q[k] says that slot W+k is below 4096.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       rank[q] = '0;
       for (int p = 0; p < 4; p++) begin
-        if (request[p] && 2'(p - rotate_q) < 2'(q - rotate_q)) begin
+        if (p != q && request[p] && 2'(p - rotate_q) < 2'(q - rotate_q)) begin
           rank[q] = rank[q] + 1'b1;
         end
       end
-      target[q] = count_q[1:0] + rank[q];
     end
   end
 
-  // A bank is open while its slot this cycle is below 4096
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_open[b] = !count_q[12] && !(&count_q[11:2] && 2'(b) < count_q[1:0]);
-    end
-  end
-
-  // A bank with no claim takes its source as if every queue requested
-  for (genvar b = 0; b < 4; b++) begin : g_claim
-    for (genvar q = 0; q < 4; q++) begin : g_queue
-      assign claim[b][q] = request[q] && target[q] == 2'(b);
-    end
-
-    always_comb begin
-      source[b] = 2'(b) - count_q[1:0] + rotate_q;
       for (int q = 0; q < 4; q++) begin
-        if (claim[b][q]) begin
-          source[b] = 2'(q);
-        end
+        select[b][q] = request[q] && rank[q] == offset_q[b];
       end
     end
   end
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      grant[q] = request[q] && bank_open[target[q]];
+      grant[q] = request[q] && room_q[rank[q]];
     end
   end
 
-  assign granted = 3'(grant[0]) + 3'(grant[1]) + 3'(grant[2]) + 3'(grant[3]);
+  // Ranks run from 0 upward without a gap, so the bank writes and the
+  // number of grants follow from the number of requests alone
+  assign requesters[0] = |request;
+  assign requesters[1] = (request[0] & request[1]) | (request[0] & request[2]) | (request[0] & request[3])
+                       | (request[1] & request[2]) | (request[1] & request[3]) | (request[2] & request[3]);
+  assign requesters[2] = (request[0] & request[1] & request[2]) | (request[0] & request[1] & request[3])
+                       | (request[0] & request[2] & request[3]) | (request[1] & request[2] & request[3]);
+  assign requesters[3] = &request;
+
+  assign slots   = requesters & room_q;
+  assign granted = {slots[3], slots[1] & ~slots[3], (slots[0] & ~slots[1]) | (slots[2] & ~slots[3])};
 
   // ------------------------------------------------------------------------
   // Bank inputs
@@ -100,20 +110,45 @@ module tpe_crossbar (
   // Banks below W mod 4 take their slot in the next row
   assign row      = count_q[11:2];
   assign next_row = count_q[11:2] + 1'b1;
-  assign issue    = pending_q && !bank_write[index_q[1:0]];
+  assign issue    = |bank_read;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_write[b] = |claim[b] && bank_open[b];
-      bank_read[b]  = issue && index_q[1:0] == 2'(b);
-      bank_wdata[b] = head[source[b]];
+      bank_write[b] = open_q[b] && requesters[offset_q[b]];
+      bank_read[b]  = pending_q && index_q[1:0] == 2'(b) && !bank_write[b];
+      bank_wdata[b] = '0;
+      for (int q = 0; q < 4; q++) begin
+        bank_wdata[b] = bank_wdata[b] | (head[q] & {64{select[b][q]}});
+      end
       if (bank_read[b]) begin
         bank_addr[b] = index_q[11:2];
-      end else if (2'(b) < count_q[1:0]) begin
+      end else if (behind_q[b]) begin
         bank_addr[b] = next_row;
       end else begin
         bank_addr[b] = row;
       end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Next allocation state
+  // ------------------------------------------------------------------------
+  // W grows by at most 4, so its row moves on by at most one. The row's
+  // increment is formed from the register alone and chosen by the carry, and
+  // the end of the log is found from the old row and that carry.
+  assign slot_sum        = 3'(count_q[1:0]) + granted;
+  assign carry           = slot_sum[2];
+  assign upper_next      = carry ? count_q[12:2] + 1'b1 : count_q[12:2];
+  assign count_next      = {upper_next, slot_sum[1:0]};
+  assign last_row        = &count_q[11:2];
+  assign second_last_row = &count_q[11:3] && !count_q[2];
+  assign full_next       = count_q[12] || (carry && last_row);
+  assign top_next        = !full_next && (carry ? second_last_row : last_row);
+  assign slot_next       = slot_sum[1:0];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      records_next[q] = grant[q] ? records_q[q] + 1'b1 : records_q[q];
     end
   end
 
@@ -126,16 +161,30 @@ module tpe_crossbar (
       rotate_q   <= '0;
       records_q  <= '0;
       log_full_q <= 1'b0;
+      room_q     <= '1;
+      open_q     <= '1;
+      offset_q   <= {2'd3, 2'd2, 2'd1, 2'd0};
+      behind_q   <= '0;
     end else begin
       if (log_clear) begin
         count_q   <= '0;
         rotate_q  <= '0;
         records_q <= '0;
+        room_q    <= '1;
+        open_q    <= '1;
+        offset_q  <= {2'd3, 2'd2, 2'd1, 2'd0};
+        behind_q  <= '0;
       end else begin
-        count_q  <= count_q + 13'(granted);
-        rotate_q <= rotate_q + 2'(|grant);
-        for (int q = 0; q < 4; q++) begin
-          records_q[q] <= records_q[q] + 13'(grant[q]);
+        count_q   <= count_next;
+        rotate_q  <= rotate_q + 2'(slots[0]);
+        records_q <= records_next;
+        for (int k = 0; k < 4; k++) begin
+          room_q[k] <= !full_next && !(top_next && 3'(slot_next) + 3'(k) > 3'd3);
+        end
+        for (int b = 0; b < 4; b++) begin
+          open_q[b]   <= !full_next && !(top_next && 2'(b) < slot_next);
+          offset_q[b] <= 2'(b) - slot_next;
+          behind_q[b] <= 2'(b) < slot_next;
         end
       end
       log_full_q <= |(request & ~grant);
