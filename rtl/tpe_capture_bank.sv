@@ -4,6 +4,7 @@
 
 module tpe_capture_bank (
   input  logic        pat_clk,
+  input  logic        pat_rst_n,
   input  logic        write,
   input  logic        read,
   input  logic [9:0]  addr,
@@ -20,12 +21,20 @@ module tpe_capture_bank (
   // ------------------------------------------------------------------------
   // Input register
   // ------------------------------------------------------------------------
-  // The wrapper has no reset. Its enables follow the crossbar, which holds
-  // them low in reset, so they are clear from the first edge of a reset.
+  // The write data is taken only with write_q, so it has no reset
+  always_ff @(posedge pat_clk or negedge pat_rst_n) begin
+    if (!pat_rst_n) begin
+      write_q <= 1'b0;
+      read_q  <= 1'b0;
+      addr_q  <= '0;
+    end else begin
+      write_q <= write;
+      read_q  <= read;
+      addr_q  <= addr;
+    end
+  end
+
   always_ff @(posedge pat_clk) begin
-    write_q <= write;
-    read_q  <= read;
-    addr_q  <= addr;
     wdata_q <= wdata;
   end
 

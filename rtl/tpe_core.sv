@@ -225,12 +225,13 @@ module tpe_core #(
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     tpe_capture_bank u_capture_bank (
-      .pat_clk (pat_clk),
-      .write   (bank_write[b]),
-      .read    (bank_read[b]),
-      .addr    (bank_addr[b]),
-      .wdata   (bank_wdata[b]),
-      .rdata   (bank_rdata[b])
+      .pat_clk   (pat_clk),
+      .pat_rst_n (pat_rst_n),
+      .write     (bank_write[b]),
+      .read      (bank_read[b]),
+      .addr      (bank_addr[b]),
+      .wdata     (bank_wdata[b]),
+      .rdata     (bank_rdata[b])
     );
   end
 
