@@ -2,7 +2,9 @@
 // blida_tpe.sv    Chip top: pad ring around the core
 // ============================================================================
 
-module blida_tpe (
+module blida_tpe #(
+  parameter int MERGE_DEPTH = 4
+) (
   // North: control
   input  wire       pat_clk,
   input  wire       rst_n,
@@ -58,7 +60,7 @@ module blida_tpe (
   // Core
   // ------------------------------------------------------------------------
   tpe_core #(
-    .MERGE_DEPTH (6)
+    .MERGE_DEPTH (MERGE_DEPTH)
   ) u_core (
     .pat_clk_in    (pat_clk_core),
     .ret_clk_in    (ret_clk_core),

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tpe_core #(
-  parameter int MERGE_DEPTH = 6
+  parameter int MERGE_DEPTH = 4
 ) (
   input  logic            pat_clk_in,
   input  logic            ret_clk_in,
