@@ -95,7 +95,9 @@ module tpe_config_bridge (
   logic        send;
   logic [79:0] send_data;
 
-  // Register read data is on bus_rdata two cycles after the request cycle
+  // Register read data is on bus_rdata two cycles after the request cycle.
+  // The read address is taken from the bus register, so that the FIFO head
+  // decode does not reach its enables.
   always_ff @(posedge pat_clk or negedge pat_rst_n) begin
     if (!pat_rst_n) begin
       read_stage1_q <= 1'b0;
@@ -105,8 +107,8 @@ module tpe_config_bridge (
     else begin
       read_stage1_q <= bus_valid & ~bus_write;
       read_stage2_q <= read_stage1_q;
-      if (take & head_read) begin
-        read_addr_q <= head_addr;
+      if ((bus_valid & ~bus_write) | log_read) begin
+        read_addr_q <= bus_addr;
       end
     end
   end
