@@ -7,6 +7,9 @@ package tpe_model_pkg;
   // -------------------------------------------------------------- constants
   localparam int SITES       = 4;
   localparam int LOG_RECORDS = 4096;
+  localparam int MERGE_DEPTH = 4;
+  localparam int T2_MAX      = 3928;
+  localparam int DRAIN_T_MAX = 1003;
 
   localparam bit [2:0] KIND_RUN   = 3'd0;
   localparam bit [2:0] KIND_FAIL  = 3'd1;
@@ -260,7 +263,7 @@ package tpe_model_pkg;
     bit        page_overrun [SITES];
     int        ambiguous_mode_edge [SITES];
 
-    // merge queues and allocator
+    // C1 to C3 and the merge queues
     pending_record_t c3      [SITES][$];
     bit [63:0] merge_queue   [SITES][$];
     bit        queue_overflow;
@@ -296,7 +299,7 @@ package tpe_model_pkg;
     int        errors;
 
     function new();
-      merge_depth = 6;
+      merge_depth = MERGE_DEPTH;
       t2          = 4095;
       drain_t     = 2047;
       for (int s = 0; s < SITES; s++) begin
@@ -422,7 +425,7 @@ package tpe_model_pkg;
 
     function void emit(int site, int edge_index, bit [63:0] record);
       pending_record_t p;
-      p.ready_edge = edge_index + 2;
+      p.ready_edge = edge_index + 3;
       p.record     = record;
       c3[site].push_back(p);
       site_stream[site].push_back(record);
@@ -566,7 +569,7 @@ package tpe_model_pkg;
           compare(s, st, edge_index);
         end
 
-      // C3 into the merge queues
+      // records leave C3 for the merge queue three edges after their tap
       for (int s = 0; s < SITES; s++)
         while (c3[s].size() != 0 && c3[s][0].ready_edge <= edge_index) begin
           pending_record_t p;

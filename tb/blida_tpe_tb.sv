@@ -893,7 +893,9 @@ module blida_tpe_tb;
     drain_t_max = int'(value[10:0]);
     model.t2      = t2_max;
     model.drain_t = drain_t_max;
-    if (t2_max == 0 || t2_max > 4095 - 4 * 6) fail($sformatf("T2 reset value %0d", t2_max));
+    if (t2_max != T2_MAX) fail($sformatf("T2 reset value %0d, expected %0d", t2_max, T2_MAX));
+    if (drain_t_max != DRAIN_T_MAX)
+      fail($sformatf("DRAIN_T reset value %0d, expected %0d", drain_t_max, DRAIN_T_MAX));
   endtask
 
   task automatic load_calibration(bit [3:0] mask);
