@@ -97,7 +97,8 @@ check-cases: place
 # The clock scripts read the sign-off parasitics as CORNER.spef.
 SIGNOFF_OUT = build/signoff/blida_tpe
 SPEF_DIR    = $(WORK_HOME)/signoff_spef
-SCAN_CHECKS = $(wildcard scripts/scan_*.tcl)
+SCAN_SIM    = $(wildcard scripts/scan_shift_sim.sh)
+REPORTS     = $(WORK_HOME)/reports/ihp-sg13g2/blida_tpe/base
 
 # Rebuilds the chip from its sources, then runs every check and reports
 # all that failed, not only the first.
@@ -118,10 +119,8 @@ signoff: $(PAD_CELLS)
 	  scripts/clock_tree_report.tcl || failed="$$failed clock_tree"; \
 	ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(SPEF_DIR) openroad -no_init -exit \
 	  scripts/capture_timing.tcl || failed="$$failed capture_timing"; \
-	for check in $(SCAN_CHECKS); do \
-	  ODB=$(RESULTS)/6_final.odb NETLIST=$(RESULTS)/6_final.v openroad -no_init -exit $$check \
-	    || failed="$$failed $$check"; \
-	done; \
+	$(if $(SCAN_SIM),bash $(SCAN_SIM) $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.txt \
+	  $(WORK_HOME)/scan_shift || failed="$$failed scan_shift";) \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

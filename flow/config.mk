@@ -68,7 +68,7 @@ export CORE_AREA = $(CORE_OFFSET) $(CORE_OFFSET) \
 export KEEPOUT_SIZE  = 300
 export MACRO_CHANNEL = 40
 export MID_CHANNEL   = 200
-export SPINE_WIDTH   = 320
+export SPINE_WIDTH   = 420
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/pad_ring.tcl
 export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
@@ -92,12 +92,30 @@ export PLACE_DENSITY          = 0.60
 # row segments and stops with a crash; legalization alone is clean.
 export ENABLE_DPO = 0
 
+# Setup is repaired after global placement, ahead of legalization.
+export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/drop_regions.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Flip-flops become scan flip-flops ahead of the power grid, and the eight
+# chains are stitched from the global placement.
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/supplies.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
+export POST_FILLCELL_TCL     = $(FLOW_DIR)/supplies.tcl
 
 export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -82,7 +82,9 @@ set keepout_box [list \
   [ord::microns_to_dbu [expr {$core_lx + $core_side}]] \
   [ord::microns_to_dbu [expr {$core_ly + $core_side}]]]
 
-odb::dbBlockage_create $block {*}$keepout_box
+# The rows stop at the square (tapcell.tcl), so no cell can be placed there.
+# A placement blockage is left out, since the global placer counts each
+# blockage against the room of every unit region below.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$keepout_box
 }
@@ -90,8 +92,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # ----------------------------------------------------------------------------
 # Mid-channel
 # ----------------------------------------------------------------------------
-# Soft blockages keep the channel's tracks for the records, drain pushes and
-# register bus that cross it; buffers may still go there.
+# The channel's tracks are kept for the records, drain pushes and register
+# bus that cross it. An empty region, which no unit may enter during global
+# placement, takes the place of a soft blockage (see above); repair buffers
+# may still go there.
 set mid_lx  [expr {$core_lx + $pattern_x}]
 set halo    $::env(MACRO_HALO)
 set mid_ly  [expr {$core_ly + $mid_y + $halo}]
@@ -100,12 +104,56 @@ set spine_lx [expr {$core_lx + $spine_x}]
 set spine_ux [expr {$core_lx + $bank1_x}]
 set fifo_ux  [expr {$core_lx + $fifo_x + $fifo_h}]
 
+set channel_region [odb::dbRegion_create $block mid_channel]
+$channel_region setRegionType INCLUSIVE
 foreach {x1 x2} [list $mid_lx $spine_lx $spine_ux $fifo_ux] {
-  set blockage [odb::dbBlockage_create $block \
+  odb::dbBox_create $channel_region \
     [ord::microns_to_dbu $x1] [ord::microns_to_dbu $mid_ly] \
-    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $mid_uy]]
-  $blockage setSoft
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $mid_uy]
 }
+
+# ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+# Left free, the placer pulled most of site 0's logic into the spine beside
+# its merge queue, so that its pad, memory and record nets all crossed the
+# bank column on Metal5. Each site's logic is held to its band, and the
+# queues, crossbar, capacity controller and bank registers to the spine.
+# The regions are inclusive, so repair and clock buffers may go anywhere.
+proc unit_region {name x1 y1 x2 y2 patterns} {
+  global block core_lx core_ly
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region \
+    [ord::microns_to_dbu [expr {$core_lx + $x1}]] [ord::microns_to_dbu [expr {$core_ly + $y1}]] \
+    [ord::microns_to_dbu [expr {$core_lx + $x2}]] [ord::microns_to_dbu [expr {$core_ly + $y2}]]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[regexp $pattern $inst_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  utl::info FLW 913 "Region $name holds $members cells"
+}
+
+set split_y     [expr {$mid_y + $mid_channel / 2}]
+set south_split [expr {$spine_x + $spine_width / 2}]
+
+unit_region site0 0 $split_y $pattern_x $core_side {{g_site\[0\]\.u_site}}
+unit_region site1 0 $south_band $pattern_x $split_y {{g_site\[1\]\.u_site}}
+unit_region site2 0 0 $south_split $south_band {{g_site\[2\]\.u_site}}
+unit_region site3 $south_split 0 $host_x $south_band {{g_site\[3\]\.u_site}}
+unit_region spine $spine_x $south_band $bank1_x $core_side \
+  {{u_merge_queue} {u_crossbar} {u_capacity} {g_bank\[\d\]\.u_capture_bank}}
 
 # ----------------------------------------------------------------------------
 # Stock macro placer

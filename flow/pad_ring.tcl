@@ -34,7 +34,7 @@ set east_host_pads {
 }
 set east_keepout_pads {iovdd_east0 vdd_east0 vss_east0 iovss_east0}
 
-# pat_clk (index 5) sits over the spine.
+# pat_clk (index 5) sits on the core's centre line, over the spine.
 set north_pads {
   iovdd_north0 rst_n vdd_north0 vss_north0 test_mode
   pat_clk scan_en vdd_north1 vss_north1 iovss_north0
@@ -105,10 +105,14 @@ set keepout_bottom [expr {$core_ly + $keepout_y}]
 place_pad_run IO_EAST $east_host_pads $row_first [expr {$keepout_bottom - $pad_width}]
 place_pad_run IO_EAST $east_keepout_pads [expr {$keepout_bottom + $pad_width / 2}] $row_last
 
+# pat_clk goes on the core's centre line, which the widened spine covers.
 set north_pitch  160.0
-set spine_centre [expr {$core_lx + $spine_x + $spine_width / 2}]
-set north_first  [expr {$spine_centre - 5 * $north_pitch}]
-set north_last   [expr {$spine_centre + 4 * $north_pitch}]
+set north_centre [expr {$core_lx + $core_side / 2}]
+if {$north_centre < $core_lx + $spine_x || $north_centre > $core_lx + $spine_x + $spine_width} {
+  utl::error FLW 951 "The core's centre line misses the spine, so pat_clk would not sit above it"
+}
+set north_first  [expr {$north_centre - 5 * $north_pitch}]
+set north_last   [expr {$north_centre + 4 * $north_pitch}]
 place_pad_run IO_NORTH $north_pads $north_first $north_last
 
 # ----------------------------------------------------------------------------

@@ -38,6 +38,26 @@ add_pdn_stripe -grid {core} -layer {TopMetal1} -width {4.0} -pitch {90.0} \
 add_pdn_stripe -grid {core} -layer {TopMetal2} -width {4.0} -pitch {90.0} \
   -offset {20.0} -extend_to_core_ring
 
+# The banks draw most of the power-virus current and sit farthest from the
+# pads, so the straps over the bank columns and across the bank rows stand
+# three times closer, on the tracks of the sparse straps and between them.
+# Over the spine itself TopMetal1 keeps the sparse pitch: each of its straps
+# drops a via stack on every row, which would take vertical tracks from the
+# crossbar.
+set dense_pitch 30.0
+set dense_spans [list \
+  TopMetal1 $bank0_x $spine_x \
+  TopMetal1 $bank1_x [expr {$bank1_x + $bank_h}] \
+  TopMetal2 $low_bank_y [expr {$high_bank_y + $bank_w}]]
+
+foreach {layer low high} $dense_spans {
+  set first [expr {int(ceil(($low - 20.0) / $dense_pitch))}]
+  set last  [expr {int(floor(($high - 20.0 - $dense_pitch / 2) / $dense_pitch))}]
+  add_pdn_stripe -grid {core} -layer $layer -width {4.0} -pitch $dense_pitch \
+    -offset [expr {20.0 + $first * $dense_pitch}] \
+    -number_of_straps [expr {$last - $first + 1}] -extend_to_core_ring
+}
+
 add_pdn_connect -grid {core} -layers {Metal1 TopMetal1}
 add_pdn_connect -grid {core} -layers {TopMetal1 TopMetal2}
 
