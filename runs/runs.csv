@@ -4,3 +4,7 @@ synth_md4,synth,,,,,,710398,42138 cells without ABC buffers (45119 with); MERGE_
 place_1,detail place (failed),,,,,,,improve_placement crashed (bad optional access)
 place_2,detail place,-4.18,-3385.7,-0.60,17.5% tiles (placer estimate),,3023451,ideal clocks; 55035 cells incl. 7313 repair buffers; area is cells plus macros; IR 0.44% VDD at 110 mW
 cts_1,cts,-0.54,-13.61,0.05,,,3134055,hand-built pat_clk trunk and branches; slow corner setup and worst of slow and fast hold; placement parasitics; pat_clk 2.93 ns insertion and 0.65 ns skew (slow); capture-mode hold -1.64 ns pat to host
+place_3,detail place,-0.37,-2.36,-0.54,926 (global route),,3018781,spine 420 um; setup repair after global placement (-4.65 before); 54815 cells; site 0 logic placed in the spine
+place_4a,global place (failed),,,,,,,GPL-0301: blockages counted against every region
+place_4b,detail place (failed),,,,,,,DPL-0017 on region cells in macro halos
+place_4,detail place,-0.37,-1.35,-0.68,450 (global route),,3019485,unit regions at global placement; 54723 cells; IR 0.29% VDD with the denser grid (0.41% before)
