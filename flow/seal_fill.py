@@ -107,13 +107,13 @@ cell_outlines.merge()
 sram_outlines.merge()
 log("outlines merged: %d cell groups, %d SRAMs" % (cell_outlines.count(), sram_outlines.count()))
 
-# Fill lies inside the seal ring only
+# Fill lies inside the seal ring, as far from it as the kit asks of Activ
 edge_seal = layer_region((39, 0))
 edge_seal.merge()
 inside_seal = edge_seal.holes()
-inside_seal.merge()
 if inside_seal.is_empty():
     raise RuntimeError("no seal ring hole found on EdgeSeal (39/0)")
+inside_seal = inside_seal.sized(-to_dbu(4.9))
 keep_region = pya.Region(keep_out.to_itype(dbu))
 
 # ============================================================================
@@ -141,12 +141,14 @@ SRAM_METAL = 0.4
 
 # Name, layer, keep-away from drawn metal in um, target density, and whether
 # SRAMs take fill. Metal1 has little room between the cells' own shapes, so
-# its target only asks for the densest pattern everywhere.
+# its target only asks for the densest pattern everywhere. The pad ring
+# holds Metal3 to Metal5 at about 80%, and their lower target leaves room
+# under the kit's 60% for the routing still to come.
 METALS = [("Metal1", 8,  0.42, 0.60, False),
           ("Metal2", 10, 0.42, 0.40, False),
-          ("Metal3", 30, 0.42, 0.40, False),
-          ("Metal4", 50, 0.42, 0.40, False),
-          ("Metal5", 67, 0.42, 0.40, True)]
+          ("Metal3", 30, 0.42, 0.35, False),
+          ("Metal4", 50, 0.42, 0.35, False),
+          ("Metal5", 67, 0.42, 0.35, True)]
 
 # TopMetal at the kit's 5 x 10 um with 3.05 um spaces
 TOP_METALS = [("TopMetal1", 126, 3.0), ("TopMetal2", 134, 3.0)]
@@ -247,7 +249,7 @@ area = merged_area(tiled(statements, inputs, 2.0)["area"])
 log("Activ and GatPoly: %.0f um2 free" % (area.area() * dbu * dbu))
 
 leftover = pya.Region()
-fill(area, "fill_front", FRONT[0]["pitch"], FRONT[0]["shapes"], leftover, 0.45)
+fill(area, "fill_front", FRONT[0]["pitch"], FRONT[0]["shapes"], leftover, 0.8)
 fill(leftover, "fill_front_small", FRONT[1]["pitch"], FRONT[1]["shapes"], origin=None)
 added = flatten_into_top([(1, FILLER), (5, FILLER)])
 log("Activ and GatPoly: %d shapes" % added)
@@ -286,9 +288,12 @@ for name, number, space, target, over_srams in METALS:
         free.merge()
         pattern = [((number, FILLER), (0.0, 0.0, side, side))]
         if side == METAL_SIDES[-1]:
+            # Small squares keep off the edges of these tiles, since the next
+            # tile's squares may stand right at the border.
+            margin = METAL_PITCH - side
             leftover = pya.Region()
-            fill(free, "fill_%s_%g" % (name, side), (METAL_PITCH, METAL_PITCH), pattern,
-                 leftover, METAL_PITCH - side)
+            fill(free, "fill_%s_%g" % (name, side), (METAL_PITCH, METAL_PITCH), pattern, leftover, margin)
+            leftover &= free.sized(-to_dbu(margin))
             small, small_pitch = LEFTOVER
             fill(leftover, "fill_%s_small" % name, (small_pitch, small_pitch),
                  [((number, FILLER), (0.0, 0.0, small, small))], origin=None)
