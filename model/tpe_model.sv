@@ -235,8 +235,7 @@ package tpe_model_pkg;
   typedef struct {
     int        edge_index;
     int        base;
-    int        epoch;
-    int        relative_rotate;
+    int        rotate;
     bit [3:0]  sites;
     bit [63:0] records [4];
   } grant_group_t;
@@ -261,7 +260,6 @@ package tpe_model_pkg;
     longint    strobe_count [SITES];
     longint    previous_fail[SITES];
     bit        page_overrun [SITES];
-    int        ambiguous_mode_edge [SITES];
 
     // C1 to C3 and the merge queues
     pending_record_t c3      [SITES][$];
@@ -269,8 +267,7 @@ package tpe_model_pkg;
     bit        queue_overflow;
     int        write_count;
     int        site_records  [SITES];
-    int        relative_rotate;
-    int        epoch;
+    int        rotate;
     bit        log_full;
     int        edge_now;
     int        last_grant_edge;
@@ -278,14 +275,14 @@ package tpe_model_pkg;
     // log contents: group of each slot; old contents survive a clear
     grant_group_t groups [$];
     int        slot_group    [LOG_RECORDS];
-    bit [3:0]  epoch_candidates [int];
 
-    // drain; variant 1 also closes the open page at a stop in normal mode
-    pending_drain_t drain_pending [2][2][$];
-    bit [31:0] drain_fifo     [2][2][$];
-    int        drain_written  [2][2];
+    // drain entries in C1 and C2, the two-entry push buffers and the FIFOs
+    pending_drain_t drain_pipe    [SITES][$];
+    pending_drain_t push_buffer   [SITES][$];
+    bit        drain_dropped  [SITES];
+    int        buffer_boundary;
+    int        drain_written  [2];
     int        drain_popped   [2];
-    bit [1:0]  drain_variants;
 
     // halt
     int        halt_edge;
@@ -294,7 +291,7 @@ package tpe_model_pkg;
 
     int        record_total   [SITES];
     bit [63:0] site_stream    [SITES][$];
-    bit [31:0] drain_stream   [2][2][$];
+    bit [31:0] drain_stream   [2][$];
     bit        debug;
     int        errors;
 
@@ -307,9 +304,7 @@ package tpe_model_pkg;
         site_t1[s]    = 4095;
       end
       foreach (slot_group[n]) slot_group[n] = -1;
-      drain_variants = 2'b10;
-      epoch = 0;
-      epoch_candidates[0] = 4'b1111;
+      buffer_boundary = 0;
       reset_pattern_domain();
     endfunction
 
@@ -321,6 +316,9 @@ package tpe_model_pkg;
         page_queue[s].delete();
         c3[s].delete();
         merge_queue[s].delete();
+        drain_pipe[s].delete();
+        push_buffer[s].delete();
+        drain_dropped[s] = 0;
         page_open[s]     = 0;
         page_fails[s]    = 0;
         page_mode[s]     = 0;
@@ -331,15 +329,10 @@ package tpe_model_pkg;
         site_records[s]  = 0;
         round_trip[s]    = 1;
         site_t1[s]       = 4095;
-        ambiguous_mode_edge[s] = -1;
       end
       for (int f = 0; f < 2; f++) begin
-        for (int v = 0; v < 2; v++) begin
-          drain_pending[v][f].delete();
-          drain_fifo[v][f].delete();
-          drain_written[v][f] = 0;
-        end
-        drain_popped[f] = 0;
+        drain_written[f] = 0;
+        drain_popped[f]  = 0;
       end
       write_count     = 0;
       queue_overflow  = 0;
@@ -348,13 +341,7 @@ package tpe_model_pkg;
       drain_halt_edge = -1;
       drain_halt_late = -1;
       last_grant_edge = -1;
-      new_epoch();
-    endfunction
-
-    function void new_epoch();
-      epoch++;
-      relative_rotate = 0;
-      epoch_candidates[epoch] = 4'b1111;
+      rotate          = 0;
     endfunction
 
     function void clear_log();
@@ -364,7 +351,7 @@ package tpe_model_pkg;
         site_records[s] = 0;
         page_mode[s]    = 0;
       end
-      new_epoch();
+      rotate = 0;
     endfunction
 
     // ------------------------------------------------------------ inputs
@@ -416,10 +403,7 @@ package tpe_model_pkg;
 
     function bit quiet();
       for (int s = 0; s < SITES; s++)
-        if (busy(s)) return 0;
-      for (int v = 0; v < 2; v++)
-        for (int f = 0; f < 2; f++)
-          if (drain_pending[v][f].size() != 0) return 0;
+        if (busy(s) || drain_pipe[s].size() != 0 || push_buffer[s].size() != 0) return 0;
       return 1;
     endfunction
 
@@ -433,17 +417,13 @@ package tpe_model_pkg;
       if (debug) $display("model edge %0d site %0d record %016h", edge_index, site, record);
     endfunction
 
-    function void emit_drain(int site, int edge_index, bit [23:0] page, bit at_stop = 0);
+    function void emit_drain(int site, int edge_index, bit [23:0] page);
       pending_drain_t d;
       d.ready_edge = edge_index + 2;
       d.site       = site;
       d.entry      = {site[1:0], 6'b0, page};
-      if (debug) $display("model edge %0d site %0d drain %08h%s", edge_index, site, d.entry,
-                          at_stop ? " (stop, normal mode)" : "");
-      for (int v = 0; v < 2; v++)
-        if (v == 1 || !at_stop) begin
-          drain_pending[v][site / 2].push_back(d);
-        end
+      if (debug) $display("model edge %0d site %0d drain %08h", edge_index, site, d.entry);
+      drain_pipe[site].push_back(d);
     endfunction
 
     // ------------------------------------------------------------ compare
@@ -460,9 +440,10 @@ package tpe_model_pkg;
       end
 
       // the switch is decided in C2 with the count registered at this edge
+      // the first mark of a run closes no page, so it never switches the mode
       if (st.mark) begin
         close_page(site, edge_index);
-        if (!page_mode[site] && site_records[site] > site_t1[site]) begin
+        if (page_open[site] && !page_mode[site] && site_records[site] > site_t1[site]) begin
           if (debug) $display("model edge %0d site %0d enters page-level mode with a run of %0d",
                               edge_index, site, open_run[site]);
           if (open_run[site] != 0)
@@ -500,12 +481,9 @@ package tpe_model_pkg;
       end
 
       if (st.token == TOKEN_STOP || st.token == TOKEN_HALT) begin
-        if (page_mode[site]) close_page(site, edge_index);
-        else begin
-          if (open_run[site] != 0)
-            emit(site, edge_index, make_record(KIND_RUN, s2, {27'd0, open_run[site][31:0]}));
-          if (page_open[site] && page_fails[site] != 0) emit_drain(site, edge_index, page_address[site], 1);
-        end
+        if (!page_mode[site] && open_run[site] != 0)
+          emit(site, edge_index, make_record(KIND_RUN, s2, {27'd0, open_run[site][31:0]}));
+        close_page(site, edge_index);
         open_run[site]  = 0;
         page_open[site] = 0;
         if (st.token == TOKEN_STOP)
@@ -530,6 +508,7 @@ package tpe_model_pkg;
     // Call once per pat_clk edge, after every issue() of that edge
     function void tick(int edge_index);
       bit [3:0] requesting;
+      bit       popped [SITES];
       int       count;
       edge_now = edge_index;
 
@@ -541,11 +520,10 @@ package tpe_model_pkg;
         grant_group_t g;
         count = $countones(requesting);
         if (write_count + count > LOG_RECORDS) log_full = 1;
-        g.edge_index      = edge_index;
-        g.base            = write_count;
-        g.epoch           = epoch;
-        g.relative_rotate = relative_rotate;
-        g.sites           = requesting;
+        g.edge_index = edge_index;
+        g.base       = write_count;
+        g.rotate     = rotate;
+        g.sites      = requesting;
         for (int s = 0; s < SITES; s++) begin
           g.records[s] = 0;
           if (requesting[s]) begin
@@ -557,7 +535,7 @@ package tpe_model_pkg;
         for (int i = 0; i < count; i++)
           if (write_count + i < LOG_RECORDS) slot_group[write_count + i] = groups.size() - 1;
         write_count     = write_count + count;
-        relative_rotate = (relative_rotate + 1) % 4;
+        rotate          = (rotate + 1) % 4;
         last_grant_edge = edge_index;
       end
 
@@ -578,19 +556,39 @@ package tpe_model_pkg;
           if (merge_queue[s].size() > merge_depth) queue_overflow = 1;
         end
 
-      // drain push registers, lower site first
-      for (int v = 0; v < 2; v++)
-        for (int f = 0; f < 2; f++) begin
-          int pick;
-          pick = -1;
-          foreach (drain_pending[v][f][i])
-            if (drain_pending[v][f][i].ready_edge < edge_index)
-              if (pick < 0 || drain_pending[v][f][i].site < drain_pending[v][f][pick].site) pick = i;
-          if (pick >= 0) begin
-            drain_fifo[v][f].push_back(drain_pending[v][f][pick].entry);
-            drain_stream[v][f].push_back(drain_pending[v][f][pick].entry);
-            drain_pending[v][f].delete(pick);
-            drain_written[v][f]++;
+      // FIFO write from the push buffers, lower site first
+      for (int f = 0; f < 2; f++) begin
+        int pick;
+        pick = push_buffer[2 * f].size() != 0 ? 2 * f :
+               push_buffer[2 * f + 1].size() != 0 ? 2 * f + 1 : -1;
+        popped[0 + 2 * f] = 0;
+        popped[1 + 2 * f] = 0;
+        if (pick >= 0) begin
+          pending_drain_t d;
+          d = push_buffer[pick].pop_front();
+          drain_stream[f].push_back(d.entry);
+          drain_written[f]++;
+          popped[pick] = 1;
+        end
+      end
+
+      // Entries reach the push buffers two edges after their tap. One that
+      // meets a buffer of two is dropped; a buffer emptied by one at the
+      // same edge is counted, as that order is not specified.
+      for (int s = 0; s < SITES; s++)
+        while (drain_pipe[s].size() != 0 && drain_pipe[s][0].ready_edge <= edge_index) begin
+          pending_drain_t d;
+          d = drain_pipe[s].pop_front();
+          if (push_buffer[s].size() >= 2) begin
+            drain_dropped[s] = 1;
+            if (debug) $display("model edge %0d site %0d drain %08h dropped", edge_index, s, d.entry);
+          end else begin
+            if (popped[s] && push_buffer[s].size() == 1) begin
+              buffer_boundary++;
+              if (debug) $display("model edge %0d site %0d drain %08h into a buffer emptied at this edge",
+                                  edge_index, s, d.entry);
+            end
+            push_buffer[s].push_back(d);
           end
         end
 
@@ -602,21 +600,19 @@ package tpe_model_pkg;
     endfunction
 
     // ------------------------------------------------------------ log view
-    // Expected content of a slot under a rotate start value, or 'x' if unknown
     function bit slot_known(int n);
       return slot_group[n] >= 0;
     endfunction
 
-    function bit [63:0] slot_value(int n, int rotate_start);
+    // slots of one grant cycle go to the requesters from queue rotate on
+    function bit [63:0] slot_expected(int n);
       grant_group_t g;
       int           position;
-      int           first;
       g        = groups[slot_group[n]];
       position = n - g.base;
-      first    = (rotate_start + g.relative_rotate) % 4;
       for (int k = 0; k < 4; k++) begin
         int s;
-        s = (first + k) % 4;
+        s = (g.rotate + k) % 4;
         if (g.sites[s]) begin
           if (position == 0) return g.records[s];
           position--;
@@ -625,44 +621,20 @@ package tpe_model_pkg;
       return 64'hDEAD_DEAD_DEAD_DEAD;
     endfunction
 
-    // Narrow the rotate start values of the slot's epoch; 0 when none fits
     function bit check_slot(int n, bit [63:0] seen);
-      int       e;
-      bit [3:0] fits;
-      e    = groups[slot_group[n]].epoch;
-      fits = 0;
-      for (int r = 0; r < 4; r++)
-        if (epoch_candidates[e][r] && slot_value(n, r) == seen) fits[r] = 1;
-      if (fits == 0) return 0;
-      epoch_candidates[e] = fits;
-      return 1;
-    endfunction
-
-    function bit [63:0] slot_expected(int n);
-      int e;
-      e = groups[slot_group[n]].epoch;
-      for (int r = 0; r < 4; r++)
-        if (epoch_candidates[e][r]) return slot_value(n, r);
-      return 0;
+      return slot_expected(n) == seen;
     endfunction
 
     function void drain_pop(int fifo_index);
       drain_popped[fifo_index]++;
     endfunction
 
-    // the variant of the drain streams still matching what the host saw
-    function int drain_variant();
-      return drain_variants[0] ? 0 : 1;
-    endfunction
-
     function int drain_fill(int fifo_index);
-      return drain_written[drain_variant()][fifo_index] - drain_popped[fifo_index];
+      return drain_written[fifo_index] - drain_popped[fifo_index];
     endfunction
 
     function void forget_drain();
-      for (int v = 0; v < 2; v++)
-        for (int f = 0; f < 2; f++) drain_stream[v][f].delete();
-      drain_variants = 2'b10;
+      for (int f = 0; f < 2; f++) drain_stream[f].delete();
     endfunction
   endclass
 

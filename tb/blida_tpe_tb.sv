@@ -203,7 +203,7 @@ module blida_tpe_tb;
   // The device answers the vector issued at pat_clk edge k on ret_clk edge
   // k + device_delay, as the pin electronics derive ret_clk from drv_clk.
   typedef enum int {DEVICE_GOOD, DEVICE_INVERT, DEVICE_BITS, DEVICE_RANDOM,
-                    DEVICE_PAGE_END} device_mode_t;
+                    DEVICE_PAGE_END, DEVICE_ABSENT} device_mode_t;
   device_mode_t device_mode   [SITES];
   int           device_param  [SITES];
   int           device_delay;
@@ -308,7 +308,10 @@ module blida_tpe_tb;
     bit [7:0] received;
     bit [1:0] token;
     received = v.data;
-    if (v.strobe) begin
+    if (v.strobe && device_mode[s] == DEVICE_ABSENT) begin
+      received = 8'hFF;
+      device_strobe[s]++;
+    end else if (v.strobe) begin
       received = v.data ^ device_error(s, v, device_strobe[s]);
       device_strobe[s]++;
       return_table[s][k % 1024] = {1'b1, received};
@@ -511,24 +514,13 @@ module blida_tpe_tb;
           f     = frame[0] == 8'hD0 ? 0 : 1;
           entry = {frame[1], frame[2], frame[3], frame[4]};
           if (drain_check) begin
-            bit [1:0] alive;
-            alive = 0;
-            for (int v = 0; v < 2; v++)
-              if (model.drain_variants[v] && drain_seen[f] < model.drain_stream[v][f].size() &&
-                  model.drain_stream[v][f][drain_seen[f]] == entry) alive[v] = 1;
-            if (alive == 0) begin
-              int v;
-              v = model.drain_variant();
-              if (drain_seen[f] >= model.drain_stream[v][f].size())
-                fail($sformatf("drain %0d entry %08h beyond the %0d expected", f, entry,
-                               model.drain_stream[v][f].size()));
-              else
-                fail($sformatf("drain %0d entry %0d is %08h, expected %08h", f, drain_seen[f], entry,
-                               model.drain_stream[v][f][drain_seen[f]]));
-            end else
-              model.drain_variants = alive;
-            if (debug) $display("%0t host drain %0d entry %0d %08h variants %b", $time, f, drain_seen[f],
-                                entry, model.drain_variants);
+            if (drain_seen[f] >= model.drain_stream[f].size())
+              fail($sformatf("drain %0d entry %08h beyond the %0d expected", f, entry,
+                             model.drain_stream[f].size()));
+            else if (model.drain_stream[f][drain_seen[f]] != entry)
+              fail($sformatf("drain %0d entry %0d is %08h, expected %08h", f, drain_seen[f], entry,
+                             model.drain_stream[f][drain_seen[f]]));
+            if (debug) $display("%0t host drain %0d entry %0d %08h", $time, f, drain_seen[f], entry);
             model.drain_pop(f);
           end
           drain_seen[f]++;
@@ -659,6 +651,7 @@ module blida_tpe_tb;
       model.clear_log();
     end
     rx_queue.command(8'h06, {3'b0, log, flags});
+    for (int s = 0; s < SITES; s++) if (flags[s]) model.drain_dropped[s] = 0;
     wait_sent();
   endtask
 
@@ -789,8 +782,7 @@ module blida_tpe_tb;
     int waited;
     int quiet;
     int seen;
-    int v;
-    // wait for the shorter stream, then until the link stays quiet
+    // wait for the expected streams, then until the link stays quiet
     waited = 0;
     quiet  = 0;
     seen   = 0;
@@ -800,22 +792,13 @@ module blida_tpe_tb;
       if (drain_seen[0] + drain_seen[1] != seen) begin
         seen  = drain_seen[0] + drain_seen[1];
         quiet = 0;
-      end else if (drain_seen[0] >= model.drain_stream[0][0].size() &&
-                   drain_seen[1] >= model.drain_stream[0][1].size())
+      end else if (drain_seen[0] >= model.drain_stream[0].size() &&
+                   drain_seen[1] >= model.drain_stream[1].size())
         quiet++;
     end
-    for (int u = 0; u < 2; u++)
-      if (model.drain_variants[u] && (drain_seen[0] != model.drain_stream[u][0].size() ||
-                                      drain_seen[1] != model.drain_stream[u][1].size()))
-        model.drain_variants[u] = 0;
-    if (model.drain_variants == 0) begin
-      fail($sformatf("drain sent %0d and %0d entries, expected %0d and %0d (or %0d and %0d)",
-                     drain_seen[0], drain_seen[1], model.drain_stream[0][0].size(), model.drain_stream[0][1].size(),
-                     model.drain_stream[1][0].size(), model.drain_stream[1][1].size()));
-      model.drain_variants = 2'b10;
-    end
-    v = model.drain_variant();
-    if (debug) $display("%0t drain done, variants %b", $time, model.drain_variants);
+    if (drain_seen[0] != model.drain_stream[0].size() || drain_seen[1] != model.drain_stream[1].size())
+      fail($sformatf("drain sent %0d and %0d entries, expected %0d and %0d",
+                     drain_seen[0], drain_seen[1], model.drain_stream[0].size(), model.drain_stream[1].size()));
   endtask
 
   task automatic check_site_flags_body(int s, bit slip, bit overrun, bit load_refused);
@@ -825,6 +808,7 @@ module blida_tpe_tb;
     if (status[4] != overrun)      fail($sformatf("site %0d PAGE_OVERRUN %0d", s, status[4]));
     if (status[5] != load_refused) fail($sformatf("site %0d LOAD_REFUSED %0d", s, status[5]));
     if (status[2] != model.page_mode[s]) fail($sformatf("site %0d page mode %0d", s, status[2]));
+    if (status[7] != model.drain_dropped[s]) fail($sformatf("site %0d DRAIN_DROPPED %0d", s, status[7]));
   endtask
 
   // ==========================================================================
