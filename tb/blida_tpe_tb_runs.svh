@@ -111,6 +111,7 @@
     check_status(0, model.queue_overflow);
     check_counts();
     check_log_sample(12, 24, 331);
+    for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
   endtask
 
   // ==========================================================================
@@ -367,6 +368,21 @@
     if (!model.page_mode[0] || !model.page_mode[1] || model.page_mode[2])
       fail($sformatf("bench: page modes %0d %0d %0d", model.page_mode[0], model.page_mode[1], model.page_mode[2]));
     for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
+
+    // Site 2 starts above its SITE_T1. The first mark closes no page, so
+    // the switch comes at the second.
+    set_t1(2, 1);
+    wait_sent();
+    start_sites(4'b0100);
+    wait_running(4'b0100);
+    wait_pat(40);
+    stop_sites(4'b0100);
+    wait_quiet();
+    check_drain_done();
+    check_counts();
+    check_log_all();
+    if (!model.page_mode[2]) fail("bench: site 2 stayed in normal mode");
+    check_site_flags(2, 0, 0, 0);
 
     // halt in mid-page at a low T2
     clear(1, 4'hF);
@@ -655,6 +671,7 @@
     check_drain_done();
     check_counts();
     check_log_sample(16, 16, 23);
+    for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
 
     // paused drain fills to DRAIN_T and halts, pages crossing 0x10000
     words[0] = instruction(.flow(FLOW_SET0), .cle(1), .addr_op(6), .operand(16'hFFFC));
@@ -679,12 +696,14 @@
         $display("%0t edge %0d DRAIN_FILL %08h", $time, pat_edge, value[31:0]);
         wait_pat(100);
       end
+    // the host side holds the next entry in its head register, outside the fill
     read_reg(A_DRAIN_FILL, value);
-    // the host side may hold one entry as its head, outside the pointers
-    if ((int'(value[15:0]) != model.drain_fill(0) && int'(value[15:0]) != model.drain_fill(0) - 1) ||
-        (int'(value[31:16]) != model.drain_fill(1) && int'(value[31:16]) != model.drain_fill(1) - 1))
-      fail($sformatf("DRAIN_FILL %08h, expected %0d and %0d", value[31:0],
-                     model.drain_fill(0), model.drain_fill(1)));
+    begin
+      int held [2];
+      for (int f = 0; f < 2; f++) held[f] = model.drain_fill(f) > 0 ? model.drain_fill(f) - 1 : 0;
+      if (int'(value[15:0]) != held[0] || int'(value[31:16]) != held[1])
+        fail($sformatf("DRAIN_FILL %08h, expected %0d and %0d", value[31:0], held[0], held[1]));
+    end
     expect_reg(A_STATUS, 64'h1, 64'h1, "halt from the drain threshold");
     check_counts();
     check_log_sample(8, 16, 1);
@@ -698,6 +717,37 @@
     expect_reg(A_STATUS, 64'h0, 64'h1, "no halt after the drain");
     set_drain_t(drain_t_max);
     wait_sent();
+    for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
+
+    // Pages of one vector, legal at R = 1, close a failing page at every
+    // stage of sites 0 and 1. Site 0 is written in every cycle, so site 1
+    // keeps the two entries of its buffer and drops the rest. No device is
+    // attached, and the released bus reads FF.
+    words = '{
+      instruction(.flow(FLOW_SET0), .cle(1), .addr_op(6), .operand(16'd40)),
+      instruction(.flow(FLOW_LOOP0), .target(1), .cle(1), .mark(1), .strobe(1), .addr_op(2)),
+      instruction(.cle(1), .mark(1), .strobe(1), .addr_op(2)),
+      instruction(.flow(FLOW_END), .cle(1), .mark(1), .strobe(1), .addr_op(2))
+    };
+    load_all(4'b0011, words);
+    for (int s = 0; s < 2; s++) begin
+      device_mode[s] = DEVICE_ABSENT;
+      set_round_trip(s, 1);
+    end
+    clear(1, 4'hF);
+    model.buffer_boundary = 0;
+    start_sites(4'b0011);
+    wait_idle(4'b0011);
+    wait_quiet();
+    check_drain_done();
+    check_counts();
+    check_log_sample(8, 8, 5);
+    if (!model.drain_dropped[1] || model.drain_dropped[0]) fail("bench: no drop of site 1 alone in the model");
+    if (model.buffer_boundary != 0) fail("bench: a push met a buffer emptied at the same edge");
+    check_site_flags(0, 0, 0, 0);
+    check_site_flags(1, 0, 0, 0);
+    clear(0, 4'b0011);
+    check_site_flags(1, 0, 0, 0);
   endtask
 
   // ==========================================================================
@@ -788,11 +838,10 @@
     check_host_status(3'b000, "after clearing READ_DROPPED");
 
     // A READ_DATA frame's first byte is launched at edge h and its last at
-    // h+10. The next READ ends at h + gap + 4: at h+12 the frame is over and
-    // it is taken, at h+10 the first read is still outstanding and it is
-    // dropped. The edge h+11 is left out, as the frame's end is not stated
-    // to the edge.
-    for (int gap = 8; gap >= 6; gap -= 2) begin
+    // h+10. The next READ's last byte is sampled at h + gap + 4. At h+12
+    // the frame is over and the READ is taken; at h+10 and h+11 the first
+    // read is still outstanding and the READ is dropped.
+    for (int gap = 8; gap >= 6; gap--) begin
       chain_gap   = gap;
       chain_armed = 1;
       read_outstanding = 1;
@@ -812,11 +861,12 @@
         chain_reads      = 0;
         check_host_status(3'b000, "after a READ 2 cycles after a frame");
       end else begin
-        if (responses.size() != 1) fail($sformatf("READ ending with a frame: %0d answers", responses.size()));
+        if (responses.size() != 1)
+          fail($sformatf("READ %0d cycles after a frame's last byte: %0d answers", gap - 6, responses.size()));
         responses.delete();
         read_outstanding = 0;
         chain_reads      = 0;
-        check_host_status(3'b001, "after a READ ending with the previous frame");
+        check_host_status(3'b001, $sformatf("after a READ %0d cycles after a frame's last byte", gap - 6));
       end
     end
 
