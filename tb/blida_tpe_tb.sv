@@ -68,11 +68,12 @@ module blida_tpe_tb;
   // while it should be released shows up as a data mismatch.
   logic       device_enable [SITES];
   logic [7:0] device_byte   [SITES];
+  logic       device_settling;
 
-  assign site0_dq = device_enable[0] ? device_byte[0] : 8'bz;
-  assign site1_dq = device_enable[1] ? device_byte[1] : 8'bz;
-  assign site2_dq = device_enable[2] ? device_byte[2] : 8'bz;
-  assign site3_dq = device_enable[3] ? device_byte[3] : 8'bz;
+  assign site0_dq = device_enable[0] ? device_byte[0] ^ {8{device_settling}} : 8'bz;
+  assign site1_dq = device_enable[1] ? device_byte[1] ^ {8{device_settling}} : 8'bz;
+  assign site2_dq = device_enable[2] ? device_byte[2] ^ {8{device_settling}} : 8'bz;
+  assign site3_dq = device_enable[3] ? device_byte[3] ^ {8{device_settling}} : 8'bz;
 
   for (genvar b = 0; b < 8; b++) begin : g_pullup
     pullup up0 (site0_dq[b]);
@@ -202,6 +203,9 @@ module blida_tpe_tb;
   // ==========================================================================
   // The device answers the vector issued at pat_clk edge k on ret_clk edge
   // k + device_delay, as the pin electronics derive ret_clk from drv_clk.
+  // Its bytes may change from 0 to 5 ns after each rising ret_clk edge, so
+  // it drives the inverted byte until exactly 5 ns, where a capture on the
+  // falling edge would take it.
   typedef enum int {DEVICE_GOOD, DEVICE_INVERT, DEVICE_BITS, DEVICE_RANDOM,
                     DEVICE_PAGE_END, DEVICE_ABSENT} device_mode_t;
   device_mode_t device_mode   [SITES];
@@ -216,6 +220,7 @@ module blida_tpe_tb;
     ret_edge++;
     #(1.0);
     index = ret_edge - device_delay;
+    device_settling <= 1'b1;
     for (int s = 0; s < SITES; s++) begin
       device_enable[s] = 0;
       device_byte[s]   = 0;
@@ -224,6 +229,8 @@ module blida_tpe_tb;
         device_byte[s]   = return_table[s][index % 1024][7:0];
       end
     end
+    #(4.0);
+    device_settling <= 1'b0;
   end
 
   function automatic bit [7:0] device_error(int s, vector_t v, int n);
@@ -276,7 +283,7 @@ module blida_tpe_tb;
   endfunction
 
   function automatic logic [7:0] released_view(int s);
-    return device_enable[s] ? device_byte[s] : 8'hFF;
+    return device_enable[s] ? device_byte[s] ^ {8{device_settling}} : 8'hFF;
   endfunction
 
   function automatic bit pins_idle(int s);
