@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# ============================================================================
+# scan_shift_sim.sh    Scan shift simulation of the final netlist
+# ============================================================================
+# Usage: scan_shift_sim.sh DATABASE CHAIN_LISTING WORK_FOLDER [CHAIN:POSITION]
+# The optional last argument opens the scan input at that place in a chain.
+
+set -euo pipefail
+
+database=$1
+listing=$2
+work=$3
+cut=${4:-}
+here=$(cd "$(dirname "$0")" && pwd)
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+mkdir -p "$work"
+
+# ----------------------------------------------------------------------------
+# Chain lengths from the stitch listing
+# ----------------------------------------------------------------------------
+lengths=$(awk -F'\t' '$2 ~ /^[0-9]+$/ { n[$1]++ }
+                      END { for (k = 0; k < 8; k++) printf "+length%d=%d ", k, n[k] }' "$listing")
+echo "scan_shift_sim: $lengths"
+
+cut_instance=""
+if [ -n "$cut" ]; then
+  cut_instance=$(awk -F'\t' -v chain="${cut%%:*}" -v position="${cut##*:}" \
+                   '$1 == chain && $2 == position { print $3 }' "$listing")
+fi
+
+# ----------------------------------------------------------------------------
+# Netlist and cell models
+# ----------------------------------------------------------------------------
+ODB=$database NETLIST=$work/netlist.v CUT=$cut_instance \
+  openroad -no_init -exit "$here/scan_shift_sim.tcl" > "$work/netlist.log" 2>&1 \
+  || { tail -n 20 "$work/netlist.log"; echo "FAIL scan shift: no netlist written"; exit 1; }
+
+TMPDIR=/tmp yosys -q -p "
+  read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib;
+  read_liberty -ignore_miss_func $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib;
+  write_verilog -noattr $work/cells.v;
+  read_liberty -lib $(ls $kit/sg13g2_sram/lib/RM_IHPSG13_*_typ_1p20V_25C.lib | tr '\n' ' ');
+  write_verilog -noattr -blackboxes $work/srams.v" > "$work/cells.log" 2>&1
+
+# ----------------------------------------------------------------------------
+# Build and run
+# ----------------------------------------------------------------------------
+verilator --binary --timing -j 4 --top-module scan_shift_sim \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  --Mdir "$work/obj" -o scan_shift_sim \
+  "$here/scan_shift_sim.sv" "$work/cells.v" "$work/srams.v" "$work/netlist.v" \
+  > "$work/build.log" 2>&1 || { tail -n 20 "$work/build.log"; echo "FAIL scan shift: no simulator built"; exit 1; }
+
+"$work/obj/scan_shift_sim" $lengths +seed=7 | tee "$work/run.log"

@@ -1,0 +1,27 @@
+# ============================================================================
+# scan_shift_sim.tcl    Netlist for the scan shift simulation
+# ============================================================================
+
+read_db $::env(ODB)
+
+# A cut scan input shows that the simulation catches a broken chain.
+if {$::env(CUT) ne ""} {
+  set inst [[ord::get_db_block] findInst $::env(CUT)]
+  if {$inst eq "NULL"} {
+    utl::error FLW 970 "No instance $::env(CUT) to cut"
+  }
+  [$inst findITerm SCD] disconnect
+  puts "scan_shift_sim: SCD of $::env(CUT) left open"
+}
+
+# Pad ring cells without logic stay out of the netlist
+set physical {}
+foreach master [[ord::get_db] getLibs] {
+  foreach cell [$master getMasters] {
+    if {[regexp {^(sg13g2_Corner|sg13g2_Filler|bondpad_)} [$cell getName]]} {
+      lappend physical [$cell getName]
+    }
+  }
+}
+
+write_verilog -remove_cells $physical $::env(NETLIST)
