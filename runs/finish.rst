@@ -109,9 +109,10 @@ on the same GDS.
 The sign-off command's drc check was also started on this GDS and the
 placed database with fillers (``signoff run ... --only drc -j 4`` with
 ``results`` pointed at them). Its density run (855 s) and three of its six
-parts of the extra rules ended with no marker, so the seal ring and the fill
-were taken in the top cell. It was stopped after 24 minutes, before the main
-rules and the other three extra parts had ended, so it gives no verdict.
+parts of the extra rules ended with no marker. It was stopped after 24
+minutes, before the main rules and the other three extra parts had ended, so
+it gives no verdict, and whether the check accepts the seal ring and the fill
+against the database is not known yet.
 
 The keep-out check passed on the filled GDS with no shape on any of its
 thirteen layers. On the faulty copy written by
