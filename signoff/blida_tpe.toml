@@ -12,7 +12,7 @@ results = "build/flow/results/ihp-sg13g2/blida_tpe/base"
 [files]
 synth = "$results/1_2_yosys.v"
 odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+gds   = "build/finish/blida_tpe.gds"
 
 # ------------------------------------------------------------------ modes ---
 [[mode]]
