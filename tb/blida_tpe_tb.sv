@@ -214,6 +214,7 @@ module blida_tpe_tb;
   int           device_page_fail [SITES];
   bit [8:0]     return_table  [SITES][1024];
   int           device_strobe [SITES];
+  bit [15:0]    strobe_expected [SITES][$];
 
   always @(posedge ret_clk) begin
     int index;
@@ -315,6 +316,7 @@ module blida_tpe_tb;
     bit [7:0] received;
     bit [1:0] token;
     received = v.data;
+    if (v.strobe) strobe_expected[s].push_back({v.mask, v.data});
     if (v.strobe && device_mode[s] == DEVICE_ABSENT) begin
       received = 8'hFF;
       device_strobe[s]++;
@@ -385,6 +387,7 @@ module blida_tpe_tb;
               engine[s].memory = image[s];
               first_vector[s]  = 1;
               device_strobe[s] = 0;
+              strobe_expected[s].delete();
               first_vector_edge[s] = k;
               v = engine[s].peek();
               if (!pins_match(s, v)) begin
@@ -808,6 +811,68 @@ module blida_tpe_tb;
                      drain_seen[0], drain_seen[1], model.drain_stream[0].size(), model.drain_stream[1].size()));
   endtask
 
+  // One normal-mode run of a site, read from log slots first to last and
+  // checked against its own strobes alone, whatever the site received:
+  // markers, run lengths, fail indices, expected bytes and fail bits.
+  int stream_fails;
+
+  task automatic check_stream_body(int s, int first, int last);
+    bit [63:0] record;
+    longint    count;
+    longint    previous;
+    bit        started;
+    bit        ended;
+    count        = 0;
+    previous     = -1;
+    started      = 0;
+    ended        = 0;
+    stream_fails = 0;
+    for (int n = first; n <= last; n++) begin
+      read_reg_body(16'h8000 + 16'(n), record);
+      if (debug) $display("%0t log %0d reads %016h", $time, n, record);
+      if (record[60:59] != 2'(s)) continue;
+      if (ended || (!started && record[63:61] != KIND_START)) begin
+        fail($sformatf("log %0d: site %0d record %016h outside its run", n, s, record));
+        continue;
+      end
+      case (record[63:61])
+        KIND_START: begin
+          if (started || record[58:0] != 0) fail($sformatf("log %0d: START %016h", n, record));
+          started = 1;
+        end
+        KIND_RUN: begin
+          if (record[31:0] == 0 || record[58:32] != 0) fail($sformatf("log %0d: RUN %016h", n, record));
+          count += record[31:0];
+        end
+        KIND_FAIL: begin
+          longint    index;
+          bit [15:0] strobe;
+          index = previous + longint'(record[31:0]);
+          if (index != count || index >= strobe_expected[s].size()) begin
+            fail($sformatf("log %0d: FAIL %016h at strobe %0d after %0d strobes", n, record, index, count));
+            index = count;
+          end
+          strobe = index < strobe_expected[s].size() ? strobe_expected[s][index] : 16'h0;
+          if (record[39:32] != strobe[7:0] || record[58:56] != 0 || record[55:48] == 0 ||
+              record[55:48] != ((record[47:40] ^ record[39:32]) & strobe[15:8]))
+            fail($sformatf("log %0d: FAIL %016h for strobe %0d of %02h mask %02h", n, record, index,
+                           strobe[7:0], strobe[15:8]));
+          previous = index;
+          count    = index + 1;
+          stream_fails++;
+        end
+        KIND_STOP, KIND_HALT: begin
+          if (record[31:0] != count || count != strobe_expected[s].size() || record[58:33] != 0)
+            fail($sformatf("log %0d: %016h after %0d strobes, %0d issued", n, record, count,
+                           strobe_expected[s].size()));
+          ended = 1;
+        end
+        default: fail($sformatf("log %0d: record %016h in normal mode", n, record));
+      endcase
+    end
+    if (!ended) fail($sformatf("site %0d run has no STOP or HALT in log %0d to %0d", s, first, last));
+  endtask
+
   task automatic check_site_flags_body(int s, bit slip, bit overrun, bit load_refused);
     bit [63:0] status;
     read_reg_body(site_reg(s, R_STATUS), status);
@@ -1022,7 +1087,7 @@ module blida_tpe_tb;
   // The simulator inlines a task at every call, so the long ones run once here
   // and the runs reach them through small wrappers.
   typedef enum int {OP_READ, OP_EXPECT, OP_IDLE, OP_QUIET, OP_CALIBRATE, OP_CLEAR, OP_COUNTS,
-                    OP_STATUS, OP_RANGE, OP_SAMPLE, OP_DRAIN, OP_FLAGS} operation_t;
+                    OP_STATUS, OP_RANGE, OP_SAMPLE, OP_DRAIN, OP_FLAGS, OP_STREAM} operation_t;
   operation_t operation;
   int         argument [4];
   bit [63:0]  wide [2];
@@ -1047,6 +1112,7 @@ module blida_tpe_tb;
         OP_SAMPLE:    check_log_sample_body(argument[0], argument[1], argument[2]);
         OP_DRAIN:     check_drain_done_body(argument[0]);
         OP_FLAGS:     check_site_flags_body(argument[0], argument[1] != 0, argument[2] != 0, argument[3] != 0);
+        OP_STREAM:    check_stream_body(argument[0], argument[1], argument[2]);
         default: ;
       endcase
       operation_request = 0;
@@ -1117,6 +1183,10 @@ module blida_tpe_tb;
 
   task automatic check_site_flags(int s, bit slip, bit overrun, bit load_refused);
     serve(OP_FLAGS, s, slip, overrun, load_refused);
+  endtask
+
+  task automatic check_stream(int s, int first, int last);
+    serve(OP_STREAM, s, first, last);
   endtask
 
   // ==========================================================================

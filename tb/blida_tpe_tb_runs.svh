@@ -324,6 +324,24 @@
     check_counts();
     check_log_sample(8, 8, 1);
     check_status();
+
+    // Three cycles of drift from the phase at which the return FIFOs left
+    // reset must raise RET_SLIP. A return reset and a new calibration at
+    // the new phase clear it for good.
+    drift_within(53.0, 57.0, 0.2);
+    wait_pat(40);
+    for (int s = 0; s < SITES; s++) check_site_flags(s, 1, 0, 0);
+    soft_reset(2'b10, 2);
+    wait_sent();
+    wait_pat(40);
+    set_round_trip_target(20);
+    calibrate(4'hF);
+    load_all(4'hF, words);
+    clear(1, 4'hF);
+    stop_start_cycles(1);
+    check_counts();
+    check_log_sample(8, 8, 1);
+    for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
   endtask
 
   // ==========================================================================
@@ -1071,6 +1089,48 @@
     after_reset_traffic();
     clear(0, 4'hF);
     for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
+
+    // Site 0 runs against a good device while the return domain is held in
+    // reset for 30 host cycles. What its compares receive until the FIFO
+    // reads again is not specified, so its records are checked against its
+    // own strobes alone, and the failing strobes are counted.
+    begin
+      bit [63:0] words [$];
+      bit [63:0] count;
+      int        reset_strobe;
+      workload_program(words, 20);
+      load_all(4'b0001, words);
+      device_mode[0] = DEVICE_GOOD;
+      clear(1, 4'hF);
+      model_on    = 0;
+      drain_check = 0;
+      start_sites(4'b0001);
+      wait_running(4'b0001);
+      wait_pat(60);
+      reset_strobe = strobe_expected[0].size();
+      soft_reset(2'b10, 23);
+      wait_sent();
+      wait_pat(60);
+      stop_sites(4'b0001);
+      wait_idle(4'b0001);
+      wait_pat(100);
+      read_reg(A_WRITE_COUNT, count);
+      check_stream(0, 0, int'(count[12:0]) - 1);
+      note($sformatf("return reset under a running site: %0d of %0d strobes failed, the first %0d strobes before the reset",
+                     stream_fails, strobe_expected[0].size(), reset_strobe));
+      wait_host(300);
+      model.forget_drain();
+      drain_seen[0] = 0;
+      drain_seen[1] = 0;
+      drain_check   = 1;
+      model.reset_pattern_domain();
+      model.t2      = t2_max;
+      model.drain_t = drain_t_max;
+      for (int s = 0; s < SITES; s++) model.round_trip[s] = round_trip[s];
+      model_on = 1;
+      clear(1, 4'hF);
+      calibrate(4'hF);
+    end
 
     // both soft resets together, then rst_n while they are held
     traffic(4'hF);
