@@ -1040,6 +1040,27 @@
     check_clean_after_reset("rst_n mid-traffic");
     after_reset_traffic();
 
+    // rst_n while every other strobe fails, so that a stage with RUN and
+    // FAIL is in C3 after one of two neighbouring edges; nothing of it may
+    // be written after the release
+    for (int offset = 0; offset < 2; offset++) begin
+      traffic(4'hF);
+      for (int s = 0; s < SITES; s++) begin
+        device_mode[s]  = DEVICE_PAGE_END;
+        device_param[s] = 2;
+      end
+      wait_pat(80);
+      drain_check = 0;
+      @(negedge pat_clk);
+      if ((pat_edge - first_vector_edge[0]) % 2 != offset) @(negedge pat_clk);
+      @(posedge pat_clk);
+      #(2.0);
+      pulse_rst_n(8 * period_ns);
+      wait_host(24);
+      settle_after_reset();
+      check_clean_after_reset($sformatf("rst_n with two records in C3, offset %0d", offset));
+    end
+
     // pattern domain alone mid-traffic, then a write 8 cycles after the release
     traffic(4'hF);
     wait_pat(100 + $urandom % 100);
