@@ -108,7 +108,8 @@
     check_drain_done();
     if (halt_edge_seen < 0) fail("no halt at T2");
     if (model.write_count > LOG_RECORDS) fail($sformatf("W %0d past the log", model.write_count));
-    check_status(0, model.queue_overflow);
+    if (model.queue_overflow) fail("model: a merge queue above MERGE_DEPTH at T2_MAX");
+    check_status();
     check_counts();
     check_log_sample(12, 24, 331);
     for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
@@ -534,7 +535,7 @@
     check_drain_done();
     if (halt_edge_seen < 0) fail("no halt at T2");
     if (model.write_count > LOG_RECORDS) fail($sformatf("model: W %0d past the log", model.write_count));
-    if (model.queue_overflow) note("model: merge queue above its depth");
+    if (model.queue_overflow) fail("model: a merge queue above MERGE_DEPTH at the longest round trip");
     check_status();
     check_counts();
     check_log_sample(8, 40, 409);
