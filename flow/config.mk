@@ -54,9 +54,11 @@ export REMOVE_ABC_BUFFERS      = 1
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core side from 53% utilization over the core less the keep-out, and a
-# 360 um pad ring allowance on each side (derived in the run records).
-CORE_SIDE   ?= 2372.64
+# Core side from 53% utilization over the core less the keep-out, counted
+# on the floorplan with scan flip-flops, and a 360 um pad ring allowance on
+# each side (derived in the run records). The side is a multiple of both
+# cell grids (0.48 and 0.42 um).
+CORE_SIDE   ?= 2432.64
 CORE_OFFSET  = 362.88
 DIE_SIDE     = $(shell echo "$(CORE_SIDE) + 2 * $(CORE_OFFSET)" | bc)
 
@@ -106,16 +108,39 @@ export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The upper levels of each tree are built by cts.tcl, which appends the leaf
+# nets to CTS_ARGS. The flags repeat the cluster size of 8 that the kit's
+# fanout limit needs, since CTS_ARGS replaces the flow's own. Timing repair
+# runs in post_cts.tcl, after the SDC is read again on the built tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 \
+                                -distance_between_buffers 250 -repair_clock_nets \
+                                -apply_ndr none
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
 
+# The stock repair after global routing loads both corners at once, which
+# mixes the forwarded clocks' latencies and chases output misses that no
+# single corner has. Timing is repaired once the tree is built (post_cts.tcl)
+# and judged one corner at a time.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/supplies.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_FILLCELL_TCL     = $(FLOW_DIR)/supplies.tcl
+
+# Decap cells break the kit's Metal1 spacing, so fill is plain.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -8,3 +8,5 @@ place_3,detail place,-0.37,-2.36,-0.54,926 (global route),,3018781,spine 420 um;
 place_4a,global place (failed),,,,,,,GPL-0301: blockages counted against every region
 place_4b,detail place (failed),,,,,,,DPL-0017 on region cells in macro halos
 place_4,detail place,-0.37,-1.35,-0.68,450 (global route),,3019485,unit regions at global placement; 54723 cells; IR 0.29% VDD with the denser grid (0.41% before)
+place_5,detail place,-2.95,-21.02,-0.62,526 (global route),,3165214,scan in (9532 flops) and MERGE_DEPTH 4; core side 2432.64 um; worst register path -0.11 (others are scan_en to host_txd in the flow SDC)
+cts_5,cts,-0.04,,-0.05,,,,flow run with the clock scripts; single-corner figures (slow setup, fast hold) with placement parasitics; pat_clk 3.17 ns insertion and 0.94 ns skew (slow)
