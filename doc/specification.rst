@@ -198,8 +198,12 @@ about two more entries, the real fill settles near 4 of 8, and a drift of up
 to two cycles either way keeps every read on a written entry. Once reading has
 started, the read side sets ``RET_SLIP`` in ``SITE_STATUS`` when the
 synchronized distance between the pointers is 0 or negative, or 5 or more.
-The flag is an early warning: it can set after a drift of one cycle, while
-every read is still correct, and the host then recalibrates.
+The flag is an early warning: a drift of less than one cycle since the
+calibration leaves it clear, and it can set after a drift of one cycle or more,
+while every read is still correct. The host then recalibrates.
+
+While the return domain is in reset, and until the read side starts again
+after the release, the compare unit receives the byte 0x00 for every strobe.
 
 The round trip R counts the device's delay and the FIFO's own latency, which
 is about 8 ``pat_clk`` cycles. With a device at the pins, the shortest round
@@ -226,7 +230,8 @@ leaves the queue and becomes the open page. A push into a full queue is dropped
 and sets ``PAGE_OVERRUN`` in ``SITE_STATUS``. At the longest round trip of 32
 cycles, a page must therefore be at least 8 vectors long. Before the first
 mark of a run no page is open, and a mark that finds the queue empty after an
-overrun opens no page.
+overrun opens no page. The next mark then closes no page either, so it
+cannot switch the mode.
 
 3.4 Records
 -----------
@@ -262,8 +267,11 @@ entry ``{site[1:0], 6'b0, page[23:0]}`` into its drain FIFO, through a
 two-entry push buffer in the compare unit. The buffer covers the two pages
 that can close in consecutive cycles at a stop (a mark on the last vector, then
 the token) while the other site of the FIFO has priority. An entry that finds
-the buffer full is dropped and sets ``DRAIN_DROPPED`` in ``SITE_STATUS``; with
-pages of at least 8 vectors this cannot happen.
+the buffer full is dropped and sets ``DRAIN_DROPPED`` in ``SITE_STATUS``. An
+entry that arrives at the edge at which the full buffer writes one out is
+kept. With pages of at least 2 vectors no entry is dropped. One-vector pages,
+which section 11 allows at a round trip of 4 or less, can drop entries when
+both sites of a FIFO close failing pages in every cycle.
 
 When the stop or halt token leaves the delay line, the compare unit writes
 the open run as a RUN record in normal mode, closes the open page in both
@@ -358,8 +366,8 @@ other in the next cycle. Port A of the two-port macro writes on ``pat_clk``;
 port B reads on ``host_clk``. The pointers are 11-bit Gray codes crossed by
 two-stage synchronizers. The write side's fill (write pointer minus the
 synchronized read pointer) feeds the capacity controller and ``DRAIN_FILL``.
-The host side holds the next entry in a head register ahead of its frame, and
-that entry no longer counts in the fill.
+The host side holds the next entry in a head register ahead of its frame, also
+while the drain is paused, and that entry no longer counts in the fill.
 
 7. Host link
 ============
