@@ -18,9 +18,9 @@ pages. This document states what is seen at the ports and registers. The
 formats, codes and register addresses are those of the specification, whose
 sections are cited where a format is not repeated here.
 
-A row marked **Open** in this document is a case on which the specification
-is silent. Its outcome is not defined until the specification gives one, and
-a testbench must not check it.
+Where two requests can meet, section 9 gives the outcome or states that the
+order is free. A testbench checks every outcome given here and accepts any of
+the orders that are stated to be free.
 
 2. Pins
 =======
@@ -180,40 +180,49 @@ generator codes and the delay-slot rule are given in the specification,
 section 2.2. The host loads the memory with LOAD packets, or WRITE packets to
 the pattern addresses, while the site is stopped and not busy.
 
-A START for the site loads the fetch address from ``SITE_START_PC``, clears
-the loop counters, the address counters and the data generator, and issues
-the first vector two cycles after the start reaches the engine. The site then
-issues exactly one vector per ``pat_clk`` cycle, through repeats, jumps and
-loops, until an END instruction, a STOP or a halt. Each vector sets CLE, ALE,
-the DQ data byte and the DQ output enable on the ``pat_clk`` edge that issues
-it (specification, section 2.3).
+A START for the site reads the word at ``SITE_START_PC``, clears the loop
+counters, the address counters and the data generator, and issues the first
+vector two cycles after the start reaches the engine. The site then issues
+exactly one vector per ``pat_clk`` cycle, through repeats, jumps and loops,
+until an END instruction, a STOP or a halt. Each vector sets CLE, ALE, the DQ
+data byte and the DQ output enable on the ``pat_clk`` edge that issues it
+(specification, section 2.3).
 
 3.2 Compare and round trip
 --------------------------
 
 A vector with ``strobe`` set compares the byte returned by the device with
 its data byte under its ``mask``. The returned byte is sampled on every
-``ret_clk`` edge and passed through an 8-entry return FIFO, whose read side
-starts after a reset as given in the specification, section 3.1, and then
-reads one entry on every ``pat_clk`` cycle. The strobe of a vector issued R
-cycles earlier meets the entry read in the current cycle, where R is
-``SITE_ROUND_TRIP`` (1 to 32).
+rising ``ret_clk`` edge and passed through an 8-entry return FIFO, whose read
+side starts once it sees 2 entries after a reset and then reads one entry on
+every ``pat_clk`` cycle. The strobe of a vector issued R cycles earlier meets
+the entry read in the current cycle, where R is ``SITE_ROUND_TRIP`` (1 to 32).
+R counts the device's delay and the FIFO's own latency of about 8 cycles, so
+with a device at the pins the shortest round trip that calibration can find
+is about 9. R = 1 to 8 serve only for tests without a device.
 
 R is found by calibration after every reset that touches a return FIFO,
 which is ``rst_n``, the pattern-domain soft reset and the return-domain soft
-reset. ``RET_SLIP`` in ``SITE_STATUS`` is set when the distance between the
-FIFO pointers has left its safe range (specification, section 3.1), after
-which the calibration must be repeated.
+reset. While the return domain is in reset, and until the read side starts
+again after the release, every strobe is compared with the byte 0x00.
+
+``RET_SLIP`` in ``SITE_STATUS`` is an early warning of ``ret_clk`` drift. It
+stays clear while the drift since the calibration is less than one cycle. It
+may set once the drift reaches one cycle, while every read is still correct,
+and the reads stay correct up to a drift of two cycles either way. The host
+calibrates again when the flag is set (specification, section 3.1).
 
 3.3 Pages
 ---------
 
 A vector with ``mark`` set starts a new page. It pushes the row counter
 (before the vector's own address operation) into the site's 4-entry
-page-address queue, and the page opens when its mark reaches the compare.
-At a round trip of R a page must be at least ceil(R/4) vectors long, which is
-8 vectors at R = 32 (section 11 of the specification derives this). A mark
-that finds the queue full is dropped and sets ``PAGE_OVERRUN``.
+page-address queue. When its stage reaches the compare, the open page closes
+and the next address leaves the queue and becomes the open page. The first
+mark of a run closes no page. At a round trip of R a page must be at least
+ceil(R/4) vectors long, which is 3 vectors at R = 9 and 8 vectors at R = 32
+(specification, section 11). A mark that finds the queue full is dropped and
+sets ``PAGE_OVERRUN``.
 
 4. Records and the capture log
 ==============================
@@ -229,27 +238,64 @@ the specification, section 3.4.
 --------------------------
 
 Every run of a site writes, in this order: a START marker, then its RUN and
-FAIL records (normal mode) or PAGE records (page-level mode), then the record
-that closes the open run or page, then exactly one STOP or HALT marker. A
-failing strobe writes the open run (if its length is not zero) and then its
-own FAIL record. A site enters page-level mode when a page closes while its
-record count is above ``SITE_T1``, and stays in it until the log is cleared.
+FAIL records (normal mode) or PAGE records (page-level mode), then the
+records of its stop or halt token, which end the run. A failing strobe
+writes the open run (if its length is not zero) and then its own FAIL
+record. The token writes the open run as a RUN record in normal mode, closes
+the open page in both modes (a PAGE record in page-level mode if the page has
+a failing strobe), and then writes exactly one STOP or HALT marker.
 
-4.3 The interleaved log
+A site enters page-level mode when a page closes while its record count, as
+registered one cycle earlier, is above ``SITE_T1``. The open run is then
+written as a RUN record, and the marked vector's own strobe already counts
+in page-level mode. The site stays in page-level mode until the log is
+cleared.
+
+4.3 Record path
+---------------
+
+The records of a strobe are registered at the site's output (stage C3) and
+enter the site's merge queue three cycles after the strobe meets its return
+sample. The earliest grant into the log, at which W counts the record,
+follows one cycle later. The
+latencies are listed in the following table, for a vector issued at edge i
+with a round trip R.
+
+================================================  =============
+Event                                             Edge
+================================================  =============
+Vector issued                                     i
+Its stage meets the return sample (C1)            i + R
+Its records in C3, its drain entry buffered       i + R + 2
+Its records in the merge queue                    i + R + 3
+Earliest grant of a record                        i + R + 4
+================================================  =============
+
+The merge queue holds ``MERGE_DEPTH`` = 4 records. Because every requesting
+queue is served in every cycle, a queue never holds more than 2 records, so
+``QUEUE_OVERFLOW`` never sets while ``T2`` is legal. A site counts as busy
+(``SITE_STATUS`` bit 1) while its stop or halt token is in flight and while
+C3 holds a record.
+
+4.4 The interleaved log
 -----------------------
 
 The global write count W (``WRITE_COUNT``) places record n in bank n mod 4 at
-address n div 4, and the host reads record n at address 0x8000 + n. Every
+address n div 4, and the host reads record n at address 0x8000 + n. In every
 cycle the allocator gives the requesting merge queues the slots W, W+1 and
-onward, one each, in a rotating order. Records of one site appear in the log
-in their own order. Records of different sites written in the same cycle
-appear in the rotating order, which starts at a different queue in every
-cycle in which a record is written, so the interleaving of sites is not
-fixed.
+onward, one each, in a rotating order that starts at queue ``rotate``.
+``rotate`` is zero after a reset and after a log clear, and moves on by one in
+every cycle in which at least one record is written. Records of one site
+appear in the log in their own order. Records of different sites written in
+the same cycle appear in the rotating order, so the interleaving of the sites
+depends on the cycles in which their records arrive.
 
-A read of record n for n below W, with W read before the READ is sent,
-returns the record. A read of a location that has not been written since
-the last clear returns what the location held before.
+A read of record n is posted beside the banks. It completes in the first
+cycle in which bank n mod 4 takes no record, at the latest when the sites
+stop or halt. A read of record n for n below W, with W read before the READ
+is sent, returns the record. The log is not cleared in memory, so a location
+that has not been written since the last log clear returns what it held
+before.
 
 5. Capacity and drain
 =====================
@@ -259,8 +305,8 @@ the last clear returns what the location held before.
 
 The capacity limits are listed in the following table. The largest legal
 values are derived in section 9 of the specification. A write of ``T2`` or
-``DRAIN_T`` above its largest legal value leaves the register unchanged and
-sets ``LIMIT_REFUSED`` in ``STATUS``.
+``DRAIN_T`` above its largest legal value (3929 or more, 1004 or more)
+leaves the register unchanged and sets ``LIMIT_REFUSED`` in ``STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -284,30 +330,53 @@ sets ``LIMIT_REFUSED`` in ``STATUS``.
 5.2 Halt
 --------
 
-The halt is a level. While it is set, every running site stops within 5
-cycles and writes its HALT marker, and every start is refused, sets
-``START_REFUSED`` in ``STATUS`` and writes no marker. If W first exceeds T2
-at edge e, the last vector of every site issues at edge e+3. The reserve
-above ``T2_MAX`` holds every record that can still appear, so ``LOG_FULL``
-and ``QUEUE_OVERFLOW`` never set while ``T2`` is legal. The reserve above
-``DRAIN_T_MAX`` holds every drain entry of patterns whose pages are long
-enough for their round trip (section 3.3).
+The halt is a level, shown in ``STATUS`` bit 0. While it is set, every
+running site stops within 5 cycles and writes its HALT marker, and every
+start is refused, sets ``START_REFUSED`` in ``STATUS`` and writes no marker.
+If W first exceeds T2 at edge e, the last vector of every site issues at edge
+e+3. The reserve above ``T2_MAX`` holds every record that can still appear,
+so ``LOG_FULL`` and ``QUEUE_OVERFLOW`` never set while ``T2`` is legal. The
+reserve above ``DRAIN_T_MAX`` holds every drain entry of patterns whose pages
+are long enough for their round trip (section 3.3).
 
-After a capacity halt the host reads the log, clears it with CMD_CLEAR bit 4
-and starts the sites again. After a drain halt the host lets the drain bring
-the fill back to ``DRAIN_T`` or below, after which starts are accepted. The
-halt bit of ``STATUS`` shows when starts are accepted again.
+The halt falls two cycles after its cause is gone, which is a log clear, a
+raised threshold or a drained FIFO. After a capacity halt the host reads the
+log, clears it with CMD_CLEAR bit 4 and starts the sites again once the halt
+bit reads 0. After a drain halt the host lets the drain bring the fill back
+to ``DRAIN_T`` or below.
 
-5.3 Drain
+5.3 Log clear
+-------------
+
+A log clear (CMD_CLEAR bit 4) is carried out only while no site runs or is
+busy and every merge queue is empty. It then sets W and every site's record
+count to zero, returns every site to normal mode, sets ``rotate`` to zero and
+clears the ``STATUS`` flags 1 to 5. Otherwise it is refused and sets
+``CLEAR_REFUSED``. The site bits 3:0 of the same write clear their sites'
+flags in either case.
+
+5.4 Drain
 ---------
 
 Every page that closes with at least one failing strobe, in either mode,
-pushes one entry ``{site[1:0], 6'b0, page[23:0]}`` into the site's drain FIFO
-(sites 0 and 1 into FIFO 0, sites 2 and 3 into FIFO 1). The host receives the
-entries in DRAIN0 and DRAIN1 frames. Frames are sent whole, back to back, and
-at a frame boundary a waiting READ_DATA frame goes first, then the drain
-FIFOs in turn. ``HOST_CONTROL.drain_pause`` holds back drain frames from the
-next frame boundary on.
+gives one entry ``{site[1:0], 6'b0, page[23:0]}`` for the site's drain FIFO
+(sites 0 and 1 into FIFO 0, sites 2 and 3 into FIFO 1). The entry first
+enters a two-entry push buffer of the site. The FIFO's write port takes one
+entry per cycle from the two buffers of its sites, the lower-numbered site
+first. An entry that finds its buffer full is dropped and sets
+``DRAIN_DROPPED`` in ``SITE_STATUS``, but an entry that arrives at the edge at
+which the full buffer writes one out is kept. With pages of at least 2
+vectors no entry is dropped. One-vector pages, which are legal only at a
+round trip of 4 or less, can drop entries when both sites of a FIFO close
+failing pages in every cycle.
+
+The host receives the entries in DRAIN0 and DRAIN1 frames. Frames are sent
+whole, back to back, and at a frame boundary a waiting READ_DATA frame goes
+first, then the drain FIFOs in turn. ``HOST_CONTROL.drain_pause`` holds back
+drain frames from the next frame boundary on. The host side of each FIFO
+holds its next entry in a head register ahead of its frame, also while the
+drain is paused. ``DRAIN_FILL`` and the halt count the entries in the FIFO
+without that held entry.
 
 6. Host link
 ============
@@ -329,14 +398,20 @@ frames (READ_DATA, DRAIN0, DRAIN1) are given in the specification, sections
 7.2 and 7.3. START, STOP and CLEAR become writes of their byte to
 ``CMD_START``, ``CMD_STOP`` and ``CMD_CLEAR``. A code byte of any other value
 is dropped alone and sets ``BAD_CODE``. Every accepted READ is answered by
-exactly one READ_DATA frame, which carries the address of the READ.
+exactly one READ_DATA frame, which carries the address of the READ, unless a
+reset of the pattern domain loses the answer.
 
 6.3 Outstanding reads
 ---------------------
 
 One read is outstanding at a time, from the last byte of its READ packet to
 the last byte of its READ_DATA frame. A READ that arrives while one is
-outstanding is dropped and sets ``READ_DROPPED`` in ``HOST_STATUS``.
+outstanding is dropped and sets ``READ_DROPPED`` in ``HOST_STATUS``. A READ
+whose last byte arrives in the host cycle after the frame's last byte is
+still dropped, and one whose last byte arrives two or more cycles after it is
+taken. A read whose answer is lost to a reset of the pattern domain stops
+being outstanding and sends no frame. Reads of 0x4000 to 0x40FF follow the
+same rule.
 
 6.4 Request crossing
 --------------------
@@ -356,7 +431,7 @@ specification, section 8. Registers at 0x4000 to 0x40FF are held in the host
 domain and answered there. Every other address crosses into the pattern
 domain. The effect of a write on a register that its unit is using is given
 in section 9. The sticky flags and how they clear are listed in the following
-table.
+table. A flag event in the same cycle as its clear is kept.
 
 .. list-table::
    :header-rows: 1
@@ -365,16 +440,17 @@ table.
    * - Flags
      - Register
      - Cleared by
-   * - ``RET_SLIP``, ``PAGE_OVERRUN``, ``LOAD_REFUSED``, ``START_IGNORED``
+   * - ``RET_SLIP``, ``PAGE_OVERRUN``, ``LOAD_REFUSED``, ``START_IGNORED``,
+       ``DRAIN_DROPPED`` (bits 3 to 7)
      - SITE_STATUS
      - CMD_CLEAR with the site's bit set
    * - ``READ_DROPPED``, ``BAD_CODE``, ``REQUEST_DROPPED``
      - HOST_STATUS
      - A write of a one to the bit
    * - ``LOG_FULL``, ``QUEUE_OVERFLOW``, ``START_REFUSED``,
-       ``LIMIT_REFUSED``, ``CLEAR_REFUSED``
+       ``LIMIT_REFUSED``, ``CLEAR_REFUSED`` (bits 1 to 5)
      - STATUS
-     - **Open**: the specification does not say how these flags clear
+     - A log clear that is carried out (section 5.3)
 
 8. Resets
 =========
@@ -386,7 +462,9 @@ The three resets and what each clears are listed in the following table.
 Every reset is asserted asynchronously and released through a two-stage
 synchronizer in each clock domain that it clears. Memories (pattern memories,
 capture banks and drain FIFO arrays) keep their contents through every
-reset.
+reset. The enables and the address in front of each capture bank are reset
+with the pattern domain, so no bank is written or read during a reset or
+during scan shift.
 
 .. list-table::
    :header-rows: 1
@@ -400,15 +478,16 @@ reset.
        ``HOST_STATUS`` and every register of the register map
      - Memory contents
    * - Pattern domain, ``HOST_CONTROL`` bit 0
-     - The pattern domain (sites, merge queues, crossbar, W, capacity
-       controller, registers of 0x0000 to 0x3FFF), the host halves of the
-       request FIFO, the response handshake and the drain FIFOs, and both
-       halves of the return FIFOs with the return capture registers
+     - The pattern domain (sites, merge queues, crossbar, W, ``rotate``,
+       capacity controller, registers of 0x0000 to 0x3FFF), the host halves
+       of the request FIFO, the response handshake and the drain FIFOs, and
+       both halves of the return FIFOs with the return capture registers
      - ``HOST_CONTROL``, ``HOST_STATUS``, a frame that is being sent, memory
        contents
    * - Return domain, ``HOST_CONTROL`` bit 1
      - The return capture registers and both halves of the four return FIFOs
-     - Everything else, including a running site
+     - Everything else, including a running site, which compares its
+       strobes with 0x00 until its return FIFO reads again
    * - Host domain
      - Only ``rst_n`` resets it
      -
@@ -424,8 +503,32 @@ slowest clock that it clears, which is 80 ns with every clock at 100 MHz.
 The length of a soft reset is the time between the WRITE that sets its bit
 and the WRITE that clears it, so the host must leave at least 8 ``host_clk``
 cycles between the last bytes of the two packets. A WRITE packet is 7 bytes
-long, so two WRITEs sent back to back are one cycle too close. The release
-times after each reset are derived in section 13 of the specification.
+long, so two WRITEs sent back to back are one cycle too close.
+
+The times after which each port accepts transfers again are listed in the
+following table (specification, section 13.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Reset ended by
+     - Port or unit
+     - Ready after
+   * - ``rst_n`` rising
+     - Packets to 0x4000 to 0x40FF
+     - 3 ``host_clk`` cycles
+   * - ``rst_n`` rising
+     - Packets into the pattern domain
+     - The last byte at least 7 ``host_clk`` cycles after ``rst_n`` rises
+   * - WRITE clearing ``HOST_CONTROL`` bit 0
+     - Packets into the pattern domain
+     - The last byte at least 8 ``host_clk`` cycles after the last byte of
+       that WRITE
+   * - ``rst_n``, or a WRITE clearing ``HOST_CONTROL`` bit 0 or 1
+     - Return FIFO reading
+     - At most 13 cycles of 10 ns, then one read in every ``pat_clk``
+       cycle
 
 8.3 Transfers during reset
 --------------------------
@@ -449,7 +552,7 @@ outcomes are listed in the following table.
    * - ``host_txd`` while the pattern domain is in reset
      - No drain frame starts. A frame already started is sent whole.
    * - ``siteN_dq`` inputs while the return domain is in reset
-     - Samples are discarded.
+     - Samples are discarded, and the compare receives 0x00.
    * - Drive pins while the pattern domain is in reset
      - Idle cycle, see section 2.3.
 
@@ -466,30 +569,29 @@ says so.
 
    * - Case
      - Outcome
-   * - Both sites of a drain FIFO push an entry in the same cycle
+   * - Both sites of a drain FIFO hold an entry in the same cycle
      - The lower-numbered site's entry is written first and the other's in
-       the next cycle, so the FIFO holds them in that order.
-   * - A site closes a failing page while its own push register still holds
-       its previous entry
-     - The new entry is dropped, and no flag is set.
+       a later cycle, so the FIFO holds them in that order.
+   * - A site closes a failing page while its push buffer holds two entries
+     - The entry is dropped and ``DRAIN_DROPPED`` is set, unless the buffer
+       writes an entry into the FIFO at the same edge, in which case the new
+       entry is kept. With pages of at least 2 vectors this never happens.
    * - Records of several sites in one cycle
-     - Every requesting queue is served in the same cycle. The order of the
-       sites in the log follows the rotating priority and is free for the
-       host to assume.
+     - Every requesting queue is served in the same cycle, in the rotating
+       order of section 4.4. Which site comes first depends on the cycles in
+       which the records arrive, so the host does not rely on it.
    * - A host capture read and a record on the same bank
      - The record is written. The read is posted, has the lowest priority
        and completes in the first cycle in which its bank takes no record,
        at the latest once the sites have stopped or halted. It never holds
        up other requests.
-   * - A capture read of a record that has not been written yet
+   * - A capture read of a record that has not been written since the last
+       log clear
      - The location's previous contents are returned.
-       **Open**: the specification says that a location never written since
-       power-up reads as zero, which an SRAM does not guarantee.
    * - A pattern load or pattern read to a site that is running or busy,
        or in the cycle of its start
-     - The write is refused and leaves the memory unchanged, and
-       ``LOAD_REFUSED`` is set. **Open**: the data returned by a refused
-       READ and whether a refused READ sets ``LOAD_REFUSED``.
+     - Refused. A write leaves the memory unchanged, a read returns zero,
+       and both set ``LOAD_REFUSED``.
    * - A LOAD after a START of the same site
      - Requests take effect in packet order, so the LOAD finds the site
        running and is refused. A LOAD before the START is written before
@@ -497,40 +599,50 @@ says so.
    * - A write of ``SITE_START_PC`` while the site runs
      - Takes effect at the next start.
    * - A write of ``SITE_T1`` while the site runs
-     - Compared from the next page that closes.
+     - Applies to the pages that close after the write, against the record
+       count registered one cycle earlier.
    * - A write of ``SITE_ROUND_TRIP`` while the site runs
-     - **Open**: the specification does not say when a new R takes effect
-       in a run, nor what the strobes around the change compare with.
-   * - A write of ``SITE_ROUND_TRIP`` outside 1 to 32
+     - The tap moves at once. From then on the stage that entered R cycles
+       earlier, with the new R, meets the return sample, so stages around
+       the change are compared twice or not at all. The register is written
+       while the site is stopped, and a run that spans a change has no
+       checked records.
+   * - A write of ``SITE_ROUND_TRIP`` whose bits 5:0 are 0 or above 32
      - Ignored, the register keeps its value.
    * - A write of ``T2`` or ``DRAIN_T`` while the sites run
      - A legal value takes effect at once. A value below the current W or
-       fill raises the halt. A value above the largest legal one is refused
-       with ``LIMIT_REFUSED``.
+       fill raises the halt, and the reserve still holds. A value above the
+       largest legal one is refused with ``LIMIT_REFUSED``.
    * - A write of ``HOST_CONTROL.drain_pause`` while a drain frame is sent
      - The frame is finished. The pause applies from the next frame
-       boundary.
-   * - A START of a site that is running, or busy with its stop or halt
-       token
+       boundary. The head register keeps its entry through the pause.
+   * - A START of a site that is running or busy
      - Ignored, and ``START_IGNORED`` is set. The run in progress is not
        affected.
    * - A START while the halt is set, including a start after a capacity
        halt without a clear of the log
      - Refused, ``START_REFUSED`` is set, and no marker is written.
+   * - A START that reaches the pattern domain in the first cycles after a
+       CMD_CLEAR of the log, or after a write that raises ``T2`` or
+       ``DRAIN_T``
+     - The halt falls two cycles after its cause is gone. A START that
+       arrives while it is still set is refused with ``START_REFUSED``. The
+       host reads ``STATUS`` bit 0 as 0 before it sends the START.
    * - A STOP while records are in flight
      - Every vector issued before the stop is compared and logged, the open
        run or page is closed, and the STOP marker follows. The site stays
-       busy until its marker has been written.
+       busy until its marker has left C3.
    * - A STOP of a site that is stopped
-     - **Open**: not defined by the specification.
+     - Ignored. No record is written and no flag is set.
    * - A STOP or halt in the first two cycles after a start
      - No vector issues. The log holds a START marker followed by a STOP or
        HALT marker with a count of zero.
-   * - CMD_CLEAR bit 4 (clear the log) while records are in flight
-     - **Open**: the specification lists ``CLEAR_REFUSED`` but does not state
-       when a clear is refused.
+   * - CMD_CLEAR bit 4 (clear the log) while a site runs or is busy, or a
+       merge queue holds a record
+     - Refused with ``CLEAR_REFUSED``. W and the log are unchanged. The
+       site bits of the same write still clear their flags.
    * - CMD_CLEAR site bits in the cycle of a flag event
-     - **Open**: not defined by the specification.
+     - The flag stays set.
    * - T2 reached in the cycle of a stop
      - A site that is still running when the halt reaches its engine writes
        a HALT marker, even if its stop arrives in the same cycle. A site
@@ -539,22 +651,26 @@ says so.
        give a HALT marker, and an END and a stop a STOP marker with bit 32
        set.
    * - A page mark dropped with ``PAGE_OVERRUN``
-     - A mark that later finds the queue empty opens no page. **Open**: the
-       specification does not say which address the pages after the dropped
-       mark carry while the queue is not empty.
-   * - A START that reaches the pattern domain in the first cycles after a
-       CMD_CLEAR of the log, or after a write that raises ``T2``
-     - **Open**: the specification does not give the delay from W falling
-       below ``T2`` to the halt falling, so such a START may be refused.
+     - The queue keeps its four addresses. Every later mark takes the next
+       address from the queue, so from the dropped mark on each page
+       carries the address of the mark after its own. A mark that finds the
+       queue empty opens no page, and the next mark then closes none, so it
+       cannot switch the mode.
+   * - A READ whose last byte arrives one host cycle after the last byte of
+       the previous READ_DATA frame
+     - Dropped with ``READ_DROPPED``. Two or more cycles after, it is
+       taken.
    * - A pattern-domain soft reset with requests in the request FIFO
      - The requests are lost. Packets that arrive during the reset are
        dropped with ``REQUEST_DROPPED``.
    * - A pattern-domain soft reset while a READ is outstanding
-     - **Open**: the specification does not say whether a READ_DATA frame
-       is still sent, nor when the read stops being outstanding.
+     - The answer is either sent whole in one READ_DATA frame or lost. A
+       lost answer sends no frame, and the read stops being outstanding, so
+       the next READ is taken.
    * - A pattern-domain soft reset with entries in a drain FIFO
      - The entries are lost. A frame already started is sent whole.
    * - A return-domain soft reset while a site runs
-     - The return FIFO restarts as after any reset and R must be calibrated
-       again. **Open**: what the compare of the running site sees until the
-       FIFO reads again.
+     - The site keeps running. Its strobes are compared with 0x00 while the
+       return domain is in reset and until the return FIFO reads again, at
+       most 13 cycles after the release, so strobes whose expected byte is
+       not zero under their mask fail. R must then be calibrated again.
