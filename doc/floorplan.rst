@@ -19,10 +19,11 @@ of it, and page addresses flow east through the drain FIFOs to the host link
 on the east edge. A 300 um square at the north-east corner of the core is
 left to the analog team.
 
-Figures marked as estimates in this document rest on the cell estimate of
-the specification and on the macro outlines of the kit. The first synthesis
-fixes the core side, and the placed and routed runs replace the channel and
-grid figures with measured ones.
+Each figure in this document is either derived here, read from the flow
+settings, or measured in a run of the run table, whose name is given beside
+it. Figures marked as estimates rest on the cell estimate of the
+specification, on the macro outlines of the kit or on the plan's power, and
+no sign-off check has confirmed them.
 
 2. Core and die
 ===============
@@ -47,61 +48,74 @@ RM_IHPSG13_2P_1024x32_c2_bm_bist   2      685.49 x 385.37         528,335
 Total                              10                           2,184,529
 =================================  =====  ====================  ==============
 
-The standard-cell area is estimated at 645,000 um2, which is about 32,000
-cells at an average of 20 um2. That average assumes about one cell in five
-to be a scan flip-flop (``sg13g2_sdfrbp_1``, 69 um2) and the rest to average
-about 8 um2. The core side s then follows from
+With a standard-cell area of A and the 300 um keep-out, the core side s
+follows from
 
 .. math::
 
-   s = \sqrt{(2{,}184{,}529 + 645{,}000) / 0.53 + 300^2} = 2{,}330\ \mathrm{um}
+   s = \sqrt{(2{,}184{,}529 + A) / 0.53 + 300^2}
 
-The core is therefore about 2,330 um square (estimate, fixed at the first
-synthesis), and the flow sets it to 2,328.48 um. Counted over the whole core
-the same area reads 52.1%, which is the figure that the stock flow and the
-sign-off report would show.
+The plan estimated A at 645,000 um2, about 32,000 cells at 20 um2, which
+gives s = 2,330 um (estimate). Synthesis gave more cells than planned, and
+scan swaps every flip-flop for its wider scan twin, so the side was set twice
+from measured areas. The steps are listed in the following table.
+
+=========================================  ===============  =========  ============
+Basis                                      A (um2)          Side (um)  Run
+=========================================  ===============  =========  ============
+Plan, 32,000 cells                         645,000          2,330      estimate
+Synthesis, ``MERGE_DEPTH`` 6, no scan      751,521          2,372.64   synth_md6
+Floorplan, ``MERGE_DEPTH`` 4, 9,532 scan   904,988          2,432.64   place_5
+flip-flops, 46,015 cells
+=========================================  ===============  =========  ============
+
+The side is rounded to a multiple of both cell grids (0.48 um and 0.42 um).
+The floorplan check measured 53.06% on the current side (place_5).
 
 2.2 Die
 -------
 
-The pad ring adds 360 um at each edge of the core, made up as listed in the
-following table.
+The pad ring adds 362.88 um at each edge of the core, made up as listed in
+the following table.
 
-============================================  ======
+============================================  =========
 Band, from the die edge inwards               Width
-============================================  ======
+============================================  =========
 Seal-ring offset                              70 um
 Bond pad (``bondpad_70x70``)                  70 um
 I/O cell                                      180 um
-Core ring and spacing                         42.88 um
+Core ring and pad straps                      42.88 um
 Total per edge                                362.88 um
-============================================  ======
+============================================  =========
 
-The die is therefore 2,328.48 + 2 x 362.88 = 3,054.24 um square. Between the
-180 um corner cells each edge leaves 3,054.24 - 2 x 140 - 2 x 180 = 2,414 um
-for its pads.
+The die is therefore 2,432.64 + 2 x 362.88 = 3,158.40 um square. Between the
+180 um corner cells each edge leaves 3,158.40 - 2 x 140 - 2 x 180 =
+2,518.40 um for its pads.
 
 3. Pads
 =======
 
 The chip has 86 pads of 80 um each. Their distribution over the edges is
-given in the following table, and the pad order is given in the integration
-notes.
+given in the following table, and the pad order and positions are given in
+the integration notes.
 
 =====  ===============================================  =======  =======  =======  =====  ==========
 Edge   Signals                                          Signal   Core     I/O      Total  Filler
                                                         pads     supply   supply          (um)
 =====  ===============================================  =======  =======  =======  =====  ==========
-West   Sites 0 and 1, ``drv_clk``, ``ret_clk``          22       2        2        26     334
-South  Sites 2 and 3                                    20       4        2        26     334
-East   Host link                                        20       2        2        24     494
-North  ``pat_clk``, ``rst_n``, ``test_mode``,           4        4        2        10     1,614
+West   Sites 0 and 1, ``drv_clk``, ``ret_clk``          22       2        2        26     438
+South  Sites 2 and 3                                    20       4        2        26     438
+East   Host link                                        20       2        2        24     598
+North  ``pat_clk``, ``rst_n``, ``test_mode``,           4        4        2        10     1,718
        ``scan_en``
 =====  ===============================================  =======  =======  =======  =====  ==========
 
-Every edge has room to spare, so the pads of a group can stand together at
-the core region that they serve. ``drv_clk`` and ``ret_clk`` sit near the
-south-west corner, and ``pat_clk`` sits on the north edge above the spine.
+The west and south pads are spread evenly over their edges. The east edge
+keeps its 20 host pads below the keep-out and its four supply pads beside
+it. The north pads stand at a 160 um pitch centred so that ``pat_clk`` lies
+on the core's centre line, which the 420 um spine covers (its east half).
+``drv_clk`` and ``ret_clk`` are the first two pads of the west edge, next to
+the south-west corner. Every gap between pads holds I/O filler cells.
 
 4. Macros
 =========
@@ -109,27 +123,28 @@ south-west corner, and ``pat_clk`` sits on the north edge above the spine.
 4.1 Placement
 -------------
 
-Every macro sits on the manufacturing grid, with a halo of at least 20 um and
-a routing channel of at least 40 um to its neighbour. The kit's macros have
-all their signal pins on one long edge, which is turned towards the logic
-that the macro serves. The placement is listed in the following table, with
-the origin at the south-west corner of the core and the orientations as
-OpenROAD names them.
+Every macro sits on the cell grid, with a halo of 20 um and a routing channel
+of at least 40 um to its neighbour. The kit's macros have all their signal
+pins on one long edge, which is turned towards the logic that the macro
+serves. The placement is listed in the following table, with the origin at
+the south-west corner of the core and the orientations as OpenROAD names
+them. The corners are those of the placed database of place_5, which
+``flow/floorplan.tcl`` derives from the flow settings and the kit's outlines.
 
 =====================  ===========  =================  ==================  ===========
 Macro                  Orientation  Pins face          Lower-left corner   Size
-                                                       (um, estimate)      (um)
+                                                       (um)                (um)
 =====================  ===========  =================  ==================  ===========
-Pattern memory 0       R90          West, site 0       (379, 1504)         191 x 784
-Pattern memory 1       R90          West, site 1       (379, 520)          191 x 784
-Pattern memory 2       R0           South, site 2      (202, 288)          784 x 191
-Pattern memory 3       R0           South, site 3      (1187, 288)         784 x 191
-Capture bank 0         R270         East, the spine    (610, 1504)         336 x 784
-Capture bank 1         R90          West, the spine    (1227, 1504)        336 x 784
-Capture bank 2         R270         East, the spine    (610, 520)          336 x 784
-Capture bank 3         R90          West, the spine    (1227, 520)         336 x 784
-Drain FIFO 0           R270         East, host link    (1603, 1504)        385 x 685
-Drain FIFO 1           R270         East, host link    (1603, 619)         385 x 685
+Pattern memory 0       R270         West, site 0       (340.80, 1606.50)   191 x 784
+Pattern memory 1       R270         West, site 1       (340.80, 622.02)    191 x 784
+Pattern memory 2       R0           South, site 2      (124.32, 390.60)    784 x 191
+Pattern memory 3       R0           South, site 3      (1308.00, 390.60)   784 x 191
+Capture bank 0         R90          East, the spine    (572.16, 1606.50)   336 x 784
+Capture bank 1         R270         West, the spine    (1328.64, 1606.50)  336 x 784
+Capture bank 2         R90          East, the spine    (572.16, 622.02)    336 x 784
+Capture bank 3         R270         West, the spine    (1328.64, 622.02)   336 x 784
+Drain FIFO 0           R90          East, host link    (1705.44, 1606.50)  385 x 685
+Drain FIFO 1           R90          East, host link    (1705.44, 721.14)   385 x 685
 =====================  ===========  =================  ==================  ===========
 
 4.2 Derivation
@@ -139,53 +154,71 @@ The east-west stack through the bank rows fixes the widths. From west to
 east it holds the west site band, pattern memory 0 or 1 (191.34 um), a
 40 um channel, a bank column (336.46 um), the spine, the other bank column
 (336.46 um), a 40 um channel, the FIFO column (385.37 um), a 40 um channel
-and the 300 um east strip. Without the spine the fixed parts add up to
-1,669.6 um, which leaves 659 um for the west site band and the spine
-together. The spine is given 280 um (estimate) for the four merge queues, the
+and the 300 um east strip below the keep-out. Without the spine and the west
+band the fixed parts add up to 1,669.6 um.
+
+The plan gave the spine 280 um (estimate) for the four merge queues, the
 crossbar with the bank input registers, the capacity controller and the four
-64-bit bank buses on either side, so the west site band is 379 um wide.
+64-bit bank buses on either side. The first placed run (place_2) showed the
+spine overfull and the west band half empty, so the spine was widened to
+420 um (``SPINE_WIDTH``, place_3). On the 2,432.64 um core this leaves
+343.0 um, and the west site band is 340.80 um wide after rounding to the
+cell grid. The spine runs from x = 908.62 to 1,328.64 um, and the FIFO
+column ends 41.8 um west of the east strip.
 
 The north-south stack through the bank columns fixes the heights. From south
 to north it holds the south site band, pattern memories 2 and 3 (191.34 um),
 a 40 um channel, the lower bank row (784.48 um), the mid-channel (200 um),
 the upper bank row (784.48 um) and a 40 um channel at the north edge. The
-fixed parts add up to 2,040.3 um, which leaves 288 um for the south site
-band, whose cells keep the 20 um halo from the pattern memories.
+fixed parts add up to 2,040.3 um, which leaves 392.3 um, and the south site
+band is 390.60 um tall after rounding. The mid-channel runs from
+y = 1,406.50 to 1,606.50 um.
 
-The FIFO column stands west of the keep-out, with the gap between the two
-FIFOs on the mid-channel. FIFO 0 then ends 139 um below the north edge of the
-core, FIFO 1 starts 139 um above pattern memory 3, and the column is 40 um
-from the keep-out. Pattern memories 2 and 3 leave a 200 um gap centred under
-the spine, derived in section 6, and pattern memory 3 ends 57 um from the
-east strip.
+The FIFO column stands west of the keep-out, with the 200 um gap between the
+two FIFOs on the mid-channel. FIFO 0 ends 140.6 um below the north edge of
+the core and overlaps the keep-out's height by 159.4 um, 41.8 um west of it.
+Pattern memory 2 ends at the spine's west edge and pattern memory 3 ends
+40.2 um from the east strip, which leaves a gap of 399.2 um between them
+under the spine and the site 3 half of the south band.
 
 5. Logic regions
 ================
 
 The standard cells are grouped by unit close to the macro pins and pads that
-they serve. The regions and the cell area that each must hold are listed in
-the following table. Their local densities stay well below the overall 53%
-because the channels and halos also count as core.
+they serve. Each site's logic is held to its band by an inclusive region
+during global placement, and the merge queues, the crossbar, the capacity
+controller and the bank registers to the spine (``flow/floorplan.tcl``).
+The regions are removed before legalization, because the detailed placer
+could not legalize region cells that lay in macro halos (place_4). Repair
+and clock buffers belong to no region. Without the regions the placer pulled
+most of site 0's logic into the spine (place_3), and with them 7,104 of site
+0's 7,133 cells stayed in the west band (place_4).
 
-==============================  ===================  ==============  ===========
-Region                          Size (um)            Cell area       Local
-                                                     (um2, est.)     density
-==============================  ===================  ==============  ===========
-West band, sites 0 and 1        359 x 1,809          224,000         35%
-South band, sites 2 and 3       2,008 x 288          224,000         39%
-Spine                           280 x 1,769          116,000         23%
-East strip                      300 x 2,028           82,000         13%
-==============================  ===================  ==============  ===========
+The regions and the cell area that each held in place_5 are listed in the
+following table. The local densities stay well below the overall 53% because
+the channels and halos also count as core.
+
+==============================  ========================  ============  ========
+Region                          x and y (um)              Cell area     Local
+                                                          (um2)         density
+==============================  ========================  ============  ========
+Site 0, west band north         0 to 340.80,              152,437       48.3%
+                                1,506.50 to 2,432.64
+Site 1, west band south         0 to 340.80,              152,616       40.1%
+                                390.60 to 1,506.50
+Site 2, south band west         0 to 1,118.62,            151,869       34.8%
+                                0 to 390.60
+Site 3, south band east         1,118.62 to 2,132.64,     152,353       38.5%
+                                0 to 390.60
+Spine                           908.62 to 1,328.64,       215,745       25.2%
+                                390.60 to 2,432.64
+East strip (no region)          2,090.81 to 2,432.64,      93,781       12.9%
+                                0 to 2,132.64
+==============================  ========================  ============  ========
 
 The east strip holds the host link, the configuration bridge and the control
-logic of the drain FIFOs.
-
-The site logic lies between its pads and its pattern memory. The drive and
-return capture flip-flops are placed at their pads. The merge queues, the
-crossbar, the allocator and the capacity controller lie in the spine next to
-the bank pins. The configuration bridge and the host link lie in the east
-strip below the keep-out, and the root of ``ret_clk`` in the south-west
-corner.
+logic of the drain FIFOs. The drive and return capture flip-flops are placed
+at their pads, and the root of ``ret_clk`` stands in the south-west corner.
 
 6. Channels
 ===========
@@ -209,35 +242,57 @@ Register bus read data (ORed in the band)  64                    64
 Total                                                            510
 =========================================  ====================  =====
 
-The project's routing grid has horizontal tracks on Metal3 and Metal5 at a
-pitch of 0.42 um, which gives 476 tracks in each 100 um of channel height. A
-200 um mid-channel gives 952 tracks, so the west traffic takes about 54% of
-them. That leaves room for the via stacks at the ends of the channel, the
-clock and scan nets and the cells that the placer puts near the channel. The
-mid-channel carries a soft placement blockage, so that the placer keeps it
-for routing.
+The routing grid has horizontal tracks on Metal3 and Metal5 at a pitch of
+0.42 um (``flow/tracks.tcl``), which gives 476 tracks in each 100 um of
+channel height. The 200 um mid-channel gives 952 tracks, so the west traffic
+takes about 54% of them (estimate). That leaves room for the via stacks at
+the ends of the channel, the clock and scan nets and the cells that the
+placer puts near the channel. The mid-channel is kept for routing by an
+empty region during global placement, which no unit region may enter. Repair
+buffers may still go there, and the bridge and host link, which have no
+region, spread into its east half (58,435 um2 of cells there in place_5).
 
 The south sites send the same traffic north to the spine through the gap
 between pattern memories 2 and 3. Vertical tracks run on Metal2 and Metal4
-at a pitch of 0.48 um, so a 200 um gap gives 833 tracks and is 61% used.
-The halt and the register bus take the same routes back. No signal crosses
-a macro from south to north, because Metal5 runs east-west and Metal1 to
-Metal4 are blocked. Over a rotated macro the Metal5 straps lie on chosen
-supply pins, so the Metal5 tracks between them stay free for signals that
-cross the macro from west to east.
+at a pitch of 0.48 um, so the 399 um gap gives about 1,660 tracks on each
+layer, of which the south traffic takes about 31% (estimate). The halt and
+the register bus take the same routes back. No signal crosses a macro from
+south to north, because Metal5 runs east-west and Metal1 to Metal4 are
+blocked. Over a rotated macro the Metal5 straps lie on chosen supply pins, so
+the Metal5 tracks between them stay free for signals that cross the macro
+from west to east.
 
-The channel figures are estimates. The global route congestion report of the
-first placed and routed run replaces them.
+The global route at placement (five rip-up rounds) measured the overflow
+listed in the following table. The route took the clock nets as signal nets,
+since no tree was built yet.
+
+==========  ========  ========  ========  ========  ========
+Run         Metal2    Metal3    Metal4    Metal5    Total
+==========  ========  ========  ========  ========  ========
+place_3     51        249       208       418       926
+place_4     52        1         157       240       450
+place_5     82        0         162       282       526
+==========  ========  ========  ========  ========  ========
+
+In place_5 the overflow lies at the pin edges of the pattern memories and
+banks and in two columns over pattern memories 2 and 3, where the read data
+of sites 2 and 3 runs north to the bridge and no upright layer is free. No
+detailed route has run yet.
 
 7. Analog keep-out
 ==================
 
-The 300 um square at the north-east corner of the core (x and y from 2,028.5
-to 2,328.5 um) holds no cell and no shape on Metal1 to Metal5. It carries a hard
-placement blockage, routing blockages on Metal1 to Metal5 and no-fill layers
-on the same metals, so that fill also stays out. The core ring on TopMetal1
-and TopMetal2 passes over it. A check of the final GDS confirms that the
-square is empty through Metal5.
+The 300 um square at the north-east corner of the core (x and y from
+2,132.64 to 2,432.64 um in core coordinates, 2,495.52 to 2,795.52 um on the
+die) holds no cell and no shape on Metal1 to Metal5. The standard-cell rows
+stop at the square (``flow/tapcell.tcl``), and routing obstructions cover it
+on Metal1 to Metal5. It carries no placement blockage, because the global
+placer counts every blockage against the room of each unit region
+(place_4). The GDS step draws the kit's no-fill marks over it on every
+filled layer, TopMetal1 and TopMetal2 included. The core ring on TopMetal1
+and TopMetal2 passes over it. The project's check of the GDS found no shape
+in the square on any of its thirteen layers (finish record, on the placed
+database with fill).
 
 8. Power grid
 =============
@@ -245,29 +300,37 @@ square is empty through Metal5.
 8.1 Structure
 -------------
 
-The core ring runs on TopMetal1 and TopMetal2 in the 43 um band between the
-core and the pads, and it passes over the keep-out. Each of the six VDD and
-six VSS pads joins the ring by its own straps, and these twelve pads are the
-grid's only feeds. The structure by region is given in the following table.
+The core ring runs on TopMetal1 and TopMetal2, in two rings of 12 um with
+3 um between them, 4 um outside the core. It passes over the keep-out. Each
+of the six VDD and six VSS pads joins the ring by straps of its own, 40 um
+wide where the pad's edge is free (halved or quartered where other wiring
+blocks it), and these twelve pads are the grid's only feeds. The grid by
+region is listed in the following table (``flow/pdn.tcl``).
 
-================  ==================================  ============================
-Region            Layers                              Joined by
-================  ==================================  ============================
-Standard cells    Metal1 rails, TopMetal1 straps       Via stacks Metal1 to
-                  upright, TopMetal2 straps across     TopMetal2
-SRAM macros       Metal5 straps, TopMetal1 above       Via4 to the macro's Metal4
-                                                       supply pins, TopVia1
-Keep-out          Ring only, on TopMetal1 and          Ring corners
-                  TopMetal2
-================  ==================================  ============================
+================  ==========================================  ============================
+Region            Layers and pitch                            Joined by
+================  ==========================================  ============================
+Standard cells    Metal1 rails (0.44 um), TopMetal1 straps    Via stacks Metal1 to
+                  upright and TopMetal2 straps across, 4 um   TopMetal1, TopVia2
+                  at a 90 um pitch
+Bank columns      TopMetal1 straps at a 30 um pitch           TopVia1 to the banks'
+                                                              Metal5 straps
+Bank rows         TopMetal2 straps at a 30 um pitch, from     TopVia2 to TopMetal1
+                  the lower to the upper banks
+Unrotated SRAMs   Metal5 straps of 3 um at a 25 um pitch      Via4 to the macro's Metal4
+(memories 2, 3)   across the supply pins                      supply pins, TopVia1
+Rotated SRAMs     One Metal5 strap on a chosen VDD and VSS    Via4 to the pin below,
+                  pin about every 50 um                       TopVia1
+Keep-out          Ring only, on TopMetal1 and TopMetal2       Ring corners
+================  ==========================================  ============================
 
-Over an unrotated macro the Metal5 straps cross the macro's supply pins.
-Over a rotated macro they lie along chosen supply pins, so the Metal5 tracks
-between the straps stay free for signals. The SRAMs draw most of the
-power-virus current and the capture banks sit farthest from every pad, so
-the grid is densest over the spine and the banks, where it competes with the
-crossbar for Metal5. The ring is short beside the keep-out, where a second
-hot spot is expected.
+The SRAMs draw most of the power-virus current and the capture banks sit
+farthest from every pad, so the grid is densest over the banks. Over the
+spine TopMetal1 keeps the 90 um pitch, because each strap there drops a via
+stack on every row and would take about 16% of the spine's upright tracks
+from the crossbar at a 30 um pitch. The Metal5 straps over the rotated
+macros lie along their pins, so the Metal5 tracks between them stay free for
+signals that cross the macro.
 
 8.2 IR-drop budget
 ------------------
@@ -293,9 +356,8 @@ Rail current at 1 x power (estimate)   92 mA
 Pad-to-cell resistance allowed         0.21 ohm
 =====================================  ===============
 
-The drop is shared out over the grid levels as planned in the following
-table. These shares are estimates that guide the first grid, and the IR maps
-decide.
+The drop was shared out over the grid levels as planned in the following
+table. These shares are estimates that guided the first grid.
 
 =====================================  ========
 Part of the path                       Share
@@ -307,9 +369,28 @@ Metal1 rails                           2 mV
 Total                                  19 mV
 =====================================  ========
 
-Each change of the grid is judged by an IR map before and after it. Straps
-and vias added against a hot spot must not cost timing on the one-cycle
-allocation in the spine or on the halt path from the banks to the engines.
+The drop was estimated by ``flow/ir.tcl`` on placed databases, with 96 mW in
+the SRAMs at their datasheet energy and 14 mW over the cells by area, the
+twelve core supply pads as the only sources and the platform LEF's
+resistances. The results are estimates and are listed in the following
+table.
+
+=====================================  ============  ============  ============  ===========
+Grid                                   VDD drop      VSS drop      Share of      Run
+                                                                   1.2 V
+=====================================  ============  ============  ============  ===========
+90 um everywhere                       5.23 mV       4.72 mV       0.44%         place_2
+90 um everywhere, rebuilt              4.97 mV       4.76 mV       0.41%         place_3
+30 um over the banks, 90 um elsewhere  3.49 mV       3.14 mV       0.29%         place_3
+30 um over the banks, 90 um elsewhere  not read      not read      0.29% (VDD)   place_4
+=====================================  ============  ============  ============  ===========
+
+The denser grid removed the hot spot in the middle of the spine, and the
+worst tiles now lie at the spine's south end, next to the gap between
+pattern memories 2 and 3. The sign-off IR check at the workload's power and
+the kit's resistances has not run on this grid. Straps and vias added
+against a hot spot must not cost timing on the one-cycle allocation in the
+spine or on the halt path from the banks to the engines.
 
 9. Floorplan checks
 ===================
@@ -317,4 +398,5 @@ allocation in the spine or on the halt path from the banks to the engines.
 A script in CI holds the placed design and the flow settings to this plan. It
 checks the utilization by the rule of section 2.1, the keep-out and its
 blockages, the edge of every signal pad, the orientation and pin edge of every
-macro, the routing layers (Metal1 to Metal5 for signals) and the scan chains.
+macro, the routing layers (Metal2 to Metal5 for signals, ``MIN_ROUTING_LAYER``
+and ``MAX_ROUTING_LAYER``) and the scan chains.
