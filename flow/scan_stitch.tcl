@@ -159,10 +159,11 @@ proc take_nearest {units anchor excluded} {
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
-# The host branch drives the host_txd pads. Every chain ends on an eighth of
-# it, and last on the flip-flop nearest to its pad's functional driver, so
-# that no scan output crosses the die into an output pad. The driver itself
-# would feed both inputs of the output mux.
+# The host branch drives the host_txd pads and takes host_rxd. Every chain
+# starts on the host flip-flop nearest to its host_rxd pad and ends on the
+# one nearest to its host_txd pad's functional driver, so that the scan ports
+# are timed and repaired like the host link's own. The driver itself would
+# feed both inputs of the output mux.
 set txd_drivers {}
 for {set k 0} {$k < $chain_count} {incr k} {
   foreach iterm [[[pad_core_iterm "host_txd\[$k\]" c2p] getNet] getITerms] {
@@ -206,27 +207,33 @@ foreach key [lsort -real -index 0 $branch_keys] {
 }
 set host_units [branch_units [dict get $branches $host_branch] $band_height $second_stage]
 
+set heads {}
 set tails {}
-foreach driver $txd_drivers {
-  lassign [take_nearest $host_units $driver $txd_drivers] tail host_units
+for {set k 0} {$k < $chain_count} {incr k} {
+  set rxd_pad [[pad_core_iterm "host_rxd\[$k\]" p2c] getInst]
+  lassign [take_nearest $host_units $rxd_pad $txd_drivers] head host_units
+  lassign [take_nearest $host_units [lindex $txd_drivers $k] $txd_drivers] tail host_units
+  lappend heads $head
   lappend tails $tail
 }
 
-# Each chain takes host units in order until it reaches its share of the
-# flip-flops, so that chain lengths differ by one at most.
+# Each chain takes host units in order until the chains so far hold their
+# share of the flip-flops, so that no chain is more than two flip-flops
+# longer than another.
 set chains {}
 set next 0
-foreach body [split_units $units $chain_count] tail $tails {
+set stitched 0
+foreach head $heads body [split_units $units $chain_count] tail $tails {
   set index  [llength $chains]
-  set share  [expr {round(double($flop_count) * ($index + 1) / $chain_count)
-                    - round(double($flop_count) * $index / $chain_count)}]
-  set chain  [concat {*}$body]
+  set share  [expr {round(double($flop_count) * ($index + 1) / $chain_count) - $stitched}]
+  set chain  [concat $head {*}$body]
   while {$next < [llength $host_units]
          && ([llength $chain] + [llength $tail] < $share || $index == $chain_count - 1)} {
     lappend chain {*}[lindex $host_units $next]
     incr next
   }
   lappend chains [concat $chain $tail]
+  incr stitched [llength [lindex $chains end]]
 }
 
 foreach chain $chains {

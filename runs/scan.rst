@@ -6,8 +6,9 @@ The scan variant took the base variant's synthesized netlist (``MERGE_DEPTH``
 placement with the two scan hooks of the flow settings. Every flip-flop was
 replaced by ``sg13g2_sdfrbpq_1`` at the end of the floorplan step, ahead of
 the power grid, and eight chains were stitched once global placement had
-placed the cells. The run used ``FLOW_VARIANT=scan`` in ``build/scan`` with
-four threads.
+placed the cells. Six runs used ``FLOW_VARIANT=scan`` in ``build/scan`` with
+four threads, each from global placement on, and run 6 went on through the
+clock tree.
 
 Replacement
 -----------
@@ -42,16 +43,17 @@ Branch (net at the clock pins)            Flip-flops    Centre
 The branches other than the host branch follow each other by the angle of
 their centre around the core's centre, and within a branch the flip-flops are
 visited in 40 um bands, alternately east and west. That sequence is cut into
-eight bodies. Each chain then takes part of the host branch, and ends on the
-host flip-flop nearest to the functional driver of its ``host_txd`` pad. A
-synchronizer's first stage (``stage1_q`` of ``tpe_sync`` and
-``tpe_reset_sync``) is always followed by its own second stage, so no chain
-ends on one and none feeds a lockup latch or an output mux. A lockup latch
-(``sg13g2_dllrq_1``, RESET_B on a tie-high cell) is placed where a chain
-passes from one branch to the next. It is open while the launching branch's
-clock is low, so the capturing branch gets half a period of hold margin. A
-``sg13g2_mux2_1`` in front of each ``host_txd`` pad selects the chain on
-``scan_en``.
+eight bodies. Each chain starts on the host flip-flop nearest to its
+``host_rxd`` pad, runs through its body, takes its part of the host branch
+and ends on the host flip-flop nearest to the functional driver of its
+``host_txd`` pad. A synchronizer's first stage (``stage1_q`` of ``tpe_sync``
+and ``tpe_reset_sync``) is always followed by its own second stage, so no
+chain ends on one and none feeds a lockup latch or an output mux. A lockup
+latch (``sg13g2_dllrq_1``, RESET_B on a tie-high cell) is placed where a
+chain passes from one branch to the next. It is open while the launching
+branch's clock is low, so the capturing branch gets half a period of hold
+margin. A ``sg13g2_mux2_1`` in front of each ``host_txd`` pad selects the
+chain on ``scan_en``.
 
 Run 1 stopped in the stitch, which read the tie cell from a flow variable
 that the placement step does not keep. The script now names
@@ -68,30 +70,39 @@ Run     Chain end                                   Scan output     Functional
 2       end of the placed sequence                  -1.90 ns        -0.38 ns
 3       an eighth of the host branch                -1.36 ns        -0.38 ns
 5       host flip-flop beside the pad's own driver  -0.40 ns        -0.38 ns
+6       as run 5                                    -0.40 ns        -0.38 ns
 ======  ==========================================  ==============  ============
 
 Run 4 differed from run 5 only in how the host branch was shared out, which
-left the chains between 1,163 and 1,167 flip-flops long. The chains of the
-final run are described in the following table, where s0 to s3 are the
-sites' gated branches, pat the ungated pattern clock, ret the return clock
-and host the host clock.
+left the chains between 1,163 and 1,167 flip-flops long.
 
-======  ==========  =======  ==================  ==============
-Chain   Flip-flops  Latches  Branches            Scan wire (um)
-======  ==========  =======  ==================  ==============
-0       1,165       1        s0, host            36,109
-1       1,165       2        s0, s1, host        46,168
-2       1,165       3        s1, ret, s2, host   48,446
-3       1,166       2        s2, pat, host       36,501
-4       1,165       1        pat, host           39,686
-5       1,165       1        pat, host           54,357
-6       1,165       2        pat, s3, host       50,812
-7       1,165       1        s3, host            32,485
-======  ==========  =======  ==================  ==============
+Run 5 still started the chains on the first flip-flop of their bodies. After
+the clock tree (the flow's own trunks and branches, with no timing repair)
+the fast corner showed the chain inputs short of hold in shift (-0.51 ns at
+``g_site[0].u_site.u_engine/repeat_q[4]``). The flow's constraints time
+``host_rxd`` against ``host_clk`` and cut hold from ``host_clk`` to
+``pat_clk``, so the flow never repairs such a path. Run 6 starts every chain
+on a host flip-flop, so that the scan input is timed and repaired like the
+host link's own inputs. The chains of run 6 are described in the following
+table, where s0 to s3 are the sites' gated branches, pat the ungated pattern
+clock, ret the return clock and host the host clock.
+
+======  ==========  =======  ========================  ==============
+Chain   Flip-flops  Latches  Branches in order         Scan wire (um)
+======  ==========  =======  ========================  ==============
+0       1,165       2        host, s0, host            37,783
+1       1,165       3        host, s0, s1, host        48,178
+2       1,165       4        host, s1, ret, s2, host   50,861
+3       1,166       3        host, s2, pat, host       39,642
+4       1,165       2        host, pat, host           42,155
+5       1,165       2        host, pat, host           56,550
+6       1,165       3        host, pat, s3, host       52,362
+7       1,165       2        host, s3, host            34,841
+======  ==========  =======  ========================  ==============
 
 The scan wire is the sum of Manhattan distances between consecutive chain
 cells at global placement. Every flip-flop is scanned (9,321 of 9,321), and
-the chains hold 13 lockup latches. The order of every chain is written to
+the chains hold 21 lockup latches. The order of every chain is written to
 ``scan_chains.txt`` in the variant's reports folder.
 
 Area and timing
@@ -105,19 +116,27 @@ Figure                                Base                 Scan
 ====================================  ===================  ===================
 Design area after floorplan           2,957,579 um2 (53%)  3,092,875 um2 (55%)
 Flip-flop area                        456,625 um2          591,921 um2
-Stitch cells (latches, ties, muxes)   none                 617 um2
+Stitch cells (latches, ties, muxes)   none                 907 um2
 ====================================  ===================  ===================
 
 The scan twin is 16.80 um wide against 12.96 um, so scan adds 135,296 um2,
 18% of the 751,521 um2 of standard cells that synthesis gave.
 
 In shift mode (``blida_tpe_shift.sdc``, ideal clocks, placement parasitics,
-slow corner) every scan path met setup. The worst scan input had 16.7 ns of
-slack, through a lockup latch, and the scan outputs had at least 23.6 ns. The
-paths through the lockup latches had about 21.5 ns of hold slack. The only
-hold misses in shift were those on the capture banks' data inputs that the
-functional mode shows too (-0.62 ns), which the flow repairs after the clock
-tree.
+slow corner) every scan path of run 5 met setup. The worst scan input had
+16.7 ns of slack, through a lockup latch, and the scan outputs had at least
+23.6 ns. The paths through the lockup latches had about 21.5 ns of hold
+slack. The only hold misses in shift were those on the capture banks' data
+inputs that the functional mode shows too (-0.62 ns).
+
+After the clock tree of run 6, with propagated clocks at the fast corner and
+before any hold repair, the paths through the lockup latches kept 20.6 ns of
+hold slack and setup kept 16.5 ns. The chain inputs into the host branch
+missed hold by up to 1.64 ns (``u_request_fifo/entry_q[609]``), since the
+host branch's clock arrives 1.7 ns after the pad and the input has no
+delay. A few scan hops inside the return branch missed by 0.12 ns. Both are
+for the flow's hold repair after the tree, which had not finished when this
+record was written.
 
 In the flow's own constraints ``scan_en`` is free, with an input delay of 0
 ns against ``pat_clk``. The path from the ``scan_en`` pad through the output
@@ -141,12 +160,15 @@ soft-reset register bits are in the chains, so a shifted value that reset a
 domain would show as a mismatch. The results are listed in the following
 table.
 
-=========================================  =========  ==========================
+=========================================  =========  ===========================
 Netlist                                    Result     Notes
-=========================================  =========  ==========================
-Final run, ``3_place.odb``                 PASS       3,626 cycles, 8 chains
-Same, SCD of chain 3 position 500 open     FAIL       1,243 mismatches, exit 1
-=========================================  =========  ==========================
+=========================================  =========  ===========================
+Run 5, ``3_place.odb``                     PASS       3,626 cycles, 8 chains
+Run 5, SCD of chain 3 position 500 open    FAIL       1,243 mismatches, exit 1
+Run 6, ``3_place.odb``                     PASS       3,626 cycles, 8 chains
+Run 6, ``4_1_cts.odb`` (clock tree built)  PASS       3,626 cycles, 8 chains
+Run 6 tree, chain 3 position 500 open      FAIL       1,243 mismatches, exit 1
+=========================================  =========  ===========================
 
 The open scan input was made by the script's fourth argument (``3:500``)::
 
@@ -154,14 +176,17 @@ The open scan input was made by the script's fourth argument (``3:500``)::
    FAIL scan shift: 1243 mismatches
 
 Building the simulator takes about one minute at 62,000 cells, and the run
-takes under a second.
+takes under a second. The clock tree's buffers carry the names of the nets
+they drive, which Verilator refuses in one module, so the netlist writer
+gives such instances a suffix.
 
 Not checked
 -----------
 
-The chains have not been through the clock tree, routing or sign-off yet.
-``crossings`` and ``structure`` have not been run on a netlist with chains,
-so the lockup latches' ``[[allow]]`` entry and the rule on synchronizer
-first stages are untested there. The shift simulation ran on the placed
-netlist only, without a clock tree. No capture cycle was simulated, and no
-pattern generation or fault coverage has been attempted.
+The chains have not been routed or signed off. ``crossings`` and
+``structure`` have not been run on a netlist with chains, so the lockup
+latches' ``[[allow]]`` entry and the rule on synchronizer first stages are
+untested there. Shift hold after the flow's repair was not measured. The path
+from ``scan_en`` into the ``host_txd`` pads still fails in the flow's
+constraints. No capture cycle was simulated, and no pattern generation or
+fault coverage has been attempted.
