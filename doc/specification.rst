@@ -542,12 +542,22 @@ A RUN record needs a passing strobe after the previous fail, and a PAGE
 record needs a failing strobe in its own page. Over any k consecutive stages
 of one run a site therefore writes at most k + 2 records, where the 2 cover
 the open run or page carried into the stages (or the START marker) and the
-final marker. The largest merge queue occupancy is 2 records, because the
-allocator serves every requesting queue in every cycle while W stays below
-4096. In normal mode a stage that pushes two records follows one that pushes
-none, and in page-level mode only the token stage pushes two.
-``MERGE_DEPTH`` (4 to 10) therefore never limits the reserve, and
-``QUEUE_OVERFLOW`` cannot set while ``T2`` is legal.
+final marker.
+
+The largest merge queue occupancy is 2 records. C3 delays the records of every
+stage by the same cycle, so the queue receives the stages' records in
+consecutive cycles, in the order of the stages. The allocator serves every
+requesting queue in every cycle while W plus the number of requests is at most
+4096, so a queue that holds records loses one at every edge, and after each
+edge it holds at most one record more than the arriving stage pushed. A stage
+that pushes two records always finds the queue holding at most one. A START
+with a FAIL follows an idle stage. A RUN with a FAIL or with the final marker
+needs an open run, so the stage before it either passed its strobe and pushed
+nothing, or was the START stage of the run, which follows an idle stage and
+leaves at most one record. In page-level mode every stage but the token pushes
+at most one record, which keeps the queue at one record or none until the
+token. ``MERGE_DEPTH`` (4, from the legal 4 to 10) therefore never limits the
+reserve, and ``QUEUE_OVERFLOW`` cannot set while ``T2`` is legal.
 
 9.3 Reserve per site and T2_MAX
 -------------------------------
@@ -650,11 +660,13 @@ Drain FIFO                                  1024 entries
 ``DRAIN_T_MAX``                             1024 - 1 - 20 = 1003
 ==========================================  ==========================
 
-The fill then never exceeds 1024, and no push is refused for a full FIFO
-while ``DRAIN_T`` is at most 1003. A write of 1004 or more is refused. The
-reserve holds only for patterns whose pages respect section 11. A pattern
-that sets ``PAGE_OVERRUN`` can close a page in every stage, and its drain
-FIFO can then take up to max(R0, R1) + 9 = 41 entries after edge f.
+The fill then never exceeds 1024, and no push is refused for a full FIFO while
+``DRAIN_T`` is at most 1003. A write of 1004 or more is refused. An entry that
+a push buffer drops with ``DRAIN_DROPPED`` (section 3.4) is never written, so
+drops only lower these counts. The reserve holds only for patterns whose pages
+respect section 11. A pattern that sets ``PAGE_OVERRUN`` can close a page in
+every stage, and its drain FIFO can then take up to max(R0, R1) + 9 = 41
+entries after edge f.
 
 10. Clocks, resets and modes
 ============================
@@ -710,6 +722,13 @@ Round trip R       Shortest page
 The last page of a run may be shorter, because the stop or halt token closes
 it without a mark.
 
+One-vector pages keep within the queue and the drain reserve at a round trip
+of 4 or less, but they can drop drain entries with ``DRAIN_DROPPED`` when both
+sites of a drain FIFO close failing pages in every cycle (section 3.4). With
+a device at the pins the round trip is about 9 or more (section 3.1), so a
+pattern that follows the rule has no one-vector page and drops no drain
+entry.
+
 12. Request FIFO depth
 ======================
 
@@ -751,16 +770,18 @@ requests as fast as they come.
 Every control flip-flop is reset asynchronously, and every reset reaches its
 domain through a synchronizer that is cleared at once and released two edges
 of its own clock after the request ends. The far half of a crossing is
-released by a second synchronizer, which starts only when the near half is
-out of reset. The host halves therefore follow the pattern domain, and the
-write halves of the return FIFOs follow their read halves. A reset of any
-length therefore clears a domain and its crossings completely and releases
-them in order. The data registers
-without a reset (the write data in front of each capture bank, the read data
-of the banks and the head of each drain FIFO) are qualified by flip-flops
-that have one. The write and read enables and the address registered in
-front of each capture bank are reset with the pattern domain, so no bank is
-written or read in reset or during scan shift.
+released by a second synchronizer, which starts only when the near half is out
+of reset. The host halves therefore follow the pattern domain, and the write
+halves of the return FIFOs follow their read halves. A reset of any length
+therefore clears a domain and its crossings completely and releases them in
+order. The data registers without a reset (the write data in front of each
+capture bank, the read data of the banks and the head of each drain FIFO) are
+qualified by flip-flops that have one. The records in C3 and the entries in
+the drain push buffers are reset with the pattern domain, so no record or
+drain entry of a run survives a reset of the pattern domain. The write and
+read enables and the address registered in front of each capture bank are
+reset with the pattern domain, so no bank is written or read in reset or
+during scan shift.
 
 The minimum length of section 10.1, 8 cycles of the slowest clock that the
 reset clears, is 80 ns with every clock at 100 MHz. Every flip-flop that a
@@ -794,8 +815,9 @@ one metastable synchronizer stage on each step, and are counted in cycles of
        that WRITE
    * - ``rst_n``, or a WRITE clearing ``HOST_CONTROL`` bit 0 or 1
      - Return FIFO reading
-     - At most 13 cycles, after which the reads follow every cycle. The
-       round trip must be calibrated before the next run.
+     - At most 13 cycles, after which the reads follow every cycle. Until
+       then every strobe is compared with 0x00 (section 3.1). The round trip
+       must be calibrated before the next run.
 
 A packet into the pattern domain that arrives earlier is dropped and sets
 ``REQUEST_DROPPED``.
