@@ -27,6 +27,7 @@ cut_instance=""
 if [ -n "$cut" ]; then
   cut_instance=$(awk -F'\t' -v chain="${cut%%:*}" -v position="${cut##*:}" \
                    '$1 == chain && $2 == position { print $3 }' "$listing")
+  [ -n "$cut_instance" ] || { echo "FAIL scan shift: no flip-flop at $cut"; exit 1; }
 fi
 
 # ----------------------------------------------------------------------------

@@ -76,8 +76,7 @@ module scan_shift_sim;
     longest = 0;
     for (int k = 0; k < CHAINS; k++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", k), length[k]) || length[k] < 1) begin
-        $display("FAIL no length for chain %0d", k);
-        $finish;
+        $fatal(1, "FAIL no length for chain %0d", k);
       end
       longest = (length[k] > longest) ? length[k] : longest;
     end
@@ -134,10 +133,8 @@ module scan_shift_sim;
 
 endmodule
 
-// ============================================================================
 // The kit's Liberty view gives the scan clock gate no function, so the
 // testbench carries its model: a latch open while CLK is low, then an AND.
-// ============================================================================
 module sg13g2_slgcp_1 (
   input  wire GATE,
   input  wire SCE,
