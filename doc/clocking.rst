@@ -58,19 +58,19 @@ shift     1              1            held at 1    ``pat_clk`` at 25 MHz, ``ret_
 In ``shift`` the clock muxes at the roots of the ``ret_clk`` and ``host_clk``
 branches select ``pat_clk``, so every flip-flop shifts on one clock. Every
 flip-flop is swapped for its scan twin (``sg13g2_sdfrbpq_1``) after the
-floorplan, and eight chains are stitched from the global placement. They
-take their inputs from ``host_rxd[7:0]``, and a multiplexer in front of each
+floorplan, and eight chains are stitched from the global placement. They take
+their inputs from ``host_rxd[7:0]``, and a multiplexer in front of each
 ``host_txd`` pad selects the chain's end on ``scan_en``. The chains are
 ordered by clock branch, with a lockup latch (``sg13g2_dllrq_1``) wherever a
-chain passes from one branch to another, and no chain ends on the first
-stage of a synchronizer. Each chain ends on the host flip-flop nearest the
-functional driver of its ``host_txd`` pad. The first stitch (scan record,
-``MERGE_DEPTH`` 6) gave chains of 1,165 or 1,166 flip-flops with 13 lockup
-latches in all, and the current netlist has 9,532 scan flip-flops (place_5).
-The site clock gates are held open by their test enable (``scan_en``). Every
-domain's reset comes straight from ``rst_n`` in ``test_mode``, and ``rst_n``
-is held inactive by case analysis, so that no shifted value can reset a
-domain.
+chain passes from one branch to another, and no chain ends on the first stage
+of a synchronizer. Each chain ends on the host flip-flop nearest the
+functional driver of its ``host_txd`` pad. The first stitch (run record "Scan
+insertion at placement", ``MERGE_DEPTH`` 6) gave chains of 1,165 or 1,166
+flip-flops with 13 lockup latches in all, and the current netlist has 9,532
+scan flip-flops (place_5). The site clock gates are held open by their test
+enable (``scan_en``). Every domain's reset comes straight from ``rst_n`` in
+``test_mode``, and ``rst_n`` is held inactive by case analysis, so that no
+shifted value can reset a domain.
 
 Scan capture is timed by the project in a third run, with ``test_mode`` high,
 ``scan_en`` low and every branch on ``pat_clk``. The ``ret_clk`` and
@@ -162,11 +162,11 @@ capture the mux takes ``pat_clk`` from the east branch.
 
 The tree targets and the measured figures are listed in the following table.
 The project's own script measures insertion and skew over every sink of
-``pat_clk``, SRAM clock pins included. The measured figures rest on
-placement parasitics, since no routed database exists yet. cts_1 is the
-clock record's run on the first placed database (``MERGE_DEPTH`` 6, core
-2,372.64 um). cts_5 is the flow run with the clock scripts on the current
-floorplan, recorded in the run table only.
+``pat_clk``, SRAM clock pins included. The measured figures rest on placement
+parasitics, since no routed database exists yet. cts_1 is the run of the
+record "Clock tree on the first placed database", on that database
+(``MERGE_DEPTH`` 6, core 2,372.64 um). cts_5 is the flow run with the clock
+scripts on the current floorplan, recorded in the run table only.
 
 =====================================  ==========  ==============  ==============
 Quantity                               Target      cts_1           cts_5

@@ -282,17 +282,17 @@ detailed route has run yet.
 7. Analog keep-out
 ==================
 
-The 300 um square at the north-east corner of the core (x and y from
-2,132.64 to 2,432.64 um in core coordinates, 2,495.52 to 2,795.52 um on the
-die) holds no cell and no shape on Metal1 to Metal5. The standard-cell rows
-stop at the square (``flow/tapcell.tcl``), and routing obstructions cover it
-on Metal1 to Metal5. It carries no placement blockage, because the global
-placer counts every blockage against the room of each unit region
-(place_4). The GDS step draws the kit's no-fill marks over it on every
-filled layer, TopMetal1 and TopMetal2 included. The core ring on TopMetal1
-and TopMetal2 passes over it. The project's check of the GDS found no shape
-in the square on any of its thirteen layers (finish record, on the placed
-database with fill).
+The 300 um square at the north-east corner of the core (x and y from 2,132.64
+to 2,432.64 um in core coordinates, 2,495.52 to 2,795.52 um on the die) holds
+no cell and no shape on Metal1 to Metal5. The standard-cell rows stop at the
+square (``flow/tapcell.tcl``), and routing obstructions cover it on Metal1 to
+Metal5. It carries no placement blockage, because the global placer counts
+every blockage against the room of each unit region (place_4). The GDS step
+draws the kit's no-fill marks over it on every filled layer, TopMetal1 and
+TopMetal2 included. The core ring on TopMetal1 and TopMetal2 passes over it.
+The project's check of the GDS found no shape in the square on any of its
+thirteen layers, on the placed database with fill (run record "Seal ring and
+fill on the placed chip").
 
 8. Power grid
 =============
