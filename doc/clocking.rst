@@ -63,14 +63,16 @@ their inputs from ``host_rxd[7:0]``, and a multiplexer in front of each
 ``host_txd`` pad selects the chain's end on ``scan_en``. The chains are
 ordered by clock branch, with a lockup latch (``sg13g2_dllrq_1``) wherever a
 chain passes from one branch to another, and no chain ends on the first stage
-of a synchronizer. Each chain ends on the host flip-flop nearest the
-functional driver of its ``host_txd`` pad. The first stitch (run record "Scan
-insertion at placement", ``MERGE_DEPTH`` 6) gave chains of 1,165 or 1,166
-flip-flops with 13 lockup latches in all, and the current netlist has 9,532
-scan flip-flops (place_5). The site clock gates are held open by their test
-enable (``scan_en``). Every domain's reset comes straight from ``rst_n`` in
-``test_mode``, and ``rst_n`` is held inactive by case analysis, so that no
-shifted value can reset a domain.
+of a synchronizer. Each chain starts on the host flip-flop nearest its
+``host_rxd`` pad and ends on the one nearest the functional driver of its
+``host_txd`` pad, so that the scan ports are timed and repaired like the host
+link's own. The stitch of run 6 in the record "Scan insertion at placement"
+(``MERGE_DEPTH`` 6) gave chains of 1,165 or 1,166 flip-flops with 21 lockup
+latches in all, and the current netlist has 9,532 scan flip-flops (place_5).
+The site clock gates are held open by their test enable (``scan_en``). Every
+domain's reset comes straight from ``rst_n`` in ``test_mode``, and ``rst_n``
+is held inactive by case analysis, so that no shifted value can reset a
+domain.
 
 Scan capture is timed by the project in a third run, with ``test_mode`` high,
 ``scan_en`` low and every branch on ``pat_clk``. The ``ret_clk`` and
