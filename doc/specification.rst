@@ -361,8 +361,9 @@ stopped. A refused pattern read returns zero and sets ``LOAD_REFUSED``.
 
 Sites 0 and 1 push into drain FIFO 0, sites 2 and 3 into drain FIFO 1. Each
 compare unit has a two-entry push buffer. When both sites of a FIFO hold an
-entry in the same cycle, the lower-numbered site is written first and the
-other in the next cycle. Port A of the two-port macro writes on ``pat_clk``;
+entry in the same cycle, the lower-numbered site is written first, and the
+other site is written in the first cycle in which the lower-numbered site's
+buffer is empty. Port A of the two-port macro writes on ``pat_clk``;
 port B reads on ``host_clk``. The pointers are 11-bit Gray codes crossed by
 two-stage synchronizers. The write side's fill (write pointer minus the
 synchronized read pointer) feeds the capacity controller and ``DRAIN_FILL``.
@@ -445,14 +446,14 @@ Address        Name                Type  Contents
 0x0000         ID                  RO    0x54504531
 0x0001         STATUS              RO    bit 0 halt, 1 LOG_FULL, 2 QUEUE_OVERFLOW, 3 START_REFUSED, 4 LIMIT_REFUSED, 5 CLEAR_REFUSED, 11:8 site running, 15:12 site busy
 0x0002         WRITE_COUNT         RO    W, 13 bits
-0x0003         T2                  RW    12 bits, reset value T2 max
-0x0004         DRAIN_T             RW    11 bits, reset value DRAIN_T max
+0x0003         T2                  RW    12 bits, reset value 3928 (``T2_MAX``)
+0x0004         DRAIN_T             RW    11 bits, reset value 1003 (``DRAIN_T_MAX``)
 0x0005         DRAIN_FILL          RO    15:0 FIFO 0 fill, 31:16 FIFO 1 fill
 0x0010         CMD_START           WO    site mask 3:0
 0x0011         CMD_STOP            WO    site mask 3:0
 0x0012         CMD_CLEAR           WO    bit 4 clear log, 3:0 clear site flags
 0x0100+16n     SITE_START_PC       RW    9 bits
-0x0101+16n     SITE_ROUND_TRIP     RW    6 bits, 1 to 32, reset value 1; other values are ignored
+0x0101+16n     SITE_ROUND_TRIP     RW    bits 5:0, 1 to 32, reset value 1; a write whose bits 5:0 lie outside 1 to 32 is ignored
 0x0102+16n     SITE_T1             RW    12 bits, reset value 4095
 0x0103+16n     SITE_RECORDS        RO    records of site n written since the last clear
 0x0104+16n     SITE_STATUS         RO    bit 0 running, 1 busy, 2 page mode, 3 RET_SLIP, 4 PAGE_OVERRUN, 5 LOAD_REFUSED, 6 START_IGNORED, 7 DRAIN_DROPPED; flags 3 to 7 clear by CMD_CLEAR
@@ -678,8 +679,10 @@ entries after edge f.
 synchronizer in each domain. ``HOST_CONTROL`` bits 0 and 1 hold the pattern and
 return domains in reset. A crossing is reset as a unit: a reset of the pattern
 domain also resets the host halves of the request FIFO, the response handshake
-and the drain FIFOs, and the pattern side of the return FIFOs' far half, through
-a synchronizer in the far domain. While the pattern domain is in reset, the
+and the drain FIFOs, and both halves of the return FIFOs, through a
+synchronizer in the far domain. A reset of the return domain clears the return
+capture registers and both halves of every return FIFO, and the read half is
+released first. While the pattern domain is in reset, the
 host link drops inbound packets other than those to 0x4000 to 0x40FF, and
 sets ``REQUEST_DROPPED``. In ``test_mode`` every domain's reset comes straight
 from ``rst_n`` and the soft-reset bits are masked.
