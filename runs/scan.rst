@@ -129,14 +129,26 @@ slow corner) every scan path of run 5 met setup. The worst scan input had
 slack. The only hold misses in shift were those on the capture banks' data
 inputs that the functional mode shows too (-0.62 ns).
 
-After the clock tree of run 6, with propagated clocks at the fast corner and
-before any hold repair, the paths through the lockup latches kept 20.6 ns of
-hold slack and setup kept 16.5 ns. The chain inputs into the host branch
-missed hold by up to 1.64 ns (``u_request_fifo/entry_q[609]``), since the
-host branch's clock arrives 1.7 ns after the pad and the input has no
-delay. A few scan hops inside the return branch missed by 0.12 ns. Both are
-for the flow's hold repair after the tree, which had not finished when this
-record was written.
+After the clock tree of run 6, with propagated clocks at the fast corner,
+the paths through the lockup latches kept 20.6 ns of hold slack and setup
+kept 16.5 ns. Shift hold at the chain inputs before and after the flow's
+repair (``post_cts.tcl``, functional constraints with ``scan_en`` free) is
+given in the following table.
+
+==================================  ================  ==============
+Worst shift hold, fast corner       Before repair     After repair
+==================================  ================  ==============
+Chain input (``host_rxd`` to SCD)   -1.64 ns          -0.62 ns
+Scan hop inside a branch            -0.12 ns          +0.05 ns
+Through a lockup latch              +20.6 ns          +20.7 ns
+==================================  ================  ==============
+
+The repair met hold on the chain inputs in the functional mode (+0.10 ns at
+``u_request_fifo/entry_q[626]``), where the host branch's clock arrives 1.05
+ns after its pad. In shift the same branch is clocked from the ``pat_clk``
+pad on the north edge through the host clock mux and arrives 1.77 ns after
+it, so eight chain inputs miss by 0.28 to 0.62 ns. Only a hold repair in the
+shift mode's constraints can close them.
 
 In the flow's own constraints ``scan_en`` is free, with an input delay of 0
 ns against ``pat_clk``. The path from the ``scan_en`` pad through the output
@@ -168,6 +180,7 @@ Run 5, SCD of chain 3 position 500 open    FAIL       1,243 mismatches, exit 1
 Run 6, ``3_place.odb``                     PASS       3,626 cycles, 8 chains
 Run 6, ``4_1_cts.odb`` (clock tree built)  PASS       3,626 cycles, 8 chains
 Run 6 tree, chain 3 position 500 open      FAIL       1,243 mismatches, exit 1
+Run 6 tree after repair (515 hold cells)   PASS       3,626 cycles, 8 chains
 =========================================  =========  ===========================
 
 The open scan input was made by the script's fourth argument (``3:500``)::
@@ -186,7 +199,8 @@ Not checked
 The chains have not been routed or signed off. ``crossings`` and
 ``structure`` have not been run on a netlist with chains, so the lockup
 latches' ``[[allow]]`` entry and the rule on synchronizer first stages are
-untested there. Shift hold after the flow's repair was not measured. The path
+untested there. Eight chain inputs miss shift hold at the fast corner after
+the flow's repair, as described above. The path
 from ``scan_en`` into the ``host_txd`` pads still fails in the flow's
 constraints. No capture cycle was simulated, and no pattern generation or
 fault coverage has been attempted.
