@@ -148,7 +148,13 @@ The repair met hold on the chain inputs in the functional mode (+0.10 ns at
 ns after its pad. In shift the same branch is clocked from the ``pat_clk``
 pad on the north edge through the host clock mux and arrives 1.77 ns after
 it, so eight chain inputs miss by 0.28 to 0.62 ns. Only a hold repair in the
-shift mode's constraints can close them.
+shift mode's constraints can close them. A trial in a separate session on
+the run 6 tree (shift constraints read over the repaired database, then
+``repair_timing -hold -hold_margin 0.05``) found 223 endpoints short, most of
+them data inputs that test mode puts on one clock (return capture -1.87 ns,
+host transmitter -0.69 ns). It inserted 397 hold buffers and left the worst
+shift hold at +0.05 ns, chain inputs included. Its cost to functional setup
+was not measured.
 
 In the flow's own constraints ``scan_en`` is free, with an input delay of 0
 ns against ``pat_clk``. The path from the ``scan_en`` pad through the output
