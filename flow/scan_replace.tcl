@@ -2,9 +2,9 @@
 # scan_replace.tcl    Swap every flip-flop for its scan twin
 # ============================================================================
 
-# The odb call swapMaster refuses masters with other pins, and the stock
-# scan_replace crashes on this kit once the grid exists. Each flip-flop is
-# therefore rebuilt under its own name, ahead of the power grid.
+# The odb call swapMaster refuses a master with other pins, so each
+# flip-flop is rebuilt under its own name on the same nets. This runs at the
+# end of the floorplan step, ahead of the power grid.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
