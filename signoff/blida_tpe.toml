@@ -118,3 +118,9 @@ sources.VSS = [
     ["TopMetal1", 2351.000, 309.000],
     ["TopMetal2", 309.000, 1703.000],
 ]
+
+# -------------------------------------------------------------- structure ---
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to the next"
