@@ -321,20 +321,32 @@ proc scan_source {net} {
     return {none {}}
 }
 
-# The output port that a chain's last flip-flop reaches through buffers, a
-# lockup latch or the output mux
-proc scan_sink {inst} {
+# The output ports that a chain's last flip-flop reaches through buffers, a
+# lockup latch and the scan-enable output mux. Functional logic behind the
+# flip-flop is not followed, since the last flip-flop of a chain also has its
+# functional loads.
+proc scan_sinks {inst} {
+    set sinks {}
     set front [list [[$inst findITerm Q] getNet]]
     for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
         set next {}
         foreach net $front {
             if {$net eq "NULL"} continue
-            foreach bterm [$net getBTerms] { return [$bterm getName] }
+            foreach bterm [$net getBTerms] { lappend sinks [$bterm getName] }
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
-                if {[is_pad $load]} { return [pad_net $load] }
-                if {[kind $load] in {scan flop}} continue
+                if {[is_pad $load]} {
+                    lappend sinks [pad_net $load]
+                    continue
+                }
+                set master [[$load getMaster] getName]
+                set through [expr {[kind $load] in {buffer latch}}]
+                if {[string match sg13g2_mux2_* $master] && [$iterm getMTerm] ne "NULL" \
+                        && [[$iterm getMTerm] getName] ne "S"} {
+                    set through [expr {[scan_source [[$load findITerm S] getNet]] eq {port scan_en}}]
+                }
+                if {!$through} continue
                 foreach out [$load getITerms] {
                     if {[$out isOutputSignal]} { lappend next [$out getNet] }
                 }
@@ -342,7 +354,7 @@ proc scan_sink {inst} {
         }
         set front $next
     }
-    return ""
+    return [lsort -unique $sinks]
 }
 
 set previous [dict create]
@@ -374,9 +386,9 @@ if {[llength $loose] == [llength $scan]} {
             incr length
         }
         incr member $length
-        set sink [scan_sink $inst]
-        if {![regexp {^host_rxd\[(\d)\]$} $port -> bit] || $sink ne "host_txd\[$bit\]"} {
-            lappend bad "$port to [expr {$sink eq {} ? {no port} : $sink}]"
+        set sinks [scan_sinks $inst]
+        if {![regexp {^host_rxd\[(\d)\]$} $port -> bit] || "host_txd\[$bit\]" ni $sinks} {
+            lappend bad "$port to [expr {[llength $sinks] ? [join $sinks ,] : {no port}}]"
         }
         if {[string match *stage1_q* [$inst getName]] || [string match *stage1_q* [[[$inst findITerm Q] getNet] getName]]} {
             lappend bad "$port ends on [$inst getName]"
