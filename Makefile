@@ -50,9 +50,10 @@ $(PAD_CELLS): flow/pad_cells.tcl $(PAD_MODEL)
 gds: final
 
 # Seal ring, keep-out marks and fill on the final GDS
-SEALED = $(RESULTS)/6_sealed.gds
+SEALED = build/finish/blida_tpe.gds
 
 seal:
+	mkdir -p $(dir $(SEALED))
 	die="$$($(ORFS) -s print-DIE_AREA | sed 's/^[^:]*: *//')"; \
 	core="$$($(ORFS) -s print-CORE_AREA | sed 's/^[^:]*: *//')"; \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
@@ -105,7 +106,7 @@ REPORTS     = $(WORK_HOME)/reports/ihp-sg13g2/blida_tpe/base
 signoff: $(PAD_CELLS)
 	$(ORFS) clean_all
 	$(ORFS) finish
-	$(if $(wildcard flow/seal_fill.py),$(MAKE) seal)
+	$(MAKE) seal
 	mkdir -p $(SPEF_DIR)
 	@failed=""; \
 	signoff run signoff/blida_tpe.toml || failed="$$failed signoff"; \

@@ -128,11 +128,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
 
-# The stock repair after global routing loads both corners at once, which
-# mixes the forwarded clocks' latencies and chases output misses that no
-# single corner has. Timing is repaired once the tree is built (post_cts.tcl)
-# and judged one corner at a time.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Thirty extra rounds left three single-track overflows over the banks'
+# Metal5 straps, and 46 cleared them. The step still stops on overflow, so
+# that no detailed route starts on a congested design.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/supplies.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl

@@ -9,4 +9,6 @@ place_4a,global place (failed),,,,,,,GPL-0301: blockages counted against every r
 place_4b,detail place (failed),,,,,,,DPL-0017 on region cells in macro halos
 place_4,detail place,-0.37,-1.35,-0.68,450 (global route),,3019485,unit regions at global placement; 54723 cells; IR 0.29% VDD with the denser grid (0.41% before)
 place_5,detail place,-2.95,-21.02,-0.62,526 (global route),,3165214,scan in (9532 flops) and MERGE_DEPTH 4; core side 2432.64 um; worst register path -0.11 (others are scan_en to host_txd in the flow SDC)
-cts_5,cts,-0.04,,-0.05,,,,flow run with the clock scripts; single-corner figures (slow setup, fast hold) with placement parasitics; pat_clk 3.17 ns insertion and 0.94 ns skew (slow)
+cts_5,cts,-0.04,,-0.05,,,,flow run with the clock scripts; single-corner figures (slow setup and fast hold) with placement parasitics; pat_clk 3.17 ns insertion and 0.94 ns skew (slow)
+grt_5a,global route (failed),,,,3 (Metal5),,,30 extra rounds left three single-track overflows over the banks
+grt_5b,global route,-5.67,-1627.0,,0,,,46 extra rounds; no repair after routing; 1200 antenna diodes; detailed route stopped after 2 minutes on this timing
