@@ -1,0 +1,474 @@
+# ============================================================================
+# eco_test_hold.tcl    Shift and capture hold repair on a built database
+# ============================================================================
+
+# Usage: ECO_INPUT=<database> ECO_OUTPUT=<database> \
+#          openroad -no_init -exit -threads 4 flow/eco_test_hold.tcl
+# Optional: ECO_WORK (scratch folder, default beside ECO_OUTPUT),
+# HOLD_MARGIN (0.05 ns), SETUP_GUARD (0.1 ns), SETUP_LOSS (0.0 ns), THREADS (4).
+
+set script [file normalize [info script]]
+set root   [file dirname [file dirname $script]]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set hold_margin [setting HOLD_MARGIN 0.05]
+set setup_guard [setting SETUP_GUARD 0.1]
+set setup_loss  [setting SETUP_LOSS 0.0]
+set threads     [setting THREADS 4]
+set func_sdc    $root/flow/sdc/blida_tpe_func.sdc
+set shift_sdc   $root/flow/sdc/blida_tpe_shift.sdc
+
+# ============================================================================
+# Views and constraints
+# ============================================================================
+proc corner_libraries {corner} {
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set views [dict create \
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C} \
+    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
+  lassign [dict get $views $corner] cells pads memories
+  set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib \
+                      $kit/sg13g2_io/lib/sg13g2_io_$pads.lib]
+  foreach memory {1P_512x64_c2_bm_bist 1P_1024x64_c2_bm_bist 2P_1024x32_c2_bm_bist} {
+    lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_${memory}_$memories.lib
+  }
+  return $libraries
+}
+
+# Capture mode as scripts/capture_timing.tcl times it: every branch on
+# pat_clk at 25 MHz through the test muxes, so the functional crossings are
+# synchronous and carry no exception.
+proc capture_constraints {} {
+  create_clock -name pat_clk -period 40.0 [get_ports pat_clk]
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -setup 0.30 [all_clocks]
+  set_clock_uncertainty -hold  0.05 [all_clocks]
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 1 [get_ports rst_n]
+  set_timing_derate -early 0.95
+  set_timing_derate -late  1.05
+  set_load 10.0 [all_outputs]
+  set_input_transition 1.0 [all_inputs]
+}
+
+proc mode_constraints {mode} {
+  set ::clock_tree_built 1
+  switch $mode {
+    func    { read_sdc $::func_sdc }
+    shift   { read_sdc $::shift_sdc }
+    capture { capture_constraints }
+  }
+}
+
+proc routed_database {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A routed database is extracted with the flow's rules, a placed one is
+# estimated from placement.
+proc parasitics {} {
+  set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
+  source $platform/setRC.tcl
+  if {[routed_database]} {
+    set spef [file join [setting ECO_WORK /tmp] extracted_[pid].spef]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc endpoint_count {kind margin} {
+  set paths [find_timing_paths -path_delay $kind -slack_max $margin \
+               -group_path_count 100000 -endpoint_path_count 1]
+  return [llength $paths]
+}
+
+proc worst_endpoint {kind} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+# ============================================================================
+# Session: one mode at one corner
+# ============================================================================
+# Forwarded clocks take mixed latencies with two corners loaded, so every
+# figure is read in a session with one corner and one mode.
+proc measure {odb mode corner} {
+  foreach library [corner_libraries $corner] {
+    read_liberty $library
+  }
+  read_db $odb
+  mode_constraints $mode
+  parasitics
+
+  set rows {}
+  foreach {check kind} {setup max hold min} {
+    lassign [worst_endpoint $kind] slack endpoint
+    if {$slack eq ""} continue
+    lappend rows [list $mode $corner $check \
+                    [format %.3f $slack] \
+                    [format %.2f [total_negative_slack -$kind]] \
+                    [endpoint_count $kind 0.0] $endpoint]
+  }
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+        [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      incr buffers
+    }
+  }
+  lappend rows [list $mode $corner cells [llength [[ord::get_db_block] getInsts]] $buffers 0 ""]
+  return $rows
+}
+
+# ============================================================================
+# Session: repair
+# ============================================================================
+# Shift and capture are loaded as two modes, each at both corners, so that
+# the one hold repair sees them both. The functional mode joins at the slow
+# corner alone, where the repair then protects its setup. Its fast corner
+# stays out, because the forwarded clocks' mixed latencies there give hold
+# misses on the output pads that no single corner has.
+proc repair {input output work} {
+  global hold_margin setup_guard
+
+  foreach corner {slow fast} {
+    foreach library [corner_libraries $corner] {
+      read_liberty $library
+    }
+  }
+  read_db $input
+  set block  [ord::get_db_block]
+  set routed [routed_database]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # --------------------------------------------------------------------------
+  # Modes and scenes
+  # --------------------------------------------------------------------------
+  set ::clock_tree_built 1
+  read_sdc -mode shift $::shift_sdc
+  set_mode capture
+  capture_constraints
+  read_sdc -mode func $::func_sdc
+  foreach {scene mode corner} {
+    shift_slow   shift   slow
+    shift_fast   shift   fast
+    capture_slow capture slow
+    capture_fast capture fast
+    func_slow    func    slow
+  } {
+    define_scene $scene -mode $mode -liberty [corner_libraries $corner]
+  }
+  # The repair works on placement estimates, on a routed database too, and
+  # the figures before and after come from extraction in their own sessions.
+  source [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+
+  # --------------------------------------------------------------------------
+  # Hold repair
+  # --------------------------------------------------------------------------
+  if {$routed} {
+    source $::root/flow/fastroute.tcl
+    remove_fillers
+    global_route -start_incremental
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard -verbose
+
+  # --------------------------------------------------------------------------
+  # Scan inputs left short
+  # --------------------------------------------------------------------------
+  # The repair gives up on some scan inputs fed from the host_rxd pads
+  # (RSZ-0064). A scan input is read in the test modes alone, so each round
+  # puts a delay cell in front of every such pin that is still short, on a
+  # net of its own, which leaves the functional loads of the net as they were.
+  # The functional mode still times a scan input (the cell's checks have no
+  # condition), and one from a host_rxd pad into the pattern clock is held to
+  # the crossings' 10 ns there, so a cell that leaves it under the guard is
+  # taken out again and the pin is left as it is.
+  set index 0
+  set refused [dict create]
+  for {set round 1} {$round <= 6} {incr round} {
+    set short [dict create]
+    foreach scene {shift_slow shift_fast capture_slow capture_fast} {
+      foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {![string match */SCD $name] || [dict exists $refused $name]} continue
+        set deficit [expr {$hold_margin - [get_property $path slack]}]
+        if {![dict exists $short $name] || [dict get $short $name] < $deficit} {
+          dict set short $name $deficit
+        }
+      }
+    }
+    if {[dict size $short] == 0} break
+
+    set inserted [dict create]
+    dict for {name deficit} $short {
+      set cell [expr {$deficit > 0.2 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+      set pin [get_pins $name]
+      incr index
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name scan_hold_$index -net_name scan_hold_$index
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set inserted $name [[$iterm getInst] getName]
+        }
+      }
+    }
+    estimate_parasitics -placement
+
+    dict for {name cell} $inserted {
+      set path [lindex [find_timing_paths -path_delay max -scenes func_slow -to [get_pins $name]] 0]
+      if {$path ne "" && [get_property $path slack] < $setup_guard} {
+        # remove_buffers with no match strips every buffer, the tree too
+        if {[string match scan_hold_* $cell] && [llength [get_cells -quiet $cell]] == 1} {
+          remove_buffers [get_cells $cell]
+        }
+        dict set refused $name 1
+      }
+    }
+    utl::info FLW 981 "Round $round: delay cells on [dict size $short] scan inputs, [dict size $refused] refused so far"
+    estimate_parasitics -placement
+  }
+
+  # --------------------------------------------------------------------------
+  # Legalization of the new cells
+  # --------------------------------------------------------------------------
+  # Cells that were there before, and kept their size, stay where they are,
+  # so that only new and resized cells move.
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+      incr added
+    } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend changed $inst
+      incr resized
+    }
+  }
+  utl::info FLW 980 "Test-mode hold repair added $added cells and resized or moved $resized"
+
+  # --------------------------------------------------------------------------
+  # Incremental routing
+  # --------------------------------------------------------------------------
+  # Every net on a new, resized or moved cell is routed again, since its old
+  # wires end on pins that have gone or moved.
+  if {$routed} {
+    set nets [dict create]
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 982 "Wires removed from [dict size $nets] nets"
+    global_route -end_incremental
+
+    set route_options [list -output_drc [file join $work route_drc.rpt] -verbose 1]
+    detailed_route {*}$route_options
+    if {[repair_antennas]} {
+      detailed_route {*}$route_options
+    }
+    check_antennas -report_file [file join $work antennas.log]
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    global_connect
+  }
+
+  write_db $output
+}
+
+# ============================================================================
+# Sessions
+# ============================================================================
+if {[info exists ::env(ECO_STEP)]} {
+  switch $::env(ECO_STEP) {
+    measure {
+      if {[catch {measure $::env(ODB) $::env(MODE) $::env(CORNER)} rows]} {
+        set rows [list [list $::env(MODE) $::env(CORNER) error $rows 0 0 ""]]
+      }
+      foreach row $rows {
+        puts "ROW\t[join $row \t]"
+      }
+    }
+    repair {
+      repair $::env(ODB) $::env(ECO_REPAIRED) $::env(ECO_WORK)
+    }
+  }
+  exit 0
+}
+
+# ============================================================================
+# Stage
+# ============================================================================
+set input  [file normalize [setting ECO_INPUT ""]]
+set output [file normalize [setting ECO_OUTPUT ""]]
+if {![file exists $input] || $output eq ""} {
+  puts "eco_test_hold: ECO_INPUT must name a database and ECO_OUTPUT a new one"
+  exit 1
+}
+set work [file normalize [setting ECO_WORK [file join [file dirname $output] eco_test_hold]]]
+file mkdir $work
+
+proc session {log args} {
+  set command [list openroad -no_init -no_splash -exit -threads $::threads $::script]
+  set status [catch {exec env {*}$args {*}$command >& $log} message]
+  return $status
+}
+
+# The twelve sessions of a comparison run four at a time, one thread each.
+proc figures {odb tag} {
+  set jobs {}
+  foreach mode {func shift capture} {
+    foreach corner {slow fast} {
+      lappend jobs [list $mode $corner [file join $::work ${tag}_${mode}_$corner.log]]
+    }
+  }
+  set rows {}
+  while {[llength $jobs] > 0} {
+    set batch [lrange $jobs 0 3]
+    set jobs  [lrange $jobs 4 end]
+    set running {}
+    foreach job $batch {
+      lassign $job mode corner log
+      set command [list env ECO_STEP=measure ODB=$odb MODE=$mode CORNER=$corner ECO_WORK=$::work \
+                     openroad -no_init -no_splash -exit -threads 1 $::script]
+      lappend running [list $mode $corner $log [open "|$command 2>@1" r]]
+    }
+    foreach job $running {
+      lassign $job mode corner log channel
+      set text [read $channel]
+      catch {close $channel}
+      set file [open $log w]
+      puts -nonewline $file $text
+      close $file
+      set found 0
+      foreach line [split $text \n] {
+        if {[string match "ROW\t*" $line]} {
+          lappend rows [lrange [split $line \t] 1 end]
+          set found 1
+        }
+      }
+      if {!$found} {
+        lappend rows [list $mode $corner error "no result, see $log" 0 0 ""]
+      }
+    }
+  }
+  return $rows
+}
+
+proc figure {rows mode corner check column} {
+  foreach row $rows {
+    if {[lrange $row 0 2] eq [list $mode $corner $check]} {
+      return [lindex $row $column]
+    }
+  }
+  return ""
+}
+
+# --------------------------------------------------------------------------
+# Before
+# --------------------------------------------------------------------------
+set before [figures $input before]
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+set repaired [file join $work repaired.odb]
+file delete -force $repaired
+session [file join $work repair.log] ECO_STEP=repair ODB=$input \
+  ECO_REPAIRED=$repaired ECO_WORK=$work
+if {![file exists $repaired]} {
+  puts "eco_test_hold: the repair wrote no database, see $work/repair.log"
+  exit 1
+}
+
+# --------------------------------------------------------------------------
+# After
+# --------------------------------------------------------------------------
+set after [figures $repaired after]
+
+puts [format "%-8s %-5s %-6s %10s %10s %10s %10s %10s %10s" \
+        mode corner check "WNS before" "WNS after" "TNS before" "TNS after" \
+        "ends before" "ends after"]
+puts [string repeat - 100]
+foreach mode {func shift capture} {
+  foreach corner {slow fast} {
+    foreach check {setup hold cells} {
+      puts [format "%-8s %-5s %-6s %10s %10s %10s %10s %10s %10s" $mode $corner $check \
+              [figure $before $mode $corner $check 3] [figure $after $mode $corner $check 3] \
+              [figure $before $mode $corner $check 4] [figure $after $mode $corner $check 4] \
+              [figure $before $mode $corner $check 5] [figure $after $mode $corner $check 5]]
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
+# Functional setup guard
+# --------------------------------------------------------------------------
+set setup_before [figure $before func slow setup 3]
+set setup_after  [figure $after func slow setup 3]
+if {$setup_before eq "" || $setup_after eq "" ||
+    ![string is double $setup_before] || ![string is double $setup_after]} {
+  puts "eco_test_hold: functional setup could not be read, nothing written"
+  exit 1
+}
+set loss [expr {$setup_before - $setup_after}]
+if {$loss > $setup_loss} {
+  puts [format "eco_test_hold: functional setup fell from %.3f to %.3f ns (limit %.3f ns), nothing written" \
+          $setup_before $setup_after $setup_loss]
+  exit 1
+}
+file mkdir [file dirname $output]
+file copy -force $repaired $output
+puts [format "eco_test_hold: wrote %s, functional setup %.3f -> %.3f ns" $output $setup_before $setup_after]
+exit 0
