@@ -192,9 +192,14 @@ proc repair {input output work} {
   # --------------------------------------------------------------------------
   # Hold repair
   # --------------------------------------------------------------------------
+  # The incremental router starts from the global routes kept in the
+  # database, and a database without them is routed globally first.
   if {$routed} {
     source $::root/flow/fastroute.tcl
     remove_fillers
+    if {![grt::have_routes]} {
+      global_route -congestion_iterations 60 -allow_congestion
+    }
     global_route -start_incremental
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard -verbose
