@@ -48,6 +48,11 @@ The last row is the grid kept. The maps ``grid_sparse_ir_vdd.png`` and
 worst tiles now lie at the spine's south end, next to the gap between
 pattern memories 2 and 3.
 
+The flow's own run with the new grid (``place_scan.rst``: scan, MERGE_DEPTH
+4, the 2,432.64 um core) read 3.31 mV on VDD and 3.54 mV on VSS (0.28% and
+0.29%) by the same estimate, mapped at the same full scale in
+``place_scan_ir_vdd.png``.
+
 3. Not checked
 --------------
 

@@ -11,4 +11,5 @@ place_4,detail place,-0.37,-1.35,-0.68,450 (global route),,3019485,unit regions 
 place_5,detail place,-2.95,-21.02,-0.62,526 (global route),,3165214,scan in (9532 flops) and MERGE_DEPTH 4; core side 2432.64 um; worst register path -0.11 (others are scan_en to host_txd in the flow SDC)
 cts_5,cts,-0.04,,-0.05,,,,flow run with the clock scripts; single-corner figures (slow setup and fast hold) with placement parasitics; pat_clk 3.17 ns insertion and 0.94 ns skew (slow)
 grt_5a,global route (failed),,,,3 (Metal5),,,30 extra rounds left three single-track overflows over the banks
-grt_5b,global route,-5.67,-1627.0,,0,,,46 extra rounds; no repair after routing; 1200 antenna diodes; detailed route stopped after 2 minutes on this timing
+grt_5b,global route,-5.67,-1627.0,,0,,,46 extra rounds; no repair after routing; 777 antenna diodes; detailed route stopped after 2 minutes on this timing
+grt_5c,global route,-1.83,,-0.05,0,,,stock repair after routing (208 buffers); 748 antenna diodes and 0 antenna violations; single-corner figures with routing parasitics; worst path site register read data to the bridge
