@@ -76,19 +76,24 @@ proc routed_database {} {
   return 0
 }
 
-# A routed database is extracted with the flow's rules, a placed one is
-# estimated from placement.
+# A routed database is extracted once with the flow's rules, in a session of
+# its own, and every session then reads that SPEF. A placed one is estimated
+# from placement.
+proc extract {odb spef} {
+  foreach library [corner_libraries slow] {
+    read_liberty $library
+  }
+  read_db $odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $spef
+}
+
 proc parasitics {} {
-  set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
-  source $platform/setRC.tcl
-  if {[routed_database]} {
-    set spef [file join [setting ECO_WORK /tmp] extracted_[pid].spef]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+  if {[setting SPEF ""] ne ""} {
+    read_spef $::env(SPEF)
   } else {
+    source [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
   }
 }
@@ -311,13 +316,15 @@ proc repair {input output work} {
         }
       }
     }
+    set rewired 0
     dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr rewired
       }
     }
-    utl::info FLW 982 "Wires removed from [dict size $nets] nets"
-    global_route -end_incremental
+    utl::info FLW 982 "[dict size $nets] nets on changed cells, wires removed from $rewired"
+    global_route -end_incremental -verbose
 
     set route_options [list -output_drc [file join $work route_drc.rpt] -verbose 1]
     detailed_route {*}$route_options
@@ -348,6 +355,9 @@ if {[info exists ::env(ECO_STEP)]} {
     repair {
       repair $::env(ODB) $::env(ECO_REPAIRED) $::env(ECO_WORK)
     }
+    extract {
+      extract $::env(ODB) $::env(SPEF)
+    }
   }
   exit 0
 }
@@ -364,6 +374,17 @@ if {![file exists $input] || $output eq ""} {
 set work [file normalize [setting ECO_WORK [file join [file dirname $output] eco_test_hold]]]
 file mkdir $work
 
+set probe [odb::dbDatabase_create]
+odb::read_db $probe $input
+set routed 0
+foreach net [[[$probe getChip] getBlock] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+odb::dbDatabase_destroy $probe
+
 proc session {log args} {
   set command [list openroad -no_init -no_splash -exit -threads $::threads $::script]
   set status [catch {exec env {*}$args {*}$command >& $log} message]
@@ -372,6 +393,15 @@ proc session {log args} {
 
 # The twelve sessions of a comparison run four at a time, one thread each.
 proc figures {odb tag} {
+  set spef ""
+  if {$::routed} {
+    set spef [file join $::work $tag.spef]
+    file delete -force $spef
+    session [file join $::work ${tag}_extract.log] ECO_STEP=extract ODB=$odb SPEF=$spef
+    if {![file exists $spef]} {
+      return [list [list func slow error "no extraction, see ${tag}_extract.log" 0 0 ""]]
+    }
+  }
   set jobs {}
   foreach mode {func shift capture} {
     foreach corner {slow fast} {
@@ -385,7 +415,7 @@ proc figures {odb tag} {
     set running {}
     foreach job $batch {
       lassign $job mode corner log
-      set command [list env ECO_STEP=measure ODB=$odb MODE=$mode CORNER=$corner ECO_WORK=$::work \
+      set command [list env ECO_STEP=measure ODB=$odb MODE=$mode CORNER=$corner SPEF=$spef \
                      openroad -no_init -no_splash -exit -threads 1 $::script]
       lappend running [list $mode $corner $log [open "|$command 2>@1" r]]
     }
