@@ -38,11 +38,12 @@ incremental global route, detailed route, antenna repair, fill and
 ``global_connect``.
 
 Every figure is read afterwards in a session with one mode and one corner,
-from placement estimates, or from extraction with the flow's rules on a
-routed database. The stage writes its output database only if the
+four sessions at a time. A placed database is timed from placement
+estimates. A routed one is extracted once with the flow's rules, and every
+session reads that SPEF. The stage writes its output database only if the
 functional setup WNS at the slow corner has fallen by no more than
-``SETUP_LOSS`` (0 ns here). The whole stage took 3 minutes 20 seconds on
-four threads.
+``SETUP_LOSS`` (0 ns here). The whole stage took about 3 minutes on four
+threads.
 
 2. Cause
 --------
@@ -119,7 +120,11 @@ Cell                            Count  Placed by
 
 The 165 cells take 2,859 um2. No existing cell moved in legalization, and
 functional setup lost nothing. The functional slow-corner hold rose to
-+0.052 ns because the repair also met the hold margin there.
++0.052 ns because the repair also met the hold margin there. The shift
+simulation (``scripts/scan_shift_sim.sh`` with the base variant's chain
+listing) passes on the output::
+
+   PASS scan shift through 8 chains, 3704 cycles at 40 ns
 
 5. Return capture in shift
 --------------------------
@@ -150,6 +155,18 @@ closed outside this stage: by a shift-mode exception on D pins that SCE
 deselects, by a stated minimum input delay of the tester on the site DQ
 pads in shift, or by an earlier pat_clk feed to the return clock mux.
 
+The flow's report and GDS steps were tried on this output as the flow
+variant ``test_hold_cts`` under ``build/eco``, with the output copied in as
+``6_1_fill.odb`` and the clock-tree SDC as ``6_1_fill.sdc``. The report step
+wrote ``6_final.odb``, ``.def`` and ``.v`` and then stopped, as it must on an
+unrouted database::
+
+   [WARNING RCX-0107] Nothing is extracted out of 58215 nets!
+   Error: final_report.tcl, 61 cannot read file .../test_hold_cts/6_final.spef.
+
+The GDS step then streamed ``6_final.gds`` from that DEF in 12 seconds, with
+no orphan cells.
+
 6. Open and not checked
 -----------------------
 
@@ -167,5 +184,6 @@ pads in shift, or by an earlier pat_clk feed to the return clock mux.
   a routed database. The incremental global route alone was tried on the
   flow's ``5_1_grt.odb`` with one delay cell added, and rerouted two nets in
   one second.
-- Sign-off, the shift simulation and the GDS step have not been run on the
-  output.
+- Sign-off has not been run on the output. The extraction of a routed
+  database uses the flow's single set of rules at both corners, where
+  sign-off uses one set for each corner.
