@@ -5,6 +5,9 @@
 include = "signoff/blida_tpe.limits.toml"
 design  = "design.json"
 
+# The flat 3 mm chip with ten SRAMs outruns the tools' default time-outs
+patience = 4
+
 [vars]
 results = "build/flow/results/ihp-sg13g2/blida_tpe/base"
 
