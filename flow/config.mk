@@ -137,6 +137,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/supplies.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_FILLCELL_TCL     = $(FLOW_DIR)/supplies.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/supplies.tcl
 
 # Decap cells break the kit's Metal1 spacing, so fill is plain.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

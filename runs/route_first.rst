@@ -84,10 +84,53 @@ of the crossbar's site record counts across the spine. Both need a register
 on the way in the RTL. Hold at the fast corner misses only on
 ``host_txd[0]`` (-0.05 ns) and ``host_txd[1]`` (-0.03 ns).
 
-4. Not checked
+4. Detailed route and final database
+------------------------------------
+
+The detailed route of route c took 24 minutes on eight threads and ended
+with no violation, after two rounds of antenna repair that found 48 and then
+4 antenna violations. It has 5,884,473 um of wire (Metal2 1,210,990, Metal3
+1,739,655, Metal4 1,752,840, Metal5 1,180,987) and 459,110 vias, and
+``check_antennas`` on the final database finds nothing.
+
+The first final database had 96 delay cells of the drive registers' chains
+with their supply pins on no net. The clock stage marks them dont_touch,
+and ``global_connect`` passes over such cells. ``flow/supplies.tcl`` now
+lifts the mark around ``global_connect``, and also runs ahead of the final
+report, whose step was run again on the same routed database.
+
+Timing of the final database was read from the flow's extracted SPEF (one
+RC corner), one library corner at a time, as given in the following table.
+
+========================================================  ===========  ===========
+Path                                                      Slow         Fast
+========================================================  ===========  ===========
+Site 0 register read data to the bridge (resp_data[26])   -5.38 ns
+Bridge bus address to pattern memory 1 read enable        -0.99 ns
+Log clear to the crossbar's site record counts            -0.79 ns
+Site 2 register read data to the bridge                   -0.73 ns
+Hold, bank 0 write data to its macro input                -0.07 ns
+Hold, worst (``host_rxd[6]`` to the receiver)                          -0.04 ns
+Setup endpoints failing / hold endpoints failing          25+ / 2      0 / 14
+========================================================  ===========  ===========
+
+The worst path grew from -1.83 ns at global route to -5.38 ns because the
+read data's OR gates at the top level drive wires longer than the global
+route had them, with no repair after the detailed route::
+
+   2    0.57    7.21    6.08   11.03 ^ u_core/_1631_/Y (sg13g2_nor2_1)
+
+That is also a slew and capacitance miss. The path listing was cut at 25
+endpoints, so more setup endpoints may fail. The next run needs a register on
+the read data and on the log clear in the RTL, and margins on the repair
+after global routing (``SLEW_MARGIN``, ``CAP_MARGIN``) so that routed wires
+stay inside the limits.
+
+5. Not checked
 --------------
 
 The route was judged with the flow's routing parasitics, not extracted ones.
-Capture-mode and shift-mode timing were not read. The detailed route went
-ahead with the setup misses above, since they wait for RTL changes and the
-finishing step needs a routed GDS.
+Capture-mode and shift-mode timing, the test-mode hold ECO
+(``flow/eco_test_hold.tcl``) and sign-off's own checks were not run on this
+database. The detailed route went ahead with the setup misses of route c,
+since they wait for RTL changes and the finishing step needs a routed GDS.
