@@ -126,6 +126,18 @@ the read data and on the log clear in the RTL, and margins on the repair
 after global routing (``SLEW_MARGIN``, ``CAP_MARGIN``) so that routed wires
 stay inside the limits.
 
+The routed layout is shown in ``route_first.png``. The final report's own
+static IR analysis, with the flow's default activity at the slow corner
+(186 mW, pads included) and its default feed points, read::
+
+   Net              : VDD
+   Total power      : 1.86e-01 W
+   Worstcase IR drop: 2.26e-02 V
+   Percentage drop  : 1.88 %
+
+That is far above the project's estimate of 0.28% at 110 mW from the twelve
+supply pads (``grid_dense.rst``), and where the drop lies was not looked at.
+
 5. Not checked
 --------------
 
