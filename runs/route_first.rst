@@ -138,11 +138,23 @@ static IR analysis, with the flow's default activity at the slow corner
 That is far above the project's estimate of 0.28% at 110 mW from the twelve
 supply pads (``grid_dense.rst``), and where the drop lies was not looked at.
 
+Sign-off's placement, macros, grid, antenna and routing checks were run on
+the final database (``signoff run ... --only
+placement,macros,grid,antenna,routing``). Placement, macros, grid and
+antenna pass every item of their own, and routing finds no rule violation,
+open or short on 58,327 signal nets. Its one miss is the top layer::
+
+   fail top_layer 66 nets above Metal5: drv_clk on TopMetal2 at 105.000 370.000 um,
+        host_clk on TopMetal2 at 3053.000 1447.000 um, ...
+
+These are the 66 signal ports, whose pins lie on the bond pads' TopMetal2
+outside the pad cells, not wires of the flow.
+
 5. Not checked
 --------------
 
 The route was judged with the flow's routing parasitics, not extracted ones.
 Capture-mode and shift-mode timing, the test-mode hold ECO
-(``flow/eco_test_hold.tcl``) and sign-off's own checks were not run on this
-database. The detailed route went ahead with the setup misses of route c,
+(``flow/eco_test_hold.tcl``) and the rest of sign-off (timing, DRC, LVS, IR
+with the workload's power) were not run on this database. The detailed route went ahead with the setup misses of route c,
 since they wait for RTL changes and the finishing step needs a routed GDS.

@@ -13,4 +13,4 @@ cts_5,cts,-0.04,,-0.05,,,,flow run with the clock scripts; single-corner figures
 grt_5a,global route (failed),,,,3 (Metal5),,,30 extra rounds left three single-track overflows over the banks
 grt_5b,global route,-5.67,-1627.0,,0,,,46 extra rounds; no repair after routing; 777 antenna diodes; detailed route stopped after 2 minutes on this timing
 grt_5c,global route,-1.83,,-0.05,0,,,stock repair after routing (208 buffers); 748 antenna diodes and 0 antenna violations; single-corner figures with routing parasitics; worst path site register read data to the bridge
-route_5,detail route,-5.38,,-0.07,0,0,,24 min on 8 threads; 0 router violations and 0 antenna violations; single-corner figures from the flow's extracted SPEF (slow setup and slow hold; fast hold -0.04); 96 delay cells with supplies on no net (fixed ahead of the final report)
+route_5,detail route,-5.38,,-0.07,0,0 (router checker),,24 min on 8 threads; 0 router violations and 0 antenna violations; single-corner figures from the flow's extracted SPEF (slow setup and slow hold; fast hold -0.04); 96 delay cells with supplies on no net (fixed ahead of the final report)
