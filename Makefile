@@ -49,6 +49,13 @@ $(PAD_CELLS): flow/pad_cells.tcl $(PAD_MODEL)
 
 gds: final
 
+# Nets that share their driver's instance name, left by trees built before
+# the clock scripts named their nets apart, are renamed on the routed
+# database; the layout is unchanged.
+names:
+	ODB_IN=$(RESULTS)/6_final.odb ODB_OUT=$(RESULTS)/6_final_named.odb \
+	  VERILOG_OUT=$(RESULTS)/6_final_named.v openroad -no_init -exit flow/eco_names.tcl
+
 # Seal ring, keep-out marks and fill on the final GDS
 SEALED = build/finish/blida_tpe.gds
 
@@ -106,6 +113,7 @@ REPORTS     = $(WORK_HOME)/reports/ihp-sg13g2/blida_tpe/base
 signoff: $(PAD_CELLS)
 	$(ORFS) clean_all
 	$(ORFS) finish
+	$(MAKE) names
 	$(MAKE) seal
 	mkdir -p $(SPEF_DIR)
 	@failed=""; \

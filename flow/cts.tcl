@@ -83,7 +83,7 @@ proc place_at {inst x y} {
 proc add_buffer {name cell x y from_net loads} {
   set block  [ord::get_db_block]
   set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   place_at $inst $x $y
   foreach iterm $loads {

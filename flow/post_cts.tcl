@@ -78,7 +78,7 @@ proc delay_group {root index} {
   set from  [$input getNet]
   set name  clk_balance_$index
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  set net   [odb::dbNet_create $block $name]
+  set net   [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   $inst setLocation {*}[$root getLocation]
   $inst setPlacementStatus PLACED
@@ -191,7 +191,7 @@ dict for {name entry} $drive_registers {
   set output [$register findITerm Q]
   set net [$output getNet]
   $output disconnect
-  set from [odb::dbNet_create [ord::get_db_block] drive_delay_[incr index]]
+  set from [odb::dbNet_create [ord::get_db_block] drive_delay_[incr index]_net]
   $output connect $from
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set cell [odb::dbInst_create [ord::get_db_block] \
@@ -200,7 +200,7 @@ dict for {name entry} $drive_registers {
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $from
     if {$stage < $stages} {
-      set from [odb::dbNet_create [ord::get_db_block] drive_delay_${index}_$stage]
+      set from [odb::dbNet_create [ord::get_db_block] drive_delay_${index}_${stage}_net]
     } else {
       set from $net
     }

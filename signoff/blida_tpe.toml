@@ -14,7 +14,7 @@ results = "build/flow/results/ihp-sg13g2/blida_tpe/base"
 # ------------------------------------------------------------------ files ---
 [files]
 synth = "$results/1_2_yosys.v"
-odb   = "$results/6_final.odb"
+odb   = "$results/6_final_named.odb"
 gds   = "build/finish/blida_tpe.gds"
 
 # ------------------------------------------------------------------ modes ---
