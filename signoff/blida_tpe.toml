@@ -106,20 +106,20 @@ to_ns    = "window_end_ns"
 # Feed points where each core supply pad's straps meet its pin, written by
 # scripts/power_sources.tcl from the flow's floorplan database
 sources.VDD = [
-    ["TopMetal2", 2809.000, 2560.000],
-    ["TopMetal2", 994.000, 2809.000],
-    ["TopMetal2", 1794.000, 2809.000],
-    ["TopMetal2", 747.000, 289.000],
-    ["TopMetal2", 2257.000, 289.000],
-    ["TopMetal2", 289.000, 1596.000],
+    ["TopMetal2", 2869.000, 2620.000],
+    ["TopMetal2", 1099.000, 2869.000],
+    ["TopMetal2", 1899.000, 2869.000],
+    ["TopMetal2", 757.000, 289.000],
+    ["TopMetal2", 2305.000, 289.000],
+    ["TopMetal2", 289.000, 1628.000],
 ]
 sources.VSS = [
-    ["TopMetal2", 2789.000, 2644.000],
-    ["TopMetal1", 1163.000, 2789.000],
-    ["TopMetal1", 1942.000, 2789.000],
-    ["TopMetal1", 842.000, 309.000],
-    ["TopMetal1", 2351.000, 309.000],
-    ["TopMetal2", 309.000, 1703.000],
+    ["TopMetal2", 2849.000, 2697.000],
+    ["TopMetal1", 1283.000, 2849.000],
+    ["TopMetal1", 2073.000, 2849.000],
+    ["TopMetal1", 852.000, 309.000],
+    ["TopMetal1", 2392.000, 309.000],
+    ["TopMetal2", 309.000, 1728.000],
 ]
 
 # -------------------------------------------------------------- structure ---
