@@ -124,11 +124,15 @@ signoff: $(PAD_CELLS)
 	ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/floorplan_check.tcl \
 	  || failed="$$failed floorplan"; \
 	tclsh scripts/reset_sim.tcl $(RESULTS)/1_2_yosys.v || failed="$$failed reset_sim"; \
-	ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(SPEF_DIR) openroad -no_init -exit \
+	ODB=$(RESULTS)/6_final_named.odb openroad -no_init -exit scripts/signal_layers.tcl \
+	  || failed="$$failed signal_layers"; \
+	python3 scripts/keepout_gds.py --core "$$($(ORFS) -s print-CORE_AREA | sed 's/^[^:]*: *//')" \
+	  --side 300 $(SEALED) || failed="$$failed keepout_gds"; \
+	ODB=$(RESULTS)/6_final_named.odb SPEF_DIR=$(SPEF_DIR) openroad -no_init -exit \
 	  scripts/clock_tree_report.tcl || failed="$$failed clock_tree"; \
-	ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(SPEF_DIR) openroad -no_init -exit \
+	ODB=$(RESULTS)/6_final_named.odb SPEF_DIR=$(SPEF_DIR) openroad -no_init -exit \
 	  scripts/capture_timing.tcl || failed="$$failed capture_timing"; \
-	$(if $(SCAN_SIM),bash $(SCAN_SIM) $(RESULTS)/6_final.odb $(REPORTS)/scan_chains.txt \
+	$(if $(SCAN_SIM),bash $(SCAN_SIM) $(RESULTS)/6_final_named.odb $(REPORTS)/scan_chains.txt \
 	  $(WORK_HOME)/scan_shift || failed="$$failed scan_shift";) \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
