@@ -189,10 +189,17 @@ proc repair {input output work} {
   } {
     define_scene $scene -mode $mode -liberty [corner_libraries $corner]
   }
-  # The repair works on placement estimates, on a routed database too, and
-  # the figures before and after come from extraction in their own sessions.
+  # On a routed database the extracted SPEF stands over placement
+  # estimates, so that the setup guard sees the routed slack, and the nets
+  # that the repair changes are estimated again from placement.
   source [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
+  proc refresh_parasitics {routed} {
+    estimate_parasitics -placement
+    if {$routed && [setting SPEF ""] ne ""} {
+      read_spef $::env(SPEF)
+    }
+  }
+  refresh_parasitics $routed
 
   # --------------------------------------------------------------------------
   # Hold repair
@@ -250,7 +257,7 @@ proc repair {input output work} {
         }
       }
     }
-    estimate_parasitics -placement
+    refresh_parasitics $routed
 
     dict for {name cell} $inserted {
       set path [lindex [find_timing_paths -path_delay max -scenes func_slow -to [get_pins $name]] 0]
@@ -263,7 +270,7 @@ proc repair {input output work} {
       }
     }
     utl::info FLW 981 "Round $round: delay cells on [dict size $short] scan inputs, [dict size $refused] refused so far"
-    estimate_parasitics -placement
+    refresh_parasitics $routed
   }
 
   # --------------------------------------------------------------------------
@@ -327,8 +334,10 @@ proc repair {input output work} {
     global_route -end_incremental -verbose
 
     set route_options [list -output_drc [file join $work route_drc.rpt] -verbose 1]
+    # Rerouted long nets can break the antenna rule again, so diodes and a
+    # detailed route are repeated up to three times.
     detailed_route {*}$route_options
-    if {[repair_antennas]} {
+    for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
       detailed_route {*}$route_options
     }
     check_antennas -report_file [file join $work antennas.log]
@@ -461,7 +470,7 @@ set before [figures $input before]
 set repaired [file join $work repaired.odb]
 file delete -force $repaired
 session [file join $work repair.log] ECO_STEP=repair ODB=$input \
-  ECO_REPAIRED=$repaired ECO_WORK=$work
+  ECO_REPAIRED=$repaired ECO_WORK=$work SPEF=[expr {$routed ? [file join $work before.spef] : ""}]
 if {![file exists $repaired]} {
   puts "eco_test_hold: the repair wrote no database, see $work/repair.log"
   exit 1
