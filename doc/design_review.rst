@@ -95,8 +95,8 @@ The findings are listed in the following table.
      - In ``test_mode`` every domain's reset comes straight from ``rst_n``
        through a mux in the reset wrapper, the soft-reset bits are masked,
        and ``rst_n`` is held inactive during shift by case analysis.
-     - Scan shift simulation through every chain on the final netlist with
-       alternating and random data (planned).
+     - Scan shift simulation through every chain on the routed netlist of
+       run route_5, with alternating and random data: passes.
    * - 6
      - With a round trip of 14 cycles, the last strobe of a page fails while
        the engine already issues the address cycles of the next page. The
@@ -119,9 +119,9 @@ The findings are listed in the following table.
      - The budget states the residues, 0.6 ns on data and 2.2 ns (slow) or
        1.0 ns (fast) on each DQ enable. Hold delay on those paths closes
        them, paid from the setup margin of about 2 ns.
-     - Per-port output hold after the clock tree at both corners, met with
-       placement parasitics (clock tree run record). Sign-off timing on the
-       routed design is still to run.
+     - Per-port output hold in sign-off timing of run route_5: the drive
+       buses meet it at both corners, and ``host_tx_valid`` misses by 64 ps
+       at the fast corner (open).
    * - 8
      - Eight rotated macros block Metal1 to Metal4, so the west records, the
        drain pushes and the register bus cross the SRAM field through the
@@ -131,8 +131,8 @@ The findings are listed in the following table.
      - The mid-channel is about 200 um wide, from a track count, and carries
        a soft placement blockage. Over rotated macros the Metal5 straps lie
        along chosen supply pins, so the tracks between them stay free.
-     - Global route congestion report and picture of the first placed and
-       routed run (planned).
+     - Global route of run route_5 with no overflow, and a detailed route
+       with no violation (first route run record).
    * - 9
      - The plan counted 53% over the core less the keep-out, while the flow
        and the sign-off figure divide by the whole core and read 52.1%.
@@ -203,13 +203,14 @@ The findings are listed in the following table.
      - Serious
      - A timing run of the project in capture mode, with every branch on
        ``pat_clk``, and hold repair on the crossings it reports.
-     - Capture-mode timing script on the clock tree database: open, 106
-       paths into the host branch miss hold by up to 1.64 ns (slow).
+     - Capture-mode timing script: on run route_5 hold misses by 0.129 ns
+       (slow). The test-mode hold ECO stage closes capture hold on the clock
+       tree database but is not yet a stage of the flow (open).
    * - 17
      - Metal fill is inserted on every layer, including Metal1 to Metal5 over
        the analog keep-out, which must stay empty through Metal5.
      - Serious
      - No-fill layers cover the keep-out on Metal1 to Metal5, and a check of
        the final GDS confirms that the square is empty through Metal5.
-     - Keep-out check of the GDS, written and shown failing on a bad input;
-       its run on the final GDS is still to come.
+     - Keep-out check of the sealed and filled GDS of run route_5: no shape
+       on any layer through Metal5. The check fails on a faulty copy.
