@@ -145,7 +145,7 @@ SRAM_METAL = 0.4
 # holds Metal3 to Metal5 at about 80%, and their lower target leaves room
 # under the kit's 60% for the routing still to come.
 METALS = [("Metal1", 8,  0.42, 0.60, False),
-          ("Metal2", 10, 0.42, 0.40, False),
+          ("Metal2", 10, 0.42, 0.45, False),
           ("Metal3", 30, 0.42, 0.35, False),
           ("Metal4", 50, 0.42, 0.35, False),
           ("Metal5", 67, 0.42, 0.35, True)]

@@ -10,12 +10,13 @@ patience = 4
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/blida_tpe/base"
+sealed  = "build/finish/blida_tpe.gds"
 
 # ------------------------------------------------------------------ files ---
 [files]
 synth = "$results/1_2_yosys.v"
 odb   = "$results/6_final_named.odb"
-gds   = "build/finish/blida_tpe.gds"
+gds   = "$sealed"
 
 # ------------------------------------------------------------------ modes ---
 [[mode]]
