@@ -13,7 +13,8 @@ database and writes a new one only if functional setup at the slow corner is
 no worse than before. This record covers the development runs on a copy of
 the base variant's clock-tree database (``4_cts.odb`` of 03:04, 58,391
 cells, the flow's branch balance, drive delay chains and repair already in
-it) in ``build/eco``. No routed database existed while the stage was built.
+it) in ``build/eco``, and the runs on the flow's routed database once it
+appeared.
 
 1. Stage
 --------
@@ -167,11 +168,99 @@ unrouted database::
 The GDS step then streamed ``6_final.gds`` from that DEF in 12 seconds, with
 no orphan cells.
 
-6. Open and not checked
+6. Routed database
+------------------
+
+The flow's ``5_route.odb`` of 04:12 (detailed route clean, fillers placed)
+was copied to ``build/eco/route``. Extracted with the flow's rules, it
+already reads far worse in functional setup than the clock-tree database
+did (-5.383 ns at ``resp_data[26]`` of the response crossing, 34 endpoints,
+and a pattern memory read enable of site 1 at -0.990 ns). The first routed
+run repaired on placement estimates. It added 154 cells, and the
+incremental global route rerouted 187 nets. Detailed routing went from 646
+violations to none in four passes, antenna repair added 11 diodes, the
+second detailed route ended clean, and two nets of the host receiver's
+hold chain still broke the antenna rule (``net12727`` and ``net12739``,
+each now ending on a new delay cell). The session took 28 minutes. Its
+figures are given in the following table (ns).
+
+========  ======  =====  ==========  ==========  =========  =========
+Mode      Corner  Check  WNS before  WNS after   Ends bef.  Ends aft.
+========  ======  =====  ==========  ==========  =========  =========
+func      slow    setup  -5.383      -5.388      34         36
+func      slow    hold   -0.071      -0.071      2          1
+func      fast    hold   -0.040      -0.039      14         12
+shift     slow    hold   -1.266      -0.071      49         1
+shift     fast    hold   -0.537      -0.029      73         9
+capture   slow    hold   -0.071      -0.071      8          1
+capture   fast    hold   -0.063      -0.029      31         9
+========  ======  =====  ==========  ==========  =========  =========
+
+The stage refused it::
+
+   eco_test_hold: functional setup fell from -5.383 to -5.388 ns (limit 0.000 ns), nothing written
+
+Beyond the 5 ps on the worst path, the read enable of site 1 lost 0.20 ns
+(-0.990 to -1.192 ns), and the scan input of ``fetch[55]`` reached -0.075
+ns, where placement estimates had shown more than the 0.1 ns guard. The
+repair session now reads the extracted SPEF over its placement estimates,
+so that its guard sees routed slack, and repeats antenna repair and
+detailed routing up to three times.
+
+In the second routed run the repair read the extracted SPEF. It found 101
+endpoints short instead of 169 and added 120 cells, and no scan input was
+left for the delay cell rounds. The incremental global route rerouted 141
+nets. Antenna repair took three rounds (12, 3 and then no diodes beyond the
+last detailed route), and the final check was clean::
+
+   [INFO ANT-0002] Found 0 net violations.
+
+The session took 44 minutes. Its figures are given in the following table
+(ns).
+
+========  ======  =====  ==========  ==========  ==========  ==========  =========  =========
+Mode      Corner  Check  WNS before  WNS after   TNS before  TNS after   Ends bef.  Ends aft.
+========  ======  =====  ==========  ==========  ==========  ==========  =========  =========
+func      slow    setup  -5.383      -5.384      -20.35      -23.84      34         38
+func      slow    hold   -0.071      +0.120      -0.12       0           2          0
+func      fast    hold   -0.040      -0.039      -0.26       -0.08       14         5
+shift     slow    hold   -1.266      -0.039      -27.24      -0.04       49         1
+shift     fast    hold   -0.537      -0.130      -14.31      -0.20       73         5
+capture   slow    hold   -0.071      +0.120      -0.20       0           8          0
+capture   fast    hold   -0.063      -0.008      -0.94       -0.01       31         2
+========  ======  =====  ==========  ==========  ==========  ==========  =========  =========
+
+The stage refused this one too, on 1 ps of WNS, and the TNS shows that it
+was right to. Four host receiver endpoints are new among the failures
+(``remaining_q[0..2]`` at -0.47 to -1.13 ns and ``status_q[1]`` at -0.56
+ns), and the read enable of site 1 again lost 0.20 ns. On the host receiver
+the repair put a delay cell (``hold12672``) straight after the
+``host_rxd[5]`` pad, ahead of both the functional logic and the scan input
+that it was meant to delay. Routed, its net carries 0.22 pF and the cell
+takes 2.04 ns at the slow corner, where the placement estimate of the new
+net had shown far less::
+
+   u_pad_host_rxd5/u_cell/p2c (sg13g2_IOPadIn)     1.56    5.56
+   hold12672/X (sg13g2_dlygate4sd3_1)              2.04    7.60
+   ...
+   remaining_q[1]$_DFFE_PN0P_/D                           12.43
+   slack (VIOLATED)                                       -1.13
+
+7. Open and not checked
 -----------------------
 
-- The 32 return capture endpoints in shift, above (-0.843 ns slow, -0.773 ns
-  fast).
+- No routed output has been written. The next change is to keep the repair
+  off the nets of the ``host_rxd`` pads (dont_touch in the repair session)
+  and leave their scan inputs to the delay cell rounds, which delay the SCD
+  pin alone. The loss at the read enable of site 1 (-0.990 to -1.193 ns in
+  both runs) has not been traced.
+- On the routed database, functional setup at the slow corner is -5.383 ns
+  before any ECO (34 endpoints, the response crossing and the crossbar's
+  site records among them), from extraction with the flow's rules.
+- On the clock-tree database, the 32 return capture endpoints in shift, above
+  (-0.843 ns slow, -0.773 ns fast). On the routed database these D pins no
+  longer lead the shift misses, and the extracted figures were not broken
+  down by endpoint.
 - Functional setup is -0.040 ns at the slow corner (7 endpoints). The stage
   neither causes nor repairs it: six of them are RESET_B pins of the site 2
   encoder behind ``u_pat_sync.stage2_q``, and the seventh is
@@ -179,11 +268,10 @@ no orphan cells.
 - Functional hold at the fast corner misses by 0.049 ns at ``host_txd[0]``
   and by 0.019 ns at ``host_txd[1]``, against the forwarded host_tx_clk,
   which this stage leaves out of its repair session.
-- Every figure rests on placement estimates. The routed branch of the stage
-  (incremental global and detailed route, antennas, fill) has not yet run on
-  a routed database. The incremental global route alone was tried on the
-  flow's ``5_1_grt.odb`` with one delay cell added, and rerouted two nets in
-  one second.
+- Sections 1 to 5 rest on placement estimates, and section 6 on the flow's
+  extraction rules.
+- The flow's report and GDS steps have not been run on a routed ECO output,
+  since none was written.
 - Sign-off has not been run on the output. The extraction of a routed
   database uses the flow's single set of rules at both corners, where
   sign-off uses one set for each corner.
