@@ -69,6 +69,25 @@ seal:
 	  -rd die="$$die" -rd core="$$core" -rd keepout=300 -rd threads=4
 
 # ----------------------------------------------------------------------------
+# Test-mode hold ECO
+# ----------------------------------------------------------------------------
+# Shift and capture hold repaired on the routed chip and written as a flow
+# variant of its own. The stage writes nothing, and exits 1, when functional
+# setup would fall, which it still does on the first routed run.
+ECO_HOME    = $(CURDIR)/build/eco
+ECO_VARIANT = test_hold
+ECO_INPUT  ?= $(RESULTS)/6_final.odb
+ECO_RESULTS = $(ECO_HOME)/results/ihp-sg13g2/blida_tpe/$(ECO_VARIANT)
+
+eco-test-hold: $(PAD_CELLS)
+	mkdir -p $(ECO_RESULTS)
+	ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_WORK=$(ECO_HOME)/work/$(ECO_VARIANT) \
+	  openroad -no_init -no_splash -exit -threads 4 flow/eco_test_hold.tcl
+	cp $(basename $(ECO_INPUT)).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(MAKE) orfs-do-6_report orfs-do-gds WORK_HOME=$(ECO_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=4
+
+# ----------------------------------------------------------------------------
 # Reviews
 # ----------------------------------------------------------------------------
 # Timing, utilization and congestion of the placed design
