@@ -65,9 +65,28 @@ puts on ``pat_clk``. The test-mode hold ECO stage (``eco_test_hold.rst``)
 repairs such paths, but it is not yet a stage of the flow, so route_5 does
 not have it.
 
-3. Not checked
+3. Decks
+--------
+
+LVS of the sealed and filled GDS passed every item in 52 minutes, with the
+kit's macros and pads as black boxes. The density deck read::
+
+   GatPoly    Density % = 14.08%  [Min = 15.00%]
+   Metal2     Density % = 36.13%  [Min = 35.00%,  Max = 60.00%]
+
+and flagged one local Metal2 window, (1200, 400) to (2000, 1200) um, at
+24.51% against 25%. The placed chip had passed density with 16.47% GatPoly,
+since the front-end fill could then use the empty rows. On the routed chip
+filler cells fill every row, and the fill goes only outside them. The Metal2
+fill target was raised from 40 to 45% (commit "Raise the Metal2 fill
+target"), and a second deck run on that GDS had not finished at the stop.
+GatPoly needs cells with poly in the rows, such as decap cells placed ahead
+of detailed routing, which the closing notes of the sign-off command say
+stay clean on this kit.
+
+4. Not checked
 --------------
 
-The IR and deck results are added below when their runs end. No full
+The main and extra DRC rules had not finished at the stop. No full
 sign-off run in one piece, and no ``make signoff`` from a clean checkout,
 has run yet, so ``runs/signoff.csv`` holds no record.

@@ -46,7 +46,9 @@ project's scripts.
 | Router violations, opens, shorts, antennas | none | none | met |
 | Keep-out empty through Metal5 on the final GDS (own) | no shape | none | met |
 | Scan shift through every chain (own) | pass | 8 chains, 9,532 flip-flops | met |
-| DRC and LVS of the sealed GDS | no marker | not finished when this was written | open |
+| LVS of the sealed GDS | every pin on its net | pass | met |
+| Density of the sealed GDS (kit deck in sign-off) | kit limits | GatPoly 14.08% (at least 15%), one Metal2 window 24.5% (at least 25%) | missed |
+| DRC main and extra rules of the sealed GDS | no marker | not finished at the stop | open |
 
 ## Open items
 
@@ -64,6 +66,9 @@ Every miss stands in `signoff/pending` with its figure.
 - Sign-off's routing check counts the chip's signal ports, which are bond-pad
   pins on TopMetal2, as routing above Metal5. That item is listed as a fault
   of the command, and `scripts/signal_layers.tcl` stands in.
+- GatPoly density is short because filler cells fill every row and the
+  front-end fill can only go outside them. The Metal2 fill target is raised
+  for the next GDS, which no DRC run has read yet.
 - The RTL is not frozen yet, because the timing misses above call for RTL
   changes. No `make signoff` has run from a clean checkout.
 
