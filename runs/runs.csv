@@ -14,3 +14,4 @@ grt_5a,global route (failed),,,,3 (Metal5),,,30 extra rounds left three single-t
 grt_5b,global route,-5.67,-1627.0,,0,,,46 extra rounds; no repair after routing; 777 antenna diodes; detailed route stopped after 2 minutes on this timing
 grt_5c,global route,-1.83,,-0.05,0,,,stock repair after routing (208 buffers); 748 antenna diodes and 0 antenna violations; single-corner figures with routing parasitics; worst path site register read data to the bridge
 route_5,detail route,-5.38,,-0.07,0,0 (router checker),,24 min on 8 threads; 0 router violations and 0 antenna violations; single-corner figures from the flow's extracted SPEF (slow setup and slow hold; fast hold -0.04); 96 delay cells with supplies on no net (fixed ahead of the final report)
+signoff_route5,sign-off (route_5),-6.90,-50.43,-0.10,0,2 density markers (main rules not finished),1098498,signoff on 6_final_named.odb and the sealed GDS; func slow setup; func hold -0.10 and shift hold -1.69; IR 0.62%; LVS pass; power 499.6 mW
