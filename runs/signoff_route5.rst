@@ -87,6 +87,10 @@ stay clean on this kit.
 4. Not checked
 --------------
 
-The main and extra DRC rules had not finished at the stop. No full
+Of the extra rules, one part flagged 26 markers: the 40 um straps that join
+the supply pads to the core ring have no slits (``Slt.c.TM1`` 2,
+``Slt.c.TM2`` 6), and metal fill stands too close to drawn metal in 18
+places (``M2Fil.b`` 13, ``M3Fil.b`` 5). Four other parts found nothing. The
+main rules had not finished at the stop. No full
 sign-off run in one piece, and no ``make signoff`` from a clean checkout,
 has run yet, so ``runs/signoff.csv`` holds no record.

@@ -48,7 +48,8 @@ project's scripts.
 | Scan shift through every chain (own) | pass | 8 chains, 9,532 flip-flops | met |
 | LVS of the sealed GDS | every pin on its net | pass | met |
 | Density of the sealed GDS (kit deck in sign-off) | kit limits | GatPoly 14.08% (at least 15%), one Metal2 window 24.5% (at least 25%) | missed |
-| DRC main and extra rules of the sealed GDS | no marker | not finished at the stop | open |
+| DRC extra rules of the sealed GDS | no marker | 26 markers: supply-pad straps without slits, fill too close to metal | missed |
+| DRC main rules of the sealed GDS | no marker | not finished at the stop | open |
 
 ## Open items
 
