@@ -38,10 +38,12 @@ END
 }
 
 # ----------------------------------------------------------------------------
-# Sources: lock, design and bench, then mutants once the bench passes
+# Sources: lock, design and bench, then coverage and mutants once the bench
+# passes
 # ----------------------------------------------------------------------------
 step signoff signoff run signoff/blida_tpe.toml --only lock,design,bench --out build/signoff/ci
 if bench_passed; then
+    step coverage signoff run signoff/blida_tpe.toml --only coverage --out build/signoff/ci_coverage
     step mutants signoff run signoff/blida_tpe.toml --only mutants --out build/signoff/ci_mutants
 fi
 
