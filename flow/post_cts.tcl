@@ -28,6 +28,64 @@ repair_clock_nets -max_wire_length 400
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+# Where a tree has only a few clusters, the tree builder hangs up to 16 of
+# them on its root buffer, over the kit's fanout limit of 8. The loads of
+# such a net are split by position between new buffers of one level, so
+# that every load of the net keeps the same depth.
+set fanout_limit 8
+set split_index  0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set driver ""
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $fanout_limit} continue
+  if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+
+  set count [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set per   [expr {([llength $loads] + $count - 1) / $count}]
+  set sorted [lsort -command {apply {{a b} {
+    lassign [$a getAvgXY] ok ax ay
+    lassign [$b getAvgXY] ok bx by
+    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+  }}} $loads]
+  for {set first 0} {$first < [llength $sorted]} {incr first $per} {
+    set chunk [lrange $sorted $first [expr {$first + $per - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $chunk {
+      lassign [$iterm getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    incr split_index
+    set name   clk_split_$split_index
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $output setSigType CLOCK
+    $buffer setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $chunk {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+}
+global_connect
+utl::info FLW 971 "Clock fanout split added $split_index buffers"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 # The tree builder balances each leaf net on its own, so the bands, gates and
