@@ -170,8 +170,8 @@ proc split_loads {net} {
 # Band of a point: the south band lies below the bank rows, the west band
 # and the east strip beside the bank columns, the spine between them.
 proc band_of {x y} {
-  global bank_west bank_east bank_south
-  if {$y < $bank_south} {
+  global bank_west bank_east band_south
+  if {$y < $band_south} {
     return south
   } elseif {$x < $bank_west} {
     return west
@@ -219,6 +219,21 @@ foreach bank $banks {
   set bank_south [expr {min($bank_south, [um [$box yMin]])}]
   set bank_north [expr {max($bank_north, [um [$box yMax]])}]
 }
+
+# The south band ends at the top of the pattern memories below the bank
+# rows. The channel above them belongs to the bands beside it, since the
+# west pattern memory's pins, and its fetch registers, face that channel.
+set band_south 0
+foreach inst [$block getInsts] {
+  set top [um [[$inst getBBox] yMax]]
+  if {[[$inst getMaster] isBlock] && $top < $bank_south} {
+    set band_south [expr {max($band_south, $top)}]
+  }
+}
+if {$band_south == 0} {
+  set band_south $bank_south
+}
+utl::info FLW 961 [format "South band below %.1f um" $band_south]
 
 # The spine is the gap between the bank columns and the mid-channel the gap
 # between the bank rows. The trunk ends where they cross.
