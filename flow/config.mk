@@ -144,3 +144,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+
+# Repair keeps a fifth of every slew and capacitance limit in hand, since
+# nets that the router takes round the banks come out longer than placed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
