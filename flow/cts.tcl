@@ -6,7 +6,7 @@
 # clock_tree_synthesis. The upper levels of every tree are built here, and
 # the tree builder gets only the nets below them, appended to CTS_ARGS.
 
-global bank_west bank_east bank_south
+global bank_west bank_east bank_south band_south
 
 set block [ord::get_db_block]
 

@@ -82,7 +82,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 global_connect
-utl::info FLW 971 "Clock fanout split added $split_index buffers"
+utl::info FLW 972 "Clock fanout split added $split_index buffers"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
