@@ -19,7 +19,7 @@ HEATMAP ?=
 PAD_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
-.PHONY: synth floorplan place cts route final gds seal review ir picture \
+.PHONY: synth floorplan place cts route final gds eco names seal review ir picture \
         ci check-cases signoff clean-flow
 
 # ----------------------------------------------------------------------------
@@ -69,23 +69,20 @@ seal:
 	  -rd die="$$die" -rd core="$$core" -rd keepout=300 -rd threads=4
 
 # ----------------------------------------------------------------------------
-# Test-mode hold ECO
+# Routed-chip repair
 # ----------------------------------------------------------------------------
-# Shift and capture hold repaired on the routed chip and written as a flow
-# variant of its own. The stage writes nothing, and exits 1, when functional
-# setup would fall, which it still does on the first routed run.
-ECO_HOME    = $(CURDIR)/build/eco
-ECO_VARIANT = test_hold
-ECO_INPUT  ?= $(RESULTS)/6_final.odb
-ECO_RESULTS = $(ECO_HOME)/results/ihp-sg13g2/blida_tpe/$(ECO_VARIANT)
+# Slew, capacitance, setup and test-mode hold repaired on the renamed routed
+# chip with extracted parasitics. The repaired database takes the place of the
+# fill stage's output, and the final report and GDS are written again. The
+# stage writes nothing, and exits 1, if functional setup would fall.
+ECO_WORK = $(WORK_HOME)/eco_repair
 
-eco-test-hold: $(PAD_CELLS)
-	mkdir -p $(ECO_RESULTS)
-	ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  ECO_WORK=$(ECO_HOME)/work/$(ECO_VARIANT) \
-	  openroad -no_init -no_splash -exit -threads 4 flow/eco_test_hold.tcl
-	cp $(basename $(ECO_INPUT)).sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(MAKE) orfs-do-6_report orfs-do-gds WORK_HOME=$(ECO_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=4
+eco: $(PAD_CELLS) names
+	cp $(RESULTS)/6_final_named.odb $(RESULTS)/6_final_routed.odb
+	ECO_INPUT=$(RESULTS)/6_final_routed.odb ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
+	  ECO_WORK=$(ECO_WORK) THREADS=$(NUM_CORES) \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_repair.tcl
+	$(ORFS) do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Reviews
@@ -122,7 +119,8 @@ check-cases: place
 	ODB=$(RESULTS)/3_place.odb bash scripts/check_cases.sh
 
 # The clock scripts read the sign-off parasitics as CORNER.spef.
-SIGNOFF_OUT = build/signoff/blida_tpe
+SIGNOFF_OUT   = build/signoff/blida_tpe
+SIGNOFF_CORES ?= 12
 SPEF_DIR    = $(WORK_HOME)/signoff_spef
 SCAN_SIM    = $(wildcard scripts/scan_shift_sim.sh)
 REPORTS     = $(WORK_HOME)/reports/ihp-sg13g2/blida_tpe/base
@@ -132,11 +130,11 @@ REPORTS     = $(WORK_HOME)/reports/ihp-sg13g2/blida_tpe/base
 signoff: $(PAD_CELLS)
 	$(ORFS) clean_all
 	$(ORFS) finish
-	$(MAKE) names
-	$(MAKE) seal
-	mkdir -p $(SPEF_DIR)
 	@failed=""; \
-	signoff run signoff/blida_tpe.toml || failed="$$failed signoff"; \
+	$(MAKE) eco || failed="$$failed eco"; \
+	$(MAKE) names seal || { echo "make signoff: no named or sealed database"; exit 1; }; \
+	mkdir -p $(SPEF_DIR); \
+	signoff run signoff/blida_tpe.toml -j $(SIGNOFF_CORES) --record || failed="$$failed signoff"; \
 	ln -sf $(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SPEF_DIR)/slow.spef; \
 	ln -sf $(CURDIR)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(SPEF_DIR)/fast.spef; \
 	tclsh scripts/ir_scaled.tcl $(SIGNOFF_OUT)/report.json || failed="$$failed ir_scaled"; \

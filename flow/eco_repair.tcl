@@ -1,11 +1,12 @@
 # ============================================================================
-# eco_test_hold.tcl    Shift and capture hold repair on a built database
+# eco_repair.tcl    Slew, setup and test-mode hold repair of a database
 # ============================================================================
 
 # Usage: ECO_INPUT=<database> ECO_OUTPUT=<database> \
-#          openroad -no_init -exit -threads 4 flow/eco_test_hold.tcl
+#          openroad -no_init -exit -threads 4 flow/eco_repair.tcl
 # Optional: ECO_WORK (scratch folder, default beside ECO_OUTPUT),
-# HOLD_MARGIN (0.05 ns), SETUP_GUARD (0.1 ns), SETUP_LOSS (0.0 ns), THREADS (4).
+# HOLD_MARGIN (0.05 ns), SETUP_GUARD (0.1 ns), SETUP_LOSS (0.0 ns),
+# SLEW_MARGIN (20%), CAP_MARGIN (20%), THREADS (4).
 
 set script [file normalize [info script]]
 set root   [file dirname [file dirname $script]]
@@ -20,6 +21,8 @@ proc setting {name default} {
 set hold_margin [setting HOLD_MARGIN 0.05]
 set setup_guard [setting SETUP_GUARD 0.1]
 set setup_loss  [setting SETUP_LOSS 0.0]
+set slew_margin [setting SLEW_MARGIN 20]
+set cap_margin  [setting CAP_MARGIN 20]
 set threads     [setting THREADS 4]
 set func_sdc    $root/flow/sdc/blida_tpe_func.sdc
 set shift_sdc   $root/flow/sdc/blida_tpe_shift.sdc
@@ -156,8 +159,32 @@ proc measure {odb mode corner} {
 # corner alone, where the repair then protects its setup. Its fast corner
 # stays out, because the forwarded clocks' mixed latencies there give hold
 # misses on the output pads that no single corner has.
+# Pins of every signal net, to find the nets that a repair changed
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc changed_nets {block pins_before} {
+  set changed {}
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend changed [$block findNet $name]
+    }
+  }
+  return $changed
+}
+
 proc repair {input output work} {
-  global hold_margin setup_guard
+  global hold_margin setup_guard slew_margin cap_margin
 
   foreach corner {slow fast} {
     foreach library [corner_libraries $corner] {
@@ -167,6 +194,12 @@ proc repair {input output work} {
   read_db $input
   set block  [ord::get_db_block]
   set routed [routed_database]
+
+  # Fillers go ahead of the parasitics, since removing them later leaves
+  # the estimator inconsistent with the SPEF (EST-0104).
+  if {$routed} {
+    remove_fillers
+  }
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -193,28 +226,48 @@ proc repair {input output work} {
   # estimates, so that the setup guard sees the routed slack, and the nets
   # that the repair changes are estimated again from placement.
   source [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  if {$routed && [setting SPEF ""] ne ""} {
+    read_spef $::env(SPEF)
+  }
+
+  # The resizer estimates every net that it changes. The SPEF is never read
+  # again, since its entries for those nets would stand over the estimates.
   proc refresh_parasitics {routed} {
-    estimate_parasitics -placement
-    if {$routed && [setting SPEF ""] ne ""} {
-      read_spef $::env(SPEF)
+    if {!$routed} {
+      estimate_parasitics -placement
     }
   }
-  refresh_parasitics $routed
 
   # --------------------------------------------------------------------------
-  # Hold repair
+  # Slew, capacitance and setup
   # --------------------------------------------------------------------------
-  # The incremental router starts from the global routes kept in the
-  # database, and a database without them is routed globally first.
+  # Nets that the router took round congested areas are longer than their
+  # placement, so they are judged on the extracted SPEF. The nets of the bond
+  # pads carry the board load and stay as they are. Buffer removal is left
+  # out, so that every net that the repair changes is found by its pins.
   if {$routed} {
     source $::root/flow/fastroute.tcl
-    remove_fillers
-    if {![grt::have_routes]} {
-      global_route -congestion_iterations 60 -allow_congestion
-    }
-    global_route -start_incremental
   }
+  set port_nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend port_nets $net
+    }
+  }
+  set pins_before [net_pins $block]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
+
+  # --------------------------------------------------------------------------
+  # Hold
+  # --------------------------------------------------------------------------
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard -verbose
+  foreach net $port_nets {
+    $net setDoNotTouch 0
+  }
 
   # --------------------------------------------------------------------------
   # Scan inputs left short
@@ -274,6 +327,44 @@ proc repair {input output work} {
   }
 
   # --------------------------------------------------------------------------
+  # Incremental routing start
+  # --------------------------------------------------------------------------
+  # The incremental router starts from the global routes kept in the
+  # database, and a database without them is routed globally first. It
+  # starts after every repair, since the resizer refuses to work on extracted
+  # parasitics once it has started (EST-0104). Each net that the repairs
+  # changed is marked for it by taking one pin off and on again.
+  set repaired_nets [changed_nets $block $pins_before]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend repaired_nets $net
+        }
+      }
+    }
+  }
+  set repaired_nets [lsort -unique $repaired_nets]
+  if {$routed} {
+    if {![grt::have_routes]} {
+      global_route -congestion_iterations 60 -allow_congestion
+    }
+    global_route -start_incremental
+    foreach net $repaired_nets {
+      foreach iterm [$net getITerms] {
+        if {![[$iterm getInst] isDoNotTouch]} {
+          $iterm disconnect
+          $iterm connect $net
+          break
+        }
+      }
+    }
+  }
+  utl::info FLW 983 "Repairs changed [llength $repaired_nets] nets"
+
+  # --------------------------------------------------------------------------
   # Legalization of the new cells
   # --------------------------------------------------------------------------
   # Cells that were there before, and kept their size, stay where they are,
@@ -306,7 +397,7 @@ proc repair {input output work} {
       incr resized
     }
   }
-  utl::info FLW 980 "Test-mode hold repair added $added cells and resized or moved $resized"
+  utl::info FLW 980 "Repair added $added cells and resized or moved $resized"
 
   # --------------------------------------------------------------------------
   # Incremental routing
@@ -315,6 +406,9 @@ proc repair {input output work} {
   # wires end on pins that have gone or moved.
   if {$routed} {
     set nets [dict create]
+    foreach net [changed_nets $block $pins_before] {
+      dict set nets [$net getName] $net
+    }
     foreach inst $changed {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -377,10 +471,10 @@ if {[info exists ::env(ECO_STEP)]} {
 set input  [file normalize [setting ECO_INPUT ""]]
 set output [file normalize [setting ECO_OUTPUT ""]]
 if {![file exists $input] || $output eq ""} {
-  puts "eco_test_hold: ECO_INPUT must name a database and ECO_OUTPUT a new one"
+  puts "eco_repair: ECO_INPUT must name a database and ECO_OUTPUT a new one"
   exit 1
 }
-set work [file normalize [setting ECO_WORK [file join [file dirname $output] eco_test_hold]]]
+set work [file normalize [setting ECO_WORK [file join [file dirname $output] eco_repair]]]
 file mkdir $work
 
 set probe [odb::dbDatabase_create]
@@ -472,7 +566,7 @@ file delete -force $repaired
 session [file join $work repair.log] ECO_STEP=repair ODB=$input \
   ECO_REPAIRED=$repaired ECO_WORK=$work SPEF=[expr {$routed ? [file join $work before.spef] : ""}]
 if {![file exists $repaired]} {
-  puts "eco_test_hold: the repair wrote no database, see $work/repair.log"
+  puts "eco_repair: the repair wrote no database, see $work/repair.log"
   exit 1
 }
 
@@ -503,16 +597,16 @@ set setup_before [figure $before func slow setup 3]
 set setup_after  [figure $after func slow setup 3]
 if {$setup_before eq "" || $setup_after eq "" ||
     ![string is double $setup_before] || ![string is double $setup_after]} {
-  puts "eco_test_hold: functional setup could not be read, nothing written"
+  puts "eco_repair: functional setup could not be read, nothing written"
   exit 1
 }
 set loss [expr {$setup_before - $setup_after}]
 if {$loss > $setup_loss} {
-  puts [format "eco_test_hold: functional setup fell from %.3f to %.3f ns (limit %.3f ns), nothing written" \
+  puts [format "eco_repair: functional setup fell from %.3f to %.3f ns (limit %.3f ns), nothing written" \
           $setup_before $setup_after $setup_loss]
   exit 1
 }
 file mkdir [file dirname $output]
 file copy -force $repaired $output
-puts [format "eco_test_hold: wrote %s, functional setup %.3f -> %.3f ns" $output $setup_before $setup_after]
+puts [format "eco_repair: wrote %s, functional setup %.3f -> %.3f ns" $output $setup_before $setup_after]
 exit 0
