@@ -133,7 +133,9 @@ FRONT = [{"pitch": (4.6, 6.1), "shapes": [((1, FILLER), (0.0, 0.0, 3.8, 3.8)),
 METAL_TILE = 100.0
 METAL_PITCH = 3.6
 METAL_SIDES = [round(1.0 + 0.2 * step, 1) for step in range(11)]
-LEFTOVER = (1.0, 1.6)
+LEFTOVER = (1.0, 1.5)
+LEFTOVER_SHIFTS = [(0.0, 0.0), (0.75, 0.0), (0.0, 0.75), (0.75, 0.75)]
+LEFTOVER_SPACE = 0.5
 
 # Share of a tile's free area that a square pattern covers, as measured
 PACKING = 0.8
@@ -289,14 +291,22 @@ for name, number, space, target, over_srams in METALS:
         pattern = [((number, FILLER), (0.0, 0.0, side, side))]
         if side == METAL_SIDES[-1]:
             # Small squares keep off the edges of these tiles, since the next
-            # tile's squares may stand right at the border.
+            # tile's squares may stand right at the border. Each pass puts
+            # them on one grid from the die's origin, shifted from pass to
+            # pass, because squares placed from the corner of each leftover
+            # piece came off the 5 nm grid and too close to those of the next
+            # piece.
             margin = METAL_PITCH - side
             leftover = pya.Region()
             fill(free, "fill_%s_%g" % (name, side), (METAL_PITCH, METAL_PITCH), pattern, leftover, margin)
             leftover &= free.sized(-to_dbu(margin))
             small, small_pitch = LEFTOVER
-            fill(leftover, "fill_%s_small" % name, (small_pitch, small_pitch),
-                 [((number, FILLER), (0.0, 0.0, small, small))], origin=None)
+            for step, (shift_x, shift_y) in enumerate(LEFTOVER_SHIFTS):
+                rest = pya.Region()
+                fill(leftover, "fill_%s_small_%d" % (name, step), (small_pitch, small_pitch),
+                     [((number, FILLER), (0.0, 0.0, small, small))], rest, LEFTOVER_SPACE,
+                     pya.Point(to_dbu(shift_x), to_dbu(shift_y)))
+                leftover = rest
         else:
             fill(free, "fill_%s_%g" % (name, side), (METAL_PITCH, METAL_PITCH), pattern)
     added = flatten_into_top([(number, FILLER)])
