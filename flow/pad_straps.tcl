@@ -7,7 +7,7 @@
 # bar 22 to 40 um and its VSS bar 2 to 20 um inside its core-facing edge,
 # both on TopMetal1. The ring runs on TopMetal1 at the west and east sides
 # and on TopMetal2 at the north and south sides.
-global block tech core topmetal1 topmetal2 um
+global block tech core topmetal1 topmetal2 um existing_vias
 
 set block     [ord::get_db_block]
 set tech      [[ord::get_db] getTech]
@@ -16,7 +16,11 @@ set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]
 set um        [ord::microns_to_dbu 1.0]
 
+# A strap is drawn as pieces of at most 20 um, since the kit asks for slits
+# in metal wider than 30 um. The pieces keep the strap's total width.
 set strap_width [expr {40 * $um}]
+set piece_width [expr {20 * $um}]
+set piece_gap   [expr {3 * $um}]
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -44,6 +48,17 @@ proc ring_band {net side} {
   utl::error FLW 931 "No [$net getName] ring on the $side side"
 }
 
+# The grid's own TopVia2 array, which the strap vias copy
+proc via_model {} {
+  global block
+  foreach model [$block getVias] {
+    if {[string match "via6_7_*" [$model getName]]} {
+      return $model
+    }
+  }
+  utl::error FLW 933 "No TopVia2 array in the grid"
+}
+
 # A TopVia2 array of the given size, modelled on the grid's own vias
 proc top_via {width height} {
   global block
@@ -52,11 +67,7 @@ proc top_via {width height} {
   if {$via ne "NULL"} {
     return $via
   }
-  foreach model [$block getVias] {
-    if {[string match "via6_7_*" [$model getName]]} {
-      break
-    }
-  }
+  set model [via_model]
   set params [$model getViaParams]
   set pitch_x [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
   set pitch_y [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
@@ -106,7 +117,7 @@ proc strap_window {spans pad_low pad_high width} {
   global um
   set centre [expr {($pad_low + $pad_high) / 2}]
   set best {}
-  for {set low [expr {$pad_low + 5 * $um}]} {$low + $width <= $pad_high - 5 * $um} {incr low $um} {
+  for {set low [expr {$pad_low + 3 * $um}]} {$low + $width <= $pad_high - 3 * $um} {incr low $um} {
     set high [expr {$low + $width}]
     set free 1
     foreach span $spans {
@@ -126,14 +137,149 @@ proc add_box {swire layer x1 y1 x2 y2} {
   odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
 }
 
-proc add_via {swire x1 y1 x2 y2} {
-  odb::dbSBox_create $swire [top_via [expr {$x2 - $x1}] [expr {$y2 - $y1}]] \
-    [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+# TopVia2 arrays of the grid, which already joins the ring to its own
+# stripes where they pass under a strap: box, then first cut and pitch in x
+# and in y (empty for a via without an array)
+proc grid_vias {} {
+  global block
+  set arrays {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        set cuts {}
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        } elseif {[$via hasParams]} {
+          set params [$via getViaParams]
+          lassign [$sbox getViaXY] x y
+          set cuts [list \
+            [cut_start $x [$params getNumCutCols] [$params getXCutSize] [$params getXCutSpacing]] \
+            [expr {[$params getXCutSize] + [$params getXCutSpacing]}] \
+            [cut_start $y [$params getNumCutRows] [$params getYCutSize] [$params getYCutSpacing]] \
+            [expr {[$params getYCutSize] + [$params getYCutSpacing]}]]
+        }
+        if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+          lappend arrays [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $cuts]
+        }
+      }
+    }
+  }
+  return $arrays
+}
+
+proc cut_start {centre count cut space} {
+  return [expr {$centre - ($count * $cut + ($count - 1) * $space) / 2}]
+}
+
+# Cuts that fit a span of the given length with the model's pitch
+proc cut_count {length cut space enclosure} {
+  return [expr {($length - 2 * $enclosure + $space) / ($cut + $space)}]
+}
+
+# A strap's via array must not lie over a grid via on another pitch, which
+# breaks the kit's TopVia2 size and space rules. Where the grid's cuts
+# under the strap share one grid in both directions, the array is trimmed
+# onto that grid, so that their cuts coincide; otherwise it leaves out the
+# stretches along the pad edge where a grid via stands.
+proc add_via {swire side x1 y1 x2 y2} {
+  global existing_vias um
+  set params [[via_model] getViaParams]
+  set cut     [$params getXCutSize]
+  set space   [$params getXCutSpacing]
+  set pitch   [expr {$cut + $space}]
+  set enclose_x [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+  set enclose_y [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+  set keep      [expr {round(1.06 * $um)}]
+  set smallest  [expr {3 * $um}]
+  if {$side in {west east}} {
+    set low $y1; set high $y2; set across_low $x1; set across_high $x2; set axis 1
+    set enclose $enclose_y; set enclose_across $enclose_x
+  } else {
+    set low $x1; set high $x2; set across_low $y1; set across_high $y2; set axis 0
+    set enclose $enclose_x; set enclose_across $enclose_y
+  }
+
+  # Grid vias near the array
+  set blocked {}
+  set along_phases {}
+  set aligned 1
+  set across_count [cut_count [expr {$across_high - $across_low}] $cut $space $enclose_across]
+  set across_first [cut_start [expr {($across_low + $across_high) / 2}] $across_count $cut $space]
+  foreach array $existing_vias {
+    lassign $array bx1 by1 bx2 by2 cuts
+    if {$axis} {
+      lassign [list $bx1 $bx2 $by1 $by2] other_low other_high along_low along_high
+      lassign $cuts other_first other_pitch along_first along_pitch
+    } else {
+      lassign [list $by1 $by2 $bx1 $bx2] other_low other_high along_low along_high
+      lassign $cuts along_first along_pitch other_first other_pitch
+    }
+    if {$other_high + $keep <= $across_low || $other_low - $keep >= $across_high} {
+      continue
+    }
+    if {$along_high + $keep <= $low || $along_low - $keep >= $high} {
+      continue
+    }
+    lappend blocked [list [expr {$along_low - $keep}] [expr {$along_high + $keep}]]
+    if {$cuts eq {} || $other_pitch != $pitch || $along_pitch != $pitch
+        || ($other_first - $across_first) % $pitch != 0} {
+      set aligned 0
+    } else {
+      lappend along_phases [expr {$along_first % $pitch}]
+    }
+  }
+
+  # Spans along the pad edge that take an array
+  set spans {}
+  if {$blocked eq {}} {
+    lappend spans [list $low $high]
+  } elseif {$aligned && [llength [lsort -unique $along_phases]] == 1} {
+    set phase [lindex $along_phases 0]
+    for {set count [cut_count [expr {$high - $low}] $cut $space $enclose]} {$count > 0} {incr count -1} {
+      set half [expr {($count * $pitch - $space) / 2}]
+      set first [expr {$low + $enclose}]
+      set first [expr {$first + (($phase - $first) % $pitch + $pitch) % $pitch}]
+      if {$first + 2 * $half + $enclose <= $high} {
+        lappend spans [list [expr {$first - $enclose}] [expr {$first + 2 * $half + $enclose}]]
+        break
+      }
+    }
+  } else {
+    set start $low
+    foreach span [concat [lsort -integer -index 0 $blocked] [list [list $high $high]]] {
+      lassign $span blocked_low blocked_high
+      set end [expr {min($blocked_low, $high)}]
+      if {$end - $start >= $smallest} {
+        lappend spans [list $start $end]
+      }
+      set start [expr {max($start, $blocked_high)}]
+    }
+  }
+
+  foreach span $spans {
+    lassign $span start end
+    if {$axis} {
+      lassign [list $x1 $start $x2 $end] vx1 vy1 vx2 vy2
+    } else {
+      lassign [list $start $y1 $end $y2] vx1 vy1 vx2 vy2
+    }
+    odb::dbSBox_create $swire [top_via [expr {$vx2 - $vx1}] [expr {$vy2 - $vy1}]] \
+      [expr {($vx1 + $vx2) / 2}] [expr {($vy1 + $vy2) / 2}] STRIPE
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Straps
 # ----------------------------------------------------------------------------
+set existing_vias [grid_vias]
+
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     sg13g2_IOPadVdd { set net [$block findNet VDD] }
@@ -173,29 +319,45 @@ foreach inst [$block getInsts] {
   # The strap avoids the other net's ring stripes on its own layer.
   set layer [expr {$side in {west east} || $vdd ? $topmetal2 : $topmetal1}]
   set spans [blocked_spans $net $layer $side $run_low $run_high]
+  # Each piece takes the free window nearest the pad's centre, then blocks
+  # its own span and gap for the next.
   foreach width [list $strap_width [expr {$strap_width / 2}] [expr {$strap_width / 4}]] {
-    set window [strap_window $spans $pad_low $pad_high $width]
-    if {$window ne {}} {
+    set pieces [expr {($width + $piece_width - 1) / $piece_width}]
+    set free_spans $spans
+    set windows {}
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      set window [strap_window $free_spans $pad_low $pad_high [expr {$width / $pieces}]]
+      if {$window eq {}} {
+        break
+      }
+      lappend windows $window
+      lappend free_spans [list [expr {[lindex $window 0] - $piece_gap}] [expr {[lindex $window 1] + $piece_gap}]]
+    }
+    if {[llength $windows] == $pieces} {
       break
     }
+    set windows {}
   }
-  if {$window eq {}} {
+  if {$windows eq {}} {
     utl::error FLW 932 "No room for a strap at [$inst getName]"
   }
-  lassign $window along_low along_high
 
-  if {$side in {west east}} {
-    # TopMetal2 across the pad's other bar and the other ring
-    add_box $swire $topmetal2 $run_low $along_low $run_high $along_high
-    add_via $swire $bar_low  $along_low $bar_high  $along_high
-    add_via $swire $ring_low $along_low $ring_high $along_high
-  } elseif {$vdd} {
-    # TopMetal2 across the VSS bar into the outer VDD ring
-    add_box $swire $topmetal2 $along_low $run_low $along_high $run_high
-    add_via $swire $along_low $bar_low $along_high $bar_high
-  } else {
-    # TopMetal1 from the VSS bar across the VDD ring into the inner VSS ring
-    add_box $swire $topmetal1 $along_low $run_low $along_high $run_high
-    add_via $swire $along_low $ring_low $along_high $ring_high
+  foreach window $windows {
+    lassign $window along_low along_high
+
+    if {$side in {west east}} {
+      # TopMetal2 across the pad's other bar and the other ring
+      add_box $swire $topmetal2 $run_low $along_low $run_high $along_high
+      add_via $swire $side $bar_low  $along_low $bar_high  $along_high
+      add_via $swire $side $ring_low $along_low $ring_high $along_high
+    } elseif {$vdd} {
+      # TopMetal2 across the VSS bar into the outer VDD ring
+      add_box $swire $topmetal2 $along_low $run_low $along_high $run_high
+      add_via $swire $side $along_low $bar_low $along_high $bar_high
+    } else {
+      # TopMetal1 from the VSS bar across the VDD ring into the inner VSS ring
+      add_box $swire $topmetal1 $along_low $run_low $along_high $run_high
+      add_via $swire $side $along_low $ring_low $along_high $ring_high
+    }
   }
 }
