@@ -92,10 +92,10 @@ M2Fil.b                  13           0
 M3Fil.b                  5            0
 Slt.c.TM1                2            0
 Slt.c.TM2                6            0
-TV2.a                    54           see section 3
-TV2.b                    54           see section 3
-metal1_filler_Offgrid    176          see section 3
-Pad.fR_M2 to Pad.fR_TM2  1,244        kit cells, unchanged
+TV2.a                    54           0
+TV2.b                    54           0
+metal1_filler_Offgrid    176          0
+Pad.fR_M2 to Pad.fR_TM2  1,244        1,244 (kit cells)
 =======================  ===========  ================================
 
 Other global densities on the new GDS are Activ 35.94%, Metal1 42.70% and
@@ -104,12 +104,11 @@ Metal2 38.87%.
 3. Unchecked
 ------------
 
-Sign-off's main back-end rules (TV2, grid and Pad) had not ended when this
-record was written. Instead, the TopVia2 cuts of the grid and the straps were
-read directly from the same GDS. All 29,280 were 0.9 um squares, and none
-stood closer than 1.06 um. Fill on Metal1 to Metal5 had no square closer than
-0.42 um to another, none off the 5 nm grid, and no part of TopMetal1 or
-TopMetal2 outside the pads was wider than 30 um.
+Sign-off's back-end part reported only the Pad.fR markers (784 on Metal2,
+86 each on Metal3 to TopMetal1 and 116 on TopMetal2), the same counts as
+before. Its front-end, well and extra parts reported none. It was started
+with ``-D results`` pointed at the patched database, not at the flow's own
+database.
 
 The decap fix was not measured on a layout, because the routed database has
 no decaps, and the GatPoly figure above comes from cell areas and counts.
