@@ -824,3 +824,29 @@ one metastable synchronizer stage on each step, and are counted in cycles of
 
 A packet into the pattern domain that arrives earlier is dropped and sets
 ``REQUEST_DROPPED``.
+
+14. Design freeze
+=================
+
+The RTL is frozen at commit 5208d00, and the core and die outline with it.
+The outline comes from the 53% starting utilization rule, counted on the
+floorplan of run place_5 as in the floorplan document, section 2. The
+values are listed in the following table.
+
+======================================  =====================================
+Item                                    Frozen value
+======================================  =====================================
+RTL                                     Commit 5208d00, ``MERGE_DEPTH`` 4
+Core                                    2,432.64 um square
+Die                                     3,158.40 um square
+Utilization at the floorplan            53.06% of the core less the keep-out
+======================================  =====================================
+
+The setup misses of the first routed run (route_5) lie on nets that the
+router took round the banks and that were left without buffers, such as the
+register read data from the sites to the bridge (a 2-input gate driving
+0.63 pF over 3.6 mm for a 0.73 mm span). The routed-chip repair stage
+buffers them, and took route_5 from -5.36 ns to -0.37 ns at the slow corner
+with the layout unchanged elsewhere, so no report of that run calls for an
+RTL change. A later change to the RTL needs a
+reason from a report, a review or a failing test, and is recorded with it.

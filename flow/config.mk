@@ -139,8 +139,9 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_FILLCELL_TCL     = $(FLOW_DIR)/supplies.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/supplies.tcl
 
-# Decap cells break the kit's Metal1 spacing, so fill is plain.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The wider fill cells carry GatPoly, which the chip needs for the kit's 15%
+# poly density, since front-end fill goes only outside the rows.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -435,7 +435,7 @@ proc repair {input output work} {
       detailed_route {*}$route_options
     }
     check_antennas -report_file [file join $work antennas.log]
-    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
   }
 

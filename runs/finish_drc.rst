@@ -6,10 +6,10 @@ DRC misses of the sealed route_5 chip
 =====================================
 
 The sealed GDS of route_5 broke the kit's density, fill spacing, slit,
-TopVia2 and grid rules. Three scripts changed: ``flow/seal_fill.py`` (metal
-fill), ``flow/pad_straps.tcl`` (supply pad straps) and the new
-``flow/decap.tcl`` (decap cells before detailed routing, hooked in as
-``PRE_DETAIL_ROUTE_TCL``).
+TopVia2 and grid rules. Two scripts changed: ``flow/seal_fill.py`` (metal
+fill) and ``flow/pad_straps.tcl`` (supply pad straps). A decap script for
+poly density was written and tried, and then left out of the flow in favour
+of wider fill cells, as described below.
 
 1. Causes and fixes
 -------------------
@@ -27,6 +27,16 @@ against 2.98 and 1.70 um2 for the fill cells they displace. That adds
 about 206,000 um2, which would bring the die from 14.08% to about 16.1%.
 454,319 sites (40%) stay free. check_placement was clean and every decap
 supply pin was on a net. The script ran in 3.2 s.
+
+The flow takes a cheaper route instead, with the same effect measured
+rather than estimated. sg13g2_fill_4 and sg13g2_fill_8 carry poly, and the
+finish run on the placed chip (run record "Seal ring and fill on the placed chip", filler
+list sg13g2_fill_8, _4, _2, _1) read 16.47% GatPoly. Those cells take the
+place of fill that is placed anyway, where the decaps would add about
+103,000 cells to every later stage, LVS included. ``FILL_CELLS`` and the
+repair stage's own fill now name all four cells, and the decap script is
+not part of the flow. No GDS of a routed chip with the wider fill has been
+checked yet.
 
 **Metal fill spacing and grid (M2Fil.b, M3Fil.b, metal1_filler_Offgrid).**
 The 1.0 um squares left over in the densest tiles were placed from the
