@@ -5,6 +5,11 @@
 Shift and capture hold ECO on the built tree
 ============================================
 
+The stage described here has since become the routed-chip repair stage,
+``flow/eco_repair.tcl``, which also repairs slew, capacitance and setup
+(run record "Routed-chip repair stage on route_5"). The figures below are
+those of the hold-only stage.
+
 The flow repairs hold in the functional mode only, with ``scan_en`` free, so
 two test-mode hold misses stay open after the tree: paths from the pattern
 branch into the host branch in scan capture, and chain inputs and test-mode
