@@ -15,3 +15,6 @@ grt_5b,global route,-5.67,-1627.0,,0,,,46 extra rounds; no repair after routing;
 grt_5c,global route,-1.83,,-0.05,0,,,stock repair after routing (208 buffers); 748 antenna diodes and 0 antenna violations; single-corner figures with routing parasitics; worst path site register read data to the bridge
 route_5,detail route,-5.38,,-0.07,0,0 (router checker),,24 min on 8 threads; 0 router violations and 0 antenna violations; single-corner figures from the flow's extracted SPEF (slow setup and slow hold; fast hold -0.04); 96 delay cells with supplies on no net (fixed ahead of the final report)
 signoff_route5,sign-off (route_5),-6.90,-50.43,-0.10,0,2 density markers (main rules not finished),1098498,signoff on 6_final_named.odb and the sealed GDS; func slow setup; func hold -0.10 and shift hold -1.69; IR 0.62%; LVS pass; power 499.6 mW
+eco_route5,routed-chip repair (route_5),-0.371,-0.37,0.058,,0 (router checker),,repair stage on route_5's renamed database; stage's own sessions with flow extraction; slow hold; fast hold -0.069; 291 buffers and 113 resized for 246 slew and 215 capacitance misses
+route_6,detail route (development),-1.085,-1.57,-0.193,0,0 (router checker),,frozen RTL with the flow after route_5; stage's own sessions; fast hold -0.053
+route_6_eco,routed-chip repair (development),-0.220,-0.36,-0.052,0,0 (density deck),,sign-off slack on the repaired database (stage's own +0.255); fast hold -0.052 host_tx_valid; 48 slew misses; GatPoly 16.53%
