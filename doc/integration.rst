@@ -169,10 +169,8 @@ table, at a 10 ns period.
 
 For scan shift, ``test_mode`` and ``scan_en`` are driven high, ``rst_n`` is
 held high, and ``pat_clk`` runs at 25 MHz. The eight chains are loaded from
-``host_rxd[7:0]`` and unloaded on ``host_txd[7:0]``. The tester must change
-its inputs 10 ns after each rising edge of ``pat_clk`` at the pad, and never
-earlier, and strobe the outputs in the last 10 ns of the period. In normal
-use ``test_mode`` and ``scan_en`` must be tied low.
+``host_rxd[7:0]`` and unloaded on ``host_txd[7:0]``. In normal use
+``test_mode`` and ``scan_en`` must be tied low.
 
 4. Host software
 ================

@@ -55,12 +55,8 @@ set_input_transition 1.0 [all_inputs]
 set shift_inputs  [get_ports {site*_dq[*] host_rxd[*] host_rx_valid}]
 set shift_outputs [get_ports {site*_cle site*_ale site*_dq[*] host_txd[*] host_tx_valid}]
 
-# Inputs change at the tester's drive edge, a quarter period after pat_clk,
-# and never earlier. A minimum of 0 would hold the return capture's D pins,
-# which the scan flip-flop checks even while it takes its scan input, to the
-# test clock's 3 ns of insertion delay.
 set_input_delay -clock pat_clk -max 10.0 $shift_inputs
-set_input_delay -clock pat_clk -min 10.0 $shift_inputs
+set_input_delay -clock pat_clk -min 0.0  $shift_inputs
 
 set_output_delay -clock pat_clk -max 10.0 $shift_outputs
 set_output_delay -clock pat_clk -min 0.0  $shift_outputs
