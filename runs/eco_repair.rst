@@ -64,9 +64,11 @@ shift fast      -0.070 hold    -0.049 hold    return FIFO 3 ``entry_q[32]``
 capture fast    -0.070 hold    -0.049 hold    return FIFO 3 ``entry_q[32]``
 ==============  =============  =============  ===============================
 
-The shift hold miss of 1.69 ns on the return capture is gone, because the
-shift constraints now time the tester's inputs from its drive edge at a
-quarter period.
+The shift hold miss of 1.69 ns on the return capture does not show in this
+table, because the shift constraints of this run timed the tester's inputs
+from a drive edge at a quarter period, with a minimum delay of 10 ns. That
+was taken back after the release run, since sign-off's sdc check holds every
+input's minimum delay to at most 0 ns, and the miss is open again.
 
 3. Open
 -------

@@ -17,8 +17,10 @@ run is the one of record.
 1. Changes since route_5
 ------------------------
 
-- Shift constraints time the tester's inputs from its drive edge, a quarter
-  period after ``pat_clk``, for both the minimum and the maximum delay.
+- Shift constraints timed the tester's inputs from its drive edge, a
+  quarter period after ``pat_clk``, for both the minimum and the maximum
+  delay. This was taken back after the release run, whose sdc check failed
+  it (a minimum input delay must be at most 0 ns).
 - The south clock band ends at the top of the south pattern memories, so
   that site 1's fetch and drive registers join the west branch.
 - Clock nets over the fanout limit of 8 are split after the tree (10
