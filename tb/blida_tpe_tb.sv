@@ -145,12 +145,15 @@ module blida_tpe_tb;
   real ret_phase_high = 25.0;
   real host_phase     = 3.3;
 
+  // clocks_held stops all three clocks at their low level
+  bit  clocks_held    = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
     pat_clk = 0;
     forever begin
       #(period_ns / 2.0);
-      pat_clk = ~pat_clk;
+      if (!clocks_held || pat_clk) pat_clk = ~pat_clk;
     end
   end
 
@@ -160,7 +163,7 @@ module blida_tpe_tb;
     #(host_phase);
     forever begin
       #(period_ns / 2.0);
-      host_clk = ~host_clk;
+      if (!clocks_held || host_clk) host_clk = ~host_clk;
     end
   end
 
@@ -175,7 +178,7 @@ module blida_tpe_tb;
       real edge_time;
       edge_time = start_time + j * period_ns + ret_phase;
       if (edge_time > $realtime) #(edge_time - $realtime);
-      ret_clk = 1;
+      if (!clocks_held) ret_clk = 1;
       #(period_ns / 2.0);
       ret_clk = 0;
       j++;

@@ -912,14 +912,16 @@
   // ==========================================================================
   // 9. resets: each alone and together, mid-traffic and mid-crossing
   // ==========================================================================
-  task automatic pulse_rst_n(real low_ns);
+  task automatic pulse_rst_n(real low_ns, bit leave_test_mode = 0);
     expect_reset = 1;
     rst_n = 0;
     forget_pattern_domain();
     read_outstanding = 0;
     responses.delete();
     rx_queue.flush();
-    #(low_ns);
+    #(low_ns / 2.0);
+    if (leave_test_mode) test_mode = 0;
+    #(low_ns / 2.0);
     rst_n = 1;
     rst_rise_edge = host_edge;
     expect_reset  = 0;
@@ -1249,6 +1251,46 @@
     model.forget_drain();
     drain_seen[0] = 0;
     drain_seen[1] = 0;
+    after_reset_traffic();
+
+    // In test_mode every domain takes its reset straight from rst_n, so a
+    // reset with every clock held gets no clock edge to hide a flip-flop
+    // that it misses. It lands while a READ is answered, or while the
+    // sites run, and the outputs must then stay idle from the first edge.
+    for (int offset = 0; offset < 12; offset++) begin
+      if (offset >= 8) begin
+        model_on    = 0;
+        drain_check = 0;
+        traffic(4'hF);
+        for (int s = 0; s < SITES; s++) begin
+          device_mode[s]  = DEVICE_PAGE_END;
+          device_param[s] = 2;
+        end
+        wait_pat(80 + offset);
+      end else begin
+        read_outstanding = 1;
+        queue_read(offset % 2 == 1 ? A_HOST_CONTROL : A_ID);
+        wait_sent();
+        wait_host(offset / 2);
+      end
+      #(1.0);
+      clocks_held = 1;
+      #(period_ns);
+      test_mode = 1;
+      pulse_rst_n(8 * period_ns);
+      #(period_ns);
+      clocks_held = 0;
+      wait_pat(40);
+      if (frame.size() != 0 || responses.size() != 0)
+        fail($sformatf("test_mode offset %0d: frame after rst_n with the clocks held", offset));
+      responses.delete();
+      read_reg(A_T2, value, 0);
+      if (value[11:0] != t2_max) fail($sformatf("test_mode offset %0d: T2 reads %0d", offset, value[11:0]));
+      check_host_status(0, $sformatf("test_mode offset %0d after rst_n", offset));
+      check_clean_after_reset($sformatf("test_mode offset %0d", offset));
+      pulse_rst_n(8 * period_ns, 1);
+      settle_after_reset();
+    end
     after_reset_traffic();
   endtask
 
