@@ -18,3 +18,4 @@ signoff_route5,sign-off (route_5),-6.90,-50.43,-0.10,0,2 density markers (main r
 eco_route5,routed-chip repair (route_5),-0.371,-0.37,0.058,,0 (router checker),,repair stage on route_5's renamed database; stage's own sessions with flow extraction; slow hold; fast hold -0.069; 291 buffers and 113 resized for 246 slew and 215 capacitance misses
 route_6,detail route (development),-1.085,-1.57,-0.193,0,0 (router checker),,frozen RTL with the flow after route_5; stage's own sessions; fast hold -0.053
 route_6_eco,routed-chip repair (development),-0.220,-0.36,-0.052,0,0 (density deck),,sign-off slack on the repaired database (stage's own +0.255); fast hold -0.052 host_tx_valid; 48 slew misses; GatPoly 16.53%
+signoff_1,make signoff (clean checkout at a189d30),-0.220,-0.36,-0.052,0,0 (kit's decks),1114355,SIGNOFF FAIL: drc and record rows to remove and sdc (shift minimum input delay); LVS pass; IR 0.60%; 500.6 mW; pat_clk skew 0.688 ns; with the shift constraints of 7b10b82 shift hold -1.66 ns
