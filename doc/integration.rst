@@ -14,7 +14,9 @@ seal ring and fill. It connects to four NAND flash devices through the pin
 electronics of a tester, and to a host through a byte-wide link. These notes
 give what the board, the pin electronics and the host software need beyond
 the interface document, which defines the behaviour at the ports and
-registers.
+registers. Measured figures are those of run signoff_1, the first
+``make signoff`` from a clean checkout, whose record also lists the sign-off
+misses that are still open.
 
 2. Pads
 =======
@@ -22,89 +24,177 @@ registers.
 2.1 Pad order
 -------------
 
-The die is 3,158.40 um square and carries 86 pads of 80 um, each with a
-70 um bond pad on its die-edge side. The west and east edges are counted from
-south to north, and the south and north edges from west to east. The pad
-centres are given in die coordinates, with the origin at the die's
-south-west corner. The west edge holds sites 0 and 1 and the site clocks, in
-the order given in the following table. Its 26 pads are evenly spaced, with
-centres from 370 to 2,788 um at a pitch of about 96.7 um.
+The die is 3,158.40 um square and carries 86 pads. Each pad is an I/O cell
+80 um wide and 180 um deep, 140 um in from the die edge, with a 70 um bond
+pad between it and the die edge. The pads of each edge are numbered from 1
+at the corner named in the title of the edge's table, and the centre is the
+distance from that corner of the die to the centre of the pad. With the
+origin at the die's south-west corner, the centre is the pad's y coordinate
+on the west and east edges and its x coordinate on the south and north
+edges. Every bond pad is centred on its pad, 105.00 um from the die edge on
+the west and south edges and 105.40 um on the east and north edges.
 
-=========  ==========================================
-Position   Pads
-=========  ==========================================
-1          ``drv_clk``
-2          ``ret_clk``
-3          IOVSS
-4, 5       ``site1_cle``, ``site1_ale``
-6 to 13    ``site1_dq0`` to ``site1_dq7``
-14, 15     VDD, VSS
-16 to 23   ``site0_dq0`` to ``site0_dq7``
-24, 25     ``site0_ale``, ``site0_cle``
-26         IOVDD
-=========  ==========================================
+The tables below are printed by ``scripts/pad_order_check.py --tables`` from
+the pad listing ``doc/pad_order.txt``, which ``scripts/pad_order.tcl``
+generated from the routed database of run signoff_1. The listing also gives
+the bond pad centres, the pad instances and the filler of each edge. The
+same check script fails when the listing, these tables and the pad table of
+the floorplan document, section 3, disagree.
 
-The south edge holds sites 2 and 3, in the order given in the following
-table. Its 26 pads are spaced like those of the west edge.
+The west edge holds sites 0 and 1 and the site clocks. ``drv_clk`` and
+``ret_clk`` are its first two pads, next to the south-west corner, and the
+26 pads stand at a pitch of about 96.7 um. They are listed in the following
+table.
 
-=========  ==========================================
-Position   Pads
-=========  ==========================================
-1 to 4     ``site2_dq0`` to ``site2_dq3``
-5, 6       VDD, VSS
-7 to 10    ``site2_dq4`` to ``site2_dq7``
-11, 12     ``site2_ale``, ``site2_cle``
-13, 14     IOVDD, IOVSS
-15, 16     ``site3_cle``, ``site3_ale``
-17 to 20   ``site3_dq0`` to ``site3_dq3``
-21, 22     VDD, VSS
-23 to 26   ``site3_dq4`` to ``site3_dq7``
-=========  ==========================================
+.. table:: West edge, from the south-west corner
 
-The east edge holds the host link below the analog keep-out and four supply
-pads beside it, in the order given in the following table. The 20 host pads
-have centres from 370 to 2,416 um at a pitch of about 107.7 um, and the
-supply pads from 2,536 to 2,788 um at about 84 um.
+   ======  ===========  ===============  =====================  =========
+   Number  Centre (um)  Signal           Pad cell               Direction
+   ======  ===========  ===============  =====================  =========
+   1       370.00       ``drv_clk``      sg13g2_IOPadOut30mA    Out
+   2       467.00       ``ret_clk``      sg13g2_IOPadIn         In
+   3       563.00       ``IOVSS``        sg13g2_IOPadIOVss      Ground
+   4       660.00       ``site1_cle``    sg13g2_IOPadOut30mA    Out
+   5       757.00       ``site1_ale``    sg13g2_IOPadOut30mA    Out
+   6       854.00       ``site1_dq[0]``  sg13g2_IOPadInOut30mA  In/out
+   7       950.00       ``site1_dq[1]``  sg13g2_IOPadInOut30mA  In/out
+   8       1047.00      ``site1_dq[2]``  sg13g2_IOPadInOut30mA  In/out
+   9       1144.00      ``site1_dq[3]``  sg13g2_IOPadInOut30mA  In/out
+   10      1241.00      ``site1_dq[4]``  sg13g2_IOPadInOut30mA  In/out
+   11      1337.00      ``site1_dq[5]``  sg13g2_IOPadInOut30mA  In/out
+   12      1434.00      ``site1_dq[6]``  sg13g2_IOPadInOut30mA  In/out
+   13      1531.00      ``site1_dq[7]``  sg13g2_IOPadInOut30mA  In/out
+   14      1628.00      ``VDD``          sg13g2_IOPadVdd        Power
+   15      1724.00      ``VSS``          sg13g2_IOPadVss        Ground
+   16      1821.00      ``site0_dq[0]``  sg13g2_IOPadInOut30mA  In/out
+   17      1918.00      ``site0_dq[1]``  sg13g2_IOPadInOut30mA  In/out
+   18      2015.00      ``site0_dq[2]``  sg13g2_IOPadInOut30mA  In/out
+   19      2111.00      ``site0_dq[3]``  sg13g2_IOPadInOut30mA  In/out
+   20      2208.00      ``site0_dq[4]``  sg13g2_IOPadInOut30mA  In/out
+   21      2305.00      ``site0_dq[5]``  sg13g2_IOPadInOut30mA  In/out
+   22      2401.00      ``site0_dq[6]``  sg13g2_IOPadInOut30mA  In/out
+   23      2498.00      ``site0_dq[7]``  sg13g2_IOPadInOut30mA  In/out
+   24      2595.00      ``site0_ale``    sg13g2_IOPadOut30mA    Out
+   25      2692.00      ``site0_cle``    sg13g2_IOPadOut30mA    Out
+   26      2788.00      ``IOVDD``        sg13g2_IOPadIOVdd      Power
+   ======  ===========  ===============  =====================  =========
 
-=========  ==========================================
-Position   Pads
-=========  ==========================================
-1          ``host_tx_valid``
-2 to 9     ``host_txd7`` to ``host_txd0``
-10         ``host_tx_clk``
-11         ``host_clk``
-12         ``host_rx_valid``
-13 to 20   ``host_rxd0`` to ``host_rxd7``
-21 to 24   IOVDD, VDD, VSS, IOVSS
-=========  ==========================================
+The south edge holds sites 2 and 3 at the same pitch as the west edge. Its
+pads are listed in the following table.
 
-The north edge holds the control pads, in the order given in the following
-table. They stand at a pitch of 160 um with centres from 779 to 2,219 um,
-and ``pat_clk`` at 1,579 um sits on the core's centre line, above the spine
-of the capture logic.
+.. table:: South edge, from the south-west corner
 
-=========  ==========================================
-Position   Pads
-=========  ==========================================
-1          IOVDD
-2          ``rst_n``
-3, 4       VDD, VSS
-5          ``test_mode``
-6          ``pat_clk``
-7          ``scan_en``
-8, 9       VDD, VSS
-10         IOVSS
-=========  ==========================================
+   ======  ===========  ===============  =====================  =========
+   Number  Centre (um)  Signal           Pad cell               Direction
+   ======  ===========  ===============  =====================  =========
+   1       370.00       ``site2_dq[0]``  sg13g2_IOPadInOut30mA  In/out
+   2       467.00       ``site2_dq[1]``  sg13g2_IOPadInOut30mA  In/out
+   3       563.00       ``site2_dq[2]``  sg13g2_IOPadInOut30mA  In/out
+   4       660.00       ``site2_dq[3]``  sg13g2_IOPadInOut30mA  In/out
+   5       757.00       ``VDD``          sg13g2_IOPadVdd        Power
+   6       854.00       ``VSS``          sg13g2_IOPadVss        Ground
+   7       950.00       ``site2_dq[4]``  sg13g2_IOPadInOut30mA  In/out
+   8       1047.00      ``site2_dq[5]``  sg13g2_IOPadInOut30mA  In/out
+   9       1144.00      ``site2_dq[6]``  sg13g2_IOPadInOut30mA  In/out
+   10      1241.00      ``site2_dq[7]``  sg13g2_IOPadInOut30mA  In/out
+   11      1337.00      ``site2_ale``    sg13g2_IOPadOut30mA    Out
+   12      1434.00      ``site2_cle``    sg13g2_IOPadOut30mA    Out
+   13      1531.00      ``IOVDD``        sg13g2_IOPadIOVdd      Power
+   14      1628.00      ``IOVSS``        sg13g2_IOPadIOVss      Ground
+   15      1724.00      ``site3_cle``    sg13g2_IOPadOut30mA    Out
+   16      1821.00      ``site3_ale``    sg13g2_IOPadOut30mA    Out
+   17      1918.00      ``site3_dq[0]``  sg13g2_IOPadInOut30mA  In/out
+   18      2015.00      ``site3_dq[1]``  sg13g2_IOPadInOut30mA  In/out
+   19      2111.00      ``site3_dq[2]``  sg13g2_IOPadInOut30mA  In/out
+   20      2208.00      ``site3_dq[3]``  sg13g2_IOPadInOut30mA  In/out
+   21      2305.00      ``VDD``          sg13g2_IOPadVdd        Power
+   22      2401.00      ``VSS``          sg13g2_IOPadVss        Ground
+   23      2498.00      ``site3_dq[4]``  sg13g2_IOPadInOut30mA  In/out
+   24      2595.00      ``site3_dq[5]``  sg13g2_IOPadInOut30mA  In/out
+   25      2692.00      ``site3_dq[6]``  sg13g2_IOPadInOut30mA  In/out
+   26      2788.00      ``site3_dq[7]``  sg13g2_IOPadInOut30mA  In/out
+   ======  ===========  ===============  =====================  =========
+
+The east edge holds the 20 host pads below the analog keep-out, at a pitch
+of about 107.7 um, and four supply pads beside the keep-out at a pitch of
+84 um. Its pads are listed in the following table.
+
+.. table:: East edge, from the south-east corner
+
+   ======  ===========  =================  ===================  =========
+   Number  Centre (um)  Signal             Pad cell             Direction
+   ======  ===========  =================  ===================  =========
+   1       370.00       ``host_tx_valid``  sg13g2_IOPadOut30mA  Out
+   2       478.00       ``host_txd[7]``    sg13g2_IOPadOut30mA  Out
+   3       585.00       ``host_txd[6]``    sg13g2_IOPadOut30mA  Out
+   4       693.00       ``host_txd[5]``    sg13g2_IOPadOut30mA  Out
+   5       801.00       ``host_txd[4]``    sg13g2_IOPadOut30mA  Out
+   6       908.00       ``host_txd[3]``    sg13g2_IOPadOut30mA  Out
+   7       1016.00      ``host_txd[2]``    sg13g2_IOPadOut30mA  Out
+   8       1124.00      ``host_txd[1]``    sg13g2_IOPadOut30mA  Out
+   9       1231.00      ``host_txd[0]``    sg13g2_IOPadOut30mA  Out
+   10      1339.00      ``host_tx_clk``    sg13g2_IOPadOut30mA  Out
+   11      1447.00      ``host_clk``       sg13g2_IOPadIn       In
+   12      1554.00      ``host_rx_valid``  sg13g2_IOPadIn       In
+   13      1662.00      ``host_rxd[0]``    sg13g2_IOPadIn       In
+   14      1770.00      ``host_rxd[1]``    sg13g2_IOPadIn       In
+   15      1877.00      ``host_rxd[2]``    sg13g2_IOPadIn       In
+   16      1985.00      ``host_rxd[3]``    sg13g2_IOPadIn       In
+   17      2093.00      ``host_rxd[4]``    sg13g2_IOPadIn       In
+   18      2200.00      ``host_rxd[5]``    sg13g2_IOPadIn       In
+   19      2308.00      ``host_rxd[6]``    sg13g2_IOPadIn       In
+   20      2416.00      ``host_rxd[7]``    sg13g2_IOPadIn       In
+   21      2536.00      ``IOVDD``          sg13g2_IOPadIOVdd    Power
+   22      2620.00      ``VDD``            sg13g2_IOPadVdd      Power
+   23      2704.00      ``VSS``            sg13g2_IOPadVss      Ground
+   24      2788.00      ``IOVSS``          sg13g2_IOPadIOVss    Ground
+   ======  ===========  =================  ===================  =========
+
+The north edge holds the control pads at a pitch of 160 um. ``pat_clk``
+sits on the core's centre line, above the spine of the capture logic. The
+pads are listed in the following table.
+
+.. table:: North edge, from the north-west corner
+
+   ======  ===========  =============  =================  =========
+   Number  Centre (um)  Signal         Pad cell           Direction
+   ======  ===========  =============  =================  =========
+   1       779.00       ``IOVDD``      sg13g2_IOPadIOVdd  Power
+   2       939.00       ``rst_n``      sg13g2_IOPadIn     In
+   3       1099.00      ``VDD``        sg13g2_IOPadVdd    Power
+   4       1259.00      ``VSS``        sg13g2_IOPadVss    Ground
+   5       1419.00      ``test_mode``  sg13g2_IOPadIn     In
+   6       1579.00      ``pat_clk``    sg13g2_IOPadIn     In
+   7       1739.00      ``scan_en``    sg13g2_IOPadIn     In
+   8       1899.00      ``VDD``        sg13g2_IOPadVdd    Power
+   9       2059.00      ``VSS``        sg13g2_IOPadVss    Ground
+   10      2219.00      ``IOVSS``      sg13g2_IOPadIOVss  Ground
+   ======  ===========  =============  =================  =========
 
 2.2 Supplies
 ------------
 
 The core runs from VDD at 1.2 V and the pad ring from IOVDD at 3.3 V. The
-six VDD and six VSS pads are the only feeds of the core grid, so every one of
-them must be bonded and decoupled on the board. The power-virus load draws
-about 110 mW from VDD, some 92 mA, or about 15 mA per VDD pad (estimate).
-Each edge has one IOVDD and one IOVSS pad, which also supply the 30 mA
-output drivers of that edge.
+supply pads are listed by edge and number in the following table, and their
+pad cells in the interface document, section 2.2.
+
+=========  =======  ====================================================
+Supply     Voltage  Pads (edge and number)
+=========  =======  ====================================================
+VDD        1.2 V    West 14, south 5 and 21, east 22, north 3 and 8
+VSS        0 V      West 15, south 6 and 22, east 23, north 4 and 9
+IOVDD      3.3 V    West 26, south 13, east 21, north 1
+IOVSS      0 V      West 3, south 14, east 24, north 10
+=========  =======  ====================================================
+
+The six VDD and six VSS pads are the only feeds of the core grid, so every
+one of them must be bonded and decoupled on the board. The IOVDD and IOVSS
+pads feed the pad ring, which carries the current of the output drivers.
+In run signoff_1 the power-virus workload drew 500.6 mW at the typical
+corner (1.20 V, 25 C). Of this, 346.2 mW was drawn in the pad cells and
+154.3 mW in the core logic and SRAMs, which is about 129 mA from VDD, or an
+average of about 21 mA per VDD pad. The analysis does not split the pad
+cells' power between VDD and IOVDD.
 
 2.3 Board loads
 ---------------
@@ -122,14 +212,52 @@ pull-ups).
 3.1 Clocks
 ----------
 
-``pat_clk`` and ``host_clk`` are 100 MHz inputs from the board and may run
-from unrelated oscillators. ``ret_clk`` must be derived by the pin
-electronics from ``drv_clk`` and returned with the data of all four sites.
-It must have exactly the frequency of ``pat_clk``. Its phase may take any
-value and may drift slowly during a run. A drift of up to two cycles either
-way from the calibrated phase keeps every return sample on its strobe.
-``drv_clk`` and ``host_tx_clk`` are forwarded copies of ``pat_clk`` and
-``host_clk`` that leave through the same kind of pad as their data.
+The chip takes three clocks and forwards two, as listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 24 40
+
+   * - Clock
+     - Pad
+     - Direction
+     - Frequency
+     - Relationship
+   * - ``pat_clk``
+     - North 6
+     - In
+     - 100 MHz, 25 MHz in shift
+     - Pattern clock of the sites and the capture log
+   * - ``ret_clk``
+     - West 2
+     - In
+     - That of ``pat_clk``
+     - Derived from ``drv_clk`` by the pin electronics, any phase
+   * - ``host_clk``
+     - East 11
+     - In
+     - 100 MHz
+     - Unrelated to ``pat_clk``
+   * - ``drv_clk``
+     - West 1
+     - Out
+     - That of ``pat_clk``
+     - Forwarded ``pat_clk``, reference of the site outputs
+   * - ``host_tx_clk``
+     - East 10
+     - Out
+     - That of ``host_clk``
+     - Forwarded ``host_clk``, reference of the host outputs
+
+``pat_clk`` and ``host_clk`` may run from unrelated oscillators. ``ret_clk``
+must be derived by the pin electronics from ``drv_clk`` and returned with
+the data of all four sites, so it has exactly the frequency of ``pat_clk``.
+Its phase may take any value and may drift slowly during a run. A drift of
+up to two cycles either way from the calibrated phase keeps every return
+sample on its strobe. ``drv_clk`` and ``host_tx_clk`` leave through the same
+kind of pad as their data, and ``drv_clk`` keeps running while the sites are
+stopped or in reset.
 
 3.2 Port timing
 ---------------
@@ -167,108 +295,163 @@ table, at a 10 ns period.
 3.3 Test
 --------
 
-For scan shift, ``test_mode`` and ``scan_en`` are driven high, ``rst_n`` is
-held high, and ``pat_clk`` runs at 25 MHz. The eight chains are loaded from
-``host_rxd[7:0]`` and unloaded on ``host_txd[7:0]``. In normal use
-``test_mode`` and ``scan_en`` must be tied low.
+``test_mode`` and ``scan_en`` select the mode, as listed in the following
+table. In normal use both must be tied low.
 
-4. Host software
+=============  ===========  =================================================
+``test_mode``  ``scan_en``  Use
+=============  ===========  =================================================
+0              0            Normal operation
+1              1            Scan shift, ``pat_clk`` at 25 MHz
+1              0            Scan capture, every flip-flop on ``pat_clk``
+=============  ===========  =================================================
+
+While ``test_mode`` is high, the test muxes of the ``ret_clk`` and
+``host_clk`` branches take ``pat_clk``, so every flip-flop runs on one
+clock and those two pins are not used. Every domain's reset then comes
+straight from ``rst_n``, and the soft-reset bits have no effect. For scan
+shift, ``rst_n`` is held high. The eight chains are loaded from
+``host_rxd[7:0]`` and unloaded on ``host_txd[7:0]``.
+
+The tester timing set for shift is given in the following table. Every time
+is measured at the pads against the ``pat_clk`` rise, with a 40 ns period and
+a 10 pF load on every output. The shift constraints time exactly this set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Tester timing
+   * - ``site*_dq``, ``host_rxd``, ``host_rx_valid`` (inputs)
+     - Driven 10 ns after the rise, within 1 ns (9.0 ns to 11.0 ns)
+   * - ``site*_cle``, ``site*_ale``, ``site*_dq``, ``host_txd``,
+       ``host_tx_valid`` (outputs)
+     - Strobed 10 ns before the next rise, held from the rise
+   * - ``test_mode``, ``scan_en``, ``rst_n``
+     - Held high through the shift
+
+4. Reset
+========
+
+``rst_n`` is the chip reset, active low. It is asserted asynchronously and
+released through a two-stage synchronizer in each of the three clock
+domains, so each domain leaves reset on edges of its own clock after
+``rst_n`` rises. Every flip-flop that a reset must clear is cleared
+asynchronously, so no clock needs to run while ``rst_n`` is low, but a
+domain whose clock is stopped stays in reset until its clock runs. What each
+reset clears, the minimum lengths and the times after which each port takes
+transfers again are given in the interface document, section 8. The board
+and the host take these steps, in this order:
+
+1. Hold ``rst_n`` low, with ``test_mode`` and ``scan_en`` low, while VDD and
+   IOVDD come up.
+2. Start ``pat_clk`` and ``host_clk``. ``drv_clk`` then runs, and the pin
+   electronics return it as ``ret_clk``.
+3. Keep ``rst_n`` low for at least 8 cycles of the slowest clock, which is
+   80 ns with every clock at 100 MHz, then raise it.
+4. Send packets to 0x4000 to 0x40FF from 3 ``host_clk`` cycles after
+   ``rst_n`` rises. The last byte of the first packet into the pattern
+   domain must come at least 7 ``host_clk`` cycles after that rise, or the
+   packet is dropped and sets ``REQUEST_DROPPED``.
+5. Set up the sites as in section 5.1.
+
+The soft resets of the pattern and return domains are bits 0 and 1 of
+``HOST_CONTROL``. Their length and the rules for the packets around them are
+given in section 5.2.
+
+5. Host software
 ================
 
-4.1 After a reset
+5.1 After a reset
 -----------------
 
 After ``rst_n`` every site is stopped, the capture log is empty (W is 0),
 every register holds its reset value and the return FIFOs restart. The reset
-values of the thresholds and the round trip are listed in the following
-table.
+values and largest legal values of ``T2``, ``DRAIN_T`` and ``SITE_T1`` are
+given in the interface document, section 5.1, and ``SITE_ROUND_TRIP`` resets
+to 1. The host should take these steps, in this order:
 
-==========================  ===========  ====================================
-Register                    Reset value  Largest legal value
-==========================  ===========  ====================================
-``T2``                      3928         3928 (``T2_MAX``)
-``DRAIN_T``                 1003         1003 (``DRAIN_T_MAX``)
-``SITE_T1``                 4095         4095
-``SITE_ROUND_TRIP``         1            32
-==========================  ===========  ====================================
-
-A write of ``T2`` or ``DRAIN_T`` above its largest legal value is refused and
-sets ``LIMIT_REFUSED``. The host should take these steps, in this order:
-
-1. Wait until the pattern domain takes packets. The last byte of the first
-   packet into the pattern domain must come at least 7 ``host_clk`` cycles
-   after ``rst_n`` rises (the interface document, section 8.2). A packet
-   that comes too early is dropped and sets ``REQUEST_DROPPED``.
+1. Wait until the pattern domain takes packets (section 4).
 2. Read ``ID`` (0x54504531) and clear ``HOST_STATUS`` by writing ones.
 3. Load each site's pattern memory with LOAD packets.
 4. Write ``SITE_START_PC`` and ``SITE_T1`` of each site, and ``T2`` and
    ``DRAIN_T`` if values below their largest legal ones are wanted.
-5. Calibrate the round trip of each site (section 4.3).
+5. Calibrate the round trip of each site (section 5.3).
 6. Clear the log and the site flags with CMD_CLEAR bits 4 and 3:0, since
    the calibration runs leave records in the log.
 7. Read ``STATUS`` and check that bit 0 (halt) and the flags 1 to 5 are 0.
 8. Start the sites.
 
-4.2 Link rules
+5.2 Link rules
 --------------
 
-The host keeps one READ outstanding at a time. It sends the next READ only
-after the last byte of the previous READ_DATA frame, and at least two
-``host_clk`` cycles after it, since a READ whose last byte arrives in the
-cycle right after that frame is still dropped. It must take every outbound
-byte, and it can pause the drain frames only through
-``HOST_CONTROL.drain_pause``. The further rules of the following table follow
-from the timing of the resets and the halt.
+The rules that the host software must keep are listed in the following
+table, with the section of the interface document that states the behaviour
+behind each of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 56 14
 
    * - Action
      - Rule
+     - Interface
+   * - READ
+     - Keep one READ outstanding. Send the next one at least two
+       ``host_clk`` cycles after the last byte of the previous READ_DATA
+       frame, since a READ whose last byte comes in the cycle right after
+       the frame is dropped.
+     - 6.3
+   * - Outbound bytes
+     - Take every byte. Drain frames can be held back only through
+       ``HOST_CONTROL.drain_pause``.
+     - 6.1, 5.4
    * - Soft reset of the pattern or return domain
      - Set the bit, then clear it with a second WRITE at least 8
        ``host_clk`` cycles later. Two WRITE packets sent back to back are
        only 7 cycles apart, so a pause of at least one cycle must separate
        them.
+     - 8.2
    * - First packet into the pattern domain after the pattern-domain soft
        reset
      - Its last byte must come at least 8 ``host_clk`` cycles after the last
        byte of the WRITE that clears the bit.
+     - 8.2
    * - START after CMD_CLEAR or after raising ``T2`` or ``DRAIN_T``
-     - The halt falls two cycles after its cause is gone. Read ``STATUS``
-       and wait until its halt bit is 0 before sending the START, or the
-       START may be refused with ``START_REFUSED``.
+     - Read ``STATUS`` and wait until its halt bit is 0, or the START may be
+       refused with ``START_REFUSED``.
+     - 9
    * - CMD_CLEAR of the log
      - Send it only once every site reads neither running nor busy in
-       ``STATUS``. Otherwise it is refused with ``CLEAR_REFUSED``.
+       ``STATUS``.
+     - 5.3
    * - After a capacity halt
      - Read the log up to W, clear it with CMD_CLEAR bit 4, check the halt
-       bit, then start again. A START without a clear is refused.
+       bit, then start again.
+     - 5.2
    * - After a drain halt
-     - Keep draining. Starts are accepted again once the fill of both
-       FIFOs is at or below ``DRAIN_T``. ``DRAIN_FILL`` does not count the
-       entry that each FIFO holds ready for its next frame.
+     - Keep draining until the fill of both FIFOs is at or below
+       ``DRAIN_T``.
+     - 5.2, 5.4
    * - Page length
-     - Every page is at least ceil(R/4) vectors long at a round trip of R,
-       which is at least 3 vectors at the round trips of a device at the
-       pins. Shorter pages set ``PAGE_OVERRUN`` and can lose page addresses
-       and drain entries.
+     - Make every page at least ceil(R/4) vectors long at a round trip of
+       R, which is at least 3 vectors with a device at the pins.
+     - 3.3
    * - ``RET_SLIP`` set in ``SITE_STATUS``
      - Calibrate the site again before its next run, then clear the flag
        with CMD_CLEAR. The runs that set it were still compared correctly.
+     - 3.2
 
-4.3 Round-trip calibration
+5.3 Round-trip calibration
 --------------------------
 
 The round trip R is the number of ``pat_clk`` cycles from the issue of a
 vector to the return sample that belongs to it, through the pads, the pin
-electronics, the return capture and the return FIFO. The return FIFO alone
-accounts for about 8 cycles, so with a device at the pins the shortest round
-trip that calibration finds is about 9. R must be found again after every
-reset that touches a return FIFO, which is ``rst_n`` and either soft reset,
-and whenever ``RET_SLIP`` is set. The return FIFO reads again at most 13
-cycles after the reset ends.
+electronics, the return capture and the return FIFO. With a device at the
+pins the shortest round trip that calibration finds is about 9. R must be
+found again after every reset that touches a return FIFO, which is
+``rst_n`` and either soft reset, and whenever ``RET_SLIP`` is set
+(interface document, sections 3.2 and 8.2).
 
 A calibration pattern reads bytes that are known in advance, such as the
 device's ID bytes, strobes each of them with its expected value and ends
@@ -283,13 +466,61 @@ the sequence differ, a good device passes at exactly one R and fails at its
 neighbours. The four sites can be calibrated in the same trial runs, each
 with its own R.
 
-5. Analog keep-out
+6. Analog keep-out
 ==================
 
 A 300 um square at the north-east corner of the core is left empty for the
 analog team's temperature sensor and process monitor. In die coordinates it
 spans x and y from 2,495.52 to 2,795.52 um. It holds no standard cell and no
 shape on Metal1 to Metal5, fill included. The core power ring on TopMetal1
-and TopMetal2 passes over it, and the four supply pads of the east edge stand
-beside it. No digital signal enters the square, and the connections of the
-analog blocks are not part of this design.
+and TopMetal2 passes over it, and the four supply pads of the east edge
+(numbers 21 to 24) stand beside it. No digital signal enters the square, and
+the connections of the analog blocks are not part of this design.
+
+7. IR drop
+==========
+
+The specification's limit is a static drop of at most 2% of the supply on
+each rail at 1.25 times the power-virus power. Static drop is linear in
+current, so sign-off holds the drop at the power-virus power itself to 1.6%,
+and the project's own check scales the measured drop by 1.25 and holds it to
+2%. The design is flat, so the whole budget belongs to this level.
+
+The drop is computed with the power of the power-virus workload, from the
+points where the straps of each core supply pad meet its pin, which are
+taken as ideal sources. The pad cells, the bond wires, the package and the
+board add to it and are outside this budget. The figures of run signoff_1
+are listed in the following table.
+
+=====  ==================  =====  ==================  =====
+Rail   Drop at 1 x power   Limit  Drop at 1.25 x      Limit
+=====  ==================  =====  ==================  =====
+VDD    0.49%, 5.9 mV       1.6%   0.61%               2%
+VSS    0.60%, 7.2 mV       1.6%   0.75%               2%
+=====  ==================  =====  ==================  =====
+
+8. Hand-off views
+=================
+
+The sealed GDS, with the seal ring, the fill and the no-fill marks over the
+keep-out, is written by the seal step of ``make signoff``. In run signoff_1
+sign-off's DRC found no marker on it outside the kit's pad cells, and the
+project's keep-out check found no shape in the keep-out.
+
+.. note::
+
+   The ``views`` target is not yet in the Makefile. ``make views`` will
+   write the hand-off views listed in the following table, and this section
+   will give the comparison of the views against flat timing once it has
+   been measured.
+
+   ============  ===================================================
+   View          Contents
+   ============  ===================================================
+   GDS           Sealed layout
+   LEF           Abstract of the die
+   Liberty       Timing model, one per corner
+   Verilog       Netlist with supply pins, and without them
+   SPEF          Extracted parasitics, one per corner
+   SDC           Constraints, one per mode
+   ============  ===================================================

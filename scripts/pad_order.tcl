@@ -1,18 +1,134 @@
 # ============================================================================
-# pad_order.tcl    Pad order listing: edge, order, pad, cell, net
+# pad_order.tcl    Pad order listing with positions and bond pads
 # ============================================================================
-# Usage: ODB=<database> openroad -no_init -exit scripts/pad_order.tcl
+# Usage: ODB=<database> OUT=<listing> openroad -no_init -exit scripts/pad_order.tcl
 
 source [file join [file dirname [info script]] floorplan_lib.tcl]
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
+set die   [$block getDieArea]
 
-puts [join {edge order pad cell net} "\t"]
-dict for {edge pads} [pads_by_edge $block] {
-    set order 0
-    foreach inst $pads {
-        incr order
-        puts [join [list $edge $order [$inst getName] [[$inst getMaster] getName] [pad_net $inst]] "\t"]
+proc um {block dbu} {
+    return [format %.2f [microns $block $dbu]]
+}
+
+proc mid_x {box} { return [expr {([$box xMin] + [$box xMax]) / 2.0}] }
+proc mid_y {box} { return [expr {([$box yMin] + [$box yMax]) / 2.0}] }
+
+# ----------------------------------------------------------------------------
+# Bond pads and filler
+# ----------------------------------------------------------------------------
+set bonds  {}
+set filler [dict create west 0 south 0 east 0 north 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "COVER"} {
+        lappend bonds $inst
+    } elseif {[$master getType] eq "PAD_SPACER" && ![string match *Corner* [$master getName]]} {
+        dict incr filler [pad_edge $block $inst] [$master getWidth]
     }
 }
+
+# The bond pad beside a pad cell: its centre lies within the cell's span along
+# the edge, and it is the nearest such bond pad across the edge.
+proc bond_of {inst edge bonds} {
+    set box [$inst getBBox]
+    set across_pad [expr {$edge in {west east} ? [mid_x $box] : [mid_y $box]}]
+    set found ""
+    set best  ""
+    foreach bond $bonds {
+        set bond_box [$bond getBBox]
+        if {$edge in {west east}} {
+            set along  [mid_y $bond_box]
+            set inside [expr {$along >= [$box yMin] && $along <= [$box yMax]}]
+            set across [expr {abs([mid_x $bond_box] - $across_pad)}]
+        } else {
+            set along  [mid_x $bond_box]
+            set inside [expr {$along >= [$box xMin] && $along <= [$box xMax]}]
+            set across [expr {abs([mid_y $bond_box] - $across_pad)}]
+        }
+        if {$inside && ($best eq "" || $across < $best)} {
+            set best  $across
+            set found $bond
+        }
+    }
+    return $found
+}
+
+proc direction {block inst net} {
+    if {[[$inst getMaster] getType] eq "PAD_POWER"} {
+        set supply [$block findNet $net]
+        if {$supply eq "NULL"} { return "-" }
+        return [string tolower [$supply getSigType]]
+    }
+    set port [$block findBTerm $net]
+    if {$port eq "NULL"} { return "-" }
+    return [dict get {INPUT in OUTPUT out INOUT inout} [$port getIoType]]
+}
+
+# ----------------------------------------------------------------------------
+# Pad rows
+# ----------------------------------------------------------------------------
+set row_format "%-6s %6s %9s %9s %9s  %-22s %-15s %-9s %s"
+set rows    {}
+set summary {}
+set total   0
+dict for {edge pads} [pads_by_edge $block] {
+    set number 0
+    set counts [dict create signal 0 core 0 io 0]
+    foreach inst $pads {
+        incr number
+        incr total
+        set box    [$inst getBBox]
+        set cell   [[$inst getMaster] getName]
+        set net    [pad_net $inst]
+        set centre [expr {$edge in {west east} ? [mid_y $box] - [$die yMin] : [mid_x $box] - [$die xMin]}]
+
+        set bond [bond_of $inst $edge $bonds]
+        if {$bond eq ""} {
+            set bond_x "-"
+            set bond_y "-"
+        } else {
+            set bond_x [um $block [expr {[mid_x [$bond getBBox]] - [$die xMin]}]]
+            set bond_y [um $block [expr {[mid_y [$bond getBBox]] - [$die yMin]}]]
+        }
+
+        if {[[$inst getMaster] getType] ne "PAD_POWER"} {
+            dict incr counts signal
+        } elseif {[string match *IOPadIO* $cell]} {
+            dict incr counts io
+        } else {
+            dict incr counts core
+        }
+
+        lappend rows [format $row_format $edge $number [um $block $centre] $bond_x $bond_y \
+                          $cell $net [direction $block $inst $net] [$inst getName]]
+    }
+    lappend summary [format "%-6s %7d %7d %7d %7d %10s" $edge \
+                         [dict get $counts signal] [dict get $counts core] [dict get $counts io] \
+                         $number [um $block [dict get $filler $edge]]]
+}
+
+# ----------------------------------------------------------------------------
+# Listing
+# ----------------------------------------------------------------------------
+set out [open $::env(OUT) w]
+puts $out "# Generated by scripts/pad_order.tcl: ODB=$::env(ODB) OUT=$::env(OUT) openroad -no_init -exit scripts/pad_order.tcl"
+puts $out "# Design [$block getName], die [um $block [$die dx]] x [um $block [$die dy]] um, $total pads, read from [file tail $::env(ODB)]"
+puts $out "#"
+puts $out "# Each edge is counted from the corner named here: west from south-west to"
+puts $out "# north-west, south from south-west to south-east, east from south-east to"
+puts $out "# north-east, north from north-west to north-east. centre is the distance in"
+puts $out "# um from that corner of the die to the centre of the pad cell, which is the"
+puts $out "# pad's die y (west, east) or x (south, north) coordinate. bond_x and bond_y"
+puts $out "# are the centre of its bond pad, with the origin at the die's south-west"
+puts $out "# corner. direction is that of the port, or the kind of supply."
+puts $out ""
+puts $out [format $row_format edge number centre bond_x bond_y cell signal direction instance]
+puts $out [join $rows "\n"]
+puts $out ""
+puts $out "# Pads per edge, and the width of I/O filler between the corner cells"
+puts $out [format "%-6s %7s %7s %7s %7s %10s" edge signal core io total filler_um]
+puts $out [join $summary "\n"]
+close $out
