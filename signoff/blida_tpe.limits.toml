@@ -5,8 +5,8 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 
-# Planned size is about 32,000 cells. The ceiling is twice that, because
-# synthesis settings alone move the count by half.
+# The specification plans about 32,000 cells. Trial synthesis at the accepted
+# merge queue depth of 4 counts about 46,000, and the ceiling stays at 64,000.
 cells = 64000
 
 # ---------------------------------------------------------------- limits ---
@@ -68,11 +68,13 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 load_ff   = 10000.0
 
-# Scan shift: a quarter of the 40 ns period each way at every port.
+# Scan shift: the tester drives every input 10 ns after the pat_clk edge at
+# its pad, within 1 ns, and strobes every output a quarter period before the
+# next edge.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 10.0]
+input_ns  = [9.0, 11.0]
 output_ns = [0.0, 10.0]
 load_ff   = 10000.0
 
@@ -86,3 +88,9 @@ min    = 1.0
 [[goal]]
 figure = "bench_bank_writes_per_cycle"
 min    = 4.0
+
+# Outline fixed at RTL freeze: the 53% starting utilization gives a
+# 2,432.64 um square core in a 3,158.40 um square die.
+[[goal]]
+figure = "die_area_um2"
+max    = 9975491

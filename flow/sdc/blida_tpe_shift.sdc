@@ -49,14 +49,14 @@ set_input_transition 1.0 [all_inputs]
 # ============================================================================
 # Tester interface
 # ============================================================================
-# The tester drives and strobes every port against pat_clk at its pad, with a
-# quarter of the period each way. The scan chains enter on host_rxd and leave
-# on host_txd.
+# The tester drives every input 10 ns after the pat_clk edge at its pad,
+# within 1 ns, and strobes every output a quarter period before the next
+# edge. The scan chains enter on host_rxd and leave on host_txd.
 set shift_inputs  [get_ports {site*_dq[*] host_rxd[*] host_rx_valid}]
 set shift_outputs [get_ports {site*_cle site*_ale site*_dq[*] host_txd[*] host_tx_valid}]
 
-set_input_delay -clock pat_clk -max 10.0 $shift_inputs
-set_input_delay -clock pat_clk -min 0.0  $shift_inputs
+set_input_delay -clock pat_clk -max 11.0 $shift_inputs
+set_input_delay -clock pat_clk -min 9.0  $shift_inputs
 
 set_output_delay -clock pat_clk -max 10.0 $shift_outputs
 set_output_delay -clock pat_clk -min 0.0  $shift_outputs
