@@ -5,7 +5,7 @@
 # Usage: ECO_INPUT=<database> ECO_OUTPUT=<database> \
 #          openroad -no_init -exit -threads 4 flow/eco_repair.tcl
 # Optional: ECO_WORK (scratch folder, default beside ECO_OUTPUT),
-# HOLD_MARGIN (0.05 ns), SETUP_GUARD (0.1 ns), SETUP_LOSS (0.0 ns),
+# HOLD_MARGIN (0.1 ns), SETUP_GUARD (0.1 ns), SETUP_LOSS (0.0 ns),
 # SLEW_MARGIN (20%), CAP_MARGIN (20%), THREADS (4).
 
 set script [file normalize [info script]]
@@ -18,7 +18,7 @@ proc setting {name default} {
   return $default
 }
 
-set hold_margin [setting HOLD_MARGIN 0.05]
+set hold_margin [setting HOLD_MARGIN 0.1]
 set setup_guard [setting SETUP_GUARD 0.1]
 set setup_loss  [setting SETUP_LOSS 0.0]
 set slew_margin [setting SLEW_MARGIN 20]
@@ -36,7 +36,9 @@ proc corner_libraries {corner} {
     slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C} \
     fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
   lassign [dict get $views $corner] cells pads memories
-  set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib \
+  # The standard cells are the flow's copy of the views, as sign-off reads them.
+  set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
+  set libraries [list $platform/sg13g2_stdcell_$cells.lib \
                       $kit/sg13g2_io/lib/sg13g2_io_$pads.lib]
   foreach memory {1P_512x64_c2_bm_bist 1P_1024x64_c2_bm_bist 2P_1024x32_c2_bm_bist} {
     lappend libraries $kit/sg13g2_sram/lib/RM_IHPSG13_${memory}_$memories.lib
@@ -79,19 +81,6 @@ proc routed_database {} {
   return 0
 }
 
-# A routed database is extracted once with the flow's rules, in a session of
-# its own, and every session then reads that SPEF. A placed one is estimated
-# from placement.
-proc extract {odb spef} {
-  foreach library [corner_libraries slow] {
-    read_liberty $library
-  }
-  read_db $odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $spef
-}
-
 proc parasitics {} {
   if {[setting SPEF ""] ne ""} {
     read_spef $::env(SPEF)
@@ -130,6 +119,16 @@ proc measure {odb mode corner} {
   read_db $odb
   mode_constraints $mode
   parasitics
+
+  # Pins short of the hold margin, for the repair session
+  if {[setting HOLD_LIST ""] ne ""} {
+    set file [open $::env(HOLD_LIST) w]
+    foreach path [find_timing_paths -path_delay min -slack_max $::hold_margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      puts $file "[get_full_name [get_property $path endpoint]] [get_property $path slack]"
+    }
+    close $file
+  }
 
   set rows {}
   foreach {check kind} {setup max hold min} {
@@ -227,8 +226,13 @@ proc repair {input output work} {
   # that the repair changes are estimated again from placement.
   source [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
-  if {$routed && [setting SPEF ""] ne ""} {
-    read_spef $::env(SPEF)
+  if {$routed && [setting SPEF_SLOW ""] ne ""} {
+    foreach scene {shift_slow capture_slow func_slow} {
+      read_spef -corner $scene $::env(SPEF_SLOW)
+    }
+    foreach scene {shift_fast capture_fast} {
+      read_spef -corner $scene $::env(SPEF_FAST)
+    }
   }
 
   # The resizer estimates every net that it changes. The SPEF is never read
@@ -259,7 +263,7 @@ proc repair {input output work} {
   }
   set pins_before [net_pins $block]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
 
   # --------------------------------------------------------------------------
   # Hold
@@ -324,6 +328,60 @@ proc repair {input output work} {
     }
     utl::info FLW 981 "Round $round: delay cells on [dict size $short] scan inputs, [dict size $refused] refused so far"
     refresh_parasitics $routed
+  }
+
+  # --------------------------------------------------------------------------
+  # Functional hold at the fast corner
+  # --------------------------------------------------------------------------
+  # Forwarded clocks take mixed latencies with two corners loaded, so the
+  # functional mode's fast corner is timed in a session of its own, and the
+  # pins that it found short of the margin get a delay cell here, sized to
+  # the shortfall. An output port gets it at its pad's input. A cell that
+  # leaves the pin's setup at the slow corner under the guard is taken out.
+  set hold_list [setting HOLD_LIST ""]
+  if {$hold_list ne ""} {
+    set file [open $hold_list r]
+    set lines [split [read $file] \n]
+    close $file
+    set fixed 0
+    set refused 0
+    foreach line $lines {
+      if {[llength $line] != 2} continue
+      lassign $line name slack
+      set port [get_ports -quiet $name]
+      if {$port ne ""} {
+        set pin ""
+        foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+          set data [[$iterm getInst] findITerm c2p]
+          if {$data ne "NULL"} {
+            set pin [get_pins "[[$iterm getInst] getName]/c2p"]
+          }
+        }
+        if {$pin eq ""} continue
+        set setup_to $port
+      } else {
+        set pin [get_pins $name]
+        set setup_to $pin
+      }
+      set deficit [expr {$hold_margin - $slack}]
+      set cell [expr {$deficit <= 0.08 ? "sg13g2_dlygate4sd1_1" :
+                      $deficit <= 0.16 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd3_1"}]
+      incr index
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name func_hold_$index -net_name func_hold_$index
+      refresh_parasitics $routed
+      set path [lindex [find_timing_paths -path_delay max -scenes func_slow -to $setup_to] 0]
+      if {$path ne "" && [get_property $path slack] < $setup_guard} {
+        # remove_buffers with no match strips every buffer, the tree too
+        if {[llength [get_cells -quiet func_hold_$index]] == 1} {
+          remove_buffers [get_cells func_hold_$index]
+        }
+        incr refused
+      } else {
+        incr fixed
+      }
+    }
+    utl::info FLW 984 "Fast functional hold: delay cells on $fixed pins, $refused refused"
   }
 
   # --------------------------------------------------------------------------
@@ -458,9 +516,6 @@ if {[info exists ::env(ECO_STEP)]} {
     repair {
       repair $::env(ODB) $::env(ECO_REPAIRED) $::env(ECO_WORK)
     }
-    extract {
-      extract $::env(ODB) $::env(SPEF)
-    }
   }
   exit 0
 }
@@ -494,15 +549,38 @@ proc session {log args} {
   return $status
 }
 
+# A routed database is extracted by sign-off's own parasitics check, so that
+# every session reads the parasitics, via resistances and corner scaling
+# that sign-off will. The check reads the flow's result folder, which is
+# laid out for it with links. A placed database is estimated from placement.
+proc signoff_parasitics {odb tag} {
+  set folder [file join $::work $tag]
+  file delete -force $folder
+  file mkdir $folder
+  file link -symbolic [file join $folder 6_final_named.odb] $odb
+  file link -symbolic [file join $folder 1_2_yosys.v] \
+    [file join [file dirname $::input] 1_2_yosys.v]
+  set out [file join $::work ${tag}_signoff]
+  catch {exec sh -c "cd $::root && signoff run signoff/blida_tpe.toml --only parasitics \
+           --out $out -D results=$folder" >& [file join $::work ${tag}_parasitics.log]}
+  set spefs {}
+  foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    set spef [file join $out parasitics $name.spef]
+    if {![file exists $spef]} {
+      return {}
+    }
+    dict set spefs $corner $spef
+  }
+  return $spefs
+}
+
 # The twelve sessions of a comparison run four at a time, one thread each.
 proc figures {odb tag} {
-  set spef ""
+  set spefs {slow "" fast ""}
   if {$::routed} {
-    set spef [file join $::work $tag.spef]
-    file delete -force $spef
-    session [file join $::work ${tag}_extract.log] ECO_STEP=extract ODB=$odb SPEF=$spef
-    if {![file exists $spef]} {
-      return [list [list func slow error "no extraction, see ${tag}_extract.log" 0 0 ""]]
+    set spefs [signoff_parasitics $odb $tag]
+    if {$spefs eq ""} {
+      return [list [list func slow error "no parasitics, see ${tag}_parasitics.log" 0 0 ""]]
     }
   }
   set jobs {}
@@ -518,7 +596,12 @@ proc figures {odb tag} {
     set running {}
     foreach job $batch {
       lassign $job mode corner log
-      set command [list env ECO_STEP=measure ODB=$odb MODE=$mode CORNER=$corner SPEF=$spef \
+      set hold_list ""
+      if {$mode eq "func" && $corner eq "fast"} {
+        set hold_list [file join $::work ${tag}_func_fast_hold.txt]
+      }
+      set command [list env ECO_STEP=measure ODB=$odb MODE=$mode CORNER=$corner \
+                     SPEF=[dict get $spefs $corner] HOLD_LIST=$hold_list \
                      openroad -no_init -no_splash -exit -threads 1 $::script]
       lappend running [list $mode $corner $log [open "|$command 2>@1" r]]
     }
@@ -557,14 +640,22 @@ proc figure {rows mode corner check column} {
 # Before
 # --------------------------------------------------------------------------
 set before [figures $input before]
+set hold_list [file join $work before_func_fast_hold.txt]
+if {$routed && ![file exists $hold_list]} {
+  puts "eco_repair: the fast functional session listed no hold pins, see $work/before_func_fast_fast.log"
+  exit 1
+}
 
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 set repaired [file join $work repaired.odb]
 file delete -force $repaired
+set spef_slow [expr {$routed ? [file join $work before_signoff parasitics slow_1p08V_125C.spef] : ""}]
+set spef_fast [expr {$routed ? [file join $work before_signoff parasitics fast_1p32V_m40C.spef] : ""}]
 session [file join $work repair.log] ECO_STEP=repair ODB=$input \
-  ECO_REPAIRED=$repaired ECO_WORK=$work SPEF=[expr {$routed ? [file join $work before.spef] : ""}]
+  ECO_REPAIRED=$repaired ECO_WORK=$work SPEF_SLOW=$spef_slow SPEF_FAST=$spef_fast \
+  HOLD_LIST=[expr {[file exists $hold_list] ? $hold_list : ""}]
 if {![file exists $repaired]} {
   puts "eco_repair: the repair wrote no database, see $work/repair.log"
   exit 1
