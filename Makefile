@@ -124,6 +124,7 @@ SIGNOFF_CORES ?= 12
 SPEF_DIR    = $(WORK_HOME)/signoff_spef
 SCAN_SIM    = $(wildcard scripts/scan_shift_sim.sh)
 REPORTS     = $(WORK_HOME)/reports/ihp-sg13g2/blida_tpe/base
+IO_LIB      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
 # Rebuilds the chip from its sources, then runs every check and reports
 # all that failed, not only the first.
@@ -133,6 +134,9 @@ signoff: $(PAD_CELLS)
 	@failed=""; \
 	$(MAKE) eco || failed="$$failed eco"; \
 	$(MAKE) names seal || { echo "make signoff: no named or sealed database"; exit 1; }; \
+	ODB=$(RESULTS)/6_final_named.odb OUT=$(REPORTS)/pad_order.txt openroad -no_init -exit \
+	  scripts/pad_order.tcl && python3 scripts/pad_order_check.py $(REPORTS)/pad_order.txt \
+	  --committed doc/pad_order.txt || failed="$$failed pad_order"; \
 	mkdir -p $(SPEF_DIR); \
 	signoff run signoff/blida_tpe.toml -j $(SIGNOFF_CORES) --record || failed="$$failed signoff"; \
 	ln -sf $(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SPEF_DIR)/slow.spef; \
@@ -141,6 +145,10 @@ signoff: $(PAD_CELLS)
 	ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/floorplan_check.tcl \
 	  || failed="$$failed floorplan"; \
 	tclsh scripts/reset_sim.tcl $(RESULTS)/1_2_yosys.v || failed="$$failed reset_sim"; \
+	python3 scripts/pad_load.py --netlist $(RESULTS)/1_2_yosys.v \
+	  --sdc flow/sdc/blida_tpe_func.sdc flow/sdc/blida_tpe_shift.sdc \
+	  --liberty $(foreach c,slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C,$(IO_LIB)/sg13g2_io_$(c).lib) \
+	  || failed="$$failed pad_load"; \
 	ODB=$(RESULTS)/6_final_named.odb openroad -no_init -exit scripts/signal_layers.tcl \
 	  || failed="$$failed signal_layers"; \
 	python3 scripts/keepout_gds.py --core "$$($(ORFS) -s print-CORE_AREA | sed 's/^[^:]*: *//')" \

@@ -69,6 +69,23 @@ expect reset_sim "outputs" \
     "tclsh scripts/reset_sim.tcl $netlist" \
     "tclsh scripts/reset_sim.tcl $netlist +reset_cycles=0"
 
+# ----------------------------------------------------------------------------
+# Pad order: planted faults in a copy of the committed listing
+# ----------------------------------------------------------------------------
+python3 tests/cases/pad_order_faults.py doc/pad_order.txt "$out/pad_order_faults.txt" >"$out/pad_plant.log" 2>&1 ||
+    { echo "case pad_order: the faults could not be planted (see $out/pad_plant.log)"; missed=$((missed + 1)); }
+expect pad_order "listing floorplan_counts floorplan_signals floorplan_filler integration_order integration_refs committed" \
+    "python3 scripts/pad_order_check.py doc/pad_order.txt --committed doc/pad_order.txt" \
+    "python3 scripts/pad_order_check.py $out/pad_order_faults.txt --committed doc/pad_order.txt"
+
+# ----------------------------------------------------------------------------
+# Pad load: a board load beyond the bidirectional pads' tables
+# ----------------------------------------------------------------------------
+io_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib
+expect pad_load "board_load" \
+    "python3 scripts/pad_load.py --netlist $netlist --sdc flow/sdc/blida_tpe_func.sdc --liberty $io_lib/sg13g2_io_slow_1p08V_3p0V_125C.lib" \
+    "python3 scripts/pad_load.py --netlist $netlist --sdc tests/cases/pad_load_heavy.sdc --liberty $io_lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+
 if ((missed)); then
     echo "CASES FAIL ($missed misses)"
     exit 1
