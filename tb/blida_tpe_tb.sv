@@ -145,15 +145,17 @@ module blida_tpe_tb;
   real ret_phase_high = 25.0;
   real host_phase     = 3.3;
 
-  // clocks_held stops all three clocks at their low level
+  // clocks_held stops all three clocks at their low level, pat_held stops
+  // pat_clk and the ret_clk derived from it
   bit  clocks_held    = 0;
+  bit  pat_held       = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
     pat_clk = 0;
     forever begin
       #(period_ns / 2.0);
-      if (!clocks_held || pat_clk) pat_clk = ~pat_clk;
+      if (!(clocks_held || pat_held) || pat_clk) pat_clk = ~pat_clk;
     end
   end
 
@@ -178,7 +180,7 @@ module blida_tpe_tb;
       real edge_time;
       edge_time = start_time + j * period_ns + ret_phase;
       if (edge_time > $realtime) #(edge_time - $realtime);
-      if (!clocks_held) ret_clk = 1;
+      if (!(clocks_held || pat_held)) ret_clk = 1;
       #(period_ns / 2.0);
       ret_clk = 0;
       j++;

@@ -1291,6 +1291,66 @@
       pulse_rst_n(8 * period_ns, 1);
       settle_after_reset();
     end
+
+    // rst_n falls in test_mode with every clock held, in each of the four
+    // host cycles after a packet's last byte, so that one fall meets the
+    // packet on its way into the request FIFO. Two or three pat_clk edges
+    // then take every two-stage reset synchronizer out of reset, and
+    // test_mode is left with the clocks held. pat_clk, and ret_clk with it,
+    // stay held while eight WRITEs fill the request FIFO's eight entries,
+    // and each must take effect once pat_clk runs again.
+    for (int edges = 2; edges <= 3; edges++)
+      for (int offset = 0; offset < 4; offset++) begin
+        int ret_lead;
+        int tag;
+        ret_lead = ret_edge - pat_edge;
+        tag      = 100 * edges + 10 * offset;
+        rx_queue.command(8'h06, 8'h00);
+        wait_sent();
+        wait_host(offset);
+        #(1.0);
+        clocks_held = 1;
+        #(period_ns);
+        test_mode = 1;
+        pulse_rst_n(8 * period_ns);
+        #(period_ns);
+        clocks_held = 0;
+        wait_pat(edges);
+        clocks_held = 1;
+        #(period_ns);
+        test_mode = 0;
+        #(period_ns);
+        pat_held    = 1;
+        clocks_held = 0;
+        wait_host(20);
+        for (int s = 0; s < SITES; s++) begin
+          queue_write(site_reg(s, R_T1), tag + s);
+          queue_write(site_reg(s, R_START_PC), tag + s);
+        end
+        wait_sent();
+        wait_host(20);
+        pat_held = 0;
+        wait_pat(10);
+
+        // ret_clk comes from drv_clk, so the device keeps its edge count
+        // to pat_clk across the held clocks
+        #(period_ns / 4.0);
+        ret_edge = pat_edge + ret_lead;
+
+        for (int s = 0; s < SITES; s++) begin
+          read_reg(site_reg(s, R_T1), value, 0);
+          if (value[11:0] != tag + s)
+            fail($sformatf("held pat_clk, %0d edges, offset %0d: SITE_T1 %0d reads %0d",
+                           edges, offset, s, value[11:0]));
+          read_reg(site_reg(s, R_START_PC), value, 0);
+          if (value[8:0] != tag + s)
+            fail($sformatf("held pat_clk, %0d edges, offset %0d: SITE_START_PC %0d reads %0d",
+                           edges, offset, s, value[8:0]));
+        end
+        check_host_status(0, $sformatf("held pat_clk, %0d edges, offset %0d", edges, offset));
+      end
+    pulse_rst_n(8 * period_ns);
+    settle_after_reset();
     after_reset_traffic();
   endtask
 
