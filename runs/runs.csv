@@ -19,3 +19,9 @@ eco_route5,routed-chip repair (route_5),-0.371,-0.37,0.058,,0 (router checker),,
 route_6,detail route (development),-1.085,-1.57,-0.193,0,0 (router checker),,frozen RTL with the flow after route_5; stage's own sessions; fast hold -0.053
 route_6_eco,routed-chip repair (development),-0.220,-0.36,-0.052,0,0 (density deck),,sign-off slack on the repaired database (stage's own +0.255); fast hold -0.052 host_tx_valid; 48 slew misses; GatPoly 16.53%
 signoff_1,make signoff (clean checkout at a189d30),-0.220,-0.36,-0.052,0,0 (kit's decks),1114355,SIGNOFF FAIL: drc and record rows to remove and sdc (shift minimum input delay); LVS pass; IR 0.60%; 500.6 mW; pat_clk skew 0.688 ns; with the shift constraints of 7b10b82 shift hold -1.66 ns
+ir_final_signoff_1,static IR (signoff_1 final database),,,,,,,154.3 mW core power of test=workload (pads left out); sign-off feed points; kit resistances; VDD 5.87 mV (0.49%) at wire7915 in the spine beside bank 3; VSS 7.10 mV (0.59%) at clk_balance_164 in the spine beside bank 2 (sign-off 7.17 mV)
+ir_final_signoff_1_125,static IR (signoff_1 final database),,,,,,,1.25 times the workload power (192.9 mW core); VDD 7.34 mV (0.61%) and VSS 8.87 mV (0.74%) at the same cells
+ir_grid_place3,static IR (place_3 grids),,,,,,,VSS maps of the dense straps added as the VDD ones were made: VSS 4.76 to 3.14 mV and VDD 4.97 to 3.49 mV at 110 mW with the database resistances; 5.21 to 3.38 and 5.58 to 3.39 mV with the kit's
+ir_grid_sparse_final,static IR (90 um grid on the signoff_1 chip),,,,,,,pdn.tcl of f186949~1 drawn again on the final database; workload power; own feed points; VDD 8.30 mV and VSS 8.63 mV (5.88 and 7.04 with the final grid)
+ir_straps_solid_final,static IR (solid pad straps on the signoff_1 chip),,,,,,,pad_straps.tcl of c380dbc~1 drawn again on the final database; workload power; own feed points; VDD 6.21 mV and VSS 7.15 mV (5.88 and 7.04 with the final straps)
+ir_grid_final,static IR (final grid with its own feed points),,,,,,,feed points from power_sources.tcl on the final database in place of the sign-off configuration's which predate c380dbc; VDD 5.88 mV and VSS 7.04 mV
