@@ -155,13 +155,6 @@ unit_region site3 $south_split 0 $host_x $south_band {{g_site\[3\]\.u_site}}
 unit_region spine $spine_x $south_band $bank1_x $core_side \
   {{u_merge_queue} {u_crossbar} {u_capacity} {g_bank\[\d\]\.u_capture_bank}}
 
-# Left free, the host link and the host half of the response crossing went
-# to the mid-channel west of the drain FIFOs, 0.7 mm wide, and the response
-# flag reached the transmitter's read registers through a zig-zag of weak
-# buffers. They are held to the host strip, beside their pads.
-unit_region host $host_x 0 $core_side $keepout_y \
-  {{u_host_link} {u_response_crossing\.(resp_valid|seen_q|acknowledge_q)}}
-
 # ----------------------------------------------------------------------------
 # Stock macro placer
 # ----------------------------------------------------------------------------

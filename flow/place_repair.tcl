@@ -56,22 +56,27 @@ foreach macro [$block getInsts] {
       continue
     }
 
-    # A cell qualifies when at most one of its inputs is not tied.
+    # A cell qualifies when every input is tied, or when it is a
+    # multiplexer whose two data inputs are tied. A cell with a free data
+    # input is left alone, since moving it only moves the long wire to its
+    # input.
     set ties {}
-    set free 0
-    if {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+    set free {}
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_tie* $master]} {
       foreach input [$driver getITerms] {
         if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
           continue
         }
         set tie [tie_driven [$input getNet]]
         if {$tie eq "" || [llength [[$input getNet] getITerms]] != 2} {
-          incr free
+          lappend free [[$input getMTerm] getName]
         } else {
           lappend ties $tie
         }
       }
-      if {$free > 1} {
+      if {[llength $ties] == 0 ||
+          !([llength $free] == 0 || ([string match sg13g2_mux2* $master] && $free eq "S"))} {
         continue
       }
     }
