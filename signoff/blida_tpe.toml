@@ -107,19 +107,19 @@ to_ns    = "window_end_ns"
 # Feed points where each core supply pad's straps meet its pin, written by
 # scripts/power_sources.tcl from the flow's floorplan database
 sources.VDD = [
-    ["TopMetal2", 2869.000, 2620.000],
-    ["TopMetal2", 1099.000, 2869.000],
-    ["TopMetal2", 1899.000, 2869.000],
-    ["TopMetal2", 757.000, 289.000],
-    ["TopMetal2", 2305.000, 289.000],
-    ["TopMetal2", 289.000, 1628.000],
+    ["TopMetal2", 2869.000, 2597.000],
+    ["TopMetal2", 1076.000, 2869.000],
+    ["TopMetal2", 1876.000, 2869.000],
+    ["TopMetal2", 734.000, 289.000],
+    ["TopMetal2", 2282.000, 289.000],
+    ["TopMetal2", 289.000, 1605.000],
 ]
 sources.VSS = [
     ["TopMetal2", 2849.000, 2697.000],
     ["TopMetal1", 1283.000, 2849.000],
-    ["TopMetal1", 2073.000, 2849.000],
-    ["TopMetal1", 852.000, 309.000],
-    ["TopMetal1", 2392.000, 309.000],
+    ["TopMetal1", 2086.000, 2849.000],
+    ["TopMetal1", 831.000, 309.000],
+    ["TopMetal1", 2423.000, 309.000],
     ["TopMetal2", 309.000, 1728.000],
 ]
 
