@@ -20,7 +20,7 @@ PAD_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
 .PHONY: synth floorplan place cts route final gds eco names seal review ir picture \
-        ci check-cases signoff clean-flow
+        ci check-cases signoff views timing-summary ir-maps clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -99,8 +99,16 @@ PICTURE ?= place
 ir:
 	mkdir -p $(REVIEW)
 	ODB=$(ODB) OUT=$(REVIEW)/ir $(if $(HEAT_MV),HEAT_MV=$(HEAT_MV)) \
+	  $(if $(POWER_FILE),POWER_FILE=$(POWER_FILE)) $(if $(POWER_SCALE),POWER_SCALE=$(POWER_SCALE)) \
+	  $(if $(SOURCES),SOURCES=$(SOURCES)) $(if $(LAYER_RESISTANCE),LAYER_RESISTANCE=$(LAYER_RESISTANCE)) \
 	  openroad -no_init -exit flow/ir.tcl > $(REVIEW)/ir.log 2>&1
 	$(MAKE) picture ODB=$(ODB) HEATMAP=$(REVIEW)/ir/VDD.heat PICTURE=ir_vdd
+	$(MAKE) picture ODB=$(ODB) HEATMAP=$(REVIEW)/ir/VSS.heat PICTURE=ir_vss
+
+# Static IR maps of the final chip at sign-off's workload power, and of the
+# grid changes
+ir-maps:
+	bash scripts/ir_maps.sh $(RESULTS)/6_final_named.odb $(SIGNOFF_OUT)/power/instances.tsv $(WORK_HOME)/ir_maps
 
 picture:
 	mkdir -p $(REVIEW)
@@ -154,13 +162,49 @@ signoff: $(PAD_CELLS)
 	python3 scripts/keepout_gds.py --core "$$($(ORFS) -s print-CORE_AREA | sed 's/^[^:]*: *//')" \
 	  --side 300 $(SEALED) || failed="$$failed keepout_gds"; \
 	ODB=$(RESULTS)/6_final_named.odb SPEF_DIR=$(SPEF_DIR) openroad -no_init -exit \
-	  scripts/clock_tree_report.tcl || failed="$$failed clock_tree"; \
+	  scripts/clock_tree_report.tcl > $(REPORTS)/clock_tree.txt 2>&1 || failed="$$failed clock_tree"; \
+	cat $(REPORTS)/clock_tree.txt; \
 	ODB=$(RESULTS)/6_final_named.odb SPEF_DIR=$(SPEF_DIR) openroad -no_init -exit \
-	  scripts/capture_timing.tcl || failed="$$failed capture_timing"; \
+	  scripts/capture_timing.tcl > $(REPORTS)/capture_timing.txt 2>&1 || failed="$$failed capture_timing"; \
+	cat $(REPORTS)/capture_timing.txt; \
 	$(if $(SCAN_SIM),bash $(SCAN_SIM) $(RESULTS)/6_final_named.odb $(REPORTS)/scan_chains.txt \
 	  $(WORK_HOME)/scan_shift || failed="$$failed scan_shift";) \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Sealed GDS, abstract, netlists, SPEF and a Liberty model for each corner,
+# and the constraints of both modes, from the renamed final database
+VIEWS = build/views
+
+views:
+	mkdir -p $(VIEWS)
+	cp $(SEALED) $(VIEWS)/blida_tpe.gds
+	cp flow/sdc/blida_tpe_func.sdc flow/sdc/blida_tpe_shift.sdc $(VIEWS)/
+	ODB=$(RESULTS)/6_final_named.odb VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit flow/views.tcl
+
+# Timing summary of a sign-off run of this checkout: the clock tree,
+# capture and path sessions on the named database with sign-off's
+# parasitics, then the document. RUN names the run.
+SUMMARY_WORK = $(WORK_HOME)/timing_summary
+
+timing-summary:
+	$(if $(RUN),,$(error name the sign-off run: make timing-summary RUN=signoff_N))
+	mkdir -p $(SUMMARY_WORK) $(SPEF_DIR)
+	ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef $(SPEF_DIR)/slow.spef
+	ln -sf $(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef $(SPEF_DIR)/fast.spef
+	-ODB=$(RESULTS)/6_final_named.odb SPEF_DIR=$(SPEF_DIR) openroad -no_init -exit \
+	  scripts/clock_tree_report.tcl > $(SUMMARY_WORK)/clock_tree.txt
+	-ODB=$(RESULTS)/6_final_named.odb SPEF_DIR=$(SPEF_DIR) openroad -no_init -exit \
+	  scripts/capture_timing.tcl > $(SUMMARY_WORK)/capture_timing.txt
+	ODB=$(RESULTS)/6_final_named.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics openroad -no_init -exit \
+	  scripts/timing_paths.tcl > $(SUMMARY_WORK)/timing_paths.txt
+	python3 scripts/timing_summary.py --run $(RUN) --commit HEAD --signoff $(SIGNOFF_OUT) \
+	  --clock-tree $(SUMMARY_WORK)/clock_tree.txt --capture $(SUMMARY_WORK)/capture_timing.txt \
+	  --paths $(SUMMARY_WORK)/timing_paths.txt --output doc/timing_summary.rst
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -502,25 +502,134 @@ VSS    0.60%, 7.2 mV       1.6%   0.75%               2%
 8. Hand-off views
 =================
 
-The sealed GDS, with the seal ring, the fill and the no-fill marks over the
-keep-out, is written by the seal step of ``make signoff``. In run signoff_1
-sign-off's DRC found no marker on it outside the kit's pad cells, and the
-project's keep-out check found no shape in the keep-out.
+``make views`` writes the hand-off views of the sealed chip into
+``build/views/`` from the renamed final database (``6_final_named.odb``).
+It runs ``flow/views.tcl`` in one openroad session for the abstract, the
+netlists and the parasitics, and in one further session for each corner's
+timing model. On the database of run signoff_1 it took 98 seconds. The
+figures below are those of that database.
 
-.. note::
+8.1 Views
+---------
 
-   The ``views`` target is not yet in the Makefile. ``make views`` will
-   write the hand-off views listed in the following table, and this section
-   will give the comparison of the views against flat timing once it has
-   been measured.
+The views and the way each is made are listed in the following table.
+CORNER stands for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``.
 
-   ============  ===================================================
-   View          Contents
-   ============  ===================================================
-   GDS           Sealed layout
-   LEF           Abstract of the die
-   Liberty       Timing model, one per corner
-   Verilog       Netlist with supply pins, and without them
-   SPEF          Extracted parasitics, one per corner
-   SDC           Constraints, one per mode
-   ============  ===================================================
+=======  ========================  ================================================
+View     File                      Made by
+=======  ========================  ================================================
+GDS      blida_tpe.gds             Copy of the sealed GDS of the seal step, with
+                                   seal ring, fill and the keep-out's no-fill marks
+LEF      blida_tpe.lef             ``write_abstract_lef -bloat_occupied_layers``:
+                                   the 3,158.40 um square die, its 66 signal pins
+                                   and the VDD, VSS, IOVDD and IOVSS pins on the
+                                   TopMetal2 bond pads, and Metal1 to TopMetal2
+                                   obstructed over the pad ring and core
+Liberty  blida_tpe_CORNER.lib      ``write_timing_model``, one session a corner,
+                                   from the functional constraints (section 8.2)
+Verilog  blida_tpe.v               ``write_verilog`` without supply pins, and
+                                   without the fillers, pad-ring corners and
+                                   supply pads, which have no signal pin
+Verilog  blida_tpe_pg.v            ``write_verilog -include_pwr_gnd`` with every
+                                   cell, for layout versus schematic
+SPEF     blida_tpe_CORNER.spef     ``extract_parasitics`` with the platform's
+                                   ``rcx_patterns.rules``, which are nominal. The
+                                   slow and fast files scale the capacitance unit
+                                   by 1.12 and 0.88, as sign-off does
+SDC      blida_tpe_func.sdc,       Copies of the mode constraints. A top sets
+         blida_tpe_shift.sdc       ``::clock_tree_built`` to 1 before reading them,
+                                   so that the clocks are propagated
+=======  ========================  ================================================
+
+The SPEF files hold the same resistances and capacitances as sign-off's
+parasitics of the run, and differ only in the hierarchy divider of the net
+names. Each corner reads the views in the following table.
+
+===============  ===============  ====================  ===============
+Corner           Cells            Pads                  Memories
+===============  ===============  ====================  ===============
+slow_1p08V_125C  slow_1p08V_125C  slow_1p08V_3p0V_125C  slow_1p08V_125C
+typ_1p20V_25C    typ_1p20V_25C    typ_1p2V_3p3V_25C     typ_1p20V_25C
+fast_1p32V_m40C  fast_1p32V_m40C  fast_1p32V_3p6V_m40C  fast_1p32V_m55C
+===============  ===============  ====================  ===============
+
+8.2 Liberty model
+-----------------
+
+Each model is written in a session that holds only its own corner, so the
+fast model carries the fast clock-to-output times. The model is made from a
+copy of the functional constraints, from which any ``set_driving_cell``
+would be left out. The functional file has none. The copy also leaves out
+the generated clocks on ``drv_clk`` and ``host_tx_clk`` and refers their
+output delays to ``pat_clk`` and ``host_clk``, because the tool times an
+output that carries a generated clock against itself. The arcs of every
+other pin are the same either way. The tool then writes each forwarded clock
+as edge arcs from both edges of its master. A top that derives ``drv_clk``
+through them took the falling-edge arc and read the site drive setup 9.3 ns
+short at the slow corner, so ``flow/views.tcl`` replaces them with one
+positive unate arc, rising as the rising-edge arc and falling as the
+falling-edge arc.
+
+The models carry nominal delays. Derates and clock uncertainty do not
+change what the tool writes, so a top applies its own. A top's derate
+scales the model's clock-to-output and forwarded-clock arcs but not its
+setup and hold constraints, whose internal paths therefore go without OCV.
+The model has no arc on the 32 bidirectional ``site*_dq`` pins, because the
+tool times no bidirectional pin, and it lists the four supply pins as plain
+inputs. The DQ budgets must be taken from the netlist with its SPEF.
+
+The clock pins carry the insertion of their trees as minimum and maximum
+clock-tree arcs. The ``pat_clk`` arcs are compared with the arrivals that
+sign-off read at the register clock pins in the following table, in ns.
+
+=======  ===============  ===============  ===============  ===============
+Corner   Model earliest   Flat earliest    Model latest     Flat latest
+=======  ===============  ===============  ===============  ===============
+slow     2.212            2.222            2.862            2.862
+typical  1.398            1.440            1.848            1.848
+fast     0.951            0.965            1.277            1.277
+=======  ===============  ===============  ===============  ===============
+
+The model's earliest arrival also counts the memory clock pins, which
+sign-off's register list leaves out. The project's clock tree report, which
+counts them too, gives 2.198 ns at the slow and 0.941 ns at the fast corner.
+
+8.3 Views against flat timing
+-----------------------------
+
+The LEF and Liberty views were read back once in openroad: the technology
+LEF and ``blida_tpe.lef``, one model, and a wrapper netlist that instantiates
+``blida_tpe`` with every signal port brought out under its own name. The
+wrapper was timed with the functional constraints, generated clocks
+included. The flat reference is ``blida_tpe.v`` with its SPEF in sta under
+the same constraints, which reproduced sign-off's worst setup and hold at
+every corner (-0.220 and +0.048 ns slow, +2.179 and +0.010 ns typical, +2.873
+and -0.052 ns fast). The worst slack of each port budget is listed in the
+following table, in ns, with the model's difference from the flat figure.
+
+==========================  ================  ================  ================
+Budget                      Slow              Typical           Fast
+                            flat, model       flat, model       flat, model
+==========================  ================  ================  ================
+CLE and ALE setup           +2.187, -0.121    +3.305, -0.078    +3.896, -0.054
+CLE and ALE hold            +1.212, -0.121    +0.544, -0.078    +0.214, -0.053
+Host in setup               +0.452, +0.433    +2.179, +0.283    +3.131, +0.199
+Host in hold                +0.229, +0.217    +0.082, +0.136    +0.028, +0.090
+Host out setup              +3.365, -0.094    +4.261, -0.057    +4.758, -0.036
+Host out hold               +0.599, -0.093    +0.159, -0.055    -0.052, -0.034
+``rst_n`` bound (10 ns)     +8.207, +2.588    +8.643, +1.889    +8.859, +1.495
+DQ drive setup              +0.704, none      +2.339, none      +3.255, none
+DQ return setup             +1.148, none      +2.233, none      +2.873, none
+==========================  ================  ================  ================
+
+The output budgets read up to 0.12 ns pessimistic from the model, because
+the flat timing removes the pessimism of the clock path that launch and
+capture share inside the die, and the model cannot. The host input budgets
+read up to 0.43 ns optimistic, because the model's setup and hold values
+carry the internal data and clock paths at nominal delay, where the flat
+timing derates them by 5% each way. The ``rst_n`` bound reads 1.5 to 2.6 ns
+optimistic, since its maximum delay ignores clock latency, which the model's
+setup value already contains. A top that times the chip from the models
+should therefore take the host input and ``rst_n`` margins from the flat
+netlist, or allow 0.45 ns on the host inputs at the slow corner.

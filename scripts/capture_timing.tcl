@@ -86,7 +86,8 @@ proc measure {corner} {
     slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C} \
     fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
   lassign [dict get $views $corner] cells pads memories
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  # The standard cells are the flow's copy of the views, as sign-off reads them.
+  read_liberty [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
   read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
   foreach lib [glob $kit/sg13g2_sram/lib/RM_IHPSG13_*_$memories.lib] {
     read_liberty $lib

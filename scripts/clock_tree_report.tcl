@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree_report.tcl    pat_clk insertion, skew and clock slew by corner
+# clock_tree_report.tcl    Clock insertion, skew and clock slew by corner
 # ============================================================================
 
 # Usage: ODB=<database> openroad -no_init -exit scripts/clock_tree_report.tcl
@@ -40,7 +40,8 @@ proc measure {corner mode sdc} {
     slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C} \
     fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
   lassign [dict get $views $corner] cells pads memories
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+  # The standard cells are the flow's copy of the views, as sign-off reads them.
+  read_liberty [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
   read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
   foreach lib [glob $kit/sg13g2_sram/lib/RM_IHPSG13_*_$memories.lib] {
     read_liberty $lib
@@ -113,6 +114,26 @@ proc measure {corner mode sdc} {
     lappend rows [list arrival_$corner INFO \
                     [format "earliest sink %.3f ns, latest memory pin %.3f ns, sink slew %.3f ns, %s parasitics" \
                        $earliest $memory_latest $sink_slew $parasitics]]
+
+    # The return and host clocks from their pads, for the record
+    foreach clock {ret_clk host_clk} {
+      set count 0
+      set first 1e9
+      set last -1e9
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![get_property $pin is_register_clock]} continue
+        set first [expr {min($first, [get_property $pin arrival_min_rise])}]
+        set last  [expr {max($last, [get_property $pin arrival_max_rise])}]
+        incr count
+      }
+      if {$count == 0} {
+        lappend rows [list ${clock}_$corner FAIL "no $clock sink found"]
+        continue
+      }
+      lappend rows [list ${clock}_$corner INFO \
+                      [format "%s insertion %.3f ns, spread %.3f ns over %d sinks" \
+                         $clock $last [expr {$last - $first}] $count]]
+    }
   }
 
   # --------------------------------------------------------------------------
