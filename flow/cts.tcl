@@ -405,49 +405,73 @@ set drv_net [lindex [add_chain clk_drv $branch_cell $step 1 $drv_order \
 # ============================================================================
 # ret_clk
 # ============================================================================
-# The return clock's test mux stands beside its pad in the south-west
-# corner. A chain runs from it up the west edge and another along the south
-# edge, and each takes the return registers nearer its own edge. Every
-# 400 um stretch of an edge gets a leaf net of its own off the chain, so that
-# no leaf tree spans a whole edge.
+# The return clock's mux stands at the centre of the cross, where the
+# pattern clock's trunk ends, and a chain brings the return clock to it from
+# its pad in the south-west corner. A branch runs from the mux to the centre
+# of each site's return registers, along the mid-channel to sites 0 and 1
+# and down the spine to sites 2 and 3, and every branch has the stage count
+# of the longest, so that the four sites are clocked level. The last stage
+# of a branch drives its site's leaf tree. In shift the mux takes the
+# trunk's end, so that the return registers are clocked about as late as
+# the drive registers. Stages stand up to 900 um apart, which a buf_16
+# drives with a clean edge.
 set ret_pin [pad_iterm ret_clk p2c]
 set ret_mux [lindex [dict get [split_loads [$ret_pin getNet]] mux] 0]
-set ret_net [[[$ret_mux getInst] findITerm X] getNet]
+set ret_inst [$ret_mux getInst]
+set ret_net [[$ret_inst findITerm X] getNet]
+set ret_step 900
 lassign [in_core {*}[iterm_xy $ret_pin]] ret_x ret_y
-place_at [$ret_mux getInst] $ret_x $ret_y
+lassign [clear_of_macros $cross_x $cross_y] mux_x mux_y
+place_at $ret_inst $mux_x $mux_y
+add_chain clk_ret_pad $branch_cell $ret_step 1 yx $ret_x $ret_y $mux_x $mux_y \
+  [$ret_pin getNet] [list $ret_mux]
 
-set core    [$block getCoreArea]
-set edge_x  [expr {[um [$core xMin]] + 20}]
-set edge_y  [expr {[um [$core yMin]] + 20}]
-set stretch 400
-set stretches [dict create]
+set site_loads [dict create]
+set loose {}
 foreach iterm [$ret_net getITerms] {
   if {[$iterm isOutputSignal]} continue
-  lassign [iterm_xy $iterm] x y
-  if {$x - $edge_x < $y - $edge_y} {
-    dict lappend stretches [list west [expr {int(($y - $edge_y) / $stretch)}]] $iterm
+  if {[regexp {g_site\\?\[(\d)\\?\]} [[$iterm getInst] getName] -> site]} {
+    dict lappend site_loads $site $iterm
   } else {
-    dict lappend stretches [list south [expr {int(($x - $edge_x) / $stretch)}]] $iterm
+    lappend loose $iterm
   }
 }
-foreach edge {west south} {
-  set chain_net $ret_net
-  foreach key [lsort -integer -index 1 [lsearch -all -inline -index 0 [dict keys $stretches] $edge]] {
-    set index [lindex $key 1]
-    set loads [dict get $stretches $key]
-    lassign [centroid $loads] x y
-    if {$edge eq "west"} {
-      set chain_x $edge_x
-      set chain_y $y
-    } else {
-      set chain_x $x
-      set chain_y $edge_y
+
+# Return registers outside the sites join the nearest site.
+set site_centre [dict create]
+dict for {site loads} $site_loads {
+  dict set site_centre $site [centroid $loads]
+}
+foreach iterm $loose {
+  lassign [iterm_xy $iterm] x y
+  set nearest ""
+  dict for {site centre} $site_centre {
+    lassign $centre cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $site
+      set best $distance
     }
-    set chain_net [add_buffer clk_ret_${edge}_chain_$index $branch_cell $chain_x $chain_y $chain_net {}]
-    set net [add_buffer clk_ret_${edge}_$index $tap_cell {*}[clear_of_macros $x $y] $chain_net $loads]
-    lappend tree_nets [$net getName]
   }
+  dict lappend site_loads $nearest $iterm
 }
+
+set ret_stages 1
+dict for {site loads} $site_loads {
+  dict set site_centre $site [clear_of_macros {*}[centroid $loads]]
+  set ret_stages [expr {max($ret_stages, [chain_stages $ret_step $mux_x $mux_y {*}[dict get $site_centre $site]])}]
+}
+foreach site [lsort [dict keys $site_loads]] {
+  lassign [dict get $site_centre $site] x y
+  lassign [centroid [dict get $site_loads $site]] load_x load_y
+  set order [expr {[band_of $load_x $load_y] eq "south" ? "yx" : "xy"}]
+  set net [lindex [add_chain clk_ret_site$site $branch_cell $ret_step $ret_stages $order \
+                     $mux_x $mux_y $x $y $ret_net [dict get $site_loads $site]] 0]
+  lappend tree_nets [$net getName]
+  utl::info FLW 964 [format "ret_clk site %s: %d registers, %d stages to (%.0f, %.0f)" \
+                       $site [llength [dict get $site_loads $site]] $ret_stages $x $y]
+}
+set ret_feed $centre_net
 
 # ============================================================================
 # host_clk
@@ -478,9 +502,9 @@ add_chain clk_host_tx $branch_cell $step 1 xy $mux_x $mux_y $tx_x $tx_y \
 # ============================================================================
 # Test clock muxes
 # ============================================================================
-# In test mode pat_clk reaches the return registers through the drive clock
-# tap in the same corner, and the host registers from the east branch.
-foreach {mux feed} [list $ret_mux $drv_net $host_mux [dict get $branch_feed east]] {
+# In test mode pat_clk reaches the return registers from the trunk's end,
+# and the host registers from the east branch.
+foreach {mux feed} [list $ret_mux $ret_feed $host_mux [dict get $branch_feed east]] {
   set pin [[$mux getInst] findITerm A1]
   $pin disconnect
   $pin connect $feed

@@ -146,6 +146,28 @@ proc delay_group {root index} {
   [$inst findITerm X] connect $net
 }
 
+# Hand-built cells above a cell, up to the clock source
+proc upstream_roots {root} {
+  set found {}
+  while {1} {
+    set input [expr {[$root findITerm A] ne "NULL" ? [$root findITerm A] : [$root findITerm CLK]}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $found
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $found
+    }
+    lappend found [$driver getName]
+    set root $driver
+  }
+}
+
 # Targets are fixed in the first round, so that no overshoot ratchets them
 # up. A round adds as many buffers as the gap holds at 0.12 ns each, which
 # is above one buffer's delay, and single buffers once the gap is small.
@@ -167,8 +189,19 @@ for {set round 1} {$round <= 16} {incr round} {
     if {![dict exists $targets $clock]} {
       dict set targets $clock $latest
     }
+
+    # A group whose root stands above another group's root is left as it
+    # is, since a delay ahead of it would delay the other group too. Repair
+    # buffers on a long branch net can leave a few registers on such a root.
+    set above [dict create]
+    dict for {key arrivals} $groups {
+      foreach name [upstream_roots [lindex $key 1]] {
+        dict set above $name 1
+      }
+    }
     dict for {key arrivals} $groups {
       lassign $key kind root
+      if {[dict exists $above [$root getName]]} continue
       set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
       if {$kind eq "register"} {
         set gap [expr {[dict get $targets $clock] - $mean}]
