@@ -25,3 +25,6 @@ ir_grid_place3,static IR (place_3 grids),,,,,,,VSS maps of the dense straps adde
 ir_grid_sparse_final,static IR (90 um grid on the signoff_1 chip),,,,,,,pdn.tcl of f186949~1 drawn again on the final database; workload power; own feed points; VDD 8.30 mV and VSS 8.63 mV (5.88 and 7.04 with the final grid)
 ir_straps_solid_final,static IR (solid pad straps on the signoff_1 chip),,,,,,,pad_straps.tcl of c380dbc~1 drawn again on the final database; workload power; own feed points; VDD 6.21 mV and VSS 7.15 mV (5.88 and 7.04 with the final straps)
 ir_grid_final,static IR (final grid with its own feed points),,,,,,,feed points from power_sources.tcl on the final database in place of the sign-off configuration's which predate c380dbc; VDD 5.88 mV and VSS 7.04 mV
+eco_s1,routed-chip repair on sign-off's parasitics (signoff_1 layout),-0.009,-0.01,0.073,,,,stage's sessions on sign-off's SPEF and the flow's cell views reproduce sign-off (-0.220 and -0.052 before); fast functional hold by delay cells from its own session; setup margin 0.05 ns; sign-off not run on the output
+dev2_place_region,place (development),-0.29,,,,,,host strip region and constant memory drivers; host port registers 0.598 ns apart at the tree (0.023 on signoff_1); region taken out
+dev2_cts_ret,clock tree (development),,,,,,,ret_clk mux at the cross with a branch per site; placement parasitics slow: ret_clk port registers 0.291 ns func and 0.325 ns shift from the mean (signoff_1 0.879 and 3.161); pat_clk skew 0.619 ns and insertion 3.101 ns
