@@ -28,3 +28,5 @@ ir_grid_final,static IR (final grid with its own feed points),,,,,,,feed points 
 eco_s1,routed-chip repair on sign-off's parasitics (signoff_1 layout),-0.009,-0.01,0.073,,,,stage's sessions on sign-off's SPEF and the flow's cell views reproduce sign-off (-0.220 and -0.052 before); fast functional hold by delay cells from its own session; setup margin 0.05 ns; sign-off not run on the output
 dev2_place_region,place (development),-0.29,,,,,,host strip region and constant memory drivers; host port registers 0.598 ns apart at the tree (0.023 on signoff_1); region taken out
 dev2_cts_ret,clock tree (development),,,,,,,ret_clk mux at the cross with a branch per site; placement parasitics slow: ret_clk port registers 0.291 ns func and 0.325 ns shift from the mean (signoff_1 0.879 and 3.161); pat_clk skew 0.619 ns and insertion 3.101 ns
+signoff_2,make signoff (clean checkout at ff2bba9),0.113,0.00,0.054,0,0 (router checker),1116905,layout and own checks pass but scaled IR (no report); its sign-off run was killed by the out-of-memory killer beside a second sign-off run; ECO -0.733 to +0.113 setup and -0.136/-0.072 to +0.226/+0.054 hold
+signoff_2r,sign-off command on signoff_2's layout (f5460c8),0.113,0.00,0.054,0,0 (kit's decks),1116905,SIGNOFF OPEN: 27 passed; electrical (7 slew and 13 capacitance misses at slow; DQ pads charged with their own pin capacitance) and routing (tool row) open; LVS pass; IR 0.607%; 500.0 mW; ret_clk port registers 0.283 ns func and 0.323 ns shift

@@ -11,82 +11,92 @@ The chip is one flat level, `blida_tpe`, with its 86-pad ring, 46,170
 synthesized cells and ten SRAM macros on a 3,158 um square die. The RTL is
 frozen at commit 5208d00, with a 2,432.64 um core and a 3,158.40 um die.
 
-![Sealed chip, run signoff_1](runs/signoff_1.png)
+![Sealed chip, run signoff_2](runs/signoff_2.png)
 
-The design is **not signed off**. The table and the open items below say
-what was measured, on which run, and what was not run.
+The design is **not signed off**. Its last sign-off verdict is SIGNOFF OPEN,
+with two checks open: electrical (slew and capacitance misses on long nets
+at the slow corner) and routing (a fault of the command on the bond-pad
+pins). Every timing, clock, DRC, LVS and IR check passes.
 
 ## Targets and results
 
-The figures come from run signoff_1, one `make signoff` from a clean
-checkout of commit a189d30 with an empty `build/`, on 8 flow threads and 12
-sign-off cores (`runs/signoff_1.rst`). The RTL is frozen at commit 5208d00
-(the specification, section 14). Sign-off figures are those of the
-`signoff` command; rows marked own come from the project's scripts.
+The layout comes from run signoff_2, one `make signoff` from a clean
+checkout of commit ff2bba9 with an empty `build/`, on 8 flow threads
+(`runs/signoff_2.rst`). Its own sign-off run was killed by the kernel's
+out-of-memory killer when a second sign-off run was started beside it, so
+the sign-off figures come from run signoff_2r: the `signoff` command alone,
+with `--record`, on that same layout at commit f5460c8, which differs from
+ff2bba9 only in `signoff/pending` and documents. The RTL is frozen at commit
+5208d00 (the specification, section 14). Rows marked own come from the
+project's scripts in signoff_2's `make signoff`.
 
 | Target | Bar | Measured | Status |
 |---|---|---|---|
 | Bench, 11 runs on the RTL | every run passes | 16 of 16 items | met |
 | Vectors per site per cycle, power-virus run | at least 1.0 | 1.0 | met |
 | Bank writes per cycle, power-virus run | at least 4.0 | 4.0 | met |
-| Coverage, lines and branches | 90% each | 99.9% and 99.4% | met |
-| Mutants caught, all and control | 85% and 70% | 90% and 90% | met |
+| Coverage, lines and branches | 90% each | 99.9% and 99.7% | met |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | met |
 | Gate-level bench, equivalence, structure, crossings | pass | pass | met |
 | Cells | about 32,000 planned, 64,000 ceiling | 46,170 synthesized, 43,182 logic | over the plan, within the ceiling |
+| Die area | at most 9,975,491 um2 | 9,975,491 um2 (3,158.40 um square) | met |
 | Starting utilization (own, core less keep-out) | 53% | 53.06% | met |
-| Setup, func, slow corner, 0.3 ns uncertainty, 5% OCV | at least 0 | -0.220 ns (3 host-domain endpoints) | missed |
-| Setup, func, typical and fast | at least 0 | +2.18 and +2.87 ns | met |
-| Hold, func, slow and fast, 50 ps uncertainty | at least 0 | +0.048 and -0.052 ns (host outputs) | fast missed |
-| Setup and hold, shift at 25 MHz | at least 0 | +14.19 ns setup, -1.66 ns hold (constraints of 7b10b82) | hold missed |
-| Capture-mode hold (own) | at least 0 | -0.025 ns fast | missed |
-| pat_clk insertion delay from the pad (own) | at most 3.5 ns | 2.885 ns slow | met |
-| pat_clk skew over every sink (own) | at most 0.8 ns | 0.688 ns slow, 0.353 ns fast | met |
-| Port-register spread | sign-off's bar | ret_clk 0.88 ns func, 3.16 ns shift | missed |
-| Slew and capacitance | Liberty and SDC limits | 48 slew misses; pads over their 10 pF table range | missed |
-| Static IR drop at the power-virus power | at most 1.6% | 0.60% (VSS), 7.2 mV | met |
-| Static IR drop at 1.25 times (own) | at most 2% | 0.75% | met |
-| Power, workload at typical | reported | 500.6 mW, 346.2 mW in the pads | |
+| Setup, func, slow, typical and fast, 0.3 ns uncertainty, 5% OCV | at least 0 | +0.113, +1.934 and +2.679 ns | met |
+| Hold, func, slow, typical and fast, 50 ps uncertainty | at least 0 | +0.226, +0.115 and +0.054 ns | met |
+| Setup and hold, shift at 25 MHz, tester inputs at 9 to 11 ns | at least 0 | +15.317 ns setup, +0.054 ns hold | met |
+| Capture-mode hold (own) | at least 0 | +0.226 ns slow, +0.054 ns fast | met |
+| pat_clk insertion delay from the pad (own) | at most 3.5 ns | 2.944 ns slow | met |
+| pat_clk skew over every sink (own) | at most 0.8 ns | 0.630 ns slow, 0.301 ns fast | met |
+| Port-register spread against the mean | 0.5 ns func, 1.2 ns shift | ret_clk 0.283, pat_clk 0.265, host_clk 0.020 ns func; 0.323 ns shift | met |
+| Clock-pin slew, typical | at most 150 ps | 73.9 ps | met |
+| Slew | Liberty and SDC limits | 7 pins over at slow (worst 2.786 against 2.507 ns) | missed |
+| Capacitance | Liberty limits, pads to their tables | 13 core nets at slow (worst 0.395 against 0.300 pF); the 32 DQ pads charged with their own pin capacitance | missed |
+| Board load within the pads' delay tables (own) | 10 pF | within 10 pF (DQ) and 30 pF (outputs) | met |
+| Static IR drop at the power-virus power | at most 1.6% | 0.607% (VSS), 7.29 mV | met |
+| Static IR drop at 1.25 times (own) | at most 2% | 0.759% (VSS) | met |
+| Power, workload at typical | reported | 500.0 mW, 346.2 mW in the pads | |
 | Signal routing on Metal1 to Metal5 | nothing above Metal5 | sign-off counts the bond-pad ports; own check: none | tool row |
 | Router violations, antennas | none | none | met |
 | Keep-out empty through Metal5 on the final GDS (own) | no shape | none | met |
 | Scan shift through every chain (own) | pass | 8 chains, 9,532 flip-flops | met |
+| Pad order against the floorplan (own) | every pad | 86 pads | met |
 | DRC of the sealed GDS, kit's rules and density | no marker | none | met |
 | LVS of the sealed GDS | every pin on its net | pass | met |
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure.
 
-- One host-domain path, from the response crossing's `resp_valid` to the
-  transmitter's read data, misses setup by 0.220 ns after the routed-chip
-  repair.
-- `host_tx_valid` and five other host outputs miss hold against the
-  forwarded `host_tx_clk` by up to 52 ps at the fast corner, and one bank
-  write data pin by 6 ps.
-- In shift, the DQ inputs miss hold into the return capture by 1.66 ns. The
-  kit's scan flip-flop checks hold on D while it takes its scan input, the
-  sdc check refuses a minimum input delay above 0, and delay cells on those
-  pins would cost more functional setup than the return path has. Run
-  signoff_1 itself used a 10 ns minimum, which its sdc check failed, and the
-  constraint was returned to 0 ns afterwards (`runs/signoff_1.rst`).
-- The return clock's port registers spread by 0.88 ns in the functional mode
-  and by 3.16 ns in shift, where the return branch hangs from the pat_clk
-  tree through its test mux.
-- 48 pins miss their slew limit: drain FIFO write data driven from 1.3 mm
-  away, and the banks' tied BIST inputs. The repair does not buffer constant
-  nets. The pads carry the required 10 pF board load plus their own
-  capacitance, above their tables' 10 pF range.
-- Capture-mode hold misses by 25 ps at the fast corner.
+- Slew misses on 7 pins and capacitance misses on 13 core nets at the slow
+  corner (3 at typical, 1 at fast), all on long spine nets. The routed-chip
+  repair stage buffers such nets with a 20% margin on sign-off's
+  parasitics, and its incremental route then made some of them longer than
+  the placement estimate it had used. A second round of the stage was not
+  run.
+- The capacitance check charges each DQ pad with its own 0.37 to 0.39 pF pin
+  capacitance on top of the required 10 pF board load, and holds the sum to
+  the pad's 10 pF table range. The pad's own capacitance lies inside its
+  characterized tables, so this part of the item is taken as a fault of the
+  command, and `scripts/pad_load.py` holds the board load to the table range
+  instead (it passes). The output-only pads, whose tables run to 30 pF, pass
+  the check.
 - Sign-off's routing check counts the chip's signal ports, which are bond-pad
   pins on TopMetal2, as routing above Metal5. That item is listed as a fault
   of the command (tried again with version 1.6d), and
   `scripts/signal_layers.tcl` stands in.
-- Two mutants survive the bench because no chip pin can see them: the site 0
-  clock gate's test enable stuck at 0 (it matters only in scan shift, which
-  the RTL bench does not run) and bit 12 of a site's record count (a site
-  can write at most 3,970 records between log clears). A third, a lost reset
-  of the host receiver's request push, survives a reset swept across the
-  packet cycles for a reason not found.
+- Two mutants survive the bench because no chip pin can see them. The site 0
+  clock gate's test enable stuck at 0 matters only while `scan_en` is 1, in
+  scan shift, where the specification defines no output but the scan chain
+  ends, which exist only in the netlist. Bit 12 of a site's record count
+  stays 0, because a site writes at most 3,970 records between log clears
+  (at most the largest legal T2 of 3,928 before the halt, and R + 10 = 42
+  after it), so its count never reaches 4,096.
+- The view models were compared with flat timing on signoff_1 only
+  (doc/integration.rst, section 8). The models have no arc on the 32
+  bidirectional DQ pins.
+- The release run's own sign-off run died of memory exhaustion, and the
+  sign-off verdict above comes from the repeated run on its layout. No
+  `make signoff` from a clean checkout has yet given the verdict in one run.
 
 The chip is one flat level, so the flat-timing script that a hierarchy of
 hardened blocks needs does not apply: sign-off times the whole chip flat.
@@ -106,6 +116,9 @@ module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make eco` | The routed-chip repair stage on the renamed routed database, then the final report and GDS again |
 | `make names seal` | Net names apart from their drivers' instances, then the seal ring and fill of the final GDS |
 | `make signoff` | Every stage from a clean checkout to the sealed GDS, then `signoff run signoff/blida_tpe.toml --record` and the project's own scripts |
+| `make views` | Hand-off views of the final database in `build/views`: sealed GDS, LEF abstract, Liberty model and SPEF per corner, netlists with and without supply pins, and the SDC of each mode |
+| `make timing-summary RUN=name` | `doc/timing_summary.rst` from a sign-off run of this checkout |
+| `make ir-maps` | Static IR maps of VDD and VSS at the workload power and at 1.25 times |
 
 `build/` may be a link to a cache folder; the flow rebuilds everything in it
 from committed files.
@@ -117,7 +130,7 @@ from committed files.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/`, `tb/` | Reference model and self-checking chip testbench |
 | `flow/` | Flow settings, constraints by mode (`flow/sdc/`) and the Tcl hooks of each stage |
-| `scripts/` | The project's own checks: floorplan and scan targets, utilization, pad order, clock tree, capture timing, scan shift simulation, reset simulation, IR scaling, GDS keep-out |
+| `scripts/` | The project's own checks: floorplan and scan targets, utilization, pad order, pad load, clock tree, capture timing, scan shift simulation, reset simulation, IR scaling, GDS keep-out; the timing summary and IR maps |
 | `signoff/` | Sign-off configuration, locked limits and the open-items list |
 | `doc/` | Specification, interface, floorplan, clocking, integration notes and design review |
 | `runs/` | Table of runs, run records, layout, congestion and IR pictures |
