@@ -489,14 +489,15 @@ and the project's own check scales the measured drop by 1.25 and holds it to
 The drop is computed with the power of the power-virus workload, from the
 points where the straps of each core supply pad meet its pin, which are
 taken as ideal sources. The pad cells, the bond wires, the package and the
-board add to it and are outside this budget. The figures of run signoff_1
-are listed in the following table.
+board add to it and are outside this budget. The figures of run signoff_2r
+(sign-off's drop and the project's scaled check) are listed in the following
+table. The maps are in ``runs/ir_final_signoff_2r.rst``.
 
 =====  ==================  =====  ==================  =====
 Rail   Drop at 1 x power   Limit  Drop at 1.25 x      Limit
 =====  ==================  =====  ==================  =====
-VDD    0.49%, 5.9 mV       1.6%   0.61%               2%
-VSS    0.60%, 7.2 mV       1.6%   0.75%               2%
+VDD    0.47%               1.6%   0.59%               2%
+VSS    0.61%, 7.3 mV       1.6%   0.76%               2%
 =====  ==================  =====  ==================  =====
 
 8. Hand-off views

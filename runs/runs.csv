@@ -30,3 +30,4 @@ dev2_place_region,place (development),-0.29,,,,,,host strip region and constant 
 dev2_cts_ret,clock tree (development),,,,,,,ret_clk mux at the cross with a branch per site; placement parasitics slow: ret_clk port registers 0.291 ns func and 0.325 ns shift from the mean (signoff_1 0.879 and 3.161); pat_clk skew 0.619 ns and insertion 3.101 ns
 signoff_2,make signoff (clean checkout at ff2bba9),0.113,0.00,0.054,0,0 (router checker),1116905,layout and own checks pass but scaled IR (no report); its sign-off run was killed by the out-of-memory killer beside a second sign-off run; ECO -0.733 to +0.113 setup and -0.136/-0.072 to +0.226/+0.054 hold
 signoff_2r,sign-off command on signoff_2's layout (f5460c8),0.113,0.00,0.054,0,0 (kit's decks),1116905,SIGNOFF OPEN: 27 passed; electrical (7 slew and 13 capacitance misses at slow; DQ pads charged with their own pin capacitance) and routing (tool row) open; LVS pass; IR 0.607%; 500.0 mW; ret_clk port registers 0.283 ns func and 0.323 ns shift
+ir_final_signoff_2r,static IR (signoff_2 final database),,,,,,,153.7 mW core power of signoff_2r's workload table; VDD 5.64 mV (0.47%) beside bank 3; VSS 7.16 mV (0.60%) beside bank 2; 1.25 times 7.05 and 8.95 mV
