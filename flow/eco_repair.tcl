@@ -25,6 +25,7 @@ set slew_margin [setting SLEW_MARGIN 20]
 set cap_margin  [setting CAP_MARGIN 20]
 set threads     [setting THREADS 4]
 set func_sdc    $root/flow/sdc/blida_tpe_func.sdc
+source $root/flow/eco_electrical.tcl
 set shift_sdc   $root/flow/sdc/blida_tpe_shift.sdc
 
 # ============================================================================
@@ -139,6 +140,18 @@ proc measure {odb mode corner} {
                     [format %.2f [total_negative_slack -$kind]] \
                     [endpoint_count $kind 0.0] $endpoint]
   }
+  # Slew and capacitance over their limits on the nets that the repair may
+  # change (chip ports and clock nets are judged elsewhere)
+  if {$corner eq "slow" && $mode eq "func"} {
+    set over {slew 0 capacitance 0}
+    foreach row [electrical_rows "" 0 0] {
+      lassign $row kind pin
+      if {[electrical_net $pin] ne ""} {
+        dict incr over $kind
+      }
+    }
+    lappend rows [list $mode $corner electrical [dict get $over slew] [dict get $over capacitance] 0 ""]
+  }
   set buffers 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
@@ -180,6 +193,125 @@ proc changed_nets {block pins_before} {
     }
   }
   return $changed
+}
+
+# ============================================================================
+# Legalization and incremental routing of the changed cells and nets
+# ============================================================================
+proc eco_route {block before pins_before routed work} {
+  # --------------------------------------------------------------------------
+  # Incremental routing start
+  # --------------------------------------------------------------------------
+  # The incremental router starts from the global routes kept in the
+  # database, and a database without them is routed globally first. It
+  # starts after every repair, since the resizer refuses to work on extracted
+  # parasitics once it has started (EST-0104). Each net that the repairs
+  # changed is marked for it by taking one pin off and on again.
+  set repaired_nets [changed_nets $block $pins_before]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend repaired_nets $net
+        }
+      }
+    }
+  }
+  set repaired_nets [lsort -unique $repaired_nets]
+  if {$routed} {
+    if {![grt::have_routes]} {
+      global_route -congestion_iterations 60 -allow_congestion
+    }
+    global_route -start_incremental
+    foreach net $repaired_nets {
+      foreach iterm [$net getITerms] {
+        if {![[$iterm getInst] isDoNotTouch]} {
+          $iterm disconnect
+          $iterm connect $net
+          break
+        }
+      }
+    }
+  }
+  utl::info FLW 983 "Repairs changed [llength $repaired_nets] nets"
+
+  # --------------------------------------------------------------------------
+  # Legalization of the new cells
+  # --------------------------------------------------------------------------
+  # Cells that were there before, and kept their size, stay where they are,
+  # so that only new and resized cells move.
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+      incr added
+    } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend changed $inst
+      incr resized
+    }
+  }
+  utl::info FLW 980 "Repair added $added cells and resized or moved $resized"
+
+  # --------------------------------------------------------------------------
+  # Incremental routing
+  # --------------------------------------------------------------------------
+  # Every net on a new, resized or moved cell is routed again, since its old
+  # wires end on pins that have gone or moved.
+  if {$routed} {
+    set nets [dict create]
+    foreach net [changed_nets $block $pins_before] {
+      dict set nets [$net getName] $net
+    }
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    set rewired 0
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+      }
+    }
+    utl::info FLW 982 "[dict size $nets] nets on changed cells, wires removed from $rewired"
+    global_route -end_incremental -verbose
+
+    set route_options [list -output_drc [file join $work route_drc.rpt] -verbose 1]
+    # Rerouted long nets can break the antenna rule again, so diodes and a
+    # detailed route are repeated up to three times.
+    detailed_route {*}$route_options
+    for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
+      detailed_route {*}$route_options
+    }
+    check_antennas -report_file [file join $work antennas.log]
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+  }
+
 }
 
 proc repair {input output work} {
@@ -262,6 +394,12 @@ proc repair {input output work} {
     }
   }
   set pins_before [net_pins $block]
+  # repair_design estimates each net from placement before it judges it,
+  # so nets that the extraction puts near a limit are strengthened first,
+  # on the parasitics as read.
+  if {$routed} {
+    electrical_repair func_slow $slew_margin $cap_margin elec1
+  }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
   repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
 
@@ -384,120 +522,37 @@ proc repair {input output work} {
     utl::info FLW 984 "Fast functional hold: delay cells on $fixed pins, $refused refused"
   }
 
-  # --------------------------------------------------------------------------
-  # Incremental routing start
-  # --------------------------------------------------------------------------
-  # The incremental router starts from the global routes kept in the
-  # database, and a database without them is routed globally first. It
-  # starts after every repair, since the resizer refuses to work on extracted
-  # parasitics once it has started (EST-0104). Each net that the repairs
-  # changed is marked for it by taking one pin off and on again.
-  set repaired_nets [changed_nets $block $pins_before]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          lappend repaired_nets $net
-        }
-      }
-    }
-  }
-  set repaired_nets [lsort -unique $repaired_nets]
-  if {$routed} {
-    if {![grt::have_routes]} {
-      global_route -congestion_iterations 60 -allow_congestion
-    }
-    global_route -start_incremental
-    foreach net $repaired_nets {
-      foreach iterm [$net getITerms] {
-        if {![[$iterm getInst] isDoNotTouch]} {
-          $iterm disconnect
-          $iterm connect $net
-          break
-        }
-      }
-    }
-  }
-  utl::info FLW 983 "Repairs changed [llength $repaired_nets] nets"
-
-  # --------------------------------------------------------------------------
-  # Legalization of the new cells
-  # --------------------------------------------------------------------------
-  # Cells that were there before, and kept their size, stay where they are,
-  # so that only new and resized cells move.
-  set kept {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
-    }
-  }
-  detailed_placement
-  foreach inst $kept {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set changed {}
-  set added 0
-  set resized 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      lappend changed $inst
-      incr added
-    } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      lappend changed $inst
-      incr resized
-    }
-  }
-  utl::info FLW 980 "Repair added $added cells and resized or moved $resized"
-
-  # --------------------------------------------------------------------------
-  # Incremental routing
-  # --------------------------------------------------------------------------
-  # Every net on a new, resized or moved cell is routed again, since its old
-  # wires end on pins that have gone or moved.
-  if {$routed} {
-    set nets [dict create]
-    foreach net [changed_nets $block $pins_before] {
-      dict set nets [$net getName] $net
-    }
-    foreach inst $changed {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    set rewired 0
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
-      }
-    }
-    utl::info FLW 982 "[dict size $nets] nets on changed cells, wires removed from $rewired"
-    global_route -end_incremental -verbose
-
-    set route_options [list -output_drc [file join $work route_drc.rpt] -verbose 1]
-    # Rerouted long nets can break the antenna rule again, so diodes and a
-    # detailed route are repeated up to three times.
-    detailed_route {*}$route_options
-    for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
-      detailed_route {*}$route_options
-    }
-    check_antennas -report_file [file join $work antennas.log]
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-  }
-
+  eco_route $block $before $pins_before $routed $work
   write_db $output
+}
+
+# ============================================================================
+# Session: electrical repair of the repaired and rerouted chip
+# ============================================================================
+# Rerouting lengthens some nets beside the changed ones, so the repaired
+# chip is extracted again and the drivers of nets that have come near their
+# slew or capacitance limit are strengthened, then legalized and rerouted.
+proc electrical {input output work} {
+  global slew_margin cap_margin
+  foreach library [corner_libraries slow] {
+    read_liberty $library
+  }
+  read_db $input
+  set block [ord::get_db_block]
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  mode_constraints func
+  read_spef $::env(SPEF_SLOW)
+  source $::root/flow/fastroute.tcl
+  set pins_before [net_pins $block]
+  lassign [electrical_repair "" $slew_margin $cap_margin elec2] resized inserted
+  if {$resized + $inserted > 0} {
+    eco_route $block $before $pins_before 1 $work
+    write_db $output
+  }
 }
 
 # ============================================================================
@@ -515,6 +570,9 @@ if {[info exists ::env(ECO_STEP)]} {
     }
     repair {
       repair $::env(ODB) $::env(ECO_REPAIRED) $::env(ECO_WORK)
+    }
+    electrical {
+      electrical $::env(ODB) $::env(ECO_REPAIRED) $::env(ECO_WORK)
     }
   }
   exit 0
@@ -666,19 +724,48 @@ if {![file exists $repaired]} {
 # --------------------------------------------------------------------------
 set after [figures $repaired after]
 
+# --------------------------------------------------------------------------
+# Electrical round on the rerouted chip
+# --------------------------------------------------------------------------
+set second [file join $work electrical.odb]
+file delete -force $second
+set spef_after [file join $work after_signoff parasitics slow_1p08V_125C.spef]
+if {[file exists $spef_after]} {
+  session [file join $work electrical.log] ECO_STEP=electrical ODB=$repaired \
+    ECO_REPAIRED=$second ECO_WORK=$work SPEF_SLOW=$spef_after
+  if {[file exists $second]} {
+    set first_after $after
+    set repaired $second
+    set after [figures $repaired final]
+  } elseif {[catch {exec grep -q "FLW-0993" [file join $work electrical.log]}]} {
+    puts "eco_repair: the electrical round failed, see $work/electrical.log"
+    exit 1
+  }
+} else {
+  puts "eco_repair: no parasitics of the repaired chip, see $work/after_parasitics.log"
+  exit 1
+}
+
 puts [format "%-8s %-5s %-6s %10s %10s %10s %10s %10s %10s" \
         mode corner check "WNS before" "WNS after" "TNS before" "TNS after" \
         "ends before" "ends after"]
 puts [string repeat - 100]
 foreach mode {func shift capture} {
   foreach corner {slow fast} {
-    foreach check {setup hold cells} {
+    foreach check {setup hold electrical cells} {
       puts [format "%-8s %-5s %-6s %10s %10s %10s %10s %10s %10s" $mode $corner $check \
               [figure $before $mode $corner $check 3] [figure $after $mode $corner $check 3] \
               [figure $before $mode $corner $check 4] [figure $after $mode $corner $check 4] \
               [figure $before $mode $corner $check 5] [figure $after $mode $corner $check 5]]
     }
   }
+}
+
+puts "electrical: pins over their slew limit (WNS columns) and capacitance limit (TNS columns)"
+puts "  on nets inside the core at the slow corner, extracted"
+if {[info exists first_after]} {
+  puts [format "after the first round: %s slew, %s capacitance" \
+          [figure $first_after func slow electrical 3] [figure $first_after func slow electrical 4]]
 }
 
 # --------------------------------------------------------------------------
