@@ -3,11 +3,12 @@
 # ============================================================================
 
 # Sourced by flow/eco_repair.tcl. The resizer's repair_design estimates each
-# net again from placement before it judges it, and on this chip the
-# placement estimate gives a long net less than half of the wire capacitance
-# that sign-off's extraction finds (runs/eco_electrical.rst). Nets that the
-# extraction puts near a limit are therefore found here on the parasitics as
-# read, and each one's driver is strengthened: a larger cell of its family
+# net again from placement before it judges it, and the router takes some
+# nets far round: of the nets that the estimate gives 0.1 to 0.2 pF, sign-off's
+# extraction gives one in ten 1.85 times as much or more, and up to 3.9 times
+# (runs/eco_electrical.rst). Nets that the extraction puts near a limit are
+# therefore found here on the parasitics as read, and each one's driver is
+# strengthened: a larger cell of its family
 # where the library has one, else a four-times buffer beside the driving
 # pin that takes all its loads (a memory output gets such a buffer too).
 

@@ -394,12 +394,6 @@ proc repair {input output work} {
     }
   }
   set pins_before [net_pins $block]
-  # repair_design estimates each net from placement before it judges it,
-  # so nets that the extraction puts near a limit are strengthened first,
-  # on the parasitics as read.
-  if {$routed} {
-    electrical_repair func_slow $slew_margin $cap_margin elec1
-  }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
   repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
 
@@ -527,11 +521,15 @@ proc repair {input output work} {
 }
 
 # ============================================================================
-# Session: electrical repair of the repaired and rerouted chip
+# Session: electrical repair on extracted parasitics
 # ============================================================================
-# Rerouting lengthens some nets beside the changed ones, so the repaired
-# chip is extracted again and the drivers of nets that have come near their
-# slew or capacitance limit are strengthened, then legalized and rerouted.
+# repair_design estimates each net from placement before it judges it, so
+# the drivers of nets that the extraction puts near their slew or
+# capacitance limit are strengthened first, on the extraction alone, then
+# legalized and rerouted. The resizer's own repairs need the placement
+# estimator, with which the cell swaps here stop (EST-0104), so this is a
+# session of its own. It runs again on the repaired chip, since rerouting
+# lengthens some nets beside the changed ones.
 proc electrical {input output work} {
   global slew_margin cap_margin
   foreach library [corner_libraries slow] {
@@ -548,7 +546,7 @@ proc electrical {input output work} {
   read_spef $::env(SPEF_SLOW)
   source $::root/flow/fastroute.tcl
   set pins_before [net_pins $block]
-  lassign [electrical_repair "" $slew_margin $cap_margin elec2] resized inserted
+  lassign [electrical_repair "" $slew_margin $cap_margin $::env(ECO_PREFIX)] resized inserted
   if {$resized + $inserted > 0} {
     eco_route $block $before $pins_before 1 $work
     write_db $output
@@ -707,11 +705,42 @@ if {$routed && ![file exists $hold_list]} {
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
-set repaired [file join $work repaired.odb]
-file delete -force $repaired
 set spef_slow [expr {$routed ? [file join $work before_signoff parasitics slow_1p08V_125C.spef] : ""}]
 set spef_fast [expr {$routed ? [file join $work before_signoff parasitics fast_1p32V_m40C.spef] : ""}]
-session [file join $work repair.log] ECO_STEP=repair ODB=$input \
+
+# Electrical round on the routed input, extracted again after it
+proc electrical_round {odb spef tag} {
+  set result [file join $::work $tag.odb]
+  file delete -force $result
+  session [file join $::work $tag.log] ECO_STEP=electrical ODB=$odb \
+    ECO_REPAIRED=$result ECO_WORK=$::work SPEF_SLOW=$spef ECO_PREFIX=$tag
+  if {[file exists $result]} {
+    return $result
+  }
+  if {[catch {exec grep -q "FLW-0993" [file join $::work $tag.log]}]} {
+    puts "eco_repair: the electrical round failed, see $::work/$tag.log"
+    exit 1
+  }
+  return ""
+}
+set repair_input $input
+if {$routed} {
+  set first [electrical_round $input $spef_slow elec1]
+  if {$first ne ""} {
+    set spefs [signoff_parasitics $first elec1]
+    if {$spefs eq ""} {
+      puts "eco_repair: no parasitics after the electrical round, see $work/elec1_parasitics.log"
+      exit 1
+    }
+    set repair_input $first
+    set spef_slow [dict get $spefs slow]
+    set spef_fast [dict get $spefs fast]
+  }
+}
+
+set repaired [file join $work repaired.odb]
+file delete -force $repaired
+session [file join $work repair.log] ECO_STEP=repair ODB=$repair_input \
   ECO_REPAIRED=$repaired ECO_WORK=$work SPEF_SLOW=$spef_slow SPEF_FAST=$spef_fast \
   HOLD_LIST=[expr {[file exists $hold_list] ? $hold_list : ""}]
 if {![file exists $repaired]} {
@@ -727,19 +756,14 @@ set after [figures $repaired after]
 # --------------------------------------------------------------------------
 # Electrical round on the rerouted chip
 # --------------------------------------------------------------------------
-set second [file join $work electrical.odb]
-file delete -force $second
 set spef_after [file join $work after_signoff parasitics slow_1p08V_125C.spef]
-if {[file exists $spef_after]} {
-  session [file join $work electrical.log] ECO_STEP=electrical ODB=$repaired \
-    ECO_REPAIRED=$second ECO_WORK=$work SPEF_SLOW=$spef_after
-  if {[file exists $second]} {
+if {!$routed} {
+} elseif {[file exists $spef_after]} {
+  set second [electrical_round $repaired $spef_after elec2]
+  if {$second ne ""} {
     set first_after $after
     set repaired $second
     set after [figures $repaired final]
-  } elseif {[catch {exec grep -q "FLW-0993" [file join $work electrical.log]}]} {
-    puts "eco_repair: the electrical round failed, see $work/electrical.log"
-    exit 1
   }
 } else {
   puts "eco_repair: no parasitics of the repaired chip, see $work/after_parasitics.log"
@@ -764,7 +788,7 @@ foreach mode {func shift capture} {
 puts "electrical: pins over their slew limit (WNS columns) and capacitance limit (TNS columns)"
 puts "  on nets inside the core at the slow corner, extracted"
 if {[info exists first_after]} {
-  puts [format "after the first round: %s slew, %s capacitance" \
+  puts [format "before the second electrical round: %s slew, %s capacitance" \
           [figure $first_after func slow electrical 3] [figure $first_after func slow electrical 4]]
 }
 
