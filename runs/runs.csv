@@ -31,3 +31,4 @@ dev2_cts_ret,clock tree (development),,,,,,,ret_clk mux at the cross with a bran
 signoff_2,make signoff (clean checkout at ff2bba9),0.113,0.00,0.054,0,0 (router checker),1116905,layout and own checks pass but scaled IR (no report); its sign-off run was killed by the out-of-memory killer beside a second sign-off run; ECO -0.733 to +0.113 setup and -0.136/-0.072 to +0.226/+0.054 hold
 signoff_2r,sign-off command on signoff_2's layout (f5460c8),0.113,0.00,0.054,0,0 (kit's decks),1116905,SIGNOFF OPEN: 27 passed; electrical (7 slew and 13 capacitance misses at slow; DQ pads charged with their own pin capacitance) and routing (tool row) open; LVS pass; IR 0.607%; 500.0 mW; ret_clk port registers 0.283 ns func and 0.323 ns shift
 ir_final_signoff_2r,static IR (signoff_2 final database),,,,,,,153.7 mW core power of signoff_2r's workload table; VDD 5.64 mV (0.47%) beside bank 3; VSS 7.16 mV (0.60%) beside bank 2; 1.25 times 7.05 and 8.95 mV
+eco_e1,repair stage with driver pass (signoff_2 routed input; ddb71f8; 6 threads),0.083,0.00,0.083,0,0 (router),,driver pass on the extraction: 257 nets then 16; repair_design 4 slew and 18 capacitance within margin (signoff_2: 111 and 123); slow core slew and capacitance misses 55/66 to 0/0 (signoff_2r: 7/13); hold slow +0.214
