@@ -20,7 +20,7 @@ PAD_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
 .PHONY: synth floorplan place cts route final gds eco names seal review ir picture \
-        ci check-cases signoff views timing-summary ir-maps clean-flow
+        ci check-cases signoff views views-check timing-summary ir-maps clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -185,6 +185,22 @@ views:
 	cp flow/sdc/blida_tpe_func.sdc flow/sdc/blida_tpe_shift.sdc $(VIEWS)/
 	ODB=$(RESULTS)/6_final_named.odb VIEWS=$(VIEWS) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit flow/views.tcl
+
+# Port budgets of the views, flat netlist with SPEF against the abstract
+# with its Liberty model, at each corner
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+views-check:
+	@for corner in $(VIEW_CORNERS); do \
+	  VIEWS=$(VIEWS) CORNER=$$corner KIND=flat sta -no_init -exit scripts/views_check.tcl \
+	    > $(VIEWS)/check_flat_$$corner.log 2>&1 || exit 1; \
+	  VIEWS=$(VIEWS) CORNER=$$corner KIND=model openroad -no_init -no_splash -exit \
+	    scripts/views_check.tcl > $(VIEWS)/check_model_$$corner.log 2>&1 || exit 1; \
+	  grep -h "^WORST\|^BUDGET" $(VIEWS)/check_flat_$$corner.log $(VIEWS)/check_model_$$corner.log \
+	    | grep -q . || { echo "views-check: no figures for $$corner"; exit 1; }; \
+	  echo "== $$corner (flat, then model)"; \
+	  grep -h "^WORST\|^BUDGET" $(VIEWS)/check_flat_$$corner.log $(VIEWS)/check_model_$$corner.log; \
+	done
 
 # Timing summary of a sign-off run of this checkout: the clock tree,
 # capture and path sessions on the named database with sign-off's
