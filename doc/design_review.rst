@@ -96,7 +96,7 @@ The findings are listed in the following table.
        through a mux in the reset wrapper, the soft-reset bits are masked,
        and ``rst_n`` is held inactive during shift by case analysis.
      - Scan shift simulation through every chain on the routed netlist of
-       run signoff_2, with alternating and random data: passes.
+       run signoff_3, with alternating and random data: passes.
    * - 6
      - With a round trip of 14 cycles, the last strobe of a page fails while
        the engine already issues the address cycles of the next page. The
@@ -119,9 +119,9 @@ The findings are listed in the following table.
      - The budget states the residues, 0.6 ns on data and 2.2 ns (slow) or
        1.0 ns (fast) on each DQ enable. Hold delay on those paths closes
        them, paid from the setup margin of about 2 ns.
-     - Per-port output hold in sign-off timing of run signoff_2: every
+     - Per-port output hold in sign-off timing of run signoff_3: every
        drive and host output meets it at the slow, typical and fast corners
-       (worst hold +0.054 ns at the fast corner).
+       (worst output hold +0.121 ns, ``host_txd[0]`` at the fast corner).
    * - 8
      - Eight rotated macros block Metal1 to Metal4, so the west records, the
        drain pushes and the register bus cross the SRAM field through the
@@ -131,7 +131,7 @@ The findings are listed in the following table.
      - The mid-channel is about 200 um wide, from a track count, and carries
        a soft placement blockage. Over rotated macros the Metal5 straps lie
        along chosen supply pins, so the tracks between them stay free.
-     - Global route of run signoff_2 with no overflow, and a detailed route
+     - Global route of run signoff_3 with no overflow, and a detailed route
        with no violation (first seen on route_5, first route run record).
    * - 9
      - The plan counted 53% over the core less the keep-out, while the flow
@@ -203,9 +203,9 @@ The findings are listed in the following table.
      - Serious
      - A timing run of the project in capture mode, with every branch on
        ``pat_clk``, and hold repair on the crossings it reports.
-     - Capture-mode timing script: on run signoff_2, after the routed-chip
+     - Capture-mode timing script: on run signoff_3, after the routed-chip
        repair stage, which repairs capture hold with the other test-mode
-       hold, every crossing group passes and the worst hold is +0.054 ns at
+       hold, every crossing group passes and the worst hold is +0.083 ns at
        the fast corner.
    * - 17
      - Metal fill is inserted on every layer, including Metal1 to Metal5 over
@@ -213,5 +213,5 @@ The findings are listed in the following table.
      - Serious
      - No-fill layers cover the keep-out on Metal1 to Metal5, and a check of
        the final GDS confirms that the square is empty through Metal5.
-     - Keep-out check of the sealed and filled GDS of run signoff_2: no
+     - Keep-out check of the sealed and filled GDS of run signoff_3: no
        shape on any layer through Metal5. The check fails on a faulty copy.

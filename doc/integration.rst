@@ -14,9 +14,9 @@ seal ring and fill. It connects to four NAND flash devices through the pin
 electronics of a tester, and to a host through a byte-wide link. These notes
 give what the board, the pin electronics and the host software need beyond
 the interface document, which defines the behaviour at the ports and
-registers. Measured figures are those of run signoff_1, the first
-``make signoff`` from a clean checkout, whose record also lists the sign-off
-misses that are still open.
+registers. Each measured figure names the run that made it. The release
+run is signoff_3, one ``make signoff`` from a clean checkout of release 1.0,
+whose record lists the sign-off items that are still open.
 
 2. Pads
 =======
@@ -36,7 +36,8 @@ the west and south edges and 105.40 um on the east and north edges.
 
 The tables below are printed by ``scripts/pad_order_check.py --tables`` from
 the pad listing ``doc/pad_order.txt``, which ``scripts/pad_order.tcl``
-generated from the routed database of run signoff_1. The listing also gives
+generated from the routed database of run signoff_1; ``make signoff`` of
+run signoff_3 listed its own database again and found it equal. The listing also gives
 the bond pad centres, the pad instances and the filler of each edge. The
 same check script fails when the listing, these tables and the pad table of
 the floorplan document, section 3, disagree.
@@ -190,9 +191,9 @@ IOVSS      0 V      West 3, south 14, east 24, north 10
 The six VDD and six VSS pads are the only feeds of the core grid, so every
 one of them must be bonded and decoupled on the board. The IOVDD and IOVSS
 pads feed the pad ring, which carries the current of the output drivers.
-In run signoff_1 the power-virus workload drew 500.6 mW at the typical
+In run signoff_3 the power-virus workload drew 500.0 mW at the typical
 corner (1.20 V, 25 C). Of this, 346.2 mW was drawn in the pad cells and
-154.3 mW in the core logic and SRAMs, which is about 129 mA from VDD, or an
+153.8 mW in the core logic and SRAMs, which is about 128 mA from VDD, or an
 average of about 21 mA per VDD pad. The analysis does not split the pad
 cells' power between VDD and IOVDD.
 
@@ -489,9 +490,9 @@ and the project's own check scales the measured drop by 1.25 and holds it to
 The drop is computed with the power of the power-virus workload, from the
 points where the straps of each core supply pad meet its pin, which are
 taken as ideal sources. The pad cells, the bond wires, the package and the
-board add to it and are outside this budget. The figures of run signoff_2r
+board add to it and are outside this budget. The figures of run signoff_3
 (sign-off's drop and the project's scaled check) are listed in the following
-table. The maps are in ``runs/ir_final_signoff_2r.rst``.
+table. The maps are in ``runs/ir_final_signoff_3.rst``.
 
 =====  ==================  =====  ==================  =====
 Rail   Drop at 1 x power   Limit  Drop at 1.25 x      Limit
@@ -507,8 +508,11 @@ VSS    0.61%, 7.3 mV       1.6%   0.76%               2%
 ``build/views/`` from the renamed final database (``6_final_named.odb``).
 It runs ``flow/views.tcl`` in one openroad session for the abstract, the
 netlists and the parasitics, and in one further session for each corner's
-timing model. On the database of run signoff_1 it took 98 seconds. The
-figures below are those of that database.
+timing model. On the database of run signoff_3, the release run, it took
+about 90 seconds, and ``make views-check`` (section 8.3) 80 seconds. The
+views of section 8.1 and the comparison of section 8.3 are those of
+signoff_3; the insertion arcs of section 8.2 were read on signoff_1's
+models and were not read again.
 
 8.1 Views
 ---------
@@ -599,37 +603,40 @@ counts them too, gives 2.198 ns at the slow and 0.941 ns at the fast corner.
 8.3 Views against flat timing
 -----------------------------
 
-The LEF and Liberty views were read back once in openroad: the technology
-LEF and ``blida_tpe.lef``, one model, and a wrapper netlist that instantiates
-``blida_tpe`` with every signal port brought out under its own name. The
-wrapper was timed with the functional constraints, generated clocks
-included. The flat reference is ``blida_tpe.v`` with its SPEF in sta under
-the same constraints, which reproduced sign-off's worst setup and hold at
-every corner (-0.220 and +0.048 ns slow, +2.179 and +0.010 ns typical, +2.873
-and -0.052 ns fast). The worst slack of each port budget is listed in the
-following table, in ns, with the model's difference from the flat figure.
+``make views-check`` reads the views back and times them
+(``scripts/views_check.tcl``): in openroad the technology LEF,
+``blida_tpe.lef``, one model and a board netlist, generated from the
+abstract's pins, that instantiates ``blida_tpe`` with every signal port
+brought out under its own name; and in sta, as the flat reference,
+``blida_tpe.v`` with its SPEF and the cells' Liberty. Both read the
+functional constraints of the views, generated clocks included. On the views
+of run signoff_3 the flat reference gave sign-off's worst setup and hold at
+every corner (+0.083 and +0.214 ns slow, +1.954 and +0.142 ns typical,
++2.691 and +0.083 ns fast). The worst slack of each port budget is listed
+in the following table, in ns, with the model's difference from the flat
+figure.
 
 ==========================  ================  ================  ================
 Budget                      Slow              Typical           Fast
                             flat, model       flat, model       flat, model
 ==========================  ================  ================  ================
-CLE and ALE setup           +2.187, -0.121    +3.305, -0.078    +3.896, -0.054
-CLE and ALE hold            +1.212, -0.121    +0.544, -0.078    +0.214, -0.053
-Host in setup               +0.452, +0.433    +2.179, +0.283    +3.131, +0.199
-Host in hold                +0.229, +0.217    +0.082, +0.136    +0.028, +0.090
-Host out setup              +3.365, -0.094    +4.261, -0.057    +4.758, -0.036
-Host out hold               +0.599, -0.093    +0.159, -0.055    -0.052, -0.034
-``rst_n`` bound (10 ns)     +8.207, +2.588    +8.643, +1.889    +8.859, +1.495
-DQ drive setup              +0.704, none      +2.339, none      +3.255, none
-DQ return setup             +1.148, none      +2.233, none      +2.873, none
+CLE and ALE setup           +2.218, -0.135    +3.326, -0.085    +3.911, -0.058
+CLE and ALE hold            +1.229, -0.134    +0.556, -0.085    +0.223, -0.057
+Host in setup               +0.302, +0.439    +2.096, +0.285    +3.072, +0.200
+Host in hold                +0.353, +0.227    +0.183, +0.141    +0.113, +0.093
+Host out setup              +3.040, -0.094    +4.034, -0.058    +4.591, -0.037
+Host out hold               +1.037, -0.069    +0.435, -0.038    +0.121, -0.021
+``rst_n`` bound (10 ns)     +7.840, +2.688    +8.366, +1.989    +8.693, +1.565
+DQ drive setup              +0.799, none      +2.410, none      +3.301, none
+DQ return setup             +0.669, none      +1.954, none      +2.691, none
 ==========================  ================  ================  ================
 
-The output budgets read up to 0.12 ns pessimistic from the model, because
+The output budgets read up to 0.14 ns pessimistic from the model, because
 the flat timing removes the pessimism of the clock path that launch and
 capture share inside the die, and the model cannot. The host input budgets
-read up to 0.43 ns optimistic, because the model's setup and hold values
+read up to 0.44 ns optimistic, because the model's setup and hold values
 carry the internal data and clock paths at nominal delay, where the flat
-timing derates them by 5% each way. The ``rst_n`` bound reads 1.5 to 2.6 ns
+timing derates them by 5% each way. The ``rst_n`` bound reads 1.6 to 2.7 ns
 optimistic, since its maximum delay ignores clock latency, which the model's
 setup value already contains. A top that times the chip from the models
 should therefore take the host input and ``rst_n`` margins from the flat

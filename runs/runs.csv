@@ -32,3 +32,6 @@ signoff_2,make signoff (clean checkout at ff2bba9),0.113,0.00,0.054,0,0 (router 
 signoff_2r,sign-off command on signoff_2's layout (f5460c8),0.113,0.00,0.054,0,0 (kit's decks),1116905,SIGNOFF OPEN: 27 passed; electrical (7 slew and 13 capacitance misses at slow; DQ pads charged with their own pin capacitance) and routing (tool row) open; LVS pass; IR 0.607%; 500.0 mW; ret_clk port registers 0.283 ns func and 0.323 ns shift
 ir_final_signoff_2r,static IR (signoff_2 final database),,,,,,,153.7 mW core power of signoff_2r's workload table; VDD 5.64 mV (0.47%) beside bank 3; VSS 7.16 mV (0.60%) beside bank 2; 1.25 times 7.05 and 8.95 mV
 eco_e1,repair stage with driver pass (signoff_2 routed input; ddb71f8; 6 threads),0.083,0.00,0.083,0,0 (router),,driver pass on the extraction: 257 nets then 16; repair_design 4 slew and 18 capacitance within margin (signoff_2: 111 and 123); slow core slew and capacitance misses 55/66 to 0/0 (signoff_2r: 7/13); hold slow +0.214
+signoff_3,make signoff (clean checkout at ddb71f8; release 1.0),0.083,0.00,0.083,0,0 (kit's decks),1117542,SIGNOFF OPEN: 27 passed; open only the two tool rows (DQ pad capacitance and bond-pad top layer); no core slew or capacitance miss; every own check passed; IR 0.607%; 500.0 mW; ret_clk port registers 0.284 ns func and 0.322 ns shift; 3 h 27 min
+ir_final_signoff_3,static IR (signoff_3 final database),,,,,,,153.8 mW core power of signoff_3's workload table; VDD 5.64 mV (0.47%) beside bank 3; VSS 7.16 mV (0.60%) beside bank 2; 1.25 times 7.06 and 8.95 mV
+views_signoff_3,make views and make views-check (signoff_3 database),,,,,,,all views written in about 90 s; flat reference equal to sign-off at every corner; model against flat: outputs up to 0.14 ns pessimistic, host inputs up to 0.44 ns optimistic, rst_n bound 1.6 to 2.7 ns optimistic, no DQ arcs

@@ -4,16 +4,16 @@ blida_tpe,bench_cycles,3933
 blida_tpe,bench_vectors_per_site_cycle,1
 blida_tpe,bench_window_end_ns,17715
 blida_tpe,bench_window_start_ns,11715
-blida_tpe,cell_area_um2,1.1169e+06
+blida_tpe,cell_area_um2,1.11754e+06
 blida_tpe,core_area_um2,5.91263e+06
 blida_tpe,die_area_um2,9.97549e+06
 blida_tpe,excepted_endpoints,642
 blida_tpe,exceptions,17
-blida_tpe,hold_slack_ns,0.053943
+blida_tpe,hold_slack_ns,0.082856
 blida_tpe,max_delays_ns,10
 blida_tpe,period_ns,10
-blida_tpe,power_mw,499.98
-blida_tpe,setup_slack_ns,0.113083
+blida_tpe,power_mw,500.04
+blida_tpe,setup_slack_ns,0.083483
 blida_tpe,synth_cells,46170
 blida_tpe,timed_endpoints,48580
-blida_tpe,wire_length_um,5.03403e+06
+blida_tpe,wire_length_um,5.03494e+06

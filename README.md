@@ -11,24 +11,50 @@ The chip is one flat level, `blida_tpe`, with its 86-pad ring, 46,170
 synthesized cells and ten SRAM macros on a 3,158 um square die. The RTL is
 frozen at commit 5208d00, with a 2,432.64 um core and a 3,158.40 um die.
 
-![Sealed chip, run signoff_2](runs/signoff_2.png)
+![Sealed chip, run signoff_3](runs/signoff_3.png)
 
-The design is **not signed off**. Its last sign-off verdict is SIGNOFF OPEN,
-with two checks open: electrical (slew and capacitance misses on long nets
-at the slow corner) and routing (a fault of the command on the bond-pad
-pins). Every timing, clock, DRC, LVS and IR check passes.
+The design is **not signed off**: its sign-off verdict is SIGNOFF OPEN, not
+SIGNOFF PASS. Every check of the sign-off command passes except two items
+that are faults of the command, each listed in `signoff/pending` with an
+own check standing in: the capacitance check charges each DQ pad with its
+own pin capacitance on top of the 10 pF board load, and the routing check
+counts the bond-pad ports as routing above Metal5. Every timing, clock,
+electrical limit of the core, DRC, LVS and IR check passes, and every own
+check of `make signoff` passes.
+
+## Release 1.0
+
+Release 1.0 is commit ddb71f8. One `make signoff NUM_CORES=8
+SIGNOFF_CORES=12` from a clean checkout of that commit, with `build/`
+linked to an empty folder (run signoff_3, `runs/signoff_3.rst`), rebuilt
+the chip from the frozen RTL to the sealed GDS in 3 hours 27 minutes and
+gave:
+
+    SIGNOFF OPEN blida_tpe (not signed off): 27 passed; open: routing,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+    make signoff: every check passed
+
+The open rows of the release, as `signoff/pending` holds them:
+
+| Row | Reason |
+|---|---|
+| `blida_tpe:electrical:capacitance/*` | tool: the 32 DQ pads are charged with their own 0.37 to 0.39 pF pin capacitance on top of the 10 pF board load (10.39 pF at slow against the 10 pF range of their tables); `scripts/pad_load.py` holds the board load to each pad's tables and passes |
+| `blida_tpe:routing:top_layer` | tool: the 66 signal ports are bond-pad pins on TopMetal2 and are counted as routing; `scripts/signal_layers.tcl` finds no signal or clock wiring above Metal5 |
+
+`make views` and `make views-check` ran on the release run's database
+(doc/integration.rst, section 8), as did `make timing-summary
+RUN=signoff_3` (doc/timing_summary.rst) and `make ir-maps`
+(`runs/ir_final_signoff_3.rst`). The commits after ddb71f8 add the
+`views-check` target (c1ccaa5) and documents, and change nothing that
+`make signoff` builds or runs; the released design stays buildable from
+ddb71f8.
 
 ## Targets and results
 
-The layout comes from run signoff_2, one `make signoff` from a clean
-checkout of commit ff2bba9 with an empty `build/`, on 8 flow threads
-(`runs/signoff_2.rst`). Its own sign-off run was killed by the kernel's
-out-of-memory killer when a second sign-off run was started beside it, so
-the sign-off figures come from run signoff_2r: the `signoff` command alone,
-with `--record`, on that same layout at commit f5460c8, which differs from
-ff2bba9 only in `signoff/pending` and documents. The RTL is frozen at commit
-5208d00 (the specification, section 14). Rows marked own come from the
-project's scripts in signoff_2's `make signoff`.
+All figures come from run signoff_3 at commit ddb71f8: sign-off's own
+figures, and the project's scripts in the same `make signoff` where marked
+own. The RTL is frozen at commit 5208d00 (the specification, section 14).
 
 | Target | Bar | Measured | Status |
 |---|---|---|---|
@@ -41,16 +67,17 @@ project's scripts in signoff_2's `make signoff`.
 | Cells | about 32,000 planned, 64,000 ceiling | 46,170 synthesized, 43,182 logic | over the plan, within the ceiling |
 | Die area | at most 9,975,491 um2 | 9,975,491 um2 (3,158.40 um square) | met |
 | Starting utilization (own, core less keep-out) | 53% | 53.06% | met |
-| Setup, func, slow, typical and fast, 0.3 ns uncertainty, 5% OCV | at least 0 | +0.113, +1.934 and +2.679 ns | met |
-| Hold, func, slow, typical and fast, 50 ps uncertainty | at least 0 | +0.226, +0.115 and +0.054 ns | met |
-| Setup and hold, shift at 25 MHz, tester inputs at 9 to 11 ns | at least 0 | +15.317 ns setup, +0.054 ns hold | met |
-| Capture-mode hold (own) | at least 0 | +0.226 ns slow, +0.054 ns fast | met |
-| pat_clk insertion delay from the pad (own) | at most 3.5 ns | 2.944 ns slow | met |
-| pat_clk skew over every sink (own) | at most 0.8 ns | 0.630 ns slow, 0.301 ns fast | met |
-| Port-register spread against the mean | 0.5 ns func, 1.2 ns shift | ret_clk 0.283, pat_clk 0.265, host_clk 0.020 ns func; 0.323 ns shift | met |
-| Clock-pin slew, typical | at most 150 ps | 73.9 ps | met |
-| Slew | Liberty and SDC limits | 7 pins over at slow (worst 2.786 against 2.507 ns) | missed |
-| Capacitance | Liberty limits, pads to their tables | 13 core nets at slow (worst 0.395 against 0.300 pF); the 32 DQ pads charged with their own pin capacitance | missed |
+| Setup, func, slow, typical and fast, 0.3 ns uncertainty, 5% OCV | at least 0 | +0.083, +1.954 and +2.691 ns | met |
+| Hold, func, slow, typical and fast, 50 ps uncertainty | at least 0 | +0.214, +0.142 and +0.083 ns | met |
+| Setup and hold, shift at 25 MHz, tester inputs at 9 to 11 ns | at least 0 | +15.882 ns setup, +0.083 ns hold | met |
+| Capture-mode hold (own) | at least 0 | +0.214 ns slow, +0.083 ns fast | met |
+| pat_clk insertion delay from the pad (own) | at most 3.5 ns | 2.964 ns slow | met |
+| pat_clk skew over every sink (own) | at most 0.8 ns | 0.636 ns slow, 0.301 ns fast | met |
+| Port-register spread against the mean | 0.5 ns func, 1.2 ns shift | ret_clk 0.284, pat_clk 0.280, host_clk 0.021 ns func; 0.322 ns shift | met |
+| Clock-pin slew, typical | at most 150 ps | 74.0 ps | met |
+| Slew | Liberty and SDC limits | no pin over at any corner | met |
+| Capacitance, core nets | Liberty limits | no net over at any corner | met |
+| Capacitance, pads | pads to their tables | the 32 DQ pads charged with their own pin capacitance | tool row |
 | Board load within the pads' delay tables (own) | 10 pF | within 10 pF (DQ) and 30 pF (outputs) | met |
 | Static IR drop at the power-virus power | at most 1.6% | 0.607% (VSS), 7.29 mV | met |
 | Static IR drop at 1.25 times (own) | at most 2% | 0.759% (VSS) | met |
@@ -65,21 +92,14 @@ project's scripts in signoff_2's `make signoff`.
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure.
+Every open item of the sign-off command stands in `signoff/pending`.
 
-- Slew misses on 7 pins and capacitance misses on 13 core nets at the slow
-  corner (3 at typical, 1 at fast), all on long spine nets. The routed-chip
-  repair stage buffers such nets with a 20% margin on sign-off's
-  parasitics, and its incremental route then made some of them longer than
-  the placement estimate it had used. A second round of the stage was not
-  run.
 - The capacitance check charges each DQ pad with its own 0.37 to 0.39 pF pin
   capacitance on top of the required 10 pF board load, and holds the sum to
-  the pad's 10 pF table range. The pad's own capacitance lies inside its
-  characterized tables, so this part of the item is taken as a fault of the
-  command, and `scripts/pad_load.py` holds the board load to the table range
-  instead (it passes). The output-only pads, whose tables run to 30 pF, pass
-  the check.
+  the pad's 10 pF table range. The pad's own capacitance belongs to the
+  characterized cell, so the item is taken as a fault of the command, and
+  `scripts/pad_load.py` holds the board load to the table range instead (it
+  passes). The output-only pads, whose tables run to 30 pF, pass the check.
 - Sign-off's routing check counts the chip's signal ports, which are bond-pad
   pins on TopMetal2, as routing above Metal5. That item is listed as a fault
   of the command (tried again with version 1.6d), and
@@ -91,12 +111,14 @@ Every open item stands in `signoff/pending` with its figure.
   stays 0, because a site writes at most 3,970 records between log clears
   (at most the largest legal T2 of 3,928 before the halt, and R + 10 = 42
   after it), so its count never reaches 4,096.
-- The view models were compared with flat timing on signoff_1 only
-  (doc/integration.rst, section 8). The models have no arc on the 32
-  bidirectional DQ pins.
-- The release run's own sign-off run died of memory exhaustion, and the
-  sign-off verdict above comes from the repeated run on its layout. No
-  `make signoff` from a clean checkout has yet given the verdict in one run.
+- The view models have no arc on the 32 bidirectional DQ pins, and read the
+  host input budgets up to 0.44 ns optimistic against flat timing
+  (doc/integration.rst, section 8.3).
+- The flow's placement estimate of wire capacitance is not calibrated to
+  sign-off's extraction: it holds on average but gives one long net in ten
+  1.65 to 1.85 times less (runs/eco_electrical.rst). The repair stage judges
+  slew and capacitance on the extraction instead, at the cost of three
+  incremental routes.
 
 The chip is one flat level, so the flat-timing script that a hierarchy of
 hardened blocks needs does not apply: sign-off times the whole chip flat.
@@ -117,6 +139,7 @@ module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make names seal` | Net names apart from their drivers' instances, then the seal ring and fill of the final GDS |
 | `make signoff` | Every stage from a clean checkout to the sealed GDS, then `signoff run signoff/blida_tpe.toml --record` and the project's own scripts |
 | `make views` | Hand-off views of the final database in `build/views`: sealed GDS, LEF abstract, Liberty model and SPEF per corner, netlists with and without supply pins, and the SDC of each mode |
+| `make views-check` | The port budgets of the views, flat netlist with SPEF against the abstract with its models, at each corner |
 | `make timing-summary RUN=name` | `doc/timing_summary.rst` from a sign-off run of this checkout |
 | `make ir-maps` | Static IR maps of VDD and VSS at the workload power and at 1.25 times |
 
