@@ -153,7 +153,7 @@ from committed files.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/`, `tb/` | Reference model and self-checking chip testbench |
 | `flow/` | Flow settings, constraints by mode (`flow/sdc/`) and the Tcl hooks of each stage |
-| `scripts/` | The project's own checks: floorplan and scan targets, utilization, pad order, pad load, clock tree, capture timing, scan shift simulation, reset simulation, IR scaling, GDS keep-out; the timing summary and IR maps |
+| `scripts/` | The project's own checks: floorplan and scan targets, utilization, pad order, pad load, clock tree, capture timing, scan shift simulation, reset simulation, IR scaling, GDS keep-out; the timing summary, IR maps, the views' read-back and the placement estimate against extraction |
 | `signoff/` | Sign-off configuration, locked limits and the open-items list |
 | `doc/` | Specification, interface, floorplan, clocking, integration notes and design review |
 | `runs/` | Table of runs, run records, layout, congestion and IR pictures |
