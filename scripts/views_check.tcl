@@ -6,14 +6,121 @@
 #          openroad -no_init -exit scripts/views_check.tcl
 #        VIEWS=<folder of make views> CORNER=<corner> KIND=flat \
 #          sta -no_init -exit scripts/views_check.tcl
+#        VIEWS=<folder of make views> KIND=compare \
+#          sta -no_init -exit scripts/views_check.tcl
 # KIND=flat times the view netlist with its SPEF and the cells' Liberty;
 # KIND=model reads the technology LEF, the chip's LEF abstract and its
 # Liberty model under a board netlist that brings every port of the model
-# out under its own name (the DQ pins, which the model leaves out, stay
-# unconnected inside). Both read the functional constraints of the views
-# and print the worst setup (max) and hold (min) slack of each port budget
-# as BUDGET lines. A budget with no path prints "none".
+# out under its own name, the DQ pins as bidirectional ports. Both read the
+# functional constraints of the views and print the worst setup (max) and
+# hold (min) slack of each port budget as BUDGET lines, the worst slack
+# through each of its ports as PORT lines, and as COVER lines how many of
+# its ports have a timed path. A budget with no path prints "none".
+# KIND=compare reads the check_flat and check_model logs of every corner in
+# CORNERS (default the three of the views), prints each budget flat against
+# model, and fails where the model reads a budget or one of its ports more
+# than 1 ps better than flat timing, times fewer of its ports, or has none.
 
+# ============================================================================
+# Flat against model
+# ============================================================================
+# BUDGET, PORT and COVER figures of one log, keyed by budget and side
+proc read_figures {file} {
+  if {![file exists $file]} {
+    puts "views_check: missing $file"
+    exit 1
+  }
+  set figures [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^BUDGET\s+(\S+)\s+(max|min)\s+(\S+)} $line -> budget side slack]} {
+      dict set figures $budget $side slack $slack
+    }
+    if {[regexp {^COVER\s+(\S+)\s+(max|min)\s+(\d+) of (\d+)} $line -> budget side timed total]} {
+      dict set figures $budget $side cover $timed
+    }
+    if {[regexp {^PORT\s+(\S+)\s+(max|min)\s+(\S+)\s+(\S+)} $line -> budget side port slack]} {
+      dict set figures $budget $side ports $port $slack
+    }
+  }
+  close $channel
+  if {[dict size $figures] == 0} {
+    puts "views_check: no figures in $file"
+    exit 1
+  }
+  return $figures
+}
+
+if {[info exists ::env(KIND)] && $::env(KIND) eq "compare"} {
+  if {![info exists ::env(VIEWS)]} {
+    puts "views_check: VIEWS is not set"
+    exit 1
+  }
+  set views [file normalize $::env(VIEWS)]
+  set compared_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) :
+                              "slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"}]
+  set faults 0
+  puts [format "%-15s %-13s %-4s %9s %9s %9s  %s" corner budget side flat model difference verdict]
+  foreach corner $compared_corners {
+    set flat  [read_figures $views/check_flat_$corner.log]
+    set model [read_figures $views/check_model_$corner.log]
+    dict for {budget sides} $flat {
+      dict for {side figure} $sides {
+        set flat_slack [dict get $figure slack]
+        set model_slack none
+        if {[dict exists $model $budget $side slack]} {
+          set model_slack [dict get $model $budget $side slack]
+        }
+        set flat_cover  [expr {[dict exists $figure cover] ? [dict get $figure cover] : 0}]
+        set model_cover [expr {[dict exists $model $budget $side cover] ?
+                               [dict get $model $budget $side cover] : 0}]
+        set difference ""
+        if {$flat_slack eq "none" && $model_slack eq "none"} {
+          set verdict "no path"
+        } elseif {$model_slack eq "none"} {
+          set verdict "FAIL no model path"
+        } elseif {$flat_slack eq "none"} {
+          set verdict "FAIL no flat path"
+        } else {
+          set difference [format %+.3f [expr {$model_slack - $flat_slack}]]
+          set optimistic {}
+          if {[dict exists $figure ports]} {
+            dict for {port slack} [dict get $figure ports] {
+              if {![dict exists $model $budget $side ports $port]} continue
+              if {[dict get $model $budget $side ports $port] - $slack > 0.001} {
+                lappend optimistic $port
+              }
+            }
+          }
+          if {$difference > 0.001} {
+            set verdict "FAIL optimistic"
+          } elseif {[llength $optimistic] > 0} {
+            set verdict "FAIL optimistic at [join $optimistic {, }]"
+          } elseif {$model_cover < $flat_cover} {
+            set verdict "FAIL $model_cover of $flat_cover ports"
+          } else {
+            set verdict "pass, $model_cover ports"
+          }
+        }
+        if {[string match FAIL* $verdict]} {
+          incr faults
+        }
+        puts [format "%-15s %-13s %-4s %9s %9s %9s  %s" $corner $budget $side $flat_slack \
+                $model_slack $difference $verdict]
+      }
+    }
+  }
+  if {$faults > 0} {
+    puts "views_check: $faults budgets fail"
+    exit 1
+  }
+  puts "views_check: no budget reads better from the model than from flat timing"
+  exit 0
+}
+
+# ============================================================================
+# One corner
+# ============================================================================
 foreach name {VIEWS CORNER KIND} {
   if {![info exists ::env($name)]} {
     puts "views_check: $name is not set"
@@ -114,7 +221,7 @@ if {$kind eq "flat"} {
 
 proc worst {side args} {
   set paths [find_timing_paths -path_delay $side {*}$args -group_path_count 1 \
-               -endpoint_path_count 1]
+               -endpoint_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     return "none"
   }
@@ -122,6 +229,21 @@ proc worst {side args} {
   return [format "%.3f %s %s" [get_property $path slack] \
             [get_full_name [get_property $path startpoint]] \
             [get_full_name [get_property $path endpoint]]]
+}
+
+# Worst slack through each port of a budget, named as the board ports are,
+# which carry the same names flat and around the model
+proc port_slacks {side selector} {
+  lassign $selector direction ports
+  set slacks {}
+  foreach port $ports {
+    set paths [find_timing_paths -path_delay $side $direction $port -group_path_count 1 \
+                 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] > 0 && ![[lindex $paths 0] is_unconstrained]} {
+      lappend slacks [get_full_name $port] [get_property [lindex $paths 0] slack]
+    }
+  }
+  return $slacks
 }
 
 set budgets [list \
@@ -139,5 +261,11 @@ foreach {name selector} $budgets {
       continue
     }
     puts [format "BUDGET %-13s %s %s" $name $side [worst $side {*}$selector]]
+    set slacks [port_slacks $side $selector]
+    foreach {port slack} $slacks {
+      puts [format "PORT   %-13s %s %-13s %.3f" $name $side $port $slack]
+    }
+    puts [format "COVER  %-13s %s %d of %d" $name $side [expr {[llength $slacks] / 2}] \
+            [llength [lindex $selector 1]]]
   }
 }
