@@ -510,9 +510,18 @@ It runs ``flow/views.tcl`` in one openroad session for the abstract, the
 netlists and the parasitics, and in one further session for each corner's
 timing model. On the database of run signoff_3, the release run, it took
 about 90 seconds, and ``make views-check`` (section 8.3) 80 seconds. The
-views of section 8.1 and the comparison of section 8.3 are those of
+views of section 8.1 and the release 1.0 figures of section 8.3 are those of
 signoff_3; the insertion arcs of section 8.2 were read on signoff_1's
 models and were not read again.
+
+Release 1.1 views are written by ``eco/views.tcl`` (``make views-eco``),
+which makes the abstract, the netlists and the parasitics exactly as
+``flow/views.tcl`` does, and completes each corner's timing model from the
+chip's own timing (section 8.2). ``flow/views.tcl`` stays as released, so
+``make views`` still builds the release 1.0 views. On the release 1.0
+database, whose flat figures equal those of signoff_3, ``eco/views.tcl``
+took 2.5 minutes, of which about 30 seconds a corner for the model, and the
+views check with its comparison 75 seconds.
 
 8.1 Views
 ---------
@@ -532,7 +541,8 @@ LEF      blida_tpe.lef             ``write_abstract_lef -bloat_occupied_layers``
                                    TopMetal2 bond pads, and Metal1 to TopMetal2
                                    obstructed over the pad ring and core
 Liberty  blida_tpe_CORNER.lib      ``write_timing_model``, one session a corner,
-                                   from the functional constraints (section 8.2)
+                                   from the functional constraints, completed in
+                                   release 1.1 from the chip's timing (section 8.2)
 Verilog  blida_tpe.v               ``write_verilog`` without supply pins, and
                                    without the fillers, pad-ring corners and
                                    supply pads, which have no signal pin
@@ -572,21 +582,107 @@ output that carries a generated clock against itself. The arcs of every
 other pin are the same either way. The tool then writes each forwarded clock
 as edge arcs from both edges of its master. A top that derives ``drv_clk``
 through them took the falling-edge arc and read the site drive setup 9.3 ns
-short at the slow corner, so ``flow/views.tcl`` replaces them with one
-positive unate arc, rising as the rising-edge arc and falling as the
-falling-edge arc.
+short at the slow corner, so both writers replace them with one positive
+unate arc, rising as the rising-edge arc and falling as the falling-edge
+arc.
 
-The models carry nominal delays. Derates and clock uncertainty do not
-change what the tool writes, so a top applies its own. A top's derate
-scales the model's clock-to-output and forwarded-clock arcs but not its
-setup and hold constraints, whose internal paths therefore go without OCV.
-The model has no arc on the 32 bidirectional ``site*_dq`` pins, because the
-tool times no bidirectional pin, and it lists the four supply pins as plain
-inputs. The DQ budgets must be taken from the netlist with its SPEF.
+``write_timing_model`` writes every setup and hold value at nominal delay,
+whatever derates the session holds, and subtracts the capturing clock's
+latency also from the ``rst_n`` values, whose bound ignores clock latency.
+It writes one clock-to-output arc for each output, which a top uses for
+setup and hold alike, and no arc at all on the 32 bidirectional
+``site*_dq`` pins. The release 1.0 models are the tool's output with only
+the forwarded clocks changed, as in these lines of the slow model.
+
+.. code-block:: text
+
+    pin("rst_n") {
+      ...
+        related_pin : "pat_clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("-0.75093");
+    ...
+    pin("site1_dq[7]") {
+      direction : inout;
+      capacitance : 0.3881;
+    }
+
+In release 1.1, ``eco/views.tcl`` keeps the tool's file as
+``work/blida_tpe_CORNER_tool.lib`` and rewrites it in the same session from
+the chip's timing, listing each value it replaces in
+``work/blida_tpe_CORNER_arcs.txt``:
+
+1. Every setup and hold value of an input, the DQ pins included, is the
+   worst over its paths of the data delay less the capturing register's own
+   clock latency plus the check's margin, with the 5% derates of the
+   functional constraints (data late and clock early for setup, the reverse
+   for hold).
+2. The ``rst_n`` values carry no clock latency, as its bound does. Paths
+   that end on a pin with no check are counted in every clock of their pin,
+   because flat timing counts them too. The worst ``rst_n`` path ends on
+   ``u_core/_1228_/A``, a test-mode gate that case analysis blocks, and the
+   falling edge reaches only such pins and antenna diodes.
+3. Every output gets a latest and an earliest clock-to-output arc at nominal
+   delay, read with the board load swept over the table's index. The tool's
+   arc is kept as the latest, since it equals the latest arrival on every
+   CLE, ALE and host pin. At the slow corner the earliest arrival lies up
+   to 0.050 ns below it on the host outputs and 0.006 ns on CLE and ALE.
+4. The DQ pins get both arcs from ``pat_clk`` on a table of their own
+   (``template_dq``), at the board loads of the pad's own tables (1 to
+   10 pF), with the pin's 0.388 pF added to the index.
+
+The figures of the slow corner for a few of these arcs are given in the
+following table, in ns.
+
+=================  ==========================  ==============  ==============
+Pin                Arc                         Tool (1.0)      Release 1.1
+=================  ==========================  ==============  ==============
+``host_rxd[3]``    setup to host_clk, fall     4.95884         5.39793
+``host_rxd[3]``    hold to host_clk, fall      -1.89043        -1.60024
+``rst_n``          setup to pat_clk, rise      -0.75093        2.02825
+``rst_n``          setup to pat_clk, fall      none            2.15985
+``site1_dq[5]``    setup to ret_clk, fall      none            4.03121
+``site1_dq[7]``    pat_clk to pin, 10 pF rise  none            9.90600
+=================  ==========================  ==============  ==============
+
+OpenSTA keeps only the first of two arcs with the same pins and type, and
+disables an arc without a condition when a like arc's condition holds. The
+latest arc therefore carries ``when : "!test_mode"`` and the earliest
+``when : "!test_mode & !scan_en"``. Both hold in functional mode and when
+the top leaves the pins free. The model serves functional timing only, and
+with ``test_mode`` high its clock-to-output arcs are off.
+
+A top uses the model as follows:
+
+- The clock-to-output and forwarded-clock arcs are nominal. The top derates
+  them with its own ``set_timing_derate -cell_delay``, as the functional
+  constraints do.
+- The setup and hold values already carry the 5% derates. The top must not
+  derate the model's checks (``-cell_check``).
+- Clock uncertainty is the top's own, as in the functional constraints.
+
+The model cannot remove the pessimism of the clock path that the launch of
+an output and the forwarded clock that captures it share inside the die,
+since that path lies inside the model. The outputs therefore read between
+0.023 and 0.138 ns pessimistic, port by port (section 8.3). That is the only
+difference left, so no margin needs to be added to the release 1.1 models.
+A top that times the chip from the release 1.0 models must add the margins
+of the following table, in ns, which are the differences of section 8.3.
+
+===========================  ==========  ==========  ==========
+Budget                       Slow        Typical     Fast
+===========================  ==========  ==========  ==========
+Host in setup                0.439       0.285       0.200
+Host in hold                 0.227       0.141       0.093
+``rst_n`` bound              2.688       1.989       1.565
+DQ drive and return          from flat   from flat   from flat
+===========================  ==========  ==========  ==========
 
 The clock pins carry the insertion of their trees as minimum and maximum
-clock-tree arcs. The ``pat_clk`` arcs are compared with the arrivals that
-sign-off read at the register clock pins in the following table, in ns.
+clock-tree arcs, which both releases keep from the tool. The ``pat_clk``
+arcs are compared with the arrivals that sign-off read at the register clock
+pins in the following table, in ns.
 
 =======  ===============  ===============  ===============  ===============
 Corner   Model earliest   Flat earliest    Model latest     Flat latest
@@ -599,6 +695,7 @@ fast     0.951            0.965            1.277            1.277
 The model's earliest arrival also counts the memory clock pins, which
 sign-off's register list leaves out. The project's clock tree report, which
 counts them too, gives 2.198 ns at the slow and 0.941 ns at the fast corner.
+The model lists the four supply pins as plain inputs.
 
 8.3 Views against flat timing
 -----------------------------
@@ -607,37 +704,45 @@ counts them too, gives 2.198 ns at the slow and 0.941 ns at the fast corner.
 (``scripts/views_check.tcl``): in openroad the technology LEF,
 ``blida_tpe.lef``, one model and a board netlist, generated from the
 abstract's pins, that instantiates ``blida_tpe`` with every signal port
-brought out under its own name; and in sta, as the flat reference,
-``blida_tpe.v`` with its SPEF and the cells' Liberty. Both read the
-functional constraints of the views, generated clocks included. On the views
-of run signoff_3 the flat reference gave sign-off's worst setup and hold at
-every corner (+0.083 and +0.214 ns slow, +1.954 and +0.142 ns typical,
-+2.691 and +0.083 ns fast). The worst slack of each port budget is listed
-in the following table, in ns, with the model's difference from the flat
-figure.
+brought out under its own name, the DQ pins as bidirectional ports; and in
+sta, as the flat reference, ``blida_tpe.v`` with its SPEF and the cells'
+Liberty. Both read the functional constraints of the views, generated clocks
+included, and report for each budget its worst setup and hold slack, the
+worst slack through each of its ports, and how many of its ports are timed.
+``KIND=compare`` then sets the model against flat timing at every corner,
+and fails where the model reads a budget or one of its ports more than
+1 ps better, times fewer of its ports, or has no path. On the release 1.0
+database the flat reference gave sign-off's worst setup and hold at every
+corner (+0.083 and +0.214 ns slow, +1.954 and +0.142 ns typical, +2.691 and
++0.083 ns fast).
 
-==========================  ================  ================  ================
-Budget                      Slow              Typical           Fast
-                            flat, model       flat, model       flat, model
-==========================  ================  ================  ================
-CLE and ALE setup           +2.218, -0.135    +3.326, -0.085    +3.911, -0.058
-CLE and ALE hold            +1.229, -0.134    +0.556, -0.085    +0.223, -0.057
-Host in setup               +0.302, +0.439    +2.096, +0.285    +3.072, +0.200
-Host in hold                +0.353, +0.227    +0.183, +0.141    +0.113, +0.093
-Host out setup              +3.040, -0.094    +4.034, -0.058    +4.591, -0.037
-Host out hold               +1.037, -0.069    +0.435, -0.038    +0.121, -0.021
-``rst_n`` bound (10 ns)     +7.840, +2.688    +8.366, +1.989    +8.693, +1.565
-DQ drive setup              +0.799, none      +2.410, none      +3.301, none
-DQ return setup             +0.669, none      +1.954, none      +2.691, none
-==========================  ================  ================  ================
+The worst slack of each budget is listed in the following table, in ns, as
+the flat figure and then the difference of the release 1.0 model and of the
+release 1.1 model from it. Both models were written on the release 1.0
+database. A positive difference reads the budget optimistic.
 
-The output budgets read up to 0.14 ns pessimistic from the model, because
-the flat timing removes the pessimism of the clock path that launch and
-capture share inside the die, and the model cannot. The host input budgets
-read up to 0.44 ns optimistic, because the model's setup and hold values
-carry the internal data and clock paths at nominal delay, where the flat
-timing derates them by 5% each way. The ``rst_n`` bound reads 1.6 to 2.7 ns
-optimistic, since its maximum delay ignores clock latency, which the model's
-setup value already contains. A top that times the chip from the models
-should therefore take the host input and ``rst_n`` margins from the flat
-netlist, or allow 0.45 ns on the host inputs at the slow corner.
+==========================  ========================  ========================  ========================
+Budget                      Slow                      Typical                   Fast
+                            flat, 1.0, 1.1            flat, 1.0, 1.1            flat, 1.0, 1.1
+==========================  ========================  ========================  ========================
+CLE and ALE setup           +2.218, -0.135, -0.135    +3.326, -0.085, -0.085    +3.911, -0.058, -0.058
+CLE and ALE hold            +1.229, -0.134, -0.137    +0.556, -0.085, -0.088    +0.223, -0.057, -0.060
+DQ drive setup              +0.799, none, -0.057      +2.410, none, -0.036      +3.301, none, -0.025
+DQ drive hold               +0.984, none, -0.108      +0.533, none, -0.042      +0.229, none, -0.026
+DQ return setup             +0.669, none, 0.000       +1.954, none, 0.000       +2.691, none, 0.000
+DQ return hold              +1.065, none, 0.000       +0.606, none, 0.000       +0.373, none, 0.000
+Host in setup               +0.302, +0.439, 0.000     +2.096, +0.285, 0.000     +3.072, +0.200, 0.000
+Host in hold                +0.353, +0.227, 0.000     +0.183, +0.141, 0.000     +0.113, +0.093, 0.000
+Host out setup              +3.040, -0.094, -0.094    +4.034, -0.058, -0.058    +4.591, -0.037, -0.037
+Host out hold               +1.037, -0.069, -0.098    +0.435, -0.038, -0.060    +0.121, -0.021, -0.039
+``rst_n`` bound (10 ns)     +7.840, +2.688, 0.000     +8.366, +1.989, 0.000     +8.693, +1.565, 0.000
+==========================  ========================  ========================  ========================
+
+The release 1.0 model fails the comparison in 21 of these figures, and the
+release 1.1 model passes in all of them and at every port: all 32 DQ pins
+are timed both ways, the inputs read within 1 ps of flat timing, and the
+outputs between 0.023 and 0.138 ns pessimistic. The output differences are
+the clock reconvergence pessimism of section 8.2. The hold differences of
+the 1.1 model are larger than those of 1.0 by up to 0.03 ns, because its
+earliest arcs carry the earliest arrival where the tool's one arc carried
+the latest.
