@@ -345,6 +345,32 @@ log, clears it with CMD_CLEAR bit 4 and starts the sites again once the halt
 bit reads 0. After a drain halt the host lets the drain bring the fill back
 to ``DRAIN_T`` or below.
 
+Release 1.1 gives the cause in the same ``STATUS`` read. The two cause bits
+are registered at the same edge as the halt, from the same comparisons, as
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bit
+     - Name
+     - Set while
+   * - 0
+     - halt
+     - Bit 6 or bit 7 is set, in every cycle
+   * - 6
+     - ``HALT_LOG``
+     - W is above ``T2``
+   * - 7
+     - ``HALT_DRAIN``
+     - The write-side fill of either drain FIFO is above ``DRAIN_T``
+
+Each bit falls two cycles after its own cause is gone. A log clear ends
+``HALT_LOG`` alone, a raised ``DRAIN_T`` or a drained FIFO ends
+``HALT_DRAIN`` alone, and the halt falls with the last of them. Release 1.0
+reads 0 in bits 6 and 7.
+
 5.3 Log clear
 -------------
 
@@ -628,6 +654,26 @@ says so.
      - The halt falls two cycles after its cause is gone. A START that
        arrives while it is still set is refused with ``START_REFUSED``. The
        host reads ``STATUS`` bit 0 as 0 before it sends the START.
+   * - Release 1.1: both halt causes present at once
+     - Bits 6 and 7 are both 1, and bit 0 is 1.
+   * - Release 1.1: a log clear, or a write that raises ``T2`` above W, while
+       a drain FIFO's fill is above ``DRAIN_T``
+     - ``HALT_LOG`` falls two cycles after W is no longer above ``T2``.
+       ``HALT_DRAIN`` and the halt stay 1, so every start is still refused.
+   * - Release 1.1: a write that raises ``DRAIN_T``, or a drain that brings
+       the fill back, while W is above ``T2``
+     - ``HALT_DRAIN`` falls two cycles after the fill is no longer above
+       ``DRAIN_T``. ``HALT_LOG`` and the halt stay 1.
+   * - Release 1.1: a cause that appears in the same cycle as the other one
+       goes
+     - Each bit follows its own cause, so bit 0 stays 1 throughout.
+   * - Release 1.1: a reset of the pattern domain during a halt
+     - Bits 0, 6 and 7 are 0 from the reset's assertion. A READ of
+       ``STATUS`` during the reset is dropped and sets ``REQUEST_DROPPED``
+       (section 8.3). The first READ that the pattern domain takes after
+       the reset (section 8.2) returns 0 in bits 0, 6 and 7, because the
+       reset sets W and both drain fills to zero and both thresholds to
+       their reset values.
    * - A STOP while records are in flight
      - Every vector issued before the stop is compared and logged, the open
        run or page is closed, and the STOP marker follows. The site stays

@@ -343,6 +343,16 @@ The halt falls two cycles after its cause is gone (a log clear, a raised
 threshold or a drained FIFO), so the host reads ``STATUS`` bit 0 before it
 starts sites again.
 
+From release 1.1 the controller also registers each cause alone, at the same
+edge and from the same comparisons as the halt. ``HALT_LOG`` (``STATUS`` bit
+6) is 1 while W is above ``T2``, and ``HALT_DRAIN`` (bit 7) is 1 while either
+drain FIFO's write-side fill is above ``DRAIN_T``. Bit 0 therefore equals bit
+6 OR bit 7 in every cycle, and both causes can be 1 at once. Each cause bit
+rises and falls with the halt's own timing, so a bit whose cause is gone
+falls two cycles later while the other bit, and the halt, can stay set. A
+reset of the pattern domain clears both with the halt. In release 1.0 bits 6
+and 7 read 0.
+
 The reserve above T2 and the largest legal T2 are derived in section 9. A
 write of ``T2`` or ``DRAIN_T`` above its largest legal value leaves the
 register unchanged and sets ``LIMIT_REFUSED`` in ``STATUS``.
@@ -444,7 +454,7 @@ and log words are 64 bits. Reads of unused addresses return zero.
 Address        Name                Type  Contents
 =============  ==================  ====  ===================================================
 0x0000         ID                  RO    0x54504531
-0x0001         STATUS              RO    bit 0 halt, 1 LOG_FULL, 2 QUEUE_OVERFLOW, 3 START_REFUSED, 4 LIMIT_REFUSED, 5 CLEAR_REFUSED, 11:8 site running, 15:12 site busy
+0x0001         STATUS              RO    bit 0 halt, 1 LOG_FULL, 2 QUEUE_OVERFLOW, 3 START_REFUSED, 4 LIMIT_REFUSED, 5 CLEAR_REFUSED, 6 HALT_LOG, 7 HALT_DRAIN (release 1.1), 11:8 site running, 15:12 site busy
 0x0002         WRITE_COUNT         RO    W, 13 bits
 0x0003         T2                  RW    12 bits, reset value 3928 (``T2_MAX``)
 0x0004         DRAIN_T             RW    11 bits, reset value 1003 (``DRAIN_T_MAX``)
