@@ -20,6 +20,7 @@ PAD_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
 .PHONY: synth floorplan place cts route final gds eco names seal review ir picture \
+        eco-sources eco-synth eco-patch eco-signoff views-eco \
         ci check-cases signoff views views-check timing-summary ir-maps clean-flow
 
 # ----------------------------------------------------------------------------
@@ -134,8 +135,9 @@ SCAN_SIM    = $(wildcard scripts/scan_shift_sim.sh)
 REPORTS     = $(WORK_HOME)/reports/ihp-sg13g2/blida_tpe/base
 IO_LIB      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
-# Rebuilds the chip from its sources, then runs every check and reports
-# all that failed, not only the first.
+# Rebuilds release 1.0 from its sources and release 1.1 by its ECO on the
+# 1.0 database, then runs every check of both, one sign-off run after the
+# other, and reports all that failed, not only the first.
 signoff: $(PAD_CELLS)
 	$(ORFS) clean_all
 	$(ORFS) finish
@@ -169,6 +171,8 @@ signoff: $(PAD_CELLS)
 	cat $(REPORTS)/capture_timing.txt; \
 	$(if $(SCAN_SIM),bash $(SCAN_SIM) $(RESULTS)/6_final_named.odb $(REPORTS)/scan_chains.txt \
 	  $(WORK_HOME)/scan_shift || failed="$$failed scan_shift";) \
+	$(MAKE) eco-synth eco-patch || failed="$$failed eco_build"; \
+	$(MAKE) eco-signoff || failed="$$failed eco_signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
@@ -202,6 +206,20 @@ views-check:
 	  grep -h "^WORST\|^BUDGET" $(VIEWS)/check_flat_$$corner.log $(VIEWS)/check_model_$$corner.log; \
 	done
 
+# Views of release 1.1 from its own writer, which adds the derates, the
+# clock latency and the DQ arcs that the model writer leaves out, and the
+# model read against flat timing
+VIEWS_ECO = build/views_eco
+
+views-eco:
+	mkdir -p $(VIEWS_ECO)
+	cp $(ECO_SEALED) $(VIEWS_ECO)/blida_tpe.gds
+	cp flow/sdc/blida_tpe_func.sdc flow/sdc/blida_tpe_shift.sdc $(VIEWS_ECO)/
+	ODB=$(ECO_RESULTS)/6_final.odb VIEWS=$(VIEWS_ECO) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit eco/views.tcl
+	$(MAKE) views-check VIEWS=$(VIEWS_ECO)
+	VIEWS=$(VIEWS_ECO) KIND=compare sta -no_init -exit scripts/views_check.tcl
+
 # Timing summary of a sign-off run of this checkout: the clock tree,
 # capture and path sessions on the named database with sign-off's
 # parasitics, then the document. RUN names the run.
@@ -221,6 +239,111 @@ timing-summary:
 	python3 scripts/timing_summary.py --run $(RUN) --commit HEAD --signoff $(SIGNOFF_OUT) \
 	  --clock-tree $(SUMMARY_WORK)/clock_tree.txt --capture $(SUMMARY_WORK)/capture_timing.txt \
 	  --paths $(SUMMARY_WORK)/timing_paths.txt --output doc/timing_summary.rst
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+# The 1.1 change to RTL, bench and model is a patch on a copy of the 1.0
+# sources, so that the targets above still build release 1.0. The patched
+# RTL is synthesized in a flow variant of its own, and its changed cones are
+# patched into the routed 1.0 database.
+ECO_BUILD   = build/eco
+ECO_SRC     = $(ECO_BUILD)/src
+ECO_RUNS    = halt_cause
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/blida_tpe/$(ECO_VARIANT)
+ECO_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/blida_tpe/$(ECO_VARIANT)
+ECO_WORK    = $(WORK_HOME)/eco_patch
+ECO_SEALED  = build/finish/blida_tpe_eco.gds
+ECO_SIGNOFF = build/signoff/blida_tpe_eco
+ECO_SPEF    = $(WORK_HOME)/signoff_spef_eco
+ECO_THREADS ?= $(NUM_CORES)
+STDCELL_TYP = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in eco/*.patch; do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/design_json.py design.json --sources $(ECO_SRC) \
+	  $(foreach run,$(ECO_RUNS),--run $(run)) > $(ECO_BUILD)/design.json
+
+eco-synth: eco-sources $(PAD_CELLS)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) clean_all
+	files="$(CURDIR)/$(ECO_SRC)/rtl/tpe_pkg.sv \
+	  $$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv | grep -v /tpe_pkg.sv | LC_ALL=C sort) $(PAD_CELLS)"; \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$$files" synth
+
+# The patch, on the renamed routed 1.0 database with the 1.0 sign-off
+# extraction for clock arrivals, then the ECO repair, the final report and
+# GDS of the variant, and seal ring and fill
+eco-patch:
+	mkdir -p $(ECO_WORK) $(ECO_REPORTS)
+	python3 eco/cones.py --old $(RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
+	  --module 'tpe_capacity$$' --liberty $(STDCELL_TYP) --output $(ECO_WORK)/cones.tcl
+	ECO_START=$(RESULTS)/6_final_named.odb ECO_CONES=$(ECO_WORK)/cones.tcl \
+	  ECO_OUTPUT=$(ECO_WORK)/patched.odb ECO_WORK=$(ECO_WORK) \
+	  CHAINS=$(REPORTS)/scan_chains.txt SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) eco/eco_patch.tcl \
+	  > $(ECO_WORK)/patch.log 2>&1 || { tail -n 20 $(ECO_WORK)/patch.log; exit 1; }
+	cp $(ECO_WORK)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
+	ECO_INPUT=$(ECO_WORK)/patched.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_WORK=$(ECO_WORK)/repair SYNTH=$(ECO_RESULTS)/1_2_yosys.v THREADS=$(ECO_THREADS) \
+	  SETUP_TARGET=$$(python3 eco/figure.py $(SIGNOFF_OUT)/report.json setup_slack_ns) \
+	  HOLD_TARGET=$$(python3 eco/figure.py $(SIGNOFF_OUT)/report.json hold_slack_ns) \
+	  tclsh eco/repair.tcl
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	mkdir -p $(dir $(ECO_SEALED))
+	die="$$($(ORFS) -s print-DIE_AREA | sed 's/^[^:]*: *//')"; \
+	core="$$($(ORFS) -s print-CORE_AREA | sed 's/^[^:]*: *//')"; \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r flow/seal_fill.py \
+	  -rd input_gds=$(ECO_RESULTS)/6_final.gds -rd output_gds=$(ECO_SEALED) \
+	  -rd die="$$die" -rd core="$$core" -rd keepout=300 -rd threads=4
+
+# Sign-off of release 1.1 and the project's own checks on its database,
+# then release 1.1 held to release 1.0's figures, which are timed again on
+# the 1.0 database of the same run
+eco-signoff: $(PAD_CELLS)
+	@failed=""; \
+	ODB=$(ECO_RESULTS)/6_final.odb OUT=$(ECO_REPORTS)/pad_order.txt openroad -no_init -exit \
+	  scripts/pad_order.tcl && python3 scripts/pad_order_check.py $(ECO_REPORTS)/pad_order.txt \
+	  --committed doc/pad_order.txt || failed="$$failed pad_order"; \
+	signoff run signoff/blida_tpe_eco.toml -j $(SIGNOFF_CORES) --record || failed="$$failed signoff"; \
+	mkdir -p $(ECO_SPEF); \
+	ln -sf $(CURDIR)/$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SPEF)/slow.spef; \
+	ln -sf $(CURDIR)/$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(ECO_SPEF)/fast.spef; \
+	tclsh scripts/ir_scaled.tcl $(ECO_SIGNOFF)/report.json || failed="$$failed ir_scaled"; \
+	ODB=$(ECO_RESULTS)/6_final.odb FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb SCAN_EXCLUDE='spare_*' \
+	  openroad -no_init -exit scripts/floorplan_check.tcl || failed="$$failed floorplan"; \
+	tclsh scripts/reset_sim.tcl $(ECO_RESULTS)/1_2_yosys.v || failed="$$failed reset_sim"; \
+	python3 scripts/pad_load.py --netlist $(ECO_RESULTS)/1_2_yosys.v \
+	  --sdc flow/sdc/blida_tpe_func.sdc flow/sdc/blida_tpe_shift.sdc \
+	  --liberty $(foreach c,slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C,$(IO_LIB)/sg13g2_io_$(c).lib) \
+	  || failed="$$failed pad_load"; \
+	ODB=$(ECO_RESULTS)/6_final.odb openroad -no_init -exit scripts/signal_layers.tcl \
+	  || failed="$$failed signal_layers"; \
+	python3 scripts/keepout_gds.py --core "$$($(ORFS) -s print-CORE_AREA | sed 's/^[^:]*: *//')" \
+	  --side 300 $(ECO_SEALED) || failed="$$failed keepout_gds"; \
+	ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_SPEF) openroad -no_init -exit \
+	  scripts/clock_tree_report.tcl > $(ECO_REPORTS)/clock_tree.txt 2>&1 || failed="$$failed clock_tree"; \
+	cat $(ECO_REPORTS)/clock_tree.txt; \
+	ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_SPEF) openroad -no_init -exit \
+	  scripts/capture_timing.tcl > $(ECO_REPORTS)/capture_timing.txt 2>&1 || failed="$$failed capture_timing"; \
+	cat $(ECO_REPORTS)/capture_timing.txt; \
+	bash scripts/scan_shift_sim.sh $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/scan_chains.txt \
+	  $(WORK_HOME)/scan_shift_eco || failed="$$failed scan_shift"; \
+	ODB=$(RESULTS)/6_final_named.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics openroad -no_init -exit \
+	  scripts/timing_paths.tcl > $(REPORTS)/timing_paths.txt || failed="$$failed timing_paths_1.0"; \
+	ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_SIGNOFF)/parasitics openroad -no_init -exit \
+	  scripts/timing_paths.tcl > $(ECO_REPORTS)/timing_paths.txt || failed="$$failed timing_paths"; \
+	python3 scripts/release_compare.py \
+	  --before $(SIGNOFF_OUT)/report.json $(REPORTS)/timing_paths.txt $(REPORTS)/clock_tree.txt \
+	  --after $(ECO_SIGNOFF)/report.json $(ECO_REPORTS)/timing_paths.txt $(ECO_REPORTS)/clock_tree.txt \
+	  --table $(ECO_REPORTS)/release_compare.txt || failed="$$failed release_compare"; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi; \
+	echo "make eco-signoff: every check passed"
 
 # ----------------------------------------------------------------------------
 # Housekeeping
