@@ -54,7 +54,15 @@ ODB=$ODB OUT=$out/floorplan_faults.odb openroad -no_init -exit tests/cases/floor
     { echo "case floorplan: the faults could not be planted (see $out/plant.log)"; missed=$((missed + 1)); }
 expect floorplan "utilization keep_out_cells pin_sides pat_clk_centred macro_orientation routing_layers scan_chains" \
     "ODB=$ODB openroad -no_init -exit scripts/floorplan_check.tcl" \
-    "ODB=$out/floorplan_faults.odb FLOORPLAN_ODB=$out/floorplan_faults.odb CONFIG=tests/cases/config_layers.mk openroad -no_init -exit scripts/floorplan_check.tcl"
+    "ODB=$out/floorplan_faults.odb FLOORPLAN_ODB=$out/floorplan_faults.odb CONFIG=tests/cases/config_layers.mk SCAN_EXCLUDE='spare_*' openroad -no_init -exit scripts/floorplan_check.tcl"
+
+# ----------------------------------------------------------------------------
+# Release comparison: a later release with lower slack and wider spreads
+# ----------------------------------------------------------------------------
+cases=tests/cases/release_compare
+expect release_compare "hold_slack_ns path/func/slow/grant_to_queue/setup pat_clk_skew/slow port_skew/func/slow_1p08V_125C/pat_clk" \
+    "python3 scripts/release_compare.py --before $cases/before_report.json $cases/before_paths.txt $cases/before_clocks.txt --after $cases/before_report.json $cases/before_paths.txt $cases/before_clocks.txt" \
+    "python3 scripts/release_compare.py --before $cases/before_report.json $cases/before_paths.txt $cases/before_clocks.txt --after $cases/after_report.json $cases/after_paths.txt $cases/after_clocks.txt"
 
 # ----------------------------------------------------------------------------
 # Scaled IR drop: a rail over 2% at 1.25 times the power

@@ -29,20 +29,58 @@ step() {
 }
 
 bench_passed() {
-    tclsh <<'END'
+    REPORT=$1 tclsh <<'END'
 package require json
-if {[catch {open build/signoff/ci/report.json} stream]} { exit 1 }
+if {[catch {open $env(REPORT)} stream]} { exit 1 }
 set report [json::json2dict [read $stream]]
 exit [expr {[dict exists $report checks bench status] && [dict get $report checks bench status] eq "pass" ? 0 : 1}]
 END
+}
+
+# A step run in the background leaves its log and exit status, which are
+# counted once it has been waited for.
+background_step() {
+    local name=$1
+    shift
+    "$@" >"build/ci/$name.log" 2>&1
+    echo $? >"build/ci/$name.rc"
+}
+
+counted_step() {
+    local name=$1
+    echo "=== $name"
+    cat "build/ci/$name.log" 2>/dev/null
+    if [[ -f build/ci/$name.rc && $(cat "build/ci/$name.rc") == 0 ]]; then
+        echo "--- $name passed"
+        passed=$((passed + 1))
+    else
+        echo "--- $name failed"
+        failed=$((failed + 1))
+        missed+=("$name")
+    fi
 }
 
 # ----------------------------------------------------------------------------
 # Sources: lock, design and bench, then coverage and mutants once the bench
 # passes
 # ----------------------------------------------------------------------------
+# Release 1.1 runs the same checks, and its planted faults, on the patched
+# copy of the sources, beside the flow below.
+rm -f build/ci/eco_*.rc
+step eco_sources make eco-sources
+eco_checks() {
+    background_step eco_signoff signoff run signoff/blida_tpe_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+    if bench_passed build/signoff/ci_eco/report.json; then
+        background_step eco_coverage signoff run signoff/blida_tpe_eco.toml --only coverage --out build/signoff/ci_eco_coverage
+        background_step eco_mutants signoff run signoff/blida_tpe_eco.toml --only mutants --out build/signoff/ci_eco_mutants
+        background_step eco_faults signoff run signoff/blida_tpe_eco.toml --only faults --out build/signoff/ci_eco_faults
+    fi
+}
+eco_checks &
+eco_job=$!
+
 step signoff signoff run signoff/blida_tpe.toml --only lock,design,bench --out build/signoff/ci
-if bench_passed; then
+if bench_passed build/signoff/ci/report.json; then
     step coverage signoff run signoff/blida_tpe.toml --only coverage --out build/signoff/ci_coverage
     step mutants signoff run signoff/blida_tpe.toml --only mutants --out build/signoff/ci_mutants
 fi
@@ -62,6 +100,14 @@ step reset_sim tclsh scripts/reset_sim.tcl $results/1_2_yosys.v
 # Own checks on their faulty inputs
 # ----------------------------------------------------------------------------
 step cases env ODB=$placed bash scripts/check_cases.sh
+
+# ----------------------------------------------------------------------------
+# Release 1.1 sources
+# ----------------------------------------------------------------------------
+wait $eco_job
+for name in eco_signoff eco_coverage eco_mutants eco_faults; do
+    counted_step $name
+done
 
 echo
 if ((failed)); then

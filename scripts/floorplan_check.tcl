@@ -286,16 +286,26 @@ proc kind {inst} {
     return other
 }
 
+# Spare flip-flops for later metal-only fixes are on no chain, so they are
+# left out by name (SCAN_EXCLUDE, a glob).
+set scan_exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
 set scan {}
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     switch [kind $inst] {
-        scan { lappend scan $inst }
+        scan {
+            if {$scan_exclude ne "" && [string match $scan_exclude [$inst getName]]} {
+                incr spare_flops
+            } else {
+                lappend scan $inst
+            }
+        }
         flop { lappend plain [$inst getName] }
     }
 }
 judge scan_flops [expr {[llength $scan] && ![llength $plain]}] \
-    "[llength $scan] scan flip-flops, [llength $plain] without scan: [some $plain 3]"
+    "[llength $scan] scan flip-flops, [llength $plain] without scan: [some $plain 3]; $spare_flops spares left out by name"
 
 # The scan flip-flop or input port behind a scan input, through buffers and
 # lockup latches
