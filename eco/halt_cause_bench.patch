@@ -1,8 +1,6 @@
-diff --git a/model/tpe_model.sv b/model/tpe_model.sv
-index a328211..2f3c64b 100644
 --- a/model/tpe_model.sv
 +++ b/model/tpe_model.sv
-@@ -11,6 +11,10 @@ package tpe_model_pkg;
+@@ -11,6 +11,10 @@
    localparam int T2_MAX      = 3928;
    localparam int DRAIN_T_MAX = 1003;
  
@@ -13,7 +11,7 @@ index a328211..2f3c64b 100644
    localparam bit [2:0] KIND_RUN   = 3'd0;
    localparam bit [2:0] KIND_FAIL  = 3'd1;
    localparam bit [2:0] KIND_PAGE  = 3'd2;
-@@ -289,6 +293,26 @@ package tpe_model_pkg;
+@@ -289,6 +293,26 @@
      int        drain_halt_edge;
      int        drain_halt_late;
  
@@ -40,7 +38,7 @@ index a328211..2f3c64b 100644
      int        record_total   [SITES];
      bit [63:0] site_stream    [SITES][$];
      bit [31:0] drain_stream   [2][$];
-@@ -304,7 +328,9 @@ package tpe_model_pkg;
+@@ -304,7 +328,9 @@
          site_t1[s]    = 4095;
        end
        foreach (slot_group[n]) slot_group[n] = -1;
@@ -50,7 +48,7 @@ index a328211..2f3c64b 100644
        reset_pattern_domain();
      endfunction
  
-@@ -342,9 +368,29 @@ package tpe_model_pkg;
+@@ -342,9 +368,29 @@
        drain_halt_late = -1;
        last_grant_edge = -1;
        rotate          = 0;
@@ -81,7 +79,7 @@ index a328211..2f3c64b 100644
        write_count = 0;
        halt_edge   = -1;
        for (int s = 0; s < SITES; s++) begin
-@@ -597,6 +643,112 @@ package tpe_model_pkg;
+@@ -597,6 +643,112 @@
          if (drain_halt_edge < 0 && drain_fill(f) > drain_t) drain_halt_edge = edge_index;
          if (drain_halt_late < 0 && drain_fill(f) - 1 > drain_t) drain_halt_late = edge_index;
        end
@@ -194,11 +192,9 @@ index a328211..2f3c64b 100644
      endfunction
  
      // ------------------------------------------------------------ log view
-diff --git a/tb/blida_tpe_tb.sv b/tb/blida_tpe_tb.sv
-index 08fdb7f..dda9de4 100644
 --- a/tb/blida_tpe_tb.sv
 +++ b/tb/blida_tpe_tb.sv
-@@ -438,6 +438,7 @@ module blida_tpe_tb;
+@@ -438,6 +438,7 @@
    tpe_packet_queue rx_queue;
    int        rx_last_edge;
    bit        read_outstanding;
@@ -206,7 +202,7 @@ index 08fdb7f..dda9de4 100644
    bit [79:0] responses [$];
    bit [7:0]  frame [$];
    int        frame_length;
-@@ -520,6 +521,9 @@ module blida_tpe_tb;
+@@ -520,6 +521,9 @@
            if (!read_outstanding && chain_reads == 0)
              fail($sformatf("READ_DATA frame %020h with no read outstanding", r));
            if (!read_outstanding && chain_reads != 0) chain_reads--;
@@ -216,7 +212,7 @@ index 08fdb7f..dda9de4 100644
            responses.push_back(r);
            if (debug) $display("%0t host edge %0d READ_DATA %020h", $time, host_edge, r);
            read_outstanding = 0;
-@@ -551,6 +555,14 @@ module blida_tpe_tb;
+@@ -551,6 +555,14 @@
    // ---------------------------------------------------------------- packets
    task automatic queue_write(bit [15:0] address, bit [31:0] data);
      rx_queue.write(address, data);
@@ -231,7 +227,7 @@ index 08fdb7f..dda9de4 100644
    endtask
  
    task automatic queue_read(bit [15:0] address);
-@@ -570,8 +582,11 @@ module blida_tpe_tb;
+@@ -570,8 +582,11 @@
    task automatic read_reg_body(input bit [15:0] address, output bit [63:0] data,
                            input bit must_answer = 1);
      int waited;
@@ -243,7 +239,7 @@ index 08fdb7f..dda9de4 100644
      queue_read(address);
      wait_sent();
      read_outstanding = 1;
-@@ -591,7 +606,36 @@ module blida_tpe_tb;
+@@ -591,7 +606,36 @@
        if (r[79:64] != address)
          fail($sformatf("READ_DATA address %04h for a read of %04h", r[79:64], address));
        data = r[63:0];
@@ -280,7 +276,7 @@ index 08fdb7f..dda9de4 100644
    endtask
  
    task automatic expect_reg_body(bit [15:0] address, bit [63:0] want, bit [63:0] mask = '1,
-@@ -629,6 +673,9 @@ module blida_tpe_tb;
+@@ -629,6 +673,9 @@
    int drain_t_max;
    int round_trip [SITES];
  
@@ -290,7 +286,7 @@ index 08fdb7f..dda9de4 100644
    // --------------------------------------------------------------- commands
    task automatic arm(bit [3:0] mask);
      for (int s = 0; s < SITES; s++)
-@@ -663,7 +710,7 @@ module blida_tpe_tb;
+@@ -663,7 +710,7 @@
    task automatic clear_body(bit log, bit [3:0] flags);
      if (log) begin
        wait_quiet_body();
@@ -299,7 +295,7 @@ index 08fdb7f..dda9de4 100644
      end
      rx_queue.command(8'h06, {3'b0, log, flags});
      for (int s = 0; s < SITES; s++) if (flags[s]) model.drain_dropped[s] = 0;
-@@ -937,6 +984,7 @@ module blida_tpe_tb;
+@@ -937,6 +984,7 @@
      rst_n = 1;
      reset_sites_state();
      model.reset_pattern_domain();
@@ -307,7 +303,7 @@ index 08fdb7f..dda9de4 100644
      model.t2      = t2_max;
      model.drain_t = drain_t_max;
      read_outstanding = 0;
-@@ -1241,6 +1289,8 @@ module blida_tpe_tb;
+@@ -1241,6 +1289,8 @@
      drain_seen[0]     = 0;
      drain_seen[1]     = 0;
      contention        = 0;
@@ -316,7 +312,7 @@ index 08fdb7f..dda9de4 100644
      rx_last_edge      = 0;
      rst_rise_edge     = 0;
      for (int s = 0; s < SITES; s++) begin
-@@ -1286,11 +1336,13 @@ module blida_tpe_tb;
+@@ -1286,11 +1336,13 @@
        "resets":    run_resets();
        "load":      run_load();
        "pages":     run_pages();
@@ -330,8 +326,6 @@ index 08fdb7f..dda9de4 100644
      $display("run %s: %0d errors, %0d cycles, vectors per site %0d %0d %0d %0d",
               test_name, errors, pat_edge, vectors_issued[0], vectors_issued[1],
               vectors_issued[2], vectors_issued[3]);
-diff --git a/tb/blida_tpe_tb_runs.svh b/tb/blida_tpe_tb_runs.svh
-index cace911..096fd4e 100644
 --- a/tb/blida_tpe_tb_runs.svh
 +++ b/tb/blida_tpe_tb_runs.svh
 @@ -916,6 +916,7 @@
@@ -342,7 +336,39 @@ index cace911..096fd4e 100644
      read_outstanding = 0;
      responses.delete();
      rx_queue.flush();
-@@ -1544,3 +1545,196 @@
+@@ -1030,6 +1031,7 @@
+     check_clean_after_reset("rst_n");
+ 
+     // rst_n mid-traffic, then a pattern-domain write as soon as the host link takes it
++    calibrate(4'hF);
+     traffic(4'hF);
+     wait_pat(100 + $urandom % 100);
+     #($urandom % 10);
+@@ -1047,6 +1049,7 @@
+     // FAIL is in C3 after one of two neighbouring edges; nothing of it may
+     // be written after the release
+     for (int offset = 0; offset < 2; offset++) begin
++      if (offset != 0) calibrate(4'hF);
+       traffic(4'hF);
+       for (int s = 0; s < SITES; s++) begin
+         device_mode[s]  = DEVICE_PAGE_END;
+@@ -1065,6 +1068,7 @@
+     end
+ 
+     // pattern domain alone mid-traffic, then a write 8 cycles after the release
++    calibrate(4'hF);
+     traffic(4'hF);
+     wait_pat(100 + $urandom % 100);
+     soft_reset_traffic(2'b01);
+@@ -1219,6 +1223,7 @@
+     // read is answered at once; the pattern memory keeps the workload. Odd
+     // offsets use a pulse of 3 ns between two host_clk edges, as a reset
+     // of any length must clear the domain.
++    calibrate(4'hF);
+     traffic(4'hF);
+     stop_sites(4'hF);
+     wait_quiet();
+@@ -1544,3 +1549,196 @@
      for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
      clear(1, 4'hF);
    endtask
@@ -539,3 +565,4 @@ index cace911..096fd4e 100644
 +      cause_reset(gap);
 +    end
 +  endtask
+Only in b/tb: blida_tpe_tb_runs.svh.orig
