@@ -28,6 +28,72 @@ dict for {y fills} $fill_at {
 }
 set removed_fill {}
 
+# Clock wires on Metal1 to Metal3, by row. A new cell under or beside one
+# makes the router move the clock wire for pin access, which changes the
+# tree's delays, so new cells keep 2 um clear of them.
+set clock_margin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set clock_blocked [dict create]
+set row_origin [tcl::mathfunc::min {*}[dict keys $segments]]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set last ""
+  set low 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set last ""
+      set low [expr {[[$decoder getLayer] getRoutingLevel] <= 3}]
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set low [expr {[[$decoder getLayer] getRoutingLevel] <= 3}]
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint] x y
+    if {$last eq ""} {
+      set last [list $x $y]
+    }
+    lassign $last lx ly
+    set last [list $x $y]
+    if {!$low} continue
+    set x0 [expr {min($x, $lx) - $clock_margin}]
+    set x1 [expr {max($x, $lx) + $clock_margin}]
+    set y0 [expr {min($y, $ly) - $clock_margin}]
+    set y1 [expr {max($y, $ly) + $clock_margin}]
+    set first [expr {$row_origin + (($y0 - $row_origin - $row_height) / $row_height) * $row_height}]
+    for {set row $first} {$row < $y1} {incr row $row_height} {
+      if {$row + $row_height > $y0} {
+        dict lappend clock_blocked $row [list $x0 $x1]
+      }
+    }
+  }
+}
+
+# The leftmost site at or after left, counted from base, where a cell of
+# the given width keeps clear of the clock wires in the row, or "" when
+# none ends by limit
+proc clear_of_clock {row base left width limit} {
+  if {![dict exists $::clock_blocked $row]} {
+    return $left
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span [dict get $::clock_blocked $row] {
+      lassign $span b0 b1
+      if {$b1 > $left && $b0 < $left + $width} {
+        set left [expr {$base + (($b1 - $base + $::site_width - 1) / $::site_width) * $::site_width}]
+        set moved 1
+      }
+    }
+    if {$left + $width > $limit} {
+      return ""
+    }
+  }
+  return $left
+}
+
 # The supply rules of the grid script, for new fill. The new cells are
 # joined as they are made, since global_connect passes over dont_touch cells.
 add_global_connection -net {VDD} -pin_pattern {^VDD$} -power
@@ -46,6 +112,15 @@ proc take_space {width x y} {
       if {$x1 - $x0 >= $width} {
         set left [expr {min(max($x - $width / 2, $x0), $x1 - $width)}]
         set left [expr {$x0 + (($left - $x0) / $::site_width) * $::site_width}]
+        set clear [clear_of_clock $row $x0 $left $width $x1]
+        if {$clear eq ""} {
+          set clear [clear_of_clock $row $x0 $x0 $width $x1]
+        }
+        if {$clear eq ""} {
+          incr index
+          continue
+        }
+        set left $clear
         set distance [expr {$row_distance + abs($left + $width / 2 - $x)}]
         if {$distance < $best_distance} {
           set best [list $row $index $left $orient]

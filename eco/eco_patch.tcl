@@ -651,12 +651,25 @@ lappend units bridge      "u_core/u_config_bridge.u_request_fifo/"
 lappend units receiver    "u_core/u_host_link.u_receiver/"
 lappend units transmitter "u_core/u_host_link.u_transmitter/"
 
+# A drain FIFO's write side is its registers on the pattern clock, so its
+# group stands at their centre. Every other group stands at the centre of
+# its unit's cells.
+proc write_side {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} {
+    return 0
+  }
+  set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+  return [expr {[lsearch -exact [get_name $clocks] pat_clk] >= 0}]
+}
+
 set unit_sum [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   foreach {unit unit_prefix} $units {
     if {[string first $unit_prefix $name] == 0} {
+      if {[string match drain* $unit] && ![write_side $inst]} continue
       lassign [center $inst] x y
       if {[dict exists $unit_sum $unit]} {
         lassign [dict get $unit_sum $unit] sx sy count
@@ -667,8 +680,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The drain FIFOs' write side is the part on the pattern clock, so those
-# groups stand at the centre of the FIFO's pattern-clock registers.
 foreach {unit unit_prefix} $units {
   if {![dict exists $unit_sum $unit]} {
     utl::error FLW 915 "No cell of unit $unit ($unit_prefix)"
