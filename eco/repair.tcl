@@ -56,9 +56,21 @@ if {[setting ECO_STEP ""] eq "hold"} {
     incr index
     set net [get_nets -of_objects $pin]
     lappend nets [sta::sta_to_db_net $net]
+    set load [sta::sta_to_db_pin $pin]
     insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
       -buffer_name eco_hold_$index -net_name eco_hold_$index
-    set inst [$block findInst eco_hold_$index]
+
+    # The command may add a number to the names, so the cell is found as
+    # the new driver of the pin
+    set inst ""
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || [[$inst getMaster] getName] ne $cell} {
+      utl::error FLW 931 "No delay cell in front of $name"
+    }
     set box [$inst getBBox]
     place_near $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach iterm [$inst getITerms] {
