@@ -315,6 +315,9 @@ eco-signoff: $(PAD_CELLS)
 	ln -sf $(CURDIR)/$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SPEF)/slow.spef; \
 	ln -sf $(CURDIR)/$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(ECO_SPEF)/fast.spef; \
 	tclsh scripts/ir_scaled.tcl $(ECO_SIGNOFF)/report.json || failed="$$failed ir_scaled"; \
+	ODB=$(ECO_RESULTS)/6_final.odb SPARES='spare_*' openroad -no_init -exit scripts/utilization.tcl \
+	  > $(ECO_REPORTS)/utilization.txt 2>&1 || failed="$$failed utilization"; \
+	cat $(ECO_REPORTS)/utilization.txt; \
 	ODB=$(ECO_RESULTS)/6_final.odb FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb SCAN_EXCLUDE='spare_*' \
 	  openroad -no_init -exit scripts/floorplan_check.tcl || failed="$$failed floorplan"; \
 	tclsh scripts/reset_sim.tcl $(ECO_RESULTS)/1_2_yosys.v || failed="$$failed reset_sim"; \
@@ -326,8 +329,9 @@ eco-signoff: $(PAD_CELLS)
 	  || failed="$$failed signal_layers"; \
 	python3 scripts/keepout_gds.py --core "$$($(ORFS) -s print-CORE_AREA | sed 's/^[^:]*: *//')" \
 	  --side 300 $(ECO_SEALED) || failed="$$failed keepout_gds"; \
-	ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_SPEF) openroad -no_init -exit \
-	  scripts/clock_tree_report.tcl > $(ECO_REPORTS)/clock_tree.txt 2>&1 || failed="$$failed clock_tree"; \
+	ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_SPEF) WATCH='*/halt_log_q* */halt_drain_q*' \
+	  openroad -no_init -exit scripts/clock_tree_report.tcl > $(ECO_REPORTS)/clock_tree.txt 2>&1 \
+	  || failed="$$failed clock_tree"; \
 	cat $(ECO_REPORTS)/clock_tree.txt; \
 	ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_SPEF) openroad -no_init -exit \
 	  scripts/capture_timing.tcl > $(ECO_REPORTS)/capture_timing.txt 2>&1 || failed="$$failed capture_timing"; \

@@ -4,7 +4,8 @@
 
 # Usage: ODB=<database> openroad -no_init -exit scripts/clock_tree_report.tcl
 # Optional: CORNERS, SPEF_DIR (CORNER.spef), FUNC_SDC, SHIFT_SDC,
-# MAX_INSERTION (3.5 ns), MAX_SKEW (0.8 ns).
+# MAX_INSERTION (3.5 ns), MAX_SKEW (0.8 ns), WATCH (register name globs
+# whose clock arrivals are listed).
 
 # Each corner and mode is timed in a session of its own, because a session
 # with more than one corner mixes the forwarded clocks' latencies.
@@ -114,6 +115,22 @@ proc measure {corner mode sdc} {
     lappend rows [list arrival_$corner INFO \
                     [format "earliest sink %.3f ns, latest memory pin %.3f ns, sink slew %.3f ns, %s parasitics" \
                        $earliest $memory_latest $sink_slew $parasitics]]
+
+    # Registers named in WATCH (globs), each against the limits
+    foreach pattern [setting WATCH ""] {
+      set pins [get_pins -quiet -hierarchical "$pattern/CLK"]
+      if {[llength $pins] == 0} {
+        lappend rows [list watch_$corner FAIL "no register clock pin matches $pattern"]
+        continue
+      }
+      foreach pin $pins {
+        set late [get_property $pin arrival_max_rise]
+        set ok [expr {$late <= $max_insertion && $late - $earliest <= $max_skew && $latest - [get_property $pin arrival_min_rise] <= $max_skew}]
+        lappend rows [list watch_$corner [expr {$ok ? "PASS" : "FAIL"}] \
+                        [format "%s at %.3f ns, within %.3f to %.3f ns of the sinks (insertion limit %.2f, skew limit %.2f)" \
+                           [get_full_name $pin] $late $earliest $latest $max_insertion $max_skew]]
+      }
+    }
 
     # The return and host clocks from their pads, for the record
     foreach clock {ret_clk host_clk} {

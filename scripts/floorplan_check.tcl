@@ -61,6 +61,30 @@ proc low_shape {box} {
     return [expr {[low_metal [$via getBottomLayer]] || [low_metal [$via getTopLayer]]}]
 }
 
+# A routed wire enters the square when one of its segments, from one
+# point of a path to the next, overlaps it.
+proc wire_enters {wire x0 y0 x1 y1} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last ""
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set last ""
+        }
+        if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+        lassign [$decoder getPoint] x y
+        if {$last eq ""} { set last [list $x $y] }
+        lassign $last lx ly
+        if {max($x, $lx) > $x0 && min($x, $lx) < $x1 && max($y, $ly) > $y0 && min($y, $ly) < $y1} {
+            return 1
+        }
+        set last [list $x $y]
+    }
+    return 0
+}
+
 set shapes {}
 set wired 0
 foreach net [$block getNets] {
@@ -72,8 +96,7 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         incr wired
-        set bounds [$wire getBBox]
-        if {$bounds ne "" && [overlaps $bounds $x0 $y0 $x1 $y1]} { lappend shapes [$net getName] }
+        if {[wire_enters $wire $x0 $y0 $x1 $y1]} { lappend shapes [$net getName] }
     }
 }
 set shapes [lsort -unique $shapes]

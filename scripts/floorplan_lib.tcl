@@ -13,11 +13,14 @@ proc overlaps {box x0 y0 x1 y1} {
     return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
-# The 300 um square at the core's north-east corner, in database units
+# The 300 um square at the core's north-east corner, in database units.
+# The core is square by its setting, but the database ends it at the top of
+# the last row, 2.1 um lower, so the top is taken from the core's width.
 proc keep_out {block} {
     set core [$block getCoreArea]
     set side [expr {round(300.0 * [$block getDefUnits])}]
-    return [list [expr {[$core xMax] - $side}] [expr {[$core yMax] - $side}] [$core xMax] [$core yMax]]
+    set top  [expr {[$core yMin] + [$core dx]}]
+    return [list [expr {[$core xMax] - $side}] [expr {$top - $side}] [$core xMax] $top]
 }
 
 # ============================================================================

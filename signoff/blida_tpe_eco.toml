@@ -22,11 +22,27 @@ gds   = "$sealed"
 
 # ----------------------------------------------------------------- frozen ---
 # Release 1.1 is a patch on the routed release 1.0 database.
+# The patch takes out the seven gates of the old read-data cones of STATUS
+# bits 6 and 7, which drive nothing once the copied cones feed those
+# registers. Its two new registers and the spare flip-flops are sinks that
+# the clock tree check finds added. Fill is not counted by the check, so the
+# fill that the new cells replaced needs no entry.
 [frozen]
 start  = "$start"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.1 adds the halt cause registers, their read path and spare cells by a scripted patch on the routed release 1.0 chip"
+except = [
+    "u_core.u_capacity._432_",
+    "u_core.u_capacity._435_",
+    "u_core.u_capacity._436_",
+    "u_core.u_capacity._438_",
+    "u_core.u_capacity._439_",
+    "u_core.u_capacity._441_",
+    "u_core.u_capacity._442_",
+    "u_core.u_capacity.halt_log_q*",
+    "u_core.u_capacity.halt_drain_q*",
+    "spare_*_flip_flop_*",
+]
+reason = "release 1.1 sweeps the dead gates of the two changed read-data cones and adds two halt cause registers and the spare flip-flops, by a scripted patch on the routed release 1.0 chip"
 
 # ------------------------------------------------------------------ modes ---
 [[mode]]
@@ -138,6 +154,39 @@ sources.VSS = [
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to the next"
+
+# ------------------------------------------------------------------ goals ---
+# The ECO's own targets. No start cell moves or changes size. The patch
+# removes the seven dead gates and adds 12 cells, the spare groups 517, and
+# the repair at most 40 delay cells. Worst setup and hold stay at release
+# 1.0's signoff_3 figures (+0.0835 and +0.0829 ns).
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 7
+
+[[goal]]
+figure = "cells_added"
+max    = 569
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 450
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0834
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0828
 
 # ----------------------------------------------------------------- faults ---
 # Faults of the release 1.1 logic, planted in the patched sources, which the
