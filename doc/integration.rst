@@ -624,16 +624,22 @@ the chip's timing, listing each value it replaces in
    ``u_core/_1228_/A``, a test-mode gate that case analysis blocks, and the
    falling edge reaches only such pins and antenna diodes.
 3. Every output gets a latest and an earliest clock-to-output arc at nominal
-   delay, read with the board load swept over the table's index. The tool's
-   arc is kept as the latest, since it equals the latest arrival on every
-   CLE, ALE and host pin. At the slow corner the earliest arrival lies up
-   to 0.050 ns below it on the host outputs and 0.006 ns on CLE and ALE.
+   delay, read with the board load swept over the table's index. The latest
+   arc takes the place of the tool's arc and keeps its transitions. On
+   every CLE, ALE and host pin the tool's delays equal the latest arrival
+   to within 0.00001 ns. At the slow corner the earliest arrival lies up to
+   0.050 ns below them on the host outputs and 0.006 ns on CLE and ALE.
 4. The DQ pins get both arcs from ``pat_clk`` on a table of their own
    (``template_dq``), at the board loads of the pad's own tables (1 to
    10 pF), with the pin's 0.388 pF added to the index.
+5. Setup and hold values and latest delays are rounded up to 0.00001 ns,
+   and earliest delays down, with at least 0.000005 ns to spare for the
+   single precision of a reader. Rounded to the nearest, as the tool
+   writes, a DQ setup value read one port 0.000002 ns better than flat
+   timing, which a report to 1 ps showed as 0.001 ns optimistic.
 
 The figures of the slow corner for a few of these arcs are given in the
-following table, in ns.
+following table, in ns, to the nearest 0.00001 ns.
 
 =================  ==========================  ==============  ==============
 Pin                Arc                         Tool (1.0)      Release 1.1

@@ -118,10 +118,25 @@ proc table_values {lines first last table} {
   error "no $table table between lines [expr {$first + 1}] and [expr {$last + 1}]"
 }
 
-proc number_list {values} {
+# Written values
+# Checks and latest delays are rounded up to 10 fs and earliest delays down,
+# with at least 5 fs to spare for a reader's single precision. Rounded to
+# the nearest, a check read a budget 2 fs better than flat timing, which a
+# report to 1 ps shows as a whole picosecond.
+proc bound {value direction} {
+  switch $direction {
+    up      {set value [expr {ceil($value * 1e5 + 0.5) / 1e5}]}
+    down    {set value [expr {floor($value * 1e5 - 0.5) / 1e5}]}
+    nearest {}
+    default {error "no rounding $direction"}
+  }
+  return [format %.5f $value]
+}
+
+proc number_list {values {direction nearest}} {
   set texts {}
   foreach value $values {
-    lappend texts [format %.5f $value]
+    lappend texts [bound $value $direction]
   }
   return [join $texts ,]
 }
@@ -133,15 +148,16 @@ proc check_group {related type values} {
   foreach edge {rise fall} {
     if {[dict exists $values $edge]} {
       lappend group "        ${edge}_constraint(scalar) \{" \
-                    "          values(\"[format %.5f [dict get $values $edge]]\");" "        \}"
+                    "          values(\"[bound [dict get $values $edge] up]\");" "        \}"
     }
   }
   lappend group "      \}"
   return $group
 }
 
-# Timing group of a clock-to-output arc over the loads of a template
-proc edge_group {related template loads arc when} {
+# Timing group of a clock-to-output arc over the loads of a template, its
+# delays rounded in one direction
+proc edge_group {related template loads arc when direction} {
   set group [list "      timing() \{" "        related_pin : \"$related\";" \
                   "        timing_type : rising_edge;"]
   if {$when ne ""} {
@@ -149,9 +165,10 @@ proc edge_group {related template loads arc when} {
   }
   set index "          index_1(\"[number_list $loads]\");"
   foreach {table key} {cell_rise rise cell_fall fall} {
-    foreach {name part} [list $table delay [string map {cell_ ""} $table]_transition slew] {
+    foreach {name part rounding} [list $table delay $direction \
+                                    [string map {cell_ ""} $table]_transition slew nearest] {
       lappend group "        $name\($template\) \{" $index \
-                    "          values(\"[number_list [dict get $arc $key $part]]\");" "        \}"
+                    "          values(\"[number_list [dict get $arc $key $part] $rounding]\");" "        \}"
     }
   }
   lappend group "      \}"
@@ -406,8 +423,9 @@ if {[info exists ::env(CORNER)]} {
   # Output arcs stay nominal, because a top derates them as it does every
   # cell delay. The tool writes one arc per output, which serves for both
   # setup and hold, and none on the DQ pins. Each output gets its latest and
-  # its earliest arrival at nominal delay from this session, and the tool's
-  # arc stays as the latest where it is not earlier than the paths.
+  # its earliest arrival at nominal delay from this session. The latest
+  # replaces the tool's arc, which is rounded to the nearest 10 fs and can
+  # read early, and keeps its transitions.
   #
   # A reader keeps only the first of two arcs with the same pins and type,
   # and disables an arc without a condition beside one whose condition
@@ -477,36 +495,24 @@ if {[info exists ::env(CORNER)]} {
     set latest   [dict get $arcs max]
     set earliest [dict get $arcs min]
 
-    set added {}
-    set keep 0
     if {[llength $edges] == 1} {
       lassign [lindex $edges 0] first last related
       if {$related ne $clock} {
         error "$name: the tool's arc refers to $related, the paths to $clock"
       }
-      set short 0.0
       foreach {table edge} {cell_rise rise cell_fall fall} {
         set tool  [table_values $lines $first $last $table]
         set late  [excess [dict get $latest $edge delay] $tool]
         set early [excess $tool [dict get $earliest $edge delay]]
-        set short [expr {max($short, $late)}]
         puts $report [format "%-13s %-8s %s tool %+.5f from latest, %+.5f from earliest" \
                 $name $clock $edge [expr {-$late}] $early]
+        dict set latest $edge slew [table_values $lines $first $last ${edge}_transition]
       }
-      set keep [expr {$short <= 0.001}]
-      if {$keep} {
-        set type [lsearch -regexp -start $first $lines {timing_type : rising_edge;}]
-        set lines [linsert $lines [expr {$type + 1}] "        when : \"$latest_when\";"]
-        incr end
-      } else {
-        set lines [lreplace $lines $first $last]
-        incr end [expr {$first - $last - 1}]
-      }
+      set lines [lreplace $lines $first $last]
+      incr end [expr {$first - $last - 1}]
     }
-    if {!$keep} {
-      lappend added {*}[edge_group $clock $template $index $latest $latest_when]
-    }
-    lappend added {*}[edge_group $clock $template $index $earliest $earliest_when]
+    set added [edge_group $clock $template $index $latest $latest_when up]
+    lappend added {*}[edge_group $clock $template $index $earliest $earliest_when down]
     set lines [linsert $lines $end {*}$added]
   }
   close $report
