@@ -215,3 +215,76 @@ The findings are listed in the following table.
        the final GDS confirms that the square is empty through Metal5.
      - Keep-out check of the sealed and filled GDS of run signoff_3: no
        shape on any layer through Metal5. The check fails on a faulty copy.
+
+2. Release 1.1 findings
+=======================
+
+The plan of release 1.1, the halt's cause in ``STATUS`` made as a functional
+ECO on the routed release 1.0 chip with spare cells, was checked in the same
+way. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 18
+     - A release 1.1 bench run on the release 1.0 RTL fails at the first
+       ``STATUS`` read during a halt, and a release 1.1 RTL named for the
+       release 1.0 chip fails the ``rtl`` check.
+     - Serious
+     - The releases keep separate sources and configurations. Release 1.0's
+       RTL, bench, model, flow and configuration stay as released, and the
+       1.1 change is a patch in ``eco/`` that make applies to a copy, with
+       its own configuration ``blida_tpe_eco``.
+     - The 1.1 bench on the 1.0 RTL fails at its first ``STATUS`` read
+       during a halt (``halt 1 with HALT_LOG 0 and HALT_DRAIN 0``). Each
+       release's bench passes on its own sources, and ``rtl`` and ``equiv``
+       pass on the patched chip (run eco_1).
+   * - 19
+     - The ``[frozen]`` placement check fails on the swept cones, and on a
+       repair that resizes, moves or refills start cells.
+     - Serious
+     - The seven swept gates stand under ``except`` with their reason. The
+       repair adds cells only, and the patch takes out fill only under the
+       cells that it adds.
+     - ``frozen`` in run eco_1: placement passes, with no cell moved or
+       resized.
+   * - 20
+     - Two new registers on a full eight-sink leaf, or one tie cell for a
+       whole spare group, break the kit's fanout limit of 8, and no repair
+       touches clock nets.
+     - Serious
+     - The patch chooses by query a leaf of the ungated ``pat_clk`` tree
+       with at most six sinks near the halt register's arrival, gives each
+       group three tie cells of at most eight inputs, and stops when a net
+       that it touched has more than eight loads.
+     - ``electrical`` fanout items in run eco_1, and the patch log (leaf of
+       six sinks at 2.828 ns, the halt register's arrival).
+   * - 21
+     - The scan check on release 1.0's placement never sees the new
+       registers, and on the patched chip counts every spare flip-flop as
+       unstitched. A register stitched after a synchronizer's first stage
+       fails the crossings check.
+     - Serious
+     - The scan and floorplan checks run on the patched database, with the
+       spares left out by name. The new registers are stitched between two
+       flip-flops of the ungated ``pat_clk`` branch, after one that is no
+       synchronizer stage.
+     - Floorplan check and scan shift simulation on the patched chip, and
+       ``crossings`` in run eco_1.
+   * - 22
+     - A bar of a repair margin on the configuration bridge path fails
+       before any change (release 1.0 has +0.083 ns against a 0.1 ns
+       margin), and copied comparators on W, ``T2``, ``DRAIN_T`` and the
+       fills load W, which starts the one-cycle grant path.
+     - Serious
+     - Every path is held to its signoff_3 value instead of a margin, and
+       the two cause registers tap the halt's existing comparisons through
+       an inverter each.
+     - ``scripts/release_compare.py`` in run eco_1, and the patch's cone
+       listing (two taps, no comparator copied).

@@ -400,3 +400,110 @@ checks the utilization by the rule of section 2.1, the keep-out and its
 blockages, the edge of every signal pad, the orientation and pin edge of every
 macro, the routing layers (Metal2 to Metal5 for signals, ``MIN_ROUTING_LAYER``
 and ``MAX_ROUTING_LAYER``) and the scan chains.
+
+10. Spare cells
+===============
+
+Release 1.1 places groups of spare cells into the routed chip, so that a
+later fix can be made in the metal layers alone. Every spare is dont_touch,
+its inputs are tied low at tie cells of its own group and its outputs are
+open. The spare flip-flops are on no scan chain, and the scan check leaves
+them out by their names (``spare_*``). The groups are placed by
+``eco/eco_patch.tcl``, which finds the units by query and puts each cell in
+place of fill, so that no cell of release 1.0 moves.
+
+10.1 Group
+----------
+
+Each group can make the common fixes. Its cells are listed in the following
+table. The group has 18 inputs, so three tie cells serve it and none drives
+more than eight inputs.
+
+========================  =====  ========================================
+Cell                      Count  Use
+========================  =====  ========================================
+``sg13g2_inv_2``          2      Inverters
+``sg13g2_nand2_1``        1      Two-input NAND
+``sg13g2_nor2_1``         1      Two-input NOR
+``sg13g2_mux2_1``         1      Multiplexer
+``sg13g2_a21o_1``         1      AND-OR
+``sg13g2_buf_8``          1      Buffer for a long wire
+``sg13g2_sdfrbpq_1``      1      Scan flip-flop with reset
+``sg13g2_tielo``          3      Ties, at most eight inputs each
+========================  =====  ========================================
+
+A group is 44.64 um of row and 168.74 um2 of cell area.
+
+10.2 Plan
+---------
+
+A group stands beside each unit that a later fix would most likely touch:
+each site's engine, compare unit and merge queue, the allocator, the
+capacity controller, the configuration bridge, the write side of each drain
+FIFO, and the host receiver and transmitter. The group of a unit stands at
+the centre of its standard cells, and that of a drain FIFO at the centre of
+its registers on ``pat_clk``. These are 19 groups.
+
+A regular grid of groups at a pitch of 300 um covers the rest of the
+standard-cell field. A grid point gets a group when free rows lie within a
+quarter pitch of it and no unit group stands within half a pitch.
+
+The pitch follows from the wire that a spare may drive at 100 MHz. Every
+point of the field then lies within 300 um, measured along x and y, of a
+group, so a fix takes at most 600 um of extra wire, out to the spare and
+back. Sign-off's extraction of release 1.0 gives 0.185 fF per um of routed
+wire at the slow corner (932 pF over 5,035 mm in run signoff_3), so the
+spare drives at most 0.111 pF. At the slow corner the weakest spare gate,
+``sg13g2_nand2_1``, takes 0.59 ns and gives a 0.68 ns transition into
+0.108 pF with a 0.17 ns input transition (its Liberty tables). That is 6%
+of the 10 ns period, and the load is 37% of the gate's 0.3 pF limit, well
+inside the repair stage's 20% margin. A fix on a
+path with at least 1 ns of slack therefore fits, and a longer wire is driven
+by the group's ``sg13g2_buf_8``, which takes 0.46 ns into 0.52 pF (2.8 mm).
+A finer pitch would add groups without shortening the common case, since
+the unit groups already stand where fixes are most likely.
+
+10.3 Count
+----------
+
+The spares are counted apart from the function's cells in every figure of
+the run records. Their count in run eco_3 by kind and region is listed in
+the following table.
+
+=============================  ======  =====  =====================
+Region                         Groups  Cells  Cell area (um2)
+=============================  ======  =====  =====================
+Beside units                   19      209    3,206.0
+Grid, 300 um pitch             28      308    4,724.7
+Total                          47      517    7,930.7
+=============================  ======  =====  =====================
+
+By kind the 517 cells are 94 inverters, 47 each of NAND, NOR,
+multiplexer, AND-OR, buffer and scan flip-flop, and 141 tie cells. They
+take 0.71% of release 1.0's cell area and 0.13% of the core. Their leakage
+at the typical corner is 0.113 uW by the Liberty figures, 0.5% of the
+chip's 21.6 uW leakage in run signoff_3.
+
+The centres of the unit groups in run eco_3, in core coordinates, are
+listed in the following table.
+
+======================  ==================  ======================  ==================
+Group                   x and y (um)        Group                   x and y (um)
+======================  ==================  ======================  ==================
+Site 0 engine           124, 1,813          Site 2 merge queue      1,008, 592
+Site 0 compare          127, 1,956          Site 3 engine           1,682, 292
+Site 0 merge queue      982, 1,741          Site 3 compare          1,386, 196
+Site 1 engine           151, 940            Site 3 merge queue      1,192, 630
+Site 1 compare          204, 1,349          Allocator               1,121, 1,251
+Site 1 merge queue      980, 1,244          Capacity controller     1,202, 1,452
+Site 2 engine           518, 294            Configuration bridge    2,041, 1,479
+Site 2 compare          854, 213            Host receiver           2,100, 1,496
+Drain FIFO 0 write      2,201, 1,753        Host transmitter        2,058, 1,353
+Drain FIFO 1 write      2,179, 961
+======================  ==================  ======================  ==================
+
+A group's cells are placed as near its centre as free rows allow, at least
+2 um from any clock wire on Metal1 to Metal3 (``eco/eco_cells.tcl``), since
+the router moves a clock wire that passes over a new cell's pins. The map of
+the groups in run eco_3 is in ``runs/eco_3_spares.png``
+(``scripts/spare_map.sh``), with each group drawn as a red square.

@@ -667,6 +667,16 @@ says so.
    * - Release 1.1: a cause that appears in the same cycle as the other one
        goes
      - Each bit follows its own cause, so bit 0 stays 1 throughout.
+   * - Release 1.1: a write of ``T2`` or ``DRAIN_T`` in the cycle in which W
+       or a fill crosses the old or the new threshold
+     - Each cause bit compares W or the fills with the threshold that is
+       registered in that cycle. The bit rises for the cycles in which the
+       value is above the threshold then in force, and falls two cycles
+       after the write that puts the threshold at or above the value.
+   * - Release 1.1: a log clear in the cycle in which a drain fill crosses
+       ``DRAIN_T``
+     - ``HALT_LOG`` falls two cycles after W is zero, ``HALT_DRAIN`` rises
+       with the fill, and bit 0 follows their OR in every cycle.
    * - Release 1.1: a reset of the pattern domain during a halt
      - Bits 0, 6 and 7 are 0 from the reset's assertion. A READ of
        ``STATUS`` during the reset is dropped and sets ``REQUEST_DROPPED``

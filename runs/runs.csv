@@ -35,3 +35,8 @@ eco_e1,repair stage with driver pass (signoff_2 routed input; ddb71f8; 6 threads
 signoff_3,make signoff (clean checkout at ddb71f8; release 1.0),0.083,0.00,0.083,0,0 (kit's decks),1117542,SIGNOFF OPEN: 27 passed; open only the two tool rows (DQ pad capacitance and bond-pad top layer); no core slew or capacitance miss; every own check passed; IR 0.607%; 500.0 mW; ret_clk port registers 0.284 ns func and 0.322 ns shift; 3 h 27 min
 ir_final_signoff_3,static IR (signoff_3 final database),,,,,,,153.8 mW core power of signoff_3's workload table; VDD 5.64 mV (0.47%) beside bank 3; VSS 7.16 mV (0.60%) beside bank 2; 1.25 times 7.06 and 8.95 mV
 views_signoff_3,make views and make views-check (signoff_3 database),,,,,,,all views written in about 90 s; flat reference equal to sign-off at every corner; model against flat: outputs up to 0.14 ns pessimistic, host inputs up to 0.44 ns optimistic, rst_n bound 1.6 to 2.7 ns optimistic, no DQ arcs
+eco_1,release 1.1 ECO on signoff_3's routed database and sign-off (development; 8 threads),0.084,0.00,0.083,0,0 (kit's decks),1125639,SIGNOFF OPEN: 29 passed; open only the two tool rows; 12 patch cells and 517 spares added; 7 gates swept; 181 nets rerouted; no repair needed; own floorplan check stopped on the routed database (fixed)
+eco_hold_probe,ECO repair with a 0.095 ns hold target on eco_1's patched chip (probe),0.084,,0.095,,,,3 delay cells in front of memory pins; fast hold +0.083 to +0.095 ns; setup unchanged
+eco_2,release 1.1 ECO with the drain groups on the write side (development; 6 threads),0.084,0.00,0.083,0,,,own checks only: pat_clk insertion 2.968 and skew 0.640 ns slow against 2.964 and 0.636; 13 untouched clock nets rerouted beside new cells
+eco_3,release 1.1 ECO with new cells 2 um clear of clock wires and sign-off (development; 8 threads),0.086,0.00,0.083,0,0 (kit's decks),1125639,SIGNOFF OPEN: 29 passed; open only the two tool rows; insertion and skew equal to 1.0; release comparison failed 19 figures: grant path 0.2414 to 0.2326 ns; W into halt 6.950 to 6.856 ns; halt to engines -5 ps; 29.5 min for the ECO stage
+views_eco_3,make views-eco on eco_3 (after the rounding fix of the view writer),,,,,,,no budget reads optimistic at any corner (181 port figures each); outputs 0.025 to 0.138 ns pessimistic; DQ timed both ways

@@ -1,0 +1,167 @@
+.. ============================================================================
+.. eco_3.rst    Release 1.1 patched into the routed release 1.0 chip
+.. ============================================================================
+
+Release 1.1 by ECO (eco_1 to eco_3)
+===================================
+
+Release 1.1 gives the halt's cause in ``STATUS`` bits 6 and 7. These runs
+patched it into the routed release 1.0 database with ``make eco-synth
+eco-patch`` and signed the result off with ``make eco-signoff``. The start
+database is the renamed routed database of a clean-checkout build of commit
+ddb71f8 (run signoff_3's own build, copied into this checkout's build
+folder), so the runs start from release 1.0 exactly as ``make signoff``
+rebuilds it. They are development runs at 8 threads: no ``make signoff``
+from a clean checkout has run on release 1.1 yet.
+
+1. Patch
+--------
+
+``eco/cones.py`` compared the capacity controller of the 1.0 and 1.1
+netlists by random simulation over the registers and module inputs. Two
+registers were added and two changed::
+
+   cones: added register halt_drain_q$_DFF_PN0_: D from ... ['D', 'inverted {_349_}'] ...
+   cones: added register halt_log_q$_DFF_PN0_: D from ... ['D', 'inverted {_252_}'] ...
+   cones: changed register rdata_q[6]$_DFF_PN0_: D from ... ['D', 'new 0'] ...
+   cones: changed register rdata_q[7]$_DFF_PN0_: D from ... ['D', 'new 5'] ...
+   cones: 4 registers changed, 8 gates copied
+
+``_252_`` and ``_349_`` are the two inputs of the NAND gate in front of the
+halt register, the complements of the log comparison and of the two drain
+comparisons, so each new register taps one through an inverter of its own
+and no comparator is copied. The read-data cones of bits 6 and 7 are copied
+(eight gates), tapping the existing select decodes. ``eco/eco_patch.tcl``
+then gave::
+
+   Clock leaf clknet_leaf_169_clk_spine_3_net: 6 sinks, arrival 2.828 ns against 2.828 ns at the halt register (slow corner)
+   Swept 7 gates of the old cones
+   Stitched 2 registers into chain 4 ahead of u_core/g_bank\[1\].u_capture_bank.rdata\[54\]$_DFF_P_ (position 451)
+   Spare groups: 19 beside units, 28 on the 300 um grid, 517 cells
+   Patch: 12 cells added, 7 swept, 832 fill cells removed; 517 spare cells
+   Nets rerouted: 180
+
+The repair stage timed the patched chip on sign-off's extraction in every
+mode at both corners and found nothing to repair::
+
+   func     slow  setup     0.086 ns  u_core/u_config_bridge.bus_valid$_DFF_PN0_/D
+   func     fast  hold      0.083 ns  u_core/g_site[3].u_site.u_memory.u_sram/u_macro/A_DIN[45]
+   func     slow  slew and capacitance misses 0 and 0
+   repair: no pin short of the hold target of 0.082856 ns, no cell added
+
+The hold repair itself was run once on eco_1's patched chip with a target
+of 0.095 ns: it put delay cells in front of the 3 memory pins short of it
+and took fast hold from +0.083 to +0.095 ns, with setup unchanged at
++0.084 ns. That run was a probe and is not part of release 1.1.
+
+2. Runs
+-------
+
+eco_1 signed off at ``SIGNOFF OPEN``, 29 checks passed, open only the two
+tool rows that release 1.0 also has. Its own checks then showed two faults.
+
+- The floorplan check stopped on the routed database: it read a routed
+  wire's bounding box, which the database gives as an optional rectangle.
+  It now decodes the wires. Decoded, it found one net of release 1.0
+  itself 1 um inside its square. The check had taken the square's top from
+  the database's core, which ends at the last row, 2.1 um below the core
+  of the flow's settings and obstruction. With the square of the settings
+  the net lies 1.1 um outside, and the GDS keep-out check agrees.
+- The clock tree report gave pat_clk insertion 2.968 ns and skew 0.640 ns
+  at the slow corner (eco_2, which differs from eco_1 only in the drain
+  FIFOs' spare groups), against 2.964 and 0.636 ns in release 1.0. The
+  router had rerouted 13 clock nets that the patch never touched, each
+  within 2 um of a new cell, to reach the new pins. The latest sink's
+  path runs through one of them, ``net14959`` of the south branch, which
+  went from 69.8 to 71.2 fF and made the last stage 4.1 ps later.
+
+For eco_3 the new cells keep 2 um clear of every clock wire on Metal1 to
+Metal3. The router then rerouted no clock net but the new registers' own
+leaf, and insertion and skew equal release 1.0's.
+
+3. Before and after
+-------------------
+
+Release 1.0 is run signoff_3. Release 1.1 is run eco_3, by sign-off and
+``scripts/release_compare.py``, which times both databases of the same
+build. The figures are listed in the following table.
+
+=========================================  ============  ============  ========
+Figure                                     1.0           1.1           Held
+                                           (signoff_3)   (eco_3)
+=========================================  ============  ============  ========
+Sign-off verdict                           OPEN, 27      OPEN, 29      yes
+                                           passed        passed
+Worst setup, func slow (config bridge)     +0.0835 ns    +0.0856 ns    yes
+Worst hold, fast                           +0.0829 ns    +0.0829 ns    yes
+Grant path, func slow                      +0.2414 ns    +0.2326 ns    no
+Grant path, func fast                      +6.2117 ns    +6.2092 ns    no
+W into the halt register, func slow        +6.9503 ns    +6.8555 ns    no
+Worst path into the halt register, slow    +6.3614 ns    +6.3956 ns    yes
+Halt register to engines 0 to 3, slow      +7.397 ns     +7.392 ns     no
+                                           at least      at least
+Engines' halt to issue, slow               +7.2028 ns    +7.2023 ns    yes
+                                           at least      at least
+Port-register spread, pat_clk func slow    0.2804 ns     0.2802 ns     yes
+Port-register spread, shift slow           0.3219 ns     0.3217 ns     yes
+pat_clk insertion, slow (own)              2.964 ns      2.964 ns      yes
+pat_clk skew, slow (own)                   0.636 ns      0.636 ns      yes
+Power, workload at typical                 500.040 mW    500.056 mW
+Leakage, typical                           21.55 uW      21.66 uW
+IR drop VDD, VSS                           0.4705%,      0.4705%,      yes
+                                           0.6073%       0.6066%
+Cells placed (spares apart)                59,970        59,978 and
+                                                         517 spares
+Cell area (spares apart)                   1,117,542     1,117,708 and
+                                           um2           7,931 um2
+Utilization, core less keep-out (own,      56.64%        56.65%, 56.78%
+final database)                                          with spares
+Cells added, removed, resized, moved                     529, 7, 0, 0
+Nets rerouted (frozen check)                             377
+=========================================  ============  ============  ========
+
+Release 1.1 loses slack on three path groups, so ``scripts/release_compare.py``
+failed 19 of its figures (every corner) and ``make eco-signoff`` reported::
+
+   release_compare: 19 figures worse: path/func/fast/grant_to_queue/setup: 6.2117 before, 6.2092 after; ...
+   make eco-signoff: failed: release_compare
+
+Every other own check passed: floorplan and scan on the patched database
+(9,534 flip-flops in 8 chains, 47 spares left out by name), scan shift
+through the new chain lengths (chain 4: 1,194), reset simulation, pad load,
+signal layers, keep-out of the sealed GDS, pad order, IR at 1.25 times,
+capture timing, and the clock tree with the two new registers at 2.701 ns
+against sinks of 2.328 to 2.964 ns (slow).
+
+The causes, read from the paths of both databases:
+
+- W into the halt register (-95 ps, slow). The tapped net ``_252_`` was
+  routed again as a whole and went from 15.6 to 25.0 fF, which slowed the
+  NAND in front of the halt register by 74 ps.
+- Halt register to the engines (-5 ps). The halt register's clock arrives
+  4.5 ps later: the spine's ``clkbuf_1_1_0_clk_spine_3_net`` kept its wire
+  but took 3.7 fF of coupling from new wires beside it (104.5 to 108.2 fF).
+- Grant path (-8.8 ps). A buffer net of site 3's merge queue
+  (``fanout3113``) took 1.5 fF of coupling, next to the site 3 merge queue
+  spare group, and its stage became 6.8 ps slower.
+
+The slacks stay far above zero, but the specification of release 1.1 holds
+each of these paths to its release 1.0 value. The next round keeps the old
+wire of a tapped net and routes only the new branch, and keeps new wires off
+the tracks beside clock nets and the grant and halt nets.
+
+4. Not done or not checked
+--------------------------
+
+- No ``make signoff`` from a clean checkout has run on release 1.1, so it is
+  not released. The runs here started from a copy of signoff_3's build.
+- The clock leaf and the new registers' place depend on the 1.0 database;
+  a release run that rebuilds 1.0 identically (the flow is repeatable at a
+  fixed thread count) gives the same patch.
+- The random mutant draw of sign-off did not land on the new logic in any
+  of six draws, so five planted faults of it (``tests/cases/faults``) stand
+  as ``[[fault]]`` entries, and the bench catches all five. A sixth fault,
+  ``HALT_LOG`` reset to 1, was not caught and was dropped from the list: a
+  ``STATUS`` read is refused during a pattern-domain reset and for 8 host
+  cycles after it, by which time the register has its first value, so no
+  pin shows its reset value.
