@@ -244,7 +244,7 @@ way. Its findings are listed in the following table.
      - The 1.1 bench on the 1.0 RTL fails at its first ``STATUS`` read
        during a halt (``halt 1 with HALT_LOG 0 and HALT_DRAIN 0``). Each
        release's bench passes on its own sources, and ``rtl`` and ``equiv``
-       pass on the patched chip (run eco_1).
+       pass on the patched chip (run eco_3).
    * - 19
      - The ``[frozen]`` placement check fails on the swept cones, and on a
        repair that resizes, moves or refills start cells.
@@ -252,7 +252,7 @@ way. Its findings are listed in the following table.
      - The seven swept gates stand under ``except`` with their reason. The
        repair adds cells only, and the patch takes out fill only under the
        cells that it adds.
-     - ``frozen`` in run eco_1: placement passes, with no cell moved or
+     - ``frozen`` in run eco_3: placement passes, with no cell moved or
        resized.
    * - 20
      - Two new registers on a full eight-sink leaf, or one tie cell for a
@@ -263,7 +263,7 @@ way. Its findings are listed in the following table.
        with at most six sinks near the halt register's arrival, gives each
        group three tie cells of at most eight inputs, and stops when a net
        that it touched has more than eight loads.
-     - ``electrical`` fanout items in run eco_1, and the patch log (leaf of
+     - ``electrical`` fanout items in run eco_3, and the patch log (leaf of
        six sinks at 2.828 ns, the halt register's arrival).
    * - 21
      - The scan check on release 1.0's placement never sees the new
@@ -276,7 +276,7 @@ way. Its findings are listed in the following table.
        flip-flops of the ungated ``pat_clk`` branch, after one that is no
        synchronizer stage.
      - Floorplan check and scan shift simulation on the patched chip, and
-       ``crossings`` in run eco_1.
+       ``crossings`` in run eco_3.
    * - 22
      - A bar of a repair margin on the configuration bridge path fails
        before any change (release 1.0 has +0.083 ns against a 0.1 ns
@@ -286,5 +286,8 @@ way. Its findings are listed in the following table.
      - Every path is held to its signoff_3 value instead of a margin, and
        the two cause registers tap the halt's existing comparisons through
        an inverter each.
-     - ``scripts/release_compare.py`` in run eco_1, and the patch's cone
-       listing (two taps, no comparator copied).
+     - The patch's cone listing (two taps, no comparator copied).
+       ``scripts/release_compare.py`` fails in run eco_3: the tapped net was
+       routed again and W into the halt register lost 95 ps, and new wires'
+       coupling cost the grant path 8.8 ps and the halt register's clock
+       4.5 ps. Open.

@@ -50,6 +50,38 @@ RUN=signoff_3` (doc/timing_summary.rst) and `make ir-maps`
 `make signoff` builds or runs; the released design stays buildable from
 ddb71f8.
 
+## Release 1.1 (not released)
+
+Release 1.1 adds the halt's cause to the `STATUS` read: bit 6 `HALT_LOG`
+(W above `T2`) and bit 7 `HALT_DRAIN` (a drain FIFO above `DRAIN_T`),
+registered with the halt so that bit 0 equals bit 6 OR bit 7 in every cycle
+(the specification, section 5). It is made as a functional ECO on the routed
+release 1.0 database, with spare cells for later metal-only fixes. Release
+1.0's RTL, bench, model, flow and configuration stay as released, so that
+`make` still builds it; the 1.1 change to RTL, bench and model is a patch in
+`eco/` that `make eco-sources` applies to a copy, and release 1.1 has its own
+sign-off configuration, `signoff/blida_tpe_eco.toml`, with the same locked
+limits, a `[frozen]` table on the 1.0 database and its own goals.
+
+To build release 1.0, check out ddb71f8 (or any later commit) and run the
+flow targets up to `make eco names seal`. To build release 1.1, build
+release 1.0 in the same checkout and its sign-off run (which extracts the
+1.0 database), then `make eco-synth eco-patch`. `make signoff` does both
+and signs both off, one sign-off run after the other.
+
+Release 1.1 is not released: no `make signoff` from a clean checkout has run
+on it. Its development run eco_3 (`runs/eco_3.rst`) patched the rebuilt 1.0
+database of signoff_3 and gave `SIGNOFF OPEN blida_tpe_eco (not signed off):
+29 passed; open: routing, electrical`, with only the two tool rows open and
+`frozen`, `equiv`, `rtl`, `faults` and `goals` passing (529 cells added, of
+which 517 spares, 7 removed, none moved or resized). Every own check passed
+except `scripts/release_compare.py`, which holds 1.1 to 1.0's figures: the
+one-cycle grant path lost 8.8 ps (+0.2414 to +0.2326 ns), the path from W
+into the halt register 95 ps and the halt register to each engine 5 ps, from
+rerouting the tapped comparison net and from the coupling of new wires. The
+hand-off views of eco_3 (`make views-eco`) read no budget optimistic at any
+corner.
+
 ## Targets and results
 
 All figures come from run signoff_3 at commit ddb71f8: sign-off's own
@@ -111,9 +143,22 @@ Every open item of the sign-off command stands in `signoff/pending`.
   stays 0, because a site writes at most 3,970 records between log clears
   (at most the largest legal T2 of 3,928 before the halt, and R + 10 = 42
   after it), so its count never reaches 4,096.
-- The view models have no arc on the 32 bidirectional DQ pins, and read the
-  host input budgets up to 0.44 ns optimistic against flat timing
-  (doc/integration.rst, section 8.3).
+- The release 1.0 view models have no arc on the 32 bidirectional DQ pins,
+  and read the host input budgets up to 0.44 ns optimistic against flat
+  timing (doc/integration.rst, section 8.3). The release 1.1 writer
+  (`eco/views.tcl`) fills these from the chip's own timing.
+- Release 1.1 loses slack against release 1.0 on the grant path, the path
+  from W into the halt register and the halt register's clock (run eco_3).
+- The random mutant draw of sign-off lands on none of the release 1.1 logic,
+  so five planted faults of it stand as `[[fault]]` entries; the bench
+  catches all five. A fault that resets `HALT_LOG` to 1 shows at no pin,
+  since `STATUS` is not read until 8 host cycles after a pattern-domain
+  reset.
+- The release 1.0 bench starts traffic after four of its resets without
+  calibrating the round trip again, so its `resets` run fails at 9 of seeds
+  1 to 20 (it passes at the signed-off seed 1); the release 1.1 bench
+  calibrates again and passes at the seven seeds tried (1, 3, 6, 8, 10,
+  16 and 18).
 - The flow's placement estimate of wire capacitance is not calibrated to
   sign-off's extraction: it holds on average but gives one long net in ten
   1.65 to 1.85 times less (runs/eco_electrical.rst). The repair stage judges
@@ -133,13 +178,17 @@ module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (the test command of `.ci/run`): sign-off lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run on the placed database, the floorplan and scan targets, the four-state reset simulation and the own checks on their faulty inputs |
+| `make ci` | The landing checks (the test command of `.ci/run`): sign-off lock, design, bench, coverage and mutants of both releases (and the planted faults of release 1.1), the flow through placement, the early sign-off run on the placed database, the floorplan and scan targets, the four-state reset simulation and the own checks on their faulty inputs |
 | `make synth floorplan place cts route final` | The flow stages, results under `build/flow` |
 | `make eco` | The routed-chip repair stage on the renamed routed database, then the final report and GDS again |
 | `make names seal` | Net names apart from their drivers' instances, then the seal ring and fill of the final GDS |
-| `make signoff` | Every stage from a clean checkout to the sealed GDS, then `signoff run signoff/blida_tpe.toml --record` and the project's own scripts |
+| `make signoff` | Every stage of release 1.0 from a clean checkout to the sealed GDS, `signoff run signoff/blida_tpe.toml --record` and the project's own scripts, then the same for release 1.1 (`eco-synth eco-patch eco-signoff`), one sign-off run after the other |
 | `make views` | Hand-off views of the final database in `build/views`: sealed GDS, LEF abstract, Liberty model and SPEF per corner, netlists with and without supply pins, and the SDC of each mode |
 | `make views-check` | The port budgets of the views, flat netlist with SPEF against the abstract with its models, at each corner |
+| `make eco-sources` | The release 1.1 sources: a copy of `rtl/`, `tb/` and `model/` with the patches of `eco/`, and its design file, in `build/eco` |
+| `make eco-synth eco-patch` | Release 1.1: synthesis of the patched RTL, then the ECO on the routed release 1.0 database (changed cones, spare cells, incremental route), the repair on sign-off's extraction, the final report and GDS of the `eco` variant, and seal ring and fill |
+| `make eco-signoff` | `signoff run signoff/blida_tpe_eco.toml --record` and the project's own scripts on the release 1.1 chip, then release 1.1 held to release 1.0's figures |
+| `make views-eco` | Hand-off views of release 1.1 in `build/views_eco`, with the model writer's gaps filled from the chip's own timing, and their read-back against flat timing |
 | `make timing-summary RUN=name` | `doc/timing_summary.rst` from a sign-off run of this checkout |
 | `make ir-maps` | Static IR maps of VDD and VSS at the workload power and at 1.25 times |
 
@@ -153,8 +202,9 @@ from committed files.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/`, `tb/` | Reference model and self-checking chip testbench |
 | `flow/` | Flow settings, constraints by mode (`flow/sdc/`) and the Tcl hooks of each stage |
+| `eco/` | Release 1.1: the patches to RTL, bench and model, the cone finder, the patch and repair stages, the spare cells and the view writer |
 | `scripts/` | The project's own checks: floorplan and scan targets, utilization, pad order, pad load, clock tree, capture timing, scan shift simulation, reset simulation, IR scaling, GDS keep-out; the timing summary, IR maps, the views' read-back and the placement estimate against extraction |
-| `signoff/` | Sign-off configuration, locked limits and the open-items list |
+| `signoff/` | Sign-off configurations of release 1.0 (`blida_tpe.toml`) and release 1.1 (`blida_tpe_eco.toml`), locked limits and the open-items list |
 | `doc/` | Specification, interface, floorplan, clocking, integration notes and design review |
 | `runs/` | Table of runs, run records, layout, congestion and IR pictures |
 | `tests/cases/` | Faulty inputs on which each own check is seen to fail |
