@@ -28,11 +28,9 @@ dict for {y fills} $fill_at {
 }
 set removed_fill {}
 
-# Wires that new cells keep 2 um clear of, on Metal1 to Metal3, by row. A
-# new cell under or beside a clock wire makes the router move the wire for
-# pin access, which changes the tree's delays, and one under a signal wire
-# adds to its capacitance. Every clock net is held here, and the patch adds
-# the nets of its critical paths.
+# Clock wires that new cells keep 2 um clear of, on Metal1 to Metal3, by
+# row. A new cell under or beside a clock wire makes the router move the
+# wire for pin access, which changes the tree's delays.
 set clock_margin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 set clock_blocked [dict create]
 set row_origin [tcl::mathfunc::min {*}[dict keys $segments]]

@@ -202,22 +202,6 @@ proc connect {inst pin net} {
 
 source $root/eco/eco_cells.tcl
 
-# The wires of nets on functional paths within 0.5 ns of their setup limit
-# are kept clear as the clock wires are: in run eco_4 a new cell under a
-# buffer net of site 3's merge queue added 1.5 fF to the grant path.
-set critical [dict create]
-foreach path [find_timing_paths -path_delay max -slack_max 0.5 -group_path_count 20000 \
-                -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    # Ports have no instance pin, and their nets are the pads' own
-    if {[catch {sta::sta_to_db_pin [get_property $point pin]} pin]} continue
-    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-      dict set critical [[$pin getNet] getName] [$pin getNet]
-    }
-  }
-}
-block_wires [dict values $critical]
-utl::info FLW 924 "New cells keep clear of [llength $clock_nets] clock nets and [dict size $critical] nets within 0.5 ns of setup"
 
 # ============================================================================
 # Signals of the start
