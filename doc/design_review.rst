@@ -290,4 +290,6 @@ way. Its findings are listed in the following table.
        ``scripts/release_compare.py`` fails in run eco_3: the tapped net was
        routed again and W into the halt register lost 95 ps, and new wires'
        coupling cost the grant path 8.8 ps and the halt register's clock
-       4.5 ps. Open.
+       4.5 ps. With twice the spacing on rerouted nets (eco_4) the halt
+       losses fell to 13 and 2.8 ps, and the grant path stayed 9.6 ps
+       short. Open.

@@ -146,15 +146,42 @@ The causes, read from the paths of both databases:
   spare group, and its stage became 6.8 ps slower.
 
 The slacks stay far above zero, but the specification of release 1.1 holds
-each of these paths to its release 1.0 value. The next round keeps the old
-wire of a tapped net and routes only the new branch, and keeps new wires off
-the tracks beside clock nets and the grant and halt nets.
+each of these paths to its release 1.0 value.
 
-4. Not done or not checked
+4. Two more attempts
+--------------------
+
+Both were judged by ``scripts/timing_paths.tcl`` and the clock tree report
+on the repair stage's extraction, which is sign-off's own, without a full
+sign-off run. Slacks are at the slow corner, against release 1.0.
+
+- eco_4: every rerouted net but the clock leaf takes twice the minimum
+  spacing on Metal2 to Metal5 (a non-default rule), against the coupling of
+  new wires. W into the halt register went from -95 to -13 ps and the halt
+  register to the engines from -5 to -2.8 ps, while the grant path stayed at
+  -9.6 ps and the worst path read +0.0831 ns against +0.0835 ns. Insertion
+  and skew stayed equal to release 1.0's.
+- eco_5: new cells also kept 2 um clear of the wires of the 97 nets on paths
+  within 0.5 ns of setup. The grant path stayed at -9.7 ps: its net
+  (``net3112`` of site 3's merge queue) kept its wire and still took 1.5 fF
+  from a neighbour, so the source is a neighbouring wire that the router
+  moved, not a cell under it. W into the halt register went back to -28 ps,
+  so this clearance was taken out again and the stage is eco_4's.
+
+The grant path's loss therefore comes from a neighbour that the router
+reroutes without being asked, and holding it needs the untouched nets held
+in place during the ECO route, as special wiring, which no attempt has done
+yet. The halt paths need the tapped net's old wire kept with only the new
+branch added. Both stay open with the figures of eco_4.
+
+5. Not done or not checked
 --------------------------
 
 - No ``make signoff`` from a clean checkout has run on release 1.1, so it is
   not released. The runs here started from a copy of signoff_3's build.
+- eco_4 and eco_5 had no sign-off run and no own checks beyond the timing
+  paths and the clock tree report. The committed stage is eco_4's, so its
+  sign-off figures are still to be measured.
 - The clock leaf and the new registers' place depend on the 1.0 database;
   a release run that rebuilds 1.0 identically (the flow is repeatable at a
   fixed thread count) gives the same patch.

@@ -40,3 +40,5 @@ eco_hold_probe,ECO repair with a 0.095 ns hold target on eco_1's patched chip (p
 eco_2,release 1.1 ECO with the drain groups on the write side (development; 6 threads),0.084,0.00,0.083,0,,,own checks only: pat_clk insertion 2.968 and skew 0.640 ns slow against 2.964 and 0.636; 13 untouched clock nets rerouted beside new cells
 eco_3,release 1.1 ECO with new cells 2 um clear of clock wires and sign-off (development; 8 threads),0.086,0.00,0.083,0,0 (kit's decks),1125639,SIGNOFF OPEN: 29 passed; open only the two tool rows; insertion and skew equal to 1.0; release comparison failed 19 figures: grant path 0.2414 to 0.2326 ns; W into halt 6.950 to 6.856 ns; halt to engines -5 ps; 29.5 min for the ECO stage
 views_eco_3,make views-eco on eco_3 (after the rounding fix of the view writer),,,,,,,no budget reads optimistic at any corner (181 port figures each); outputs 0.025 to 0.138 ns pessimistic; DQ timed both ways
+eco_4,release 1.1 ECO with twice the spacing on rerouted nets (development; 12 threads; timing paths and clock tree on the repair extraction only),0.083,,0.083,0,0 (router),,against 1.0: grant path -9.6 ps; W into halt -13 ps; halt to engines -2.8 ps; worst setup +0.0831 against +0.0835 ns; insertion and skew equal
+eco_5,eco_4 with new cells also clear of the 97 critical nets' wires (development; 12 threads; timing paths only),0.083,,0.084,0,0 (router),,against 1.0: grant path -9.7 ps (net3112 kept its wire and took 1.5 fF from a neighbour); W into halt -28 ps; halt to engines -1.6 ps; the clearance was taken out again

@@ -78,9 +78,12 @@ which 517 spares, 7 removed, none moved or resized). Every own check passed
 except `scripts/release_compare.py`, which holds 1.1 to 1.0's figures: the
 one-cycle grant path lost 8.8 ps (+0.2414 to +0.2326 ns), the path from W
 into the halt register 95 ps and the halt register to each engine 5 ps, from
-rerouting the tapped comparison net and from the coupling of new wires. The
-hand-off views of eco_3 (`make views-eco`) read no budget optimistic at any
-corner.
+rerouting the tapped comparison net and from the coupling of new wires. Two
+more attempts, judged on sign-off's extraction without a sign-off run, took
+the halt losses to 13 and 2.8 ps (eco_4, twice the spacing on rerouted
+nets, which the committed stage keeps) but left the grant path 9.6 ps short,
+because the router moves a neighbour of its net. The hand-off views of
+eco_3 (`make views-eco`) read no budget optimistic at any corner.
 
 ## Targets and results
 
