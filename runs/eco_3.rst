@@ -114,8 +114,8 @@ Cells placed (spares apart)                59,970        59,978 and
                                                          517 spares
 Cell area (spares apart)                   1,117,542     1,117,708 and
                                            um2           7,931 um2
-Utilization, core less keep-out (own,      56.64%        56.65%, 56.78%
-final database)                                          with spares
+Utilization of the final database (own)    56.64%        56.65%
+Utilization with the spares (own)                        56.78%
 Cells added, removed, resized, moved                     529, 7, 0, 0
 Nets rerouted (frozen check)                             377
 =========================================  ============  ============  ========
