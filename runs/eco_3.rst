@@ -112,8 +112,8 @@ IR drop VDD, VSS                           0.4705%,      0.4705%,      yes
                                            0.6073%       0.6066%
 Cells placed (spares apart)                59,970        59,978 and
                                                          517 spares
-Cell area (spares apart)                   1,117,542     1,117,708 and
-                                           um2           7,931 um2
+Cell area without spares (um2)             1,117,542     1,117,708
+Spare cell area (um2)                                    7,931
 Utilization of the final database (own)    56.64%        56.65%
 Utilization with the spares (own)                        56.78%
 Cells added, removed, resized, moved                     529, 7, 0, 0
