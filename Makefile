@@ -271,7 +271,7 @@ eco-sources:
 eco-synth: eco-sources $(PAD_CELLS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) clean_all
 	files="$(CURDIR)/$(ECO_SRC)/rtl/tpe_pkg.sv \
-	  $$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv | grep -v /tpe_pkg.sv | LC_ALL=C sort) $(PAD_CELLS)"; \
+	  $$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv | grep -v /tpe_pkg.sv | LC_ALL=C sort | tr "\n" " ") $(PAD_CELLS)"; \
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$$files" synth
 
 # The patch, on the renamed routed 1.0 database with the 1.0 sign-off
