@@ -279,9 +279,6 @@ eco-synth: eco-sources $(PAD_CELLS)
 # GDS of the variant, and seal ring and fill
 eco-patch:
 	mkdir -p $(ECO_WORK) $(ECO_REPORTS)
-	$(eval export ECO_LEFS := $(shell $(ORFS) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
-	  | sed 's/^[^:]*: *//' | tr '\n' ' '))
-	@test -n "$$ECO_LEFS" || { echo "eco-patch: no LEF files from the flow's settings"; exit 1; }
 	python3 eco/cones.py --old $(RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
 	  --module 'tpe_capacity$$' --liberty $(STDCELL_TYP) --output $(ECO_WORK)/cones.tcl
 	ECO_START=$(RESULTS)/6_final_named.odb ECO_CONES=$(ECO_WORK)/cones.tcl \
@@ -292,7 +289,6 @@ eco-patch:
 	cp $(ECO_WORK)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
 	ECO_INPUT=$(ECO_WORK)/patched.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  ECO_WORK=$(ECO_WORK)/repair SYNTH=$(ECO_RESULTS)/1_2_yosys.v THREADS=$(ECO_THREADS) \
-	  HELD_CRITICAL=$(ECO_WORK)/critical_nets.txt \
 	  SETUP_TARGET=$$(python3 eco/figure.py $(SIGNOFF_OUT)/report.json setup_slack_ns) \
 	  HOLD_TARGET=$$(python3 eco/figure.py $(SIGNOFF_OUT)/report.json hold_slack_ns) \
 	  tclsh eco/repair.tcl

@@ -202,32 +202,6 @@ proc connect {inst pin net} {
 
 source $root/eco/eco_cells.tcl
 
-# Nets on functional paths within 0.5 ns of their setup limit, at the slow
-# corner of the start. The held routing never moves them and keeps new
-# wires a track clear of them, and new cells keep 0.5 um clear of their
-# wires on Metal1 and Metal2, so that no pin of a new cell lies under one.
-# In run eco_4 a buffer net of site 3's merge queue on the grant path took
-# 1.5 fF from a neighbour that the router moved.
-set critical [dict create]
-foreach path [find_timing_paths -path_delay max -slack_max 0.5 -group_path_count 20000 \
-                -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    # Ports have no instance pin, and their nets are the pads' own
-    if {[catch {sta::sta_to_db_pin [get_property $point pin]} pin]} continue
-    if {$pin ne "NULL" && [$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
-      dict set critical [[$pin getNet] getName] [$pin getNet]
-    }
-  }
-}
-block_wires [dict values $critical] [expr {round(0.5 * $dbu)}] 2
-set file [open [file join $work critical_nets.txt] w]
-foreach name [lsort [dict keys $critical]] {
-  puts $file $name
-}
-close $file
-set ::env(HELD_CRITICAL) [file join $work critical_nets.txt]
-utl::info FLW 941 "Guarded in the ECO routing: [dict size $critical] nets within 0.5 ns of setup, and the clock nets"
-
 
 # ============================================================================
 # Signals of the start
