@@ -292,4 +292,6 @@ way. Its findings are listed in the following table.
        coupling cost the grant path 8.8 ps and the halt register's clock
        4.5 ps. With twice the spacing on rerouted nets (eco_4) the halt
        losses fell to 13 and 2.8 ps, and the grant path stayed 9.6 ps
-       short. Open.
+       short. Clearance from critical nets (eco_5) and routing with every
+       other net held as special wiring (eco_6: grant path -14.9 ps) did
+       not do better. Open.

@@ -2,8 +2,8 @@
 .. eco_3.rst    Release 1.1 patched into the routed release 1.0 chip
 .. ============================================================================
 
-Release 1.1 by ECO (eco_1 to eco_3)
-===================================
+Release 1.1 by ECO (eco_1 to eco_6, signoff_4)
+==============================================
 
 Release 1.1 gives the halt's cause in ``STATUS`` bits 6 and 7. These runs
 patched it into the routed release 1.0 database with ``make eco-synth
@@ -174,14 +174,78 @@ in place during the ECO route, as special wiring, which no attempt has done
 yet. The halt paths need the tapped net's old wire kept with only the new
 branch added. Both stay open with the figures of eco_4.
 
-5. Not done or not checked
+5. Fourth attempt: held routing (eco_6)
+---------------------------------------
+
+The detailed router moves wires of nets that it is not asked to route, and
+neither the FIXED wire type nor dont_touch stops it. Run eco_6 held them: the
+patch session wrote the DEF of the patched chip, and a scratch session read
+it, turned every routed net but the changed ones into special wiring, shape
+by shape, routed only the changed nets, and the patch session copied their
+wires back item by item (``eco/held_route.py`` and ``splice_wires``, commit
+32be1b5; a test on 40 rerouted nets of the capacity controller copied every
+wire exactly, item and coordinate). What the run showed:
+
+- With every neighbour held, the 517 spare cells' and the new cells' pins
+  had no access: their rows' Metal2 tracks carry wires of other nets. The
+  first trial left 1,156 violations after two iterations, nearly all
+  shorts of tie nets against held wires. Held nets with a wire on Metal1
+  or Metal2 within 0.3 um of a pin to route were therefore routed as well:
+  432 of them, 612 nets in all.
+- Blockages 0.5 um wide around the 2,130 guarded nets' wires (every clock
+  net and the 96 nets of paths within 0.5 ns of setup) left 192 of 240
+  violations against those blockages after 16 iterations, since the nets
+  routed again had run beside clock wires; they were taken out.
+- Without them, the scratch route stood at 81 violations after 10
+  iterations (from the 12th iteration on, one iteration took over 20
+  minutes), and this session's own router cleared them in three
+  iterations, free to move wires again. Three rounds of diodes followed.
+
+Against release 1.0, on the repair stage's sign-off extraction
+(``scripts/timing_paths.tcl`` and ``scripts/release_compare.py``, slow
+corner): grant path -14.9 ps (eco_4: -9.6 ps), W into the halt register
+-23.7 ps (-13.2 ps), halt register to engines -10.9 ps (-2.8 ps), worst
+setup +0.0878 ns against +0.0835 ns; 21 figures worse in all. The grant
+path's worst start moved from site 1's merge queue to site 2's, whose net
+``net9075`` (185 fF, across the spine) kept its wire and took 3.5 fF from
+wires routed beside it; the guarded list had missed it, since it took each
+endpoint's worst path only. The held routing was taken out again
+(dc2c4f9), and the stage is eco_4's.
+
+6. Release run signoff_4
+------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` from a clean clone of commit
+470cb60 (the eco_4 stage), with ``build/`` linked to an empty folder,
+rebuilt release 1.0 and gave::
+
+   SIGNOFF OPEN blida_tpe (not signed off): 27 passed; open: routing, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+with the same figures as signoff_3 (setup +0.083483 ns, hold +0.082856 ns,
+power 500.04 mW; ``runs/signoff.csv`` unchanged), and every own check of
+release 1.0 passed (pad order, IR at 1.25 times, floorplan, reset
+simulation, pad load, signal layers, keep-out, clock tree with insertion
+2.964 ns and skew 0.636 ns, capture timing, scan shift). Its release 1.1
+half built nothing: ``make eco-synth`` passed the sorted source listing to
+the flow with its newlines, the flow found no rule for the first file, and
+``make eco-signoff`` then failed on every check for want of a database::
+
+   make signoff: failed: eco_build eco_signoff
+
+Development runs had kept a 1.1 netlist from before the listing was
+sorted, so the fault showed only from a clean checkout. Commit 8a3bbea
+joins the listing into one line; ``make eco-synth`` then gave the same
+netlist as before, byte for byte.
+
+7. Not done or not checked
 --------------------------
 
-- No ``make signoff`` from a clean checkout has run on release 1.1, so it is
-  not released. The runs here started from a copy of signoff_3's build.
-- eco_4 and eco_5 had no sign-off run and no own checks beyond the timing
-  paths and the clock tree report. The committed stage is eco_4's, so its
-  sign-off figures are still to be measured.
+- No ``make signoff`` from a clean checkout has completed on release 1.1,
+  so it is not released: in signoff_4 its half built nothing (section 6).
+  The other runs here started from a copy of signoff_3's build.
+- eco_4, eco_5 and eco_6 had no sign-off run and no own checks beyond the
+  timing paths and the clock tree report. The committed stage is eco_4's,
+  so its sign-off figures are still to be measured.
 - The clock leaf and the new registers' place depend on the 1.0 database;
   a release run that rebuilds 1.0 identically (the flow is repeatable at a
   fixed thread count) gives the same patch.

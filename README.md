@@ -69,8 +69,16 @@ release 1.0 in the same checkout and its sign-off run (which extracts the
 1.0 database), then `make eco-synth eco-patch`. `make signoff` does both
 and signs both off, one sign-off run after the other.
 
-Release 1.1 is not released: no `make signoff` from a clean checkout has run
-on it. Its development run eco_3 (`runs/eco_3.rst`) patched the rebuilt 1.0
+Release 1.1 is not released. The release run signoff_4 (`make signoff
+NUM_CORES=8 SIGNOFF_CORES=12` from a clean checkout of 470cb60,
+`runs/eco_3.rst`, section 6) rebuilt release 1.0 with the same figures as
+signoff_3 (`SIGNOFF OPEN blida_tpe (not signed off): 27 passed; open:
+routing, electrical`, every own check passing), but its release 1.1 half
+built nothing: `make eco-synth` handed the flow its source listing with
+newlines, a fault that development runs had not shown because they kept an
+older netlist. Commit 8a3bbea mends it.
+
+The development run eco_3 (`runs/eco_3.rst`) patched the rebuilt 1.0
 database of signoff_3 and gave `SIGNOFF OPEN blida_tpe_eco (not signed off):
 29 passed; open: routing, electrical`, with only the two tool rows open and
 `frozen`, `equiv`, `rtl`, `faults` and `goals` passing (529 cells added, of
@@ -78,12 +86,20 @@ which 517 spares, 7 removed, none moved or resized). Every own check passed
 except `scripts/release_compare.py`, which holds 1.1 to 1.0's figures: the
 one-cycle grant path lost 8.8 ps (+0.2414 to +0.2326 ns), the path from W
 into the halt register 95 ps and the halt register to each engine 5 ps, from
-rerouting the tapped comparison net and from the coupling of new wires. Two
-more attempts, judged on sign-off's extraction without a sign-off run, took
-the halt losses to 13 and 2.8 ps (eco_4, twice the spacing on rerouted
-nets, which the committed stage keeps) but left the grant path 9.6 ps short,
-because the router moves a neighbour of its net. The hand-off views of
-eco_3 (`make views-eco`) read no budget optimistic at any corner.
+rerouting the tapped comparison net and from the coupling of new wires.
+Three more attempts were judged on sign-off's extraction without a sign-off
+run. Twice the spacing on rerouted nets (eco_4, the committed stage) took
+the halt losses to 13 and 2.8 ps but left the grant path 9.6 ps short,
+because the router moves a neighbour of its net. Clearance of new cells
+from critical nets (eco_5) gained nothing. Routing the changed nets with
+every other net held as special wiring (eco_6) lost more (grant path
+-14.9 ps): the new pins lie under other nets' Metal2 wires, so 432 of those
+had to be routed again, and the router's clean-up moved more. The best
+figures are eco_4's. The W-to-halt path stays short of 1.0 in every attempt
+(-95, -13, -28 and -24 ps): the tap adds an inverter input (2.7 fF) and a
+branch to the comparison net `_252_`, and in eco_3 each fF added to that
+net cost the path 7.9 ps (9.4 fF, 74 ps). The hand-off views of eco_3
+(`make views-eco`) read no budget optimistic at any corner.
 
 ## Targets and results
 
@@ -151,7 +167,9 @@ Every open item of the sign-off command stands in `signoff/pending`.
   timing (doc/integration.rst, section 8.3). The release 1.1 writer
   (`eco/views.tcl`) fills these from the chip's own timing.
 - Release 1.1 loses slack against release 1.0 on the grant path, the path
-  from W into the halt register and the halt register's clock (run eco_3).
+  from W into the halt register and the halt register to the engines (runs
+  eco_3 to eco_6; best eco_4: -9.6, -13.2 and -2.8 ps at the slow corner),
+  and no release run of it has completed (signoff_4 built no 1.1 netlist).
 - The random mutant draw of sign-off lands on none of the release 1.1 logic,
   so five planted faults of it stand as `[[fault]]` entries; the bench
   catches all five. A fault that resets `HALT_LOG` to 1 shows at no pin,
