@@ -237,15 +237,33 @@ sorted, so the fault showed only from a clean checkout. Commit 8a3bbea
 joins the listing into one line; ``make eco-synth`` then gave the same
 netlist as before, byte for byte.
 
+In the same build, after 8a3bbea, ``make eco-synth eco-patch eco-signoff``
+(8 threads, sign-off at 12) then gave the committed eco_4 stage its first
+sign-off run. It is not a release run: the checkout was updated in the
+middle and the 1.1 half ran apart from the 1.0 half::
+
+   SIGNOFF FAIL blida_tpe_eco (not signed off): 28 passed; failed: goals; open: routing, electrical; not applicable: rebuilt, levels, record
+   fail nets_rerouted: 510 (at most 450)
+   fail setup_slack_ns: 0.083091 (at least 0.0834)
+
+``frozen``, ``equiv``, ``rtl``, ``faults``, ``drc`` and ``lvs`` passed
+(529 cells added, 7 removed, none moved or resized; hold +0.0831 ns, power
+500.05 mW). Twice the spacing on the changed nets made the router move
+more neighbours (510 nets rerouted against 377 in eco_3) and cost the
+configuration bridge path 0.4 ps against release 1.0, so eco_4's stage
+misses two of its own goals that eco_3's met. Its own checks were still
+running when this record was written and are not reported here.
+
 7. Not done or not checked
 --------------------------
 
 - No ``make signoff`` from a clean checkout has completed on release 1.1,
   so it is not released: in signoff_4 its half built nothing (section 6).
   The other runs here started from a copy of signoff_3's build.
-- eco_4, eco_5 and eco_6 had no sign-off run and no own checks beyond the
-  timing paths and the clock tree report. The committed stage is eco_4's,
-  so its sign-off figures are still to be measured.
+- eco_5 and eco_6 had no sign-off run and no own checks beyond the timing
+  paths and the clock tree report. The committed stage, eco_4's, had one
+  sign-off run (section 6), which failed two goals; its own checks were not
+  read.
 - The clock leaf and the new registers' place depend on the 1.0 database;
   a release run that rebuilds 1.0 identically (the flow is repeatable at a
   fixed thread count) gives the same patch.

@@ -76,7 +76,11 @@ signoff_3 (`SIGNOFF OPEN blida_tpe (not signed off): 27 passed; open:
 routing, electrical`, every own check passing), but its release 1.1 half
 built nothing: `make eco-synth` handed the flow its source listing with
 newlines, a fault that development runs had not shown because they kept an
-older netlist. Commit 8a3bbea mends it.
+older netlist. Commit 8a3bbea mends it. In the same build after that
+commit, the committed stage's own sign-off run gave `SIGNOFF FAIL
+blida_tpe_eco (not signed off): 28 passed; failed: goals`: 510 nets
+rerouted against a goal of at most 450, and setup +0.083091 ns against
++0.0834 ns.
 
 The development run eco_3 (`runs/eco_3.rst`) patched the rebuilt 1.0
 database of signoff_3 and gave `SIGNOFF OPEN blida_tpe_eco (not signed off):
@@ -90,7 +94,8 @@ rerouting the tapped comparison net and from the coupling of new wires.
 Three more attempts were judged on sign-off's extraction without a sign-off
 run. Twice the spacing on rerouted nets (eco_4, the committed stage) took
 the halt losses to 13 and 2.8 ps but left the grant path 9.6 ps short,
-because the router moves a neighbour of its net. Clearance of new cells
+because the router moves a neighbour of its net, and made the router move
+more nets (the goals fail above). Clearance of new cells
 from critical nets (eco_5) gained nothing. Routing the changed nets with
 every other net held as special wiring (eco_6) lost more (grant path
 -14.9 ps): the new pins lie under other nets' Metal2 wires, so 432 of those
