@@ -249,8 +249,8 @@ middle and the 1.1 half ran apart from the 1.0 half::
 ``frozen``, ``equiv``, ``rtl``, ``faults``, ``drc`` and ``lvs`` passed
 (529 cells added, 7 removed, none moved or resized; hold +0.0831 ns, power
 500.05 mW). Twice the spacing on the changed nets made the router move
-more neighbours (510 nets rerouted against 377 in eco_3) and cost the
-configuration bridge path 0.4 ps against release 1.0, so eco_4's stage
+more neighbours (510 nets rerouted against 377 in eco_3) and took the
+worst setup slack 0.4 ps below release 1.0's, so eco_4's stage
 misses two of its own goals that eco_3's met. Its own checks were still
 running when this record was written and are not reported here.
 
