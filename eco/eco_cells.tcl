@@ -28,58 +28,47 @@ dict for {y fills} $fill_at {
 }
 set removed_fill {}
 
-# Clock wires that new cells keep 2 um clear of, on Metal1 to Metal3, by
-# row. A new cell under or beside a clock wire makes the router move the
-# wire for pin access, which changes the tree's delays.
+# Clock wires on Metal1 to Metal3, by row. A new cell under or beside one
+# makes the router move the clock wire for pin access, which changes the
+# tree's delays, so new cells keep 2 um clear of them.
 set clock_margin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 set clock_blocked [dict create]
 set row_origin [tcl::mathfunc::min {*}[dict keys $segments]]
-
-proc block_wires {nets} {
-  foreach net $nets {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set last ""
-    set low 0
-    while {1} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
-        set last ""
-        set low [expr {[[$decoder getLayer] getRoutingLevel] <= 3}]
-      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-        set low [expr {[[$decoder getLayer] getRoutingLevel] <= 3}]
-      }
-      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
-      lassign [$decoder getPoint] x y
-      if {$last eq ""} {
-        set last [list $x $y]
-      }
-      lassign $last lx ly
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set last ""
+  set low 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set last ""
+      set low [expr {[[$decoder getLayer] getRoutingLevel] <= 3}]
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set low [expr {[[$decoder getLayer] getRoutingLevel] <= 3}]
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint] x y
+    if {$last eq ""} {
       set last [list $x $y]
-      if {!$low} continue
-      set x0 [expr {min($x, $lx) - $::clock_margin}]
-      set x1 [expr {max($x, $lx) + $::clock_margin}]
-      set y0 [expr {min($y, $ly) - $::clock_margin}]
-      set y1 [expr {max($y, $ly) + $::clock_margin}]
-      set first [expr {$::row_origin + (($y0 - $::row_origin - $::row_height) / $::row_height) * $::row_height}]
-      for {set row $first} {$row < $y1} {incr row $::row_height} {
-        if {$row + $::row_height > $y0} {
-          dict lappend ::clock_blocked $row [list $x0 $x1]
-        }
+    }
+    lassign $last lx ly
+    set last [list $x $y]
+    if {!$low} continue
+    set x0 [expr {min($x, $lx) - $clock_margin}]
+    set x1 [expr {max($x, $lx) + $clock_margin}]
+    set y0 [expr {min($y, $ly) - $clock_margin}]
+    set y1 [expr {max($y, $ly) + $clock_margin}]
+    set first [expr {$row_origin + (($y0 - $row_origin - $row_height) / $row_height) * $row_height}]
+    for {set row $first} {$row < $y1} {incr row $row_height} {
+      if {$row + $row_height > $y0} {
+        dict lappend clock_blocked $row [list $x0 $x1]
       }
     }
   }
 }
-
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets $net
-  }
-}
-block_wires $clock_nets
 
 # The leftmost site at or after left, counted from base, where a cell of
 # the given width keeps clear of the clock wires in the row, or "" when
@@ -199,28 +188,6 @@ proc route_changed {nets work} {
   foreach net $emptied {
     odb::dbNet_destroy $net
   }
-
-  # The rerouted nets keep twice the minimum spacing on Metal2 to Metal5,
-  # since in run eco_3 the coupling of new wires cost a spine clock net
-  # 3.7 fF and a grant-path net of site 3's merge queue 1.5 fF. Clock nets
-  # keep the rule that the tree gave them.
-  set rule [$::block findNonDefaultRule eco_spacing]
-  if {$rule eq "NULL"} {
-    set spacing {}
-    foreach layer {Metal2 Metal3 Metal4 Metal5} {
-      set tech_layer [[ord::get_db_tech] findLayer $layer]
-      lappend spacing $layer [expr {2.0 * [ord::dbu_to_microns [$tech_layer getSpacing]]}]
-    }
-    create_ndr -name eco_spacing -spacing $spacing
-  }
-  set spaced 0
-  foreach net $reroute {
-    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
-    assign_ndr -ndr eco_spacing -net [$net getName]
-    incr spaced
-  }
-  utl::info FLW 923 "Twice the spacing on $spaced rerouted nets"
-
   foreach net $reroute {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

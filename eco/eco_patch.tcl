@@ -202,7 +202,6 @@ proc connect {inst pin net} {
 
 source $root/eco/eco_cells.tcl
 
-
 # ============================================================================
 # Signals of the start
 # ============================================================================
