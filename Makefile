@@ -20,7 +20,7 @@ PAD_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
 .PHONY: synth floorplan place cts route final gds eco names seal review ir picture \
-        eco-sources eco-synth eco-patch eco-signoff views-eco \
+        eco-sources eco-synth eco-patch eco-signoff views-eco timing-summary-eco ir-maps-eco \
         ci check-cases signoff views views-check timing-summary ir-maps clean-flow
 
 # ----------------------------------------------------------------------------
@@ -348,6 +348,22 @@ eco-signoff: $(PAD_CELLS)
 	  --table $(ECO_REPORTS)/release_compare.txt || failed="$$failed release_compare"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make eco-signoff: every check passed"
+
+# Timing summary and IR maps of release 1.1 from the sign-off run of this
+# checkout's make eco-signoff, whose own checks wrote the clock tree,
+# capture and path reports. RUN names the run, COMMIT (default HEAD) its
+# commit.
+timing-summary-eco:
+	$(if $(RUN),,$(error name the sign-off run: make timing-summary-eco RUN=signoff_N))
+	python3 scripts/timing_summary.py --run $(RUN) --commit $(or $(COMMIT),HEAD) --signoff $(ECO_SIGNOFF) \
+	  --config signoff/blida_tpe_eco.toml --release 1.1 \
+	  --clock-tree $(ECO_REPORTS)/clock_tree.txt --capture $(ECO_REPORTS)/capture_timing.txt \
+	  --paths $(ECO_REPORTS)/timing_paths.txt --output doc/timing_summary_1_1.rst
+
+ir-maps-eco:
+	$(if $(RUN),,$(error name the sign-off run: make ir-maps-eco RUN=signoff_N))
+	FINAL_ONLY=1 STEM=ir_final_$(RUN)_1_1 bash scripts/ir_maps.sh $(ECO_RESULTS)/6_final.odb \
+	  $(ECO_SIGNOFF)/power/instances.tsv $(WORK_HOME)/ir_maps_eco
 
 # ----------------------------------------------------------------------------
 # Housekeeping

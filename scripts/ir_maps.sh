@@ -7,6 +7,9 @@
 #   POWER_TABLE  sign-off's power/instances.tsv of the same chip
 #   OUT          work folder; the maps land in OUT/png
 # Run from the project's root. JOBS (default 3) solves run side by side.
+# FINAL_ONLY=1 draws only the final grid at sign-off's feeds (1 and 1.25
+# times), as for a release whose grid is unchanged; STEM (default
+# ir_final_signoff_1) names those maps.
 set -euo pipefail
 
 final_odb=$(realpath "$1")
@@ -15,6 +18,8 @@ out=$3
 parallel=${JOBS:-3}
 scale_mv=9.0
 keepout=2495.52,2495.52,2795.52,2795.52
+final_only=${FINAL_ONLY:-0}
+stem=${STEM:-ir_final_signoff_1}
 mkdir -p "$out"/db "$out"/png "$out"/log
 export OMP_NUM_THREADS=1
 
@@ -24,6 +29,8 @@ export OMP_NUM_THREADS=1
 # The sparse grid is the pdn.tcl before the dense straps over the banks
 # (f186949) with today's pad straps; the solid pad straps are the
 # pad_straps.tcl before the 20 um pieces (c380dbc) with today's grid.
+declare -A database=([final]="$final_odb" [sparse]="$out/db/sparse.odb" [solid]="$out/db/solid.odb")
+if [ "$final_only" != 1 ]; then
 for tree in sparse solid; do
   rm -rf "$out/tree_$tree"
   mkdir -p "$out/tree_$tree"
@@ -40,11 +47,12 @@ done
 wait
 
 # Each grid's own feed points, where its straps meet the supply pads
-declare -A database=([final]="$final_odb" [sparse]="$out/db/sparse.odb" [solid]="$out/db/solid.odb")
 for grid in final sparse solid; do
   ODB="${database[$grid]}" openroad -no_init -no_splash -threads 1 -exit scripts/power_sources.tcl \
     2> "$out/log/sources_$grid.log" | grep '^sources\.' > "$out/sources_$grid.txt"
 done
+
+fi
 
 # ----------------------------------------------------------------------------
 # Solves
@@ -52,12 +60,15 @@ done
 # name, database, feed points, power scale and the map's file name, in
 # which RAIL stands for vdd or vss
 solves=(
-  "signoff_1x    final  signoff/blida_tpe.toml 1.00 ir_final_signoff_1_RAIL_1x"
-  "signoff_1p25x final  signoff/blida_tpe.toml 1.25 ir_final_signoff_1_RAIL_1p25x"
+  "signoff_1x    final  signoff/blida_tpe.toml 1.00 ${stem}_RAIL_1x"
+  "signoff_1p25x final  signoff/blida_tpe.toml 1.25 ${stem}_RAIL_1p25x"
   "own_final     final  $out/sources_final.txt  1.00 ir_grid_final_RAIL"
   "own_sparse    sparse $out/sources_sparse.txt 1.00 ir_grid_sparse_final_RAIL"
   "own_solid     solid  $out/sources_solid.txt  1.00 ir_straps_solid_final_RAIL"
 )
+if [ "$final_only" = 1 ]; then
+  solves=("${solves[@]:0:2}")
+fi
 for solve in "${solves[@]}"; do
   read -r name grid sources scale stem <<< "$solve"
   while (( $(jobs -r | wc -l) >= parallel )); do
