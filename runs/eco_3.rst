@@ -254,7 +254,55 @@ worst setup slack 0.4 ps below release 1.0's, so eco_4's stage
 misses two of its own goals that eco_3's met. Its own checks were still
 running when this record was written and are not reported here.
 
-7. Not done or not checked
+7. Fifth attempt: spacing on the tapped nets only (eco_7)
+---------------------------------------------------------
+
+The release run signoff_5 (section 8) carries the eco_3 stage, which met
+its goals where eco_4 failed two. Run eco_7 is eco_3 with twice the minimum
+spacing on Metal2 to Metal5 on the two tapped comparison nets alone
+(``_252_`` and ``_349_``), so that the router moves no more neighbours than
+in eco_3. It patched signoff_5's own rebuilt 1.0 database with that run's
+1.0 extraction, at 4 threads (eco_3 ran at 8, so the routes differ by more
+than the rule), beside signoff_5's 1.0 sign-off run::
+
+   Twice the spacing on the tapped net u_core/u_capacity/_252_
+   Twice the spacing on the tapped net u_core/u_capacity/_349_
+   Nets rerouted: 180
+   repair: no pin short of the hold target of 0.082856 ns, no cell added
+
+``signoff run signoff/blida_tpe_eco.toml --only frozen`` on the repaired
+database passed: 529 cells added, 7 removed, none moved or resized, 384
+nets rerouted (eco_3: 377; goal at most 450). On the repair stage's
+extraction against signoff_5's 1.0 figures (``scripts/timing_paths.tcl``,
+the clock tree report and ``scripts/release_compare.py``), slow corner:
+
+=====================================  ==========  ==========  ==========
+Figure                                 1.0         eco_7       eco_3
+=====================================  ==========  ==========  ==========
+Worst setup, func                      +0.0835     +0.0835     +0.0856
+Grant path                             +0.2414     +0.2326     +0.2326
+W into the halt register               +6.9503     +6.9142     +6.8555
+Halt register to engine 1 (worst)      +7.3966     +7.3927     +7.392
+pat_clk insertion and skew             2.964,      2.964,      2.964,
+                                       0.636       0.636       0.636
+Figures worse (every corner)                       19          19
+=====================================  ==========  ==========  ==========
+
+W into the halt register lost 36 ps against 95 ps in eco_3, and the halt
+register to the engines 3.5 to 4.0 ps against 5 ps; the grant path lost the
+same 8.8 ps as in eco_3. The tapped net ``_252_`` took 12.4 fF of wire in
+the extraction against 11.5 fF in release 1.0, so most of what is left is
+the inverter's own input, 2.7 fF (``sg13g2_inv_1``; the smallest input of
+the kit's inverters and buffers is ``sg13g2_buf_1``'s 2.1 fF). At the
+7.9 ps per fF that the path showed in eco_3, that input alone costs about
+21 ps, so no tap through a gate input holds this path to release 1.0
+without a stronger driver of ``_252_``, which would resize a start cell
+(an estimate from that slope, not a run).
+eco_7 had no full sign-off run and no own checks beyond these; it is the
+committed stage after the release commit, and the next release run would
+sign it off.
+
+9. Not done or not checked
 --------------------------
 
 - No ``make signoff`` from a clean checkout has completed on release 1.1,

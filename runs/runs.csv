@@ -45,3 +45,4 @@ eco_5,eco_4 with new cells also clear of the 97 critical nets' wires (developmen
 eco_6,release 1.1 ECO with the changed nets routed while every other net is held as special wiring (development; 6 threads; timing paths and clock tree on the repair extraction only),0.088,,0.083,0,0 (router),,against 1.0: grant path -14.9 ps (net9075 +3.5 fF from wires routed beside it); W into halt -23.7 ps; halt to engines -10.9 ps; 612 nets routed (432 held nets over new pins); 81 violations left by the held route; taken out again
 signoff_4,make signoff (clean checkout at 470cb60; release 1.0 and the eco_4 stage of 1.1),0.083,0.00,0.083,0,0 (kit's decks),1117542,release 1.0: SIGNOFF OPEN: 27 passed; open only the two tool rows; every own check passed; figures equal to signoff_3; release 1.1: built nothing (make eco-synth passed the source listing with newlines); make signoff: failed: eco_build eco_signoff
 eco_4s,sign-off of the committed eco_4 stage in signoff_4's build after 8a3bbea (make eco-synth eco-patch eco-signoff; 8 threads; not a release run),0.083,0.00,0.083,0,0 (kit's decks),,SIGNOFF FAIL: 28 passed; failed goals: nets_rerouted 510 (at most 450) and setup_slack_ns 0.083091 (at least 0.0834); open only the two tool rows otherwise; frozen equiv rtl faults drc lvs passed; own checks not read
+eco_7,eco_3 with twice the spacing on the two tapped comparison nets only (development; 4 threads; on signoff_5's 1.0 database; frozen check and timing paths on the repair extraction only),0.084,,0.083,0,0 (router),,against 1.0: grant path -8.8 ps; W into halt -36 ps (eco_3: -95); halt to engines -3.5 to -4.0 ps; 19 figures worse; frozen: 529 added 7 removed 0 moved 384 nets rerouted; insertion and skew equal
