@@ -46,3 +46,5 @@ eco_6,release 1.1 ECO with the changed nets routed while every other net is held
 signoff_4,make signoff (clean checkout at 470cb60; release 1.0 and the eco_4 stage of 1.1),0.083,0.00,0.083,0,0 (kit's decks),1117542,release 1.0: SIGNOFF OPEN: 27 passed; open only the two tool rows; every own check passed; figures equal to signoff_3; release 1.1: built nothing (make eco-synth passed the source listing with newlines); make signoff: failed: eco_build eco_signoff
 eco_4s,sign-off of the committed eco_4 stage in signoff_4's build after 8a3bbea (make eco-synth eco-patch eco-signoff; 8 threads; not a release run),0.083,0.00,0.083,0,0 (kit's decks),,SIGNOFF FAIL: 28 passed; failed goals: nets_rerouted 510 (at most 450) and setup_slack_ns 0.083091 (at least 0.0834); open only the two tool rows otherwise; frozen equiv rtl faults drc lvs passed; own checks not read
 eco_7,eco_3 with twice the spacing on the two tapped comparison nets only (development; 4 threads; on signoff_5's 1.0 database; frozen check and timing paths on the repair extraction only),0.084,,0.083,0,0 (router),,against 1.0: grant path -8.8 ps; W into halt -36 ps (eco_3: -95); halt to engines -3.5 to -4.0 ps; 19 figures worse; frozen: 529 added 7 removed 0 moved 384 nets rerouted; insertion and skew equal
+signoff_5,make signoff (clean checkout at fd94479; release 1.0 and the eco_3 stage of release 1.1; 347 min),0.086,0.00,0.083,0,0 (kit's decks),1125639,release 1.0: SIGNOFF OPEN: 26 passed; lock not applicable (no locked limits beside the clone; passed alone afterwards); figures equal to signoff_3; every own check passed; release 1.1: SIGNOFF OPEN: 29 passed; open only the two tool rows; lock frozen equiv rtl faults goals passed; figures equal to eco_3; every own check passed but release_compare (19 figures worse); make signoff: failed: eco_signoff
+views_eco_signoff_5,make views-eco on signoff_5's release 1.1 database,,,,,,,no budget reads optimistic at any corner; DQ timed both ways; outputs 0.025 to 0.137 ns pessimistic; inputs equal to flat timing

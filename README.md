@@ -13,14 +13,16 @@ frozen at commit 5208d00, with a 2,432.64 um core and a 3,158.40 um die.
 
 ![Sealed chip, run signoff_3](runs/signoff_3.png)
 
-The design is **not signed off**: its sign-off verdict is SIGNOFF OPEN, not
-SIGNOFF PASS. Every check of the sign-off command passes except two items
-that are faults of the command, each listed in `signoff/pending` with an
-own check standing in: the capacitance check charges each DQ pad with its
-own pin capacitance on top of the 10 pF board load, and the routing check
-counts the bond-pad ports as routing above Metal5. Every timing, clock,
-electrical limit of the core, DRC, LVS and IR check passes, and every own
-check of `make signoff` passes.
+Neither release is **signed off**: both sign-off verdicts are SIGNOFF OPEN,
+not SIGNOFF PASS. Every check of the sign-off command passes on both except
+two items that are faults of the command, each listed in `signoff/pending`
+with an own check standing in: the capacitance check charges each DQ pad
+with its own pin capacitance on top of the 10 pF board load, and the routing
+check counts the bond-pad ports as routing above Metal5. Every timing,
+clock, electrical limit of the core, DRC, LVS and IR check passes. Every own
+check of `make signoff` passes on release 1.0, and on release 1.1 all but
+the comparison with release 1.0, on which release 1.1 loses slack on three
+path groups (section Release 1.1).
 
 ## Release 1.0
 
@@ -50,101 +52,114 @@ RUN=signoff_3` (doc/timing_summary.rst) and `make ir-maps`
 `make signoff` builds or runs; the released design stays buildable from
 ddb71f8.
 
-## Release 1.1 (not released)
+## Release 1.1
 
-Release 1.1 adds the halt's cause to the `STATUS` read: bit 6 `HALT_LOG`
-(W above `T2`) and bit 7 `HALT_DRAIN` (a drain FIFO above `DRAIN_T`),
-registered with the halt so that bit 0 equals bit 6 OR bit 7 in every cycle
-(the specification, section 5). It is made as a functional ECO on the routed
-release 1.0 database, with spare cells for later metal-only fixes. Release
-1.0's RTL, bench, model, flow and configuration stay as released, so that
-`make` still builds it; the 1.1 change to RTL, bench and model is a patch in
-`eco/` that `make eco-sources` applies to a copy, and release 1.1 has its own
-sign-off configuration, `signoff/blida_tpe_eco.toml`, with the same locked
-limits, a `[frozen]` table on the 1.0 database and its own goals.
+Release 1.1 is commit fd94479. It adds the halt's cause to the `STATUS`
+read: bit 6 `HALT_LOG` (W above `T2`) and bit 7 `HALT_DRAIN` (a drain FIFO
+above `DRAIN_T`), registered with the halt so that bit 0 equals bit 6 OR
+bit 7 in every cycle (the specification, section 5). It is made as a
+functional ECO on the routed release 1.0 database, with 517 spare cells in
+47 groups for later metal-only fixes. Release 1.0's RTL, bench, model, flow
+and configuration stay as released, so that `make` still builds it; the 1.1
+change to RTL, bench and model is a patch in `eco/` that `make eco-sources`
+applies to a copy, and release 1.1 has its own sign-off configuration,
+`signoff/blida_tpe_eco.toml`, with the same locked limits, a `[frozen]`
+table on the 1.0 database and its own goals.
+
+One `make signoff NUM_CORES=8 SIGNOFF_CORES=12` from a clean checkout of
+fd94479, with `build/` linked to an empty folder (run signoff_5,
+`runs/signoff_5.rst`), rebuilt release 1.0, patched release 1.1 into it and
+signed both off, one sign-off run after the other, in 5 hours 47 minutes:
+
+    SIGNOFF OPEN blida_tpe (not signed off): 26 passed; open: routing,
+    electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN blida_tpe_eco (not signed off): 29 passed; open: routing,
+    electrical; not applicable: rebuilt, levels, record
+    make eco-signoff: failed: release_compare
+    make signoff: failed: eco_signoff
+
+Both are open only on the two tool rows. On release 1.1, `lock`, `frozen`,
+`equiv`, `rtl`, `faults` and `goals` pass (529 cells added, 517 of them
+spares, 7 removed, none moved or resized, 377 nets rerouted, setup
++0.085605 ns, hold +0.082892 ns). Every own check of both releases passed
+but one: `scripts/release_compare.py`, which holds release 1.1 to release
+1.0's figures, failed 19 figures, the setup of three path groups at every
+corner. Release 1.0's `lock` was not applicable in this run, because the
+command found no locked limits beside the clone; it passed when run alone
+on the same checkout afterwards (`runs/signoff_5.rst`, section 1). Release
+1.0's figures in this run equal those of signoff_3.
+
+What release 1.1 does not meet is that it loses slack against release 1.0
+on three path groups, which its specification forbids. The best figures of
+the attempts (slow corner; eco_3 to eco_7 in `runs/eco_3.rst`) and their
+causes:
+
+| Path group | 1.0 | Released (eco_3 stage, signoff_5) | Best of any attempt | Cause |
+|---|---|---|---|---|
+| One-cycle grant path | +0.2414 ns | +0.2326 ns (-8.8 ps) | -8.8 ps (eco_3, eco_7) | a neighbour of a site 3 merge queue net, rerouted by the router for pin access of new cells, adds 1.5 fF of coupling; holding every other net in place (eco_6) made the router reroute 432 nets over new pins and lost more |
+| W into the halt register | +6.9503 ns | +6.8555 ns (-95 ps) | -13.2 ps (eco_4, which failed two goals); -36 ps (eco_7, goals met) | the tap's inverter input (2.7 fF) and branch on the comparison net `_252_`, which costs about 7.9 ps per fF; the input alone is about 21 ps, so no tap through a gate input holds the path without a stronger driver, which would resize a start cell |
+| Halt register to the engines | +7.3966 ns (engine 1) | +7.3918 ns (-4.8 ps) | -2.8 ps (eco_4) | coupling of new wires beside the spine clock net of the halt register's branch (+3.7 fF), which makes its clock arrive 4.5 ps later |
+
+The head's ECO stage is eco_7's (twice the spacing on the two tapped nets
+only), which in a development run at 4 threads took W into the halt
+register to -36 ps and met the rerouting goal; it has had no full sign-off
+run, so release 1.1 stays at fd94479's eco_3 stage.
 
 To build release 1.0, check out ddb71f8 (or any later commit) and run the
-flow targets up to `make eco names seal`. To build release 1.1, build
-release 1.0 in the same checkout and its sign-off run (which extracts the
-1.0 database), then `make eco-synth eco-patch`. `make signoff` does both
-and signs both off, one sign-off run after the other.
-
-Release 1.1 is not released. The release run signoff_4 (`make signoff
-NUM_CORES=8 SIGNOFF_CORES=12` from a clean checkout of 470cb60,
-`runs/eco_3.rst`, section 6) rebuilt release 1.0 with the same figures as
-signoff_3 (`SIGNOFF OPEN blida_tpe (not signed off): 27 passed; open:
-routing, electrical`, every own check passing), but its release 1.1 half
-built nothing: `make eco-synth` handed the flow its source listing with
-newlines, a fault that development runs had not shown because they kept an
-older netlist. Commit 8a3bbea mends it. In the same build after that
-commit, the committed stage's own sign-off run gave `SIGNOFF FAIL
-blida_tpe_eco (not signed off): 28 passed; failed: goals`: 510 nets
-rerouted against a goal of at most 450, and setup +0.083091 ns against
-+0.0834 ns.
-
-The development run eco_3 (`runs/eco_3.rst`) patched the rebuilt 1.0
-database of signoff_3 and gave `SIGNOFF OPEN blida_tpe_eco (not signed off):
-29 passed; open: routing, electrical`, with only the two tool rows open and
-`frozen`, `equiv`, `rtl`, `faults` and `goals` passing (529 cells added, of
-which 517 spares, 7 removed, none moved or resized). Every own check passed
-except `scripts/release_compare.py`, which holds 1.1 to 1.0's figures: the
-one-cycle grant path lost 8.8 ps (+0.2414 to +0.2326 ns), the path from W
-into the halt register 95 ps and the halt register to each engine 5 ps, from
-rerouting the tapped comparison net and from the coupling of new wires.
-Three more attempts were judged on sign-off's extraction without a sign-off
-run. Twice the spacing on rerouted nets (eco_4, the committed stage) took
-the halt losses to 13 and 2.8 ps but left the grant path 9.6 ps short,
-because the router moves a neighbour of its net, and made the router move
-more nets (the goals fail above). Clearance of new cells
-from critical nets (eco_5) gained nothing. Routing the changed nets with
-every other net held as special wiring (eco_6) lost more (grant path
--14.9 ps): the new pins lie under other nets' Metal2 wires, so 432 of those
-had to be routed again, and the router's clean-up moved more. The best
-figures are eco_4's. The W-to-halt path stays short of 1.0 in every attempt
-(-95, -13, -28 and -24 ps): the tap adds an inverter input (2.7 fF) and a
-branch to the comparison net `_252_`, and in eco_3 each fF added to that
-net cost the path 7.9 ps (9.4 fF, 74 ps). The hand-off views of eco_3
-(`make views-eco`) read no budget optimistic at any corner.
+flow targets up to `make eco names seal`. To build release 1.1, check out
+fd94479, build release 1.0 in the same checkout and its sign-off run (which
+extracts the 1.0 database), then `make eco-synth eco-patch`; `make signoff`
+does both and signs both off. The hand-off views of release 1.1 (`make
+views-eco`), its timing summary (`doc/timing_summary_1_1.rst`, `make
+timing-summary-eco RUN=signoff_5 COMMIT=fd94479`) and its IR maps
+(`runs/ir_final_signoff_5_1_1.rst`, `make ir-maps-eco RUN=signoff_5`) come
+from the build of signoff_5; the model reads no budget optimistic at any
+corner and times the 32 DQ pins both ways. The commits after fd94479 add the
+two targets, the eco_7 stage and documents.
 
 ## Targets and results
 
-All figures come from run signoff_3 at commit ddb71f8: sign-off's own
-figures, and the project's scripts in the same `make signoff` where marked
-own. The RTL is frozen at commit 5208d00 (the specification, section 14).
+Release 1.0's figures come from run signoff_3 at commit ddb71f8 (signoff_5
+rebuilt it with the same figures), release 1.1's from run signoff_5 at
+commit fd94479: sign-off's own figures, and the project's scripts in the
+same `make signoff` where marked own. The RTL of release 1.0 is frozen at
+commit 5208d00 (the specification, section 14).
 
-| Target | Bar | Measured | Status |
-|---|---|---|---|
-| Bench, 11 runs on the RTL | every run passes | 16 of 16 items | met |
-| Vectors per site per cycle, power-virus run | at least 1.0 | 1.0 | met |
-| Bank writes per cycle, power-virus run | at least 4.0 | 4.0 | met |
-| Coverage, lines and branches | 90% each | 99.9% and 99.7% | met |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | met |
-| Gate-level bench, equivalence, structure, crossings | pass | pass | met |
-| Cells | about 32,000 planned, 64,000 ceiling | 46,170 synthesized, 43,182 logic | over the plan, within the ceiling |
-| Die area | at most 9,975,491 um2 | 9,975,491 um2 (3,158.40 um square) | met |
-| Starting utilization (own, core less keep-out) | 53% | 53.06% | met |
-| Setup, func, slow, typical and fast, 0.3 ns uncertainty, 5% OCV | at least 0 | +0.083, +1.954 and +2.691 ns | met |
-| Hold, func, slow, typical and fast, 50 ps uncertainty | at least 0 | +0.214, +0.142 and +0.083 ns | met |
-| Setup and hold, shift at 25 MHz, tester inputs at 9 to 11 ns | at least 0 | +15.882 ns setup, +0.083 ns hold | met |
-| Capture-mode hold (own) | at least 0 | +0.214 ns slow, +0.083 ns fast | met |
-| pat_clk insertion delay from the pad (own) | at most 3.5 ns | 2.964 ns slow | met |
-| pat_clk skew over every sink (own) | at most 0.8 ns | 0.636 ns slow, 0.301 ns fast | met |
-| Port-register spread against the mean | 0.5 ns func, 1.2 ns shift | ret_clk 0.284, pat_clk 0.280, host_clk 0.021 ns func; 0.322 ns shift | met |
-| Clock-pin slew, typical | at most 150 ps | 74.0 ps | met |
-| Slew | Liberty and SDC limits | no pin over at any corner | met |
-| Capacitance, core nets | Liberty limits | no net over at any corner | met |
-| Capacitance, pads | pads to their tables | the 32 DQ pads charged with their own pin capacitance | tool row |
-| Board load within the pads' delay tables (own) | 10 pF | within 10 pF (DQ) and 30 pF (outputs) | met |
-| Static IR drop at the power-virus power | at most 1.6% | 0.607% (VSS), 7.29 mV | met |
-| Static IR drop at 1.25 times (own) | at most 2% | 0.759% (VSS) | met |
-| Power, workload at typical | reported | 500.0 mW, 346.2 mW in the pads | |
-| Signal routing on Metal1 to Metal5 | nothing above Metal5 | sign-off counts the bond-pad ports; own check: none | tool row |
-| Router violations, antennas | none | none | met |
-| Keep-out empty through Metal5 on the final GDS (own) | no shape | none | met |
-| Scan shift through every chain (own) | pass | 8 chains, 9,532 flip-flops | met |
-| Pad order against the floorplan (own) | every pad | 86 pads | met |
-| DRC of the sealed GDS, kit's rules and density | no marker | none | met |
-| LVS of the sealed GDS | every pin on its net | pass | met |
+| Target | Bar | Release 1.0 (signoff_3) | Release 1.1 (signoff_5) | Status |
+|---|---|---|---|---|
+| Bench on the RTL | every run passes | 16 of 16 items (11 runs) | 17 of 17 items (12 runs, halt_cause added) | met |
+| Vectors per site per cycle, power-virus run | at least 1.0 | 1.0 | 1.0 | met |
+| Bank writes per cycle, power-virus run | at least 4.0 | 4.0 | 4.0 | met |
+| Coverage, lines and branches | 90% each | 99.9% and 99.7% | 99.9% and 99.7% | met |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0%; 5 of 5 planted faults of the new logic | met |
+| Gate-level bench, equivalence, structure, crossings | pass | pass | pass | met |
+| Cells | about 32,000 planned, 64,000 ceiling | 46,170 synthesized, 43,182 logic | 46,182 synthesized, 43,174 logic | over the plan, within the ceiling |
+| Die area | at most 9,975,491 um2 | 9,975,491 um2 (3,158.40 um square) | same | met |
+| Utilization (own, core less keep-out) | 53% at the start | 53.06% at the start | 56.65% final without spares, 56.78% with | met |
+| Setup, func, slow, typical and fast, 0.3 ns uncertainty, 5% OCV | at least 0 | +0.083, +1.954 and +2.691 ns | +0.086, +1.954 and +2.691 ns | met |
+| Hold, func, slow, typical and fast, 50 ps uncertainty | at least 0 | +0.214, +0.142 and +0.083 ns | +0.218, +0.144 and +0.083 ns | met |
+| Setup and hold, shift at 25 MHz, tester inputs at 9 to 11 ns | at least 0 | +15.882 ns setup, +0.083 ns hold | +15.884 ns setup, +0.083 ns hold | met |
+| Capture-mode hold (own) | at least 0 | +0.214 ns slow, +0.083 ns fast | +0.218 ns slow, +0.083 ns fast | met |
+| pat_clk insertion delay from the pad (own) | at most 3.5 ns | 2.964 ns slow | 2.964 ns slow | met |
+| pat_clk skew over every sink (own) | at most 0.8 ns | 0.636 ns slow, 0.301 ns fast | 0.636 ns slow, 0.301 ns fast | met |
+| Port-register spread against the mean | 0.5 ns func, 1.2 ns shift | ret_clk 0.284, pat_clk 0.280, host_clk 0.021 ns func; 0.322 ns shift | ret_clk 0.284, pat_clk 0.280, host_clk 0.021 ns func; 0.322 ns shift | met |
+| Clock-pin slew, typical | at most 150 ps | 74.0 ps | 74.0 ps | met |
+| Slew | Liberty and SDC limits | no pin over at any corner | no pin over at any corner | met |
+| Capacitance, core nets | Liberty limits | no net over at any corner | no net over at any corner | met |
+| Capacitance, pads | pads to their tables | the 32 DQ pads charged with their own pin capacitance | same | tool row |
+| Board load within the pads' delay tables (own) | 10 pF | within 10 pF (DQ) and 30 pF (outputs) | same | met |
+| Static IR drop at the power-virus power | at most 1.6% | 0.607% (VSS), 7.29 mV | 0.607% (VSS), 7.28 mV | met |
+| Static IR drop at 1.25 times (own) | at most 2% | 0.759% (VSS) | 0.758% (VSS) | met |
+| Power, workload at typical | reported | 500.04 mW, 346.2 mW in the pads | 500.06 mW, 346.2 mW in the pads; leakage 21.66 uW, spares in |  |
+| Signal routing on Metal1 to Metal5 | nothing above Metal5 | sign-off counts the bond-pad ports; own check: none | same | tool row |
+| Router violations, antennas | none | none | none | met |
+| Keep-out empty through Metal5 on the final GDS (own) | no shape | none | none | met |
+| Scan shift through every chain (own) | pass | 8 chains, 9,532 flip-flops | 8 chains, 9,534 flip-flops, 47 spare flip-flops left out | met |
+| Pad order against the floorplan (own) | every pad | 86 pads | 86 pads | met |
+| DRC of the sealed GDS, kit's rules and density | no marker | none | none | met |
+| LVS of the sealed GDS | every pin on its net | pass | pass | met |
+| ECO: cells added, removed, moved, resized; nets rerouted | at most 569, 7, 0, 0; 450 |  | 529 (517 spares), 7, 0, 0; 377 | met |
+| Release 1.1 against release 1.0 (own), every figure at every corner | no slack lost (0.5 ps) |  | 19 figures worse: grant path -8.8 ps, W into the halt register -95 ps, halt register to the engines up to -5.0 ps (slow) | not met |
 
 ## Open items
 
@@ -171,10 +186,16 @@ Every open item of the sign-off command stands in `signoff/pending`.
   and read the host input budgets up to 0.44 ns optimistic against flat
   timing (doc/integration.rst, section 8.3). The release 1.1 writer
   (`eco/views.tcl`) fills these from the chip's own timing.
-- Release 1.1 loses slack against release 1.0 on the grant path, the path
-  from W into the halt register and the halt register to the engines (runs
-  eco_3 to eco_6; best eco_4: -9.6, -13.2 and -2.8 ps at the slow corner),
-  and no release run of it has completed (signoff_4 built no 1.1 netlist).
+- Release 1.1 loses slack against release 1.0 on the grant path (-8.8 ps),
+  the path from W into the halt register (-95 ps) and the halt register to
+  the engines (up to -5.0 ps) in the release run signoff_5, at every corner,
+  so `scripts/release_compare.py` fails 19 figures and `make signoff`
+  reports `failed: eco_signoff`. Five attempts (eco_3 to eco_7) and their
+  best figures are in the section Release 1.1; the head's eco_7 stage has
+  had no full sign-off run.
+- Release 1.0's `lock` did not run inside the release run signoff_5 (no
+  locked limits were beside its clone); it passed on the same checkout
+  afterwards, and in signoff_3 and signoff_4.
 - The random mutant draw of sign-off lands on none of the release 1.1 logic,
   so five planted faults of it stand as `[[fault]]` entries; the bench
   catches all five. A fault that resets `HALT_LOG` to 1 shows at no pin,
