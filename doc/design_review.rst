@@ -294,4 +294,7 @@ way. Its findings are listed in the following table.
        losses fell to 13 and 2.8 ps, and the grant path stayed 9.6 ps
        short. Clearance from critical nets (eco_5) and routing with every
        other net held as special wiring (eco_6: grant path -14.9 ps) did
-       not do better. Open.
+       not do better; twice the spacing on the two tapped nets only (eco_7)
+       took W into the halt register to -36 ps with the rerouting goal met.
+       The release run signoff_5 (eco_3's stage) fails the comparison on
+       the same 19 figures as eco_3. Open.

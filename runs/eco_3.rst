@@ -2,8 +2,8 @@
 .. eco_3.rst    Release 1.1 patched into the routed release 1.0 chip
 .. ============================================================================
 
-Release 1.1 by ECO (eco_1 to eco_6, signoff_4)
-==============================================
+Release 1.1 by ECO (eco_1 to eco_7, signoff_4, signoff_5)
+=========================================================
 
 Release 1.1 gives the halt's cause in ``STATUS`` bits 6 and 7. These runs
 patched it into the routed release 1.0 database with ``make eco-synth
@@ -11,8 +11,9 @@ eco-patch`` and signed the result off with ``make eco-signoff``. The start
 database is the renamed routed database of a clean-checkout build of commit
 ddb71f8 (run signoff_3's own build, copied into this checkout's build
 folder), so the runs start from release 1.0 exactly as ``make signoff``
-rebuilds it. They are development runs at 8 threads: no ``make signoff``
-from a clean checkout has run on release 1.1 yet.
+rebuilds it. They are development runs (8 threads unless said). The release runs
+are signoff_4 (section 6, built no 1.1 netlist) and signoff_5 (section 8,
+release 1.1).
 
 1. Patch
 --------
@@ -302,16 +303,29 @@ eco_7 had no full sign-off run and no own checks beyond these; it is the
 committed stage after the release commit, and the next release run would
 sign it off.
 
+8. Release run signoff_5
+------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` from a clean clone of commit
+fd94479, which returned the stage to eco_3's (no spacing rule; commit
+fd94479 says why), is run signoff_5 (``runs/signoff_5.rst``). It rebuilt
+release 1.0 with signoff_3's figures and patched release 1.1 with eco_3's
+figures to the last digit (setup +0.085605 ns, 377 nets rerouted), and gave
+``SIGNOFF OPEN`` for both, open only on the two tool rows, with ``lock``,
+``frozen``, ``equiv``, ``rtl``, ``faults`` and ``goals`` passing on 1.1. Of
+the own checks only ``scripts/release_compare.py`` failed, on the same 19
+figures as in eco_3. This is release 1.1.
+
 9. Not done or not checked
 --------------------------
 
-- No ``make signoff`` from a clean checkout has completed on release 1.1,
-  so it is not released: in signoff_4 its half built nothing (section 6).
-  The other runs here started from a copy of signoff_3's build.
-- eco_5 and eco_6 had no sign-off run and no own checks beyond the timing
-  paths and the clock tree report. The committed stage, eco_4's, had one
-  sign-off run (section 6), which failed two goals; its own checks were not
-  read.
+- Release 1.1 loses slack against release 1.0 on three path groups in the
+  release run (section 8); no attempt held them, and the best figures of
+  each are in the README's section Release 1.1.
+- eco_5, eco_6 and eco_7 had no sign-off run and no own checks beyond the
+  timing paths, the clock tree report and, for eco_7, the ``frozen`` check.
+  eco_7 ran at 4 threads, the release stage at 8, so its figures are not
+  those that a release run of it would give.
 - The clock leaf and the new registers' place depend on the 1.0 database;
   a release run that rebuilds 1.0 identically (the flow is repeatable at a
   fixed thread count) gives the same patch.
