@@ -528,8 +528,9 @@ release 1.1 database of the release run signoff_5. There the flat view gave
 sign-off's worst setup and hold at every corner (+0.086 and +0.218 ns slow,
 +1.954 and +0.144 ns typical, +2.691 and +0.083 ns fast), the model read no
 budget optimistic at any corner, every DQ pin was timed both ways, and each
-model figure differed from flat timing by the same amount as in the table of
-section 8.3 (host outputs' hold at fast: flat +0.121, model +0.082 ns).
+model figure differed from flat timing by the amount in the table of
+section 8.3 to within 1 ps (host outputs' hold at fast: flat +0.121, model
++0.082 ns).
 
 8.1 Views
 ---------
