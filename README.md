@@ -238,6 +238,8 @@ module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make views-eco` | Hand-off views of release 1.1 in `build/views_eco`, with the model writer's gaps filled from the chip's own timing, and their read-back against flat timing |
 | `make timing-summary RUN=name` | `doc/timing_summary.rst` from a sign-off run of this checkout |
 | `make ir-maps` | Static IR maps of VDD and VSS at the workload power and at 1.25 times |
+| `make timing-summary-eco RUN=name COMMIT=commit` | `doc/timing_summary_1_1.rst` from the release 1.1 sign-off run and the reports of `make eco-signoff` |
+| `make ir-maps-eco RUN=name` | Static IR maps of release 1.1 on its final grid at 1 and 1.25 times the workload power |
 
 `build/` may be a link to a cache folder; the flow rebuilds everything in it
 from committed files.
