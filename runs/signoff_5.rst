@@ -115,3 +115,16 @@ RUN=signoff_5 COMMIT=fd94479``, ``make ir-maps-eco RUN=signoff_5``):
 - ``doc/timing_summary_1_1.rst``, generated from this run's 1.1 sign-off
   output and the reports of ``make eco-signoff``.
 - IR maps of release 1.1: ``runs/ir_final_signoff_5_1_1.rst``.
+
+4. Weakness found
+-----------------
+
+The Makefile defines ``ECO_WORK`` twice, for release 1.0's repair stage
+(``build/flow/eco_repair``) and for release 1.1's patch
+(``build/flow/eco_patch``). Make takes the later, so release 1.0's repair
+stage wrote its work files into ``build/flow/eco_patch`` too, as the log of
+this run shows, and release 1.1's patch then wrote into the same folder.
+Their files have different names and release 1.0's figures equal
+signoff_3's, so nothing in this run depended on it, but the two stages
+should have folders of their own. It is not mended here, since the release
+commit is fixed.
