@@ -21,6 +21,7 @@ PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
 .PHONY: synth floorplan place cts route final gds eco names seal review ir picture \
         eco-sources eco-synth eco-patch eco-signoff views-eco timing-summary-eco ir-maps-eco \
+        eco12-sources \
         ci check-cases signoff views views-check timing-summary ir-maps clean-flow
 
 # ----------------------------------------------------------------------------
@@ -76,12 +77,12 @@ seal:
 # chip with extracted parasitics. The repaired database takes the place of the
 # fill stage's output, and the final report and GDS are written again. The
 # stage writes nothing, and exits 1, if functional setup would fall.
-ECO_WORK = $(WORK_HOME)/eco_repair
+REPAIR_WORK = $(WORK_HOME)/eco_repair
 
 eco: $(PAD_CELLS) names
 	cp $(RESULTS)/6_final_named.odb $(RESULTS)/6_final_routed.odb
 	ECO_INPUT=$(RESULTS)/6_final_routed.odb ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
-	  ECO_WORK=$(ECO_WORK) THREADS=$(NUM_CORES) \
+	  ECO_WORK=$(REPAIR_WORK) THREADS=$(NUM_CORES) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_repair.tcl
 	$(ORFS) do-6_report do-gds
 
@@ -364,6 +365,25 @@ ir-maps-eco:
 	$(if $(RUN),,$(error name the sign-off run: make ir-maps-eco RUN=signoff_N))
 	FINAL_ONLY=1 STEM=ir_final_$(RUN)_1_1 bash scripts/ir_maps.sh $(ECO_RESULTS)/6_final.odb \
 	  $(ECO_SIGNOFF)/power/instances.tsv $(WORK_HOME)/ir_maps_eco
+
+# ----------------------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------------------
+# The 1.2 change is a further patch, applied after release 1.1's to a copy
+# of its own. Its patches stand in eco/release_1_2, out of the eco/*.patch
+# glob that builds release 1.1.
+ECO12_BUILD   = build/eco12
+ECO12_SRC     = $(ECO12_BUILD)/src
+ECO12_RUNS    = halt_cause halt_history
+
+eco12-sources:
+	rm -rf $(ECO12_SRC)
+	mkdir -p $(ECO12_SRC)
+	cp -r rtl tb model $(ECO12_SRC)/
+	for patch in eco/*.patch eco/release_1_2/*.patch; do \
+	  patch -s -p1 -d $(ECO12_SRC) < $$patch || exit 1; done
+	python3 eco/design_json.py design.json --sources $(ECO12_SRC) \
+	  $(foreach run,$(ECO12_RUNS),--run $(run)) > $(ECO12_BUILD)/design.json
 
 # ----------------------------------------------------------------------------
 # Housekeeping

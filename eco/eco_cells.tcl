@@ -193,25 +193,6 @@ proc route_changed {nets work} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-
-  # The tapped comparison nets keep twice the minimum spacing on Metal2 to
-  # Metal5: in run eco_3 the tapped net of the log comparison, routed again
-  # as a whole, took 9.4 fF and cost W into the halt register 95 ps, while
-  # twice the spacing on every rerouted net (eco_4) took that to 13 ps but
-  # made the router move more neighbours and cost the worst path 0.4 ps.
-  set rule [$::block findNonDefaultRule eco_spacing]
-  if {$rule eq "NULL"} {
-    set spacing {}
-    foreach layer {Metal2 Metal3 Metal4 Metal5} {
-      set tech_layer [[ord::get_db_tech] findLayer $layer]
-      lappend spacing $layer [expr {2.0 * [ord::dbu_to_microns [$tech_layer getSpacing]]}]
-    }
-    create_ndr -name eco_spacing -spacing $spacing
-  }
-  foreach net [lsort -unique $::tapped_nets] {
-    assign_ndr -ndr eco_spacing -net [$net getName]
-    utl::info FLW 923 "Twice the spacing on the tapped net [$net getName]"
-  }
   global_route -end_incremental -verbose
   utl::info FLW 920 "Nets rerouted: [llength $reroute]"
 

@@ -319,7 +319,6 @@ proc scan_master {master} {
 set new_nets [dict create]
 set gates    [dict create]
 set tap_index 0
-set tapped_nets {}
 
 # Database net for a signal of the cone file, near the point given
 proc signal_net {signal x y} {
@@ -364,7 +363,6 @@ proc signal_net {signal x y} {
       lassign [center [driver_of $source]] tx ty
       place_near $inverter $tx $ty
       connect $inverter A $source
-      lappend ::tapped_nets $source
       set net [add_net "${::prefix}patch_tapped_$::tap_index"]
       connect $inverter Y $net
       return $net
