@@ -371,6 +371,48 @@ Each bit falls two cycles after its own cause is gone. A log clear ends
 ``HALT_DRAIN`` alone, and the halt falls with the last of them. Release 1.0
 reads 0 in bits 6 and 7.
 
+Release 1.2 also keeps the history of each cause and gives the release in
+``STATUS``, as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bit
+     - Name
+     - Value
+   * - 16
+     - ``HALTED_LOG``
+     - 1 from the cycle after one in which bit 6 is 1, until a CMD_CLEAR
+       with bit 5 set
+   * - 17
+     - ``HALTED_DRAIN``
+     - 1 from the cycle after one in which bit 7 is 1, until a CMD_CLEAR
+       with bit 5 set
+   * - 23:20
+     - ``REVISION``
+     - 2 in every read
+
+A READ of ``STATUS`` with bus cycle k (section 6.4) returns bit 6 as it is in
+cycle k+1. It returns bit 16 at 1 exactly when bit 6 is 1 in at least one
+cycle from the last clear to cycle k, where the last clear is the bus cycle
+of the last CMD_CLEAR with bit 5 set or the last reset of the pattern domain,
+whichever came later. Bits 7 and 17 follow the same rule. A READ can
+therefore return a cause bit at 1 with its history bit still 0, if the cause
+bit rises at the end of the READ's bus cycle, and every later READ returns
+the history bit at 1 until the next clear. After a drain halt that has ended
+by itself, a READ returns bit 17 at 1 with bits 0 and 7 at 0.
+
+A history bit whose cause bit is 1 in the bus cycle of the clear stays 1, as
+for every flag whose event meets its clear. That cause bit is the one that a
+READ with the bus cycle just before the clear would return. Bit 5 acts
+whether the log clear of the same write (bit 4) is carried out, refused or
+not asked for. A reset of the pattern domain clears both history bits.
+
+Releases 1.0 and 1.1 read 0 in bits 16 to 23. A READ of ``STATUS`` with bit 0
+at 1 tells them apart: release 1.1 returns bit 6 or bit 7 at 1 with it, and
+release 1.0 never does.
+
 5.3 Log clear
 -------------
 
@@ -379,7 +421,8 @@ busy and every merge queue is empty. It then sets W and every site's record
 count to zero, returns every site to normal mode, sets ``rotate`` to zero and
 clears the ``STATUS`` flags 1 to 5. Otherwise it is refused and sets
 ``CLEAR_REFUSED``. The site bits 3:0 of the same write clear their sites'
-flags in either case.
+flags in either case. A log clear leaves the history bits 16 and 17 of
+release 1.2 as they are.
 
 5.4 Drain
 ---------
@@ -449,6 +492,13 @@ their packets. Section 12 of the specification shows that back-to-back
 packets of the shortest length (2 bytes) never fill the FIFO, so no packet is
 lost while the pattern domain is out of reset and ``pat_clk`` runs.
 
+A request that leaves the FIFO at ``pat_clk`` edge b is on the register bus
+in the cycle from edge b to edge b+1, which is its bus cycle. No two
+requests share a bus cycle. A write takes effect at edge b+1. A READ of a
+register from ``ID`` to ``DRAIN_FILL`` returns the values that the register
+holds in the cycle after its bus cycle, from edge b+1 to edge b+2, and its
+data is registered at edge b+2 for the response crossing.
+
 7. Register map
 ===============
 
@@ -477,6 +527,10 @@ table. A flag event in the same cycle as its clear is kept.
        ``LIMIT_REFUSED``, ``CLEAR_REFUSED`` (bits 1 to 5)
      - STATUS
      - A log clear that is carried out (section 5.3)
+   * - ``HALTED_LOG``, ``HALTED_DRAIN`` (bits 16 and 17, release 1.2)
+     - STATUS
+     - CMD_CLEAR with bit 5 set, whether or not the log clear of the same
+       write is carried out (section 5.2)
 
 8. Resets
 =========
@@ -684,6 +738,53 @@ says so.
        the reset (section 8.2) returns 0 in bits 0, 6 and 7, because the
        reset sets W and both drain fills to zero and both thresholds to
        their reset values.
+   * - Release 1.2: a READ of ``STATUS`` whose bus cycle ends at the edge
+       at which bit 6 or 7 rises
+     - The READ returns the cause bit at 1 and its history bit (16 or 17)
+       at 0, unless the history bit was set before. Every later READ
+       returns the history bit at 1 until the next clear.
+   * - Release 1.2: both halt causes present at once
+     - Bits 16 and 17 are both set, each from the cycle after the first
+       cycle in which its own cause bit is 1.
+   * - Release 1.2: CMD_CLEAR bit 5 while bit 6 or 7 is 1
+     - A history bit whose cause bit is 1 in the write's bus cycle stays 1.
+       The other history bit is cleared. The host sends the clear once a
+       READ returns bit 0 at 0.
+   * - Release 1.2: CMD_CLEAR bit 5 in the bus cycle at whose end bit 6 or
+       7 rises
+     - The history bit is cleared at the end of the write's bus cycle and
+       set again one edge later, so every READ sent after the CLEAR returns
+       it at 1.
+   * - Release 1.2: CMD_CLEAR bits 4 and 5 in one write after a log halt,
+       while no site runs or is busy and every merge queue is empty
+     - The log clear is carried out. With the write's bus cycle ending at
+       edge c, W is zero from edge c+1 and bit 6 from edge c+2, so bit 6 is
+       still 1 in the write's bus cycle and ``HALTED_LOG`` stays 1.
+       ``HALTED_DRAIN`` is cleared unless bit 7 is 1 in that cycle. The
+       host clears ``HALTED_LOG`` with another CLEAR with bit 5 once a READ
+       returns bit 0 at 0.
+   * - Release 1.2: CMD_CLEAR bits 4 and 5 while a site runs or is busy,
+       or a merge queue holds a record
+     - The log clear is refused with ``CLEAR_REFUSED``. Bit 5 still clears
+       each history bit whose cause bit is 0 in the write's bus cycle.
+   * - Release 1.2: a CLEAR with bit 5 and a READ of ``STATUS`` sent one
+       after the other
+     - The two never share a bus cycle, and each takes effect in packet
+       order. A READ after the CLEAR returns bit 16 at 1 exactly when bit 6
+       is 1 in at least one cycle from the CLEAR's bus cycle to the READ's,
+       and bit 17 likewise from bit 7 (section 5.2).
+   * - Release 1.2: a reset of the pattern domain with bit 16 or 17 set,
+       during a halt or after it
+     - Bits 16 and 17 are 0 from the reset's assertion, with bits 0, 6 and
+       7. A READ of ``STATUS`` during the reset is dropped and sets
+       ``REQUEST_DROPPED``. A READ that is the first request the pattern
+       domain takes after the reset returns 0 in bits 0, 6, 7, 16 and 17 and
+       2 in bits 23:20, because W, both drain fills and both cause bits
+       start from zero and both thresholds from their reset values.
+   * - Release 1.2: a reset of the pattern domain in the bus cycle of a
+       CMD_CLEAR with bit 5
+     - Both history bits are 0 from the reset's assertion, whether or not
+       the write took effect.
    * - A STOP while records are in flight
      - Every vector issued before the stop is compared and logged, the open
        run or page is closed, and the STOP marker follows. The site stays

@@ -353,6 +353,24 @@ falls two cycles later while the other bit, and the halt, can stay set. A
 reset of the pattern domain clears both with the halt. In release 1.0 bits 6
 and 7 read 0.
 
+From release 1.2 the controller also keeps the history of each cause.
+``HALTED_LOG`` (``STATUS`` bit 16) is set at the edge that ends a cycle in
+which ``HALT_LOG`` is 1, and ``HALTED_DRAIN`` (bit 17) likewise from
+``HALT_DRAIN``. A history bit therefore follows its cause bit one edge later,
+so a ``STATUS`` read can return a cause bit at 1 with its history bit still
+0. Once set, a history bit stays 1 after its cause and the halt have fallen,
+until a write of ``CMD_CLEAR`` with bit 5 set. That write clears both history
+bits at the edge that ends its cycle on the register bus (section 7.4),
+except a bit whose cause is 1 in that cycle, which stays 1 as for every flag
+whose event meets its clear. Bit 5 acts whether the log clear of the same
+write is carried out, refused or not asked for, and a log clear leaves both
+history bits as they are. A reset of the pattern domain clears both.
+
+``REVISION`` (``STATUS`` bits 23:20) is a constant that reads 2 in release
+1.2. Releases 1.0 and 1.1 read 0 in bits 16 to 23. They are told apart by a
+``STATUS`` read with bit 0 at 1, which has bit 6 or bit 7 at 1 in release 1.1
+and never in release 1.0.
+
 The reserve above T2 and the largest legal T2 are derived in section 9. A
 write of ``T2`` or ``DRAIN_T`` above its largest legal value leaves the
 register unchanged and sets ``LIMIT_REFUSED`` in ``STATUS``.
@@ -406,7 +424,8 @@ Code   Name      Bytes   Fields after the code
 0x03   LOAD      11      {site[1:0], 5'b0, word[8]}, word[7:0], data (8)
 0x04   START     2       site mask in bits 3:0
 0x05   STOP      2       site mask in bits 3:0
-0x06   CLEAR     2       bit 4 clears the capture log, bits 3:0 clear those sites' flags
+0x06   CLEAR     2       bit 5 clears the halt history (release 1.2), bit 4 clears
+                         the capture log, bits 3:0 clear those sites' flags
 =====  ========  ======  ========================================================
 
 Any other code byte is dropped alone and sets ``BAD_CODE`` in ``HOST_STATUS``.
@@ -440,7 +459,11 @@ sends no frame.
 
 Each decoded packet becomes one request ``{op[2:0], addr[15:0], data[63:0]}``
 in an 8-entry asynchronous FIFO into ``pat_clk``. The pattern side takes one
-request per cycle and never stalls. Responses return as held data
+request per cycle and never stalls. A request that leaves the FIFO at edge b
+is on the register bus from edge b to edge b+1. A write takes effect at edge
+b+1. A read of a register from ``ID`` to ``DRAIN_FILL`` returns the values
+that the register holds from edge b+1 to edge b+2, and its data is registered
+at edge b+2. Responses return as held data
 ``{addr[15:0], data[63:0]}`` with a toggle request into ``host_clk`` and a
 toggle acknowledge back.
 
@@ -454,14 +477,14 @@ and log words are 64 bits. Reads of unused addresses return zero.
 Address        Name                Type  Contents
 =============  ==================  ====  ===================================================
 0x0000         ID                  RO    0x54504531
-0x0001         STATUS              RO    bit 0 halt, 1 LOG_FULL, 2 QUEUE_OVERFLOW, 3 START_REFUSED, 4 LIMIT_REFUSED, 5 CLEAR_REFUSED, 6 HALT_LOG, 7 HALT_DRAIN (release 1.1), 11:8 site running, 15:12 site busy
+0x0001         STATUS              RO    bit 0 halt, 1 LOG_FULL, 2 QUEUE_OVERFLOW, 3 START_REFUSED, 4 LIMIT_REFUSED, 5 CLEAR_REFUSED, 6 HALT_LOG, 7 HALT_DRAIN (release 1.1), 11:8 site running, 15:12 site busy, 16 HALTED_LOG, 17 HALTED_DRAIN, 23:20 REVISION = 2 (release 1.2)
 0x0002         WRITE_COUNT         RO    W, 13 bits
 0x0003         T2                  RW    12 bits, reset value 3928 (``T2_MAX``)
 0x0004         DRAIN_T             RW    11 bits, reset value 1003 (``DRAIN_T_MAX``)
 0x0005         DRAIN_FILL          RO    15:0 FIFO 0 fill, 31:16 FIFO 1 fill
 0x0010         CMD_START           WO    site mask 3:0
 0x0011         CMD_STOP            WO    site mask 3:0
-0x0012         CMD_CLEAR           WO    bit 4 clear log, 3:0 clear site flags
+0x0012         CMD_CLEAR           WO    bit 5 clear halt history (release 1.2), 4 clear log, 3:0 clear site flags
 0x0100+16n     SITE_START_PC       RW    9 bits
 0x0101+16n     SITE_ROUND_TRIP     RW    bits 5:0, 1 to 32, reset value 1; a write whose bits 5:0 lie outside 1 to 32 is ignored
 0x0102+16n     SITE_T1             RW    12 bits, reset value 4095
