@@ -21,7 +21,7 @@ PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
 .PHONY: synth floorplan place cts route final gds eco names seal review ir picture \
         eco-sources eco-synth eco-patch eco-signoff views-eco timing-summary-eco ir-maps-eco \
-        eco12-sources \
+        eco12-sources eco12-synth \
         ci check-cases signoff views views-check timing-summary ir-maps clean-flow
 
 # ----------------------------------------------------------------------------
@@ -374,7 +374,10 @@ ir-maps-eco:
 # glob that builds release 1.1.
 ECO12_BUILD   = build/eco12
 ECO12_SRC     = $(ECO12_BUILD)/src
-ECO12_RUNS    = halt_cause halt_history
+ECO12_RUNS    = halt_cause,halt_history
+ECO12_VARIANT = eco12
+ECO12_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/blida_tpe/$(ECO12_VARIANT)
+ECO12_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/blida_tpe/$(ECO12_VARIANT)
 
 eco12-sources:
 	rm -rf $(ECO12_SRC)
@@ -384,6 +387,14 @@ eco12-sources:
 	  patch -s -p1 -d $(ECO12_SRC) < $$patch || exit 1; done
 	python3 eco/design_json.py design.json --sources $(ECO12_SRC) \
 	  $(foreach run,$(ECO12_RUNS),--run $(run)) > $(ECO12_BUILD)/design.json
+
+# The 1.2 netlist is the reference of the equivalence check only: the
+# patch itself wires spare cells by hand.
+eco12-synth: eco12-sources $(PAD_CELLS)
+	$(ORFS) FLOW_VARIANT=$(ECO12_VARIANT) clean_all
+	files="$(CURDIR)/$(ECO12_SRC)/rtl/tpe_pkg.sv \
+	  $$(ls $(CURDIR)/$(ECO12_SRC)/rtl/*.sv | grep -v /tpe_pkg.sv | LC_ALL=C sort | tr "\n" " ") $(PAD_CELLS)"; \
+	$(ORFS) FLOW_VARIANT=$(ECO12_VARIANT) VERILOG_FILES="$$files" synth
 
 # ----------------------------------------------------------------------------
 # Housekeeping
