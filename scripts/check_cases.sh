@@ -65,6 +65,41 @@ expect release_compare "hold_slack_ns path/func/slow/grant_to_queue/setup pat_cl
     "python3 scripts/release_compare.py --before $cases/before_report.json $cases/before_paths.txt $cases/before_clocks.txt --after $cases/after_report.json $cases/after_paths.txt $cases/after_clocks.txt"
 
 # ----------------------------------------------------------------------------
+# Endpoint comparison: one planted fault in each copy of a later release
+# ----------------------------------------------------------------------------
+cases=tests/cases/endpoint_compare
+faults=$out/endpoint_compare
+endpoint_compare() {
+    python3 scripts/endpoint_compare.py \
+        --before $cases/before $cases/before_clocks.txt $cases/before_report.json \
+        --after "$1/after" "$1/after_clocks.txt" "$1/after_report.json" \
+        --new '*u_capacity/halted_log_q*' '*u_capacity/halted_drain_q*' '*u_capacity/rdata_q[16]*' \
+        "${@:2}"
+}
+halt_drain_rename=(--rename 'u_core/u_capacity/halt_drain_q$_DFF_PN0_' u_core/u_capacity/halt_drain_q)
+
+echo "--- case endpoint_compare"
+if endpoint_compare $cases "${halt_drain_rename[@]}" >"$out/endpoint_compare.clean.log" 2>&1; then
+    echo "case endpoint_compare: passes on the clean input"
+else
+    echo "case endpoint_compare: fails on the clean input (see $out/endpoint_compare.clean.log)"
+    missed=$((missed + 1))
+fi
+python3 $cases/faults.py $cases $faults >"$out/endpoint_plant.log" 2>&1 ||
+    { echo "case endpoint_compare: the faults could not be planted (see $out/endpoint_plant.log)"; missed=$((missed + 1)); }
+for fault in setup_loss:setup_loss setup_floor:setup_floor worst_hold:worst_hold new_setup:new_setup \
+    new_hold:new_hold new_unlisted:new_unlisted pattern_unmatched:pattern_unmatched absent:absent \
+    check_absent:check_absent clock_spread:spread port_spread:spread missing_corner:missing \
+    missing_mode:missing wrong_corner:listing cut_short:listing unparsed:unparsed no_clocks:missing; do
+    expect "endpoint_compare_${fault%%:*}" "${fault##*:}" \
+        'endpoint_compare $cases "${halt_drain_rename[@]}"' \
+        "endpoint_compare $faults/${fault%%:*} \"\${halt_drain_rename[@]}\""
+done
+
+# The clean input with the renamed register left unlisted
+expect endpoint_compare_rename "absent new_unlisted" "" "endpoint_compare $cases"
+
+# ----------------------------------------------------------------------------
 # Scaled IR drop: a rail over 2% at 1.25 times the power
 # ----------------------------------------------------------------------------
 expect ir "VDD" "" "tclsh scripts/ir_scaled.tcl tests/cases/ir_over_report.json"
