@@ -21,8 +21,8 @@ PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
 .PHONY: synth floorplan place cts route final gds eco names seal review ir picture \
         eco-sources eco-synth eco-patch eco-signoff views-eco timing-summary-eco ir-maps-eco \
-        eco12-sources eco12-synth \
-        ci check-cases signoff views views-check timing-summary ir-maps clean-flow
+        eco12-sources eco12-synth eco12-patch eco12-signoff eco12-listings eco12-compare \
+        ci check-cases signoff signoff-1-1 views views-check timing-summary ir-maps clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -136,10 +136,28 @@ SCAN_SIM    = $(wildcard scripts/scan_shift_sim.sh)
 REPORTS     = $(WORK_HOME)/reports/ihp-sg13g2/blida_tpe/base
 IO_LIB      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
+# Release run of release 1.2. Release 1.0 is rebuilt from its sources and
+# signed off only as far as the 1.1 patch reads (extraction and worst
+# slacks), release 1.1 is patched on it, held to its released digest and
+# extracted, and release 1.2 is patched on the 1.1 chip and signed off with
+# every own check.
+signoff: $(PAD_CELLS)
+	$(ORFS) clean_all
+	$(ORFS) finish
+	$(MAKE) eco
+	$(MAKE) names
+	signoff run signoff/blida_tpe.toml -j $(SIGNOFF_CORES) --only parasitics,slack
+	$(MAKE) eco-synth eco-patch
+	bash scripts/def_digest.sh $(ECO_RESULTS)/6_final.def eco/release_1_1.digest
+	signoff run signoff/blida_tpe_eco.toml -j $(SIGNOFF_CORES) --only parasitics,clocks
+	$(MAKE) eco12-synth eco12-patch
+	$(MAKE) eco12-signoff
+
 # Rebuilds release 1.0 from its sources and release 1.1 by its ECO on the
 # 1.0 database, then runs every check of both, one sign-off run after the
-# other, and reports all that failed, not only the first.
-signoff: $(PAD_CELLS)
+# other, and reports all that failed, not only the first (release run
+# signoff_5).
+signoff-1-1: $(PAD_CELLS)
 	$(ORFS) clean_all
 	$(ORFS) finish
 	@failed=""; \
@@ -395,6 +413,116 @@ eco12-synth: eco12-sources $(PAD_CELLS)
 	files="$(CURDIR)/$(ECO12_SRC)/rtl/tpe_pkg.sv \
 	  $$(ls $(CURDIR)/$(ECO12_SRC)/rtl/*.sv | grep -v /tpe_pkg.sv | LC_ALL=C sort | tr "\n" " ") $(PAD_CELLS)"; \
 	$(ORFS) FLOW_VARIANT=$(ECO12_VARIANT) VERILOG_FILES="$$files" synth
+
+ECO12_WORK    = $(WORK_HOME)/eco12_patch
+ECO12_SEALED  = build/finish/blida_tpe_eco12.gds
+ECO12_SIGNOFF = build/signoff/blida_tpe_eco12
+ECO12_SPEF    = $(WORK_HOME)/signoff_spef_eco12
+ECO12_USED    = $$(awk -F'\t' '$$1 == "used" { print $$2 }' $(ECO12_WORK)/patch.txt | tr '\n' ' ')
+ECO12_FLOPS   = $$(awk -F'\t' '$$1 == "used" && $$3 ~ /^history_/ { print $$2 }' $(ECO12_WORK)/patch.txt | tr '\n' ' ')
+RELEASE_LEFS  = $$($(ORFS) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[^:]*: *//' | tr '\n' ' ')
+
+# The patch on the released 1.1 database, after its digest is checked, with
+# 1.1's slow sign-off extraction for the clock arrivals and the paths to
+# keep clear of; then the final report and GDS of the variant, seal ring and
+# fill, with the released fill kept on every layer that the patch leaves
+eco12-patch: $(PAD_CELLS)
+	bash scripts/def_digest.sh $(ECO_RESULTS)/6_final.def eco/release_1_1.digest
+	mkdir -p $(ECO12_WORK) $(ECO12_REPORTS) $(ECO12_RESULTS)
+	ECO_START=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  CHAINS=$(ECO_REPORTS)/scan_chains.txt ECO_OUTPUT=$(ECO12_RESULTS)/6_1_fill.odb \
+	  ECO_WORK=$(ECO12_WORK) ECO_LEFS="$(RELEASE_LEFS)" THREADS=$(ECO_THREADS) \
+	  openroad -no_init -no_splash -exit eco/metal_patch.tcl \
+	  > $(ECO12_WORK)/patch.log 2>&1 || { tail -n 20 $(ECO12_WORK)/patch.log; exit 1; }
+	cp $(ECO12_WORK)/scan_chains.txt $(ECO12_REPORTS)/scan_chains.txt
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO12_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO12_VARIANT) do-6_report do-gds
+	mkdir -p $(dir $(ECO12_SEALED))
+	die="$$($(ORFS) -s print-DIE_AREA | sed 's/^[^:]*: *//')"; \
+	core="$$($(ORFS) -s print-CORE_AREA | sed 's/^[^:]*: *//')"; \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  klayout -n sg13g2 -zz -r flow/seal_fill.py \
+	  -rd input_gds=$(ECO12_RESULTS)/6_final.gds -rd output_gds=$(ECO12_WORK)/refilled.gds \
+	  -rd die="$$die" -rd core="$$core" -rd keepout=300 -rd threads=4
+	klayout -b -r eco/refill.py -rd filled=$(ECO12_WORK)/refilled.gds -rd released=$(ECO_SEALED) \
+	  -rd output=$(ECO12_SEALED) -rd kept="1 5 67 126 134" | tee $(ECO12_WORK)/refill.log
+
+# Sign-off of release 1.2 and the own checks on its database, then 1.2 held
+# to release 1.1 endpoint by endpoint on each release's own extraction
+eco12-signoff: $(PAD_CELLS)
+	@failed=""; \
+	ODB=$(ECO12_RESULTS)/6_final.odb OUT=$(ECO12_REPORTS)/pad_order.txt openroad -no_init -exit \
+	  scripts/pad_order.tcl && python3 scripts/pad_order_check.py $(ECO12_REPORTS)/pad_order.txt \
+	  --committed doc/pad_order.txt || failed="$$failed pad_order"; \
+	signoff run signoff/blida_tpe_eco12.toml -j $(SIGNOFF_CORES) --record || failed="$$failed signoff"; \
+	mkdir -p $(ECO12_SPEF); \
+	ln -sf $(CURDIR)/$(ECO12_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO12_SPEF)/slow.spef; \
+	ln -sf $(CURDIR)/$(ECO12_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(ECO12_SPEF)/fast.spef; \
+	tclsh scripts/ir_scaled.tcl $(ECO12_SIGNOFF)/report.json || failed="$$failed ir_scaled"; \
+	used="$(ECO12_USED)"; test -n "$$used" || failed="$$failed used_spares"; \
+	ODB=$(ECO12_RESULTS)/6_final.odb SPARES='spare_*' SPARES_USED="$$used" openroad -no_init -exit \
+	  scripts/utilization.tcl > $(ECO12_REPORTS)/utilization.txt 2>&1 || failed="$$failed utilization"; \
+	cat $(ECO12_REPORTS)/utilization.txt; \
+	ODB=$(ECO12_RESULTS)/6_final.odb FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb SCAN_EXCLUDE='spare_*' \
+	  SPARES_USED="$$used" openroad -no_init -exit scripts/floorplan_check.tcl || failed="$$failed floorplan"; \
+	tclsh scripts/reset_sim.tcl $(ECO12_RESULTS)/1_2_yosys.v || failed="$$failed reset_sim"; \
+	python3 scripts/pad_load.py --netlist $(ECO12_RESULTS)/1_2_yosys.v \
+	  --sdc flow/sdc/blida_tpe_func.sdc flow/sdc/blida_tpe_shift.sdc \
+	  --liberty $(foreach c,slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C,$(IO_LIB)/sg13g2_io_$(c).lib) \
+	  || failed="$$failed pad_load"; \
+	ODB=$(ECO12_RESULTS)/6_final.odb openroad -no_init -exit scripts/signal_layers.tcl \
+	  || failed="$$failed signal_layers"; \
+	python3 scripts/keepout_gds.py --core "$$($(ORFS) -s print-CORE_AREA | sed 's/^[^:]*: *//')" \
+	  --side 300 $(ECO12_SEALED) || failed="$$failed keepout_gds"; \
+	ODB=$(ECO12_RESULTS)/6_final.odb SPEF_DIR=$(ECO12_SPEF) WATCH="$(ECO12_FLOPS)" \
+	  openroad -no_init -exit scripts/clock_tree_report.tcl > $(ECO12_REPORTS)/clock_tree.txt 2>&1 \
+	  || failed="$$failed clock_tree"; \
+	cat $(ECO12_REPORTS)/clock_tree.txt; \
+	ODB=$(ECO12_RESULTS)/6_final.odb SPEF_DIR=$(ECO12_SPEF) openroad -no_init -exit \
+	  scripts/capture_timing.tcl > $(ECO12_REPORTS)/capture_timing.txt 2>&1 || failed="$$failed capture_timing"; \
+	cat $(ECO12_REPORTS)/capture_timing.txt; \
+	bash scripts/scan_shift_sim.sh $(ECO12_RESULTS)/6_final.odb $(ECO12_REPORTS)/scan_chains.txt \
+	  $(WORK_HOME)/scan_shift_eco12 || failed="$$failed scan_shift"; \
+	$(MAKE) eco12-compare || failed="$$failed endpoint_compare"; \
+	if [ -n "$$failed" ]; then echo "make eco12-signoff: failed:$$failed"; exit 1; fi; \
+	echo "make eco12-signoff: every check passed"
+
+# Every endpoint of release 1.1 and 1.2 at each mode and corner, one session
+# of two threads each, on each release's own sign-off extraction, then 1.2
+# held to 1.1 endpoint by endpoint. The new endpoints are the history
+# registers, which the patch chose among the spare flip-flops.
+ENDPOINT_MODES   = func shift
+ENDPOINT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+ENDPOINTS_11     = $(WORK_HOME)/endpoints/1_1
+ENDPOINTS_12     = $(WORK_HOME)/endpoints/1_2
+
+endpoint_listings = $(foreach mode,$(ENDPOINT_MODES),$(foreach corner,$(ENDPOINT_CORNERS),$(1)/$(mode)_$(corner).txt))
+
+define endpoint_rule
+$(1)/$(4)_$(5).txt: $(2)
+	@mkdir -p $(1)
+	ODB=$(2) SPEF_DIR=$(3) MODE=$(4) CORNER=$(5) OUT=$$@ openroad -no_init -no_splash -exit \
+	  -threads 2 scripts/endpoint_slacks.tcl > $(1)/$(4)_$(5).log 2>&1
+endef
+endpoint_rules = $(foreach mode,$(ENDPOINT_MODES),$(foreach corner,$(ENDPOINT_CORNERS), \
+  $(eval $(call endpoint_rule,$(1),$(2),$(3),$(mode),$(corner)))))
+
+$(call endpoint_rules,$(ENDPOINTS_11),$(ECO_RESULTS)/6_final.odb,$(ECO_SIGNOFF)/parasitics)
+$(call endpoint_rules,$(ENDPOINTS_12),$(ECO12_RESULTS)/6_final.odb,$(ECO12_SIGNOFF)/parasitics)
+
+eco12-listings: $(call endpoint_listings,$(ENDPOINTS_11)) $(call endpoint_listings,$(ENDPOINTS_12))
+
+eco12-compare:
+	mkdir -p $(ECO_SPEF)
+	ln -sf $(CURDIR)/$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SPEF)/slow.spef
+	ln -sf $(CURDIR)/$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(ECO_SPEF)/fast.spef
+	ODB=$(ECO_RESULTS)/6_final.odb SPEF_DIR=$(ECO_SPEF) WATCH='*/halt_log_q* */halt_drain_q*' \
+	  openroad -no_init -exit scripts/clock_tree_report.tcl > $(ECO_REPORTS)/clock_tree.txt 2>&1
+	$(MAKE) -j $$(( $(NUM_CORES) / 2 )) eco12-listings
+	python3 scripts/endpoint_compare.py \
+	  --before $(ENDPOINTS_11) $(ECO_REPORTS)/clock_tree.txt $(ECO_SIGNOFF)/report.json \
+	  --after $(ENDPOINTS_12) $(ECO12_REPORTS)/clock_tree.txt $(ECO12_SIGNOFF)/report.json \
+	  --new $(ECO12_FLOPS) --table $(ECO12_REPORTS)/endpoint_compare.txt
 
 # ----------------------------------------------------------------------------
 # Housekeeping

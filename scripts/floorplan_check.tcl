@@ -310,15 +310,17 @@ proc kind {inst} {
 }
 
 # Spare flip-flops for later metal-only fixes are on no chain, so they are
-# left out by name (SCAN_EXCLUDE, a glob).
+# left out by name (SCAN_EXCLUDE, a glob), except those that a later
+# release wired into the function and its chains (SPARES_USED, a list).
 set scan_exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
+set spares_used  [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
 set scan {}
 set plain {}
 set spare_flops 0
 foreach inst [$block getInsts] {
     switch [kind $inst] {
         scan {
-            if {$scan_exclude ne "" && [string match $scan_exclude [$inst getName]]} {
+            if {$scan_exclude ne "" && [string match $scan_exclude [$inst getName]] && [$inst getName] ni $spares_used} {
                 incr spare_flops
             } else {
                 lappend scan $inst

@@ -3,6 +3,7 @@
 # ============================================================================
 # Usage: ODB=<database> [SPARES=<name glob>] openroad -no_init -exit scripts/utilization.tcl
 # With SPARES, the spare cells are counted apart from the function's cells.
+# SPARES_USED lists spares that a later release wired into the function.
 
 source [file join [file dirname [info script]] floorplan_lib.tcl]
 
@@ -11,13 +12,14 @@ set block [ord::get_db_block]
 set used [plan_utilization $block]
 
 set spares [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : ""}]
+set spares_used [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
 set spare_count 0
 set spare_area  0.0
 set cell_count  0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [string match *fill* [$master getName]]} continue
-    if {$spares ne "" && [string match $spares [$inst getName]]} {
+    if {$spares ne "" && [string match $spares [$inst getName]] && [$inst getName] ni $spares_used} {
         incr spare_count
         set spare_area [expr {$spare_area + [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
     } else {

@@ -20,7 +20,21 @@ synth = "$results/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$sealed"
 
-# FROZEN
+# ----------------------------------------------------------------- frozen ---
+# Release 1.2 is a metal-only change of the released 1.1 chip: every cell,
+# fill too, stays where it is, and the grid's layers are untouched. The two
+# spare flip-flops that become the history registers are new sinks of the
+# pattern clock tree. Their names are those that the patch's query chose
+# (patch.txt of the patch stage).
+[frozen]
+start  = "$start"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+except = [
+    "spare_capacity_flip_flop_7",
+    "spare_grid_15_flip_flop_7",
+]
+reason = "the two spare flip-flops that hold the halt history are wired to pattern clock leaves by the metal-only patch of release 1.2"
 
 # ------------------------------------------------------------------ modes ---
 [[mode]]
@@ -133,6 +147,38 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to the next"
 
-# GOALS
+# ------------------------------------------------------------------ goals ---
+# Metal only: no cell added, removed, moved or resized. The patch routes
+# 24 nets as a whole (the new ones, the cut read values, the tie nets of
+# the used spares and the log cause register's output) and adds a branch
+# to 8 tapped nets. Worst setup and hold stay at release 1.1's signoff_5
+# figures (+0.0856 and +0.0829 ns).
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 32
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0856
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0828
 
 # FAULTS
