@@ -445,7 +445,8 @@ eco12-patch: $(PAD_CELLS)
 	  -rd input_gds=$(ECO12_RESULTS)/6_final.gds -rd output_gds=$(ECO12_WORK)/refilled.gds \
 	  -rd die="$$die" -rd core="$$core" -rd keepout=300 -rd threads=4
 	klayout -b -r eco/refill.py -rd filled=$(ECO12_WORK)/refilled.gds -rd released=$(ECO_SEALED) \
-	  -rd output=$(ECO12_SEALED) -rd kept="1 5 67 126 134" | tee $(ECO12_WORK)/refill.log
+	  -rd output=$(ECO12_SEALED) -rd kept="1 5 67 126 134" > $(ECO12_WORK)/refill.log
+	cat $(ECO12_WORK)/refill.log
 
 # Sign-off of release 1.2 and the own checks on its database, then 1.2 held
 # to release 1.1 endpoint by endpoint on each release's own extraction
