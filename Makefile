@@ -523,7 +523,7 @@ eco12-compare:
 	python3 scripts/endpoint_compare.py \
 	  --before $(ENDPOINTS_11) $(ECO_REPORTS)/clock_tree.txt $(ECO_SIGNOFF)/report.json \
 	  --after $(ENDPOINTS_12) $(ECO12_REPORTS)/clock_tree.txt $(ECO12_SIGNOFF)/report.json \
-	  --new $(ECO12_FLOPS) --table $(ECO12_REPORTS)/endpoint_compare.txt
+	  --new $$(for flop in $(ECO12_FLOPS); do echo "$$flop/*"; done) --table $(ECO12_REPORTS)/endpoint_compare.txt
 
 # ----------------------------------------------------------------------------
 # Housekeeping

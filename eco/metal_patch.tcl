@@ -395,8 +395,10 @@ if {$chain_next eq ""} {
 # ============================================================================
 # Guarded nets
 # ============================================================================
-# Clock nets and the nets of paths within 1.2 ns of their setup limit get
-# blockages beside their wires in the routing session.
+# Clock nets and the nets of paths within 2 ns of their setup limit, before
+# derating, get blockages beside their wires in the routing session. With
+# 1.2 ns, a new wire beside a net of a 1.04 ns path added 9.7 fF to it and
+# took 116 ps (run eco12_1).
 set guarded [open [file join $work guarded.txt] w]
 set guarded_count 0
 foreach net [$block getNets] {
@@ -407,7 +409,7 @@ foreach net [$block getNets] {
     set pin [get_pins -quiet [pin_name $driver]]
     if {$pin ne ""} {
       set slack [get_property $pin slack_max]
-      set keep [expr {$slack ne "INF" && $slack < 1.2}]
+      set keep [expr {$slack ne "INF" && $slack < 2.0}]
     }
   }
   if {$keep} {
@@ -520,7 +522,7 @@ foreach inst $used {
 # Only clock leaves keep their wire and get a branch, so that their other
 # sinks' arrival moves by the added load alone. Every other tapped net is
 # routed again as a whole on the patch's layers, which needs slack of at
-# least 1.2 ns on its paths and no wire on Metal5 or above.
+# least 2 ns on its paths and no wire on Metal5 or above.
 foreach net [dict keys $branches] {
   if {$net in $whole} {
     dict unset branches $net
@@ -553,7 +555,7 @@ set guarded_names [split [string trim [read [set stream [open [file join $work g
 close $stream
 foreach net $whole {
   if {[$net getName] in $guarded_names} {
-    utl::error FLW 977 "[$net getName] lies on a path within 1.2 ns of its setup limit and would be routed again"
+    utl::error FLW 977 "[$net getName] lies on a path within 2 ns of its setup limit and would be routed again"
   }
   set high [lmap layer [wire_layers $net] {expr {$layer in {Metal5 TopMetal1 TopMetal2} ? $layer : [continue]}}]
   if {[llength $high]} {
@@ -640,7 +642,7 @@ for {set round 1} {1} {incr round} {
   }
   foreach net $released {
     if {[$net getName] in $guarded_names || [$net getSigType] eq "CLOCK"} {
-      utl::error FLW 981 "Held net [$net getName] would move, but lies on a clock or a path within 1.2 ns of its setup limit"
+      utl::error FLW 981 "Held net [$net getName] would move, but lies on a clock or a path within 2 ns of its setup limit"
     }
     set high [lmap layer [wire_layers $net] {expr {$layer in {Metal4 Metal5 TopMetal1 TopMetal2} ? $layer : [continue]}}]
     if {[llength $high]} {
