@@ -371,10 +371,11 @@ ir-maps-eco:
 # ----------------------------------------------------------------------------
 # The 1.2 change is a further patch, applied after release 1.1's to a copy
 # of its own. Its patches stand in eco/release_1_2, out of the eco/*.patch
-# glob that builds release 1.1.
+# glob that builds release 1.1. Sign-off allows twelve bench runs, and 1.1
+# uses them all, so the two halt tests share one run and follow each other.
 ECO12_BUILD   = build/eco12
 ECO12_SRC     = $(ECO12_BUILD)/src
-ECO12_RUNS    = halt_cause halt_history
+ECO12_RUNS    = halt_cause,halt_history
 
 eco12-sources:
 	rm -rf $(ECO12_SRC)
