@@ -135,4 +135,46 @@ reason = "lockup latches where a scan chain passes from one clock branch to the 
 
 # GOALS
 
-# FAULTS
+# ----------------------------------------------------------------- faults ---
+# Faults of the release 1.2 logic, planted in the patched sources. A clear
+# that meets the last cycle of a cause and a read in the first cycle of one
+# are single-cycle cases, which the random mutant draw seldom reaches.
+[[fault]]
+patch = "tests/cases/faults_1_2/history_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/history_not_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/clear_ignores_bit5.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/clear_any_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/clear_skipped_when_refused.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/history_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/revision_wrong.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/history_not_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/history_from_comparison.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/history_in_drain_fill.patch"
+fails = "bench"
