@@ -79,6 +79,20 @@ eco_checks() {
 eco_checks &
 eco_job=$!
 
+# Release 1.2 likewise, on its own copy with the 1.2 patches
+rm -f build/ci/eco12_*.rc
+step eco12_sources make eco12-sources
+eco12_checks() {
+    background_step eco12_signoff signoff run signoff/blida_tpe_eco12.toml --only lock,design,bench --out build/signoff/ci_eco12
+    if bench_passed build/signoff/ci_eco12/report.json; then
+        background_step eco12_coverage signoff run signoff/blida_tpe_eco12.toml --only coverage --out build/signoff/ci_eco12_coverage
+        background_step eco12_mutants signoff run signoff/blida_tpe_eco12.toml --only mutants --out build/signoff/ci_eco12_mutants
+        background_step eco12_faults signoff run signoff/blida_tpe_eco12.toml --only faults --out build/signoff/ci_eco12_faults
+    fi
+}
+eco12_checks &
+eco12_job=$!
+
 step signoff signoff run signoff/blida_tpe.toml --only lock,design,bench --out build/signoff/ci
 if bench_passed build/signoff/ci/report.json; then
     step coverage signoff run signoff/blida_tpe.toml --only coverage --out build/signoff/ci_coverage
@@ -102,10 +116,14 @@ step reset_sim tclsh scripts/reset_sim.tcl $results/1_2_yosys.v
 step cases env ODB=$placed bash scripts/check_cases.sh
 
 # ----------------------------------------------------------------------------
-# Release 1.1 sources
+# Release 1.1 and 1.2 sources
 # ----------------------------------------------------------------------------
 wait $eco_job
 for name in eco_signoff eco_coverage eco_mutants eco_faults; do
+    counted_step $name
+done
+wait $eco12_job
+for name in eco12_signoff eco12_coverage eco12_mutants eco12_faults; do
     counted_step $name
 done
 
