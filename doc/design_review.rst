@@ -298,3 +298,75 @@ way. Its findings are listed in the following table.
        took W into the halt register to -36 ps with the rerouting goal met.
        The release run signoff_5 (eco_3's stage) fails the comparison on
        the same 19 figures as eco_3. Open.
+
+3. Release 1.2 findings
+=======================
+
+The plan of release 1.2, the halt history and the layout revision in
+``STATUS`` made as a metal-only ECO on the released 1.1 chip with its
+spares, was checked in the same way. Its findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 23
+     - A 1.2 patch within the ``eco/*.patch`` glob changes release 1.1's
+       sources, netlist, cones, goals, faults and CI runs.
+     - Serious
+     - The 1.2 patches stand in ``eco/release_1_2`` and are applied by
+       ``make eco12-sources`` to a copy of their own after 1.1's, and
+       release 1.2 has its own flow variant, patch stage, sign-off
+       configuration and planted faults.
+     - The digest of the final 1.1 DEF of run signoff_5
+       (``eco/release_1_1.digest``) is checked before every 1.2 patch, and
+       1.1's CI rows are unchanged.
+   * - 24
+     - The gates as first drawn need four AND-OR cells and two groups near
+       the capacity controller that belong to the grant path's units.
+     - Serious
+     - The gates are planned against a group's contents (one AND-OR each),
+       and the allocator's and merge queues' groups are never used. The
+       read-data bits use an AND-OR, a NOR with inverted inputs into a
+       multiplexer, and a NAND of inverted inputs.
+     - The endpoint comparison of release 1.2 against 1.1 holds every
+       endpoint of the grant path to its 1.1 slack within 0.5 ps.
+   * - 25
+     - The spare outputs, left open in 1.1, have no pin access under held
+       Metal2 wires (run eco_6: 1,156 violations after its first route).
+     - Serious
+     - ``eco/pin_access.py`` lists, on the released 1.1 database, the free
+       Via1 sites of every spare pin and the held nets that cover the
+       others, and only spares with a free site on every pin are chosen.
+       A held net that the router still cannot clear moves, is counted,
+       and must lie on no clock and no path within 2 ns of its setup
+       limit.
+     - The router's own check in the patch stage (0 violations), and the
+       ``nets_rerouted`` goal.
+   * - 26
+     - A release run that signs off 1.0, 1.1 and 1.2 in turn takes about
+       7 hours or more.
+     - Minor
+     - ``make signoff`` takes release 1.0 and 1.1 only as far as 1.2 reads
+       them (their extraction, worst slacks and port register spreads) and
+       signs off 1.2 in full. ``make signoff-1-1`` keeps the full run of
+       both earlier releases.
+     - The rehearsal's and the release run's times by stage.
+   * - 27
+     - The 1.1 comparison reads only each path group's worst path and fails
+       any loss, so it cannot apply a 1 ns floor and never sees an endpoint
+       under 1 ns that is not its group's worst.
+     - Serious
+     - ``scripts/endpoint_slacks.tcl`` lists every endpoint's worst setup
+       and hold slack per mode and corner on each release's own
+       extraction, and ``scripts/endpoint_compare.py`` holds every endpoint
+       under 1 ns to its 1.1 slack within 0.5 ps and every other one to
+       1 ns.
+     - The comparison's cases in ``scripts/check_cases.sh`` (17 planted
+       faults, each seen to fail), and the comparison in the release run.

@@ -507,3 +507,60 @@ A group's cells are placed as near its centre as free rows allow, at least
 the router moves a clock wire that passes over a new cell's pins. The map of
 the groups in run eco_3 is in ``runs/eco_3_spares.png``
 (``scripts/spare_map.sh``), with each group drawn as a red square.
+
+10.4 Spares used by release 1.2
+-------------------------------
+
+Release 1.2 adds the halt history to ``STATUS`` in the metal layers alone
+(``eco/metal_patch.tcl``). It uses 12 spares of three groups and no other
+cell. A spare is chosen only when a Via1 can still land on every one of its
+signal pins, on a Metal2 column, with its pads clear of the held wires of
+other nets (``eco/pin_access.py``). In the released 1.1 chip the outputs of
+both inverters, the NAND and the multiplexer of the capacity controller's
+group, and of both inverters and the multiplexer of grid group 15, lie under
+Metal2 wires of other nets, so those cells were passed over. The
+allocator's and the merge queues' groups are never used, since their units
+carry the grant path.
+
+The history registers take the flip-flops of the two groups nearest the
+halt cause registers whose flip-flop, AND-OR gate and a third cell have free
+pins. Each register's next-state gate stands in its own group, and the
+clear gate and the inverted ``STATUS`` select stand beside them. The five
+read-data gates go together into the nearest other group that holds all of
+them with free pins. The cells used are listed in the following table.
+
+==========================  ======================  ================================
+Group (centre in core, um)  Cell                    Use
+==========================  ======================  ================================
+Capacity controller         ``sg13g2_sdfrbpq_1``    ``HALTED_LOG`` register
+(1,202, 1,452)              ``sg13g2_a21o_1``       its next state
+                            ``sg13g2_inv_2``        inverted ``STATUS`` select
+Grid 15 (1,349, 1,649)      ``sg13g2_sdfrbpq_1``    ``HALTED_DRAIN`` register
+                            ``sg13g2_a21o_1``       its next state
+                            ``sg13g2_nand2_1``      clear (``CMD_CLEAR`` bit 5)
+Grid 19 (1,649, 1,649)      ``sg13g2_a21o_1``       read data bit 16
+                            ``sg13g2_inv_2``        inverted ``HALTED_DRAIN``
+                            ``sg13g2_nor2_1``       read data bit 17, history term
+                            ``sg13g2_mux2_1``       read data bit 17
+                            ``sg13g2_inv_2``        inverted bit 21 read value
+                            ``sg13g2_nand2_1``      read data bit 21
+==========================  ======================  ================================
+
+The remaining spares by kind and region are listed in the following table.
+The tie cells stay, including those whose inputs were taken.
+
+=============================  ======  =====================================
+Region                         Cells   By kind
+=============================  ======  =====================================
+Beside units                   206     capacity group without its flip-flop,
+                                       AND-OR and one inverter
+Grid, 300 um pitch             299     groups 15 and 19 without the nine
+                                       cells above
+Total                          505     91 inverters, 45 NAND, 46 NOR, 46
+                                       multiplexers, 44 AND-OR, 47 buffers,
+                                       45 flip-flops and 141 tie cells
+=============================  ======  =====================================
+
+The used spares keep their names. The utilization and scan checks count them
+with the function's cells by a list that the patch writes, since the checks
+select spares by the ``spare_*`` name.

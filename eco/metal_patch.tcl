@@ -586,6 +586,7 @@ set env(HELD_WORK)     $work
 set env(HELD_FLOW)     [file join $root flow]
 set env(HELD_THREADS)  $threads
 set env(HELD_TOP)      Metal3
+set env(HELD_CLEARANCE) [setting GUARD_CLEARANCE 1.5]
 for {set round 1} {1} {incr round} {
   foreach net $whole {
     if {[$net getWire] ne "NULL"} {

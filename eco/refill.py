@@ -31,10 +31,11 @@ for number in [int(value) for value in kept.split()]:
     new_fill = pya.Region()
     if new_index is not None:
         new_fill = pya.Region(new_top.begin_shapes_rec(new_index))
+    changed = (new_fill ^ old_fill).count()
+    if new_index is not None:
         new_top.shapes(new_index).clear()
     else:
         new_index = new_layout.layer(number, FILLER)
-    changed = (new_fill ^ old_fill).count()
     changed_total += changed
     new_top.shapes(new_index).insert(old_fill)
     print("[refill] layer %d/%d: %d fill shapes from the released chip, %d differed from a full refill"

@@ -149,10 +149,11 @@ reason = "lockup latches where a scan chain passes from one clock branch to the 
 
 # ------------------------------------------------------------------ goals ---
 # Metal only: no cell added, removed, moved or resized. The patch routes
-# 24 nets as a whole (the new ones, the cut read values, the tie nets of
-# the used spares and the log cause register's output) and adds a branch
-# to 8 tapped nets. Worst setup and hold stay at release 1.1's signoff_5
-# figures (+0.0856 and +0.0829 ns).
+# 30 nets as a whole (the new ones, the cut read values, the tie nets of
+# the used spares and the tapped nets off the clock), adds a branch to two
+# clock leaves, and moves one held net whose wire lies beside a read-data
+# register's input pin: 33 nets. Worst setup and hold stay at release
+# 1.1's signoff_5 figures (+0.0856 and +0.0829 ns).
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -171,7 +172,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 32
+max    = 33
 
 [[goal]]
 figure = "setup_slack_ns"
