@@ -100,6 +100,14 @@ done
 expect endpoint_compare_rename "absent new_unlisted" "" "endpoint_compare $cases"
 
 # ----------------------------------------------------------------------------
+# Released DEF digest: one wire moved by one track
+# ----------------------------------------------------------------------------
+cases=tests/cases/def_digest
+sed 's/( \* 1806840 )/( * 1807260 )/' $cases/patched.def > "$out/moved_wire.def"
+expect def_digest "digest" "bash scripts/def_digest.sh $cases/patched.def $cases/patched.digest" \
+    "bash scripts/def_digest.sh $out/moved_wire.def $cases/patched.digest"
+
+# ----------------------------------------------------------------------------
 # Scaled IR drop: a rail over 2% at 1.25 times the power
 # ----------------------------------------------------------------------------
 expect ir "VDD" "" "tclsh scripts/ir_scaled.tcl tests/cases/ir_over_report.json"

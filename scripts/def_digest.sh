@@ -16,7 +16,7 @@ fi
 expected=$(grep -v '^#' "$2" | awk 'NF { print $1; exit }')
 [[ -n $expected ]] || { echo "def_digest: no digest in $2"; exit 1; }
 if [[ $digest != "$expected" ]]; then
-    echo "def_digest: $def has digest $digest, not $expected"
+    echo "FAIL   digest  $def has digest $digest, not $expected"
     exit 1
 fi
-echo "def_digest: $def matches $2"
+echo "PASS   digest  $def matches $2"
