@@ -22,6 +22,7 @@ PAD_CELLS = $(WORK_HOME)/pad_cells.v
 .PHONY: synth floorplan place cts route final gds eco names seal review ir picture \
         eco-sources eco-synth eco-patch eco-signoff views-eco timing-summary-eco ir-maps-eco \
         eco12-sources eco12-synth eco12-patch eco12-signoff eco12-listings eco12-compare \
+        views-eco12 timing-summary-eco12 ir-maps-eco12 \
         ci check-cases signoff signoff-1-1 views views-check timing-summary ir-maps clean-flow
 
 # ----------------------------------------------------------------------------
@@ -485,6 +486,8 @@ eco12-signoff: $(PAD_CELLS)
 	cat $(ECO12_REPORTS)/capture_timing.txt; \
 	bash scripts/scan_shift_sim.sh $(ECO12_RESULTS)/6_final.odb $(ECO12_REPORTS)/scan_chains.txt \
 	  $(WORK_HOME)/scan_shift_eco12 || failed="$$failed scan_shift"; \
+	ODB=$(ECO12_RESULTS)/6_final.odb SPEF_DIR=$(ECO12_SIGNOFF)/parasitics openroad -no_init -exit \
+	  scripts/timing_paths.tcl > $(ECO12_REPORTS)/timing_paths.txt || failed="$$failed timing_paths"; \
 	$(MAKE) eco12-compare || failed="$$failed endpoint_compare"; \
 	if [ -n "$$failed" ]; then echo "make eco12-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make eco12-signoff: every check passed"
@@ -525,6 +528,32 @@ eco12-compare:
 	  --before $(ENDPOINTS_11) $(ECO_REPORTS)/clock_tree.txt $(ECO_SIGNOFF)/report.json \
 	  --after $(ENDPOINTS_12) $(ECO12_REPORTS)/clock_tree.txt $(ECO12_SIGNOFF)/report.json \
 	  --new $$(for flop in $(ECO12_FLOPS); do echo "$$flop/*"; done) --table $(ECO12_REPORTS)/endpoint_compare.txt
+
+# Hand-off views, timing summary and IR maps of release 1.2 from the
+# sign-off run of this checkout's make eco12-signoff. RUN names the run,
+# COMMIT (default HEAD) its commit.
+VIEWS_ECO12 = build/views_eco12
+
+views-eco12:
+	mkdir -p $(VIEWS_ECO12)
+	cp $(ECO12_SEALED) $(VIEWS_ECO12)/blida_tpe.gds
+	cp flow/sdc/blida_tpe_func.sdc flow/sdc/blida_tpe_shift.sdc $(VIEWS_ECO12)/
+	ODB=$(ECO12_RESULTS)/6_final.odb VIEWS=$(VIEWS_ECO12) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit eco/views.tcl
+	$(MAKE) views-check VIEWS=$(VIEWS_ECO12)
+	VIEWS=$(VIEWS_ECO12) KIND=compare sta -no_init -exit scripts/views_check.tcl
+
+timing-summary-eco12:
+	$(if $(RUN),,$(error name the sign-off run: make timing-summary-eco12 RUN=name))
+	python3 scripts/timing_summary.py --run $(RUN) --commit $(or $(COMMIT),HEAD) --signoff $(ECO12_SIGNOFF) \
+	  --config signoff/blida_tpe_eco12.toml --release 1.2 \
+	  --clock-tree $(ECO12_REPORTS)/clock_tree.txt --capture $(ECO12_REPORTS)/capture_timing.txt \
+	  --paths $(ECO12_REPORTS)/timing_paths.txt --output doc/timing_summary_1_2.rst
+
+ir-maps-eco12:
+	$(if $(RUN),,$(error name the sign-off run: make ir-maps-eco12 RUN=name))
+	FINAL_ONLY=1 STEM=ir_final_$(RUN)_1_2 bash scripts/ir_maps.sh $(ECO12_RESULTS)/6_final.odb \
+	  $(ECO12_SIGNOFF)/power/instances.tsv $(WORK_HOME)/ir_maps_eco12
 
 # ----------------------------------------------------------------------------
 # Housekeeping
