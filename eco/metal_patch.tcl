@@ -685,8 +685,10 @@ proc copy_wire {source owner target} {
                   $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
       set layer [$tech findLayer [[$decoder getLayer] getName]]
       set type [$decoder getWireType]
+      # The routing session's spacing rule changes no width, so the wire is
+      # copied without it.
       if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
-        utl::error FLW 967 "Wire of [$target getName]: a routed net has a non-default rule"
+        $decoder next
       }
       if {$op == $odb::dbWireDecoder_PATH} {
         $encoder newPath $layer $type

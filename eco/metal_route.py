@@ -116,6 +116,46 @@ def held_shapes(wire):
                 shapes.append(("via", via, x, y))
             else:
                 shapes.append(("box", shape.getTechLayer(), shape.getBox()))
+    return shapes + patch_shapes(wire)
+
+
+# The path iterator leaves out the router's rectangle patches. The decoder
+# gives each patch's layer and point, and the wire's own items its offsets
+# (opcode 14 and four values), in the same order; the decoder's rectangle
+# reads into reference arguments that Python cannot pass. Left out, a patch
+# let new wires come 0.17 um from a held wire (run eco12_3).
+def patch_shapes(wire):
+    offsets = [[wire.getData(index + k) for k in range(4)]
+               for index in range(wire.length()) if (wire.getOpcode(index) & 31) == 14]
+    if not offsets:
+        return []
+    shapes = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            layer = decoder.getLayer()
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            if layer is not None and via.getBottomLayer().getName() == layer.getName():
+                layer = via.getTopLayer()
+            else:
+                layer = via.getBottomLayer()
+        elif op == odb.dbWireDecoder.RECT:
+            if not offsets or layer is None or point is None:
+                fail(f"a patch of {wire.getNet().getName()} cannot be placed")
+            x1, y1, x2, y2 = offsets.pop(0)
+            x, y = point
+            shapes.append(("box", layer, odb.Rect(x + x1, y + y1, x + x2, y + y2)))
+    if offsets:
+        fail(f"{wire.getNet().getName()}: {len(offsets)} patches left over")
     return shapes
 
 

@@ -99,6 +99,41 @@ def near(box):
                for by in range(box.yMin() // BUCKET, box.yMax() // BUCKET + 1))
 
 
+# The path iterator leaves out the router's rectangle patches. The decoder
+# gives each patch's layer and point, and the wire's own items its offsets
+# (opcode 14 and four values), in the same order.
+def patch_boxes(wire):
+    offsets = [[wire.getData(index + k) for k in range(4)]
+               for index in range(wire.length()) if (wire.getOpcode(index) & 31) == 14]
+    boxes = []
+    if not offsets:
+        return boxes
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            layer = decoder.getLayer()
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            if layer is not None and via.getBottomLayer().getName() == layer.getName():
+                layer = via.getTopLayer()
+            else:
+                layer = via.getBottomLayer()
+        elif op == odb.dbWireDecoder.RECT:
+            if not offsets or layer is None or point is None:
+                fail(f"a patch of {wire.getNet().getName()} cannot be placed")
+            x1, y1, x2, y2 = offsets.pop(0)
+            boxes.append((layer, odb.Rect(point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)))
+    return boxes
+
+
 for net in block.getNets():
     name = net.getName()
     for swire in net.getSWires():
@@ -135,6 +170,8 @@ for net in block.getNets():
                 box = shape.getBox()
                 add_shape(shape.getTechLayer().getName(), box.xMin(), box.yMin(),
                           box.xMax(), box.yMax(), name)
+    for layer, box in patch_boxes(wire):
+        add_shape(layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), name)
 
 
 def blockers(layer, x0, y0, x1, y1, own):
