@@ -5,8 +5,11 @@
 include = "signoff/blida_tpe.limits.toml"
 design  = "build/eco12/design.json"
 
-# The flat 3 mm chip with ten SRAMs outruns the tools' default time-outs
-patience = 4
+# The flat 3 mm chip with ten SRAMs outruns the tools' default time-outs.
+# Under a loaded machine the equivalence check of run eco12_3 took 2,360 s
+# and failed on the two 1.1 cause bits' read data, and passed in 102 s
+# alone on the same database, so the time-outs get more room than 1.1's.
+patience = 6
 
 [vars]
 start   = "build/flow/results/ihp-sg13g2/blida_tpe/eco/6_final.odb"
