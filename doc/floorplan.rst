@@ -563,4 +563,6 @@ Total                          505     91 inverters, 45 NAND, 46 NOR, 46
 
 The used spares keep their names. The utilization and scan checks count them
 with the function's cells by a list that the patch writes, since the checks
-select spares by the ``spare_*`` name.
+select spares by the ``spare_*`` name. On eco12_3's database the remaining
+spares take 7,703.9 um2, and the two used flip-flops are scan flip-flops of
+chain 4, which grows from 1,194 to 1,196.

@@ -48,3 +48,7 @@ eco_4s,sign-off of the committed eco_4 stage in signoff_4's build after 8a3bbea 
 eco_7,eco_3 with twice the spacing on the two tapped comparison nets only (development; 4 threads; on signoff_5's 1.0 database; frozen check and timing paths on the repair extraction only),0.084,,0.083,0,0 (router),,against 1.0: grant path -8.8 ps; W into halt -36 ps (eco_3: -95); halt to engines -3.5 to -4.0 ps; 19 figures worse; frozen: 529 added 7 removed 0 moved 384 nets rerouted; insertion and skew equal
 signoff_5,make signoff (clean checkout at fd94479; release 1.0 and the eco_3 stage of release 1.1; 347 min),0.086,0.00,0.083,0,0 (kit's decks),1125639,release 1.0: SIGNOFF OPEN: 26 passed; lock not applicable (no locked limits beside the clone; passed alone afterwards); figures equal to signoff_3; every own check passed; release 1.1: SIGNOFF OPEN: 29 passed; open only the two tool rows; lock frozen equiv rtl faults goals passed; figures equal to eco_3; every own check passed but release_compare (19 figures worse); make signoff: failed: eco_signoff
 views_eco_signoff_5,make views-eco on signoff_5's release 1.1 database,,,,,,,no budget reads optimistic at any corner; DQ timed both ways; outputs 0.025 to 0.137 ns pessimistic; inputs equal to flat timing
+eco12_1,release 1.2 metal-only patch on signoff_5's released 1.1 database (development; 8 threads; guard: clock nets and paths within 1.2 ns at 0.5 um),0.086,,0.083,0,0 (router),,frozen equiv passed on a partial run; 33 nets rerouted; endpoint comparison: 7 endpoints fail (response crossing -116 ps from 9.7 fF of coupling)
+eco12_2,eco12_1 with every net of a path within 2 ns guarded (development),0.086,,0.083,0,0 (router),,endpoint comparison: 3 endpoints fail (bus_wdata[12] -1.3 ps; read_body_q[23] and [59] -0.5 ps)
+eco12_3,eco12_2 with 1.5 um guard clearance (development; full make eco12-signoff at 6 threads on a loaded machine),0.086,0.00,0.083,0,4 (kit's decks),,endpoint comparison passes; SIGNOFF FAIL: routing and drc (4 Metal2/Metal3 spacing violations at router patches that the routing session left out) and equiv (rdata_q[6] and [7] after 2360 s; passed alone in 102 s on the same database)
+eco12_4,eco12_3 with the router's patches held (development; partial sign-off: frozen goals parasitics slack clocks routing antenna),0.086,,0.083,0,0 (router),,endpoint comparison passes; routing open only on the tool row; frozen and antenna pass; setup +0.086064 hold +0.082893 ns

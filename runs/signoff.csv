@@ -35,3 +35,21 @@ blida_tpe_eco,setup_slack_ns,0.085605
 blida_tpe_eco,synth_cells,46182
 blida_tpe_eco,timed_endpoints,48590
 blida_tpe_eco,wire_length_um,5.04416e+06
+blida_tpe_eco12,bench_bank_writes_per_cycle,4
+blida_tpe_eco12,bench_cycles,3933
+blida_tpe_eco12,bench_vectors_per_site_cycle,1
+blida_tpe_eco12,bench_window_end_ns,17715
+blida_tpe_eco12,bench_window_start_ns,11715
+blida_tpe_eco12,cell_area_um2,1.12564e+06
+blida_tpe_eco12,core_area_um2,5.91263e+06
+blida_tpe_eco12,die_area_um2,9.97549e+06
+blida_tpe_eco12,excepted_endpoints,642
+blida_tpe_eco12,exceptions,17
+blida_tpe_eco12,hold_slack_ns,0.082892
+blida_tpe_eco12,max_delays_ns,10
+blida_tpe_eco12,period_ns,10
+blida_tpe_eco12,power_mw,500.072
+blida_tpe_eco12,setup_slack_ns,0.085982
+blida_tpe_eco12,synth_cells,46155
+blida_tpe_eco12,timed_endpoints,48600
+blida_tpe_eco12,wire_length_um,5.05098e+06

@@ -117,6 +117,40 @@ from the build of signoff_5; the model reads no budget optimistic at any
 corner and times the 32 DQ pins both ways. The commits after fd94479 add the
 two targets, the eco_7 stage and documents.
 
+## Release 1.2
+
+Release 1.2 keeps the halt's history in `STATUS`: bit 16 `HALTED_LOG` and
+bit 17 `HALTED_DRAIN` stay set once their cause (bit 6 or 7) has been 1,
+until a `CMD_CLEAR` with bit 5, and bits 23:20 read `REVISION` = 2 (the
+specification, section 5). It is made the way a taped-out chip is changed:
+in the metal layers alone, on the released 1.1 database, from 12 of its
+spare cells, with every cell of 1.1 where it stands and the grid untouched
+(`eco/metal_patch.tcl`, `runs/eco12.rst`). The 1.0 and 1.1 sources, patches
+and configurations stay as released; the 1.2 patches stand in
+`eco/release_1_2`, outside the `eco/*.patch` glob of release 1.1, and
+`signoff/blida_tpe_eco12.toml` freezes ports, pins, outline, the base layers
+(every cell, fill too), the clock tree and Metal5 and above with their vias.
+
+Release 1.2 is not released yet. Its stage passes the endpoint comparison
+against release 1.1 at every mode and corner in development run eco12_4
+(`scripts/endpoint_compare.py`: every endpoint under 1 ns loses at most
+0.5 ps, every other one keeps 1 ns), with worst setup +0.0861 ns and hold
++0.0829 ns against 1.1's +0.0856 and +0.0829 ns, no cell added, removed,
+moved or resized, 33 nets rerouted as planned and seven masks changed
+(Metal1 to Metal4, Via1 to Via3). A full sign-off has run only on the
+previous stage (eco12_3), which failed `routing` and `drc` on four spacing
+violations that eco12_4 removes and `equiv` once on a loaded machine (it
+passed alone on the same database). REHEARSAL
+
+`make signoff` is now the release run of release 1.2: it rebuilds release
+1.0 and signs it off only as far as the 1.1 patch reads (extraction and
+worst slacks), patches release 1.1 and checks its final DEF against the
+digest of signoff_5 (`eco/release_1_1.digest`), extracts it, then patches
+release 1.2 and signs it off with every own check and the endpoint
+comparison. `make signoff-1-1` keeps the full sign-off of releases 1.0 and
+1.1 as release run signoff_5 made it. To build release 1.2, run `make
+signoff`, or the flow and 1.1 targets and then `make eco12-synth eco12-patch`.
+
 ## Targets and results
 
 Release 1.0's figures come from run signoff_3 at commit ddb71f8 (signoff_5
@@ -225,11 +259,12 @@ module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (the test command of `.ci/run`): sign-off lock, design, bench, coverage and mutants of both releases (and the planted faults of release 1.1), the flow through placement, the early sign-off run on the placed database, the floorplan and scan targets, the four-state reset simulation and the own checks on their faulty inputs |
+| `make ci` | The landing checks (the test command of `.ci/run`): sign-off lock, design, bench, coverage and mutants of the three releases (and the planted faults of releases 1.1 and 1.2), the flow through placement, the early sign-off run on the placed database, the floorplan and scan targets, the four-state reset simulation and the own checks on their faulty inputs |
 | `make synth floorplan place cts route final` | The flow stages, results under `build/flow` |
 | `make eco` | The routed-chip repair stage on the renamed routed database, then the final report and GDS again |
 | `make names seal` | Net names apart from their drivers' instances, then the seal ring and fill of the final GDS |
-| `make signoff` | Every stage of release 1.0 from a clean checkout to the sealed GDS, `signoff run signoff/blida_tpe.toml --record` and the project's own scripts, then the same for release 1.1 (`eco-synth eco-patch eco-signoff`), one sign-off run after the other |
+| `make signoff` | The release run of release 1.2: release 1.0 from a clean checkout with only the extraction and slack of its sign-off, release 1.1 by its ECO, checked against its digest and extracted, then release 1.2 (`eco12-synth eco12-patch eco12-signoff`) |
+| `make signoff-1-1` | Every stage of release 1.0 from a clean checkout to the sealed GDS, `signoff run signoff/blida_tpe.toml --record` and the project's own scripts, then the same for release 1.1 (`eco-synth eco-patch eco-signoff`), one sign-off run after the other |
 | `make views` | Hand-off views of the final database in `build/views`: sealed GDS, LEF abstract, Liberty model and SPEF per corner, netlists with and without supply pins, and the SDC of each mode |
 | `make views-check` | The port budgets of the views, flat netlist with SPEF against the abstract with its models, at each corner |
 | `make eco-sources` | The release 1.1 sources: a copy of `rtl/`, `tb/` and `model/` with the patches of `eco/`, and its design file, in `build/eco` |
@@ -240,6 +275,10 @@ module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ir-maps` | Static IR maps of VDD and VSS at the workload power and at 1.25 times |
 | `make timing-summary-eco RUN=name COMMIT=commit` | `doc/timing_summary_1_1.rst` from the release 1.1 sign-off run and the reports of `make eco-signoff` |
 | `make ir-maps-eco RUN=name` | Static IR maps of release 1.1 on its final grid at 1 and 1.25 times the workload power |
+| `make eco12-sources` | The release 1.2 sources: a copy of `rtl/`, `tb/` and `model/` with the patches of `eco/` and then of `eco/release_1_2`, in `build/eco12` |
+| `make eco12-synth eco12-patch` | Release 1.2: synthesis of its RTL (the equivalence reference), then the metal-only patch on the released 1.1 database, the final report and GDS of the `eco12` variant, seal ring and fill with 1.1's fill kept on the untouched layers |
+| `make eco12-signoff` | `signoff run signoff/blida_tpe_eco12.toml --record` and the own scripts on the release 1.2 chip, then the endpoint comparison against release 1.1 (`make eco12-compare`) |
+| `make views-eco12`, `make timing-summary-eco12 RUN=name`, `make ir-maps-eco12 RUN=name` | Hand-off views, timing summary and IR maps of release 1.2 |
 
 `build/` may be a link to a cache folder; the flow rebuilds everything in it
 from committed files.
@@ -251,9 +290,9 @@ from committed files.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/`, `tb/` | Reference model and self-checking chip testbench |
 | `flow/` | Flow settings, constraints by mode (`flow/sdc/`) and the Tcl hooks of each stage |
-| `eco/` | Release 1.1: the patches to RTL, bench and model, the cone finder, the patch and repair stages, the spare cells and the view writer |
+| `eco/` | Release 1.1: the patches to RTL, bench and model, the cone finder, the patch and repair stages, the spare cells and the view writer. Release 1.2: its patches (`eco/release_1_2`), the metal-only patch and its routing session, the pin listing, the fill and mask comparison, and the digest of release 1.1 |
 | `scripts/` | The project's own checks: floorplan and scan targets, utilization, pad order, pad load, clock tree, capture timing, scan shift simulation, reset simulation, IR scaling, GDS keep-out; the timing summary, IR maps, the views' read-back and the placement estimate against extraction |
-| `signoff/` | Sign-off configurations of release 1.0 (`blida_tpe.toml`) and release 1.1 (`blida_tpe_eco.toml`), locked limits and the open-items list |
+| `signoff/` | Sign-off configurations of release 1.0 (`blida_tpe.toml`), release 1.1 (`blida_tpe_eco.toml`) and release 1.2 (`blida_tpe_eco12.toml`), locked limits and the open-items list |
 | `doc/` | Specification, interface, floorplan, clocking, integration notes and design review |
 | `runs/` | Table of runs, run records, layout, congestion and IR pictures |
 | `tests/cases/` | Faulty inputs on which each own check is seen to fail |
