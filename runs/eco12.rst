@@ -144,7 +144,37 @@ where tapped nets that had Metal4 wires are routed again on Metal2 and
 Metal3. Activ, GatPoly, Metal5 and TopMetal fill are release 1.1's own
 (``eco/refill.py``; a full refill would have changed none of them).
 
-4. Not done or not checked
+4. Before and after
+-------------------
+
+Release 1.1 in its release run signoff_5 against release 1.2 in eco12_3's
+full sign-off run (its database differs from eco12_4's only in the four
+rerouted spots) and eco12_4's partial run. Sign-off's figures; slack in ns
+at the named corner, power at the workload's typical corner, static drop
+at the workload power:
+
+==============================  ==============  ==============  ==============
+Figure                          1.1 signoff_5   1.2 eco12_3     1.2 eco12_4
+==============================  ==============  ==============  ==============
+Setup, func, slow               +0.085605       +0.085982       +0.086064
+Setup, func, typical and fast   +1.954, +2.691  +1.954, +2.691  +1.954, +2.691
+Hold, func, slow                +0.217890       +0.229490       +0.229479
+Hold, func, fast                +0.082892       +0.082892       +0.082893
+Cells added, removed, moved     529, 7, 0       0, 0, 0         0, 0, 0
+Nets rerouted                   377 (on 1.0)    33 (on 1.1)     33 (on 1.1)
+Power                           500.056 mW      500.072 mW      not run
+Static drop, VDD                5.65 mV 0.471%  5.65 mV 0.471%  not run
+Static drop, VSS                7.28 mV 0.607%  7.28 mV 0.607%  not run
+Wire length                     5,044,156 um    5,050,978 um    5,051,030 um
+pat_clk insertion, skew (own)   2.964, 0.636    2.964, 0.636    2.964, 0.636
+==============================  ==============  ==============  ==============
+
+At 1.25 times the workload power the own check read 0.588% on VDD and
+0.758% on VSS for eco12_3. The endpoint comparison of eco12_3 and eco12_4
+against 1.1 found no endpoint under 1 ns that lost more than 0.5 ps and
+none above it that fell under 1 ns, at any mode and corner.
+
+5. Not done or not checked
 --------------------------
 
 - Hold is not mended: no new path came near release 1.1's worst hold, so no
