@@ -434,6 +434,14 @@ behind each of them.
      - Keep draining until the fill of both FIFOs is at or below
        ``DRAIN_T``.
      - 5.2, 5.4
+   * - Release 1.2: cause of a halt
+     - Read ``STATUS`` bits 16 and 17, which stay set after the halt and its
+       cause have ended, and clear them with CMD_CLEAR bit 5 once the halt
+       is handled. A write of bits 4 and 5 together during a log halt keeps
+       bit 16, so write bit 5 again once bit 0 reads 0. ``REVISION``
+       (bits 23:20) reads 2 in release 1.2 and 0 before, so software can
+       tell which bits exist.
+     - 5.2, 9
    * - Page length
      - Make every page at least ceil(R/4) vectors long at a round trip of
        R, which is at least 3 vectors with a device at the pins.

@@ -13,16 +13,18 @@ frozen at commit 5208d00, with a 2,432.64 um core and a 3,158.40 um die.
 
 ![Sealed chip, run signoff_3](runs/signoff_3.png)
 
-Neither release is **signed off**: both sign-off verdicts are SIGNOFF OPEN,
-not SIGNOFF PASS. Every check of the sign-off command passes on both except
-two items that are faults of the command, each listed in `signoff/pending`
-with an own check standing in: the capacitance check charges each DQ pad
-with its own pin capacitance on top of the 10 pF board load, and the routing
-check counts the bond-pad ports as routing above Metal5. Every timing,
-clock, electrical limit of the core, DRC, LVS and IR check passes. Every own
-check of `make signoff` passes on release 1.0, and on release 1.1 all but
-the comparison with release 1.0, on which release 1.1 loses slack on three
-path groups (section Release 1.1).
+No release is **signed off**: the sign-off verdicts of releases 1.0 and 1.1
+are SIGNOFF OPEN, not SIGNOFF PASS. Every check of the sign-off command
+passes on both except two items that are faults of the command, each listed
+in `signoff/pending` with an own check standing in: the capacitance check
+charges each DQ pad with its own pin capacitance on top of the 10 pF board
+load, and the routing check counts the bond-pad ports as routing above
+Metal5. Every timing, clock, electrical limit of the core, DRC, LVS and IR
+check passes. Every own check of the release run passes on release 1.0, and
+on release 1.1 all but the comparison with release 1.0, on which release
+1.1 loses slack on three path groups (section Release 1.1). Release 1.2, a
+metal-only change of the released 1.1 chip, is not released yet (section
+Release 1.2).
 
 ## Release 1.0
 
