@@ -23,6 +23,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from wire_shapes import wire_shapes  # noqa: E402
+
 
 def fail(message):
     print(f"[ERROR metal_route] {message}", flush=True)
@@ -100,63 +103,10 @@ info(f"{len(routed) - len(branches)} nets routed as a whole, {len(branches)} bra
 # Held nets become special wiring
 # ----------------------------------------------------------------------------
 def held_shapes(wire):
-    shapes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                x, y = shape.getViaXY()
-                via = shape.getTechVia() or shape.getVia()
-                if via is None:
-                    fail(f"a via of {wire.getNet().getName()} has no definition")
-                shapes.append(("via", via, x, y))
-            else:
-                shapes.append(("box", shape.getTechLayer(), shape.getBox()))
-    return shapes + patch_shapes(wire)
-
-
-# The path iterator leaves out the router's rectangle patches. The decoder
-# gives each patch's layer and point, and the wire's own items its offsets
-# (opcode 14 and four values), in the same order; the decoder's rectangle
-# reads into reference arguments that Python cannot pass. Left out, a patch
-# let new wires come 0.17 um from a held wire (run eco12_3).
-def patch_shapes(wire):
-    offsets = [[wire.getData(index + k) for k in range(4)]
-               for index in range(wire.length()) if (wire.getOpcode(index) & 31) == 14]
-    if not offsets:
-        return []
-    shapes = []
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    layer = None
-    point = None
-    while True:
-        op = decoder.next()
-        if op == odb.dbWireDecoder.END_DECODE:
-            break
-        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
-            layer = decoder.getLayer()
-        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            point = decoder.getPoint()[:2]
-        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
-            if layer is not None and via.getBottomLayer().getName() == layer.getName():
-                layer = via.getTopLayer()
-            else:
-                layer = via.getBottomLayer()
-        elif op == odb.dbWireDecoder.RECT:
-            if not offsets or layer is None or point is None:
-                fail(f"a patch of {wire.getNet().getName()} cannot be placed")
-            x1, y1, x2, y2 = offsets.pop(0)
-            x, y = point
-            shapes.append(("box", layer, odb.Rect(x + x1, y + y1, x + x2, y + y2)))
-    if offsets:
-        fail(f"{wire.getNet().getName()}: {len(offsets)} patches left over")
-    return shapes
+    try:
+        return wire_shapes(wire)
+    except ValueError as error:
+        fail(str(error))
 
 
 guarded = {fields[0] for fields in lines(setting("HELD_GUARDED"))}

@@ -18,6 +18,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from wire_shapes import wire_shapes  # noqa: E402
+
 
 def fail(message):
     print(f"[ERROR pin_access] {message}", flush=True)
@@ -99,41 +102,6 @@ def near(box):
                for by in range(box.yMin() // BUCKET, box.yMax() // BUCKET + 1))
 
 
-# The path iterator leaves out the router's rectangle patches. The decoder
-# gives each patch's layer and point, and the wire's own items its offsets
-# (opcode 14 and four values), in the same order.
-def patch_boxes(wire):
-    offsets = [[wire.getData(index + k) for k in range(4)]
-               for index in range(wire.length()) if (wire.getOpcode(index) & 31) == 14]
-    boxes = []
-    if not offsets:
-        return boxes
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    layer = None
-    point = None
-    while True:
-        op = decoder.next()
-        if op == odb.dbWireDecoder.END_DECODE:
-            break
-        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
-            layer = decoder.getLayer()
-        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            point = decoder.getPoint()[:2]
-        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
-            if layer is not None and via.getBottomLayer().getName() == layer.getName():
-                layer = via.getTopLayer()
-            else:
-                layer = via.getBottomLayer()
-        elif op == odb.dbWireDecoder.RECT:
-            if not offsets or layer is None or point is None:
-                fail(f"a patch of {wire.getNet().getName()} cannot be placed")
-            x1, y1, x2, y2 = offsets.pop(0)
-            boxes.append((layer, odb.Rect(point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)))
-    return boxes
-
-
 for net in block.getNets():
     name = net.getName()
     for swire in net.getSWires():
@@ -151,27 +119,21 @@ for net in block.getNets():
     terms = odb.Rect(terms.xMin() - REACH, terms.yMin() - REACH, terms.xMax() + REACH, terms.yMax() + REACH)
     if not near(terms):
         continue
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                x, y = shape.getViaXY()
-                via = shape.getTechVia() or shape.getVia()
-                for box in via.getBoxes():
-                    layer = box.getTechLayer()
-                    if layer is not None:
-                        add_shape(layer.getName(), x + box.xMin(), y + box.yMin(),
-                                  x + box.xMax(), y + box.yMax(), name)
-            else:
-                box = shape.getBox()
-                add_shape(shape.getTechLayer().getName(), box.xMin(), box.yMin(),
-                          box.xMax(), box.yMax(), name)
-    for layer, box in patch_boxes(wire):
-        add_shape(layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), name)
+    try:
+        items = wire_shapes(wire)
+    except ValueError as error:
+        fail(str(error))
+    for shape in items:
+        if shape[0] == "via":
+            _, via, x, y = shape
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None:
+                    add_shape(layer.getName(), x + box.xMin(), y + box.yMin(),
+                              x + box.xMax(), y + box.yMax(), name)
+        else:
+            _, layer, box = shape
+            add_shape(layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), name)
 
 
 def blockers(layer, x0, y0, x1, y1, own):
