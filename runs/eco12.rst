@@ -11,7 +11,7 @@ runs patched it into the released 1.1 database of run signoff_5 with
 ``eco/metal_patch.tcl``, wiring spare cells of release 1.1 in the metal
 layers alone. They are development runs at 8 threads in signoff_5's own
 build, beside other work on the machine. The timed rehearsal of the release
-run is run reh1 (section 6).
+run is run reh1 (section 5).
 
 1. Patch
 --------
@@ -174,11 +174,52 @@ At 1.25 times the workload power the own check read 0.588% on VDD and
 against 1.1 found no endpoint under 1 ns that lost more than 0.5 ps and
 none above it that fell under 1 ns, at any mode and corner.
 
-5. Not done or not checked
+5. Rehearsal reh1
+-----------------
+
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12`` from a clean clone of commit
+6b3d8c3, with ``build/`` linked to an empty folder and the locked limits
+beside the clone, timed the release run of release 1.2. While it ran the
+1.0 flow, the clone was brought forward four times to the stage described
+above (92ce062, 615173e, 7e69d7a and f629f73), by commits that change only
+the 1.2 stage, its configuration and documents; the 1.2 stage ran at
+f629f73. Development runs, a full 1.2 sign-off run and a CI dry run shared
+the machine until 03:20, so the 1.0 stages ran slower than alone. Its
+stages, from the log and the results' times:
+
+=================================================  =============  ========
+Stage                                              Time           Minutes
+=================================================  =============  ========
+1.0 flow from synthesis to the final GDS           00:52 - 01:44  52
+Names, then the repair stage                       01:44 - 03:08  84
+Final report and GDS again, names                  03:08 - 03:17  9
+1.0 sign-off, parasitics and slack only            03:17 - 03:19  2
+1.1 synthesis, patch and repair                    03:19 - 03:50  31
+1.1 final report, GDS, seal ring and fill          03:50 - 04:02  12
+1.1 digest check, sign-off of parasitics, clocks   04:02 - 04:06  4
+1.2 synthesis and metal-only patch                 04:06 - 04:13  7
+1.2 final report, GDS, seal ring and fill          04:13 - 04:22  9
+1.2 sign-off and own checks                        04:22 - END12  MIN12
+=================================================  =============  ========
+
+The 1.0 partial sign-off gave setup +0.083483 ns and hold +0.082856 ns,
+release 1.0's figures, and the final 1.1 DEF matched the digest of
+signoff_5::
+
+   PASS   digest  .../build/flow/results/ihp-sg13g2/blida_tpe/eco/6_final.def matches eco/release_1_1.digest
+
+so the head rebuilds release 1.1 exactly. The 1.2 patch chose the same
+spares, leaves and taps as eco12_4, routed with the same two rounds, and
+wrote a final DEF with the same digest as eco12_4's
+(``2701aace...``, ``scripts/def_digest.sh``).
+
+RESULT12
+
+6. Not done or not checked
 --------------------------
 
 - Hold is not mended: no new path came near release 1.1's worst hold, so no
   spare buffer was used for it.
 - Metal4 and Via3 could be kept by giving tapped nets with Metal4 wires a
   branch instead of a new route; not tried.
-- eco12_4 had no full sign-off run; the rehearsal (section 6) signs it off.
+- eco12_4 had no full sign-off run; the rehearsal (section 5) signs it off.
