@@ -199,7 +199,8 @@ Final report and GDS again, names                  03:08 - 03:17  9
 1.1 digest check, sign-off of parasitics, clocks   04:02 - 04:06  4
 1.2 synthesis and metal-only patch                 04:06 - 04:13  7
 1.2 final report, GDS, seal ring and fill          04:13 - 04:22  9
-1.2 sign-off and own checks                        04:22 - END12  MIN12
+1.2 sign-off and own checks                        04:22 - 05:52  90
+Total (``/usr/bin/time``: 4:59:42)                 00:52 - 05:52  300
 =================================================  =============  ========
 
 The 1.0 partial sign-off gave setup +0.083483 ns and hold +0.082856 ns,
@@ -213,7 +214,28 @@ spares, leaves and taps as eco12_4, routed with the same two rounds, and
 wrote a final DEF with the same digest as eco12_4's
 (``2701aace...``, ``scripts/def_digest.sh``).
 
-RESULT12
+The 1.2 sign-off gave::
+
+   SIGNOFF OPEN blida_tpe_eco12 (not signed off): 29 passed; open: routing, electrical;
+   not applicable: rebuilt, levels, record
+
+open only on the two tool rows. ``lock``, ``frozen``, ``equiv`` (1,382 s),
+``rtl``, ``drc``, ``lvs``, ``faults`` (10 of 10) and ``goals`` (10 of 10)
+passed: no cell added, removed, moved or resized, 33 nets rerouted, setup
++0.086064 ns, hold +0.082893 ns, 500.07 mW, drop 5.65 mV (0.471%) on VDD
+and 7.28 mV (0.607%) on VSS. The sealed GDS differs from release 1.1's on
+the same seven masks as eco12_3's (``eco/mask_diff.py``). Every own check
+passed (``make eco12-signoff: every check passed``): pad order, IR at 1.25
+times, utilization with the used spares counted as function cells (56.65%
+without spares), floorplan and scan (9,536 scan flip-flops, 45 spares left
+out), reset simulation, pad load, signal layers, keep-out, clock tree
+(insertion 2.964 ns, skew 0.636 ns, the history registers at 2.712 and
+2.699 ns), capture timing, scan shift through the longer chain 4, and::
+
+   endpoint_compare: PASS, 145800 endpoints over 6 modes and corners
+
+The whole run took 5 hours, within the 6 hours asked of the release run,
+on a machine that was shared during its first 2.5 hours.
 
 6. Not done or not checked
 --------------------------
@@ -222,4 +244,6 @@ RESULT12
   spare buffer was used for it.
 - Metal4 and Via3 could be kept by giving tapped nets with Metal4 wires a
   branch instead of a new route; not tried.
-- eco12_4 had no full sign-off run; the rehearsal (section 5) signs it off.
+- The rehearsal is not the release run: its clone moved forward during the
+  run. The 1.2 views, timing summary and IR maps are to come from the
+  release run and were not made.

@@ -52,3 +52,4 @@ eco12_1,release 1.2 metal-only patch on signoff_5's released 1.1 database (devel
 eco12_2,eco12_1 with every net of a path within 2 ns guarded (development),0.086,,0.083,0,0 (router),,endpoint comparison: 3 endpoints fail (bus_wdata[12] -1.3 ps; read_body_q[23] and [59] -0.5 ps)
 eco12_3,eco12_2 with 1.5 um guard clearance (development; full make eco12-signoff at 6 threads on a loaded machine),0.086,0.00,0.083,0,4 (kit's decks),,endpoint comparison passes; SIGNOFF FAIL: routing and drc (4 Metal2/Metal3 spacing violations at router patches that the routing session left out) and equiv (rdata_q[6] and [7] after 2360 s; passed alone in 102 s on the same database)
 eco12_4,eco12_3 with the router's patches held (development; partial sign-off: frozen goals parasitics slack clocks routing antenna),0.086,,0.083,0,0 (router),,endpoint comparison passes; routing open only on the tool row; frozen and antenna pass; setup +0.086064 hold +0.082893 ns
+reh1,make signoff rehearsal of the release 1.2 run (clean clone of 6b3d8c3 brought forward to f629f73 during the 1.0 flow; 300 min),0.086,0.00,0.083,0,0 (kit's decks),1125639,1.0 partial: figures of signoff_3; 1.1 DEF digest of signoff_5 matched; 1.2: SIGNOFF OPEN: 29 passed; open only the two tool rows; lock frozen equiv rtl drc lvs faults goals passed; 0 cells added removed moved resized; 33 nets rerouted; every own check passed; endpoint comparison passed

@@ -142,7 +142,27 @@ moved or resized, 33 nets rerouted as planned and seven masks changed
 (Metal1 to Metal4, Via1 to Via3). A full sign-off has run only on the
 previous stage (eco12_3), which failed `routing` and `drc` on four spacing
 violations that eco12_4 removes and `equiv` once on a loaded machine (it
-passed alone on the same database). REHEARSAL
+passed alone on the same database). The timed rehearsal of the release
+run, reh1 (`make signoff NUM_CORES=8 SIGNOFF_CORES=12` from a clean clone,
+`runs/eco12.rst`, section 5), rebuilt release 1.0 with its figures and
+release 1.1 with the digest of signoff_5, patched release 1.2 to the same
+database as eco12_4 and signed it off:
+
+    SIGNOFF OPEN blida_tpe_eco12 (not signed off): 29 passed; open: routing,
+    electrical; not applicable: rebuilt, levels, record
+
+open only on the two tool rows, with `lock`, `frozen`, `equiv`, `rtl`,
+`drc`, `lvs`, `faults` (10 of 10) and `goals` passing, 500.07 mW and a
+drop of 0.471% (VDD) and 0.607% (VSS). Every own check passed, the endpoint
+comparison too, and the run took 4 hours 59 minutes. It is a rehearsal, not
+the release run: its clone was brought forward during the 1.0 flow to the
+commit whose 1.2 stage it ran.
+
+CI now runs lock, design, bench, coverage, mutants and the planted faults of
+release 1.2 beside those of 1.0 and 1.1. A dry run from a fresh clone of
+7422dac with an empty HOME passed (21 passed, 0 failed) in 26 minutes 20
+seconds, on a machine that was running the rehearsal's flow at 8 threads at
+the same time; the earlier dry runs without 1.2 took 17 to 27 minutes.
 
 `make signoff` is now the release run of release 1.2: it rebuilds release
 1.0 and signs it off only as far as the 1.1 patch reads (extraction and
