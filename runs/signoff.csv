@@ -45,11 +45,11 @@ blida_tpe_eco12,core_area_um2,5.91263e+06
 blida_tpe_eco12,die_area_um2,9.97549e+06
 blida_tpe_eco12,excepted_endpoints,642
 blida_tpe_eco12,exceptions,17
-blida_tpe_eco12,hold_slack_ns,0.082892
+blida_tpe_eco12,hold_slack_ns,0.082893
 blida_tpe_eco12,max_delays_ns,10
 blida_tpe_eco12,period_ns,10
 blida_tpe_eco12,power_mw,500.072
-blida_tpe_eco12,setup_slack_ns,0.085982
+blida_tpe_eco12,setup_slack_ns,0.086064
 blida_tpe_eco12,synth_cells,46155
 blida_tpe_eco12,timed_endpoints,48600
-blida_tpe_eco12,wire_length_um,5.05098e+06
+blida_tpe_eco12,wire_length_um,5.05103e+06
