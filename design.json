@@ -84,7 +84,8 @@
       "+test=host",
       "+test=resets",
       "+test=load",
-      "+test=pages"
+      "+test=pages",
+      "+test=halt_cause,halt_history"
     ]
   },
   "spec": "doc/specification.rst",

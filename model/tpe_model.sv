@@ -11,6 +11,10 @@ package tpe_model_pkg;
   localparam int T2_MAX      = 3928;
   localparam int DRAIN_T_MAX = 1003;
 
+  // edges kept for the halt causes; a fill held this long counts as settled
+  localparam int CAUSE_HISTORY = 1024;
+  localparam int FILL_SETTLED  = 40;
+
   localparam bit [2:0] KIND_RUN   = 3'd0;
   localparam bit [2:0] KIND_FAIL  = 3'd1;
   localparam bit [2:0] KIND_PAGE  = 3'd2;
@@ -289,6 +293,40 @@ package tpe_model_pkg;
     int        drain_halt_edge;
     int        drain_halt_late;
 
+    // Halt causes of STATUS bits 6 and 7. A threshold write, a log clear or
+    // a pause change is seen here when the bench queues it, so each bit may
+    // take either value until the request has surely taken effect.
+    int        t2_chip;
+    int        t2_low;
+    int        t2_high;
+    int        t2_settle_edge;
+    int        drain_t_chip;
+    int        drain_t_low;
+    int        drain_t_high;
+    int        drain_t_settle_edge;
+    int        count_high;
+    int        clear_settle_edge;
+    bit        drain_pause;
+    int        fill_seen        [2];
+    int        fill_change_edge [2];
+    int        cause_edge       [CAUSE_HISTORY];
+    bit [1:0]  cause_log        [CAUSE_HISTORY];
+    bit [1:0]  cause_drain      [CAUSE_HISTORY];
+
+    // History of the causes in STATUS bits 16 and 17, as value sets like
+    // the causes', log first. A clear of bit 5 is taken at some edge before
+    // its settle edge, so history_held follows the chip without it and
+    // history_cleared with it, until the settle edge ends the choice.
+    bit [1:0]  cause_previous   [2];
+    bit [1:0]  history_held     [2];
+    bit [1:0]  history_cleared  [2];
+    bit        history_pending;
+    int        history_settle_edge;
+    bit        history_with_log;
+    int        history_count;
+    bit [1:0]  history_log      [CAUSE_HISTORY];
+    bit [1:0]  history_drain    [CAUSE_HISTORY];
+
     int        record_total   [SITES];
     bit [63:0] site_stream    [SITES][$];
     bit [31:0] drain_stream   [2][$];
@@ -304,7 +342,9 @@ package tpe_model_pkg;
         site_t1[s]    = 4095;
       end
       foreach (slot_group[n]) slot_group[n] = -1;
+      foreach (cause_edge[k]) cause_edge[k] = -1;
       buffer_boundary = 0;
+      drain_pause     = 0;
       reset_pattern_domain();
     endfunction
 
@@ -342,9 +382,55 @@ package tpe_model_pkg;
       drain_halt_late = -1;
       last_grant_edge = -1;
       rotate          = 0;
+
+      // thresholds to their reset values, both fills empty
+      t2_chip             = T2_MAX;
+      t2_low              = T2_MAX;
+      t2_high             = T2_MAX;
+      t2_settle_edge      = -1;
+      drain_t_chip        = DRAIN_T_MAX;
+      drain_t_low         = DRAIN_T_MAX;
+      drain_t_high        = DRAIN_T_MAX;
+      drain_t_settle_edge = -1;
+      count_high          = 0;
+      clear_settle_edge   = -1;
+      for (int f = 0; f < 2; f++) begin
+        fill_seen[f]        = 0;
+        fill_change_edge[f] = edge_now;
+      end
+
+      // both causes and both histories at 0
+      for (int i = 0; i < 2; i++) begin
+        cause_previous[i]  = 2'b01;
+        history_held[i]    = 2'b01;
+        history_cleared[i] = 2'b00;
+      end
+      history_pending     = 0;
+      history_settle_edge = -1;
+      history_with_log    = 0;
+      history_count       = 0;
     endfunction
 
-    function void clear_log();
+    // A write of CMD_CLEAR with bit 5 set, queued now and taken by
+    // settle_edge. with_log marks bit 4 in the same write, whose log clear
+    // comes after it, so the log cause in the cycle of the write is the one
+    // of the W before the clear. Call it before clear_log.
+    function void clear_history(int settle_edge, bit with_log);
+      for (int i = 0; i < 2; i++) begin
+        history_held[i]    = history_held[i] | history_cleared[i];
+        history_cleared[i] = 2'b00;
+      end
+      history_pending     = 1;
+      history_settle_edge = settle_edge;
+      history_with_log    = with_log;
+      history_count       = write_count;
+    endfunction
+
+    function void clear_log(int settle_edge = -1);
+      if (settle_edge >= 0) begin
+        if (edge_now >= clear_settle_edge || write_count > count_high) count_high = write_count;
+        clear_settle_edge = settle_edge;
+      end
       write_count = 0;
       halt_edge   = -1;
       for (int s = 0; s < SITES; s++) begin
@@ -597,6 +683,162 @@ package tpe_model_pkg;
         if (drain_halt_edge < 0 && drain_fill(f) > drain_t) drain_halt_edge = edge_index;
         if (drain_halt_late < 0 && drain_fill(f) - 1 > drain_t) drain_halt_late = edge_index;
       end
+      record_causes(edge_index);
+    endfunction
+
+    // ------------------------------------------------------- halt causes
+    // A legal T2 or DRAIN_T write, queued now and taken by settle_edge
+    function void limit_write(bit drain, int value, int settle_edge);
+      if (!drain && value <= T2_MAX) begin
+        if (edge_now >= t2_settle_edge) begin
+          t2_low  = t2_chip;
+          t2_high = t2_chip;
+        end
+        t2_chip        = value;
+        t2_low         = value < t2_low ? value : t2_low;
+        t2_high        = value > t2_high ? value : t2_high;
+        t2_settle_edge = settle_edge;
+      end
+      if (drain && value <= DRAIN_T_MAX) begin
+        if (edge_now >= drain_t_settle_edge) begin
+          drain_t_low  = drain_t_chip;
+          drain_t_high = drain_t_chip;
+        end
+        drain_t_chip        = value;
+        drain_t_low         = value < drain_t_low ? value : drain_t_low;
+        drain_t_high        = value > drain_t_high ? value : drain_t_high;
+        drain_t_settle_edge = settle_edge;
+      end
+    endfunction
+
+    // A pause change moves the host side's head register, so the fills count
+    // as changing until the write has arrived.
+    function void pause_write(bit pause, int settle_edge);
+      drain_pause = pause;
+      for (int f = 0; f < 2; f++) fill_change_edge[f] = settle_edge;
+    endfunction
+
+    // Bit 0 of each pair: 0 possible, bit 1: 1 possible. The write-side
+    // fill runs up to three entries below the model's count while a frame
+    // drains (head register, frame, pointer synchronizer), and exactly one
+    // below once a paused FIFO has settled with its head register loaded.
+    function void record_causes(int edge_index);
+      int       slot;
+      int       low_fill;
+      int       high_fill;
+      bit [1:0] log_value;
+      bit [1:0] drain_value;
+      int       w_high;
+      if (edge_index >= t2_settle_edge) begin
+        t2_low  = t2_chip;
+        t2_high = t2_chip;
+      end
+      if (edge_index >= drain_t_settle_edge) begin
+        drain_t_low  = drain_t_chip;
+        drain_t_high = drain_t_chip;
+      end
+      w_high = edge_index < clear_settle_edge && count_high > write_count ? count_high : write_count;
+      log_value[1] = w_high > t2_low;
+      log_value[0] = write_count <= t2_high;
+
+      drain_value = 2'b01;
+      for (int f = 0; f < 2; f++) begin
+        int fill;
+        fill = drain_fill(f);
+        if (fill != fill_seen[f]) begin
+          fill_seen[f]        = fill;
+          fill_change_edge[f] = edge_index;
+        end
+        if (edge_index - fill_change_edge[f] < FILL_SETTLED) begin
+          low_fill  = fill > 3 ? fill - 3 : 0;
+          high_fill = fill;
+        end else if (fill == 0) begin
+          low_fill  = 0;
+          high_fill = 0;
+        end else if (drain_pause) begin
+          low_fill  = fill - 1;
+          high_fill = fill - 1;
+        end else begin
+          low_fill  = 0;
+          high_fill = fill;
+        end
+        if (high_fill > drain_t_low) drain_value[1] = 1;
+        if (low_fill > drain_t_high) drain_value[0] = 0;
+      end
+
+      record_history(edge_index, log_value, drain_value);
+      slot = edge_index % CAUSE_HISTORY;
+      cause_edge[slot]    = edge_index;
+      cause_log[slot]     = log_value;
+      cause_drain[slot]   = drain_value;
+      history_log[slot]   = history_held[0] | history_cleared[0];
+      history_drain[slot] = history_held[1] | history_cleared[1];
+    endfunction
+
+    // a history set after a cycle of its cause at 1
+    function bit [1:0] history_step(bit [1:0] history, bit [1:0] cause);
+      if (history == 2'b00) return 2'b00;
+      return {history[1] | cause[1], history[0] & cause[0]};
+    endfunction
+
+    // Each history takes its cause of the previous edge. An edge that the
+    // model did not see (model off) keeps the last cause it saw.
+    function void record_history(int edge_index, bit [1:0] log_value, bit [1:0] drain_value);
+      bit [1:0] at_clear;
+      for (int i = 0; i < 2; i++) begin
+        at_clear = cause_previous[i];
+        if (i == 0 && history_with_log)
+          at_clear = {history_count > t2_low, history_count <= t2_high};
+        if (history_pending)
+          history_cleared[i] = history_step(history_cleared[i], cause_previous[i]) |
+                               (history_held[i] != 2'b00 ? at_clear : 2'b00);
+        history_held[i] = history_step(history_held[i], cause_previous[i]);
+      end
+      if (history_pending && edge_index >= history_settle_edge) begin
+        for (int i = 0; i < 2; i++) begin
+          history_held[i]    = history_cleared[i];
+          history_cleared[i] = 2'b00;
+        end
+        history_pending = 0;
+      end
+      cause_previous[0] = log_value;
+      cause_previous[1] = drain_value;
+    endfunction
+
+    // Values that bits 6 and 7 can show to a read sampled between edges
+    // first and last, as {drain, log}; an edge that the model did not see
+    // allows both.
+    function bit [3:0] status_causes(int first, int last);
+      bit [1:0] log_seen;
+      bit [1:0] drain_seen;
+      log_seen   = 0;
+      drain_seen = 0;
+      if (first < 2 || last - first >= CAUSE_HISTORY - 4) return 4'b1111;
+      for (int k = first - 2; k <= last; k++) begin
+        int slot;
+        slot = k % CAUSE_HISTORY;
+        if (cause_edge[slot] != k) return 4'b1111;
+        log_seen   |= cause_log[slot];
+        drain_seen |= cause_drain[slot];
+      end
+      return {drain_seen, log_seen};
+    endfunction
+
+    // values that bits 16 and 17 can show to the same read, as {drain, log}
+    function bit [3:0] status_history(int first, int last);
+      bit [1:0] log_seen;
+      bit [1:0] drain_seen;
+      log_seen   = 0;
+      drain_seen = 0;
+      if (first < 2 || last - first >= CAUSE_HISTORY - 4) return 4'b1111;
+      for (int k = first - 2; k <= last; k++) begin
+        int slot;
+        slot = k % CAUSE_HISTORY;
+        if (cause_edge[slot] != k) return 4'b1111;
+        log_seen   |= history_log[slot];
+        drain_seen |= history_drain[slot];
+      end
+      return {drain_seen, log_seen};
     endfunction
 
     // ------------------------------------------------------------ log view

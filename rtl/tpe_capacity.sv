@@ -26,7 +26,13 @@ module tpe_capacity
   output logic             log_clear
 );
 
+  localparam logic [3:0] REVISION = 4'd2;
+
   logic        halt_q;
+  logic        halt_log_q;
+  logic        halt_drain_q;
+  logic        halted_log_q;
+  logic        halted_drain_q;
   logic [11:0] t2_q;
   logic [10:0] drain_t_q;
   logic        log_full_q;
@@ -54,6 +60,9 @@ module tpe_capacity
   logic        clear_allowed;
   logic        clear_log;
   logic        clear_refused;
+  logic        log_over;
+  logic        drain_over;
+  logic        clear_history;
   logic [5:0]  read_select;
   logic [31:0] status;
   logic [31:0] read_value;
@@ -77,17 +86,41 @@ module tpe_capacity
   assign read_select[5] = read && bus_addr == ADDR_DRAIN_FILL;
 
   // ------------------------------------------------------------------------
-  // Halt
+  // Halt and its causes
   // ------------------------------------------------------------------------
+  assign log_over   = write_count > {1'b0, t2_q};
+  assign drain_over = (drain_fill[0] > drain_t_q) | (drain_fill[1] > drain_t_q);
+
   always_ff @(posedge pat_clk or negedge pat_rst_n) begin
     if (!pat_rst_n) begin
-      halt_q <= 1'b0;
+      halt_q       <= 1'b0;
+      halt_log_q   <= 1'b0;
+      halt_drain_q <= 1'b0;
     end else begin
-      halt_q <= (write_count > {1'b0, t2_q}) | (drain_fill[0] > drain_t_q) | (drain_fill[1] > drain_t_q);
+      halt_q       <= log_over | drain_over;
+      halt_log_q   <= log_over;
+      halt_drain_q <= drain_over;
     end
   end
 
   assign halt = halt_q;
+
+  // ------------------------------------------------------------------------
+  // Halt history
+  // ------------------------------------------------------------------------
+  // Set from the cause registers, so a history bit follows its cause bit one
+  // edge later. A cause still at 1 in the cycle of the clear keeps its bit.
+  assign clear_history = write_clear && bus_wdata[5];
+
+  always_ff @(posedge pat_clk or negedge pat_rst_n) begin
+    if (!pat_rst_n) begin
+      halted_log_q   <= 1'b0;
+      halted_drain_q <= 1'b0;
+    end else begin
+      halted_log_q   <= halt_log_q | (halted_log_q & !clear_history);
+      halted_drain_q <= halt_drain_q | (halted_drain_q & !clear_history);
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Thresholds
@@ -161,7 +194,8 @@ module tpe_capacity
   // ------------------------------------------------------------------------
   // Read data, two cycles after the request
   // ------------------------------------------------------------------------
-  assign status = {16'd0, site_busy, site_running, 2'd0, clear_refused_q, limit_refused_q,
+  assign status = {8'd0, REVISION, 2'd0, halted_drain_q, halted_log_q,
+                   site_busy, site_running, halt_drain_q, halt_log_q, clear_refused_q, limit_refused_q,
                    start_refused_q, overflow_q, log_full_q, halt_q};
 
   always_comb begin

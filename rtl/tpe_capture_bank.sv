@@ -5,6 +5,7 @@
 module tpe_capture_bank (
   input  logic        pat_clk,
   input  logic        pat_rst_n,
+  input  logic        scan_en,
   input  logic        write,
   input  logic        read,
   input  logic [9:0]  addr,
@@ -46,6 +47,7 @@ module tpe_capture_bank (
     .enable (write_q | read_q),
     .write  (write_q),
     .read   (read_q),
+    .scan_en(scan_en),
     .addr   (addr_q),
     .wdata  (wdata_q),
     .rdata  (macro_rdata)

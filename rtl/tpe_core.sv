@@ -227,6 +227,7 @@ module tpe_core #(
     tpe_capture_bank u_capture_bank (
       .pat_clk   (pat_clk),
       .pat_rst_n (pat_rst_n),
+      .scan_en   (scan_en),
       .write     (bank_write[b]),
       .read      (bank_read[b]),
       .addr      (bank_addr[b]),
@@ -246,6 +247,7 @@ module tpe_core #(
     tpe_drain_fifo u_drain_fifo (
       .pat_clk    (pat_clk),
       .pat_rst_n  (pat_rst_n),
+      .scan_en    (scan_en),
       .push_valid (drain_push_valid[2*f+1:2*f]),
       .push_entry (drain_push_entry[2*f+1:2*f]),
       .push_ready (drain_push_ready[2*f+1:2*f]),
@@ -277,6 +279,7 @@ module tpe_core #(
     .soft_pat_reset (soft_pat_reset),
     .soft_ret_reset (soft_ret_reset),
     .pat_in_reset   (pat_in_reset),
+    .test_mode      (test_mode),
     .req_push       (req_push),
     .req_data       (req_data),
     .req_full       (req_full),

@@ -5,6 +5,7 @@
 module tpe_drain_fifo (
   input  logic             pat_clk,
   input  logic             pat_rst_n,
+  input  logic             scan_en,
   input  logic [1:0]       push_valid,
   input  logic [1:0][31:0] push_entry,
   output logic [1:0]       push_ready,
@@ -94,6 +95,7 @@ module tpe_drain_fifo (
     .write_data   (write_data),
     .read_clk     (host_clk),
     .read_enable  (issue),
+    .scan_en      (scan_en),
     .read_addr    (read_q[9:0]),
     .read_data    (read_data)
   );

@@ -8,6 +8,7 @@ module tpe_host_receiver (
   input  logic [7:0]  rxd,
   input  logic        rx_valid,
   input  logic        pat_in_reset,
+  input  logic        test_mode,
   output logic        req_push,
   output logic [82:0] req_data,
   input  logic        req_full,
@@ -134,6 +135,7 @@ module tpe_host_receiver (
   logic outstanding;
   logic read_dropped;
   logic pattern_blocked;
+  logic pat_soft_reset;
   logic request_dropped;
   logic accept;
   logic local_read;
@@ -141,7 +143,10 @@ module tpe_host_receiver (
 
   assign outstanding     = read_wait_q | read_busy | local_read_valid;
   assign read_dropped    = packet_done_q & is_read & outstanding;
-  assign pattern_blocked = soft_pat_reset | pat_in_reset | req_full;
+  // In test mode every domain's reset comes from rst_n alone, so the
+  // pattern domain's soft-reset bit neither resets nor blocks it.
+  assign pat_soft_reset  = soft_pat_reset & ~test_mode;
+  assign pattern_blocked = pat_soft_reset | pat_in_reset | req_full;
   assign request_dropped = packet_done_q & ~local_access & ~read_dropped & pattern_blocked;
 
   assign accept      = packet_done_q & ~local_access & ~read_dropped & ~pattern_blocked;
@@ -157,7 +162,7 @@ module tpe_host_receiver (
     else if (accept & is_read) begin
       read_wait_q <= 1'b1;
     end
-    else if (resp_valid | soft_pat_reset | pat_in_reset) begin
+    else if (resp_valid | pat_soft_reset | pat_in_reset) begin
       read_wait_q <= 1'b0;
     end
   end

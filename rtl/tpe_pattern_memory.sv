@@ -5,6 +5,7 @@
 module tpe_pattern_memory (
   input  logic        pat_clk,
   input  logic        pat_rst_n,
+  input  logic        scan_en,
   input  logic        engine_read,
   input  logic [8:0]  engine_addr,
   input  logic        host_access,
@@ -37,6 +38,7 @@ module tpe_pattern_memory (
     .enable (enable),
     .write  (write),
     .read   (read),
+    .scan_en(scan_en),
     .addr   (addr),
     .wdata  (host_wdata),
     .rdata  (rdata)

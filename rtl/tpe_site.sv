@@ -39,6 +39,7 @@ module tpe_site #(
 );
 
   logic        site_clk;
+  logic        engine_dq_oe;
   logic        clock_enable;
 
   // Pattern memory and registers
@@ -143,6 +144,7 @@ module tpe_site #(
   tpe_pattern_memory u_memory (
     .pat_clk     (pat_clk),
     .pat_rst_n   (pat_rst_n),
+    .scan_en     (scan_en),
     .engine_read (engine_read),
     .engine_addr (engine_addr),
     .host_access (host_access),
@@ -168,7 +170,7 @@ module tpe_site #(
     .read_addr      (engine_addr),
     .cle            (cle),
     .ale            (ale),
-    .dq_oe          (dq_oe),
+    .dq_oe          (engine_dq_oe),
     .dq_out         (dq_out),
     .entry_strobe   (entry_strobe),
     .entry_mark     (entry_mark),
@@ -185,6 +187,13 @@ module tpe_site #(
     .end_reached    (end_reached),
     .clock_enable   (clock_enable)
   );
+
+  // ------------------------------------------------------------------------
+  // DQ drive
+  // ------------------------------------------------------------------------
+  // In scan shift the tester drives DQ and the output-enable register holds
+  // chain data, so the site releases its DQ pads while scan_en is 1.
+  assign dq_oe = engine_dq_oe & ~scan_en;
 
   // ------------------------------------------------------------------------
   // Return path

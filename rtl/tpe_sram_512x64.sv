@@ -7,16 +7,23 @@ module tpe_sram_512x64 (
   input  logic        enable,
   input  logic        write,
   input  logic        read,
+  input  logic        scan_en,
   input  logic [8:0]  addr,
   input  logic [63:0] wdata,
   output logic [63:0] rdata
 );
 
+  // In scan shift the enables carry chain data: the macro is neither
+  // written nor read while scan_en is 1.
+  logic active;
+
+  assign active = ~scan_en;
+
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
-    .A_WEN       (write),
-    .A_REN       (read),
+    .A_MEN       (enable & active),
+    .A_WEN       (write & active),
+    .A_REN       (read & active),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),

@@ -438,6 +438,7 @@ module blida_tpe_tb;
   tpe_packet_queue rx_queue;
   int        rx_last_edge;
   bit        read_outstanding;
+  bit        read_answered;
   bit [79:0] responses [$];
   bit [7:0]  frame [$];
   int        frame_length;
@@ -520,6 +521,12 @@ module blida_tpe_tb;
           if (!read_outstanding && chain_reads == 0)
             fail($sformatf("READ_DATA frame %020h with no read outstanding", r));
           if (!read_outstanding && chain_reads != 0) chain_reads--;
+          if (r[79:64] == A_STATUS && r[0] != (r[6] | r[7]))
+            fail($sformatf("STATUS %04h: halt %0d with HALT_LOG %0d and HALT_DRAIN %0d",
+                           r[15:0], r[0], r[6], r[7]));
+          if (r[79:64] == A_STATUS && (r[23:20] != REVISION || r[63:24] != 0 || r[19:18] != 0))
+            fail($sformatf("STATUS %016h: REVISION %0d, expected %0d, with bits 19:18 and 63:24 at 0",
+                           r[63:0], r[23:20], REVISION));
           responses.push_back(r);
           if (debug) $display("%0t host edge %0d READ_DATA %020h", $time, host_edge, r);
           read_outstanding = 0;
@@ -551,6 +558,15 @@ module blida_tpe_tb;
   // ---------------------------------------------------------------- packets
   task automatic queue_write(bit [15:0] address, bit [31:0] data);
     rx_queue.write(address, data);
+    case (address)
+      A_T2:           model.limit_write(0, int'(data > 32'hFFFF ? 32'hFFFF : data),
+                                        pat_edge + rx_queue.size() + CAUSE_SETTLE);
+      A_DRAIN_T:      model.limit_write(1, int'(data > 32'hFFFF ? 32'hFFFF : data),
+                                        pat_edge + rx_queue.size() + CAUSE_SETTLE);
+      A_HOST_CONTROL: model.pause_write(data[2], pat_edge + rx_queue.size() + CAUSE_SETTLE);
+      A_CMD_CLEAR:    if (data[5]) model.clear_history(pat_edge + rx_queue.size() + 2 + CAUSE_SETTLE, 0);
+      default: ;
+    endcase
   endtask
 
   task automatic queue_read(bit [15:0] address);
@@ -570,8 +586,11 @@ module blida_tpe_tb;
   task automatic read_reg_body(input bit [15:0] address, output bit [63:0] data,
                           input bit must_answer = 1);
     int waited;
+    int first_edge;
     data = 0;
+    read_answered = 0;
     if (read_outstanding) fail("read issued while another is outstanding");
+    first_edge = pat_edge;
     queue_read(address);
     wait_sent();
     read_outstanding = 1;
@@ -591,7 +610,49 @@ module blida_tpe_tb;
       if (r[79:64] != address)
         fail($sformatf("READ_DATA address %04h for a read of %04h", r[79:64], address));
       data = r[63:0];
+      read_answered = 1;
     end
+    if (address == A_STATUS) check_causes(data, first_edge, pat_edge - 1);
+  endtask
+
+  // STATUS bits 6 and 7, and 16 and 17, against the model over the edges
+  // at which the read can have been taken; status_allowed and
+  // history_allowed keep the values it allowed
+  bit [3:0] status_allowed;
+  bit [3:0] history_allowed;
+  int       status_reads;
+  int       status_exact;
+  int       history_exact;
+
+  function automatic string allowed_text(bit [1:0] allowed);
+    return allowed == 2'b11 ? "either" : allowed == 2'b10 ? "1" : allowed == 2'b01 ? "0" : "none";
+  endfunction
+
+  task automatic check_causes(bit [63:0] status, int first, int last);
+    status_allowed  = model.status_causes(first, last);
+    history_allowed = model.status_history(first, last);
+    status_reads++;
+    if (status_allowed[1:0] != 2'b11 && status_allowed[3:2] != 2'b11) status_exact++;
+    if (history_allowed[1:0] != 2'b11 && history_allowed[3:2] != 2'b11) history_exact++;
+    if (debug) $display("%0t STATUS %04h between edges %0d and %0d, model HALT_LOG %s HALT_DRAIN %s",
+                        $time, status[15:0], first, last, allowed_text(status_allowed[1:0]),
+                        allowed_text(status_allowed[3:2]));
+    if (!status_allowed[status[6]])
+      fail($sformatf("STATUS HALT_LOG %0d between edges %0d and %0d, model %s with W %0d and T2 %0d",
+                     status[6], first, last, allowed_text(status_allowed[1:0]), model.write_count,
+                     model.t2_chip));
+    if (!status_allowed[2 + status[7]])
+      fail($sformatf("STATUS HALT_DRAIN %0d between edges %0d and %0d, model %s with fills %0d %0d and DRAIN_T %0d",
+                     status[7], first, last, allowed_text(status_allowed[3:2]), model.drain_fill(0),
+                     model.drain_fill(1), model.drain_t_chip));
+    if (debug) $display("%0t STATUS %05h, model HALTED_LOG %s HALTED_DRAIN %s", $time, status[19:0],
+                        allowed_text(history_allowed[1:0]), allowed_text(history_allowed[3:2]));
+    if (!history_allowed[status[16]])
+      fail($sformatf("STATUS HALTED_LOG %0d between edges %0d and %0d, model %s", status[16], first, last,
+                     allowed_text(history_allowed[1:0])));
+    if (!history_allowed[2 + status[17]])
+      fail($sformatf("STATUS HALTED_DRAIN %0d between edges %0d and %0d, model %s", status[17], first, last,
+                     allowed_text(history_allowed[3:2])));
   endtask
 
   task automatic expect_reg_body(bit [15:0] address, bit [63:0] want, bit [63:0] mask = '1,
@@ -612,6 +673,7 @@ module blida_tpe_tb;
   localparam bit [15:0] A_T2           = 16'h0003;
   localparam bit [15:0] A_DRAIN_T      = 16'h0004;
   localparam bit [15:0] A_DRAIN_FILL   = 16'h0005;
+  localparam bit [15:0] A_CMD_CLEAR    = 16'h0012;
   localparam bit [15:0] A_HOST_CONTROL = 16'h4000;
   localparam bit [15:0] A_HOST_STATUS  = 16'h4001;
 
@@ -628,6 +690,12 @@ module blida_tpe_tb;
   int t2_max;
   int drain_t_max;
   int round_trip [SITES];
+
+  // pat_clk edges from a request's last byte until its effect shows in STATUS
+  localparam int CAUSE_SETTLE = 24;
+
+  // STATUS bits 23:20 of this release
+  localparam bit [3:0] REVISION = 4'd2;
 
   // --------------------------------------------------------------- commands
   task automatic arm(bit [3:0] mask);
@@ -660,12 +728,11 @@ module blida_tpe_tb;
     wait_sent();
   endtask
 
-  task automatic clear_body(bit log, bit [3:0] flags);
-    if (log) begin
-      wait_quiet_body();
-      model.clear_log();
-    end
-    rx_queue.command(8'h06, {3'b0, log, flags});
+  task automatic clear_body(bit log, bit [3:0] flags, bit history = 0);
+    if (log) wait_quiet_body();
+    if (history) model.clear_history(pat_edge + rx_queue.size() + 2 + CAUSE_SETTLE, log);
+    if (log) model.clear_log(pat_edge + rx_queue.size() + 2 + CAUSE_SETTLE);
+    rx_queue.command(8'h06, {2'b0, history, log, flags});
     for (int s = 0; s < SITES; s++) if (flags[s]) model.drain_dropped[s] = 0;
     wait_sent();
   endtask
@@ -937,6 +1004,7 @@ module blida_tpe_tb;
     rst_n = 1;
     reset_sites_state();
     model.reset_pattern_domain();
+    model.drain_pause = 0;
     model.t2      = t2_max;
     model.drain_t = drain_t_max;
     read_outstanding = 0;
@@ -1110,7 +1178,7 @@ module blida_tpe_tb;
         OP_IDLE:      wait_idle_body(4'(argument[0]), argument[1]);
         OP_QUIET:     wait_quiet_body();
         OP_CALIBRATE: calibrate_body(4'(argument[0]), argument[1] != 0);
-        OP_CLEAR:     clear_body(argument[0] != 0, 4'(argument[1]));
+        OP_CLEAR:     clear_body(argument[0] != 0, 4'(argument[1]), argument[2] != 0);
         OP_COUNTS:    check_counts_body();
         OP_STATUS:    check_status_body(argument[0] != 0, argument[1] != 0);
         OP_RANGE:     check_log_range_body(argument[0], argument[1]);
@@ -1158,8 +1226,8 @@ module blida_tpe_tb;
     serve(OP_CALIBRATE, mask, sweep);
   endtask
 
-  task automatic clear(bit log, bit [3:0] flags);
-    serve(OP_CLEAR, log, flags);
+  task automatic clear(bit log, bit [3:0] flags, bit history = 0);
+    serve(OP_CLEAR, log, flags, history);
   endtask
 
   task automatic check_counts();
@@ -1241,6 +1309,9 @@ module blida_tpe_tb;
     drain_seen[0]     = 0;
     drain_seen[1]     = 0;
     contention        = 0;
+    status_reads      = 0;
+    status_exact      = 0;
+    history_exact     = 0;
     rx_last_edge      = 0;
     rst_rise_edge     = 0;
     for (int s = 0; s < SITES; s++) begin
@@ -1274,23 +1345,42 @@ module blida_tpe_tb;
     wait_host(6);
     read_limits();
 
-    case (test_name)
-      "workload":  run_workload();
-      "patterns":  run_patterns();
-      "alignment": run_alignment();
-      "records":   run_records();
-      "allocator": run_allocator();
-      "capacity":  run_capacity();
-      "drain":     run_drain();
-      "host":      run_host();
-      "resets":    run_resets();
-      "load":      run_load();
-      "pages":     run_pages();
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests with commas between them, which then
+    // run in turn on the same chip.
+    begin
+      string names [$];
+      int    from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[n]) begin
+        if (names.size() > 1) note($sformatf("test %s", names[n]));
+        case (names[n])
+          "workload":     run_workload();
+          "patterns":     run_patterns();
+          "alignment":    run_alignment();
+          "records":      run_records();
+          "allocator":    run_allocator();
+          "capacity":     run_capacity();
+          "drain":        run_drain();
+          "host":         run_host();
+          "resets":       run_resets();
+          "load":         run_load();
+          "pages":        run_pages();
+          "halt_cause":   run_halt_cause();
+          "halt_history": run_halt_history();
+          default:        fail($sformatf("unknown test %s", names[n]));
+        endcase
+      end
+    end
 
     wait_host(20);
     if (frame.size() != 0) fail("outbound frame left incomplete");
+    note($sformatf("%0d STATUS reads, %0d with both causes and %0d with both histories predicted",
+                   status_reads, status_exact, history_exact));
     $display("run %s: %0d errors, %0d cycles, vectors per site %0d %0d %0d %0d",
              test_name, errors, pat_edge, vectors_issued[0], vectors_issued[1],
              vectors_issued[2], vectors_issued[3]);

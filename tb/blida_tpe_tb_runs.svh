@@ -916,6 +916,7 @@
     expect_reset = 1;
     rst_n = 0;
     forget_pattern_domain();
+    model.drain_pause = 0;
     read_outstanding = 0;
     responses.delete();
     rx_queue.flush();
@@ -976,7 +977,7 @@
     expect_reg(A_WRITE_COUNT, 0, 64'h1FFF, {what, ": WRITE_COUNT"});
     expect_reg(A_DRAIN_FILL, 0, 64'hFFFF_FFFF, {what, ": DRAIN_FILL"});
     read_reg(A_STATUS, value);
-    if (value[15:0] != 0) fail($sformatf("%s: STATUS %04h", what, value[15:0]));
+    if (value[17:0] != 0) fail($sformatf("%s: STATUS %05h", what, value[17:0]));
     expect_reg(A_T2, t2_max, 64'hFFF, {what, ": T2"});
     for (int s = 0; s < SITES; s++)
       expect_reg(site_reg(s, R_ROUND_TRIP), 1, 64'h3F, {what, ": SITE_ROUND_TRIP"});
@@ -1030,6 +1031,7 @@
     check_clean_after_reset("rst_n");
 
     // rst_n mid-traffic, then a pattern-domain write as soon as the host link takes it
+    calibrate(4'hF);
     traffic(4'hF);
     wait_pat(100 + $urandom % 100);
     #($urandom % 10);
@@ -1047,6 +1049,7 @@
     // FAIL is in C3 after one of two neighbouring edges; nothing of it may
     // be written after the release
     for (int offset = 0; offset < 2; offset++) begin
+      if (offset != 0) calibrate(4'hF);
       traffic(4'hF);
       for (int s = 0; s < SITES; s++) begin
         device_mode[s]  = DEVICE_PAGE_END;
@@ -1065,6 +1068,7 @@
     end
 
     // pattern domain alone mid-traffic, then a write 8 cycles after the release
+    calibrate(4'hF);
     traffic(4'hF);
     wait_pat(100 + $urandom % 100);
     soft_reset_traffic(2'b01);
@@ -1219,6 +1223,7 @@
     // read is answered at once; the pattern memory keeps the workload. Odd
     // offsets use a pulse of 3 ns between two host_clk edges, as a reset
     // of any length must clear the domain.
+    calibrate(4'hF);
     traffic(4'hF);
     stop_sites(4'hF);
     wait_quiet();
@@ -1543,4 +1548,463 @@
     clear(0, 4'hF);
     for (int s = 0; s < SITES; s++) check_site_flags(s, 0, 0, 0);
     clear(1, 4'hF);
+  endtask
+
+  // ==========================================================================
+  // 12. halt_cause: the cause of the halt in STATUS bits 6 and 7
+  // ==========================================================================
+  // Against an absent device every strobe fails at any round trip, and every
+  // page of five vectors pushes one drain entry.
+  function automatic void cause_program(ref bit [63:0] words [$], input int pages);
+    words = '{
+      instruction(.cle(1), .addr_op(4)),
+      instruction(.flow(FLOW_SET0), .cle(1), .operand(16'(pages - 1))),
+      instruction(.cle(1), .mark(1), .strobe(1), .addr_op(2)),
+      instruction(.flow(FLOW_LOOP0), .target(2), .cle(1), .strobe(1), .repeats(2)),
+      instruction(.cle(1), .strobe(1)),
+      instruction(.flow(FLOW_END), .cle(1))
+    };
+  endfunction
+
+  // sites 0 and 1 fill drain FIFO 0, sites 2 and 3 drain FIFO 1
+  task automatic cause_traffic(bit [3:0] mask, int pages_low, int pages_high);
+    bit [63:0] words [$];
+    for (int s = 0; s < SITES; s++)
+      if (mask[s]) begin
+        cause_program(words, s < 2 ? pages_low : pages_high);
+        load_all(4'(1 << s), words);
+        device_mode[s] = DEVICE_ABSENT;
+      end
+    start_sites(mask);
+    wait_idle(mask);
+    wait_quiet();
+    check_counts();
+  endtask
+
+  // A read once every request before it has settled, so that the model
+  // predicts both causes exactly
+  task automatic expect_causes(bit log, bit drain, string what);
+    bit [63:0] status;
+    wait_pat(FILL_SETTLED + 8);
+    read_reg(A_STATUS, status);
+    if (status[0] != (log | drain) || status[6] != log || status[7] != drain)
+      fail($sformatf("%s: STATUS halt %0d HALT_LOG %0d HALT_DRAIN %0d, expected %0d %0d %0d", what,
+                     status[0], status[6], status[7], log | drain, log, drain));
+    if (status_allowed != {drain, !drain, log, !log})
+      fail($sformatf("%s: model allows %04b, expected one value per cause", what, status_allowed));
+  endtask
+
+  // write-side fills, each one below the model's count behind the head register
+  task automatic expect_fills(string what);
+    bit [63:0] value;
+    int        held [2];
+    for (int f = 0; f < 2; f++) held[f] = model.drain_fill(f) > 0 ? model.drain_fill(f) - 1 : 0;
+    read_reg(A_DRAIN_FILL, value);
+    if (int'(value[15:0]) != held[0] || int'(value[31:16]) != held[1])
+      fail($sformatf("%s: DRAIN_FILL %08h, expected %0d and %0d", what, value[31:0], held[0], held[1]));
+  endtask
+
+  // reads right behind a T2 write, while the log cause rises and falls
+  task automatic cause_sweep(int w);
+    bit [63:0] status;
+    for (int gap = 0; gap < 4; gap++) begin
+      set_t2(w - 1);
+      queue_gap(gap);
+      read_reg(A_STATUS, status);
+      set_t2(t2_max);
+      queue_gap(gap);
+      read_reg(A_STATUS, status);
+    end
+  endtask
+
+  // A pattern-domain reset during a halt of both causes. A READ during the
+  // reset is dropped; the READ that follows the release write by the
+  // shortest legal time (last bytes 8 host cycles apart, gap 5) must be
+  // taken, one cycle earlier (gap 4) it may be dropped.
+  task automatic cause_reset(int gap);
+    bit [63:0] status;
+    string     what;
+    what = $sformatf("pattern reset during a halt, read gap %0d", gap);
+    queue_write(A_HOST_CONTROL, 32'h5);
+    queue_gap(2);
+    queue_read(A_STATUS);
+    read_outstanding = 1;
+    expect_reset     = 1;
+    forget_pattern_domain();
+    wait_sent();
+    wait_host(100);
+    if (responses.size() != 0) fail($sformatf("%s: READ during the reset answered", what));
+    responses.delete();
+    read_outstanding = 0;
+    check_host_status(3'b100, {what, ", READ during the reset"});
+
+    // the model runs again inside the reset, where W and the fills are zero
+    model_on = 1;
+    wait_pat(8);
+    queue_write(A_HOST_CONTROL, 32'h0);
+    drain_paused = 0;
+    queue_gap(gap);
+    read_reg(A_STATUS, status, gap >= 5);
+    expect_reset = 0;
+    if (!read_answered) begin
+      check_host_status(3'b100, {what, ", READ dropped"});
+      note($sformatf("%s: first READ dropped", what));
+      read_reg(A_STATUS, status);
+    end else
+      check_host_status(3'b000, what);
+    if (status[17:0] != 0) fail($sformatf("%s: STATUS %05h", what, status[17:0]));
+    expect_reg(A_DRAIN_T, drain_t_max, 64'h7FF, {what, ": DRAIN_T"});
+    check_clean_after_reset(what);
+  endtask
+
+  task automatic run_halt_cause();
+    int w;
+
+    // drain held back so that entries stay in both FIFOs
+    write_reg(A_HOST_CONTROL, 32'h4);
+    drain_paused = 1;
+    clear(1, 4'hF);
+    cause_traffic(4'hF, 8, 3);
+    w = model.write_count;
+    expect_fills("after the first traffic");
+    expect_causes(0, 0, "no cause");
+
+    // W at T2 is no cause, one above is
+    set_t2(w);
+    expect_causes(0, 0, "W equal to T2");
+    set_t2(w - 1);
+    expect_causes(1, 0, "log alone");
+    cause_sweep(w);
+    expect_causes(0, 0, "T2 raised, no drain cause");
+
+    // FIFO 0 alone passes DRAIN_T
+    set_drain_t(model.drain_fill(0) - 1);
+    expect_causes(0, 0, "FIFO 0 fill equal to DRAIN_T");
+    set_drain_t(model.drain_fill(0) - 2);
+    expect_causes(0, 1, "FIFO 0 alone");
+
+    // both, then each one falls while the other holds
+    set_t2(w - 1);
+    expect_causes(1, 1, "both causes");
+    set_t2(t2_max);
+    expect_causes(0, 1, "T2 raised above W during the drain halt");
+    cause_sweep(w);
+    arm(4'b0001);
+    queue_start(4'b0001);
+    wait_sent();
+    wait_pat(60);
+    if (site_state[0] != SITE_ARMED) fail("site 0 started during the drain halt");
+    site_state[0] = SITE_IDLE;
+    expect_reg(A_STATUS, 64'h89, 64'hC9, "START_REFUSED during the drain halt");
+    set_t2(w - 1);
+    expect_causes(1, 1, "both causes again");
+    set_drain_t(drain_t_max);
+    expect_causes(1, 0, "DRAIN_T raised during the log halt");
+    set_drain_t(model.drain_fill(0) - 2);
+    expect_causes(1, 1, "both causes, DRAIN_T lowered");
+
+    // the drain brings the fills back while W stays above T2
+    write_reg(A_HOST_CONTROL, 32'h0);
+    drain_paused = 0;
+    check_drain_done();
+    expect_causes(1, 0, "FIFOs drained during the log halt");
+    expect_fills("after the drain");
+
+    // FIFO 1 alone, then a log clear during the drain halt
+    set_t2(t2_max);
+    set_drain_t(drain_t_max);
+    write_reg(A_HOST_CONTROL, 32'h4);
+    drain_paused = 1;
+    expect_causes(0, 0, "both thresholds at their maximum");
+    cause_traffic(4'b1100, 0, 6);
+    w = model.write_count;
+    expect_fills("after the second traffic");
+    set_drain_t(model.drain_fill(1) - 2);
+    expect_causes(0, 1, "FIFO 1 alone");
+    set_t2(w - 1);
+    expect_causes(1, 1, "both causes before the log clear");
+    clear(1, 4'h0);
+    expect_causes(0, 1, "log cleared during the drain halt");
+    expect_reg(A_WRITE_COUNT, 0, 64'h1FFF, "WRITE_COUNT after the clear");
+
+    // pattern-domain resets in the middle of a halt of both causes
+    for (int gap = 5; gap >= 4; gap--) begin
+      set_t2(t2_max);
+      set_drain_t(drain_t_max);
+      write_reg(A_HOST_CONTROL, 32'h4);
+      drain_paused = 1;
+      clear(1, 4'hF);
+      cause_traffic(4'hF, 2, 2);
+      w = model.write_count;
+      set_t2(w - 1);
+      set_drain_t(model.drain_fill(1) - 2);
+      expect_causes(1, 1, "both causes before the reset");
+      cause_reset(gap);
+    end
+  endtask
+
+  // ==========================================================================
+  // 13. halt_history: the halt causes kept in STATUS bits 16 and 17
+  // ==========================================================================
+  // A read once every request before it has settled, with the model
+  // predicting each cause and each history exactly
+  task automatic expect_history(bit log, bit drain, bit halted_log, bit halted_drain, string what);
+    bit [63:0] status;
+    wait_pat(FILL_SETTLED + 8);
+    read_reg(A_STATUS, status);
+    if (status[0] != (log | drain) || status[6] != log || status[7] != drain ||
+        status[16] != halted_log || status[17] != halted_drain)
+      fail($sformatf("%s: STATUS halt %0d causes %0d %0d histories %0d %0d, expected %0d %0d %0d %0d %0d",
+                     what, status[0], status[6], status[7], status[16], status[17], log | drain, log,
+                     drain, halted_log, halted_drain));
+    if (status_allowed != {drain, !drain, log, !log} ||
+        history_allowed != {halted_drain, !halted_drain, halted_log, !halted_log})
+      fail($sformatf("%s: model allows causes %04b and histories %04b, expected one value each", what,
+                     status_allowed, history_allowed));
+  endtask
+
+  // the other registers of the controller read without the history bits
+  task automatic expect_plain_reads(string what);
+    expect_reg(A_ID, 64'h5450_4531, '1, {what, ": ID"});
+    expect_reg(A_WRITE_COUNT, model.write_count, '1, {what, ": WRITE_COUNT"});
+    expect_reg(A_T2, model.t2, '1, {what, ": T2"});
+    expect_reg(A_DRAIN_T, model.drain_t, '1, {what, ": DRAIN_T"});
+    expect_fills(what);
+  endtask
+
+  // one vector of site 0, so a START and a STOP marker
+  task automatic marker_run();
+    start_sites(4'b0001);
+    wait_idle(4'b0001);
+    wait_quiet();
+  endtask
+
+  // A log clear at cycle a leaves the log cause at 1 until W is zero. A
+  // START or a bit 5 clear that follows it by the same gap reaches the
+  // controller in the same cycle: the START is refused exactly when the halt
+  // is 1 there, and the history must be kept exactly then. The sweep must
+  // meet both outcomes.
+  task automatic clear_meets_fall();
+    bit [63:0] words [$];
+    bit [63:0] status;
+    bit        refused [4];
+    bit        kept    [4];
+    bit [1:0]  outcomes;
+    words = '{instruction(.flow(FLOW_END), .cle(1))};
+    load_all(4'b0001, words);
+    device_mode[0] = DEVICE_GOOD;
+    clear(1, 4'hF, 1);
+    set_t2(1);
+    marker_run();
+    outcomes = 0;
+    for (int gap = 0; gap < 4; gap++) begin
+      string what;
+      what = $sformatf("log clear and a START %0d cycles behind it", gap);
+      expect_history(1, 0, 1, 0, "two markers above T2 = 1");
+      model.clear_log(pat_edge + rx_queue.size() + 2 + CAUSE_SETTLE);
+      rx_queue.command(8'h06, 8'h10);
+      queue_gap(gap);
+      arm(4'b0001);
+      queue_start(4'b0001);
+      wait_sent();
+      wait_pat(60);
+      refused[gap] = site_state[0] == SITE_ARMED;
+      if (refused[gap]) site_state[0] = SITE_IDLE;
+      wait_idle(4'b0001);
+      wait_quiet();
+      read_reg(A_STATUS, status);
+      if (status[3] != refused[gap])
+        fail($sformatf("%s: START_REFUSED %0d, the site %s", what, status[3], refused[gap] ? "stayed" : "ran"));
+      if (refused[gap]) marker_run();
+
+      what = $sformatf("log clear and a bit 5 clear %0d cycles behind it", gap);
+      expect_history(1, 0, 1, 0, "two markers above T2 = 1");
+      model.clear_log(pat_edge + rx_queue.size() + 2 + CAUSE_SETTLE);
+      rx_queue.command(8'h06, 8'h10);
+      queue_gap(gap);
+      model.clear_history(pat_edge + rx_queue.size() + 4 + CAUSE_SETTLE, 0);
+      rx_queue.command(8'h06, 8'h20);
+      wait_sent();
+      wait_pat(FILL_SETTLED + 8);
+      read_reg(A_STATUS, status);
+      kept[gap] = status[16];
+      if (status[6] || status[0]) fail($sformatf("%s: HALT_LOG %0d, halt %0d", what, status[6], status[0]));
+      if (kept[gap] != refused[gap])
+        fail($sformatf("%s: HALTED_LOG %0d, but a START in the same place was %s", what, kept[gap],
+                       refused[gap] ? "refused" : "taken"));
+      if (debug) $display("%0t %s: START %s, history %s", $time, what, refused[gap] ? "refused" : "taken",
+                          kept[gap] ? "kept" : "cleared");
+      outcomes[refused[gap]] = 1;
+      marker_run();
+    end
+    if (outcomes != 2'b11) fail($sformatf("clear behind a log clear: outcomes %02b, the sweep missed the fall", outcomes));
+  endtask
+
+  // A READ that follows site 0's START by gap host cycles, with T2 = 0 so
+  // that the START marker raises the log cause; returns the STATUS read.
+  // The history is cleared once the log clear has taken the cause away.
+  task automatic start_and_read(int gap, output bit [63:0] status);
+    clear(1, 4'hF);
+    wait_pat(8);
+    clear(0, 4'h0, 1);
+    arm(4'b0001);
+    queue_start(4'b0001);
+    queue_gap(gap);
+    read_reg(A_STATUS, status);
+    wait_idle(4'b0001);
+    wait_quiet();
+    if (debug) $display("%0t READ %0d cycles behind the START: HALT_LOG %0d HALTED_LOG %0d", $time, gap,
+                        status[6], status[16]);
+  endtask
+
+  // The history is set at the edge after the cause's first cycle, so the
+  // first gap whose READ shows the cause shows no history, and the next
+  // gap both. The gap is found by bisection; the cause stays once set.
+  task automatic first_cause_cycle();
+    bit [63:0] words [$];
+    bit [63:0] status;
+    int        low;
+    int        high;
+    cause_program(words, 3);
+    load_all(4'b0001, words);
+    device_mode[0] = DEVICE_ABSENT;
+    set_t2(0);
+    low  = 0;
+    high = 48;
+    start_and_read(low, status);
+    if (status[6]) fail("READ right behind a START already shows HALT_LOG");
+    start_and_read(high, status);
+    if (!status[6] || !status[16]) fail($sformatf("READ %0d cycles behind a START: HALT_LOG %0d HALTED_LOG %0d",
+                                                  high, status[6], status[16]));
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      start_and_read(middle, status);
+      if (status[6]) high = middle;
+      else           low  = middle;
+    end
+    start_and_read(high, status);
+    if (!status[6] || status[16])
+      fail($sformatf("first READ with HALT_LOG, %0d cycles behind the START: HALT_LOG %0d HALTED_LOG %0d",
+                     high, status[6], status[16]));
+    start_and_read(high + 1, status);
+    if (!status[6] || !status[16])
+      fail($sformatf("READ one cycle after the first with HALT_LOG: HALT_LOG %0d HALTED_LOG %0d",
+                     status[6], status[16]));
+    note($sformatf("HALT_LOG first read %0d cycles behind the START", high));
+    set_t2(t2_max);
+    clear(1, 4'hF, 1);
+  endtask
+
+  task automatic run_halt_history();
+    bit [63:0] words [$];
+    int        w;
+
+    // every flag, cause and history at 0 to begin with
+    write_reg(A_HOST_CONTROL, 32'h0);
+    drain_paused = 0;
+    set_t2(t2_max);
+    set_drain_t(drain_t_max);
+    clear(1, 4'hF, 1);
+    expect_history(0, 0, 0, 0, "start");
+
+    // Log halt: every site halts at T2. Once the cause is gone, neither a
+    // log clear, a flag clear, threshold writes with bit 5 set nor a
+    // CMD_CLEAR without bit 5 clears the history.
+    set_t2(40);
+    cause_traffic(4'hF, 8, 8);
+    for (int s = 0; s < SITES; s++) if (!stop_was_halt[s]) fail($sformatf("site %0d did not halt at T2", s));
+    expect_history(1, 0, 1, 0, "log halt");
+    clear(1, 4'hF);
+    expect_history(0, 0, 1, 0, "log cleared, history kept");
+    clear(0, 4'hF);
+    set_t2(12'h7E0);
+    set_drain_t(11'h3E0);
+    expect_history(0, 0, 1, 0, "flag clear, T2 and DRAIN_T writes with bit 5 set");
+    write_reg(A_CMD_CLEAR, 32'hFFFF_FFC0);
+    expect_history(0, 0, 1, 0, "CMD_CLEAR with every bit but 5 to 0");
+    expect_plain_reads("log history set");
+
+    // bits 4 and 5 while site 0 runs: the log clear is refused, bit 5 acts
+    cause_program(words, 40);
+    load_all(4'b0001, words);
+    device_mode[0] = DEVICE_ABSENT;
+    start_sites(4'b0001);
+    wait_running(4'b0001);
+    wait_pat(20);
+    model.clear_history(pat_edge + rx_queue.size() + 2 + CAUSE_SETTLE, 0);
+    rx_queue.command(8'h06, 8'h30);
+    wait_sent();
+    wait_idle(4'b0001);
+    wait_quiet();
+    expect_reg(A_STATUS, 64'h20, 64'h20, "CLEAR_REFUSED of bits 4 and 5 while site 0 runs");
+    expect_history(0, 0, 0, 0, "bits 4 and 5 while site 0 runs");
+
+    // Drain halt that ends by itself: the link brings both FIFOs back
+    // under DRAIN_T once the sites stop, and the halt falls two cycles
+    // later; every site stopped with a HALT marker, and STATUS shows why.
+    set_t2(t2_max);
+    set_drain_t(3);
+    cause_traffic(4'hF, 30, 30);
+    check_drain_done();
+    for (int s = 0; s < SITES; s++) if (!stop_was_halt[s]) fail($sformatf("site %0d did not halt at DRAIN_T", s));
+    expect_history(0, 0, 0, 1, "drain halt ended by itself");
+    expect_plain_reads("drain history set");
+    clear(0, 4'h0, 1);
+    expect_history(0, 0, 0, 0, "bit 5 after the drain halt's fall");
+    set_drain_t(drain_t_max);
+    model.drain_halt_edge = -1;
+    model.drain_halt_late = -1;
+
+    // Both causes, drain held back. A bit 5 clear keeps each history whose
+    // cause is 1 and clears the other.
+    write_reg(A_HOST_CONTROL, 32'h4);
+    drain_paused = 1;
+    clear(1, 4'hF);
+    cause_traffic(4'hF, 8, 3);
+    w = model.write_count;
+    set_t2(w - 1);
+    set_drain_t(model.drain_fill(0) - 2);
+    expect_history(1, 1, 1, 1, "both causes");
+    clear(0, 4'h0, 1);
+    expect_history(1, 1, 1, 1, "bit 5 during a halt of both causes");
+    set_t2(t2_max);
+    expect_history(0, 1, 1, 1, "log cause gone");
+    write_reg(A_CMD_CLEAR, 32'h20);
+    expect_history(0, 1, 0, 1, "bit 5 by a WRITE with the drain cause alone");
+    set_t2(w - 1);
+    set_drain_t(drain_t_max);
+    expect_history(1, 0, 1, 1, "drain cause gone");
+    clear(0, 4'h0, 1);
+    expect_history(1, 0, 1, 0, "bit 5 with the log cause alone");
+
+    // Bits 4 and 5 in one write: the log cause is still 1 in its cycle, so
+    // the history stays until a bit 5 clear once bit 0 has fallen.
+    clear(1, 4'hF, 1);
+    expect_history(0, 0, 1, 0, "bits 4 and 5 in one write");
+    expect_reg(A_WRITE_COUNT, 0, '1, "WRITE_COUNT after bits 4 and 5");
+    clear(0, 4'h0, 1);
+    expect_history(0, 0, 0, 0, "bit 5 after the log clear");
+    write_reg(A_HOST_CONTROL, 32'h0);
+    drain_paused = 0;
+    check_drain_done();
+    model.drain_halt_edge = -1;
+    model.drain_halt_late = -1;
+
+    // the cause's last and first cycles
+    clear_meets_fall();
+    first_cause_cycle();
+
+    // pattern-domain reset during a halt of both causes with both histories
+    // set, and a READ in the first cycle that the reset allows
+    write_reg(A_HOST_CONTROL, 32'h4);
+    drain_paused = 1;
+    clear(1, 4'hF);
+    cause_traffic(4'hF, 2, 2);
+    w = model.write_count;
+    set_t2(w - 1);
+    set_drain_t(model.drain_fill(1) - 2);
+    expect_history(1, 1, 1, 1, "both causes before the reset");
+    cause_reset(5);
+    expect_history(0, 0, 0, 0, "after the reset");
   endtask
