@@ -240,22 +240,29 @@ estimate_parasitics -placement
 set delay_cell   sg13g2_dlygate4sd3_1
 set delay_stages [dict create c2p 2 c2p_en 4]
 
-proc drive_register {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
+# The register behind a pad pin, through buffers and, for a DQ enable, the
+# gate that releases the pads in scan shift. That gate's other input comes
+# from the scan_en pad, where the search ends.
+proc drive_register {net} {
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {$driver eq "" || [string match sg13g2_IOPad* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  if {[[$driver getMaster] isSequential]} {
+    return $driver
+  }
+  foreach input [$driver getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set register [drive_register [$input getNet]]
+      if {$register ne ""} {
+        return $register
       }
     }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
   }
   return ""
 }
@@ -268,7 +275,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     foreach pin {c2p c2p_en} {
       set input [$pad findITerm $pin]
       if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-      set register [drive_register $input]
+      set register [drive_register [$input getNet]]
       if {$register ne ""} {
         dict set drive_registers [$register getName] [list $register [dict get $delay_stages $pin]]
       }

@@ -1,8 +1,8 @@
 # ============================================================================
-# views.tcl    Hand-off views of the final chip database
+# views.tcl    Release 1.1 hand-off views of the chip database
 # ============================================================================
 
-# Usage: ODB=<database> VIEWS=<folder> openroad -no_init -exit flow/views.tcl
+# Usage: ODB=<database> VIEWS=<folder> openroad -no_init -exit eco/views.tcl
 # CORNER=<name> writes only that corner's Liberty model.
 
 set script [file normalize [info script]]
@@ -69,6 +69,201 @@ proc tables {lines start end type names} {
   return $found
 }
 
+# First and last line of the group of one pin
+proc pin_group {lines name} {
+  set start [lsearch -exact $lines "    pin(\"$name\") \{"]
+  if {$start < 0} {
+    error "no pin $name in the model"
+  }
+  return [list $start [group_end $lines $start]]
+}
+
+# First and last line, related pin and type of each timing group of a pin
+proc timing_groups {lines start end} {
+  set found {}
+  for {set index $start} {$index < $end} {incr index} {
+    if {![regexp {^\s*timing\(\)} [lindex $lines $index]]} continue
+    set close [group_end $lines $index]
+    set related ""
+    set type ""
+    foreach line [lrange $lines $index $close] {
+      regexp {related_pin\s*:\s*"([^"]+)"} $line -> related
+      regexp {timing_type\s*:\s*(\w+)} $line -> type
+    }
+    lappend found [list $index $close $related $type]
+    set index $close
+  }
+  return $found
+}
+
+# Values of one scalar table of a timing group
+proc scalar_value {lines first last table} {
+  for {set index $first} {$index < $last} {incr index} {
+    if {[regexp "^\\s*$table\\(scalar\\)" [lindex $lines $index]]} {
+      regexp {values\("([^"]+)"\)} [lindex $lines [expr {$index + 1}]] -> value
+      return $value
+    }
+  }
+  return ""
+}
+
+# Values of one load table of a timing group
+proc table_values {lines first last table} {
+  for {set index $first} {$index < $last} {incr index} {
+    if {[regexp "^\\s*$table\\(" [lindex $lines $index]]} {
+      regexp {values\("([^"]+)"\)} [lindex $lines [expr {$index + 2}]] -> values
+      return [split [string map {" " ""} $values] ,]
+    }
+  }
+  error "no $table table between lines [expr {$first + 1}] and [expr {$last + 1}]"
+}
+
+# Written values
+# Checks and latest delays are rounded up to 10 fs and earliest delays down,
+# with at least 5 fs to spare for a reader's single precision. Rounded to
+# the nearest, a check read a budget 2 fs better than flat timing, which a
+# report to 1 ps shows as a whole picosecond.
+proc bound {value direction} {
+  switch $direction {
+    up      {set value [expr {ceil($value * 1e5 + 0.5) / 1e5}]}
+    down    {set value [expr {floor($value * 1e5 - 0.5) / 1e5}]}
+    nearest {}
+    default {error "no rounding $direction"}
+  }
+  return [format %.5f $value]
+}
+
+proc number_list {values {direction nearest}} {
+  set texts {}
+  foreach value $values {
+    lappend texts [bound $value $direction]
+  }
+  return [join $texts ,]
+}
+
+# Timing group of a setup or hold check with scalar values
+proc check_group {related type values} {
+  set group [list "      timing() \{" "        related_pin : \"$related\";" \
+                  "        timing_type : $type;"]
+  foreach edge {rise fall} {
+    if {[dict exists $values $edge]} {
+      lappend group "        ${edge}_constraint(scalar) \{" \
+                    "          values(\"[bound [dict get $values $edge] up]\");" "        \}"
+    }
+  }
+  lappend group "      \}"
+  return $group
+}
+
+# Timing group of a clock-to-output arc over the loads of a template, its
+# delays rounded in one direction
+proc edge_group {related template loads arc when direction} {
+  set group [list "      timing() \{" "        related_pin : \"$related\";" \
+                  "        timing_type : rising_edge;"]
+  if {$when ne ""} {
+    lappend group "        when : \"$when\";"
+  }
+  set index "          index_1(\"[number_list $loads]\");"
+  foreach {table key} {cell_rise rise cell_fall fall} {
+    foreach {name part rounding} [list $table delay $direction \
+                                    [string map {cell_ ""} $table]_transition slew nearest] {
+      lappend group "        $name\($template\) \{" $index \
+                    "          values(\"[number_list [dict get $arc $key $part] $rounding]\");" "        \}"
+    }
+  }
+  lappend group "      \}"
+  return $group
+}
+
+# ============================================================================
+# Timing read from the flat chip
+# ============================================================================
+# Worst setup and hold value of one input against each clock, as the model
+# states them: data delay less clock latency plus the check's margin, from
+# the clock pin and data pin of the chip. A path-delay bound (rst_n) ignores
+# clock latency, so its value carries none. Paths that end on a pin with no
+# check (gates blocked by case analysis, antenna diodes) are returned under
+# the clock name "".
+proc port_checks {port} {
+  set checks [dict create]
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      foreach path [find_timing_paths -${edge}_from $port -path_delay $side \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$path is_unconstrained]} continue
+        set start [get_property [lindex [get_property $path points] 0] arrival]
+        set data    [expr {[$path data_arrival_time] * 1e9 - $start}]
+        set margin  [expr {[$path margin] * 1e9}]
+        set latency [expr {[$path is_path_delay] ? 0.0 : [$path target_clk_delay] * 1e9}]
+        set type [expr {$side eq "max" ? "setup" : "hold"}]
+        if {$side eq "max"} {
+          set value [expr {$data - $latency + $margin}]
+        } else {
+          set value [expr {$latency - $data + $margin}]
+        }
+        set clock [$path target_clk]
+        if {$clock eq "NULL"} {
+          set related ""
+          set type ${type}_rising
+        } else {
+          set related [get_name $clock]
+          set capture [[$path target_clk_edge] transition]
+          set type ${type}_[expr {$capture in {^ rise} ? "rising" : "falling"}]
+        }
+        set key [list $related $type]
+        if {![dict exists $checks $key $edge] || $value > [dict get $checks $key $edge]} {
+          dict set checks $key $edge $value
+        }
+      }
+    }
+  }
+  return $checks
+}
+
+# Latest and earliest clock-to-output arrival and slew of one output at
+# each load, at the delays of the session. A bidirectional port takes its
+# latest slew for both.
+proc port_arrivals {port loads} {
+  set arcs [dict create]
+  set clocks {}
+  set bidirectional [expr {[get_property [get_ports $port] direction] ni {input output}}]
+  foreach load $loads {
+    set_load $load [get_ports $port]
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set slew [expr {$bidirectional ? "max" : $side}]
+        set path [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay $side] 0]
+        if {$path eq "" || [$path is_unconstrained]} {
+          error "no $side $edge path to $port"
+        }
+        set clock [get_name [get_property $path startpoint_clock]]
+        if {$clock ni $clocks} {
+          lappend clocks $clock
+        }
+        foreach {part value} [list delay [expr {[$path data_arrival_time] * 1e9}] \
+                                   slew  [get_property [get_ports $port] slew_${slew}_$edge]] {
+          set list [expr {[dict exists $arcs $side $edge $part] ? [dict get $arcs $side $edge $part] : {}}]
+          dict set arcs $side $edge $part [concat $list $value]
+        }
+      }
+    }
+  }
+  if {[llength $clocks] != 1} {
+    error "$port is launched by [llength $clocks] clocks ($clocks)"
+  }
+  dict set arcs clock [lindex $clocks 0]
+  return $arcs
+}
+
+# Largest amount by which list later exceeds list earlier
+proc excess {later earlier} {
+  set worst -1e9
+  foreach a $later b $earlier {
+    set worst [expr {max($worst, $a - $b)}]
+  }
+  return $worst
+}
+
 # ============================================================================
 # Liberty model of one corner
 # ============================================================================
@@ -119,6 +314,10 @@ if {[info exists ::env(CORNER)]} {
   set model $views/${design}_$corner.lib
   write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
+  # What the tool wrote, and each value that this script puts in its place
+  file copy -force $model $views/work/${design}_${corner}_tool.lib
+  set report [open $views/work/${design}_${corner}_arcs.txt w]
+
   # The tool writes a forwarded clock as edge arcs from both edges of its
   # master, each with the other edge's delay folded in. A top that derives
   # the clock through the model takes the falling-edge arc, which read the
@@ -148,6 +347,175 @@ if {[info exists ::env(CORNER)]} {
     }
     set lines [lreplace $lines $first $last {*}$arc]
   }
+
+  # ==========================================================================
+  # Input checks with derates
+  # ==========================================================================
+  # The tool writes each setup and hold value at nominal delay, and takes
+  # the clock latency off also where the bound ignores it (rst_n). Every
+  # check is written again from this session's timing, with the functional
+  # derates on data and clock, and with the values of paths that end on no
+  # check added to every clock of the pin. The DQ pins, which the tool
+  # skips, get theirs the same way.
+  set inputs {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {![regexp {^    pin\("([^"]+)"\) \{} [lindex $lines $index] -> name]} continue
+    set close [group_end $lines $index]
+    set group [lrange $lines $index $close]
+    if {[lsearch -regexp $group {direction : (input|inout);}] >= 0 &&
+        [lsearch -regexp $group {clock : true;}] < 0 &&
+        [llength [get_ports -quiet $name]] == 1} {
+      lappend inputs $name
+    }
+    set index $close
+  }
+  foreach name $inputs {
+    set checks [port_checks [get_ports $name]]
+    set free [dict create]
+    dict for {key values} $checks {
+      if {[lindex $key 0] ne ""} continue
+      if {[lindex $key 1] eq "setup_rising"} {
+        set free $values
+      }
+      dict unset checks $key
+    }
+    dict for {key values} $checks {
+      if {[lindex $key 1] eq "setup_rising"} {
+        dict for {edge value} $free {
+          if {![dict exists $values $edge] || $value > [dict get $values $edge]} {
+            dict set checks $key $edge $value
+          }
+        }
+      }
+    }
+    if {[dict size $checks] == 0 && [dict size $free] > 0} {
+      error "$name has paths that end on no check and no clocked path"
+    }
+
+    lassign [pin_group $lines $name] start end
+    foreach timing [lreverse [timing_groups $lines $start $end]] {
+      lassign $timing first last related type
+      if {![regexp {^(setup|hold)_} $type]} continue
+      set key [list $related $type]
+      if {![dict exists $checks $key]} {
+        error "$name: the tool wrote $type to $related, which this session does not find"
+      }
+      foreach edge {rise fall} {
+        set tool [scalar_value $lines $first $last ${edge}_constraint]
+        if {$tool ne "" && [dict exists $checks $key $edge]} {
+          puts $report [format "%-13s %-8s %-12s %s tool %9.5f derated %9.5f" $name \
+                  $related $type $edge $tool [dict get $checks $key $edge]]
+        }
+      }
+      set lines [lreplace $lines $first $last]
+      incr end [expr {$first - $last - 1}]
+    }
+    set added {}
+    dict for {key values} [lsort -stride 2 -index 0 $checks] {
+      lappend added {*}[check_group {*}$key $values]
+    }
+    set lines [linsert $lines $end {*}$added]
+  }
+
+  # ==========================================================================
+  # Clock-to-output arcs
+  # ==========================================================================
+  # Output arcs stay nominal, because a top derates them as it does every
+  # cell delay. The tool writes one arc per output, which serves for both
+  # setup and hold, and none on the DQ pins. Each output gets its latest and
+  # its earliest arrival at nominal delay from this session. The latest
+  # replaces the tool's arc, which is rounded to the nearest 10 fs and can
+  # read early, and keeps its transitions.
+  #
+  # A reader keeps only the first of two arcs with the same pins and type,
+  # and disables an arc without a condition beside one whose condition
+  # holds. Both arcs therefore carry a condition that holds in functional
+  # mode, test_mode low for the latest and also scan_en low for the earliest.
+  set latest_when   "!test_mode"
+  set earliest_when "!test_mode & !scan_en"
+  unset_timing_derate
+  set template_line [lsearch -regexp $lines {^\s*lu_table_template\(template_1\)}]
+  regexp {index_1\("([^"]+)"\)} [join [lrange $lines $template_line [expr {$template_line + 3}]]] -> text
+  set loads [split [string map {" " ""} $text] ,]
+
+  set outputs {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {![regexp {^    pin\("([^"]+)"\) \{} [lindex $lines $index] -> name]} continue
+    set close [group_end $lines $index]
+    set group [lrange $lines $index $close]
+    if {[lsearch -regexp $group {timing_type : rising_edge;}] >= 0 ||
+        [string match site*_dq* $name]} {
+      lappend outputs $name
+    }
+    set index $close
+  }
+
+  # The DQ pads' own tables run from 1 to 10 pF, so their arcs are read at
+  # those board loads. The index adds the pin's own capacitance, which the
+  # model states and a top adds to the board load.
+  set dq_loads {1 2 3 4 7 10}
+  set dq_capacitance ""
+  foreach name [lsearch -all -inline $outputs site*_dq*] {
+    lassign [pin_group $lines $name] start end
+    regexp {capacitance : ([0-9.]+);} [join [lrange $lines $start $end]] -> capacitance
+    if {$dq_capacitance ne "" && $capacitance != $dq_capacitance} {
+      error "the DQ pins differ in capacitance ($capacitance, $dq_capacitance)"
+    }
+    set dq_capacitance $capacitance
+  }
+  set dq_index {}
+  foreach load $dq_loads {
+    lappend dq_index [expr {$load + $dq_capacitance}]
+  }
+  set template_end [group_end $lines $template_line]
+  set lines [linsert $lines [expr {$template_end + 1}] "  lu_table_template(template_dq) \{" \
+               "    variable_1 : total_output_net_capacitance;" \
+               "    index_1(\"[number_list $dq_index]\");" "  \}"]
+
+  # The DQ ports' input transition would stand in for their slew as outputs.
+  set_input_transition 0.0 [get_ports site*_dq*]
+
+  foreach name $outputs {
+    lassign [pin_group $lines $name] start end
+    set timings [timing_groups $lines $start $end]
+    set edges [lsearch -all -inline -index 3 $timings rising_edge]
+    if {[llength $edges] > 1} {
+      error "$name has [llength $edges] rising-edge arcs"
+    }
+    if {[llength $edges] == 0} {
+      set arcs [port_arrivals $name $dq_loads]
+      set template template_dq
+      set index $dq_index
+    } else {
+      set arcs [port_arrivals $name $loads]
+      set template template_1
+      set index $loads
+    }
+    set clock    [dict get $arcs clock]
+    set latest   [dict get $arcs max]
+    set earliest [dict get $arcs min]
+
+    if {[llength $edges] == 1} {
+      lassign [lindex $edges 0] first last related
+      if {$related ne $clock} {
+        error "$name: the tool's arc refers to $related, the paths to $clock"
+      }
+      foreach {table edge} {cell_rise rise cell_fall fall} {
+        set tool  [table_values $lines $first $last $table]
+        set late  [excess [dict get $latest $edge delay] $tool]
+        set early [excess $tool [dict get $earliest $edge delay]]
+        puts $report [format "%-13s %-8s %s tool %+.5f from latest, %+.5f from earliest" \
+                $name $clock $edge [expr {-$late}] $early]
+        dict set latest $edge slew [table_values $lines $first $last ${edge}_transition]
+      }
+      set lines [lreplace $lines $first $last]
+      incr end [expr {$first - $last - 1}]
+    }
+    set added [edge_group $clock $template $index $latest $latest_when up]
+    lappend added {*}[edge_group $clock $template $index $earliest $earliest_when down]
+    set lines [linsert $lines $end {*}$added]
+  }
+  close $report
   set file [open $model w]
   puts -nonewline $file [join $lines \n]
   close $file

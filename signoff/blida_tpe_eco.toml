@@ -1,212 +1,0 @@
-# ============================================================================
-# blida_tpe_eco.toml    Sign-off configuration of release 1.1, the ECO
-# ============================================================================
-
-include = "signoff/blida_tpe.limits.toml"
-design  = "build/eco/design.json"
-
-# The flat 3 mm chip with ten SRAMs outruns the tools' default time-outs
-patience = 4
-
-[vars]
-start   = "build/flow/results/ihp-sg13g2/blida_tpe/base/6_final_named.odb"
-results = "build/flow/results/ihp-sg13g2/blida_tpe/eco"
-sealed  = "build/finish/blida_tpe_eco.gds"
-
-# ------------------------------------------------------------------ files ---
-# The patched RTL's netlist is the reference of the functional change.
-[files]
-synth = "$results/1_2_yosys.v"
-odb   = "$results/6_final.odb"
-gds   = "$sealed"
-
-# ----------------------------------------------------------------- frozen ---
-# Release 1.1 is a patch on the routed release 1.0 database.
-# The patch takes out the seven gates of the old read-data cones of STATUS
-# bits 6 and 7, which drive nothing once the copied cones feed those
-# registers. Its two new registers and the spare flip-flops are sinks that
-# the clock tree check finds added. Fill is not counted by the check, so the
-# fill that the new cells replaced needs no entry.
-[frozen]
-start  = "$start"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "u_core.u_capacity._432_",
-    "u_core.u_capacity._435_",
-    "u_core.u_capacity._436_",
-    "u_core.u_capacity._438_",
-    "u_core.u_capacity._439_",
-    "u_core.u_capacity._441_",
-    "u_core.u_capacity._442_",
-    "u_core.u_capacity.halt_log_q*",
-    "u_core.u_capacity.halt_drain_q*",
-    "spare_*_flip_flop_*",
-]
-reason = "release 1.1 sweeps the dead gates of the two changed read-data cones and adds two halt cause registers and the spare flip-flops, by a scripted patch on the routed release 1.0 chip"
-
-# ------------------------------------------------------------------ modes ---
-[[mode]]
-name = "func"
-sdc  = ["flow/sdc/blida_tpe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/sdc/blida_tpe_shift.sdc"]
-
-# ---------------------------------------------------------------- corners ---
-# The kit's corners, with the pad views at their I/O supplies
-[[corner]]
-name      = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name      = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name      = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# ----------------------------------------------------------------- macros ---
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-
-# ------------------------------------------------------------------- scan ---
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["host_txd*"]
-stage  = "layout"
-reason = "the flow swaps in scan flip-flops and stitches eight chains from host_rxd to host_txd after synthesis"
-
-# ----------------------------------------------------------------- timing ---
-# The board's 10 pF lies beyond the output pads' own capacitance limit and
-# within their delay tables, which run to 30 pF.
-[[timing.macro_pin]]
-name   = ["u_pad_drv_clk*/pad", "u_pad_host_tx*/pad", "u_pad_site*/pad"]
-reason = "an output pad drives the 10 pF board load, above the capacitance limit in its Liberty view"
-
-# -------------------------------------------------------------- crossings ---
-[[crossing]]
-scheme = "synchroniser"
-from   = ["*write_gray_q", "*read_gray_q", "*binary_q[3]"]
-reason = "Gray-coded FIFO pointers, each bit crossed by a two-stage synchronizer; synthesis keeps a pointer's top Gray bit in its binary register"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["*u_response_crossing*request_q", "*u_response_crossing*acknowledge_q"]
-reason = "request and acknowledge toggles of the response handshake"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["*entry_q", "*u_response_crossing*"]
-reason = "FIFO entries and held responses, read only once a synchronized pointer or toggle shows them written"
-
-[[crossing]]
-scheme = "reset"
-from   = ["*u_receiver*control_q", "*u_pat_sync*stage2_q", "*u_ret_read_sync*stage2_q"]
-reason = "the soft resets and a domain's own reset assert the far domain's reset synchronizers, which release two edges later"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "the chip reset, released in each domain by its own synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["*u_engine*dq_out*", "*u_engine*dq_oe*"]
-to     = ["*u_capture*sample*"]
-reason = "a site's own drive returns through its DQ pads into the return capture, which samples DQ on every ret_clk edge and passes it on through the return FIFO"
-
-# ------------------------------------------------------------------ power ---
-[power]
-workload = "test=workload"
-from_ns  = "window_start_ns"
-to_ns    = "window_end_ns"
-
-# Feed points where each core supply pad's straps meet its pin, written by
-# scripts/power_sources.tcl from the flow's floorplan database
-sources.VDD = [
-    ["TopMetal2", 2869.000, 2597.000],
-    ["TopMetal2", 1076.000, 2869.000],
-    ["TopMetal2", 1876.000, 2869.000],
-    ["TopMetal2", 734.000, 289.000],
-    ["TopMetal2", 2282.000, 289.000],
-    ["TopMetal2", 289.000, 1605.000],
-]
-sources.VSS = [
-    ["TopMetal2", 2849.000, 2697.000],
-    ["TopMetal1", 1283.000, 2849.000],
-    ["TopMetal1", 2086.000, 2849.000],
-    ["TopMetal1", 831.000, 309.000],
-    ["TopMetal1", 2423.000, 309.000],
-    ["TopMetal2", 309.000, 1728.000],
-]
-
-# -------------------------------------------------------------- structure ---
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock branch to the next"
-
-# ------------------------------------------------------------------ goals ---
-# The ECO's own targets. No start cell moves or changes size. The patch
-# removes the seven dead gates and adds 12 cells, the spare groups 517, and
-# the repair at most 40 delay cells. Worst setup and hold stay at release
-# 1.0's signoff_3 figures (+0.0835 and +0.0829 ns).
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 7
-
-[[goal]]
-figure = "cells_added"
-max    = 569
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 450
-
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.0834
-
-[[goal]]
-figure = "hold_slack_ns"
-min    = 0.0828
-
-# ----------------------------------------------------------------- faults ---
-# Faults of the release 1.1 logic, planted in the patched sources, which the
-# random mutant draw seldom reaches
-[[fault]]
-patch = "tests/cases/faults/halt_log_stuck.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/halt_drain_one_fifo.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/cause_bits_swapped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/halt_log_shows_halt.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/halt_log_at_threshold.patch"
-fails = "bench"
