@@ -404,13 +404,14 @@ and ``MAX_ROUTING_LAYER``) and the scan chains.
 10. Spare cells
 ===============
 
-Release 1.1 places groups of spare cells into the routed chip, so that a
-later fix can be made in the metal layers alone. Every spare is dont_touch,
-its inputs are tied low at tie cells of its own group and its outputs are
-open. The spare flip-flops are on no scan chain, and the scan check leaves
-them out by their names (``spare_*``). The groups are placed by
-``eco/eco_patch.tcl``, which finds the units by query and puts each cell in
-place of fill, so that no cell of release 1.0 moves.
+Spare cells let a later fix be made in the metal layers alone. The groups of
+this section were placed into the routed chip of release 1.1 by
+``eco/eco_patch.tcl``, and release 1.2 was first built on that chip from 12
+of them by a metal-only patch. Both scripts run at commit 0b90987. The flow
+that builds the present layout from the RTL places no spare cells, so the
+chip has none. A spare stage after routing would place the groups below in
+place of fill, every spare dont_touch, its inputs tied low at tie cells of
+its own group and its outputs open, with its flip-flops on no scan chain.
 
 10.1 Group
 ----------
@@ -462,107 +463,3 @@ path with at least 1 ns of slack therefore fits, and a longer wire is driven
 by the group's ``sg13g2_buf_8``, which takes 0.46 ns into 0.52 pF (2.8 mm).
 A finer pitch would add groups without shortening the common case, since
 the unit groups already stand where fixes are most likely.
-
-10.3 Count
-----------
-
-The spares are counted apart from the function's cells in every figure of
-the run records. Their count in run eco_3 by kind and region is listed in
-the following table.
-
-=============================  ======  =====  =====================
-Region                         Groups  Cells  Cell area (um2)
-=============================  ======  =====  =====================
-Beside units                   19      209    3,206.0
-Grid, 300 um pitch             28      308    4,724.7
-Total                          47      517    7,930.7
-=============================  ======  =====  =====================
-
-By kind the 517 cells are 94 inverters, 47 each of NAND, NOR,
-multiplexer, AND-OR, buffer and scan flip-flop, and 141 tie cells. They
-take 0.71% of release 1.0's cell area and 0.13% of the core. Their leakage
-at the typical corner is 0.113 uW by the Liberty figures, 0.5% of the
-chip's 21.6 uW leakage in run signoff_3.
-
-The centres of the unit groups in run eco_3, in core coordinates, are
-listed in the following table.
-
-======================  ==================  ======================  ==================
-Group                   x and y (um)        Group                   x and y (um)
-======================  ==================  ======================  ==================
-Site 0 engine           124, 1,813          Site 2 merge queue      1,008, 592
-Site 0 compare          127, 1,956          Site 3 engine           1,682, 292
-Site 0 merge queue      982, 1,741          Site 3 compare          1,386, 196
-Site 1 engine           151, 940            Site 3 merge queue      1,192, 630
-Site 1 compare          204, 1,349          Allocator               1,121, 1,251
-Site 1 merge queue      980, 1,244          Capacity controller     1,202, 1,452
-Site 2 engine           518, 294            Configuration bridge    2,041, 1,479
-Site 2 compare          854, 213            Host receiver           2,100, 1,496
-Drain FIFO 0 write      2,201, 1,753        Host transmitter        2,058, 1,353
-Drain FIFO 1 write      2,179, 961
-======================  ==================  ======================  ==================
-
-A group's cells are placed as near its centre as free rows allow, at least
-2 um from any clock wire on Metal1 to Metal3 (``eco/eco_cells.tcl``), since
-the router moves a clock wire that passes over a new cell's pins. The map of
-the groups in run eco_3 is in ``runs/eco_3_spares.png``
-(``scripts/spare_map.sh``), with each group drawn as a red square.
-
-10.4 Spares used by release 1.2
--------------------------------
-
-Release 1.2 adds the halt history to ``STATUS`` in the metal layers alone
-(``eco/metal_patch.tcl``). It uses 12 spares of three groups and no other
-cell. A spare is chosen only when a Via1 can still land on every one of its
-signal pins, on a Metal2 column, with its pads clear of the held wires of
-other nets (``eco/pin_access.py``). In the released 1.1 chip the outputs of
-both inverters, the NAND and the multiplexer of the capacity controller's
-group, and of both inverters and the multiplexer of grid group 15, lie under
-Metal2 wires of other nets, so those cells were passed over. The
-allocator's and the merge queues' groups are never used, since their units
-carry the grant path.
-
-The history registers take the flip-flops of the two groups nearest the
-halt cause registers whose flip-flop, AND-OR gate and a third cell have free
-pins. Each register's next-state gate stands in its own group, and the
-clear gate and the inverted ``STATUS`` select stand beside them. The five
-read-data gates go together into the nearest other group that holds all of
-them with free pins. The cells used are listed in the following table.
-
-==========================  ======================  ================================
-Group (centre in core, um)  Cell                    Use
-==========================  ======================  ================================
-Capacity controller         ``sg13g2_sdfrbpq_1``    ``HALTED_LOG`` register
-(1,202, 1,452)              ``sg13g2_a21o_1``       its next state
-                            ``sg13g2_inv_2``        inverted ``STATUS`` select
-Grid 15 (1,349, 1,649)      ``sg13g2_sdfrbpq_1``    ``HALTED_DRAIN`` register
-                            ``sg13g2_a21o_1``       its next state
-                            ``sg13g2_nand2_1``      clear (``CMD_CLEAR`` bit 5)
-Grid 19 (1,649, 1,649)      ``sg13g2_a21o_1``       read data bit 16
-                            ``sg13g2_inv_2``        inverted ``HALTED_DRAIN``
-                            ``sg13g2_nor2_1``       read data bit 17, history term
-                            ``sg13g2_mux2_1``       read data bit 17
-                            ``sg13g2_inv_2``        inverted bit 21 read value
-                            ``sg13g2_nand2_1``      read data bit 21
-==========================  ======================  ================================
-
-The remaining spares by kind and region are listed in the following table.
-The tie cells stay, including those whose inputs were taken.
-
-=============================  ======  =====================================
-Region                         Cells   By kind
-=============================  ======  =====================================
-Beside units                   206     capacity group without its flip-flop,
-                                       AND-OR and one inverter
-Grid, 300 um pitch             299     groups 15 and 19 without the nine
-                                       cells above
-Total                          505     91 inverters, 45 NAND, 46 NOR, 46
-                                       multiplexers, 44 AND-OR, 47 buffers,
-                                       45 flip-flops and 141 tie cells
-=============================  ======  =====================================
-
-The used spares keep their names. The utilization and scan checks count them
-with the function's cells by a list that the patch writes, since the checks
-select spares by the ``spare_*`` name. On eco12_3's database the remaining
-spares take 7,703.9 um2, and the two used flip-flops are scan flip-flops of
-chain 4, which grows from 1,194 to 1,196.

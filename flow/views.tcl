@@ -1,8 +1,8 @@
 # ============================================================================
-# views.tcl    Release 1.1 hand-off views of the chip database
+# views.tcl    Hand-off views of the chip database
 # ============================================================================
 
-# Usage: ODB=<database> VIEWS=<folder> openroad -no_init -exit eco/views.tcl
+# Usage: ODB=<database> VIEWS=<folder> openroad -no_init -exit flow/views.tcl
 # CORNER=<name> writes only that corner's Liberty model.
 
 set script [file normalize [info script]]

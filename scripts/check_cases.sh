@@ -57,57 +57,6 @@ expect floorplan "utilization keep_out_cells pin_sides pat_clk_centred macro_ori
     "ODB=$out/floorplan_faults.odb FLOORPLAN_ODB=$out/floorplan_faults.odb CONFIG=tests/cases/config_layers.mk SCAN_EXCLUDE='spare_*' openroad -no_init -exit scripts/floorplan_check.tcl"
 
 # ----------------------------------------------------------------------------
-# Release comparison: a later release with lower slack and wider spreads
-# ----------------------------------------------------------------------------
-cases=tests/cases/release_compare
-expect release_compare "hold_slack_ns path/func/slow/grant_to_queue/setup pat_clk_skew/slow port_skew/func/slow_1p08V_125C/pat_clk" \
-    "python3 scripts/release_compare.py --before $cases/before_report.json $cases/before_paths.txt $cases/before_clocks.txt --after $cases/before_report.json $cases/before_paths.txt $cases/before_clocks.txt" \
-    "python3 scripts/release_compare.py --before $cases/before_report.json $cases/before_paths.txt $cases/before_clocks.txt --after $cases/after_report.json $cases/after_paths.txt $cases/after_clocks.txt"
-
-# ----------------------------------------------------------------------------
-# Endpoint comparison: one planted fault in each copy of a later release
-# ----------------------------------------------------------------------------
-cases=tests/cases/endpoint_compare
-faults=$out/endpoint_compare
-endpoint_compare() {
-    python3 scripts/endpoint_compare.py \
-        --before $cases/before $cases/before_clocks.txt $cases/before_report.json \
-        --after "$1/after" "$1/after_clocks.txt" "$1/after_report.json" \
-        --new '*u_capacity/halted_log_q*' '*u_capacity/halted_drain_q*' '*u_capacity/rdata_q[16]*' \
-        "${@:2}"
-}
-halt_drain_rename=(--rename 'u_core/u_capacity/halt_drain_q$_DFF_PN0_' u_core/u_capacity/halt_drain_q)
-
-echo "--- case endpoint_compare"
-if endpoint_compare $cases "${halt_drain_rename[@]}" >"$out/endpoint_compare.clean.log" 2>&1; then
-    echo "case endpoint_compare: passes on the clean input"
-else
-    echo "case endpoint_compare: fails on the clean input (see $out/endpoint_compare.clean.log)"
-    missed=$((missed + 1))
-fi
-python3 $cases/faults.py $cases $faults >"$out/endpoint_plant.log" 2>&1 ||
-    { echo "case endpoint_compare: the faults could not be planted (see $out/endpoint_plant.log)"; missed=$((missed + 1)); }
-for fault in setup_loss:setup_loss setup_floor:setup_floor worst_hold:worst_hold new_setup:new_setup \
-    new_hold:new_hold new_unlisted:new_unlisted pattern_unmatched:pattern_unmatched absent:absent \
-    check_absent:check_absent clock_spread:spread port_spread:spread missing_corner:missing \
-    missing_mode:missing wrong_corner:listing cut_short:listing unparsed:unparsed no_clocks:missing; do
-    expect "endpoint_compare_${fault%%:*}" "${fault##*:}" \
-        'endpoint_compare $cases "${halt_drain_rename[@]}"' \
-        "endpoint_compare $faults/${fault%%:*} \"\${halt_drain_rename[@]}\""
-done
-
-# The clean input with the renamed register left unlisted
-expect endpoint_compare_rename "absent new_unlisted" "" "endpoint_compare $cases"
-
-# ----------------------------------------------------------------------------
-# Released DEF digest: one wire moved by one track
-# ----------------------------------------------------------------------------
-cases=tests/cases/def_digest
-sed 's/( \* 1806840 )/( * 1807260 )/' $cases/patched.def > "$out/moved_wire.def"
-expect def_digest "digest" "bash scripts/def_digest.sh $cases/patched.def $cases/patched.digest" \
-    "bash scripts/def_digest.sh $out/moved_wire.def $cases/patched.digest"
-
-# ----------------------------------------------------------------------------
 # Scaled IR drop: a rail over 2% at 1.25 times the power
 # ----------------------------------------------------------------------------
 expect ir "VDD" "" "tclsh scripts/ir_scaled.tcl tests/cases/ir_over_report.json"

@@ -61,43 +61,20 @@ counted_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Sources: lock, design and bench, then coverage and mutants once the bench
-# passes
+# Sources: lock, design and bench, then coverage, mutants and the planted
+# faults beside the flow once the bench passes
 # ----------------------------------------------------------------------------
-# Release 1.1 runs the same checks, and its planted faults, on the patched
-# copy of the sources, beside the flow below.
-rm -f build/ci/eco_*.rc
-step eco_sources make eco-sources
-eco_checks() {
-    background_step eco_signoff signoff run signoff/blida_tpe_eco.toml --only lock,design,bench --out build/signoff/ci_eco
-    if bench_passed build/signoff/ci_eco/report.json; then
-        background_step eco_coverage signoff run signoff/blida_tpe_eco.toml --only coverage --out build/signoff/ci_eco_coverage
-        background_step eco_mutants signoff run signoff/blida_tpe_eco.toml --only mutants --out build/signoff/ci_eco_mutants
-        background_step eco_faults signoff run signoff/blida_tpe_eco.toml --only faults --out build/signoff/ci_eco_faults
-    fi
-}
-eco_checks &
-eco_job=$!
-
-# Release 1.2 likewise, on its own copy with the 1.2 patches
-rm -f build/ci/eco12_*.rc
-step eco12_sources make eco12-sources
-eco12_checks() {
-    background_step eco12_signoff signoff run signoff/blida_tpe_eco12.toml --only lock,design,bench --out build/signoff/ci_eco12
-    if bench_passed build/signoff/ci_eco12/report.json; then
-        background_step eco12_coverage signoff run signoff/blida_tpe_eco12.toml --only coverage --out build/signoff/ci_eco12_coverage
-        background_step eco12_mutants signoff run signoff/blida_tpe_eco12.toml --only mutants --out build/signoff/ci_eco12_mutants
-        background_step eco12_faults signoff run signoff/blida_tpe_eco12.toml --only faults --out build/signoff/ci_eco12_faults
-    fi
-}
-eco12_checks &
-eco12_job=$!
-
+rm -f build/ci/*.rc
 step signoff signoff run signoff/blida_tpe.toml --only lock,design,bench --out build/signoff/ci
-if bench_passed build/signoff/ci/report.json; then
-    step coverage signoff run signoff/blida_tpe.toml --only coverage --out build/signoff/ci_coverage
-    step mutants signoff run signoff/blida_tpe.toml --only mutants --out build/signoff/ci_mutants
-fi
+bench_checks() {
+    if bench_passed build/signoff/ci/report.json; then
+        background_step coverage signoff run signoff/blida_tpe.toml --only coverage --out build/signoff/ci_coverage
+        background_step mutants signoff run signoff/blida_tpe.toml --only mutants --out build/signoff/ci_mutants
+        background_step faults signoff run signoff/blida_tpe.toml --only faults --out build/signoff/ci_faults
+    fi
+}
+bench_checks &
+bench_job=$!
 
 # ----------------------------------------------------------------------------
 # Flow through placement, and what it must never leave
@@ -116,14 +93,10 @@ step reset_sim tclsh scripts/reset_sim.tcl $results/1_2_yosys.v
 step cases env ODB=$placed bash scripts/check_cases.sh
 
 # ----------------------------------------------------------------------------
-# Release 1.1 and 1.2 sources
+# Coverage, mutants and faults
 # ----------------------------------------------------------------------------
-wait $eco_job
-for name in eco_signoff eco_coverage eco_mutants eco_faults; do
-    counted_step $name
-done
-wait $eco12_job
-for name in eco12_signoff eco12_coverage eco12_mutants eco12_faults; do
+wait $bench_job
+for name in coverage mutants faults; do
     counted_step $name
 done
 

@@ -78,8 +78,13 @@ reason = "request and acknowledge toggles of the response handshake"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*entry_q", "*u_response_crossing*"]
-reason = "FIFO entries and held responses, read only once a synchronized pointer or toggle shows them written"
+from   = ["*u_request_fifo*entry_q", "*u_response_crossing*resp_data"]
+reason = "request FIFO entries, read only once the synchronized write pointer shows them written, and the held response (named after its output), taken only once the synchronized request toggle shows it"
+
+[[crossing]]
+scheme = "other"
+from   = ["*u_return_fifo*entry_q"]
+reason = "return FIFO entries, read on every pat_clk edge once reading has started: ret_clk has the frequency of pat_clk, the read keeps the distance from the write that it takes at its start (about four of eight entries), and a drift of up to two cycles either way keeps every read on a written entry while RET_SLIP flags it"
 
 [[crossing]]
 scheme = "reset"
