@@ -444,7 +444,7 @@ behind each of them.
      - 5.2, 9
    * - Page length
      - Make every page at least ceil(R/4) vectors long at a round trip of
-       R, which is at least 3 vectors with a device at the pins.
+       R, which is at least 2 vectors with a device at the pins.
      - 3.3
    * - ``RET_SLIP`` set in ``SITE_STATUS``
      - Calibrate the site again before its next run, then clear the flag
@@ -457,14 +457,14 @@ behind each of them.
 The round trip R is the number of ``pat_clk`` cycles from the issue of a
 vector to the return sample that belongs to it, through the pads, the pin
 electronics, the return capture and the return FIFO. With a device at the
-pins the shortest round trip that calibration finds is about 9. R must be
+pins the shortest round trip that calibration finds is about 5. R must be
 found again after every reset that touches a return FIFO, which is
 ``rst_n`` and either soft reset, and whenever ``RET_SLIP`` is set
 (interface document, sections 3.2 and 8.2).
 
 A calibration pattern reads bytes that are known in advance, such as the
 device's ID bytes, strobes each of them with its expected value and ends
-with END, without page marks. For each trial R, from 9 upwards to 32, the
+with END, without page marks. For each trial R, from 1 upwards to 32, the
 host writes ``SITE_ROUND_TRIP`` while the site is stopped, clears the log,
 starts the site, waits until ``SITE_STATUS`` reads neither running nor busy,
 and reads the site's records. A run with at least two strobes and no failing

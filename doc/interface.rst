@@ -178,7 +178,8 @@ Each site executes 64-bit microinstructions from its own pattern memory of
 512 words. The microinstruction format, the flow, source, address and
 generator codes and the delay-slot rule are given in the specification,
 section 2.2. The host loads the memory with LOAD packets, or WRITE packets to
-the pattern addresses, while the site is stopped and not busy.
+the pattern addresses, while the site is stopped and not busy. A WRITE to a
+pattern word writes its data zero-extended to 64 bits.
 
 A START for the site reads the word at ``SITE_START_PC``, clears the loop
 counters, the address counters and the data generator, and issues the first
@@ -197,9 +198,10 @@ rising ``ret_clk`` edge and passed through an 8-entry return FIFO, whose read
 side starts once it sees 2 entries after a reset and then reads one entry on
 every ``pat_clk`` cycle. The strobe of a vector issued R cycles earlier meets
 the entry read in the current cycle, where R is ``SITE_ROUND_TRIP`` (1 to 32).
-R counts the device's delay and the FIFO's own latency of about 8 cycles, so
-with a device at the pins the shortest round trip that calibration can find
-is about 9. R = 1 to 8 serve only for tests without a device.
+R counts the device's delay and the FIFO's own latency, which is 4 to 5
+``pat_clk`` cycles by the phase of ``ret_clk``. With a device at the pins the
+shortest round trip that calibration can find is therefore about 5, and R = 1
+to 4 serve only for tests without a device.
 
 R is found by calibration after every reset that touches a return FIFO,
 which is ``rst_n``, the pattern-domain soft reset and the return-domain soft
@@ -246,10 +248,10 @@ the open page in both modes (a PAGE record in page-level mode if the page has
 a failing strobe), and then writes exactly one STOP or HALT marker.
 
 A site enters page-level mode when a page closes while its record count, as
-registered one cycle earlier, is above ``SITE_T1``. The open run is then
-written as a RUN record, and the marked vector's own strobe already counts
-in page-level mode. The site stays in page-level mode until the log is
-cleared.
+it stands after the edge at which the closing stage is taken into C1, is
+above the ``SITE_T1`` value of that cycle. The open run is then written as a
+RUN record, and the marked vector's own strobe already counts in page-level
+mode. The site stays in page-level mode until the log is cleared.
 
 4.3 Record path
 ---------------
@@ -273,9 +275,13 @@ Earliest grant of a record                        i + R + 4
 
 The merge queue holds ``MERGE_DEPTH`` = 4 records. Because every requesting
 queue is served in every cycle, a queue never holds more than 2 records, so
-``QUEUE_OVERFLOW`` never sets while ``T2`` is legal. A site counts as busy
-(``SITE_STATUS`` bit 1) while its stop or halt token is in flight and while
-C3 holds a record.
+``QUEUE_OVERFLOW`` never sets while ``T2`` is legal.
+
+The running bit of a site (``STATUS`` bits 11:8, ``SITE_STATUS`` bit 0) is 1
+from the edge at which the site samples a start to the edge at which its last
+vector issues. The busy bit (``STATUS`` bits 15:12, ``SITE_STATUS`` bit 1) is
+1 from the same edge until the stop or halt marker has left C3, so it is also
+1 while the site runs.
 
 4.4 The interleaved log
 -----------------------
@@ -305,8 +311,9 @@ before.
 
 The capacity limits are listed in the following table. The largest legal
 values are derived in section 9 of the specification. A write of ``T2`` or
-``DRAIN_T`` above its largest legal value (3929 or more, 1004 or more)
-leaves the register unchanged and sets ``LIMIT_REFUSED`` in ``STATUS``.
+``DRAIN_T`` whose 32-bit data is above its largest legal value (3929 or more,
+1004 or more) leaves the register unchanged and sets ``LIMIT_REFUSED`` in
+``STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -444,8 +451,10 @@ whole, back to back, and at a frame boundary a waiting READ_DATA frame goes
 first, then the drain FIFOs in turn. ``HOST_CONTROL.drain_pause`` holds back
 drain frames from the next frame boundary on. The host side of each FIFO
 holds its next entry in a head register ahead of its frame, also while the
-drain is paused. ``DRAIN_FILL`` and the halt count the entries in the FIFO
-without that held entry.
+drain is paused. ``DRAIN_FILL`` and the halt count an entry from the edge at
+which it is written until the read that moves it into the head register has
+crossed back into ``pat_clk``, a few cycles even when the head register is
+empty.
 
 6. Host link
 ============
@@ -454,10 +463,11 @@ without that held entry.
 --------------
 
 Inbound bytes are taken on rising ``host_clk`` edges where ``host_rx_valid``
-is 1. Outbound bytes are launched on ``host_clk`` and valid where
-``host_tx_valid`` is 1. They are sent with ``host_tx_clk``. The host must
-accept every outbound byte, and ``drain_pause`` is the only flow control.
-Multi-byte fields are sent most significant byte first.
+is 1. Cycles with ``host_rx_valid`` at 0 may fall between the bytes of a
+packet, with no time limit. Outbound bytes are launched on ``host_clk`` and
+valid where ``host_tx_valid`` is 1. They are sent with ``host_tx_clk``. The
+host must accept every outbound byte, and ``drain_pause`` is the only flow
+control. Multi-byte fields are sent most significant byte first.
 
 6.2 Packets and frames
 ----------------------
@@ -475,12 +485,12 @@ reset of the pattern domain loses the answer.
 
 One read is outstanding at a time, from the last byte of its READ packet to
 the last byte of its READ_DATA frame. A READ that arrives while one is
-outstanding is dropped and sets ``READ_DROPPED`` in ``HOST_STATUS``. A READ
-whose last byte arrives in the host cycle after the frame's last byte is
-still dropped, and one whose last byte arrives two or more cycles after it is
-taken. A read whose answer is lost to a reset of the pattern domain stops
-being outstanding and sends no frame. Reads of 0x4000 to 0x40FF follow the
-same rule.
+outstanding is dropped and sets ``READ_DROPPED`` in ``HOST_STATUS``. With
+the frame's last byte launched at ``host_clk`` edge h, a READ whose last byte
+is taken at edge h+1 or earlier is dropped, and one taken at edge h+2 or
+later is taken. A read whose answer is lost to a reset of the pattern domain
+stops being outstanding and sends no frame. Reads of 0x4000 to 0x40FF follow
+the same rule.
 
 6.4 Request crossing
 --------------------
@@ -679,8 +689,8 @@ says so.
    * - A write of ``SITE_START_PC`` while the site runs
      - Takes effect at the next start.
    * - A write of ``SITE_T1`` while the site runs
-     - Applies to the pages that close after the write, against the record
-       count registered one cycle earlier.
+     - Applies to every page whose closing stage is taken into C1 at or
+       after the edge at which the write takes effect (section 4.2).
    * - A write of ``SITE_ROUND_TRIP`` while the site runs
      - The tap moves at once. From then on the stage that entered R cycles
        earlier, with the new R, meets the return sample, so stages around
@@ -791,9 +801,11 @@ says so.
        busy until its marker has left C3.
    * - A STOP of a site that is stopped
      - Ignored. No record is written and no flag is set.
-   * - A STOP or halt in the first two cycles after a start
-     - No vector issues. The log holds a START marker followed by a STOP or
-       HALT marker with a count of zero.
+   * - A STOP or halt in the first cycles after a start
+     - A halt that the engine registers at the edge at which it samples the
+       start lets no vector issue, and the log then holds a START marker
+       followed by a HALT marker with a count of zero. A stop is sampled at
+       least one edge after the start, so at least one vector issues.
    * - CMD_CLEAR bit 4 (clear the log) while a site runs or is busy, or a
        merge queue holds a record
      - Refused with ``CLEAR_REFUSED``. W and the log are unchanged. The
@@ -804,19 +816,22 @@ says so.
      - A site that is still running when the halt reaches its engine writes
        a HALT marker, even if its stop arrives in the same cycle. A site
        whose stop reached its engine earlier writes its STOP marker. Every
-       run writes exactly one of the two. An END and a halt at the same edge
-       give a HALT marker, and an END and a stop a STOP marker with bit 32
-       set.
+       run writes exactly one of the two. An END gives a HALT marker when
+       the engine registers the halt one edge before the END's last issue,
+       so that the END's vector is the halt's last vector. A halt that the
+       engine registers at the END's last issue or later finds the run
+       ended, and the run writes a STOP marker with bit 32 set. An END and a
+       stop give a STOP marker with bit 32 set.
    * - A page mark dropped with ``PAGE_OVERRUN``
      - The queue keeps its four addresses. Every later mark takes the next
        address from the queue, so from the dropped mark on each page
        carries the address of the mark after its own. A mark that finds the
        queue empty opens no page, and the next mark then closes none, so it
        cannot switch the mode.
-   * - A READ whose last byte arrives one host cycle after the last byte of
-       the previous READ_DATA frame
-     - Dropped with ``READ_DROPPED``. Two or more cycles after, it is
-       taken.
+   * - A READ whose last byte is taken at ``host_clk`` edge h+1, where edge
+       h launches the last byte of the previous READ_DATA frame
+     - Dropped with ``READ_DROPPED``. A READ whose last byte is taken at
+       edge h+2 or later is taken.
    * - A pattern-domain soft reset with requests in the request FIFO
      - The requests are lost. Packets that arrive during the reset are
        dropped with ``REQUEST_DROPPED``.

@@ -65,11 +65,17 @@ one vector per cycle, including through repeats, jumps and loops.
 A start while the site runs or is busy is ignored and sets ``START_IGNORED``.
 
 A stop is registered once in the site. If it is sampled at edge a, the last
-vector issues at a+1 and the stop token enters the delay line at a+2. A stop
-or halt that arrives in the first two cycles after a start lets no vector issue,
-and the log then holds a START marker followed by a STOP or HALT marker with a
-count of zero. An END and a halt at the same edge give a HALT marker; an END and
-a stop give a STOP marker with bit 32 set.
+vector issues at a+1 and the stop token enters the delay line at a+2. A halt
+that the engine registers at the edge at which it samples the start lets no
+vector issue, and the log then holds a START marker followed by a HALT marker
+with a count of zero. A stop is sampled at least one edge after the start, so
+at least one vector issues.
+
+An END gives a HALT marker when the engine registers the halt one edge before
+the END's last issue, so that the END's vector is the halt's last vector. A
+halt that the engine registers at the END's last issue or later finds the run
+ended, and the run writes a STOP marker with bit 32 set. An END and a stop
+give a STOP marker with bit 32 set.
 
 2.2 Microinstruction
 --------------------
@@ -206,9 +212,9 @@ While the return domain is in reset, and until the read side starts again
 after the release, the compare unit receives the byte 0x00 for every strobe.
 
 The round trip R counts the device's delay and the FIFO's own latency, which
-is about 8 ``pat_clk`` cycles. With a device at the pins, the shortest round
-trip that calibration finds is therefore about 9, and R = 1 to 8 serve only
-for tests without a device.
+is 4 to 5 ``pat_clk`` cycles by the phase of ``ret_clk``. With a device at the
+pins, the shortest round trip that calibration finds is therefore about 5, and
+R = 1 to 4 serve only for tests without a device.
 
 3.2 Delay line and round trip
 -----------------------------
@@ -257,8 +263,9 @@ passing strobe extends the open run, and a failing strobe writes the open run
 
 In page-level mode a site writes no RUN or FAIL record. When a page closes
 with at least one failing strobe, it writes a PAGE record. A site enters
-page-level mode when a page closes while its record count, as registered one
-cycle earlier, is above its ``SITE_T1``. The open run is then written as a RUN
+page-level mode when a page closes while its record count, as it stands after
+the edge at which the closing stage is taken into C1, is above the
+``SITE_T1`` value of that cycle. The open run is then written as a RUN
 record, and the marked stage's own strobe already counts in page-level mode.
 Page-level mode lasts until the log is cleared.
 
@@ -289,8 +296,13 @@ C2 registers the compare result. Stage C3 is the site's record output
 register, which holds up to two records, and the merge queue stores them at
 the next edge. A strobe whose tap leaves the delay line at edge e therefore has
 its records in C3 at edge e+2 and in the merge queue at edge e+3, and its drain
-entry in the push buffer at edge e+2. A site counts as busy while C3 holds a
-record.
+entry in the push buffer at edge e+2.
+
+The running bit of a site (``STATUS`` bits 11:8, ``SITE_STATUS`` bit 0) is 1
+from the edge at which the site samples a start to the edge at which its last
+vector issues. The busy bit (``STATUS`` bits 15:12, ``SITE_STATUS`` bit 1) is
+1 from the same edge until the stop or halt marker has left C3, so it is also
+1 while the site runs.
 
 4. Merge queues, crossbar and capture log
 =========================================
@@ -372,8 +384,8 @@ history bits as they are. A reset of the pattern domain clears both.
 and never in release 1.0.
 
 The reserve above T2 and the largest legal T2 are derived in section 9. A
-write of ``T2`` or ``DRAIN_T`` above its largest legal value leaves the
-register unchanged and sets ``LIMIT_REFUSED`` in ``STATUS``.
+write of ``T2`` or ``DRAIN_T`` whose 32-bit data is above its largest legal
+value leaves the register unchanged and sets ``LIMIT_REFUSED`` in ``STATUS``.
 
 A log clear (``CMD_CLEAR`` bit 4) is carried out only while no site runs or is
 busy and every merge queue is empty. Otherwise it is refused and sets
@@ -396,7 +408,9 @@ port B reads on ``host_clk``. The pointers are 11-bit Gray codes crossed by
 two-stage synchronizers. The write side's fill (write pointer minus the
 synchronized read pointer) feeds the capacity controller and ``DRAIN_FILL``.
 The host side holds the next entry in a head register ahead of its frame, also
-while the drain is paused, and that entry no longer counts in the fill.
+while the drain is paused. An entry counts in the fill from the edge at which
+it is written until the read that moves it into the head register has crossed
+back into ``pat_clk``, a few cycles even when the head register is empty.
 
 7. Host link
 ============
@@ -405,8 +419,9 @@ while the drain is paused, and that entry no longer counts in the fill.
 -----------
 
 Inbound bytes on ``host_rxd`` are valid on rising ``host_clk`` edges where
-``host_rx_valid`` is 1. Outbound bytes on ``host_txd`` are valid where
-``host_tx_valid`` is 1, launched on ``host_clk`` and sent with
+``host_rx_valid`` is 1. Cycles with ``host_rx_valid`` at 0 may fall between
+the bytes of a packet, with no time limit. Outbound bytes on ``host_txd`` are
+valid where ``host_tx_valid`` is 1, launched on ``host_clk`` and sent with
 ``host_tx_clk``, a forwarded copy of ``host_clk``. The host must accept every
 outbound byte. ``HOST_CONTROL.drain_pause`` holds back drain frames and is the
 only flow control.
@@ -448,11 +463,11 @@ Frames are sent whole, back to back at one byte per cycle. At a frame
 boundary a waiting READ_DATA goes first, then the drain FIFOs in turn.
 A READ that arrives while one is outstanding is dropped and sets
 ``READ_DROPPED`` in ``HOST_STATUS``. A read is outstanding from its last
-inbound byte to the last byte of its READ_DATA frame: a READ whose last byte
-arrives in the host cycle after that frame's last byte is still dropped, and
-one whose last byte arrives two or more cycles after it is taken. A read whose
-answer is lost to a reset of the pattern domain stops being outstanding and
-sends no frame.
+inbound byte to the last byte of its READ_DATA frame. With the frame's last
+byte launched at ``host_clk`` edge h, a READ whose last byte is taken at edge
+h+1 or earlier is dropped, and one taken at edge h+2 or later is taken. A
+read whose answer is lost to a reset of the pattern domain stops being
+outstanding and sends no frame.
 
 7.4 Request crossing
 --------------------
@@ -471,7 +486,8 @@ toggle acknowledge back.
 ===============
 
 Addresses are 16-bit word addresses. Registers are 32 bits; pattern memory
-and log words are 64 bits. Reads of unused addresses return zero.
+and log words are 64 bits. Reads of unused addresses and of ``CMD_START``,
+``CMD_STOP`` and ``CMD_CLEAR`` return zero.
 
 =============  ==================  ====  ===================================================
 Address        Name                Type  Contents
@@ -490,7 +506,7 @@ Address        Name                Type  Contents
 0x0102+16n     SITE_T1             RW    12 bits, reset value 4095
 0x0103+16n     SITE_RECORDS        RO    records of site n written since the last clear
 0x0104+16n     SITE_STATUS         RO    bit 0 running, 1 busy, 2 page mode, 3 RET_SLIP, 4 PAGE_OVERRUN, 5 LOAD_REFUSED, 6 START_IGNORED, 7 DRAIN_DROPPED; flags 3 to 7 clear by CMD_CLEAR
-0x2000+512n+a  PATTERN word a      RW    64 bits, site n; written and read only while the site is stopped and not busy, and not in the cycle of its start
+0x2000+512n+a  PATTERN word a      RW    64 bits, site n; written and read only while the site is stopped and not busy, and not in the cycle of its start. A WRITE writes its data zero-extended to 64 bits
 0x4000         HOST_CONTROL        RW    bit 0 hold pattern domain in reset, 1 hold return domain in reset, 2 drain pause
 0x4001         HOST_STATUS         RO    bit 0 READ_DROPPED, 1 BAD_CODE, 2 REQUEST_DROPPED; cleared by a write of ones
 0x8000+n       LOG record n        RO    64 bits, n from 0 to 4095
@@ -761,7 +777,7 @@ it without a mark.
 One-vector pages keep within the queue and the drain reserve at a round trip
 of 4 or less, but they can drop drain entries with ``DRAIN_DROPPED`` when both
 sites of a drain FIFO close failing pages in every cycle (section 3.4). With
-a device at the pins the round trip is about 9 or more (section 3.1), so a
+a device at the pins the round trip is about 5 or more (section 3.1), so a
 pattern that follows the rule has no one-vector page and drops no drain
 entry.
 
