@@ -324,7 +324,9 @@ a 10 pF load on every output. The shift constraints time exactly this set.
    * - Signal
      - Tester timing
    * - ``site*_dq``, ``host_rxd``, ``host_rx_valid`` (inputs)
-     - Driven 10 ns after the rise, within 1 ns (9.0 ns to 11.0 ns)
+     - Driven 10 ns after the rise, within 1 ns (9.0 ns to 11.0 ns). The
+       chip releases every ``site*_dq`` pad (output driver off) while
+       ``scan_en`` is 1.
    * - ``site*_cle``, ``site*_ale``, ``site*_dq``, ``host_txd``,
        ``host_tx_valid`` (outputs)
      - Strobed 10 ns before the next rise, held from the rise

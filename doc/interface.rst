@@ -165,8 +165,9 @@ table.
    * - Host domain in reset, or no frame to send
      - ``host_tx_valid`` 0. ``host_tx_clk`` keeps running.
    * - ``test_mode`` 1, ``scan_en`` 1
-     - Scan shift. ``host_rxd`` feeds the chains and ``host_txd`` shows
-       their ends. No other output has a defined value.
+     - Scan shift. ``siteN_dq`` released (output drivers off) while
+       ``scan_en`` is 1. ``host_rxd`` feeds the chains and ``host_txd``
+       shows their ends. No other output has a defined value.
 
 3. Site operation
 =================
@@ -551,10 +552,11 @@ table. A flag event in the same cycle as its clear is kept.
 The three resets and what each clears are listed in the following table.
 Every reset is asserted asynchronously and released through a two-stage
 synchronizer in each clock domain that it clears. Memories (pattern memories,
-capture banks and drain FIFO arrays) keep their contents through every
-reset. The enables and the address in front of each capture bank are reset
-with the pattern domain, so no bank is written or read during a reset or
-during scan shift.
+capture banks and drain FIFO arrays) keep their contents through every reset
+and through scan shift. The enables and the address in front of each capture
+bank are reset with the pattern domain, so no bank is written or read during
+a reset. No memory is written or read while ``scan_en`` is 1, because the
+enables of every macro are gated by ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -582,8 +584,9 @@ during scan shift.
      - Only ``rst_n`` resets it
      -
 
-In ``test_mode`` every domain's reset comes straight from ``rst_n`` and the
-soft-reset bits have no effect.
+In ``test_mode`` every domain's reset comes straight from ``rst_n``. The
+soft-reset bits of ``HOST_CONTROL`` then neither reset nor block any domain,
+so packets into the pattern domain are not refused for bit 0.
 
 8.2 Lengths and release
 -----------------------
@@ -634,7 +637,8 @@ outcomes are listed in the following table.
      - Outcome
    * - ``host_rxd`` while the host domain is in reset
      - Bytes are ignored. A packet cut by the reset is lost.
-   * - ``host_rxd`` while the pattern domain is in reset
+   * - ``host_rxd`` while the pattern domain is in reset, from ``rst_n``
+       or, outside ``test_mode``, from ``HOST_CONTROL`` bit 0
      - Packets to 0x4000 to 0x40FF are taken. Every other packet is dropped
        and sets ``REQUEST_DROPPED``.
    * - ``host_txd`` while the host domain is in reset

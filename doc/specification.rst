@@ -734,7 +734,8 @@ capture registers and both halves of every return FIFO, and the read half is
 released first. While the pattern domain is in reset, the
 host link drops inbound packets other than those to 0x4000 to 0x40FF, and
 sets ``REQUEST_DROPPED``. In ``test_mode`` every domain's reset comes straight
-from ``rst_n`` and the soft-reset bits are masked.
+from ``rst_n``. The soft-reset bits of ``HOST_CONTROL`` then neither reset nor
+block any domain, and no packet into the pattern domain is refused for bit 0.
 
 The minimum length of ``rst_n`` and of a soft reset is 8 cycles of the slowest
 clock it clears.
@@ -832,8 +833,10 @@ qualified by flip-flops that have one. The records in C3 and the entries in
 the drain push buffers are reset with the pattern domain, so no record or
 drain entry of a run survives a reset of the pattern domain. The write and
 read enables and the address registered in front of each capture bank are
-reset with the pattern domain, so no bank is written or read in reset or
-during scan shift.
+reset with the pattern domain, so no bank is written or read in reset. No
+SRAM is written or read while ``scan_en`` is 1, because the enables of every
+macro are gated by ``scan_en``. Every memory therefore keeps its contents
+through scan shift.
 
 The minimum length of section 10.1, 8 cycles of the slowest clock that the
 reset clears, is 80 ns with every clock at 100 MHz. Every flip-flop that a
