@@ -316,7 +316,9 @@ shift, ``rst_n`` is held high. The eight chains are loaded from
 
 The tester timing set for shift is given in the following table. Every time
 is measured at the pads against the ``pat_clk`` rise, with a 40 ns period and
-a 10 pF load on every output. The shift constraints time exactly this set.
+a 10 pF load on every output. The shift constraints time exactly this set,
+and they keep an output budget on ``site*_dq`` too, which the tester does not
+strobe, because the chip releases those pads while ``scan_en`` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -324,11 +326,9 @@ a 10 pF load on every output. The shift constraints time exactly this set.
    * - Signal
      - Tester timing
    * - ``site*_dq``, ``host_rxd``, ``host_rx_valid`` (inputs)
-     - Driven 10 ns after the rise, within 1 ns (9.0 ns to 11.0 ns). The
-       chip releases every ``site*_dq`` pad (output driver off) while
-       ``scan_en`` is 1.
-   * - ``site*_cle``, ``site*_ale``, ``site*_dq``, ``host_txd``,
-       ``host_tx_valid`` (outputs)
+     - Driven 10 ns after the rise, within 1 ns (9.0 ns to 11.0 ns)
+   * - ``site*_cle``, ``site*_ale``, ``host_txd``, ``host_tx_valid``
+       (outputs)
      - Strobed 10 ns before the next rise, held from the rise
    * - ``test_mode``, ``scan_en``, ``rst_n``
      - Held high through the shift
