@@ -81,7 +81,7 @@
       "+test=allocator",
       "+test=capacity",
       "+test=drain",
-      "+test=host",
+      "+test=host,test_mode",
       "+test=resets",
       "+test=load",
       "+test=pages",

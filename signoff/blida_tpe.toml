@@ -128,3 +128,9 @@ sources.VSS = [
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to the next"
+
+# ----------------------------------------------------------------- faults ---
+# HOST_CONTROL bit 0 in test_mode
+[[fault]]
+patch = "tests/cases/faults_test_mode/host_control_unmasked.patch"
+fails = "bench"

@@ -12,8 +12,8 @@ module blida_tpe_tb;
   // Pads
   // ==========================================================================
   logic       pat_clk;
-  logic       ret_clk;
-  logic       host_clk;
+  wire        ret_clk_pin;
+  wire        host_clk_pin;
   logic       rst_n;
   logic       test_mode;
   logic       scan_en;
@@ -41,7 +41,7 @@ module blida_tpe_tb;
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .ret_clk       (ret_clk),
+    .ret_clk       (ret_clk_pin),
     .drv_clk       (drv_clk),
     .site0_cle     (site0_cle),
     .site0_ale     (site0_ale),
@@ -55,7 +55,7 @@ module blida_tpe_tb;
     .site3_cle     (site3_cle),
     .site3_ale     (site3_ale),
     .site3_dq      (site3_dq),
-    .host_clk      (host_clk),
+    .host_clk      (host_clk_pin),
     .host_rxd      (host_rxd),
     .host_rx_valid (host_rx_valid),
     .host_tx_clk   (host_tx_clk),
@@ -150,6 +150,19 @@ module blida_tpe_tb;
   bit  clocks_held    = 0;
   bit  pat_held       = 0;
 
+  // In test_mode the chip runs its ret_clk and host_clk branches on
+  // pat_clk. With pat_clk_only set, the device and the host link follow
+  // pat_clk and the two unused pins are held low, so a branch left on its
+  // own pin gets no clock. Change it only while the clocks are held.
+  bit   pat_clk_only  = 0;
+  logic ret_oscillator;
+  logic host_oscillator;
+  wire  ret_clk       = pat_clk_only ? pat_clk : ret_oscillator;
+  wire  host_clk      = pat_clk_only ? pat_clk : host_oscillator;
+
+  assign ret_clk_pin  = pat_clk_only ? 1'b0 : ret_oscillator;
+  assign host_clk_pin = pat_clk_only ? 1'b0 : host_oscillator;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
     pat_clk = 0;
@@ -160,19 +173,19 @@ module blida_tpe_tb;
   end
 
   initial begin
-    host_clk = 0;
+    host_oscillator = 0;
     #(0.001);
     #(host_phase);
     forever begin
       #(period_ns / 2.0);
-      if (!clocks_held || host_clk) host_clk = ~host_clk;
+      if (!clocks_held || host_oscillator) host_oscillator = ~host_oscillator;
     end
   end
 
   initial begin
     real start_time;
     longint j;
-    ret_clk = 0;
+    ret_oscillator = 0;
     #(0.002);
     start_time = period_ns / 2.0;
     j = 0;
@@ -180,9 +193,9 @@ module blida_tpe_tb;
       real edge_time;
       edge_time = start_time + j * period_ns + ret_phase;
       if (edge_time > $realtime) #(edge_time - $realtime);
-      if (!(clocks_held || pat_held)) ret_clk = 1;
+      if (!(clocks_held || pat_held)) ret_oscillator = 1;
       #(period_ns / 2.0);
-      ret_clk = 0;
+      ret_oscillator = 0;
       j++;
       // turn at a bound, never jump: a new range is reached by drifting
       ret_phase = ret_phase + ret_drift;
@@ -1372,6 +1385,7 @@ module blida_tpe_tb;
           "pages":        run_pages();
           "halt_cause":   run_halt_cause();
           "halt_history": run_halt_history();
+          "test_mode":    run_test_mode();
           default:        fail($sformatf("unknown test %s", names[n]));
         endcase
       end

@@ -2008,3 +2008,70 @@
     cause_reset(5);
     expect_history(0, 0, 0, 0, "after the reset");
   endtask
+
+  // ==========================================================================
+  // 14. test_mode: scan capture with HOST_CONTROL bit 0 set
+  // ==========================================================================
+  task automatic run_test_mode();
+    bit [63:0] value;
+    int        ret_lead;
+
+    // into scan capture, every clock on pat_clk
+    @(posedge pat_clk);
+    #(period_ns / 4.0);
+    ret_lead    = ret_edge - pat_edge;
+    clocks_held = 1;
+    #(period_ns);
+    test_mode    = 1;
+    scan_en      = 0;
+    pat_clk_only = 1;
+    #(period_ns);
+    clocks_held = 0;
+    pulse_rst_n(120.0);
+    settle_after_reset();
+    expect_reg(A_ID, 64'h5450_4531, '1, "ID in test_mode");
+    check_host_status(0, "after rst_n in test_mode");
+
+    calibrate(4'hF);
+    set_t1(1, 77);
+    set_t2(1234);
+    wait_sent();
+    expect_reg(site_reg(1, R_T1), 77, 64'hFFF, "SITE_T1 in test_mode");
+    expect_reg(A_T2, 1234, 64'hFFF, "T2 in test_mode");
+
+    // HOST_CONTROL bit 0, which test_mode masks
+    queue_write(A_HOST_CONTROL, 32'h1);
+    queue_gap(29);
+    queue_read(A_ID);
+    read_outstanding = 1;
+    wait_sent();
+    wait_host(199);
+    if (responses.size() != 1)
+      fail($sformatf("test_mode, HOST_CONTROL 1: %0d READ_DATA frames for a READ of ID", responses.size()));
+    else begin
+      bit [79:0] r;
+      r = responses.pop_front();
+      if (r[79:64] != A_ID || r[31:0] != 32'h5450_4531)
+        fail($sformatf("test_mode, HOST_CONTROL 1: READ of ID answered %020h", r));
+    end
+    responses.delete();
+    read_outstanding = 0;
+    check_host_status(0, "in test_mode with HOST_CONTROL 1");
+
+    write_reg(A_HOST_CONTROL, 32'h0);
+    expect_reg(site_reg(1, R_T1), 77, 64'hFFF, "SITE_T1 after HOST_CONTROL 1 in test_mode");
+    expect_reg(A_T2, 1234, 64'hFFF, "T2 after HOST_CONTROL 1 in test_mode");
+
+    // back to normal operation on the three clocks
+    clocks_held = 1;
+    #(period_ns);
+    pat_clk_only = 0;
+    pulse_rst_n(8 * period_ns, 1);
+    #(period_ns);
+    clocks_held = 0;
+    wait_pat(10);
+    #(period_ns / 4.0);
+    ret_edge = pat_edge + ret_lead;
+    settle_after_reset();
+    expect_reg(A_ID, 64'h5450_4531, '1, "ID after test_mode");
+  endtask
