@@ -130,7 +130,67 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to the next"
 
 # ----------------------------------------------------------------- faults ---
-# HOST_CONTROL bit 0 in test_mode
+# Halt causes, halt history, REVISION and HOST_CONTROL bit 0 in test_mode
+[[fault]]
+patch = "tests/cases/faults/halt_log_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/halt_drain_one_fifo.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/cause_bits_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/halt_log_shows_halt.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/halt_log_at_threshold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/history_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/history_not_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/clear_ignores_bit5.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/clear_any_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/clear_skipped_when_refused.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/history_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/revision_wrong.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/history_not_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/history_from_comparison.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_1_2/history_in_drain_fill.patch"
+fails = "bench"
+
 [[fault]]
 patch = "tests/cases/faults_test_mode/host_control_unmasked.patch"
 fails = "bench"
