@@ -121,6 +121,16 @@ expect reset_sim "outputs" \
     "tclsh scripts/reset_sim.tcl $netlist +reset_cycles=0"
 
 # ----------------------------------------------------------------------------
+# Scan shift simulation: a DQ pad and a pattern memory enabled without scan_en
+# ----------------------------------------------------------------------------
+chains=${CHAINS:-$(dirname "$ODB" | sed 's#/results/#/reports/#')/scan_chains.txt}
+ODB=$ODB OUT=$out/scan_enable_faults.odb openroad -no_init -exit tests/cases/scan_enable_faults.tcl >"$out/scan_plant.log" 2>&1 ||
+    { echo "case scan_enables: the faults could not be planted (see $out/scan_plant.log)"; missed=$((missed + 1)); }
+expect scan_enables "dq_enable macro_enable" \
+    "bash scripts/scan_shift_sim.sh $ODB $chains $out/scan_enables_clean" \
+    "bash scripts/scan_shift_sim.sh $out/scan_enable_faults.odb $chains $out/scan_enables_faulty"
+
+# ----------------------------------------------------------------------------
 # Pad order: planted faults in a copy of the committed listing
 # ----------------------------------------------------------------------------
 python3 tests/cases/pad_order_faults.py doc/pad_order.txt "$out/pad_order_faults.txt" >"$out/pad_plant.log" 2>&1 ||

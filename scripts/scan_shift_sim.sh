@@ -45,11 +45,54 @@ TMPDIR=/tmp yosys -q -p "
   write_verilog -noattr -blackboxes $work/srams.v" > "$work/cells.log" 2>&1
 
 # ----------------------------------------------------------------------------
+# Enable pins watched through the shift
+# ----------------------------------------------------------------------------
+# Every bidirectional pad is a DQ pad. An escaped instance name keeps the
+# space that ends it in the hierarchical reference.
+awk -v dq_expected=32 -v macros_expected=10 '
+  function probe(kind, instance, pin,    reference, name) {
+    reference = instance ~ /^\\/ ? instance " ." pin : instance "." pin
+    name = instance "/" pin
+    sub(/^\\/, "", name)
+    gsub(/\\/, "\\\\", name)
+    assigns = assigns sprintf("  assign enable_probe[%d] = u_chip.%s;\n", count, reference)
+    names = names sprintf("    enable_kind[%d] = \"%s\";\n    enable_name[%d] = \"%s\";\n", count, kind, count, name)
+    count++
+  }
+  $1 == "sg13g2_IOPadInOut30mA" { probe("dq_enable", $2, "c2p_en"); dq++ }
+  $1 ~ /^RM_IHPSG13_/ {
+    macros++
+    ports = $1 ~ /_2P_/ ? "A B" : "A"
+    split(ports, port, " ")
+    for (q in port) {
+      probe("macro_enable", $2, port[q] "_MEN")
+      probe("macro_enable", $2, port[q] "_WEN")
+      probe("macro_enable", $2, port[q] "_REN")
+    }
+  }
+  END {
+    if (dq != dq_expected || macros != macros_expected) {
+      printf "FAIL enables: %d DQ pads and %d SRAM macros in the netlist, expected %d and %d\n",
+             dq, macros, dq_expected, macros_expected > "/dev/stderr"
+      exit 1
+    }
+    printf "localparam int ENABLES    = %d;\n", count
+    printf "localparam int DQ_ENABLES = %d;\n\n", dq
+    printf "wire   [ENABLES-1:0] enable_probe;\n"
+    printf "string               enable_kind [ENABLES];\n"
+    printf "string               enable_name [ENABLES];\n\n"
+    printf "%s\n", assigns
+    printf "initial begin\n%send\n", names
+  }' "$work/netlist.v" > "$work/scan_shift_enables.svh" \
+  || { echo "FAIL enables: no list of enable pins"; exit 1; }
+echo "scan_shift_sim: $(grep -c 'assign enable_probe' "$work/scan_shift_enables.svh") enable pins watched"
+
+# ----------------------------------------------------------------------------
 # Build and run
 # ----------------------------------------------------------------------------
 verilator --binary --timing -j 4 --top-module scan_shift_sim \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-  --Mdir "$work/obj" -o scan_shift_sim \
+  --Mdir "$work/obj" -o scan_shift_sim -I"$work" \
   "$here/scan_shift_sim.sv" "$work/cells.v" "$work/srams.v" "$work/netlist.v" \
   > "$work/build.log" 2>&1 || { tail -n 20 "$work/build.log"; echo "FAIL scan shift: no simulator built"; exit 1; }
 

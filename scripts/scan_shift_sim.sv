@@ -59,6 +59,17 @@ module scan_shift_sim;
   always #(PERIOD / 2) pat_clk = ~pat_clk;
 
   // --------------------------------------------------------------------------
+  // Enable pins held at 0 in shift
+  // --------------------------------------------------------------------------
+  // Every DQ pad's c2p_en and every macro's MEN, WEN and REN, as
+  // scan_shift_sim.sh lists them from the netlist
+  `include "scan_shift_enables.svh"
+
+  int enable_first [ENABLES];
+  int enable_cycles;
+  int enable_errors;
+
+  // --------------------------------------------------------------------------
   // Shift
   // --------------------------------------------------------------------------
   // Each chain gets alternating data, then random data, then enough cycles to
@@ -85,6 +96,10 @@ module scan_shift_sim;
     end
     cycles = 2 * (longest + MARGIN) + longest;
     errors = 0;
+    enable_cycles = 0;
+    for (int p = 0; p < ENABLES; p++) begin
+      enable_first[p] = -1;
+    end
     void'($urandom(seed));
 
     for (int i = 0; i < cycles; i++) begin
@@ -102,6 +117,16 @@ module scan_shift_sim;
           end
           compared[k]++;
         end
+      end
+
+      // Enables as the next rising edge finds them
+      for (int p = 0; p < ENABLES; p++) begin
+        if (scan_en === 1'b1 && enable_probe[p] !== 1'b0 && enable_first[p] < 0) begin
+          enable_first[p] = i;
+        end
+      end
+      if (scan_en === 1'b1) begin
+        enable_cycles++;
       end
 
       // Drive the next bit of every chain
@@ -126,6 +151,26 @@ module scan_shift_sim;
     end
     else begin
       $display("FAIL scan shift: %0d mismatches", errors);
+    end
+
+    enable_errors = 0;
+    for (int p = 0; p < ENABLES; p++) begin
+      if (enable_first[p] >= 0) begin
+        enable_errors++;
+        $display("FAIL %s %s first at 1 in shift cycle %0d", enable_kind[p], enable_name[p],
+                 enable_first[p]);
+      end
+    end
+    if (enable_cycles == 0) begin
+      enable_errors++;
+      $display("FAIL enables: no shift cycle checked");
+    end
+    if (enable_errors == 0) begin
+      $display("PASS enables: %0d DQ output enables and %0d macro enables at 0 through %0d shift cycles",
+               DQ_ENABLES, ENABLES - DQ_ENABLES, enable_cycles);
+    end
+
+    if (errors != 0 || enable_errors != 0) begin
       $fatal(1);
     end
     $finish;
