@@ -130,7 +130,7 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to the next"
 
 # ----------------------------------------------------------------- faults ---
-# Halt causes, halt history, REVISION and HOST_CONTROL bit 0 in test_mode
+# Halt causes, halt history, REVISION and the test_mode mends
 [[fault]]
 patch = "tests/cases/faults/halt_log_stuck.patch"
 fails = "bench"
@@ -193,4 +193,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults_test_mode/host_control_unmasked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_test_mode/dq_enable_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults_test_mode/pattern_memory_ungated.patch"
 fails = "bench"

@@ -502,9 +502,10 @@ module blida_tpe_tb;
   // a reset of any length cuts the frame in flight
   always @(negedge rst_n) frame.delete();
 
-  // outbound frames, read mid-cycle on the forwarded clock
+  // outbound frames, read mid-cycle on the forwarded clock; in scan shift
+  // host_txd and host_tx_valid carry chain data
   always @(negedge host_tx_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || scan_en) begin
       frame.delete();
     end else if (host_tx_valid) begin
       frame.push_back(host_txd);

@@ -2013,8 +2013,9 @@
   // 14. test_mode: scan capture with HOST_CONTROL bit 0 set
   // ==========================================================================
   task automatic run_test_mode();
-    bit [63:0] value;
+    bit [63:0] words [$];
     int        ret_lead;
+    int        driven_cycle [SITES];
 
     // into scan capture, every clock on pat_clk
     @(posedge pat_clk);
@@ -2061,6 +2062,55 @@
     write_reg(A_HOST_CONTROL, 32'h0);
     expect_reg(site_reg(1, R_T1), 77, 64'hFFF, "SITE_T1 after HOST_CONTROL 1 in test_mode");
     expect_reg(A_T2, 1234, 64'hFFF, "T2 after HOST_CONTROL 1 in test_mode");
+
+    // Pattern memories keep their words through LOADs while scan_en is 1.
+    // On a scan netlist the flip-flops shift chain data in that window, so
+    // rst_n follows it and every check waits until after the reset.
+    for (int s = 0; s < SITES; s++) load_word(s, 400, 64'h0123_4567_89AB_CDEF ^ 64'(s));
+    wait_sent();
+    for (int s = 0; s < SITES; s++)
+      expect_reg(16'h2000 + 16'(512 * s) + 16'd400, image[s][400], '1, "pattern word before scan_en 1");
+    for (int s = 0; s < SITES; s++) site_state[s] = SITE_BROKEN;
+    scan_en = 1;
+    for (int s = 0; s < SITES; s++) queue_load(s, 400, ~image[s][400]);
+    wait_sent();
+    wait_host(60);
+    scan_en = 0;
+    pulse_rst_n(120.0);
+    settle_after_reset();
+    for (int s = 0; s < SITES; s++)
+      expect_reg(16'h2000 + 16'(512 * s) + 16'd400, image[s][400], '1, "pattern word after LOADs with scan_en 1");
+    check_host_status(0, "after LOADs with scan_en 1");
+
+    // DQ released while scan_en is 1, also under a site that drives
+    words = '{
+      instruction(.drive(1), .source(0), .operand(16'h0000), .repeats(255)),
+      instruction(.drive(1), .source(0), .operand(16'h0000), .repeats(255)),
+      instruction(.flow(FLOW_END), .cle(1))
+    };
+    load_all(4'hF, words);
+    start_sites(4'hF);
+    wait_running(4'hF);
+    wait_pat(20);
+    model_on    = 0;
+    drain_check = 0;
+    for (int s = 0; s < SITES; s++) site_state[s] = SITE_BROKEN;
+    @(posedge pat_clk);
+    #(1.0);
+    scan_en = 1;
+    for (int s = 0; s < SITES; s++) driven_cycle[s] = -1;
+    for (int k = 0; k < 100; k++) begin
+      @(negedge pat_clk);
+      for (int s = 0; s < SITES; s++)
+        if (dq_of(s) !== 8'hFF && driven_cycle[s] < 0) begin
+          driven_cycle[s] = k;
+          fail($sformatf("site %0d DQ %02h with scan_en 1, %0d cycles in", s, dq_of(s), k));
+        end
+    end
+    scan_en = 0;
+    pulse_rst_n(120.0);
+    settle_after_reset();
+    check_clean_after_reset("rst_n after scan_en in test_mode");
 
     // back to normal operation on the three clocks
     clocks_held = 1;
