@@ -2010,7 +2010,7 @@
   endtask
 
   // ==========================================================================
-  // 14. test_mode: scan capture with HOST_CONTROL bit 0 set
+  // 14. test_mode: HOST_CONTROL bit 0 in scan capture, scan_en windows
   // ==========================================================================
   task automatic run_test_mode();
     bit [63:0] words [$];
