@@ -781,6 +781,7 @@
     expect_reg(16'h0006, 0, '1, "unused 0006");
     expect_reg(16'h00FF, 0, '1, "unused 00FF");
     expect_reg(16'h40FF, 0, '1, "unused 40FF");
+    expect_reg(site_reg(3, 15), 0, '1, "unused 013F");
     expect_reg(A_HOST_CONTROL, 0, '1, "HOST_CONTROL");
     write_reg(A_HOST_CONTROL, 32'h4);
     expect_reg(A_HOST_CONTROL, 4, '1, "HOST_CONTROL after a write");
