@@ -19,7 +19,7 @@ HEATMAP ?=
 PAD_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
-.PHONY: synth floorplan place cts route final gds eco names seal review ir picture \
+.PHONY: synth floorplan place cts route final gds eco clock-eco names seal review ir picture \
         ci check-cases signoff signoff-checks views views-check timing-summary ir-maps clean-flow
 
 # ----------------------------------------------------------------------------
@@ -84,6 +84,18 @@ eco: $(PAD_CELLS) names
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_repair.tcl
 	$(ORFS) do-6_report do-gds
 
+# Clock pin moves on the repaired chip (flow/clock_moves.txt), each moved
+# net routed again, then the final report and GDS once more
+CLOCK_ECO_WORK = $(WORK_HOME)/clock_eco
+
+clock-eco: $(PAD_CELLS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final_repaired.odb
+	ECO_INPUT=$(RESULTS)/6_final_repaired.odb ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
+	  MOVES=flow/clock_moves.txt ECO_WORK=$(CLOCK_ECO_WORK) \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/clock_eco.tcl \
+	  > $(CLOCK_ECO_WORK).log 2>&1 || { tail -n 20 $(CLOCK_ECO_WORK).log; exit 1; }
+	$(ORFS) do-6_report do-gds
+
 # ----------------------------------------------------------------------------
 # Reviews
 # ----------------------------------------------------------------------------
@@ -135,6 +147,7 @@ signoff: $(PAD_CELLS)
 	$(ORFS) clean_all
 	$(ORFS) finish
 	$(MAKE) eco
+	$(MAKE) clock-eco
 	$(MAKE) names seal
 	$(MAKE) signoff-checks
 
