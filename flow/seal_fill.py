@@ -290,8 +290,8 @@ for name, number, space, target, over_srams in METALS:
         free.merge()
         pattern = [((number, FILLER), (0.0, 0.0, side, side))]
         if side == METAL_SIDES[-1]:
-            # Small squares keep off the edges of these tiles, since the next
-            # tile's squares may stand right at the border. Each pass puts
+            # Small squares keep off the tiles of the other square sizes,
+            # since their squares may stand right at the border. Each pass puts
             # them on one grid from the die's origin, shifted from pass to
             # pass, because squares placed from the corner of each leftover
             # piece came off the 5 nm grid and too close to those of the next
@@ -299,7 +299,11 @@ for name, number, space, target, over_srams in METALS:
             margin = METAL_PITCH - side
             leftover = pya.Region()
             fill(free, "fill_%s_%g" % (name, side), (METAL_PITCH, METAL_PITCH), pattern, leftover, margin)
-            leftover &= free.sized(-to_dbu(margin))
+            others = pya.Region()
+            for other_side, other_free in by_side.items():
+                if other_side != side:
+                    others += other_free
+            leftover -= others.sized(to_dbu(margin))
             small, small_pitch = LEFTOVER
             for step, (shift_x, shift_y) in enumerate(LEFTOVER_SHIFTS):
                 rest = pya.Region()
