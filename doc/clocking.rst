@@ -123,6 +123,17 @@ Each memory clock pin is delayed up to the earliest register, which puts it
 at the early end of the skew window. An early SRAM clock gives its read path
 more time, and it also gives hold margin at the SRAM inputs.
 
+Global routing's repair can still chain buffers onto a long clock wire, and
+such a chain sets the latest sinks of the routed chip. The clock ECO stage
+(``flow/clock_eco.tcl``) moves the clock pins that ``flow/clock_moves.txt``
+lists and routes the touched nets again. In run signoff_6 the south
+branch reached site 1's fetch registers and its DQ[0] register through two
+resizer buffers (``wire15247``, ``wire15245``) at 3.00 ns, and site 1's ALE
+register hung on the same chain. The stage feeds ``wire15245`` from the
+branch's fourth level and moves the ALE register onto a leaf, which takes
+the ``pat_clk`` skew from 0.856 to 0.688 ns and the spread of the
+``pat_clk`` port registers from 0.666 to 0.154 ns (slow).
+
 Each site has a clock gate (``sg13g2_slgcp_1``) on its branch, with ``scan_en``
 on its test enable. The gate is open while the site runs and until its stop
 or halt token has been processed. It covers the engine's counters and data
@@ -164,29 +175,23 @@ capture the mux takes ``pat_clk`` from the east branch.
 
 The tree targets and the measured figures are listed in the following table.
 The project's own script measures insertion and skew over every sink of
-``pat_clk``, SRAM clock pins included. The measured figures rest on placement
-parasitics, since no routed database exists yet. cts_1 is the run of the
-record "Clock tree on the first placed database", on that database
-(``MERGE_DEPTH`` 6, core 2,372.64 um). cts_5 is the flow run with the clock
-scripts on the current floorplan, recorded in the run table only.
+``pat_clk``, SRAM clock pins included. cts_1 is the run of the record "Clock
+tree on the first placed database", on that database with placement
+parasitics (``MERGE_DEPTH`` 6, core 2,372.64 um). signoff_6 is the release
+run, on the sealed chip with sign-off's extraction.
 
 =====================================  ==========  ==============  ==============
-Quantity                               Target      cts_1           cts_5
+Quantity                               Target      cts_1           signoff_6
 =====================================  ==========  ==============  ==============
-``pat_clk`` insertion delay, slow      3.5 ns max  2.93 ns         3.17 ns
-``pat_clk`` skew, slow                 0.8 ns max  0.65 ns         0.94 ns
-``pat_clk`` insertion delay, fast      3.5 ns max  1.54 ns         not read
-``pat_clk`` skew, fast                 0.8 ns max  0.47 ns         not read
-Worst clock pin slew, slow / fast                  0.15 / 0.10 ns  not read
+``pat_clk`` insertion delay, slow      3.5 ns max  2.93 ns         2.837 ns
+``pat_clk`` skew, slow                 0.8 ns max  0.65 ns         0.688 ns
+``pat_clk`` insertion delay, fast      3.5 ns max  1.54 ns         1.260 ns
+``pat_clk`` skew, fast                 0.8 ns max  0.47 ns         0.352 ns
+Worst clock pin slew, slow / fast                  0.15 / 0.10 ns  0.103 / 0.059 ns
 =====================================  ==========  ==============  ==============
 
 The mode constraints apply 0.3 ns of setup and 50 ps of hold uncertainty to
-every clock, and a 5% early and late derate to cell and net delays. The skew
-of cts_5 misses the 0.8 ns target by 0.14 ns, and the tree must be
-balanced again on the current floorplan. The host clock's registers spread
-from 2.24 to 3.10 ns (slow) in one leaf tree over the east strip (cts_1),
-which may put the host link's port registers outside sign-off's window of
-300 ps around the mean.
+every clock, and a 5% early and late derate to cell and net delays.
 
 The insertion limit also bounds the variation on the unshared part of the
 tree, which is at most 5% of 3.5 ns, or about 0.18 ns.

@@ -15,8 +15,8 @@ electronics of a tester, and to a host through a byte-wide link. These notes
 give what the board, the pin electronics and the host software need beyond
 the interface document, which defines the behaviour at the ports and
 registers. Each measured figure names the run that made it. The release
-run is signoff_3, one ``make signoff`` from a clean checkout of release 1.0,
-whose record lists the sign-off items that are still open.
+run is signoff_6, which built release 1.2 from its RTL, and its record
+lists the sign-off items that are still open.
 
 2. Pads
 =======
@@ -37,7 +37,7 @@ the west and south edges and 105.40 um on the east and north edges.
 The tables below are printed by ``scripts/pad_order_check.py --tables`` from
 the pad listing ``doc/pad_order.txt``, which ``scripts/pad_order.tcl``
 generated from the routed database of run signoff_1; ``make signoff`` of
-run signoff_3 listed its own database again and found it equal. The listing also gives
+run signoff_6 listed its own database again and found it equal. The listing also gives
 the bond pad centres, the pad instances and the filler of each edge. The
 same check script fails when the listing, these tables and the pad table of
 the floorplan document, section 3, disagree.
@@ -191,9 +191,9 @@ IOVSS      0 V      West 3, south 14, east 24, north 10
 The six VDD and six VSS pads are the only feeds of the core grid, so every
 one of them must be bonded and decoupled on the board. The IOVDD and IOVSS
 pads feed the pad ring, which carries the current of the output drivers.
-In run signoff_3 the power-virus workload drew 500.0 mW at the typical
+In run signoff_6 the power-virus workload drew 500.4 mW at the typical
 corner (1.20 V, 25 C). Of this, 346.2 mW was drawn in the pad cells and
-153.8 mW in the core logic and SRAMs, which is about 128 mA from VDD, or an
+154.2 mW in the core logic and SRAMs, which is about 128 mA from VDD, or an
 average of about 21 mA per VDD pad. The analysis does not split the pad
 cells' power between VDD and IOVDD.
 
@@ -500,15 +500,15 @@ and the project's own check scales the measured drop by 1.25 and holds it to
 The drop is computed with the power of the power-virus workload, from the
 points where the straps of each core supply pad meet its pin, which are
 taken as ideal sources. The pad cells, the bond wires, the package and the
-board add to it and are outside this budget. The figures of run signoff_3
+board add to it and are outside this budget. The figures of run signoff_6
 (sign-off's drop and the project's scaled check) are listed in the following
-table. The maps are in ``runs/ir_final_signoff_3.rst``.
+table. The maps are in ``runs/ir_final_signoff_6.rst``.
 
 =====  ==================  =====  ==================  =====
 Rail   Drop at 1 x power   Limit  Drop at 1.25 x      Limit
 =====  ==================  =====  ==================  =====
-VDD    0.47%               1.6%   0.59%               2%
-VSS    0.61%, 7.3 mV       1.6%   0.76%               2%
+VDD    0.51%, 6.1 mV       1.6%   0.63%               2%
+VSS    0.60%, 7.2 mV       1.6%   0.75%               2%
 =====  ==================  =====  ==================  =====
 
 8. Hand-off views
@@ -516,31 +516,12 @@ VSS    0.61%, 7.3 mV       1.6%   0.76%               2%
 
 ``make views`` writes the hand-off views of the sealed chip into
 ``build/views/`` from the renamed final database (``6_final_named.odb``).
-It runs ``flow/views.tcl`` in one openroad session for the abstract, the
-netlists and the parasitics, and in one further session for each corner's
-timing model. On the database of run signoff_3, the release run, it took
-about 90 seconds, and ``make views-check`` (section 8.3) 80 seconds. The
-views of section 8.1 and the release 1.0 figures of section 8.3 are those of
-signoff_3; the insertion arcs of section 8.2 were read on signoff_1's
-models and were not read again.
-
-Release 1.1 views are written by ``eco/views.tcl`` (``make views-eco``),
-which makes the abstract, the netlists and the parasitics exactly as
-``flow/views.tcl`` does, and completes each corner's timing model from the
-chip's own timing (section 8.2). ``flow/views.tcl`` stays as released, so
-``make views`` still builds the release 1.0 views. On the release 1.0
-database, whose flat figures equal those of signoff_3, ``eco/views.tcl``
-took 2.5 minutes, of which about 30 seconds a corner for the model, and the
-views check with its comparison 75 seconds.
-
-The release 1.1 views of the hand-off were made by ``make views-eco`` on the
-release 1.1 database of the release run signoff_5. There the flat view gave
-sign-off's worst setup and hold at every corner (+0.086 and +0.218 ns slow,
-+1.954 and +0.144 ns typical, +2.691 and +0.083 ns fast), the model read no
-budget optimistic at any corner, every DQ pin was timed both ways, and each
-model figure differed from flat timing by the amount in the table of
-section 8.3 to within 1 ps (host outputs' hold at fast: flat +0.121, model
-+0.082 ns).
+``flow/views.tcl`` makes the abstract, the netlists and the parasitics in one
+openroad session and each corner's timing model in a session of its own,
+which it completes from the chip's own timing (section 8.2). ``make views``
+then reads the views back against flat timing (section 8.3). On the
+database of run signoff_6 the whole target took 4.5 minutes. The figures of
+this section are those of signoff_6.
 
 8.1 Views
 ---------
@@ -560,8 +541,8 @@ LEF      blida_tpe.lef             ``write_abstract_lef -bloat_occupied_layers``
                                    TopMetal2 bond pads, and Metal1 to TopMetal2
                                    obstructed over the pad ring and core
 Liberty  blida_tpe_CORNER.lib      ``write_timing_model``, one session a corner,
-                                   from the functional constraints, completed in
-                                   release 1.1 from the chip's timing (section 8.2)
+                                   from the functional constraints, completed
+                                   from the chip's timing (section 8.2)
 Verilog  blida_tpe.v               ``write_verilog`` without supply pins, and
                                    without the fillers, pad-ring corners and
                                    supply pads, which have no signal pin
@@ -610,24 +591,7 @@ whatever derates the session holds, and subtracts the capturing clock's
 latency also from the ``rst_n`` values, whose bound ignores clock latency.
 It writes one clock-to-output arc for each output, which a top uses for
 setup and hold alike, and no arc at all on the 32 bidirectional
-``site*_dq`` pins. The release 1.0 models are the tool's output with only
-the forwarded clocks changed, as in these lines of the slow model.
-
-.. code-block:: text
-
-    pin("rst_n") {
-      ...
-        related_pin : "pat_clk";
-        timing_type : setup_rising;
-        rise_constraint(scalar) {
-          values("-0.75093");
-    ...
-    pin("site1_dq[7]") {
-      direction : inout;
-      capacitance : 0.3881;
-    }
-
-In release 1.1, ``eco/views.tcl`` keeps the tool's file as
+``site*_dq`` pins. ``flow/views.tcl`` therefore keeps the tool's file as
 ``work/blida_tpe_CORNER_tool.lib`` and rewrites it in the same session from
 the chip's timing, listing each value it replaces in
 ``work/blida_tpe_CORNER_arcs.txt``:
@@ -640,8 +604,7 @@ the chip's timing, listing each value it replaces in
 2. The ``rst_n`` values carry no clock latency, as its bound does. Paths
    that end on a pin with no check are counted in every clock of their pin,
    because flat timing counts them too. The worst ``rst_n`` path ends on
-   ``u_core/_1228_/A``, a test-mode gate that case analysis blocks, and the
-   falling edge reaches only such pins and antenna diodes.
+   ``u_core/_1244_/A``, a test-mode gate that case analysis blocks.
 3. Every output gets a latest and an earliest clock-to-output arc at nominal
    delay, read with the board load swept over the table's index. The latest
    arc takes the place of the tool's arc and keeps its transitions. On
@@ -661,14 +624,13 @@ The figures of the slow corner for a few of these arcs are given in the
 following table, in ns, to the nearest 0.00001 ns.
 
 =================  ==========================  ==============  ==============
-Pin                Arc                         Tool (1.0)      Release 1.1
+Pin                Arc                         Tool            Model
 =================  ==========================  ==============  ==============
-``host_rxd[3]``    setup to host_clk, fall     4.95884         5.39793
-``host_rxd[3]``    hold to host_clk, fall      -1.89043        -1.60024
-``rst_n``          setup to pat_clk, rise      -0.75093        2.02825
-``rst_n``          setup to pat_clk, fall      none            2.15985
-``site1_dq[5]``    setup to ret_clk, fall      none            4.03121
-``site1_dq[7]``    pat_clk to pin, 10 pF rise  none            9.90600
+``host_rxd[3]``    setup to host_clk, fall     4.62540         5.03219
+``host_rxd[3]``    hold to host_clk, fall      -2.16533        -1.87948
+``rst_n``          setup to pat_clk, rise      -0.87484        1.54517
+``site1_dq[5]``    setup to ret_clk, fall      none            3.28555
+``site1_dq[7]``    pat_clk to pin, 10 pF rise  none            9.77115
 =================  ==========================  ==============  ==============
 
 OpenSTA keeps only the first of two arcs with the same pins and type, and
@@ -690,36 +652,21 @@ A top uses the model as follows:
 The model cannot remove the pessimism of the clock path that the launch of
 an output and the forwarded clock that captures it share inside the die,
 since that path lies inside the model. The outputs therefore read between
-0.023 and 0.138 ns pessimistic, port by port (section 8.3). That is the only
-difference left, so no margin needs to be added to the release 1.1 models.
-A top that times the chip from the release 1.0 models must add the margins
-of the following table, in ns, which are the differences of section 8.3.
-
-===========================  ==========  ==========  ==========
-Budget                       Slow        Typical     Fast
-===========================  ==========  ==========  ==========
-Host in setup                0.439       0.285       0.200
-Host in hold                 0.227       0.141       0.093
-``rst_n`` bound              2.688       1.989       1.565
-DQ drive and return          from flat   from flat   from flat
-===========================  ==========  ==========  ==========
+0.022 and 0.118 ns pessimistic, port by port (section 8.3). That is the only
+difference left, so no margin needs to be added to the models.
 
 The clock pins carry the insertion of their trees as minimum and maximum
-clock-tree arcs, which both releases keep from the tool. The ``pat_clk``
-arcs are compared with the arrivals that sign-off read at the register clock
-pins in the following table, in ns.
+clock-tree arcs. The ``pat_clk`` arcs are compared with the earliest and
+latest arrivals that the project's clock tree report reads over every
+register and memory clock pin in the following table, in ns.
 
 =======  ===============  ===============  ===============  ===============
 Corner   Model earliest   Flat earliest    Model latest     Flat latest
 =======  ===============  ===============  ===============  ===============
-slow     2.212            2.222            2.862            2.862
-typical  1.398            1.440            1.848            1.848
-fast     0.951            0.965            1.277            1.277
+slow     2.148            2.148            2.837            2.837
+fast     0.908            0.908            1.260            1.260
 =======  ===============  ===============  ===============  ===============
 
-The model's earliest arrival also counts the memory clock pins, which
-sign-off's register list leaves out. The project's clock tree report, which
-counts them too, gives 2.198 ns at the slow and 0.941 ns at the fast corner.
 The model lists the four supply pins as plain inputs.
 
 8.3 Views against flat timing
@@ -736,38 +683,33 @@ included, and report for each budget its worst setup and hold slack, the
 worst slack through each of its ports, and how many of its ports are timed.
 ``KIND=compare`` then sets the model against flat timing at every corner,
 and fails where the model reads a budget or one of its ports more than
-1 ps better, times fewer of its ports, or has no path. On the release 1.0
-database the flat reference gave sign-off's worst setup and hold at every
-corner (+0.083 and +0.214 ns slow, +1.954 and +0.142 ns typical, +2.691 and
-+0.083 ns fast).
+1 ps better, times fewer of its ports, or has no path. On the database of
+signoff_6 the flat reference gave sign-off's worst setup and hold at every
+corner (+0.140 and +0.177 ns slow, +1.857 and +0.135 ns typical, +2.602 and
++0.087 ns fast).
 
 The worst slack of each budget is listed in the following table, in ns, as
-the flat figure and then the difference of the release 1.0 model and of the
-release 1.1 model from it. Both models were written on the release 1.0
-database. A positive difference reads the budget optimistic.
+the flat figure and then the difference of the model from it. A positive
+difference would read the budget optimistic.
 
-==========================  ========================  ========================  ========================
-Budget                      Slow                      Typical                   Fast
-                            flat, 1.0, 1.1            flat, 1.0, 1.1            flat, 1.0, 1.1
-==========================  ========================  ========================  ========================
-CLE and ALE setup           +2.218, -0.135, -0.135    +3.326, -0.085, -0.085    +3.911, -0.058, -0.058
-CLE and ALE hold            +1.229, -0.134, -0.137    +0.556, -0.085, -0.088    +0.223, -0.057, -0.060
-DQ drive setup              +0.799, none, -0.057      +2.410, none, -0.036      +3.301, none, -0.025
-DQ drive hold               +0.984, none, -0.108      +0.533, none, -0.042      +0.229, none, -0.026
-DQ return setup             +0.669, none, 0.000       +1.954, none, 0.000       +2.691, none, 0.000
-DQ return hold              +1.065, none, 0.000       +0.606, none, 0.000       +0.373, none, 0.000
-Host in setup               +0.302, +0.439, 0.000     +2.096, +0.285, 0.000     +3.072, +0.200, 0.000
-Host in hold                +0.353, +0.227, 0.000     +0.183, +0.141, 0.000     +0.113, +0.093, 0.000
-Host out setup              +3.040, -0.094, -0.094    +4.034, -0.058, -0.058    +4.591, -0.037, -0.037
-Host out hold               +1.037, -0.069, -0.098    +0.435, -0.038, -0.060    +0.121, -0.021, -0.039
-``rst_n`` bound (10 ns)     +7.840, +2.688, 0.000     +8.366, +1.989, 0.000     +8.693, +1.565, 0.000
-==========================  ========================  ========================  ========================
+==========================  ================  ================  ================
+Budget                      Slow              Typical           Fast
+                            flat, model       flat, model       flat, model
+==========================  ================  ================  ================
+CLE and ALE setup           +2.343, -0.061    +3.409, -0.038    +3.974, -0.024
+CLE and ALE hold            +1.104, -0.118    +0.480, -0.075    +0.173, -0.052
+DQ drive setup              +0.730, -0.061    +2.360, -0.038    +3.268, -0.032
+DQ drive hold               +1.054, -0.117    +0.595, -0.075    +0.257, -0.034
+DQ return setup             +0.513, 0.000     +1.857, 0.000     +2.602, 0.000
+DQ return hold              +0.795, 0.000     +0.390, 0.000     +0.189, 0.000
+Host in setup               +0.668, 0.000     +2.336, 0.000     +3.255, 0.000
+Host in hold                +0.440, 0.000     +0.217, 0.000     +0.107, 0.000
+Host out setup              +3.018, -0.058    +4.023, -0.035    +4.585, -0.022
+Host out hold               +0.981, -0.064    +0.412, -0.039    +0.119, -0.025
+``rst_n`` bound (10 ns)     +8.326, 0.000     +8.644, 0.000     +8.856, 0.000
+==========================  ================  ================  ================
 
-The release 1.0 model fails the comparison in 21 of these figures, and the
-release 1.1 model passes in all of them and at every port: all 32 DQ pins
-are timed both ways, the inputs read within 1 ps of flat timing, and the
-outputs between 0.023 and 0.138 ns pessimistic. The output differences are
-the clock reconvergence pessimism of section 8.2. The hold differences of
-the 1.1 model are larger than those of 1.0 by up to 0.03 ns, because its
-earliest arcs carry the earliest arrival where the tool's one arc carried
-the latest.
+The model passes the comparison in every figure and at every port: all 32
+DQ pins are timed both ways, the inputs read within 1 ps of flat timing,
+and the outputs between 0.022 and 0.118 ns pessimistic. The output
+differences are the clock reconvergence pessimism of section 8.2.

@@ -53,3 +53,10 @@ eco12_2,eco12_1 with every net of a path within 2 ns guarded (development),0.086
 eco12_3,eco12_2 with 1.5 um guard clearance (development; full make eco12-signoff at 6 threads on a loaded machine),0.086,0.00,0.083,0,4 (kit's decks),,endpoint comparison passes; SIGNOFF FAIL: routing and drc (4 Metal2/Metal3 spacing violations at router patches that the routing session left out) and equiv (rdata_q[6] and [7] after 2360 s; passed alone in 102 s on the same database)
 eco12_4,eco12_3 with the router's patches held (development; partial sign-off: frozen goals parasitics slack clocks routing antenna),0.086,,0.083,0,0 (router),,endpoint comparison passes; routing open only on the tool row; frozen and antenna pass; setup +0.086064 hold +0.082893 ns
 reh1,make signoff rehearsal of the release 1.2 run (clean clone of 6b3d8c3 brought forward to f629f73 during the 1.0 flow; 300 min),0.086,0.00,0.083,0,0 (kit's decks),1125639,1.0 partial: figures of signoff_3; 1.1 DEF digest of signoff_5 matched; 1.2: SIGNOFF OPEN: 29 passed; open only the two tool rows; lock frozen equiv rtl drc lvs faults goals passed; 0 cells added removed moved resized; 33 nets rerouted; every own check passed; endpoint comparison passed
+signoff_6_flow,flow and repair stage of release 1.2 from its RTL (clean clone of 0e671b3; 7e8a7e3 from CTS; 8 threads),0.140,0.00,0.007,0,0 (router),,repair stage on sign-off's extraction: setup -2.448 to +0.140 ns; slew 100 and capacitance 53 pins to 0; shift and capture fast hold +0.007 ns (RSZ-0064 short of the 0.1 ns margin); 57 min flow and 84 min repair
+signoff_6_first,sign-off command on the repaired database (b209142; stopped after 19 min),0.140,,0.007,0,not run,,clocks failed: pat_clk port registers spread (site 1 DQ[0] at 3.004 and ALE at 2.844 ns against a mean of 2.338 ns by sign-off's arrivals); own pat_clk skew 0.856 ns; the other checks that ran passed or were open on the tool row
+clock_eco_1,clock ECO trial on a copy of the repaired database (flow/clock_eco.tcl; sign-off --only parasitics slack clocks electrical),0.140,0.00,0.007,0,0 (router),,2 clock pins moved; 6 min at 8 threads; clocks 16 of 16 pass; own pat_clk skew 0.688 ns slow and 0.352 ns fast; slack unchanged
+signoff_6,make signoff-checks after the clock ECO (9c47c2e; release 1.2 from its RTL),0.140,0.00,0.007,0,1 (M2Fil.h window),1121499,SIGNOFF FAIL: 27 passed; failed drc (Metal2 24.75% in the 800 um window at (1200 400)); open only the two tool rows; lvs pass; faults 18 of 18; mutants 93.3 and 95.0%; 500.4 mW; IR 0.603%; every own check passed; 89 min
+ir_final_signoff_6,static IR (signoff_6 final database),,,,,,,154.1 mW core power of signoff_6's workload table; VDD 6.07 mV (0.51%) beside the south-east pattern memory; VSS 7.11 mV (0.59%) in the spine; 1.25 times 7.59 and 8.88 mV
+views_signoff_6,make views (signoff_6 database; 4.5 min),,,,,,,flat reference equal to sign-off at every corner; model against flat: inputs within 1 ps; outputs 0.022 to 0.118 ns pessimistic; all 32 DQ pins timed both ways
+ci13,CI dry run (fresh clone of 9c47c2e; empty HOME; beside signoff_6's DRC and LVS),,,,,,,12 passed 0 failed in 28 min 26 s

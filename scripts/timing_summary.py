@@ -288,7 +288,9 @@ def slack_section(timing, mode, corners, report, estimated):
         for side in ("setup", "hold"):
             worst = min(value for (group, check), value in by_corner[corner].items() if check == side)
             recorded = report["figures"].get(f"{side}_slack_{mode}_{corner}_ns")
-            if recorded is None or abs(recorded - worst) > 5e-5:
+            # The path listing rounds to 0.1 ps and the report to five
+            # digits, so the two may differ by half a step and a little more.
+            if recorded is None or abs(recorded - worst) > 6e-5:
                 fail(f"{mode} {corner}: worst {side} {worst} against the report's {recorded}")
     clocks = sorted({clock for values in by_corner.values() for clock, _ in values},
                     key=lambda name: (name == "path delay", name))
