@@ -36,14 +36,42 @@ Seal, ``make signoff-checks``          2290ec4     not finished
 
 The clone was brought forward four times, each time between stages. Commit
 7e8a7e3 changed the drive-register search of ``flow/post_cts.tcl`` (section
-1) before the tree was built, and it also carried the removal of the ECO
+2) before the tree was built, and it also carried the removal of the ECO
 configurations and the view writer's move to ``flow/views.tcl``, which no
 stage reads. b209142 added the bench, documents and sign-off rows, 9c47c2e
-the clock ECO stage (section 3), and 2290ec4 the fill change, after which
-the seal step ran again (section 6). The RTL is the same at every one of
+the clock ECO stage (section 4), and 2290ec4 the fill change, after which
+the seal step ran again (section 7). The RTL is the same at every one of
 these commits.
 
-1. Flow
+1. Test-mode checks before and after the mends
+----------------------------------------------
+
+Each test-mode mend has a check that fails without it. The bench run
+``host,test_mode`` (scan capture on ``pat_clk`` alone) sets
+``HOST_CONTROL`` bit 0 and reads ``ID``. On the RTL without the receiver's
+``test_mode`` term it failed::
+
+    57820000 ERROR test_mode, HOST_CONTROL 1: 0 READ_DATA frames for a READ of ID
+    57990000 ERROR HOST_STATUS 100, expected 000 in test_mode with HOST_CONTROL 1
+    BENCH FAIL
+
+The same run also loads a pattern word and drives DQ while ``scan_en`` is 1,
+and without the DQ and SRAM gating it failed with a changed pattern word
+and DQ driven in the first cycle. The scan shift simulation holds the 32
+DQ ``c2p_en`` pins and the MEN, WEN and REN pins of the ten macros at 0
+in every shift cycle. On a placed database built from RTL without the
+gating, 60 of the 68 pins failed, the first in cycle 1::
+
+    FAIL macro_enable u_core/g_drain[0].u_drain_fifo/u_sram/u_macro/B_MEN first at 1 in shift cycle 1
+    FAIL dq_enable u_pad_site1_dq0/u_cell/c2p_en first at 1 in shift cycle 37
+
+With the mends every one of these passes, in this run on the final netlist
+too (section 6), and ``scripts/check_cases.sh`` rewires one DQ enable and
+one macro enable of the placed database to their ungated signals and sees
+the simulation fail. The three planted faults ``host_control_unmasked``,
+``dq_enable_ungated`` and ``pattern_memory_ungated`` are caught by the bench.
+
+2. Flow
 -------
 
 Synthesis gave 46,243 cells. The drive-register search of
@@ -62,9 +90,10 @@ Global routing had no overflow (Metal2 31.05%, Metal3 26.26%, Metal4
 flow's own final report read functional setup at -2.43 ns on the DQ drive
 outputs, a figure of its two-corner session, in which the forwarded
 ``drv_clk`` takes the fast pad delay against slow data. Sign-off times one
-corner at a time and reads +0.730 ns there (section 3).
+corner at a time, and the views' flat reference read +0.730 ns there
+(``doc/integration.rst``, section 8.3).
 
-2. Repair stage
+3. Repair stage
 ---------------
 
 The repair stage (``flow/eco_repair.tcl``) started from functional setup of
@@ -104,7 +133,7 @@ The test-mode hold repair stopped short of its 0.1 ns margin (RSZ-0064).
 Its last endpoint, the first stage of drain FIFO 0's write-pointer
 synchronizer, keeps +0.007 ns in shift and capture at the fast corner.
 
-3. First sign-off run and the clock ECO
+4. First sign-off run and the clock ECO
 ---------------------------------------
 
 The first sign-off run on this database failed one item of ``clocks``
@@ -148,7 +177,7 @@ Worst setup                          +0.140 ns    +0.140 ns
 Worst hold, every mode and corner    +0.007 ns    +0.007 ns
 ===================================  ===========  ===========
 
-4. Sign-off
+5. Sign-off
 -----------
 
 The verdict of ``make signoff-checks`` at 9c47c2e, 89 minutes::
@@ -186,7 +215,7 @@ power                              pass, 500.4 mW (346.2 mW in the pads)
 ir                                 pass, 0.603% (VSS, 7.23 mV), VDD 0.506%
 lvs                                pass, 27 of 27 items
 drc                                fail, 863 rules and density: one
-                                   window of M2Fil.h (section 6)
+                                   window of M2Fil.h (section 7)
 goals                              pass, die 9,975,491 um2
 electrical                         open, 13 of 19 items: the tool row
 routing                            open, 4 of 5 items: the tool row
@@ -210,7 +239,7 @@ corners, each with the 32 DQ pads alone (10.39 pF at slow against the
 of the 66 bond-pad ports. Both stand in ``signoff/pending`` as faults of
 the command, tried again in this run.
 
-5. Own checks
+6. Own checks
 -------------
 
 Every own script of ``make signoff-checks`` passed. Only the sign-off run
@@ -243,7 +272,7 @@ DQ and memory enables in shift         pass, 32 DQ output enables and 36
                                        macro enables at 0 through 3,704 cycles
 =====================================  =========================================
 
-6. Metal2 density and the second sign-off run
+7. Metal2 density and the second sign-off run
 ---------------------------------------------
 
 The drc item that failed is one window of the kit's density rule::
@@ -263,13 +292,15 @@ the border, since the free area already keeps 0.42 um from drawn metal.
 With the band taken there alone (commit 2290ec4), the same GDS gets
 71,946 um2 of Metal2 fill in that window in place of 51,596, 27.9% in all.
 A trial that kept the band and put the small squares on 16 grid shifts in
-place of 4 added 19 squares over the whole chip.
+place of 4 added 19 squares over the whole chip. The kit's density deck,
+run alone on the GDS sealed with the new fill (4 threads, 14 minutes),
+reported no marker, the maximum densities and slit rules included.
 
 Run signoff_7 seals the same routed database again with this fill and runs
 ``make signoff-checks`` at 2290ec4. It had not finished when this record
 was first committed.
 
-7. Not done and weak points
+8. Not done and weak points
 ---------------------------
 
 - The layout has no spare cells. Release 1.1's 517 spares came with its
