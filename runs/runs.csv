@@ -60,3 +60,4 @@ signoff_6,make signoff-checks after the clock ECO (9c47c2e; release 1.2 from its
 ir_final_signoff_6,static IR (signoff_6 final database),,,,,,,154.1 mW core power of signoff_6's workload table; VDD 6.07 mV (0.51%) beside the south-east pattern memory; VSS 7.11 mV (0.59%) in the spine; 1.25 times 7.59 and 8.88 mV
 views_signoff_6,make views (signoff_6 database; 4.5 min),,,,,,,flat reference equal to sign-off at every corner; model against flat: inputs within 1 ps; outputs 0.022 to 0.118 ns pessimistic; all 32 DQ pins timed both ways
 ci13,CI dry run (fresh clone of 9c47c2e; empty HOME; beside signoff_6's DRC and LVS),,,,,,,12 passed 0 failed in 28 min 26 s
+signoff_7,seal with the fill of 2290ec4 and make signoff-checks on signoff_6's routed database (release 1.2),0.140,0.00,0.007,0,0 (kit's decks),1121499,SIGNOFF OPEN: 28 passed; open only the two tool rows (DQ pad capacitance and bond-pad top layer); drc passes (M2Fil.h window 27.9%); every own check passed; other figures equal to signoff_6; 91 min

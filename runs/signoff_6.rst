@@ -29,8 +29,8 @@ Repair stage (``make eco``)            7e8a7e3     84 min
 Names, seal                            7e8a7e3     2 min
 First sign-off run (stopped)           b209142     19 min
 Clock ECO, final report, names, seal   9c47c2e     12 min
-``make signoff-checks``                9c47c2e     89 min
-Seal, ``make signoff-checks``          2290ec4     not finished
+``make signoff-checks`` (signoff_6)    9c47c2e     89 min
+Seal, ``make signoff-checks``          2290ec4     91 min
 (run signoff_7)
 =====================================  ==========  ========================
 
@@ -296,9 +296,20 @@ place of 4 added 19 squares over the whole chip. The kit's density deck,
 run alone on the GDS sealed with the new fill (4 threads, 14 minutes),
 reported no marker, the maximum densities and slit rules included.
 
-Run signoff_7 seals the same routed database again with this fill and runs
-``make signoff-checks`` at 2290ec4. It had not finished when this record
-was first committed.
+Run signoff_7 sealed the same routed database again with this fill and ran
+``make signoff-checks`` at 2290ec4 (91 minutes with the seal)::
+
+    SIGNOFF OPEN blida_tpe (not signed off): 28 passed; open: routing,
+    electrical; not applicable: frozen, rebuilt, levels, record
+
+    make signoff: every check passed
+
+``drc`` passed (863 rules and density, no marker counted; the Pad.fR
+markers of the kit's pad cells are noted by the command and not counted),
+and every other figure of the sign-off run equals signoff_6's: setup
++0.14043 ns, hold +0.00725 ns, 500.38 mW, IR 0.603%, LVS 27 of 27, faults
+18 of 18. Every own check passed again, the keep-out of the new GDS
+included. The timing summary was generated from this run.
 
 8. Not done and weak points
 ---------------------------
@@ -308,8 +319,8 @@ was first committed.
 - Shift and capture hold at the fast corner is +0.007 ns at the first
   stage of drain FIFO 0's write-pointer synchronizer. The repair stage's
   test-mode hold round stopped short of its 0.1 ns margin (RSZ-0064).
-- The run was made in stages from a clone brought forward, as the table at
-  the top gives, not as one ``make signoff``. No single ``make signoff``
+- The runs were made in stages from a clone brought forward, as the table
+  at the top gives, not as one ``make signoff``. No single ``make signoff``
   has run at the release commit.
 - The clock ECO's moves are a list of instance and net names that this
   run's flow gives. The stage checks that each exists and that no net

@@ -13,17 +13,14 @@ synthesized cells and ten SRAM macros on a 3,158.40 um square die with a
 
 ![Sealed chip, run signoff_6](runs/signoff_6.png)
 
-No release is **signed off**. The release run of release 1.2, signoff_6,
-gave SIGNOFF FAIL on one item: the kit's Metal2 density rule M2Fil.h in one
-800 um window (24.75% against 25%). Every other check passed except the two
-items that are faults of the command, each listed in `signoff/pending` with
-an own check standing in: the capacitance check charges each DQ pad with
-its own pin capacitance on top of the 10 pF board load, and the routing
-check counts the bond-pad ports as routing above Metal5. Every timing,
-clock, electrical limit of the core, LVS and IR check passes, and every own
-check of the run passes. The fill change that mends the density window
-(commit 2290ec4) has been measured on the same GDS (27.9% in that window),
-and its sign-off run, signoff_7, had not finished at this commit.
+No release is **signed off**: the sign-off verdict of release 1.2 is
+SIGNOFF OPEN, not SIGNOFF PASS. Every check of the sign-off command passes
+except two items that are faults of the command, each listed in
+`signoff/pending` with an own check standing in: the capacitance check
+charges each DQ pad with its own pin capacitance on top of the 10 pF board
+load, and the routing check counts the bond-pad ports as routing above
+Metal5. Every timing, clock, electrical limit of the core, DRC, LVS and IR
+check passes, and every own check of the release run passes.
 
 ## Release 1.2
 
@@ -48,30 +45,34 @@ signoff` builds the metal-only patch of release 1.1 (runs eco12_1 to
 eco12_4 and the rehearsal reh1, `runs/eco12.rst`) that first carried the
 halt history.
 
-One release run, signoff_6 (`runs/signoff_6.rst`), built release 1.2 in a
-clean clone from its RTL to the sealed GDS at 8 threads and signed it off
-at 12, in stages from a clone brought forward between them: the flow (57
-minutes) and the repair stage (84 minutes) at 0e671b3 and 7e8a7e3, a clock
-ECO stage at 9c47c2e after a first sign-off run had found the `pat_clk`
-port registers spread 0.666 ns from their mean (bar 0.5), and `make
-signoff-checks` (89 minutes):
+The release runs of release 1.2 (`runs/signoff_6.rst`) built it in a clean
+clone from its RTL to the sealed GDS at 8 threads and signed it off at 12,
+in stages from a clone brought forward between them: the flow (57 minutes)
+and the repair stage (84 minutes) at 0e671b3 and 7e8a7e3, a clock ECO
+stage at 9c47c2e after a first sign-off run had found the `pat_clk` port
+registers spread beyond their 0.5 ns bar, and `make signoff-checks` (run
+signoff_6, 89 minutes), which failed one Metal2 density window (M2Fil.h,
+24.75% against 25%). The fill was changed (2290ec4, 27.9% in that window),
+the same routed chip sealed again, and `make signoff-checks` ran again (run
+signoff_7):
 
-    SIGNOFF FAIL blida_tpe (not signed off): 27 passed; failed: drc; open:
-    routing, electrical; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF OPEN blida_tpe (not signed off): 28 passed; open: routing,
+    electrical; not applicable: frozen, rebuilt, levels, record
 
-    make signoff: failed: signoff
+    make signoff: every check passed
 
 The open rows of the release, as `signoff/pending` holds them:
 
 | Row | Reason |
 |---|---|
-| `blida_tpe:drc:rule/M2Fil.h` | Metal2 at 24.75% in the 800 um window at (1200, 400) um in signoff_6 (limit 25%); the fill of 2290ec4 gives 27.9% there on the same GDS, not yet signed off |
 | `blida_tpe:electrical:capacitance/*` | tool: the 32 DQ pads are charged with their own 0.37 to 0.39 pF pin capacitance on top of the 10 pF board load (10.39 pF at slow against the 10 pF range of their tables); `scripts/pad_load.py` holds the board load to each pad's tables and passes |
 | `blida_tpe:routing:top_layer` | tool: the 66 signal ports are bond-pad pins on TopMetal2 and are counted as routing; `scripts/signal_layers.tcl` finds no signal or clock wiring above Metal5 |
 
-`make views` (`doc/integration.rst`, section 8), the timing summary
-(`doc/timing_summary.rst`) and the IR maps (`runs/ir_final_signoff_6.rst`)
-come from signoff_6's database and sign-off run. A dry run of CI in a fresh
+`make views` (`doc/integration.rst`, section 8) and the IR maps
+(`runs/ir_final_signoff_6.rst`) come from signoff_6's database and sign-off
+run, and the timing summary (`doc/timing_summary.rst`) from signoff_7's.
+signoff_7 differs from signoff_6 only in the fill of the sealed GDS, and
+every figure of its sign-off run but the DRC equals signoff_6's. A dry run of CI in a fresh
 clone of 9c47c2e with an empty HOME passed (12 passed, 0 failed) in 28
 minutes 26 seconds, while the sign-off run's DRC and LVS loaded the same
 machine; it was not timed on an idle machine.
@@ -89,7 +90,8 @@ there.
 
 ## Targets and results
 
-The figures of release 1.2 come from run signoff_6, those of release 1.1
+The figures of release 1.2 come from runs signoff_6 and signoff_7 (the
+same routed chip, sealed again with the new fill), those of release 1.1
 from run signoff_5: sign-off's own figures, and the project's scripts in the
 same `make signoff` where marked own.
 
@@ -126,7 +128,7 @@ same `make signoff` where marked own.
 | Scan shift through every chain (own) | pass | 8 chains, 9,534 flip-flops, 47 spare flip-flops left out | 8 chains of 1,192, 9,536 flip-flops | met |
 | DQ enables and SRAM enables at 0 through scan shift (own) | every cycle | not checked (DQ and SRAMs not gated) | 32 DQ and 36 SRAM enable pins, 3,704 cycles | met |
 | Pad order against the floorplan (own) | every pad | 86 pads | 86 pads | met |
-| DRC of the sealed GDS, kit's rules and density | no marker | none | M2Fil.h: one window at 24.75% | not met in signoff_6 |
+| DRC of the sealed GDS, kit's rules and density | no marker | none | none (signoff_7; signoff_6 had one M2Fil.h window at 24.75%) | met |
 | LVS of the sealed GDS | every pin on its net | pass | pass | met |
 
 ## Open items
