@@ -20,7 +20,8 @@ PAD_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
 .PHONY: synth floorplan place cts route final gds eco clock-eco names seal review ir picture \
-        ci check-cases signoff signoff-checks views views-check timing-summary ir-maps clean-flow
+        ci check-cases signoff signoff-checks antenna-gds pad-ring-drc views views-check timing-summary \
+        ir-maps clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -136,6 +137,9 @@ check-cases: place
 # The clock scripts read the sign-off parasitics as CORNER.spef.
 SIGNOFF_OUT   = build/signoff/blida_tpe
 SIGNOFF_CORES ?= 12
+# The antenna and pad-ring decks run beside the sign-off run.
+ANTENNA_THREADS ?= 3
+PAD_RING_PARTS  ?= 3
 SPEF_DIR    = $(WORK_HOME)/signoff_spef
 SCAN_SIM    = $(wildcard scripts/scan_shift_sim.sh)
 REPORTS     = $(WORK_HOME)/reports/ihp-sg13g2/blida_tpe/base
@@ -155,6 +159,8 @@ signoff: $(PAD_CELLS)
 # not only the first
 signoff-checks: $(PAD_CELLS)
 	@failed=""; \
+	$(MAKE) --no-print-directory antenna-gds > $(REPORTS)/antenna_gds.log 2>&1 & antenna_pid=$$!; \
+	$(MAKE) --no-print-directory pad-ring-drc > $(REPORTS)/pad_ring_drc.log 2>&1 & pad_ring_pid=$$!; \
 	ODB=$(RESULTS)/6_final_named.odb OUT=$(REPORTS)/pad_order.txt openroad -no_init -exit \
 	  scripts/pad_order.tcl && python3 scripts/pad_order_check.py $(REPORTS)/pad_order.txt \
 	  --committed doc/pad_order.txt || failed="$$failed pad_order"; \
@@ -187,8 +193,23 @@ signoff-checks: $(PAD_CELLS)
 	  $(WORK_HOME)/scan_shift || failed="$$failed scan_shift"; \
 	ODB=$(RESULTS)/6_final_named.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics openroad -no_init -exit \
 	  scripts/timing_paths.tcl > $(REPORTS)/timing_paths.txt || failed="$$failed timing_paths"; \
+	wait $$antenna_pid || failed="$$failed antenna_gds"; \
+	cat $(REPORTS)/antenna_gds.log; \
+	wait $$pad_ring_pid || failed="$$failed pad_ring_drc"; \
+	cat $(REPORTS)/pad_ring_drc.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
+
+# Antenna ratios of the sealed GDS with the memories' own metal and gates,
+# each diode counted from the layer that joins it (scripts/antenna_gds.sh)
+antenna-gds:
+	THREADS=$(ANTENNA_THREADS) bash scripts/antenna_gds.sh $(SEALED) blida_tpe $(REPORTS)/antenna_gds
+
+# The kit's main deck and extra rules on the pad ring, cut out of the sealed
+# GDS with the pads' own cuts (scripts/pad_ring_drc.sh)
+pad-ring-drc:
+	bash scripts/pad_ring_drc.sh $(SEALED) blida_tpe \
+	  "$$($(ORFS) -s print-CORE_AREA | sed 's/^[^:]*: *//')" $(REPORTS)/pad_ring_drc $(PAD_RING_PARTS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -304,8 +304,16 @@ The core ring runs on TopMetal1 and TopMetal2, in two rings of 12 um with
 3 um between them, 4 um outside the core. It passes over the keep-out. Each
 of the six VDD and six VSS pads joins the ring by straps of its own, 40 um
 wide where the pad's edge is free (halved or quartered where other wiring
-blocks it), and these twelve pads are the grid's only feeds. The grid by
-region is listed in the following table (``flow/pdn.tcl``).
+blocks it), and these twelve pads are the grid's only feeds. A VSS strap
+drops its own TopVia2 array onto the pad's VSS bar. A VDD strap is laid as
+TopMetal2 over the VDD pad's own TopMetal2 pin, within the pin's span, and
+has no via on the pad: the pad joins that pin to its VDD bar through
+TopVia2 cuts of its own, and an array over them on another pitch would
+break the kit's TopVia2 size and space rules (TV2.a, TV2.b) inside the pad,
+where sign-off's DRC, which reads the kit's pads as black boxes, does not
+look (``flow/pad_straps.tcl``; ``scripts/pad_ring_drc.sh`` runs the kit's
+decks on the pad ring with the pads' cuts). The grid by region is listed in
+the following table (``flow/pdn.tcl``).
 
 ================  ==========================================  ============================
 Region            Layers and pitch                            Joined by

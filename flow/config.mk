@@ -133,7 +133,9 @@ export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
 # that no detailed route starts on a congested design.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/supplies.tcl
+# Each memory input and each gate that a memory output drives gets its own
+# antenna diode ahead of the router's first pass (antenna_diodes.tcl).
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antenna_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_FILLCELL_TCL     = $(FLOW_DIR)/supplies.tcl

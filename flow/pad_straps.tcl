@@ -7,6 +7,14 @@
 # bar 22 to 40 um and its VSS bar 2 to 20 um inside its core-facing edge,
 # both on TopMetal1. The ring runs on TopMetal1 at the west and east sides
 # and on TopMetal2 at the north and south sides.
+#
+# The VDD pad (sg13g2_IOPadVdd) joins its VDD bar to a TopMetal2 pin of its
+# own (1.5 to 16.5 um over the bar, 7.5 um in from each side) through
+# TopVia2 cuts inside the cell, on the cell's own pitch. A VDD strap is
+# TopMetal2 laid over that pin and puts no via on the bar: an array of ours
+# there would lie over the cell's cuts on another pitch, which breaks the
+# kit's TopVia2 size and space rules (TV2.a, TV2.b). The VSS pad has no cut
+# under its VSS bar, so a VSS strap takes its own array there.
 global block tech core topmetal1 topmetal2 um existing_vias
 
 set block     [ord::get_db_block]
@@ -320,13 +328,17 @@ foreach inst [$block getInsts] {
   set layer [expr {$side in {west east} || $vdd ? $topmetal2 : $topmetal1}]
   set spans [blocked_spans $net $layer $side $run_low $run_high]
   # Each piece takes the free window nearest the pad's centre, then blocks
-  # its own span and gap for the next.
+  # its own span and gap for the next. A VDD strap stays over the pad's
+  # TopMetal2 pin (strap_window keeps 3 um from the given ends).
+  set pin_inset [expr {($vdd ? 4.5 : 0.0) * $um}]
+  set window_low  [expr {$pad_low + round($pin_inset)}]
+  set window_high [expr {$pad_high - round($pin_inset)}]
   foreach width [list $strap_width [expr {$strap_width / 2}] [expr {$strap_width / 4}]] {
     set pieces [expr {($width + $piece_width - 1) / $piece_width}]
     set free_spans $spans
     set windows {}
     for {set piece 0} {$piece < $pieces} {incr piece} {
-      set window [strap_window $free_spans $pad_low $pad_high [expr {$width / $pieces}]]
+      set window [strap_window $free_spans $window_low $window_high [expr {$width / $pieces}]]
       if {$window eq {}} {
         break
       }
@@ -344,16 +356,20 @@ foreach inst [$block getInsts] {
 
   foreach window $windows {
     lassign $window along_low along_high
+    if {$vdd && ($along_low < $pad_low + 7.5 * $um || $along_high > $pad_high - 7.5 * $um)} {
+      utl::error FLW 934 "VDD strap at [$inst getName] passes the pad's TopMetal2 pin"
+    }
 
     if {$side in {west east}} {
       # TopMetal2 across the pad's other bar and the other ring
       add_box $swire $topmetal2 $run_low $along_low $run_high $along_high
-      add_via $swire $side $bar_low  $along_low $bar_high  $along_high
+      if {!$vdd} {
+        add_via $swire $side $bar_low  $along_low $bar_high  $along_high
+      }
       add_via $swire $side $ring_low $along_low $ring_high $along_high
     } elseif {$vdd} {
       # TopMetal2 across the VSS bar into the outer VDD ring
       add_box $swire $topmetal2 $along_low $run_low $along_high $run_high
-      add_via $swire $side $along_low $bar_low $along_high $bar_high
     } else {
       # TopMetal1 from the VSS bar across the VDD ring into the inner VSS ring
       add_box $swire $topmetal1 $along_low $run_low $along_high $run_high

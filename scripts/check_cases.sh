@@ -96,6 +96,26 @@ expect pad_load "board_load" \
     "python3 scripts/pad_load.py --netlist $netlist --sdc flow/sdc/blida_tpe_func.sdc --liberty $io_lib/sg13g2_io_slow_1p08V_3p0V_125C.lib" \
     "python3 scripts/pad_load.py --netlist $netlist --sdc tests/cases/pad_load_heavy.sdc --liberty $io_lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
 
+# ----------------------------------------------------------------------------
+# Pad ring decks: a TopVia2 array over a VDD pad's own cuts
+# ----------------------------------------------------------------------------
+klayout -b -r tests/cases/pad_ring_faults.py -rd clean="$out/pad_case_clean.gds" \
+    -rd faulty="$out/pad_case_faulty.gds" >"$out/pad_ring_plant.log" 2>&1 ||
+    { echo "case pad_ring: the faults could not be planted (see $out/pad_ring_plant.log)"; missed=$((missed + 1)); }
+expect pad_ring "TV2.a TV2.b" \
+    "bash scripts/pad_ring_drc.sh $out/pad_case_clean.gds pad_case '-200 200 280 600' $out/pad_ring_clean 2" \
+    "bash scripts/pad_ring_drc.sh $out/pad_case_faulty.gds pad_case '-200 200 280 600' $out/pad_ring_faulty 2"
+
+# ----------------------------------------------------------------------------
+# Antenna deck on the GDS: a diode that joins a long wire only on Metal3
+# ----------------------------------------------------------------------------
+klayout -b -r tests/cases/antenna_faults.py -rd clean="$out/antenna_case_clean.gds" \
+    -rd faulty="$out/antenna_case_faulty.gds" >"$out/antenna_plant.log" 2>&1 ||
+    { echo "case antenna: the faults could not be planted (see $out/antenna_plant.log)"; missed=$((missed + 1)); }
+expect antenna "Ant.b_Metal2" \
+    "bash scripts/antenna_gds.sh $out/antenna_case_clean.gds antenna_case $out/antenna_clean" \
+    "bash scripts/antenna_gds.sh $out/antenna_case_faulty.gds antenna_case $out/antenna_faulty"
+
 if ((missed)); then
     echo "CASES FAIL ($missed misses)"
     exit 1

@@ -112,12 +112,12 @@ to_ns    = "window_end_ns"
 # Feed points where each core supply pad's straps meet its pin, written by
 # scripts/power_sources.tcl from the flow's floorplan database
 sources.VDD = [
-    ["TopMetal2", 2869.000, 2597.000],
-    ["TopMetal2", 1076.000, 2869.000],
-    ["TopMetal2", 1876.000, 2869.000],
-    ["TopMetal2", 734.000, 289.000],
-    ["TopMetal2", 2282.000, 289.000],
-    ["TopMetal2", 289.000, 1605.000],
+    ["TopMetal2", 2869.000, 2642.500],
+    ["TopMetal2", 1121.500, 2869.000],
+    ["TopMetal2", 1921.500, 2869.000],
+    ["TopMetal2", 779.500, 289.000],
+    ["TopMetal2", 2327.500, 289.000],
+    ["TopMetal2", 289.000, 1650.500],
 ]
 sources.VSS = [
     ["TopMetal2", 2849.000, 2697.000],
