@@ -181,6 +181,28 @@ Pattern memory 2 ends at the spine's west edge and pattern memory 3 ends
 40.2 um from the east strip, which leaves a gap of 399.2 um between them
 under the spine and the site 3 half of the south band.
 
+4.3 Antenna diodes at the macros
+--------------------------------
+
+The router and sign-off's antenna check read an SRAM from its LEF, and not
+the metal and gates inside it, which the GDS holds; the SRAM's own wire can
+take up to 41% of the antenna limit on its input. So, ahead of the router's
+first pass (``flow/antenna_diodes.tcl``), each SRAM input that a cell drives
+gets an ``sg13g2_antennanp`` of its own beside its pin, and each cell input
+that an SRAM output drives gets one beside it. SRAM inputs fed by a tie cell
+get none: ``flow/place_repair.tcl`` has put the tie on the pin, so its own
+diffusion joins the net on Metal1, and the net stays constant. The flow of
+run signoff_8 placed 736 diodes at SRAM inputs and 576 at driven cells, and
+left 2,176 tied inputs out. The rows end 20 um from every macro, so a
+diode stands at least that far from its pin; where the macro's edge is
+crowded the legalizer took some further away: on that run's global-route
+database the median is 25.7 um, nine in ten stand within 48.6 um, 48 stand
+over 60 um away and the farthest 122.8 um, at drain FIFO 0's data inputs
+(``scripts/diode_distance.tcl``). The
+pads are not given diodes: their gates are in the GDS, and the project's
+antenna check of the GDS (``scripts/antenna_gds.sh``) reads them with the
+SRAMs'.
+
 5. Logic regions
 ================
 
