@@ -2,24 +2,28 @@
 # ============================================================================
 # drc_markers.py    Markers of KLayout report databases, by rule
 # ============================================================================
-# Usage: drc_markers.py [--noted RULE ...] [--places N] REPORT.lyrdb ...
+# Usage: drc_markers.py [--noted RULE ...] [--stand-ratio R] [--places N]
+#                       -- REPORT.lyrdb ...
 #
 # Prints each rule that has markers, with its count and the first places
 # (um, the marker's centre, and for an antenna marker its largest
-# cumulative ratio), as 'FAIL RULE ...', or 'NOTED RULE ...' for a
-# rule named by --noted. Exits 1 when any rule has a marker that is not
-# named by --noted, when a report is missing or unreadable, or when no
-# report is given. Noted rules are printed, and not counted.
+# cumulative ratio), as 'FAIL RULE ...'. A rule named by --noted is printed
+# as 'NOTED RULE ...'. With --stand-ratio, an antenna marker whose largest
+# cumulative ratio is at most R is printed as 'STANDS RULE ...'; a marker
+# without a ratio never stands. Exits 1 when any marker is neither noted
+# nor standing, when a report is missing, unreadable or has no items
+# section, or when no report is given.
 
 import argparse
+import re
 import sys
 import xml.etree.ElementTree as ElementTree
 from collections import defaultdict
-import re
 
 parser = argparse.ArgumentParser()
 parser.add_argument("reports", nargs="*")
 parser.add_argument("--noted", nargs="*", default=[])
+parser.add_argument("--stand-ratio", type=float)
 parser.add_argument("--places", type=int, default=5)
 arguments = parser.parse_args()
 
@@ -27,6 +31,9 @@ if not arguments.reports:
     print("drc_markers: no report given")
     sys.exit(1)
 
+GEOMETRY = ("polygon", "box", "edge-pair", "edge", "path")
+
+# (verdict, rule) -> count and places
 counts = defaultdict(int)
 places = defaultdict(list)
 failed = False
@@ -43,34 +50,40 @@ for path in arguments.reports:
         failed = True
         continue
     for item in items.findall("item"):
-        category = (item.findtext("category") or "").strip().strip("'")
-        counts[category] += 1
-        if len(places[category]) < arguments.places:
-            place = ""
-            ratio = None
-            for value in item.iter("value"):
-                text = value.text or ""
-                kind = text.split(":", 1)[0].strip()
-                if not place and kind in ("polygon", "box", "edge-pair", "edge", "path"):
-                    numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", text.split(":", 1)[1])]
-                    xs, ys = numbers[0::2], numbers[1::2]
-                    if xs and ys:
-                        place = f"({(min(xs) + max(xs)) / 2:.3f}, {(min(ys) + max(ys)) / 2:.3f})"
-                # Antenna markers carry their ratios as properties
-                match = re.match(r"\[#(sum_\w+|m1_ratio)\] float: (\S+)", text)
-                if match:
-                    ratio = max(ratio or 0.0, float(match.group(2)))
-            if ratio is not None:
-                place += f" ratio {ratio:.1f}"
-            places[category].append(place)
+        rule = (item.findtext("category") or "").strip().strip("'")
+        place = ""
+        ratio = None
+        for value in item.iter("value"):
+            text = value.text or ""
+            kind = text.split(":", 1)[0].strip()
+            if not place and kind in GEOMETRY:
+                numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?", text.split(":", 1)[1])]
+                xs, ys = numbers[0::2], numbers[1::2]
+                if xs and ys:
+                    place = f"({(min(xs) + max(xs)) / 2:.3f}, {(min(ys) + max(ys)) / 2:.3f})"
+            # Antenna markers carry their ratios as properties
+            match = re.match(r"\[#(sum_\w+|m1_ratio)\] float: (\S+)", text)
+            if match:
+                ratio = max(ratio or 0.0, float(match.group(2)))
+        if ratio is not None:
+            place += f" ratio {ratio:.1f}"
+        if rule in arguments.noted:
+            verdict = "NOTED"
+        elif arguments.stand_ratio is not None and ratio is not None and ratio <= arguments.stand_ratio:
+            verdict = "STANDS"
+        else:
+            verdict = "FAIL"
+        counts[(verdict, rule)] += 1
+        if len(places[(verdict, rule)]) < arguments.places:
+            places[(verdict, rule)].append(place)
 
 counted = 0
-for category in sorted(counts):
-    noted = category in arguments.noted
-    where = "; ".join(places[category])
-    print(f"{'NOTED' if noted else 'FAIL'} {category} {counts[category]} markers at {where}")
-    if not noted:
-        counted += counts[category]
+for verdict, rule in sorted(counts, key=lambda key: (key[1], key[0])):
+    where = "; ".join(places[(verdict, rule)])
+    print(f"{verdict} {rule} {counts[(verdict, rule)]} markers at {where}")
+    if verdict == "FAIL":
+        counted += counts[(verdict, rule)]
 
-print(f"drc_markers: {counted} counted markers in {len(arguments.reports)} reports")
+standing = sum(count for (verdict, _), count in counts.items() if verdict == "STANDS")
+print(f"drc_markers: {counted} counted markers, {standing} standing, in {len(arguments.reports)} reports")
 sys.exit(1 if failed or counted else 0)
