@@ -2,7 +2,7 @@
 # pad_ring_cut.py    The pad ring of a sealed GDS, as a GDS of its own
 # ============================================================================
 # Usage: klayout -b -r scripts/pad_ring_cut.py -rd input=GDS -rd topcell=TOP
-#          -rd core="X1 Y1 X2 Y2" -rd output=GDS
+#          -rd core="X1 Y1 X2 Y2" -rd output=GDS [-rd kit_only=1]
 #
 # Writes a top cell PAD_RING_CUT that holds, from the input's top cell, every
 # instance (pads, corners, I/O fillers, via cells) and every shape that
@@ -11,6 +11,13 @@
 # stay out. The kit's rule decks can then read the pads' own cuts and metal
 # beside the straps and the ring, on a layout small enough for the full
 # decks. Exits 1 when no pad instance is found.
+#
+# With kit_only=1 the cell holds only the kit's I/O cells (pads, corners and
+# I/O fillers) and the bond pads, placed as in the chip, with none of the
+# chip's own wiring: the markers that the kit's cells make on their own.
+
+KIT_CELLS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
+kit_only = globals().get("kit_only", "0") == "1"
 
 import sys
 
@@ -58,14 +65,17 @@ instances = 0
 for inst in top.each_inst():
     if not in_band(inst.bbox()):
         continue
-    if layout.cell(inst.cell_index).name.startswith("sg13g2_IOPad"):
+    name = layout.cell(inst.cell_index).name
+    if kit_only and not name.startswith(KIT_CELLS):
+        continue
+    if name.startswith("sg13g2_IOPad"):
         pads += 1
     cut.insert(inst.cell_inst)
     instances += 1
 
 # Shapes of the top cell, each whole, that overlap a band
 shapes = 0
-for layer in layout.layer_indexes():
+for layer in ([] if kit_only else layout.layer_indexes()):
     region = db.Region(top.shapes(layer))
     region.merged_semantics = False
     selected = region.interacting(band_region)

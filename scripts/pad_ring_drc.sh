@@ -9,8 +9,11 @@
 # band between the die edge and the core out of the sealed GDS, whole shapes
 # and instances (scripts/pad_ring_cut.py), and runs the kit's main deck and
 # its extra rules (sg13g2_maximal) on it, without density, which a cut
-# cannot judge. Fails on any marker, but for the kit's bond pad against its
-# own I/O cell (Pad.fR), which sign-off notes and does not count either.
+# cannot judge. The same decks run on a reference cut that holds only the
+# kit's I/O cells and the bond pads, placed as in the chip: a marker that
+# the reference holds too (the same rule, cell and shape) is the kit's cells'
+# own, such as the bond pad against its I/O cell, and is listed as KIT and
+# not counted. Fails on any other marker.
 set -euo pipefail
 
 gds=$1
@@ -26,21 +29,25 @@ rm -rf "$out"
 mkdir -p "$out"
 [ -f "$gds" ] || { echo "pad_ring_drc: no GDS $gds"; exit 1; }
 
-klayout -b -r "$script_dir/pad_ring_cut.py" -rd input="$gds" -rd topcell="$topcell" \
-  -rd core="$core" -rd output="$out/pad_ring_cut.gds"
-
-python3 "$deck_dir/run_drc.py" --path "$out/pad_ring_cut.gds" --topcell PAD_RING_CUT \
-  --run_dir "$out/drc" --mp "$parts" --no_density > "$out/run_drc.log" 2>&1 || true
+# The chip's cut and the kit-only reference, each through both decks
+for kind in chip kit; do
+  klayout -b -r "$script_dir/pad_ring_cut.py" -rd input="$gds" -rd topcell="$topcell" \
+    -rd core="$core" -rd output="$out/$kind.gds" -rd kit_only=$([ $kind = kit ] && echo 1 || echo 0)
+  python3 "$deck_dir/run_drc.py" --path "$out/$kind.gds" --topcell PAD_RING_CUT \
+    --run_dir "$out/$kind" --mp "$parts" --no_density > "$out/$kind.log" 2>&1 || true
+done
 
 shopt -s nullglob
-reports=("$out"/drc/*_full.lyrdb)
-maximal=("$out"/drc/*_sg13g2_maximal.log)
-topvia2=("$out"/drc/*_topvia2.log)
-if [ "${#reports[@]}" -ne 1 ] || [ "${#maximal[@]}" -ne 1 ] || [ "${#topvia2[@]}" -ne 1 ] \
-   || ! grep -q "completed" "${maximal[0]}" || ! grep -q "completed" "${topvia2[0]}" \
-   || ! grep -q "Total DRC Run time" "$out/run_drc.log"; then
-  echo "pad_ring_drc: the decks did not complete (main tables, extra rules and their joint report)"
-  tail -n 20 "$out/run_drc.log"
-  exit 1
-fi
-python3 "$script_dir/drc_markers.py" --noted Pad.fR -- "${reports[0]}"
+for kind in chip kit; do
+  reports=("$out/$kind"/*_full.lyrdb)
+  maximal=("$out/$kind"/*_sg13g2_maximal.log)
+  topvia2=("$out/$kind"/*_topvia2.log)
+  if [ "${#reports[@]}" -ne 1 ] || [ "${#maximal[@]}" -ne 1 ] || [ "${#topvia2[@]}" -ne 1 ] \
+     || ! grep -q "completed" "${maximal[0]}" || ! grep -q "completed" "${topvia2[0]}" \
+     || ! grep -q "Total DRC Run time" "$out/$kind.log"; then
+    echo "pad_ring_drc: the decks did not complete on the $kind cut (main tables, extra rules and their joint report)"
+    tail -n 20 "$out/$kind.log"
+    exit 1
+  fi
+done
+python3 "$script_dir/drc_markers.py" --reference "$out"/kit/*_full.lyrdb -- "$out"/chip/*_full.lyrdb
