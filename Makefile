@@ -19,7 +19,7 @@ HEATMAP ?=
 PAD_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
-.PHONY: synth floorplan place cts route final gds eco clock-eco names seal review ir picture \
+.PHONY: synth floorplan place cts route final gds eco clock-eco setup-eco names seal review ir picture \
         ci check-cases signoff signoff-checks antenna-gds pad-ring-drc views views-check timing-summary \
         ir-maps clean-flow
 
@@ -97,6 +97,19 @@ clock-eco: $(PAD_CELLS)
 	  > $(CLOCK_ECO_WORK).log 2>&1 || { tail -n 20 $(CLOCK_ECO_WORK).log; exit 1; }
 	$(ORFS) do-6_report do-gds
 
+# Setup paths strengthened on the extraction of the repaired chip (the setup
+# stage of flow/eco_repair.tcl), each changed net routed again, then the
+# final report and GDS once more. The stage writes nothing, and exits 1, if
+# functional setup does not rise or a hold figure falls below 0.
+SETUP_ECO_WORK = $(WORK_HOME)/setup_eco
+
+setup-eco: $(PAD_CELLS) names
+	cp $(RESULTS)/6_final_named.odb $(RESULTS)/6_final_clocked.odb
+	ECO_MODE=setup ECO_INPUT=$(RESULTS)/6_final_clocked.odb ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
+	  ECO_WORK=$(SETUP_ECO_WORK) THREADS=$(NUM_CORES) \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_repair.tcl
+	$(ORFS) do-6_report do-gds
+
 # ----------------------------------------------------------------------------
 # Reviews
 # ----------------------------------------------------------------------------
@@ -152,6 +165,7 @@ signoff: $(PAD_CELLS)
 	$(ORFS) finish
 	$(MAKE) eco
 	$(MAKE) clock-eco
+	$(MAKE) setup-eco
 	$(MAKE) names seal
 	$(MAKE) signoff-checks
 

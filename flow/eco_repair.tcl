@@ -4,6 +4,8 @@
 
 # Usage: ECO_INPUT=<database> ECO_OUTPUT=<database> \
 #          openroad -no_init -exit -threads 4 flow/eco_repair.tcl
+# ECO_MODE=setup runs the setup stage alone on a routed, repaired chip
+# (section "Setup stage" below).
 # Optional: ECO_WORK (scratch folder, default beside ECO_OUTPUT),
 # HOLD_MARGIN (0.1 ns), SETUP_GUARD (0.1 ns), SETUP_LOSS (0.0 ns),
 # SLEW_MARGIN (20%), CAP_MARGIN (20%), THREADS (4).
@@ -554,6 +556,92 @@ proc electrical {input output work} {
 }
 
 # ============================================================================
+# Session: setup paths strengthened on extracted parasitics
+# ============================================================================
+# repair_timing judges each net that it changes on the placement estimate,
+# and the router takes some nets far round, so a path that it reports as
+# mended can still fail on the extraction: the pattern reset's buffer tree
+# to the sites' fetch registers, strings of sg13g2_buf_1 each driving up to
+# 0.23 pF over 0.5 to 1.1 ns, read -0.455 ns of recovery after the repair
+# (run signoff_8). This session reads the extraction of the routed chip,
+# takes the worst path to every endpoint with less than SETUP_ECO_MARGIN
+# (0.1 ns) of setup, and strengthens each cell on it whose stage takes more
+# than SETUP_ECO_STAGE (0.4 ns): a larger cell of its family, buffers four
+# times at least (electrical_upsize). Macros, pads, clock and fixed cells are
+# left. The cells are legalized and their nets routed again (eco_route).
+proc setup_strengthen {input output work} {
+  foreach library [corner_libraries slow] {
+    read_liberty $library
+  }
+  read_db $input
+  set block [ord::get_db_block]
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  mode_constraints func
+  read_spef $::env(SPEF_SLOW)
+  source $::root/flow/fastroute.tcl
+  set pins_before [net_pins $block]
+  set margin [setting SETUP_ECO_MARGIN 0.1]
+  set stage_limit [setting SETUP_ECO_STAGE 0.4]
+
+  set paths [find_timing_paths -path_delay max -slack_max $margin \
+               -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  set chosen [dict create]
+  foreach path $paths {
+    set input_arrival ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] eq "input"} {
+        set input_arrival $arrival
+        continue
+      }
+      if {$input_arrival eq "" || $arrival - $input_arrival <= $stage_limit} {
+        continue
+      }
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [$inst isFixed] ||
+          [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+      }
+      set stage [expr {$arrival - $input_arrival}]
+      if {![dict exists $chosen [$inst getName]] || [dict get $chosen [$inst getName]] < $stage} {
+        dict set chosen [$inst getName] $stage
+      }
+    }
+  }
+
+  set resized 0
+  dict for {name stage} $chosen {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set larger [electrical_upsize $master]
+    if {$larger eq ""} {
+      utl::info FLW 996 "Setup: $name ($master, stage [format %.3f $stage] ns) has no larger cell"
+      continue
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells $larger] 0]
+    incr resized
+    utl::info FLW 997 "Setup: $name $master -> $larger (stage [format %.3f $stage] ns)"
+  }
+  utl::info FLW 998 "Setup strengthening: [llength $paths] endpoints under [format %.2f $margin] ns, $resized cells resized"
+  if {$resized > 0} {
+    eco_route $block $before $pins_before 1 $work
+    write_db $output
+  }
+}
+
+# ============================================================================
 # Sessions
 # ============================================================================
 if {[info exists ::env(ECO_STEP)]} {
@@ -571,6 +659,9 @@ if {[info exists ::env(ECO_STEP)]} {
     }
     electrical {
       electrical $::env(ODB) $::env(ECO_REPAIRED) $::env(ECO_WORK)
+    }
+    setup {
+      setup_strengthen $::env(ODB) $::env(ECO_REPAIRED) $::env(ECO_WORK)
     }
   }
   exit 0
@@ -690,6 +781,89 @@ proc figure {rows mode corner check column} {
     }
   }
   return ""
+}
+
+# --------------------------------------------------------------------------
+# Setup stage (ECO_MODE=setup)
+# --------------------------------------------------------------------------
+# On the routed, repaired chip: the setup session on its extraction, then
+# every mode and corner measured on the new extraction. The stage writes
+# nothing, and exits 1, if functional setup does not rise or a hold figure
+# falls below the smaller of its old value and 0.
+proc table {before after} {
+  puts [format "%-8s %-5s %-6s %10s %10s %10s %10s" mode corner check \
+          "WNS before" "WNS after" "ends before" "ends after"]
+  puts [string repeat - 70]
+  foreach mode {func shift capture} {
+    foreach corner {slow fast} {
+      foreach check {setup hold} {
+        puts [format "%-8s %-5s %-6s %10s %10s %10s %10s" $mode $corner $check \
+                [figure $before $mode $corner $check 3] [figure $after $mode $corner $check 3] \
+                [figure $before $mode $corner $check 5] [figure $after $mode $corner $check 5]]
+      }
+    }
+  }
+}
+
+if {[setting ECO_MODE repair] eq "setup"} {
+  if {!$routed} {
+    puts "eco_repair: the setup stage needs a routed database"
+    exit 1
+  }
+  set before [figures $input setup_before]
+  set spef [file join $work setup_before_signoff parasitics slow_1p08V_125C.spef]
+  if {![file exists $spef]} {
+    puts "eco_repair: no parasitics of the input, see $work/setup_before_parasitics.log"
+    exit 1
+  }
+  set result [file join $work setup.odb]
+  file delete -force $result
+  session [file join $work setup.log] ECO_STEP=setup ODB=$input ECO_REPAIRED=$result \
+    ECO_WORK=$work SPEF_SLOW=$spef
+  if {![file exists $result]} {
+    if {[catch {exec grep -q "FLW-0998" [file join $work setup.log]}]} {
+      puts "eco_repair: the setup session failed, see $work/setup.log"
+      exit 1
+    }
+    puts "eco_repair: no cell to strengthen, the input is copied"
+    table $before $before
+    file copy -force $input $output
+    exit 0
+  }
+  set after [figures $result setup_after]
+  table $before $after
+  set setup_before [figure $before func slow setup 3]
+  set setup_after  [figure $after func slow setup 3]
+  foreach value [list $setup_before $setup_after] {
+    if {$value eq "" || ![string is double $value]} {
+      puts "eco_repair: functional setup could not be read, nothing written"
+      exit 1
+    }
+  }
+  if {$setup_after <= $setup_before} {
+    puts [format "eco_repair: functional setup did not rise (%.3f -> %.3f ns), nothing written" \
+            $setup_before $setup_after]
+    exit 1
+  }
+  foreach mode {func shift capture} {
+    foreach corner {slow fast} {
+      set old [figure $before $mode $corner hold 3]
+      set new [figure $after $mode $corner hold 3]
+      if {![string is double -strict $old] || ![string is double -strict $new]} {
+        puts "eco_repair: $mode $corner hold could not be read, nothing written"
+        exit 1
+      }
+      if {$new < min($old, 0.0)} {
+        puts [format "eco_repair: %s %s hold fell from %.3f to %.3f ns, nothing written" \
+                $mode $corner $old $new]
+        exit 1
+      }
+    }
+  }
+  file mkdir [file dirname $output]
+  file copy -force $result $output
+  puts [format "eco_repair: wrote %s, functional setup %.3f -> %.3f ns" $output $setup_before $setup_after]
+  exit 0
 }
 
 # --------------------------------------------------------------------------
