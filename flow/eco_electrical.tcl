@@ -41,8 +41,9 @@ proc electrical_rows {scene slew_margin cap_margin} {
 }
 
 # The net of a pin and its driver, for nets that the repair may change:
-# signal nets inside the core driven by a cell or a memory, with no chip
-# port, clock or fixed net.
+# signal nets inside the core driven by a cell, a memory or an input pad's
+# core-side pin, with no chip port, clock or fixed net. A pad has no larger
+# cell, so its net gets a buffer beside the pad's pin.
 proc electrical_net {pin_name} {
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
@@ -64,7 +65,8 @@ proc electrical_net {pin_name} {
     }
   }
   if {$driver eq "" || [[$driver getInst] isDoNotTouch] ||
-      [[[$driver getInst] getMaster] getType] ni {CORE BLOCK}} {
+      !([[[$driver getInst] getMaster] getType] in {CORE BLOCK} ||
+        [[[$driver getInst] getMaster] isPad])} {
     return ""
   }
   return [list $db_net $driver]

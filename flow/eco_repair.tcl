@@ -786,10 +786,12 @@ proc figure {rows mode corner check column} {
 # --------------------------------------------------------------------------
 # Setup stage (ECO_MODE=setup)
 # --------------------------------------------------------------------------
-# On the routed, repaired chip: the setup session on its extraction, then
-# every mode and corner measured on the new extraction. The stage writes
-# nothing, and exits 1, if functional setup does not rise or a hold figure
-# falls below the smaller of its old value and 0.
+# On the routed, repaired chip: an electrical round and the setup session,
+# each on the extraction of its input, then every mode and corner measured
+# on the new extraction. The stage writes nothing, and exits 1, if
+# functional setup ends below 0, or does not rise where the setup session
+# changed the chip, or if a hold figure falls below the smaller of its old
+# value and 0.
 proc table {before after} {
   puts [format "%-8s %-5s %-6s %10s %10s %10s %10s" mode corner check \
           "WNS before" "WNS after" "ends before" "ends after"]
@@ -816,20 +818,43 @@ if {[setting ECO_MODE repair] eq "setup"} {
     puts "eco_repair: no parasitics of the input, see $work/setup_before_parasitics.log"
     exit 1
   }
-  set result [file join $work setup.odb]
-  file delete -force $result
-  session [file join $work setup.log] ECO_STEP=setup ODB=$input ECO_REPAIRED=$result \
-    ECO_WORK=$work SPEF_SLOW=$spef
-  if {![file exists $result]} {
-    if {[catch {exec grep -q "FLW-0998" [file join $work setup.log]}]} {
-      puts "eco_repair: the setup session failed, see $work/setup.log"
+  # An electrical round first: the routes and antenna diodes of the clock
+  # and earlier rounds lengthen and load some nets, such as the test_mode
+  # net from its pad, which the repair stage saw within its limits.
+  set current $input
+  set elec [file join $work setup_elec.odb]
+  file delete -force $elec
+  session [file join $work setup_elec.log] ECO_STEP=electrical ODB=$input \
+    ECO_REPAIRED=$elec ECO_WORK=$work SPEF_SLOW=$spef ECO_PREFIX=setup_elec
+  if {[file exists $elec]} {
+    set spefs [signoff_parasitics $elec setup_elec]
+    if {$spefs eq ""} {
+      puts "eco_repair: no parasitics after the electrical round, see $work/setup_elec_parasitics.log"
       exit 1
     }
-    puts "eco_repair: no cell to strengthen, the input is copied"
+    set current $elec
+    set spef [dict get $spefs slow]
+  } elseif {[catch {exec grep -q "FLW-0993" [file join $work setup_elec.log]}]} {
+    puts "eco_repair: the electrical round failed, see $work/setup_elec.log"
+    exit 1
+  }
+  set result [file join $work setup.odb]
+  file delete -force $result
+  session [file join $work setup.log] ECO_STEP=setup ODB=$current ECO_REPAIRED=$result \
+    ECO_WORK=$work SPEF_SLOW=$spef
+  if {[file exists $result]} {
+    set current $result
+  } elseif {[catch {exec grep -q "FLW-0998" [file join $work setup.log]}]} {
+    puts "eco_repair: the setup session failed, see $work/setup.log"
+    exit 1
+  }
+  if {$current eq $input} {
+    puts "eco_repair: no net to repair and no cell to strengthen, the input is copied"
     table $before $before
     file copy -force $input $output
     exit 0
   }
+  set result $current
   set after [figures $result setup_after]
   table $before $after
   set setup_before [figure $before func slow setup 3]
@@ -840,8 +865,10 @@ if {[setting ECO_MODE repair] eq "setup"} {
       exit 1
     }
   }
-  if {$setup_after <= $setup_before} {
-    puts [format "eco_repair: functional setup did not rise (%.3f -> %.3f ns), nothing written" \
+  # Functional setup must end at 0 or above, and rise where the setup
+  # session changed the chip.
+  if {$setup_after < 0.0 || ($current ne $elec && $setup_after <= $setup_before)} {
+    puts [format "eco_repair: functional setup %.3f -> %.3f ns, nothing written" \
             $setup_before $setup_after]
     exit 1
   }

@@ -190,9 +190,12 @@ module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make synth floorplan place cts route final` | The flow stages, results under `build/flow` |
 | `make eco` | The routed-chip repair stage on the renamed routed database, then the final report and GDS again |
 | `make clock-eco` | The clock pin moves of `flow/clock_moves.txt` on the repaired chip, each moved net routed again, then the final report and GDS again |
+| `make setup-eco` | The setup stage of `flow/eco_repair.tcl` on the chip after the clock ECO: cells that take over 0.4 ns on paths under 0.1 ns of setup, on sign-off's extraction, strengthened, their nets routed again, every mode and corner measured again; then the final report and GDS again |
 | `make names seal` | Net names apart from their drivers' instances, then the seal ring and fill of the final GDS |
 | `make signoff` | The release run: every stage from a clean checkout to the sealed GDS, then `make signoff-checks` |
-| `make signoff-checks` | `signoff run signoff/blida_tpe.toml --record` and the project's own scripts on the built chip |
+| `make signoff-checks` | `signoff run signoff/blida_tpe.toml --record` and the project's own scripts on the built chip, with `make antenna-gds` and `make pad-ring-drc` beside the sign-off run |
+| `make antenna-gds` | The kit's antenna deck on the sealed GDS, in a run-time copy in which a diode counts only from the layer that joins it, with the SRAMs' own metal and gates (`scripts/antenna_gds.sh`) |
+| `make pad-ring-drc` | The kit's main deck and extra rules on the pad ring cut out of the sealed GDS, pads' own cuts included, against a reference cut of the kit's cells alone (`scripts/pad_ring_drc.sh`) |
 | `make views` | Hand-off views of the final database in `build/views`: sealed GDS, LEF abstract, Liberty model and SPEF per corner (each model written in a session of its own), netlists with and without supply pins, and the SDC of each mode, then their port budgets read back against flat timing |
 | `make views-check` | The port budgets of the views, flat netlist with SPEF against the abstract with its models, at each corner |
 | `make timing-summary RUN=name` | `doc/timing_summary.rst` from the sign-off run and the reports of `make signoff-checks` |
