@@ -22,9 +22,9 @@
 # fails, as does a marker that carries no ratio.
 set -euo pipefail
 
-gds=$1
+gds=$(realpath -m "$1")
 topcell=$2
-out=$3
+out=$(realpath -m "$3")
 
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 script_dir=$(cd "$(dirname "$0")" && pwd)

@@ -16,10 +16,10 @@
 # not counted. Fails on any other marker.
 set -euo pipefail
 
-gds=$1
+gds=$(realpath -m "$1")
 topcell=$2
 core=$3
-out=$4
+out=$(realpath -m "$4")
 parts=${5:-4}
 
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc
