@@ -61,3 +61,13 @@ ir_final_signoff_6,static IR (signoff_6 final database),,,,,,,154.1 mW core powe
 views_signoff_6,make views (signoff_6 database; 4.5 min),,,,,,,flat reference equal to sign-off at every corner; model against flat: inputs within 1 ps; outputs 0.022 to 0.118 ns pessimistic; all 32 DQ pins timed both ways
 ci13,CI dry run (fresh clone of 9c47c2e; empty HOME; beside signoff_6's DRC and LVS),,,,,,,12 passed 0 failed in 28 min 26 s
 signoff_7,seal with the fill of 2290ec4 and make signoff-checks on signoff_6's routed database (release 1.2),0.140,0.00,0.007,0,0 (kit's decks),1121499,SIGNOFF OPEN: 28 passed; open only the two tool rows (DQ pad capacitance and bond-pad top layer); drc passes (M2Fil.h window 27.9%); every own check passed; other figures equal to signoff_6; 91 min
+signoff_8_flow,flow to the routed and filled chip (content of cdb8055; working checkout's build; 63 min),,,,0,0 (router),,46243 synthesized cells; 1312 antenna diodes at SRAM pins before global route (736 inputs and 576 driven gates); global route M2 30.97% M3 26.37% M4 18.71% M5 9.15%; 7 router diodes
+rel14,make signoff in a clean clone of cdb8055 (8 threads; stopped in its repair stage by a watcher script),,,,0,0 (router),,5_2_route.odb and 6_final_routed.odb byte-identical to signoff_8_flow's; repair stage figures identical up to the stop
+signoff_8_repair,repair stage (make eco; cdb8055; 83 min at 6 threads),-0.455,-3.27,0.020,,,,functional setup -1.186 -> -0.455 ns on sign-off's extraction: pattern reset recovery into the fetch registers of sites 1 and 2 through sg13g2_buf_1 fanout buffers; repair_timing had reported +0.259 on its estimate
+setup_eco_1,setup stage without its electrical round (make setup-eco at 5fa49bb) on the clock-ECO chip,0.259,0.00,0.020,,,,24 endpoints under 0.1 ns; 15 reset-tree buffers strengthened; functional setup -0.444 -> +0.259 ns; holds unchanged
+signoff_8_first,sign-off run on the chip after setup_eco_1 (stopped after 30 min),0.259,0.00,0.020,,,,FAIL electrical slew: u_pad_test_mode/u_cell/p2c 1.276 ns (limit 1.2); 19 router diodes on the test_mode net; 24 checks passed before the stop; drc lvs faults goals not run
+setup_eco_2,electrical round of the setup stage (53f9508) on setup_eco_1's output (scratch folder),0.259,0.00,0.020,,,,buffer setup_elec_1 beside the test_mode pad; one inverter sized up at 0.241 of 0.300 pF; no path to strengthen; every setup and hold figure unchanged
+ci14,CI dry run (fresh clone of 5fa49bb; empty HOME; beside the flow),,,,,,,11 passed 1 failed (check case antenna: KLayout wrote the report relative to the input's folder) in 2045 s
+ci15,CI dry run (fresh clone of 3fd9162; empty HOME; beside signoff_8),,,,,,,12 passed 0 failed in 1542 s
+signoff_8,make signoff-checks on the chip of setup_eco_2 (release 1.2; started at 53f9508; 78 min),0.259,0.00,0.020,0,0 (kit's decks),1128571,SIGNOFF OPEN: 28 passed; open only the two tool rows (DQ pad capacitance and bond-pad top layer); drc lvs ir pass; 500.38 mW; own checks pass but antenna_gds and pad_ring_drc (scripts edited while running; run again: see antenna_gds_8 and pad_ring_8)
+views_signoff_8,make views (signoff_8 database; 3.3 min),,,,,,,flat reference equal to sign-off at every corner; model against flat: inputs equal; outputs 0.020 to 0.118 ns pessimistic
