@@ -11,7 +11,7 @@ The chip is one flat level, `blida_tpe`, with its 86-pad ring, 46,213
 synthesized cells and ten SRAM macros on a 3,158.40 um square die with a
 2,432.64 um core.
 
-![Sealed chip, run signoff_6](runs/signoff_6.png)
+![Sealed chip, run signoff_8](runs/signoff_8.png)
 
 No release is **signed off**: the sign-off verdict of release 1.2 is
 SIGNOFF OPEN, not SIGNOFF PASS. Every check of the sign-off command passes
@@ -20,7 +20,10 @@ except two items that are faults of the command, each listed in
 charges each DQ pad with its own pin capacitance on top of the 10 pF board
 load, and the routing check counts the bond-pad ports as routing above
 Metal5. Every timing, clock, electrical limit of the core, DRC, LVS and IR
-check passes, and every own check of the release run passes.
+check passes. Two checks of the sealed GDS that sign-off does not make
+stand beside it: the kit's antenna deck with the SRAMs' own metal and a
+diode counted only from the layer that joins it, and the kit's decks on the
+pad ring with the pads' own cuts (see below for their results).
 
 ## Release 1.2
 
@@ -45,21 +48,43 @@ signoff` builds the metal-only patch of release 1.1 (runs eco12_1 to
 eco12_4 and the rehearsal reh1, `runs/eco12.rst`) that first carried the
 halt history.
 
-The release runs of release 1.2 (`runs/signoff_6.rst`) built it in a clean
-clone from its RTL to the sealed GDS at 8 threads and signed it off at 12,
-in stages from a clone brought forward between them: the flow (57 minutes)
-and the repair stage (84 minutes) at 0e671b3 and 7e8a7e3, a clock ECO
-stage at 9c47c2e after a first sign-off run had found the `pat_clk` port
-registers spread beyond their 0.5 ns bar, and `make signoff-checks` (run
-signoff_6, 89 minutes), which failed one Metal2 density window (M2Fil.h,
-24.75% against 25%). The fill was changed (2290ec4, 27.9% in that window),
-the same routed chip sealed again, and `make signoff-checks` ran again (run
-signoff_7):
+The layout of run signoff_8 (`runs/signoff_8.rst`) replaces that of runs
+signoff_6 and signoff_7, from the same RTL:
+
+- The VDD pad straps are TopMetal2 laid on the VDD pads' own TopMetal2 pins,
+  with no TopVia2 over the pads' own cuts (the floorplan notes, section
+  8.1). The straps of the earlier layout put TopVia2 arrays there on
+  another pitch; such an array breaks the kit's TV2.a and TV2.b inside the
+  pad, where sign-off's DRC does not look (the check case of
+  `scripts/pad_ring_drc.sh` shows it on one pad).
+- Each SRAM input that a cell drives, and each cell input that an SRAM
+  drives, has an antenna diode placed before the router's first pass (the
+  floorplan notes, section 4.3): 736 and 576 diodes.
+- A setup stage after the clock ECO (`make setup-eco`) runs an electrical
+  round and strengthens the slow cells of paths under 0.1 ns of setup, both
+  on sign-off's extraction. On this layout it mended the pattern reset's
+  recovery into the fetch registers (-0.444 to +0.259 ns) and the slew of
+  the `test_mode` pad's core pin (1.276 ns against 1.2).
+
+The chip of signoff_8 was built in stages in the working checkout's build
+folder, not by one `make signoff` from a clean clone: the flow, repair
+stage and clock ECO at the content of cdb8055, the setup stage at 5fa49bb,
+a first sign-off run stopped on the `test_mode` slew, the setup stage's
+electrical round (53f9508) run on its output by hand, then `make
+signoff-checks` (started at 53f9508, 78 minutes). A clean clone of cdb8055
+built the same routed database byte for byte before it was stopped in its
+repair stage. The run's verdict:
 
     SIGNOFF OPEN blida_tpe (not signed off): 28 passed; open: routing,
     electrical; not applicable: frozen, rebuilt, levels, record
 
-    make signoff: every check passed
+The own checks of that `make signoff-checks` passed, but for the GDS
+antenna and pad-ring checks, whose scripts were edited while they ran and
+stopped on a syntax error; both were run again on the same sealed GDS
+at 3fd9162 (`make antenna-gds`, `make pad-ring-drc`). The pad-ring check
+found no marker but the 2,563 that the kit's cells make alone, and no
+TopVia2 marker. The antenna check counted no marker over 220 and listed
+three gates standing between 200 and 220 (below).
 
 The open rows of the release, as `signoff/pending` holds them:
 
@@ -68,14 +93,21 @@ The open rows of the release, as `signoff/pending` holds them:
 | `blida_tpe:electrical:capacitance/*` | tool: the 32 DQ pads are charged with their own 0.37 to 0.39 pF pin capacitance on top of the 10 pF board load (10.39 pF at slow against the 10 pF range of their tables); `scripts/pad_load.py` holds the board load to each pad's tables and passes |
 | `blida_tpe:routing:top_layer` | tool: the 66 signal ports are bond-pad pins on TopMetal2 and are counted as routing; `scripts/signal_layers.tcl` finds no signal or clock wiring above Metal5 |
 
-`make views` (`doc/integration.rst`, section 8) and the IR maps
-(`runs/ir_final_signoff_6.rst`) come from signoff_6's database and sign-off
-run, and the timing summary (`doc/timing_summary.rst`) from signoff_7's.
-signoff_7 differs from signoff_6 only in the fill of the sealed GDS, and
-every figure of its sign-off run but the DRC equals signoff_6's. A dry run of CI in a fresh
-clone of 9c47c2e with an empty HOME passed (12 passed, 0 failed) in 28
-minutes 26 seconds, while the sign-off run's DRC and LVS loaded the same
-machine; it was not timed on an idle machine.
+Sign-off does not judge two things that the project's checks of the sealed
+GDS cover: its antenna check and the router's read the SRAMs from their
+LEF, without the metal and gates inside them, and its DRC reads the kit's
+pads as black boxes, so it sees no cut of ours over a pad's own cuts.
+`scripts/antenna_gds.sh` and `scripts/pad_ring_drc.sh` stand in, and each
+is seen to fail on a faulty layout in CI.
+
+`make views` (`doc/integration.rst`, section 8) ran on signoff_8's database
+and its comparison passed at every corner; the timing summary
+(`doc/timing_summary.rst`) comes from signoff_8. The IR maps
+(`runs/ir_final_signoff_6.rst`) are the earlier layout's and were not drawn
+again. A dry run of CI in a fresh clone of 3fd9162 with an empty HOME
+passed (12 passed, 0 failed) in 25 minutes 42 seconds, while the sign-off
+run loaded the same machine; it was not timed on an idle machine. Later
+commits change documents and run records only.
 
 ## Earlier releases
 
@@ -84,51 +116,54 @@ machine; it was not timed on an idle machine.
 | 1.0 | ddb71f8 | signoff_3 (`runs/signoff_3.rst`) | the flow from the frozen RTL | SIGNOFF OPEN on the two tool rows |
 | 1.1 | fd94479 | signoff_5 (`runs/signoff_5.rst`) | ECO on the routed 1.0 chip, with 517 spare cells | SIGNOFF OPEN on the two tool rows; loses slack against 1.0 on three path groups (up to 95 ps) |
 | 1.2 by metal-only patch | 0b90987 | rehearsal reh1 (`runs/eco12.rst`) | 12 spares of the 1.1 chip wired in the metal layers | SIGNOFF OPEN on the two tool rows; never released |
+| 1.2, first layout | b543590 | signoff_6 and signoff_7 (`runs/signoff_6.rst`) | the flow from the RTL, in stages from a clean clone | SIGNOFF OPEN on the two tool rows; VDD straps with TopVia2 over the VDD pads' own cuts, and no diodes at the SRAMs' pins; replaced by signoff_8's layout |
 
-To build release 1.0 or 1.1, check out its commit and run `make signoff`
-there.
+To build release 1.0, 1.1 or the first layout of 1.2, check out its commit
+and run `make signoff` there.
 
 ## Targets and results
 
-The figures of release 1.2 come from runs signoff_6 and signoff_7 (the
-same routed chip, sealed again with the new fill), those of release 1.1
-from run signoff_5: sign-off's own figures, and the project's scripts in the
-same `make signoff` where marked own.
+The figures of release 1.2 come from run signoff_8, those of its first
+layout from runs signoff_6 and signoff_7 (the same routed chip, sealed
+again with a new fill): sign-off's own figures, and the project's scripts
+in the same `make signoff-checks` where marked own.
 
-| Target | Bar | Release 1.1 (signoff_5) | Release 1.2 (signoff_6) | Status |
+| Target | Bar | Release 1.2, first layout (signoff_6) | Release 1.2 (signoff_8) | Status |
 |---|---|---|---|---|
-| Bench on the RTL | every run passes | 17 of 17 items (12 runs) | 17 of 17 items (12 runs, test mode in the host run) | met |
+| Bench on the RTL | every run passes | 17 of 17 items (12 runs, test mode in the host run) | same | met |
 | Vectors per site per cycle, power-virus run | at least 1.0 | 1.0 | 1.0 | met |
 | Bank writes per cycle, power-virus run | at least 4.0 | 4.0 | 4.0 | met |
-| Coverage, lines and branches | 90% each | 99.9% and 99.7% | 100% and 100% | met |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | 93.3% and 95.0% | met |
-| Planted faults caught | every one | 5 of 5 | 18 of 18 | met |
+| Coverage, lines and branches | 90% each | 100% and 100% | 100% and 100% | met |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 95.0% | 93.3% and 95.0% | met |
+| Planted faults caught | every one | 18 of 18 | 18 of 18 | met |
 | Gate-level bench, equivalence, structure, crossings | pass | pass | pass | met |
-| Cells | about 32,000 planned, 64,000 ceiling | 46,182 synthesized, 43,174 logic | 46,213 synthesized, 43,211 logic | over the plan, within the ceiling |
+| Cells | about 32,000 planned, 64,000 ceiling | 46,213 synthesized, 43,211 logic | same | over the plan, within the ceiling |
 | Die area | at most 9,975,491 um2 | 9,975,491 um2 (3,158.40 um square) | same | met |
-| Utilization (own, core less keep-out) | 53% at the start | 56.65% final without spares, 56.78% with | 53.07% at the start, 56.71% final, no spares | met |
-| Setup, func, slow, typical and fast, 0.3 ns uncertainty, 5% OCV | at least 0 | +0.086, +1.954 and +2.691 ns | +0.140, +1.857 and +2.602 ns | met |
-| Hold, func, slow, typical and fast, 50 ps uncertainty | at least 0 | +0.218, +0.144 and +0.083 ns | +0.177, +0.135 and +0.087 ns | met |
-| Setup and hold, shift at 25 MHz, tester inputs at 9 to 11 ns | at least 0 | +15.884 ns setup, +0.083 ns hold | +15.139 ns setup, +0.007 ns hold | met |
-| Capture-mode hold (own) | at least 0 | +0.218 ns slow, +0.083 ns fast | +0.177 ns slow, +0.007 ns fast | met |
-| pat_clk insertion delay from the pad (own) | at most 3.5 ns | 2.964 ns slow | 2.837 ns slow | met |
-| pat_clk skew over every sink (own) | at most 0.8 ns | 0.636 ns slow, 0.301 ns fast | 0.688 ns slow, 0.352 ns fast | met |
-| Port-register spread against the mean | 0.5 ns func, 1.2 ns shift | ret_clk 0.284, pat_clk 0.280, host_clk 0.021 ns func; 0.322 ns shift | ret_clk 0.239, pat_clk 0.243, host_clk 0.138 ns func; 0.967 ns shift | met |
-| Clock-pin slew, typical | at most 150 ps | 74.0 ps | 74.2 ps | met |
+| Utilization (own, core less keep-out) | 53% at the start | 53.07% at the start, 56.71% final, no spares | 53.07% at the start, 56.71% final, no spares | met |
+| Setup, func, slow, typical and fast, 0.3 ns uncertainty, 5% OCV | at least 0 | +0.140, +1.857 and +2.602 ns | +0.259, +1.853 and +2.599 ns | met |
+| Hold, func, slow, typical and fast, 50 ps uncertainty | at least 0 | +0.177, +0.135 and +0.087 ns | +0.156, +0.125 and +0.083 ns | met |
+| Setup and hold, shift at 25 MHz, tester inputs at 9 to 11 ns | at least 0 | +15.139 ns setup, +0.007 ns hold | +15.194 ns setup, +0.020 ns hold | met |
+| Capture-mode hold (own) | at least 0 | +0.177 ns slow, +0.007 ns fast | +0.156 ns slow, +0.020 ns fast | met |
+| pat_clk insertion delay from the pad (own) | at most 3.5 ns | 2.837 ns slow | 2.903 ns slow | met |
+| pat_clk skew over every sink (own) | at most 0.8 ns | 0.688 ns slow, 0.352 ns fast | 0.748 ns slow, 0.381 ns fast | met |
+| Port-register spread against the mean | 0.5 ns func, 1.2 ns shift | ret_clk 0.239, pat_clk 0.243, host_clk 0.138 ns func; 0.967 ns shift | ret_clk 0.202, pat_clk 0.205, host_clk 0.141 ns func; 0.912 ns shift | met |
+| Clock-pin slew, typical | at most 150 ps | 74.2 ps | 68.7 ps | met |
 | Slew | Liberty and SDC limits | no pin over at any corner | no pin over at any corner | met |
 | Capacitance, core nets | Liberty limits | no net over at any corner | no net over at any corner | met |
 | Capacitance, pads | pads to their tables | the 32 DQ pads charged with their own pin capacitance | same | tool row |
 | Board load within the pads' delay tables (own) | 10 pF | within 10 pF (DQ) and 30 pF (outputs) | same | met |
-| Static IR drop at the power-virus power | at most 1.6% | 0.607% (VSS), 7.28 mV | 0.603% (VSS), 7.23 mV | met |
-| Static IR drop at 1.25 times (own) | at most 2% | 0.758% (VSS) | 0.753% (VSS) | met |
-| Power, workload at typical | reported | 500.06 mW, 346.2 mW in the pads | 500.38 mW, 346.2 mW in the pads |  |
+| Static IR drop at the power-virus power | at most 1.6% | 0.603% (VSS), 7.23 mV | 0.601% (VSS), 7.21 mV | met |
+| Static IR drop at 1.25 times (own) | at most 2% | 0.753% (VSS) | 0.751% (VSS) | met |
+| Power, workload at typical | reported | 500.38 mW, 346.2 mW in the pads | 500.38 mW, 346.2 mW in the pads |  |
 | Signal routing on Metal1 to Metal5 | nothing above Metal5 | sign-off counts the bond-pad ports; own check: none | same | tool row |
-| Router violations, antennas | none | none | none | met |
+| Router violations, antennas (sign-off, from the LEF) | none | none | none | met |
+| Antenna ratios of the sealed GDS, SRAMs' metal included, a diode from the layer that joins it (own) | kit's 200; up to 220 listed as standing | not checked | no marker over 220; three gates standing at 200.5, 200.9 and 209.9 | met within the allowance; the three are over the kit's 200 |
+| Kit's main deck and extra rules on the pad ring, pads' cuts included (own) | no marker but the kit's cells' own | not checked | no marker but the 2,563 of the kit's cells alone, no TopVia2 marker | met |
 | Keep-out empty through Metal5 on the final GDS (own) | no shape | none | none | met |
-| Scan shift through every chain (own) | pass | 8 chains, 9,534 flip-flops, 47 spare flip-flops left out | 8 chains of 1,192, 9,536 flip-flops | met |
-| DQ enables and SRAM enables at 0 through scan shift (own) | every cycle | not checked (DQ and SRAMs not gated) | 32 DQ and 36 SRAM enable pins, 3,704 cycles | met |
+| Scan shift through every chain (own) | pass | 8 chains of 1,192, 9,536 flip-flops | same | met |
+| DQ enables and SRAM enables at 0 through scan shift (own) | every cycle | 32 DQ and 36 SRAM enable pins, 3,704 cycles | same | met |
 | Pad order against the floorplan (own) | every pad | 86 pads | 86 pads | met |
-| DRC of the sealed GDS, kit's rules and density | no marker | none | none (signoff_7; signoff_6 had one M2Fil.h window at 24.75%) | met |
+| DRC of the sealed GDS, kit's rules and density | no marker | none (signoff_7; signoff_6 had one M2Fil.h window at 24.75%) | none | met |
 | LVS of the sealed GDS | every pin on its net | pass | pass | met |
 
 ## Open items
@@ -143,8 +178,32 @@ Every open item of the sign-off command stands in `signoff/pending`.
   passes). The output-only pads, whose tables run to 30 pF, pass the check.
 - Sign-off's routing check counts the chip's signal ports, which are bond-pad
   pins on TopMetal2, as routing above Metal5. That item is listed as a fault
-  of the command (tried again in run signoff_6), and
+  of the command (tried again in run signoff_8), and
   `scripts/signal_layers.tcl` stands in.
+- Sign-off does not judge the SRAMs' own metal and gates in its antenna
+  check, nor cuts inside the kit's pads in its DRC; the project's checks
+  of the sealed GDS stand in (`scripts/antenna_gds.sh`,
+  `scripts/pad_ring_drc.sh`). The antenna check uses a run-time copy of
+  the kit's deck, edited so that a diode or driver counts only from the
+  layer that joins it, and lets a marker of a cumulative ratio up to 220
+  stand against the kit's 200, listed with its ratio. In signoff_8 three
+  gates stand: 209.9 at site 2's SRAM input `A_DIN[16]`, whose diode the
+  route joins only on Metal4, and 200.9 and 200.5 on two cell-to-cell nets
+  (bank 1's `rdata[57]` register and the buffer `fanout10831`), which the
+  router's per-layer check passes. They are over the kit's limit and are
+  not mended.
+- The antenna diodes at the SRAMs stand at least 20 um from their pins,
+  since the rows end 20 um from every macro, and 48 of the 1,312 stand
+  over 60 um away, where the edge is crowded (drain FIFO 0's data inputs,
+  up to 122.8 um). A diode counts only once the route joins it, and the
+  router chooses the layers of that route.
+- The chip of signoff_8 was built in stages in the working checkout's build
+  folder (`runs/signoff_8.rst`): no single `make signoff` has run at the
+  release commit, and the setup stage ran twice on this chip (first without
+  its electrical round, then that round alone on its output), where a new
+  `make signoff` runs it once with both rounds. A clean clone of cdb8055
+  built the same routed database byte for byte, and was stopped in its
+  repair stage.
 - The layout has no spare cells. Release 1.1's 517 spares came with its ECO,
   and the flow that now builds the chip places none, so a later fix of
   release 1.2 in the metal layers alone has no cells to wire. The plan of
@@ -159,9 +218,17 @@ Every open item of the sign-off command stands in `signoff/pending`.
   the scan shift simulation sees that enable on the netlist instead. Bit
   12 of a site's record count stuck at 0 is never reached, because a site
   writes at most 3,970 records between log clears.
-- The first stage of drain FIFO 0's write-pointer synchronizer keeps only
-  +0.007 ns of hold in shift and capture at the fast corner. The repair
-  stage's test-mode hold round stopped short of its 0.1 ns margin.
+- Shift and capture hold at the fast corner is +0.020 ns, at the first
+  stage of drain FIFO 1's write-pointer synchronizer. The repair stage's
+  test-mode hold round stopped short of its 0.1 ns margin.
+- The router's antenna repair adds diodes to a net at each round, and the
+  ECO rounds reroute: the `test_mode` net from its pad carried 19 diodes,
+  and its slew passed the pad pin's limit until the setup stage's
+  electrical round buffered it. The antenna loop of an ECO stage's route
+  also ran the detailed router three more times after a round that found
+  no violation (2 to 4 minutes each in the setup stage).
+- `pat_clk` skew over every sink is 0.748 ns at the slow corner, against
+  the own limit of 0.8 ns (0.688 ns in signoff_6).
 - The return FIFO's entries cross from `ret_clk` to `pat_clk` under a
   `[[crossing]]` row of scheme `other`, which sign-off takes on its reason
   and does not verify: the read keeps a fixed distance from the write on a
