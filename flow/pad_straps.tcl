@@ -25,10 +25,12 @@ set topmetal2 [$tech findLayer TopMetal2]
 set um        [ord::microns_to_dbu 1.0]
 
 # A strap is drawn as pieces of at most 20 um, since the kit asks for slits
-# in metal wider than 30 um. The pieces keep the strap's total width.
+# in metal wider than 30 um. The pieces keep the strap's total width. They
+# stand 5 um apart, the kit's recommended TopMetal2 space (TM2.bR) between
+# lines wider than 5 um over a parallel run of more than 50 um.
 set strap_width [expr {40 * $um}]
 set piece_width [expr {20 * $um}]
-set piece_gap   [expr {3 * $um}]
+set piece_gap   [expr {5 * $um}]
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -90,7 +92,7 @@ proc top_via {width height} {
 }
 
 # Other-net shapes on a layer that a strap would meet, as {low high} spans
-# along the pad edge
+# along the pad edge, widened by the 5 um that TM2.bR asks beside a strap
 proc blocked_spans {net layer side run_low run_high} {
   global block um
   set spans {}
@@ -113,7 +115,7 @@ proc blocked_spans {net layer side run_low run_high} {
         if {[lindex $across 1] < $run_low || [lindex $across 0] > $run_high} {
           continue
         }
-        lappend spans [list [expr {[lindex $along 0] - 3 * $um}] [expr {[lindex $along 1] + 3 * $um}]]
+        lappend spans [list [expr {[lindex $along 0] - 5 * $um}] [expr {[lindex $along 1] + 5 * $um}]]
       }
     }
   }
@@ -327,18 +329,30 @@ foreach inst [$block getInsts] {
   # The strap avoids the other net's ring stripes on its own layer.
   set layer [expr {$side in {west east} || $vdd ? $topmetal2 : $topmetal1}]
   set spans [blocked_spans $net $layer $side $run_low $run_high]
-  # Each piece takes the free window nearest the pad's centre, then blocks
-  # its own span and gap for the next. A VDD strap stays over the pad's
-  # TopMetal2 pin (strap_window keeps 3 um from the given ends).
+  # The pieces first take one free window together, nearest the pad's
+  # centre, with the gaps between them; where no such window is free, each
+  # piece takes the free window nearest the centre, then blocks its own span
+  # and gap for the next. A VDD strap stays over the pad's TopMetal2 pin
+  # (strap_window keeps 3 um from the given ends).
   set pin_inset [expr {($vdd ? 4.5 : 0.0) * $um}]
   set window_low  [expr {$pad_low + round($pin_inset)}]
   set window_high [expr {$pad_high - round($pin_inset)}]
   foreach width [list $strap_width [expr {$strap_width / 2}] [expr {$strap_width / 4}]] {
     set pieces [expr {($width + $piece_width - 1) / $piece_width}]
-    set free_spans $spans
+    set piece_size [expr {$width / $pieces}]
     set windows {}
+    set group [strap_window $spans $window_low $window_high \
+      [expr {$width + ($pieces - 1) * $piece_gap}]]
+    if {$group ne {}} {
+      for {set piece 0} {$piece < $pieces} {incr piece} {
+        set low [expr {[lindex $group 0] + $piece * ($piece_size + $piece_gap)}]
+        lappend windows [list $low [expr {$low + $piece_size}]]
+      }
+      break
+    }
+    set free_spans $spans
     for {set piece 0} {$piece < $pieces} {incr piece} {
-      set window [strap_window $free_spans $window_low $window_high [expr {$width / $pieces}]]
+      set window [strap_window $free_spans $window_low $window_high $piece_size]
       if {$window eq {}} {
         break
       }

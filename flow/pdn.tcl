@@ -23,10 +23,13 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 # Core ring and pad straps
 # ----------------------------------------------------------------------------
 # The straps from the twelve core supply pads are drawn by pad_straps.tcl.
+# The two rings stand 5 um apart: on TopMetal2 (north and south sides) they
+# are lines wider than 5 um over a parallel run of more than 50 um, which
+# the kit's recommended rule TM2.bR keeps 5 um apart.
 define_pdn_grid -name {core} -voltage_domains {CORE}
 
 add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} \
-  -widths {12.0} -spacings {3.0} -core_offsets {4.0}
+  -widths {12.0} -spacings {5.0} -core_offsets {4.0}
 
 # ----------------------------------------------------------------------------
 # Standard-cell grid

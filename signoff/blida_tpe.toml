@@ -112,20 +112,20 @@ to_ns    = "window_end_ns"
 # Feed points where each core supply pad's straps meet its pin, written by
 # scripts/power_sources.tcl from the flow's floorplan database
 sources.VDD = [
-    ["TopMetal2", 2869.000, 2642.500],
-    ["TopMetal2", 1121.500, 2869.000],
-    ["TopMetal2", 1921.500, 2869.000],
-    ["TopMetal2", 779.500, 289.000],
-    ["TopMetal2", 2327.500, 289.000],
-    ["TopMetal2", 289.000, 1650.500],
+    ["TopMetal2", 2869.000, 2632.500],
+    ["TopMetal2", 1111.500, 2869.000],
+    ["TopMetal2", 1911.500, 2869.000],
+    ["TopMetal2", 769.500, 289.000],
+    ["TopMetal2", 2317.500, 289.000],
+    ["TopMetal2", 289.000, 1640.500],
 ]
 sources.VSS = [
-    ["TopMetal2", 2849.000, 2697.000],
-    ["TopMetal1", 1283.000, 2849.000],
-    ["TopMetal1", 2086.000, 2849.000],
-    ["TopMetal1", 831.000, 309.000],
-    ["TopMetal1", 2423.000, 309.000],
-    ["TopMetal2", 309.000, 1728.000],
+    ["TopMetal2", 2849.000, 2695.000],
+    ["TopMetal1", 1285.000, 2849.000],
+    ["TopMetal1", 2065.000, 2849.000],
+    ["TopMetal1", 860.000, 309.000],
+    ["TopMetal1", 2425.000, 309.000],
+    ["TopMetal2", 309.000, 1730.000],
 ]
 
 # -------------------------------------------------------------- structure ---
