@@ -20,7 +20,7 @@ PAD_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
 .PHONY: synth floorplan place cts route final gds eco clock-eco setup-eco names seal review ir picture \
-        ci check-cases signoff signoff-checks antenna-gds pad-ring-drc views views-check timing-summary \
+        ci check-cases tm2-floorplan signoff signoff-checks antenna-gds pad-ring-drc views views-check timing-summary \
         ir-maps clean-flow
 
 # ----------------------------------------------------------------------------
@@ -146,6 +146,11 @@ ci:
 
 check-cases: place
 	ODB=$(RESULTS)/3_place.odb bash scripts/check_cases.sh
+
+# The kit's wide-line TopMetal2 space on the grid of the floorplan
+# (scripts/tm2_floorplan.sh)
+tm2-floorplan: floorplan
+	bash scripts/tm2_floorplan.sh $(RESULTS)/2_floorplan.odb build/tm2_floorplan
 
 # The clock scripts read the sign-off parasitics as CORNER.spef.
 SIGNOFF_OUT   = build/signoff/blida_tpe

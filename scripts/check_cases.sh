@@ -97,14 +97,15 @@ expect pad_load "board_load" \
     "python3 scripts/pad_load.py --netlist $netlist --sdc tests/cases/pad_load_heavy.sdc --liberty $io_lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
 
 # ----------------------------------------------------------------------------
-# Pad ring decks: a TopVia2 array over a VDD pad's own cuts
+# Pad ring decks: a TopVia2 array over a VDD pad's own cuts, and core rings
+# 3 um apart
 # ----------------------------------------------------------------------------
 klayout -b -r tests/cases/pad_ring_faults.py -rd clean="$out/pad_case_clean.gds" \
     -rd faulty="$out/pad_case_faulty.gds" >"$out/pad_ring_plant.log" 2>&1 ||
     { echo "case pad_ring: the faults could not be planted (see $out/pad_ring_plant.log)"; missed=$((missed + 1)); }
-expect pad_ring "TV2.a TV2.b" \
-    "bash scripts/pad_ring_drc.sh $out/pad_case_clean.gds pad_case '-200 200 280 600' $out/pad_ring_clean 2" \
-    "bash scripts/pad_ring_drc.sh $out/pad_case_faulty.gds pad_case '-200 200 280 600' $out/pad_ring_faulty 2"
+expect pad_ring "TV2.a TV2.b TM2.bR" \
+    "bash scripts/pad_ring_drc.sh $out/pad_case_clean.gds pad_case '-200 220 280 600' $out/pad_ring_clean 2" \
+    "bash scripts/pad_ring_drc.sh $out/pad_case_faulty.gds pad_case '-200 220 280 600' $out/pad_ring_faulty 2"
 
 # ----------------------------------------------------------------------------
 # Antenna deck on the GDS: a diode that joins a long wire only on Metal3

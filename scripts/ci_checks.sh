@@ -83,6 +83,7 @@ step flow make place
 step flow_check env ODB=$placed openroad -no_init -exit scripts/flow_check.tcl
 step early signoff run signoff/blida_tpe.toml --early $placed --out build/signoff/ci_early
 step floorplan env ODB=$placed openroad -no_init -exit scripts/floorplan_check.tcl
+step tm2_space bash scripts/tm2_floorplan.sh $results/2_floorplan.odb build/ci/tm2_floorplan
 step pad_listing env ODB=$placed OUT=build/ci/pad_order.txt openroad -no_init -exit scripts/pad_order.tcl
 step pad_order python3 scripts/pad_order_check.py build/ci/pad_order.txt --committed doc/pad_order.txt
 step reset_sim tclsh scripts/reset_sim.tcl $results/1_2_yosys.v

@@ -2,14 +2,15 @@
 # ============================================================================
 # drc_markers.py    Markers of KLayout report databases, by rule
 # ============================================================================
-# Usage: drc_markers.py [--noted RULE ...] [--reference REF.lyrdb]
+# Usage: drc_markers.py [--noted RULE ...] [--reference REF.lyrdb ...]
 #                       [--stand-ratio R] [--places N] -- REPORT.lyrdb ...
 #
 # Prints each rule that has markers, with its count and the first places
 # (um, the marker's centre, and for an antenna marker its largest
 # cumulative ratio), as 'FAIL RULE ...'. A rule named by --noted is printed
-# as 'NOTED RULE ...'. With --reference, a marker that the reference
-# report holds too (the same rule, cell and shape) is printed as
+# as 'NOTED RULE ...'. With --reference (given once for each reference
+# report), a marker that a reference report holds too (the same rule, cell
+# and shape) is printed as
 # 'KIT RULE ...' and not counted. With --stand-ratio, an antenna marker whose largest
 # cumulative ratio is at most R is printed as 'STANDS RULE ...'; a marker
 # without a ratio never stands. Exits 1 when any marker is neither noted
@@ -25,7 +26,7 @@ from collections import defaultdict
 parser = argparse.ArgumentParser()
 parser.add_argument("reports", nargs="*")
 parser.add_argument("--noted", nargs="*", default=[])
-parser.add_argument("--reference")
+parser.add_argument("--reference", action="append", default=[])
 parser.add_argument("--stand-ratio", type=float)
 parser.add_argument("--places", type=int, default=5)
 arguments = parser.parse_args()
@@ -63,11 +64,11 @@ def item_key(item):
 
 
 reference = set()
-if arguments.reference:
-    reference_items = read_items(arguments.reference)
+for reference_path in arguments.reference:
+    reference_items = read_items(reference_path)
     if reference_items is None:
         sys.exit(1)
-    reference = {item_key(item) for item in reference_items}
+    reference |= {item_key(item) for item in reference_items}
 
 # (verdict, rule) -> count and places
 counts = defaultdict(int)

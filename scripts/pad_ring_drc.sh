@@ -13,7 +13,9 @@
 # kit's I/O cells and the bond pads, placed as in the chip: a marker that
 # the reference holds too (the same rule, cell and shape) is the kit's cells'
 # own, such as the bond pad against its I/O cell, and is listed as KIT and
-# not counted. Fails on any other marker.
+# not counted. The kit's wide-line TopMetal2 space (TM2.bR) is measured on
+# both cuts by scripts/tm2_wide_space.py, since the deck's own form of it
+# gives no marker here. Fails on any other marker.
 set -euo pipefail
 
 gds=$(realpath -m "$1")
@@ -50,4 +52,13 @@ for kind in chip kit; do
     exit 1
   fi
 done
-python3 "$script_dir/drc_markers.py" --reference "$out"/kit/*_full.lyrdb -- "$out"/chip/*_full.lyrdb
+# The wide-line TopMetal2 space (TM2.bR), which the kit's deck finds nowhere
+# on this KLayout, measured on both cuts (scripts/tm2_wide_space.py). The
+# core holds no TopMetal2 wider than 5 um: its grid stripes are 4 um
+# (flow/pdn.tcl); the rings and straps lie in the band.
+for kind in chip kit; do
+  klayout -b -r "$script_dir/tm2_wide_space.py" -rd input="$out/$kind.gds" -rd topcell=PAD_RING_CUT \
+    -rd output="$out/$kind/tm2_wide_space.lyrdb" || { echo "pad_ring_drc: TM2.bR not measured on the $kind cut"; exit 1; }
+done
+python3 "$script_dir/drc_markers.py" --reference "$out"/kit/*_full.lyrdb --reference "$out/kit/tm2_wide_space.lyrdb" \
+  -- "$out"/chip/*_full.lyrdb "$out/chip/tm2_wide_space.lyrdb"

@@ -1,15 +1,21 @@
 # ============================================================================
-# pad_ring_faults.py    A VDD pad with its strap, clean and with a fault
+# pad_ring_faults.py    A VDD pad with its strap and the core rings, clean
+#                       and with faults
 # ============================================================================
 # Usage: klayout -b -r tests/cases/pad_ring_faults.py -rd clean=GDS -rd faulty=GDS
 #
 # Writes two layouts of one sg13g2_IOPadVdd, read from the kit's I/O GDS at
-# run time, facing north, with a strap of two 20 um TopMetal2 pieces over its TopMetal2
-# pin as flow/pad_straps.tcl lays it. The faulty one adds a TopVia2 array
-# over the pad's VDD bar on the grid's 1.96 um pitch, off the pad's own
-# cuts, as the straps had it before: the kit's TopVia2 size and space rules
-# (TV2.a, TV2.b) must then fail in scripts/pad_ring_drc.sh. The core box
-# for that script is "-200 200 280 600" (um).
+# run time, facing north, with a strap of two 20 um TopMetal2 pieces 5 um
+# apart over its TopMetal2 pin, as flow/pad_straps.tcl lays it, into the
+# outer of two 12 um TopMetal2 rings 400 um long. In the clean one the rings
+# stand 5 um apart, as flow/pdn.tcl lays them. The faulty one
+# - adds a TopVia2 array over the pad's VDD bar on the grid's 1.96 um pitch,
+#   off the pad's own cuts, as the straps had it before: the kit's TopVia2
+#   size and space rules (TV2.a, TV2.b) must then fail;
+# - stands the rings 3 um apart, as the ring had it before: the wide-line
+#   TopMetal2 space (TM2.bR) must then fail;
+# both in scripts/pad_ring_drc.sh. The core box for that script is
+# "-200 220 280 600" (um).
 
 import os
 
@@ -29,9 +35,12 @@ def build(path, faulty):
     topvia2 = layout.layer(133, 0)
     um = lambda value: round(value / dbu)
     # Strap from the pad's pin (y 141.5 to 156.5) up past its inner edge, in
-    # two pieces of 20 um
-    for low in (18.5, 41.5):
-        top.shapes(topmetal2).insert(db.Box(um(low), um(141.5), um(low + 20.0), um(199.0)))
+    # two pieces of 20 um, into the outer ring (y 182 to 194)
+    for low in (17.5, 42.5):
+        top.shapes(topmetal2).insert(db.Box(um(low), um(141.5), um(low + 20.0), um(194.0)))
+    top.shapes(topmetal2).insert(db.Box(um(-150.0), um(182.0), um(250.0), um(194.0)))
+    inner = 197.0 if faulty else 199.0
+    top.shapes(topmetal2).insert(db.Box(um(-150.0), um(inner), um(250.0), um(inner + 12.0)))
     if faulty:
         pitch = 0.9 + 1.06
         for column in range(8):
