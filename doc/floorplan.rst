@@ -323,10 +323,20 @@ fill on the placed chip").
 -------------
 
 The core ring runs on TopMetal1 and TopMetal2, in two rings of 12 um with
-3 um between them, 4 um outside the core. It passes over the keep-out. Each
+5 um between them, 4 um outside the core. It passes over the keep-out. Each
 of the six VDD and six VSS pads joins the ring by straps of its own, 40 um
 wide where the pad's edge is free (halved or quartered where other wiring
-blocks it), and these twelve pads are the grid's only feeds. A VSS strap
+blocks it), and these twelve pads are the grid's only feeds. A strap of
+40 um is laid as two pieces of 20 um, 5 um apart, and keeps 5 um from the
+other net's shapes on its layer. The 5 um is the kit's recommended rule
+TM2.bR: TopMetal2 lines stand 5 um apart where one is wider than 5 um and
+they run side by side for more than 50 um, as the rings do on the north and
+south sides. The kit's deck runs that rule in a form that gives no marker
+with the KLayout on this machine, so ``scripts/tm2_wide_space.py`` measures
+it, in ``scripts/pad_ring_drc.sh`` on the sealed GDS and in
+``scripts/tm2_floorplan.sh`` on the grid of the floorplan (CI). The layout
+of run signoff_8 has its rings 3 um apart and breaks the rule twice (the
+README, open items). A VSS strap
 drops its own TopVia2 array onto the pad's VSS bar. A VDD strap is laid as
 TopMetal2 over the VDD pad's own TopMetal2 pin, within the pin's span, and
 has no via on the pad: the pad joins that pin to its VDD bar through

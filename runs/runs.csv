@@ -71,3 +71,5 @@ ci14,CI dry run (fresh clone of 5fa49bb; empty HOME; beside the flow),,,,,,,11 p
 ci15,CI dry run (fresh clone of 3fd9162; empty HOME; beside signoff_8),,,,,,,12 passed 0 failed in 1542 s
 signoff_8,make signoff-checks on the chip of setup_eco_2 (release 1.2; started at 53f9508; 78 min),0.259,0.00,0.020,0,0 (kit's decks),1128571,SIGNOFF OPEN: 28 passed; open only the two tool rows (DQ pad capacitance and bond-pad top layer); drc lvs ir pass; 500.38 mW; own checks pass but antenna_gds and pad_ring_drc (scripts edited while running; run again: see antenna_gds_8 and pad_ring_8)
 views_signoff_8,make views (signoff_8 database; 3.3 min),,,,,,,flat reference equal to sign-off at every corner; model against flat: inputs equal; outputs 0.020 to 0.118 ns pessimistic
+tm2_floorplan_old,make floorplan at 2043842 then scripts/tm2_floorplan.sh (supply grid; 8 threads),,,,,,,TM2.bR 8 markers: the core rings at (1579.20 345.38) and (1579.20 2810.92) and six VDD strap piece gaps; all 3.00 um (runs/tm2_space.rst)
+tm2_floorplan_new,make floorplan at 9be5bae then scripts/tm2_floorplan.sh (supply grid; 8 threads),,,,,,,TM2.bR no marker (rings and strap pieces 5 um apart)

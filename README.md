@@ -25,6 +25,13 @@ stand beside it: the kit's antenna deck with the SRAMs' own metal and a
 diode counted only from the layer that joins it, and the kit's decks on the
 pad ring with the pads' own cuts (see below for their results).
 
+The layout of signoff_8 breaks one rule of the kit that neither sign-off
+nor those checks showed: its two core rings stand 3 um apart on TopMetal2,
+where the kit's recommended rule TM2.bR asks 5 um (two markers, listed
+under open items as `blida_tpe:drc:rule/TM2.bR`). The flow of this
+checkout lays them 5 um apart; the chip it builds has not yet been taken
+through sign-off.
+
 ## Release 1.2
 
 Release 1.2 is the chip that `make signoff` builds from the RTL of this
@@ -65,6 +72,16 @@ signoff_6 and signoff_7, from the same RTL:
   on sign-off's extraction. On this layout it mended the pattern reset's
   recovery into the fetch registers (-0.444 to +0.259 ns) and the slew of
   the `test_mode` pad's core pin (1.276 ns against 1.2).
+
+Since signoff_8 the flow lays the two core rings, and the two pieces of
+each pad strap, 5 um apart instead of 3 um, for the kit's wide-line
+TopMetal2 space TM2.bR (the floorplan notes, section 8.1), and the VDD and
+VSS feed points of the sign-off configuration follow the moved straps. The
+grid of the new floorplan passes the project's measure of that rule
+(`make tm2-floorplan`: no marker; the floorplan of release 1.2 as laid
+for signoff_8 gives 8, among them the two rings). That chip has not been
+routed through sign-off; until it is, the figures below are signoff_8's
+and release 1.2's layout is that of signoff_8, with the two TM2.bR markers.
 
 The chip of signoff_8 was built in stages in the working checkout's build
 folder, not by one `make signoff` from a clean clone: the flow, repair
@@ -158,7 +175,8 @@ in the same `make signoff-checks` where marked own.
 | Signal routing on Metal1 to Metal5 | nothing above Metal5 | sign-off counts the bond-pad ports; own check: none | same | tool row |
 | Router violations, antennas (sign-off, from the LEF) | none | none | none | met |
 | Antenna ratios of the sealed GDS, SRAMs' metal included, a diode from the layer that joins it (own) | kit's 200; up to 220 listed as standing | not checked | no marker over 220; three gates standing at 200.5, 200.9 and 209.9 | met within the allowance; the three are over the kit's 200 |
-| Kit's main deck and extra rules on the pad ring, pads' cuts included (own) | no marker but the kit's cells' own | not checked | no marker but the 2,563 of the kit's cells alone, no TopVia2 marker | met |
+| Kit's main deck and extra rules on the pad ring, pads' cuts included (own) | no marker but the kit's cells' own | not checked | no marker but the 2,563 of the kit's cells alone, no TopVia2 marker (the check then had no working TM2.bR) | met, but for TM2.bR |
+| Wide-line TopMetal2 space TM2.bR: 5 um beside a line wider than 5 um over a run of more than 50 um (kit's recommended rule; own measure) | no marker | not checked (rings 3 um apart there too) | 2 markers, the core rings 3.0 um apart over some 2,480 um at (1579.20, 345.38) and (1579.20, 2810.92); not measured in that run | missed |
 | Keep-out empty through Metal5 on the final GDS (own) | no shape | none | none | met |
 | Scan shift through every chain (own) | pass | 8 chains of 1,192, 9,536 flip-flops | same | met |
 | DQ enables and SRAM enables at 0 through scan shift (own) | every cycle | 32 DQ and 36 SRAM enable pins, 3,704 cycles | same | met |
@@ -169,6 +187,25 @@ in the same `make signoff-checks` where marked own.
 ## Open items
 
 Every open item of the sign-off command stands in `signoff/pending`.
+
+- `blida_tpe:drc:rule/TM2.bR`: 2 markers of 'Min. space beside a line
+  wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at
+  (1579.20, 345.38) and (1579.20, 2810.92) in `blida_tpe`, on the layout
+  of signoff_8 (release 1.2): the two 12 um core rings stand 3.0 um apart
+  on TopMetal2 along the south and north sides. Sign-off's DRC does not
+  show it, and neither did `scripts/pad_ring_drc.sh`, which ran the kit's
+  deck: that deck's form of TM2.bR (a two-layer separation with a
+  projection limit) gives no marker with KLayout 0.30.8, even for two
+  12 um lines 3 um apart over 400 um. `scripts/tm2_wide_space.py` now
+  measures the rule in the pad-ring check and on the floorplan grid
+  (`scripts/tm2_floorplan.sh`, in CI); on the floorplan of signoff_8's
+  flow it finds the two rings and 6 gaps of 3 um between the 20 um pieces
+  of the VDD straps. In the GDS each such gap is filled by the pad's own
+  TopMetal2 pin over part of its run, which by the drawn sizes leaves about
+  47 um side by side; that was not measured on signoff_8's GDS, which this
+  checkout no longer holds. The flow now lays rings and strap pieces 5 um
+  apart (no marker on the new floorplan grid); that layout has not been
+  routed nor signed off, so the miss stands for release 1.2.
 
 - The capacitance check charges each DQ pad with its own 0.37 to 0.39 pF pin
   capacitance on top of the required 10 pF board load, and holds the sum to
@@ -253,7 +290,7 @@ module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (the test command of `.ci/run`): sign-off lock, design and bench, then coverage, mutants and the planted faults beside the flow through placement, the early sign-off run on the placed database, the floorplan and scan targets, the four-state reset simulation and the own checks on their faulty inputs |
+| `make ci` | The landing checks (the test command of `.ci/run`): sign-off lock, design and bench, then coverage, mutants and the planted faults beside the flow through placement, the early sign-off run on the placed database, the floorplan and scan targets, the TopMetal2 measure of the floorplan grid, the four-state reset simulation and the own checks on their faulty inputs |
 | `make synth floorplan place cts route final` | The flow stages, results under `build/flow` |
 | `make eco` | The routed-chip repair stage on the renamed routed database, then the final report and GDS again |
 | `make clock-eco` | The clock pin moves of `flow/clock_moves.txt` on the repaired chip, each moved net routed again, then the final report and GDS again |
@@ -262,6 +299,7 @@ module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | The release run: every stage from a clean checkout to the sealed GDS, then `make signoff-checks` |
 | `make signoff-checks` | `signoff run signoff/blida_tpe.toml --record` and the project's own scripts on the built chip, with `make antenna-gds` and `make pad-ring-drc` beside the sign-off run |
 | `make antenna-gds` | The kit's antenna deck on the sealed GDS, in a run-time copy in which a diode counts only from the layer that joins it, with the SRAMs' own metal and gates (`scripts/antenna_gds.sh`) |
+| `make tm2-floorplan` | The kit's wide-line TopMetal2 space (TM2.bR) measured on the supply grid of the floorplan database (`scripts/tm2_floorplan.sh`) |
 | `make pad-ring-drc` | The kit's main deck and extra rules on the pad ring cut out of the sealed GDS, pads' own cuts included, against a reference cut of the kit's cells alone (`scripts/pad_ring_drc.sh`) |
 | `make views` | Hand-off views of the final database in `build/views`: sealed GDS, LEF abstract, Liberty model and SPEF per corner (each model written in a session of its own), netlists with and without supply pins, and the SDC of each mode, then their port budgets read back against flat timing |
 | `make views-check` | The port budgets of the views, flat netlist with SPEF against the abstract with its models, at each corner |
