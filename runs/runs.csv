@@ -73,3 +73,4 @@ signoff_8,make signoff-checks on the chip of setup_eco_2 (release 1.2; started a
 views_signoff_8,make views (signoff_8 database; 3.3 min),,,,,,,flat reference equal to sign-off at every corner; model against flat: inputs equal; outputs 0.020 to 0.118 ns pessimistic
 tm2_floorplan_old,make floorplan at 2043842 then scripts/tm2_floorplan.sh (supply grid; 8 threads),,,,,,,TM2.bR 8 markers: the core rings at (1579.20 345.38) and (1579.20 2810.92) and six VDD strap piece gaps; all 3.00 um (runs/tm2_space.rst)
 tm2_floorplan_new,make floorplan at 9be5bae then scripts/tm2_floorplan.sh (supply grid; 8 threads),,,,,,,TM2.bR no marker (rings and strap pieces 5 um apart)
+ci16,CI dry run (fresh clone of ec8bc92; empty HOME; beside the flow run rel15_flow),,,,,,,13 passed 0 failed in 1490 s; tm2_space no marker; case pad_ring: TV2.a TV2.b TM2.bR fail as they must

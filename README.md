@@ -121,10 +121,11 @@ is seen to fail on a faulty layout in CI.
 and its comparison passed at every corner; the timing summary
 (`doc/timing_summary.rst`) comes from signoff_8. The IR maps
 (`runs/ir_final_signoff_6.rst`) are the earlier layout's and were not drawn
-again. A dry run of CI in a fresh clone of 3fd9162 with an empty HOME
-passed (12 passed, 0 failed) in 25 minutes 42 seconds, while the sign-off
-run loaded the same machine; it was not timed on an idle machine. Later
-commits change documents and run records only.
+again. A dry run of CI in a fresh clone of ec8bc92 with an empty HOME
+passed (13 passed, 0 failed, the TopMetal2 measure of the floorplan grid
+and the pad-ring case's TM2.bR fault among them) in 24 minutes 50
+seconds, while a flow run loaded the same machine; it was not timed on an
+idle machine. Later commits change documents and run records only.
 
 ## Earlier releases
 
