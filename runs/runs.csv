@@ -74,3 +74,4 @@ views_signoff_8,make views (signoff_8 database; 3.3 min),,,,,,,flat reference eq
 tm2_floorplan_old,make floorplan at 2043842 then scripts/tm2_floorplan.sh (supply grid; 8 threads),,,,,,,TM2.bR 8 markers: the core rings at (1579.20 345.38) and (1579.20 2810.92) and six VDD strap piece gaps; all 3.00 um (runs/tm2_space.rst)
 tm2_floorplan_new,make floorplan at 9be5bae then scripts/tm2_floorplan.sh (supply grid; 8 threads),,,,,,,TM2.bR no marker (rings and strap pieces 5 um apart)
 ci16,CI dry run (fresh clone of ec8bc92; empty HOME; beside the flow run rel15_flow),,,,,,,13 passed 0 failed in 1490 s; tm2_space no marker; case pad_ring: TV2.a TV2.b TM2.bR fail as they must
+rel15_flow,make final in a clean clone of 9be5bae (rings and strap pieces 5 um apart; 8 threads; 3605 s),,,,0,0,,GRT no overflow; detailed route 0 violations; 0 antenna nets after repair; flow report worst slack max -2.41 mixes corners (not judged); later stages and sign-off not run

@@ -62,6 +62,10 @@ Not done
 
 - The chip of the new grid (9be5bae and later) has not been routed nor
   taken through sign-off, so release 1.2's layout is still signoff_8's,
-  with its two TM2.bR markers. A flow run of 9be5bae in a clean clone was
-  started in the same session (``runs/runs.csv``, row rel15_flow).
+  with its two TM2.bR markers. A clean clone of 9be5bae ran ``make final``
+  (8 threads, 3,605 s; ``runs/runs.csv``, row rel15_flow): global route
+  without overflow, detailed route with 0 violations and 0 antenna nets
+  after its repair. The flow's final report gives "worst slack max -2.41",
+  a figure that mixes corners and is not a sign-off judgement; the repair,
+  clock ECO and setup stages, the seal and sign-off did not run.
 - The new measure was not run on signoff_8's sealed GDS.

@@ -79,9 +79,12 @@ TopMetal2 space TM2.bR (the floorplan notes, section 8.1), and the VDD and
 VSS feed points of the sign-off configuration follow the moved straps. The
 grid of the new floorplan passes the project's measure of that rule
 (`make tm2-floorplan`: no marker; the floorplan of release 1.2 as laid
-for signoff_8 gives 8, among them the two rings). That chip has not been
-routed through sign-off; until it is, the figures below are signoff_8's
-and release 1.2's layout is that of signoff_8, with the two TM2.bR markers.
+for signoff_8 gives 8, among them the two rings). A clean clone of
+9be5bae ran the flow through routing and finish in 60 minutes (run
+rel15_flow: no global-route overflow, no router violation); the repair,
+clock and setup stages and sign-off have not run on that chip. Until they
+do, the figures below are signoff_8's and release 1.2's layout is that of
+signoff_8, with the two TM2.bR markers.
 
 The chip of signoff_8 was built in stages in the working checkout's build
 folder, not by one `make signoff` from a clean clone: the flow, repair
@@ -205,8 +208,9 @@ Every open item of the sign-off command stands in `signoff/pending`.
   TopMetal2 pin over part of its run, which by the drawn sizes leaves about
   47 um side by side; that was not measured on signoff_8's GDS, which this
   checkout no longer holds. The flow now lays rings and strap pieces 5 um
-  apart (no marker on the new floorplan grid); that layout has not been
-  routed nor signed off, so the miss stands for release 1.2.
+  apart (no marker on the new floorplan grid); that chip has run through
+  the flow's routing (rel15_flow) but not through the later stages nor
+  sign-off, so the miss stands for release 1.2.
 
 - The capacitance check charges each DQ pad with its own 0.37 to 0.39 pF pin
   capacitance on top of the required 10 pF board load, and holds the sum to
