@@ -20,7 +20,7 @@ PAD_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
 .PHONY: synth floorplan place cts route final gds eco clock-eco setup-eco names seal review ir picture \
-        ci check-cases tm2-floorplan signoff signoff-checks antenna-gds pad-ring-drc views views-check timing-summary \
+        ci check-cases tm2-floorplan signoff signoff-checks antenna-gds pad-ring-drc tm2-gds views views-check timing-summary \
         ir-maps clean-flow
 
 # ----------------------------------------------------------------------------
@@ -212,6 +212,7 @@ signoff-checks: $(PAD_CELLS)
 	  $(WORK_HOME)/scan_shift || failed="$$failed scan_shift"; \
 	ODB=$(RESULTS)/6_final_named.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics openroad -no_init -exit \
 	  scripts/timing_paths.tcl > $(REPORTS)/timing_paths.txt || failed="$$failed timing_paths"; \
+	$(MAKE) --no-print-directory tm2-gds || failed="$$failed tm2_gds"; \
 	wait $$antenna_pid || failed="$$failed antenna_gds"; \
 	cat $(REPORTS)/antenna_gds.log; \
 	wait $$pad_ring_pid || failed="$$failed pad_ring_drc"; \
@@ -229,6 +230,14 @@ antenna-gds:
 pad-ring-drc:
 	bash scripts/pad_ring_drc.sh $(SEALED) blida_tpe \
 	  "$$($(ORFS) -s print-CORE_AREA | sed 's/^[^:]*: *//')" $(REPORTS)/pad_ring_drc $(PAD_RING_PARTS)
+
+# The kit's wide-line TopMetal2 space (TM2.bR) on the whole sealed GDS, the
+# pads' and memories' own TopMetal2 included (scripts/tm2_wide_space.py)
+tm2-gds:
+	mkdir -p $(REPORTS)/tm2_gds
+	klayout -b -r scripts/tm2_wide_space.py -rd input=$(abspath $(SEALED)) -rd topcell=blida_tpe \
+	  -rd output=$(REPORTS)/tm2_gds/tm2_wide_space.lyrdb
+	python3 scripts/drc_markers.py --places 10 -- $(REPORTS)/tm2_gds/tm2_wide_space.lyrdb
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -57,6 +57,16 @@ it; the runs below were made on floorplan databases and small layouts.
    markers``, exit 0; faulty, ``FAIL TM2.bR 1 markers at (50.000, 195.500)``
    beside ``FAIL TV2.a 96`` and ``FAIL TV2.b 160``, exit 1.
 
+5. ``make tm2-gds`` (new, in ``make signoff-checks``) runs
+   ``scripts/tm2_wide_space.py`` on the whole sealed GDS, the pads' and
+   memories' own TopMetal2 with it. Run by hand on the GDS that the repair
+   stage wrote in the clean clone of run rel15_flow (``6_final.gds``, before
+   seal and fill): 247 TopMetal2 polygons, 113 wider parts, no pair under
+   5.0 um over more than 50 um, exit 0; the two south rings stand at
+   329.88 to 341.88 um and 346.88 to 358.88 um, 5.00 um apart. The same GDS
+   with one 12 um line added 3 um below the outer south ring over 400 um:
+   ``FAIL TM2.bR 1 markers at (1600.000, 328.380)``, exit 2 from make.
+
 Not done
 ========
 

@@ -302,9 +302,10 @@ module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make setup-eco` | The setup stage of `flow/eco_repair.tcl` on the chip after the clock ECO: cells that take over 0.4 ns on paths under 0.1 ns of setup, on sign-off's extraction, strengthened, their nets routed again, every mode and corner measured again; then the final report and GDS again |
 | `make names seal` | Net names apart from their drivers' instances, then the seal ring and fill of the final GDS |
 | `make signoff` | The release run: every stage from a clean checkout to the sealed GDS, then `make signoff-checks` |
-| `make signoff-checks` | `signoff run signoff/blida_tpe.toml --record` and the project's own scripts on the built chip, with `make antenna-gds` and `make pad-ring-drc` beside the sign-off run |
+| `make signoff-checks` | `signoff run signoff/blida_tpe.toml --record` and the project's own scripts on the built chip, `make tm2-gds` among them, with `make antenna-gds` and `make pad-ring-drc` beside the sign-off run |
 | `make antenna-gds` | The kit's antenna deck on the sealed GDS, in a run-time copy in which a diode counts only from the layer that joins it, with the SRAMs' own metal and gates (`scripts/antenna_gds.sh`) |
 | `make tm2-floorplan` | The kit's wide-line TopMetal2 space (TM2.bR) measured on the supply grid of the floorplan database (`scripts/tm2_floorplan.sh`) |
+| `make tm2-gds` | The kit's wide-line TopMetal2 space (TM2.bR) measured on the whole sealed GDS, the pads' and memories' own TopMetal2 included (`scripts/tm2_wide_space.py`) |
 | `make pad-ring-drc` | The kit's main deck and extra rules on the pad ring cut out of the sealed GDS, pads' own cuts included, against a reference cut of the kit's cells alone (`scripts/pad_ring_drc.sh`) |
 | `make views` | Hand-off views of the final database in `build/views`: sealed GDS, LEF abstract, Liberty model and SPEF per corner (each model written in a session of its own), netlists with and without supply pins, and the SDC of each mode, then their port budgets read back against flat timing |
 | `make views-check` | The port budgets of the views, flat netlist with SPEF against the abstract with its models, at each corner |
