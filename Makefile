@@ -19,7 +19,7 @@ HEATMAP ?=
 PAD_MODEL = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 PAD_CELLS = $(WORK_HOME)/pad_cells.v
 
-.PHONY: synth floorplan place cts route final gds eco clock-eco setup-eco names seal review ir picture \
+.PHONY: synth floorplan place cts route final gds eco clock-eco setup-eco strap-eco names seal review ir picture \
         ci check-cases tm2-floorplan signoff signoff-checks antenna-gds pad-ring-drc tm2-gds views views-check timing-summary \
         ir-maps clean-flow
 
@@ -110,6 +110,16 @@ setup-eco: $(PAD_CELLS) names
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco_repair.tcl
 	$(ORFS) do-6_report do-gds
 
+# TopMetal2 gaps under the kit's 2.0 um space (TM2.b) between a pad strap
+# and a grid stripe of its own net filled on the chip after the setup stage
+# (flow/strap_gaps.tcl), then the final report and GDS once more. The stage
+# writes nothing, and exits 1, where two nets or two corners stand closer.
+strap-eco: $(PAD_CELLS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final_setup.odb
+	ECO_INPUT=$(RESULTS)/6_final_setup.odb ECO_OUTPUT=$(RESULTS)/6_1_fill.odb \
+	  openroad -no_init -no_splash -exit flow/strap_gaps.tcl
+	$(ORFS) do-6_report do-gds
+
 # ----------------------------------------------------------------------------
 # Reviews
 # ----------------------------------------------------------------------------
@@ -171,6 +181,7 @@ signoff: $(PAD_CELLS)
 	$(MAKE) eco
 	$(MAKE) clock-eco
 	$(MAKE) setup-eco
+	$(MAKE) strap-eco
 	$(MAKE) names seal
 	$(MAKE) signoff-checks
 

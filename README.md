@@ -300,6 +300,7 @@ module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make eco` | The routed-chip repair stage on the renamed routed database, then the final report and GDS again |
 | `make clock-eco` | The clock pin moves of `flow/clock_moves.txt` on the repaired chip, each moved net routed again, then the final report and GDS again |
 | `make setup-eco` | The setup stage of `flow/eco_repair.tcl` on the chip after the clock ECO: cells that take over 0.4 ns on paths under 0.1 ns of setup, on sign-off's extraction, strengthened, their nets routed again, every mode and corner measured again; then the final report and GDS again |
+| `make strap-eco` | TopMetal2 gaps under the kit's 2.0 um space between a pad strap and a grid stripe of the same supply net filled on the chip after the setup stage (`flow/strap_gaps.tcl`), then the final report and GDS again |
 | `make names seal` | Net names apart from their drivers' instances, then the seal ring and fill of the final GDS |
 | `make signoff` | The release run: every stage from a clean checkout to the sealed GDS, then `make signoff-checks` |
 | `make signoff-checks` | `signoff run signoff/blida_tpe.toml --record` and the project's own scripts on the built chip, `make tm2-gds` among them, with `make antenna-gds` and `make pad-ring-drc` beside the sign-off run |
