@@ -132,10 +132,10 @@ resizer buffers (``wire15247``, ``wire15245``) at 3.00 ns, and site 1's ALE
 register hung on the same chain. The stage feeds ``wire15245`` from the
 branch's fourth level and moves the ALE register onto a leaf, which takes
 the ``pat_clk`` skew from 0.856 to 0.688 ns and the spread of the
-``pat_clk`` port registers from 0.666 to 0.154 ns (slow). Run signoff_8,
-whose flow up to the tree is signoff_6's, made the same two moves, and
-sign-off read the ``pat_clk`` port registers 0.205 ns from their mean
-(slow).
+``pat_clk`` port registers from 0.666 to 0.154 ns (slow). Runs signoff_8 and
+signoff_10, whose flows up to the tree give the same names, made the same
+two moves, and sign-off read the ``pat_clk`` port registers 0.205 and
+0.233 ns from their mean (slow).
 
 Each site has a clock gate (``sg13g2_slgcp_1``) on its branch, with ``scan_en``
 on its test enable. The gate is open while the site runs and until its stop
@@ -180,19 +180,19 @@ The tree targets and the measured figures are listed in the following table.
 The project's own script measures insertion and skew over every sink of
 ``pat_clk``, SRAM clock pins included. cts_1 is the run of the record "Clock
 tree on the first placed database", on that database with placement
-parasitics (``MERGE_DEPTH`` 6, core 2,372.64 um). signoff_6 is the first
-layout of release 1.2 and signoff_8 the release run, each on the sealed
-chip with sign-off's extraction.
+parasitics (``MERGE_DEPTH`` 6, core 2,372.64 um). signoff_6 and signoff_8
+are earlier layouts of release 1.2 and signoff_10 the release run, each on
+the sealed chip with sign-off's extraction.
 
-=====================================  ==========  ==============  ================  ==============
-Quantity                               Target      cts_1           signoff_6         signoff_8
-=====================================  ==========  ==============  ================  ==============
-``pat_clk`` insertion delay, slow      3.5 ns max  2.93 ns         2.837 ns          2.903 ns
-``pat_clk`` skew, slow                 0.8 ns max  0.65 ns         0.688 ns          0.748 ns
-``pat_clk`` insertion delay, fast      3.5 ns max  1.54 ns         1.260 ns          1.295 ns
-``pat_clk`` skew, fast                 0.8 ns max  0.47 ns         0.352 ns          0.381 ns
-Worst clock pin slew, slow / fast                  0.15 / 0.10 ns  0.103 / 0.059 ns  not read
-=====================================  ==========  ==============  ================  ==============
+=====================================  ==========  ==============  ================  ==============  ==============
+Quantity                               Target      cts_1           signoff_6         signoff_8       signoff_10
+=====================================  ==========  ==============  ================  ==============  ==============
+``pat_clk`` insertion delay, slow      3.5 ns max  2.93 ns         2.837 ns          2.903 ns        2.865 ns
+``pat_clk`` skew, slow                 0.8 ns max  0.65 ns         0.688 ns          0.748 ns        0.718 ns
+``pat_clk`` insertion delay, fast      3.5 ns max  1.54 ns         1.260 ns          1.295 ns        1.273 ns
+``pat_clk`` skew, fast                 0.8 ns max  0.47 ns         0.352 ns          0.381 ns        0.360 ns
+Worst clock pin slew, slow / fast                  0.15 / 0.10 ns  0.103 / 0.059 ns  not read        not read
+=====================================  ==========  ==============  ================  ==============  ==============
 
 The mode constraints apply 0.3 ns of setup and 50 ps of hold uncertainty to
 every clock, and a 5% early and late derate to cell and net delays.

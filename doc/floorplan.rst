@@ -333,10 +333,20 @@ TM2.bR: TopMetal2 lines stand 5 um apart where one is wider than 5 um and
 they run side by side for more than 50 um, as the rings do on the north and
 south sides. The kit's deck runs that rule in a form that gives no marker
 with the KLayout on this machine, so ``scripts/tm2_wide_space.py`` measures
-it, in ``scripts/pad_ring_drc.sh`` on the sealed GDS and in
-``scripts/tm2_floorplan.sh`` on the grid of the floorplan (CI). The layout
-of run signoff_8 has its rings 3 um apart and breaks the rule twice (the
-README, open items). A VSS strap
+it, in ``scripts/pad_ring_drc.sh`` on the pad ring and by ``make tm2-gds``
+on the whole sealed GDS, and in ``scripts/tm2_floorplan.sh`` on the grid of
+the floorplan (CI). The layout of run signoff_8 has its rings 3 um apart and
+breaks the rule twice (the README, open items). The grid's TopMetal2 stripes
+run out to the outer edge of the ring, so the 5 um gap between two pieces
+of a west or east strap can fall beside a stripe of the strap's own net and
+leave under the kit's 2.0 um TopMetal2 space (TM2.b) on each side of it:
+the west VDD strap at y 1605.5 to 1650.5 um holds the stripe at 1625.88 to
+1629.88 um in its gap, 0.38 and 0.62 um from the pieces.
+``flow/pad_straps.tcl`` does not yet keep clear of its own net's stripes;
+the strap stage (``make strap-eco``, ``flow/strap_gaps.tcl``) fills such a
+gap within one net on the chip after the setup stage, over the 12 um where
+stripe and pieces face each other, and stops on any gap under 2.0 um that
+it cannot fill. A VSS strap
 drops its own TopVia2 array onto the pad's VSS bar. A VDD strap is laid as
 TopMetal2 over the VDD pad's own TopMetal2 pin, within the pin's span, and
 has no via on the pad: the pad joins that pin to its VDD bar through

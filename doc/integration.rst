@@ -15,7 +15,7 @@ electronics of a tester, and to a host through a byte-wide link. These notes
 give what the board, the pin electronics and the host software need beyond
 the interface document, which defines the behaviour at the ports and
 registers. Each measured figure names the run that made it. The release
-run is signoff_8, which built release 1.2 from its RTL, and its record
+run is signoff_10, which built release 1.2 from its RTL, and its record
 lists the sign-off items that are still open.
 
 2. Pads
@@ -37,7 +37,7 @@ the west and south edges and 105.40 um on the east and north edges.
 The tables below are printed by ``scripts/pad_order_check.py --tables`` from
 the pad listing ``doc/pad_order.txt``, which ``scripts/pad_order.tcl``
 generated from the routed database of run signoff_1; ``make
-signoff-checks`` of run signoff_8 listed its own database again and found
+signoff-checks`` of run signoff_10 listed its own database again and found
 it equal. The listing also gives
 the bond pad centres, the pad instances and the filler of each edge. The
 same check script fails when the listing, these tables and the pad table of
@@ -192,9 +192,9 @@ IOVSS      0 V      West 3, south 14, east 24, north 10
 The six VDD and six VSS pads are the only feeds of the core grid, so every
 one of them must be bonded and decoupled on the board. The IOVDD and IOVSS
 pads feed the pad ring, which carries the current of the output drivers.
-In run signoff_8 the power-virus workload drew 500.4 mW at the typical
+In run signoff_10 the power-virus workload drew 500.3 mW at the typical
 corner (1.20 V, 25 C). Of this, 346.2 mW was drawn in the pad cells and
-154.2 mW in the core logic and SRAMs, which is about 128 mA from VDD, or an
+154.0 mW in the core logic and SRAMs, which is about 128 mA from VDD, or an
 average of about 21 mA per VDD pad. The analysis does not split the pad
 cells' power between VDD and IOVDD.
 
@@ -501,16 +501,16 @@ and the project's own check scales the measured drop by 1.25 and holds it to
 The drop is computed with the power of the power-virus workload, from the
 points where the straps of each core supply pad meet its pin, which are
 taken as ideal sources. The pad cells, the bond wires, the package and the
-board add to it and are outside this budget. The figures of run signoff_8
+board add to it and are outside this budget. The figures of run signoff_10
 (sign-off's drop and the project's scaled check) are listed in the following
 table. The maps in ``runs/ir_final_signoff_6.rst`` are those of the first
 layout of release 1.2 (0.51% VDD and 0.59% VSS there) and were not drawn
-again for signoff_8.
+again for signoff_8 or signoff_10.
 
 =====  ==================  =====  ==================  =====
 Rail   Drop at 1 x power   Limit  Drop at 1.25 x      Limit
 =====  ==================  =====  ==================  =====
-VDD    0.50%, 6.0 mV       1.6%   0.62%               2%
+VDD    0.50%, 6.0 mV       1.6%   0.63%               2%
 VSS    0.60%, 7.2 mV       1.6%   0.75%               2%
 =====  ==================  =====  ==================  =====
 
@@ -523,10 +523,11 @@ VSS    0.60%, 7.2 mV       1.6%   0.75%               2%
 openroad session and each corner's timing model in a session of its own,
 which it completes from the chip's own timing (section 8.2). ``make views``
 then reads the views back against flat timing (section 8.3). On the
-database of run signoff_8 the whole target took 3.3 minutes. The figures of
-this section are those of signoff_8, but for the arc figures of section 8.2
-(its items 2, 3 and 5 and its table), which were read from the views of run
-signoff_6, the first layout of the same RTL, and not read again.
+database of run signoff_10 the whole target took about 6 minutes, beside
+that run's sign-off DRC. The figures of this section are those of
+signoff_10, but for the arc figures of section 8.2 (its items 2, 3 and 5 and
+its table), which were read from the views of run signoff_6, an earlier
+layout of the same RTL, and not read again.
 
 8.1 Views
 ---------
@@ -689,9 +690,9 @@ worst slack through each of its ports, and how many of its ports are timed.
 ``KIND=compare`` then sets the model against flat timing at every corner,
 and fails where the model reads a budget or one of its ports more than
 1 ps better, times fewer of its ports, or has no path. On the database of
-signoff_8 the flat reference gave sign-off's worst setup and hold at every
-corner (+0.259 and +0.156 ns slow, +1.853 and +0.125 ns typical, +2.599 and
-+0.083 ns fast).
+signoff_10 the flat reference gave sign-off's worst setup and hold at every
+corner (+0.141 and +0.135 ns slow, +1.865 and +0.127 ns typical, +2.607 and
++0.093 ns fast).
 
 The worst slack of each budget is listed in the following table, in ns, as
 the flat figure and then the difference of the model from it. A positive
@@ -701,20 +702,20 @@ difference would read the budget optimistic.
 Budget                      Slow              Typical           Fast
                             flat, model       flat, model       flat, model
 ==========================  ================  ================  ================
-CLE and ALE setup           +2.354, -0.060    +3.409, -0.037    +3.976, -0.024
-CLE and ALE hold            +1.152, -0.118    +0.512, -0.076    +0.195, -0.052
-DQ drive setup              +0.761, -0.068    +2.375, -0.059    +3.264, -0.050
-DQ drive hold               +1.070, -0.103    +0.581, -0.046    +0.249, -0.025
-DQ return setup             +0.555, 0.000     +1.853, 0.000     +2.599, 0.000
-DQ return hold              +0.847, 0.000     +0.454, 0.000     +0.243, 0.000
-Host in setup               +0.617, 0.000     +2.310, 0.000     +3.241, 0.000
-Host in hold                +0.479, 0.000     +0.241, 0.000     +0.122, 0.000
-Host out setup              +3.042, -0.055    +4.039, -0.033    +4.597, -0.020
-Host out hold               +0.953, -0.061    +0.391, -0.038    +0.106, -0.024
-``rst_n`` bound (10 ns)     +8.322, 0.000     +8.641, 0.000     +8.853, 0.000
+CLE and ALE setup           +2.332, -0.061    +3.390, -0.038    +3.962, -0.024
+CLE and ALE hold            +1.143, -0.119    +0.508, -0.076    +0.194, -0.052
+DQ drive setup              +0.757, -0.061    +2.373, -0.052    +3.268, -0.050
+DQ drive hold               +1.073, -0.119    +0.594, -0.066    +0.260, -0.026
+DQ return setup             +0.575, 0.000     +1.865, 0.000     +2.607, 0.000
+DQ return hold              +0.778, 0.000     +0.386, 0.000     +0.189, 0.000
+Host in setup               +0.649, 0.000     +2.330, 0.000     +3.254, 0.000
+Host in hold                +0.428, 0.000     +0.211, 0.000     +0.105, 0.000
+Host out setup              +3.022, -0.057    +4.024, -0.034    +4.585, -0.021
+Host out hold               +0.969, -0.062    +0.402, -0.039    +0.115, -0.025
+``rst_n`` bound (10 ns)     +8.328, 0.000     +8.646, 0.000     +8.857, 0.000
 ==========================  ================  ================  ================
 
 The model passes the comparison in every figure and at every port: all 32
 DQ pins are timed both ways, the inputs read within 1 ps of flat timing,
-and the outputs between 0.020 and 0.118 ns pessimistic. The output
+and the outputs between 0.021 and 0.119 ns pessimistic. The output
 differences are the clock reconvergence pessimism of section 8.2.

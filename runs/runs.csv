@@ -75,3 +75,12 @@ tm2_floorplan_old,make floorplan at 2043842 then scripts/tm2_floorplan.sh (suppl
 tm2_floorplan_new,make floorplan at 9be5bae then scripts/tm2_floorplan.sh (supply grid; 8 threads),,,,,,,TM2.bR no marker (rings and strap pieces 5 um apart)
 ci16,CI dry run (fresh clone of ec8bc92; empty HOME; beside the flow run rel15_flow),,,,,,,13 passed 0 failed in 1490 s; tm2_space no marker; case pad_ring: TV2.a TV2.b TM2.bR fail as they must
 rel15_flow,make final in a clean clone of 9be5bae (rings and strap pieces 5 um apart; 8 threads; 3605 s),,,,0,0,,GRT no overflow; detailed route 0 violations; 0 antenna nets after repair; flow report worst slack max -2.41 mixes corners (not judged); later stages and sign-off not run
+signoff_10_repair,repair stage (make eco; clone of rel15_flow at b44b57d; 76 min at 8 threads),0.074,0.00,0.014,,,,functional setup -2.386 -> +0.074 ns on sign-off's extraction; 328 cells added; delay cells on 114 pins for fast functional hold; shift and capture fast hold -0.138 -> +0.014 ns
+signoff_10_clock,clock ECO (b44b57d; 9 min),,,,,,,the two moves of flow/clock_moves.txt; both names present in this flow's tree
+signoff_10_setup,setup stage (make setup-eco; b44b57d; 20 min),0.141,0.00,0.014,,,,electrical round: no net; 14 cells strengthened on the one endpoint under 0.1 ns (config bridge request FIFO fanout tree); +0.074 -> +0.141 ns
+signoff_9,make signoff-checks on the chip after the setup stage (b44b57d; 94 min),0.141,0.00,0.014,0,2 (TM2.b),1126639,SIGNOFF FAIL: 27 passed; drc failed on TM2.b at (335.88 1625.69) and (335.88 1630.19): VDD stripe in the 5 um gap of the west VDD strap 0.38 and 0.62 um from its pieces; pad_ring_drc failed on the same (4 markers); other own checks pass; antenna_gds one gate standing at 200.4
+tm2_gds_9,make tm2-gds by hand at c056be2 on signoff_9's sealed GDS,,,,,,,TM2.bR no marker (248 TopMetal2 polygons)
+signoff_10_strap,strap stage (make strap-eco; 4233a47; 4.5 min),,,,,,,2 TopMetal2 gaps of VDD filled (12 um each at x 329.88 to 341.88); 149 supply shapes checked
+signoff_10,make signoff-checks on the chip after the strap stage (release 1.2; 4233a47; 78 min),0.141,0.00,0.014,0,0 (kit's decks),1126639,SIGNOFF OPEN: 28 passed; open only the two tool rows (DQ pad capacitance and bond-pad top layer); drc lvs ir pass; 500.26 mW; every own check passes; tm2_gds no marker (247 polygons); antenna_gds one gate standing at 200.4; pad ring no marker but the kit's cells' own
+views_signoff_10,make views (signoff_10 database; about 6 min beside the sign-off DRC),,,,,,,flat reference equal to sign-off at every corner; model against flat: inputs equal; outputs 0.021 to 0.119 ns pessimistic
+ci17,CI dry run (fresh clone of 4233a47; empty HOME; system python3 first on the path; beside make views),,,,,,,11 passed 2 failed in 1612 s: pad_order and case pad_order (ModuleNotFoundError docutils in scripts/pad_order_check.py; .ci/run did not install it); tm2_space no marker

@@ -67,15 +67,18 @@ it; the runs below were made on floorplan databases and small layouts.
    with one 12 um line added 3 um below the outer south ring over 400 um:
    ``FAIL TM2.bR 1 markers at (1600.000, 328.380)``, exit 2 from make.
 
+6. Release runs (``runs/signoff_9.rst``). The chip of the new grid, built
+   in one clean clone, was measured by ``make tm2-gds`` on its sealed GDS:
+   before the strap stage (signoff_9) 248 TopMetal2 polygons and no pair;
+   after it (signoff_10, in ``make signoff-checks``) 247 polygons, since the
+   two filled gaps join the west VDD strap's pieces and a stripe into one,
+   and no pair. The pad-ring check measured TM2.bR on both cuts of
+   signoff_10 with no pair (247 and 117 polygons).
+
 Not done
 ========
 
-- The chip of the new grid (9be5bae and later) has not been routed nor
-  taken through sign-off, so release 1.2's layout is still signoff_8's,
-  with its two TM2.bR markers. A clean clone of 9be5bae ran ``make final``
-  (8 threads, 3,605 s; ``runs/runs.csv``, row rel15_flow): global route
-  without overflow, detailed route with 0 violations and 0 antenna nets
-  after its repair. The flow's final report gives "worst slack max -2.41",
-  a figure that mixes corners and is not a sign-off judgement; the repair,
-  clock ECO and setup stages, the seal and sign-off did not run.
-- The new measure was not run on signoff_8's sealed GDS.
+- The measure was not run on signoff_8's sealed GDS, which this machine
+  did not hold; its two markers are those of the floorplan grid above.
+- The kit's deck still gives no TM2.bR marker on this KLayout, so the rule
+  rests on the project's measure alone.
