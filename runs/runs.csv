@@ -84,3 +84,4 @@ signoff_10_strap,strap stage (make strap-eco; 4233a47; 4.5 min),,,,,,,2 TopMetal
 signoff_10,make signoff-checks on the chip after the strap stage (release 1.2; 4233a47; 78 min),0.141,0.00,0.014,0,0 (kit's decks),1126639,SIGNOFF OPEN: 28 passed; open only the two tool rows (DQ pad capacitance and bond-pad top layer); drc lvs ir pass; 500.26 mW; every own check passes; tm2_gds no marker (247 polygons); antenna_gds one gate standing at 200.4; pad ring no marker but the kit's cells' own
 views_signoff_10,make views (signoff_10 database; about 6 min beside the sign-off DRC),,,,,,,flat reference equal to sign-off at every corner; model against flat: inputs equal; outputs 0.021 to 0.119 ns pessimistic
 ci17,CI dry run (fresh clone of 4233a47; empty HOME; system python3 first on the path; beside make views),,,,,,,11 passed 2 failed in 1612 s: pad_order and case pad_order (ModuleNotFoundError docutils in scripts/pad_order_check.py; .ci/run did not install it); tm2_space no marker
+ci18,CI dry run (fresh clone of 9f45977; empty HOME; system python3 first on the path; docutils installed by .ci/run),,,,,,,13 passed 0 failed in 1567 s

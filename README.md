@@ -123,7 +123,9 @@ again. A dry run of CI in a fresh clone of 4233a47, with an empty HOME and
 the system's python3 first on the path, passed 11 steps and failed 2, in
 1,612 seconds: the pad order check and its check case stopped on a missing
 docutils module, which the system's python3 lacked and `.ci/run` did not
-install. `.ci/run` now installs it (9f45977).
+install. `.ci/run` now installs it (9f45977); a dry run of 9f45977 in the
+same way passed, 13 passed and 0 failed, in 1,567 seconds on an otherwise
+idle machine. Later commits change documents and run records only.
 
 ## Earlier releases
 
